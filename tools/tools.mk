@@ -1,0 +1,109 @@
+# Tool commands, options and rules, included by the Makefile
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+PNR_THREADS ?= 4
+SIM_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+
+SYNTH_DIR ?= build/synth
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAMS = fakeram7_256x256 fakeram7_128x64 fakeram_256x64
+
+TILE_RTL ?= rtl/abe_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/abe_tile*.sv)
+ENGINE_RTL ?= rtl/abe_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/engine/*.sv) rtl/abe_engine.sv \
+	$(wildcard rtl/tile/*.sv) $(wildcard rtl/abe_tile*.sv)
+
+# Slow-corner cells of every threshold, in the order that synthesis reads them
+STD_LIBS = $(foreach vt,LVT RVT SLVT,\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Synthesis
+# $(call synthesize,FOLDER,TOP,SDC,EXTRA ARGUMENTS)
+synthesize = $(SYNTH) --run-record $(1)/run.json tools/synth.tcl \
+	top $(2) files $(1)/files.f sdc $(3) out $(1) libdir $(ASAP7_LIB_DIR) \
+	threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT) $(4)
+
+$(SYNTH_DIR)/abe_tile/abe_tile.v: tools/synth.tcl constraints/abe_tile.func.sdc $(TILE_RTL)
+	mkdir -p $(@D)
+	printf '%s\n' $(TILE_RTL) > $(@D)/files.f
+	$(call synthesize,$(@D),abe_tile,constraints/abe_tile.func.sdc)
+
+# Tile at another number of keys per pass, for cell counts only
+$(SYNTH_DIR)/abe_tile_kp%/abe_tile.v: tools/synth.tcl constraints/abe_tile.func.sdc $(TILE_RTL)
+	mkdir -p $(@D)
+	printf '%s\n' $(TILE_RTL) > $(@D)/files.f
+	$(call synthesize,$(@D),abe_tile,constraints/abe_tile.func.sdc,defines ABE_KEYS_PER_PASS=$*)
+
+# Engine with the tiles as black boxes
+$(SYNTH_DIR)/abe_engine/abe_engine.v: tools/synth.tcl constraints/abe_engine.func.sdc $(ENGINE_RTL)
+	mkdir -p $(@D)
+	printf '%s\n' $(ENGINE_RTL) > $(@D)/files.f
+	$(call synthesize,$(@D),abe_engine,constraints/abe_engine.func.sdc,blackboxes abe_tile macros "$(SRAMS)")
+
+.PHONY: synth synth-counts
+synth: $(SYNTH_DIR)/abe_tile/abe_tile.v $(SYNTH_DIR)/abe_engine/abe_engine.v
+synth-counts: $(foreach kp,1 2 3,$(SYNTH_DIR)/abe_tile_kp$(kp)/abe_tile.v) $(SYNTH_DIR)/abe_engine/abe_engine.v
+
+# Equivalence of a synthesized netlist with its RTL
+# The checker refuses links and inputs in its working folder, so it runs in
+# the real synthesis folder and reads each level from the folder below.
+$(SYNTH_DIR)/abe_tile/ref.v: $(SYNTH_DIR)/abe_tile/abe_tile.v
+	$(SYNTH) ref --top abe_tile $(addprefix --lib ,$(STD_LIBS)) -o $@ --findings $@.findings $(TILE_RTL)
+
+$(SYNTH_DIR)/abe_engine/ref.v: $(SYNTH_DIR)/abe_engine/abe_engine.v
+	$(SYNTH) ref --top abe_engine --blackbox abe_tile $(addprefix --lib ,$(STD_LIBS)) \
+		$(foreach sram,$(SRAMS),--lib $(ASAP7_LIB_DIR)/$(sram).lib) -o $@ --findings $@.findings $(ENGINE_RTL)
+
+comma := ,
+space := $(subst ,, )
+quoted_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
+
+# $(call equivalence_job,LEVEL,CLOCKS,MACRO LIBRARIES)
+equivalence_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['$(1)/ref.v', '$(1)/ref.v.boxes']" \
+	"  - ['$(1)/$(1).v', '$(1)/ref.v.boxes']" \
+	"verilog_design1_top: '$(1)'" \
+	"verilog_design2_top: '$(1)'" \
+	"liberty_files: $(call quoted_list,$(STD_LIBS) $(3))" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: $(call quoted_list,$(2))" \
+	"hints: ['$(1)/stages']" \
+	"threads: $(EQUIV_THREADS)" \
+	"budget_wall_s: $(EQUIV_WALL_S)" \
+	"report_json: $(1)/equivalence.json" \
+	"log_file: $(1)/equivalence.log"
+
+.PHONY: equivalence-tile equivalence-engine
+equivalence-tile: $(SYNTH_DIR)/abe_tile/ref.v
+	$(call equivalence_job,abe_tile,clk) > $(SYNTH_DIR)/abe_tile.equivalence.yaml
+	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_tile.equivalence.yaml
+
+# Two clocks: the rule on pulses at clocks is off, so glitches and crossings
+# are left to the crossing check of sign-off.
+equivalence-engine: $(SYNTH_DIR)/abe_engine/ref.v
+	$(call equivalence_job,abe_engine,clk axi_clk,$(foreach sram,$(SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)) \
+		> $(SYNTH_DIR)/abe_engine.equivalence.yaml
+	echo "control_rule: off" >> $(SYNTH_DIR)/abe_engine.equivalence.yaml
+	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_engine.equivalence.yaml
+
+# Placement and routing
+# $(call place_route,SCRIPT,LOG)
+place_route = $(PNR) -exit -no_splash -threads $(PNR_THREADS) --run-record $(basename $(2)).run.json -log $(2) $(1)
+
+# Simulation
+# $(call simulate,FILE LIST,TOP,SEED,EXTRA WORDS)
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)

@@ -1,0 +1,756 @@
+================
+Venosa-ABE plan
+================
+
+Venosa-ABE computes the key and value gradients (dK and dV) of attention for
+one block of up to 64 keys over a query sequence, with FP8 (E4M3) inputs and
+FP32 results. It is hardened as 16 identical tiles (``abe_tile``) under an
+engine top (``abe_engine``) that holds eight SRAMs, on ASAP7 at 850 MHz. The
+chip carries 48 engines, one per compute cluster. dQ is computed elsewhere.
+
+Keys are handled a pass at a time, ``KEYS_PER_PASS`` keys per pass (KP, set in
+the package ``abe_pkg``, planned 2, accepted 1 to 3). In each pass the whole
+query sequence streams from the load port down a chain of 16 tiles, and each
+tile owns an 8-dimension slice of the 128-wide head. The tiles add their shares
+of the scores and of dP into partial sums that return up the chain. The top
+turns each finished sum into P and dS and sends them back down, so that the
+tiles can accumulate their slices of dV and dK. After the last query block of a
+pass the tiles drain their results up the chain and the top writes them out of
+the store port.
+
+Ports, stream formats, registers and the outcome of colliding requests are
+specified in the Venosa-ABE interface document. This document is the
+specification of everything behind them.
+
+Function
+========
+
+For query row *i*, key *j* and the softmax scale *a* (``SM_SCALE``), with all
+inputs taken at their dequantized values:
+
+.. math::
+
+   S_{ij} = Q_i \cdot K_j, \qquad
+   P_{ij} = 2^{\,c\,S_{ij} - L_i}, \qquad c = a \log_2 e
+
+   dP_{ij} = dO_i \cdot V_j, \qquad
+   dS_{ij} = a\,P_{ij}\,(dP_{ij} - D_i)
+
+   dV_j = \sum_i P_{ij}\, dO_i, \qquad dK_j = \sum_i dS_{ij}\, Q_i
+
+L\ :sub:`i` is the row's log-sum-exp in base 2 from the forward pass, and
+D\ :sub:`i` is the row sum of dO\ :sub:`i` times O\ :sub:`i`. Both come with
+the row from the load port. The sum over *i* runs over all rows of the sequence
+(``NUM_BLOCKS`` blocks of 128 rows).
+
+Note that dS already carries the softmax scale *a*. The scores of the forward
+pass were *a* times Q·K, and the gradient with respect to the raw product Q·K
+is *a* times the familiar P(dP − D). The engine quantizes that product, takes
+its amax, and accumulates it into dK. The stored dK is final. The softmax scale
+is held twice, as *a* for dS and as *c* = *a* log2(e) for P, because *a* is not
+a power of two and no block scale can absorb it. For a head of 128, *a* =
+1/sqrt(128) = 0.08839 (``0x3DB504F3``) and *c* = 0.12752 (``0x3E0293EE``).
+
+Each query block of 128 rows has power-of-two scales for Q and dO, and the job
+has one each for K and V. P is quantized with a fixed scale and dS with a
+per-key scale derived from the previous block, as described below.
+
+Arithmetic
+==========
+
+The reference model and the RTL agree bit for bit, and this section gives all
+the rules that the results depend on.
+
+E4M3
+----
+
+A code c[7:0] has sign s = c[7], exponent e = c[6:3] and mantissa m = c[2:0].
+It stands for (−1)\ :sup:`s` · sig · 2\ :sup:`ex`, where sig = 8 + m and ex =
+e − 10 when e is not zero, and sig = m and ex = −9 when it is. Normal values
+run from 2\ :sup:`−6` to 448 and subnormals are multiples of 2\ :sup:`−9`. The
+codes 0x7F and 0xFF are never produced and decode by the same rule (480). 0x80
+decodes as zero.
+
+The quantizer takes an FP32 value x. Zero gives 0x00. A magnitude of 448 or
+more gives the sign with 0x7E. Anything else rounds to the nearest E4M3 value,
+ties to even, and a result that rounds to zero is 0x00, never 0x80. The
+quantizer therefore saturates at 448 and never produces NaN.
+
+FP32
+----
+
+FP32 operations round to nearest even. Inputs with a zero exponent field are
+read as zero, results below 2\ :sup:`−126` become +0, and results beyond the
+largest finite value become the largest finite value of their sign. Infinities
+and NaNs are never produced, and a zero result is +0.
+
+Window numbers
+--------------
+
+Dot products and accumulators are held as window numbers. A window number (Q,
+V) has the value V · 2\ :sup:`Q`, with a 7-bit signed quantum exponent Q and a
+signed integer V. Its top is T = Q + 19, the weight of the highest bit of a
+20-bit window. Zero is (−64, 0).
+
+The product of two E4M3 codes is an exact addend. Its sign is the XOR of the
+signs, its significand the product of the two significands (0 to 225), and its
+exponent the sum of the two exponents. A product whose significand is zero
+counts as zero with top −45. Any other product has the top T = ex +
+floor(log2(sig)).
+
+A window sum of a set of addends finds the largest top T\ :sub:`max` and sets
+Q = T\ :sub:`max` − 19. Each addend is truncated toward zero to a multiple of
+2\ :sup:`Q` (a window number shifts right by Q − Q\ :sub:`i`, toward zero, and
+a product may shift left, which is exact). The result is Q and the sum of the
+truncated integers. There is no other rounding. A sum of zeros is (−64, 0).
+
+For example, take the products 448 × 448, −(2\ :sup:`−9` × 0.5) and −(1.0 ×
+1.625). Their tops are 17, −10 and 0, which sets Q = −2. The first is 802816
+quanta exactly, the second truncates to 0 and the third (−6.5 quanta) truncates
+toward zero to −6. The sum is (−2, 802810), which is 200702.5, against an exact
+200702.374.
+
+The window sum is used three times:
+
+===========  =================================  ==========
+use          addends                            value bits
+===========  =================================  ==========
+own sum      8 products of one key and one row  24
+chain add    incoming word and own sum          28
+bank update  the bank and one product           21
+===========  =================================  ==========
+
+In the chain add and the bank update, a window operand takes part with its
+nominal top Q + 19, not the top of its actual value. The chain add therefore
+sets Q to the larger of the two Qs and shifts only the other operand right. The
+chain runs from tile 15 to tile 0. Tile t sends out\ :sub:`t` =
+wsum(out\ :sub:`t+1`, own\ :sub:`t`) with out\ :sub:`16` = (−64, 0), so tile 15
+sends its own sum unchanged and out\ :sub:`0` is the row's finished sum.
+
+After a bank update, a value with \|V\| ≥ 2\ :sup:`20` is halved toward zero
+and its Q goes up by one. One step always suffices, since \|V\| < 2\ :sup:`21`
+before it. The bank never lowers Q within a group, even after cancellation.
+Each 128-row group starts from (−64, 0).
+
+The widths follow from the 20-bit window. A truncated addend is below
+2\ :sup:`20` quanta, and 8 of them stay below 2\ :sup:`23` (24 bits with the
+sign). A chain add never increases either operand's integer, and after 16 tiles
+the word stays below 16 · 2\ :sup:`23` = 2\ :sup:`27` (28 bits). A bank holds
+less than 2\ :sup:`20` and adds one product below 2\ :sup:`20`, which needs 21
+bits before the truncation brings it back. Q stays within −37 to 5 for nonzero
+values, well inside its 7 bits.
+
+Conversions
+-----------
+
+A window number converts to FP32 by rounding V · 2\ :sup:`Q` to nearest even (a
+28-bit V can need rounding). A bank converts exactly, because its V has at most
+21 bits and Q plus any scale stays within the normal FP32 range.
+
+P and dS
+--------
+
+The top's P/dS unit works on one row and one key at a time in each of its KP
+lanes. Its inputs are the chain's S = (Q\ :sub:`s`, V\ :sub:`s`) and dP =
+(Q\ :sub:`p`, V\ :sub:`p`) of the key, the row's L and D (FP32), the block's sQ
+and sdO, the job's sK, sV, *a* and *c*, and the key's current dS scale exponent
+sdS\ :sub:`k`.
+
+====  ==============================================================
+step  operation
+====  ==============================================================
+1     s32 = window to FP32 of (Q\ :sub:`s` + sQ + sK, V\ :sub:`s`)
+2     sp = s32 × c
+3     x = sp − L
+4     P from x by the exponent approximation below
+5     dp32 = window to FP32 of (Q\ :sub:`p` + sdO + sV, V\ :sub:`p`)
+6     y = dp32 − D
+7     w = y × a
+8     ds = P × w
+9     P8 = quantize(P × 2\ :sup:`8`)
+10    dS8 = quantize(ds × 2\ :sup:`−sdS_k`)
+11    amax\ :sub:`k` = max(amax\ :sub:`k`, \|ds\|)
+====  ==============================================================
+
+Multiplications and additions are FP32 operations with the rules above. Key
+slots past ``NUM_KEYS`` in the last pass get P8 = dS8 = 0 and leave their amax
+alone.
+
+The exponent approximation takes xf = floor(64x) as an integer and clamps it to
+at most 511 (x ≥ 8). If xf < −4096 (x < −64), P = +0. Otherwise n = floor(xf /
+64), k = xf mod 64, and P = 2\ :sup:`n` · (1 + T[k]/1024) exactly, which is the
+FP32 value with exponent n and mantissa field T[k] · 2\ :sup:`13`. The table
+holds the rounded midpoints of the 64 intervals, T[k] = floor(1024 ·
+(2\ :sup:`(k+0.5)/64` − 1) + 0.5):
+
+====  ===  ===  ===  ===  ===  ===  ===  ===
+k     +0   +1   +2   +3   +4   +5   +6   +7
+====  ===  ===  ===  ===  ===  ===  ===  ===
+0     6    17   28   40   51   63   75   87
+8     99   111  123  136  148  161  174  187
+16    200  214  227  241  255  268  283  297
+24    311  326  340  355  370  385  401  416
+32    432  448  464  480  496  513  530  547
+40    564  581  599  616  634  652  670  689
+48    708  726  745  765  784  804  824  844
+56    864  885  906  927  948  969  991  1013
+====  ===  ===  ===  ===  ===  ===  ===  ===
+
+For example, x = −1.3 gives xf = −84, n = −2 and k = 44, so P = 0.25 · (1 +
+634/1024) = 0.40479, against 2\ :sup:`−1.3` = 0.40613. A true softmax has x ≤
+0, but a rounded L can leave x slightly positive, and P × 256 saturates at 448
+from x ≥ 0.8125.
+
+Scales
+------
+
+Scales are powers of two with 6-bit signed exponents (−32 to 31).
+
+=================  ===========================================  ===================
+exponent           source                                       used in
+=================  ===========================================  ===================
+sK, sV             register ``SCALE_KV``, one per job           steps 1 and 5
+sQ, sdO            trailer of the block's first row             steps 1 and 5,
+                                                                promotion
+P scale            fixed, P8 holds P × 2\ :sup:`8`              promotion of dV
+sdS\ :sub:`k`      per key, from the previous block's amax      step 10,
+                                                                promotion of dK
+=================  ===========================================  ===================
+
+The first block of each pass uses ``DS_SCALE_INIT`` for all keys. At the end of
+each block the next block's scale of key k is set from that block's amax. If
+amax\ :sub:`k` is not zero, sdS\ :sub:`k` = floor(log2(amax\ :sub:`k`)) − 7,
+clamped to −32 to 31, which puts the block's largest \|dS\| at 128 to 256 in
+E4M3. If amax\ :sub:`k` is zero (a block of masked rows with dO = 0), the scale
+is kept. Then amax\ :sub:`k` restarts from zero. For example, an amax of 0.0123
+gives floor(−6.35) − 7 = −14, and 0.0123 · 2\ :sup:`14` = 201.5.
+
+The running amax is a single-cycle compare and hold, because the last dS of a
+block must set the scale of the same key's first dS in the next block, five
+cycles later.
+
+Accumulation and promotion
+--------------------------
+
+Each tile has 16 · KP accumulators, one for each gradient (dK and dV), key of
+the pass and dimension d of its slice. dV[k][d] adds the products
+P8\ :sub:`k` × dO[d], and dK[k][d] adds dS8\ :sub:`k` × Q[d]. Each accumulator
+has two window banks and one FP32 register.
+
+A group is one 128-row query block of a pass. All rows of a group update one
+bank, named by the bank bit that each row carries, and the bit alternates over
+the groups of the job, passes included (group j = p · ``NUM_BLOCKS`` + b uses
+bank j mod 2). After the products of the group's last row are in, the bank is
+promoted. Each accumulator's bank converts exactly to g = V · 2\ :sup:`Q +
+scale`, with scale = sdO − 8 for dV and sdS\ :sub:`k` + sQ for dK, taken from
+that bank's own header registers. The FP32 register takes g if the group is the
+first of its pass and the FP32 sum of itself and g otherwise. The bank then
+returns to zero. The order in which one shared adder visits the accumulators
+does not matter, because each has its own register.
+
+After the last group of a pass, each tile holds 8 · KP FP32 results of dK and
+as many of dV, and the engine 128 · KP of each. They are drained to the store
+port as described under Pipeline.
+
+Accuracy
+--------
+
+The windows follow the joint model of the study "FP8 Accumulation on Hopper,
+Audited" (section "A bit-level model of the accumulator"), in which the running
+sum joins the alignment to the largest exponent and everything below the window
+is truncated toward zero. Our window has 20 bits where the study's has 14, and
+promotion to FP32 happens once per 128-row scale group, the interval that the
+study pins down.
+
+The bank differs from the study's joint model in one point. The study
+renormalizes the register after each addition, so a sum that cancels gets a
+finer quantum again. Our bank never shifts left within a group. After a
+cancellation its Q stays where the largest value put it, and later small
+products keep losing the bits below that quantum. We accept this because a left
+shift would need a leading-zero count in each bank's loop, and each product
+still loses less than one quantum of the group's largest partial sum.
+
+Truncation toward zero biases the sums toward zero. The study's closed form
+(section "Result 1") gives a loss of about 0.72 · 2\ :sup:`−p` of the running
+sum per truncating write. With p = 20 that is 6.9 × 10\ :sup:`−7`, and over the
+128 writes of a group at most about 4.4 × 10\ :sup:`−5` of the group's sum.
+These are estimates from the closed form. The model's accuracy script measures
+the bias on same-sign and zero-mean data against float64 attention gradients.
+
+Pipeline
+========
+
+Cycles in this section count from r0, the cycle in which beat 0 of row r is in
+the top's down register. Each tile has one down-chain register at its upstream
+edge and one up-chain register after its adder. Each crossing between tiles is
+a flop-to-flop path with buffers only.
+
+Frame and down chain
+--------------------
+
+The top runs a free 5-cycle frame. Row beat g (0 to 3) leaves the top's down
+register only at frame phase g. The fifth slot (phase 4) carries one K/V beat,
+block header or drain request, and the answer field carries one row's P8 and
+dS8 at phase 4 too. A beat that leaves the top at cycle x is in tile t's input
+register at x + t + 1. Beat g of row r thus reaches tile t at r0 + t + 1 + g.
+
+Tile t takes its slice from beat g = (15 − t) div 4. Tiles 12 to 15 read beat 0
+and tiles 0 to 3 read beat 3. In the tile's local phase p = (frame phase − t)
+mod 5, taken with the top's frame phase of the same cycle, answers and
+fifth-slot beats arrive at p = 0 and the tile's own slice at p = 1 + g.
+
+Latency
+-------
+
+====================================================  ======================
+step                                                  cycle
+====================================================  ======================
+beat g of row r in tile t's input register            t + 1 + g
+tile 15 multiplies its slice                          16 and 17
+tile 15's up register holds its own sums              19
+tile t's up register holds the row's word             34 − t
+top's input register holds the finished sums          35
+answer in the top's down register (P/dS, 9 stages)    44
+answer in tile t's input register                     45 + t
+last answer lane cycle in tile t                      48 + t (g = 0),
+                                                      46 + t (g > 0)
+====================================================  ======================
+
+The round trip from a slice entering tile t to its answer arriving is (45 +
+t) − (t + 1 + g) = 44 − g cycles, against the required 60. The last read of the
+slice comes 47 cycles after entry at g = 0 and 45 − g cycles at g > 0 (44, 43
+and 42 for g = 1 to 3).
+
+A second down-chain register per tile would add 16 cycles to the round trip,
+and the arithmetic needs its stages (3 in the tile's own sum and 9 in the P/dS
+unit). The chain therefore keeps one register per tile and direction.
+
+Lane schedule
+-------------
+
+A tile's 8 · KP lanes each multiply two E4M3 codes per cycle. A row takes four
+lane cycles in each tile, each covering all keys of the pass and all dimensions
+of the slice:
+
+==========  ==========================  ========================
+lane cycle  products                    feeds
+==========  ==========================  ========================
+SA          Q[d] × K\ :sub:`k`\ [d]     own sum of S\ :sub:`k`
+SB          dO[d] × V\ :sub:`k`\ [d]    own sum of dP\ :sub:`k`
+AA          P8\ :sub:`k` × dO[d]        dV bank (k, d)
+AB          dS8\ :sub:`k` × Q[d]        dK bank (k, d)
+==========  ==========================  ========================
+
+SA reads the slice from the input register in the cycle it arrives. SB reads it
+from the slice buffer. AA reads the answer from the input register and the
+slice from the buffer entry of the answer's slot, and AB reads a held copy of
+the answer. The wait of a lane cycle is the number of cycles it runs after the
+earliest cycle it could use, which is the arrival for the first cycle of a pair
+and the cycle after it for the second.
+
+Each local phase is given to one kind of lane cycle, according to the tile's
+beat g:
+
+===  ========  ====  ====  =========  ====  ====  ===========
+g    tiles     p=0   p=1   p=2        p=3   p=4   wait
+===  ========  ====  ====  =========  ====  ====  ===========
+0    12 to 15  AA    SA    SB         AB    idle  AB waits 2
+1    8 to 11   AA    AB    SA         SB    idle  none
+2    4 to 7    AA    AB    idle       SA    SB    none
+3    0 to 3    AA    AB    SB (late)  idle  SA    SB waits 2
+===  ========  ====  ====  =========  ====  ====  ===========
+
+At g = 3 the slice arrives at p = 4, and SB of that row runs at p = 2 of the
+next frame.
+
+The schedule is free of conflicts because in each line a phase has at most one
+user, and the pattern repeats every frame whatever mix of rows and answers is
+present. At g = 0 the slice pair must take p = 1 and 2 so that tile 15 finishes
+in time, which pushes AB to p = 3. At g = 3 the answer holds p = 0 and 1 and
+the slice arrives at p = 4, so SB waits until p = 2. No lane cycle waits more
+than 2 cycles.
+
+The exact cycles follow from the table:
+
+===  =====  =====  =====  =========  ======  ======  =====================
+g    slice  SA     SB     own sums   AA      AB      last read after entry
+===  =====  =====  =====  =========  ======  ======  =====================
+0    t + 1  t + 1  t + 2  t + 4      45 + t  48 + t  47
+1    t + 2  t + 2  t + 3  t + 5      45 + t  46 + t  44
+2    t + 3  t + 3  t + 4  t + 6      45 + t  46 + t  43
+3    t + 4  t + 4  t + 7  t + 9      45 + t  46 + t  42
+===  =====  =====  =====  =========  ======  ======  =====================
+
+An own sum takes two stages. The lane cycle multiplies and finds the largest
+top of the 8 products of each key, and the next cycle aligns and adds. The own
+sums are in a register two cycles after SB. Tile 15 has SA at 16 and SB at 17,
+and its dP sum, formed in cycle 18, goes straight into the up register, which
+holds it at 19. Tile 15's incoming word is zero, which makes its up word its
+own sum with no chain add. This is the only position where the schedule is
+tight.
+
+The other tiles add their own sums to the word from tile t + 1 in cycle 33 − t.
+Their own sums wait 29 − 2t cycles at g = 0, 28 − 2t at g = 1, 27 − 2t at g = 2
+and 24 − 2t at g = 3. Tile 0 waits longest (24 cycles) and holds the sums of 5
+rows at once, which sets the own-sum queue at 5 entries.
+
+Each answer lane cycle updates the banks in the following cycle, and a bank
+holds a row's contribution 2 cycles after the lane cycle. At g = 0 the last
+bank update of a row lands at 50 + t.
+
+Up chain and drain
+------------------
+
+Tile t's up register holds row r's word at r0 + 34 − t, and the top's input
+register has it at r0 + 35 whatever the tile. Row words thus pass tile t's up
+register at frame phase (4 − t) mod 5.
+
+A drain request with dimension n leaves the top at a cycle c (phase 4). It is
+in tile t's input register at c + t + 1, and tile t puts its drain word,
+{dK[k][n], dV[k][n]} for each key k of the pass, into its up register at c +
+t + 2 + d\ :sub:`t`. The delay d\ :sub:`t` is 1 for t = 4, 9 and 14 and 0
+otherwise. Tile t's word then passes tile t′'s up register at frame phase (1 +
+2t + d\ :sub:`t` − t′) mod 5, which would meet a row word exactly when 2t +
+d\ :sub:`t` ≡ 3 (mod 5), that is at t = 4, 9 and 14 without the delay. With it,
+no drain word meets a row word or another drain word, and the words of one
+request reach the top's input register at c + 2t + 3 + d\ :sub:`t`, in tile
+order, between c + 3 and c + 33.
+
+Issue rules of the top
+----------------------
+
+The tiles depend on the following rules, which the top keeps and the tiles may
+check:
+
+* Row r leaves the top only when the answer of row r − 12 left at least 3
+  cycles before. Answers leave at phase 4 and rows at phase 0, so the gap is
+  at least 6 cycles.
+* The K/V beats of pass p + 1 (kv_bank (p + 1) mod 2) leave only after the
+  first row of pass p has left, and those of pass 0 before its first row.
+* The header of group g leaves during group g, after the previous block's
+  amax is final and before the group's last row.
+* The first drain request of pass p leaves at least 48 cycles after the last
+  answer of pass p, and drain requests are at least 35 cycles apart.
+* The last row of the first group of pass p + 1 leaves only after every drain
+  request of pass p has been sent. Drain requests continue while rows are
+  held.
+* A drain request leaves only when the drain buffer has room for all 16 · KP
+  beats that it brings.
+
+The row credit protects the slice buffer when rows bunch up. Row r + 12 then
+reaches tile t at least A + 7 + t + g, where A is the cycle in which row r's
+answer left, and row r's last read is at A + 4 + t (g = 0) or A + 2 + t (g >
+0), so at least 3 cycles remain.
+
+K/V beats for pass p + 1 land after the last score read of pass p − 1 in all
+tiles. The last row of pass p − 1 reaches tile t at least 5 cycles before the
+first row of pass p, its SB is at most 3 cycles after its slice, and the K/V
+beat follows the first row of pass p.
+
+Each window bank has its own header registers, written by a header that names
+the bank. A header for one bank therefore never disturbs the promotion of the
+other, however early it comes.
+
+The last answer of a pass reaches tile t at a = A + t + 1. Its banks are final
+at a + 5, and the shared adder, one accumulator per cycle with two stages,
+writes the last FP32 register at a + 6 + 16 · KP, which is a + 38 at KP = 2. A
+drain request leaves the top at least 48 cycles after A and reaches tile t at
+a + 48 or later, which leaves 10 cycles at KP = 2. At KP = 3 the 48
+accumulators need until a + 54, and KP = 3 needs either a second adder or a
+drain gap of 55 cycles. This is settled if first synthesis selects KP = 3.
+
+The drain of pass p runs while the first group of pass p + 1 streams. Every
+tile has put its word of request c into its up register by c + 17, long before
+the last row of that group, held back by the rule above, can start the next
+promotion. A slow store port therefore stalls rows rather than losing results.
+
+Memories
+========
+
+All memories are the kit's single-port fakeram macros behind wrappers
+(``abe_sram_256x256``, ``abe_sram_128x64`` and ``abe_sram_256x64``). Read data
+is registered and valid in the cycle after the enable. The only view is
+typical, with 218 ps from clock to output, so SRAM timing figures are
+estimates, and the macros need about 50 ps of hold on all inputs at both
+corners. The kit's simulation models OR a write into the old word, and the
+128x64 has none that works, so all simulations use the project's own
+replace-on-write models of all three macros.
+
+========================  ===================  =====  ===============================
+use                       macro                count  accesses per 5-cycle row
+========================  ===================  =====  ===============================
+query FIFO, 128 rows      fakeram7_256x256     4      2 writes and 2 reads per SRAM
+key block, K and V        fakeram7_256x256     2      none during rows
+L and D per row           fakeram7_128x64      1      1 write, 1 read
+drained results           fakeram_256x64       1      up to 1 per cycle during a drain
+========================  ===================  =====  ===============================
+
+The query FIFO holds beats 0 to 3 of up to 128 rows (512 beats of 512 bits).
+Beats 0 and 2 go to one pair of SRAMs and beats 1 and 3 to the other, each beat
+split over the two SRAMs of its pair (256 words of 256 bits per SRAM). A row
+writes and reads each pair twice. Each SRAM is then busy 4 cycles in 5, and the
+FIFO uses 16 of its 20 SRAM cycles per row. A one-beat holding register keeps a
+write and a read out of the same pair in one cycle.
+
+The key block holds K and V of up to 64 keys, 1024 bits each, in 256 words of
+256 bits per SRAM. It is written once per job, from the first 4 · ``NUM_KEYS``
+beats of the load stream, and read during each pass to gather the next pass's
+K/V beats (16/TPB beats per pass, TPB = 4 div KP).
+
+The L and D memory holds the trailer's two FP32 words per row. An entry is
+taken when the trailer arrives and freed when the P/dS unit reads it. The
+FIFO's rows and the 12 rows in the chain can together exceed 128, so
+``ld_ready`` also waits for a free entry. The block scales sQ and sdO do not
+fit beside L and D in 64 bits. They go to a queue of three block registers,
+because the FIFO's 128 rows can span two blocks and the rows in the chain can
+belong to a third.
+
+The drain memory is an elastic buffer between the up chain and the store port.
+Drain words go straight to the store register when the port is ready, and the
+memory takes only the beats that the port cannot. Each request brings 16 · KP
+beats in the 31 cycles from c + 3 to c + 33. At KP = 2 that is about one beat
+per cycle, which the port takes as it comes. At KP = 3 the memory gains about
+13 beats per request, at most 104 after the eighth, and empties within 384
+cycles of the first word. A pass takes 640 cycles per block, so the drain never
+limits throughput while the port is ready.
+
+Throughput
+==========
+
+A row is five beats of 512 bits (Q and dO of 128 dimensions, then the trailer),
+and the load port takes one beat per cycle, so a row takes 5 cycles in each
+pass whatever KP is. A pass of ``NUM_BLOCKS`` blocks takes 640 · ``NUM_BLOCKS``
+cycles. The lanes are busy 4 cycles in 5, which gives 16 · 16 · 4/5 = 204.8
+multiplications per cycle at KP = 2. For example, 64 keys over a 4096-row
+sequence take 32 passes of 32 blocks, about 655,000 cycles or 771 µs at 850
+MHz.
+
+Nothing at a pass boundary costs cycles. K/V beats for the next pass are sent
+during the current one, the last group's promotion ends within 40 cycles, and
+the drain runs during the next pass's first group. Only a store port that falls
+behind stalls the rows, by the issue rules above.
+
+The sustained workload run prints ``FIGURE cycles_per_row N``, the cycles
+between the first store beats of the second pass and of the last pass divided
+by the query rows of the passes in between. It is measured at the store port
+because the 128-row FIFO would hide a slow chain at the load port. The limit is
+5.0.
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+``clk`` runs at 1.1765 ns (850 MHz). ``axi_clk`` comes from the cluster's clock
+generator, divided from the core clock, at 2.353 ns with its rising edge on
+every other rising edge of ``clk``. The constraints create it at its own port
+with twice the period and the same phase, and the two clocks are timed
+together. The register file therefore talks to the core over ordinary timed
+paths without synchronizers.
+
+Because the two clock trees are built separately, the ``axi_clk`` tree is
+balanced to the ``clk`` tree at the top. Skew is within 100 ps over all flops
+of both levels and both clocks, and the chain registers of neighboring tiles
+see clock arrivals within 30 ps of each other.
+
+Resets
+------
+
+Each domain synchronizes its own reset in a two-flop synchronizer behind
+``abe_reset_sync``, and the logic uses synchronous resets because the ASAP7
+scan flops have no asynchronous reset.
+
+The core reset reaches the tiles on the down chain (``dn_rst``), registered
+like the data, and tile t leaves reset t + 1 cycles after the top. A beat that
+leaves the top after the reset always finds the tile ready, because it travels
+in the same registers. The top holds its own reset for 64 cycles after the
+synchronizer releases. That covers the 16 cycles that the reset needs to reach
+tile 15 and the 16 more that the up chain needs to empty.
+
+A core reset alone abandons the job and keeps the register file. An AXI reset
+alone clears the register file and the AXI port but lets a running job finish
+from its copy of the descriptor. The outcome at the ports is specified in the
+interface document, section Resets.
+
+Scan
+----
+
+Scan is full, with shift at 100 MHz on both clocks, and no chain mixes clocks.
+Each tile has 32 chains of about 210 flops. The tiles' chains are joined along
+the down chain (tile t's ``scan_out`` faces tile t + 1's ``scan_in``) with a
+lockup latch at each tile's scan outputs. At tile 15 each chain turns back
+through a 32-bit feed-through in each tile (``scan_ret_in`` east,
+``scan_ret_out`` west, buffers only) and ends in a rising-edge flop in the top
+before its ``scan_out`` port. That flop is needed because the feed-through
+brings the bit from tile 15's lockup latch to the port too late for the
+shift-mode output budget.
+
+The top's own ``clk`` flops form chains 32 to 36 of at most 3,000 flops each,
+and its ``axi_clk`` flops form chain 37. ``scan_en`` enters each tile at its
+west edge and leaves it buffered at the east edge. Clock gates are the kit's
+ICG behind ``abe_clock_gate``, with the test enable tied to ``scan_en``.
+
+Floorplan
+=========
+
+The outline is a rectangle with its northeast corner notched for the cluster's
+NoC router. The top's column, which holds its logic and all eight SRAMs, runs
+along the west edge, and that edge carries all engine ports. The notch edges
+carry no pins.
+
+The tiles stand in three rows. Row 0 (south) holds tiles 0 to 5 from west to
+east, row 1 holds tiles 6 to 11 from east to west, and row 2 (north, beside the
+notch) holds tiles 12 to 15 from west to east. Rows 0 and 2 are placed R0 and
+row 1 MY, so each tile's downstream edge faces the next tile across a channel.
+The turn from tile 5 to tile 6 runs up the east strip, and the turn from tile
+11 to tile 12 runs up the west strip between the column and the array, beside
+the chain head's link to tile 0.
+
+=======================  ==========================  =============================
+region                   size (estimate)             holds
+=======================  ==========================  =============================
+tile                     about 78 × 104 µm           one tile
+channels                 8 to 10 µm                  top-level wires only
+west column              about 120 µm wide           top logic, 8 SRAMs, chain head
+west and east strips     about 25 µm                 turn wiring, repeaters
+south and north strips   about 12 µm                 clock, scan enable and reset
+                                                     buffers
+=======================  ==========================  =============================
+
+Tile ports sit on the east and west edges in one order and at the same heights,
+on M4 and M6 tracks, and ``clk`` is at the middle of the south edge on M5.
+Tiles are placed on both the row grid and the track grids, so a neighbor's pins
+land on matching tracks. The common multiple of the 0.27 µm row and the M4
+(0.048 µm) and M6 (0.064 µm) pitches is 8.64 µm, and row origins sit on that
+grid in y. Tile origins in x sit on a 1.728 µm grid, the common multiple of the
+0.054 µm site and the M5 and M7 pitches. With a 78 µm tile, a tile pitch of
+86.4 µm (50 × 1.728) leaves 8.4 µm channels, and with a 104 µm tile a row pitch
+of 112.32 µm (13 × 8.64) leaves 8.32 µm.
+
+Top-level cells go only in the column and the perimeter and turn strips. Nets
+into the tiles reach them from there over the tiles on M7 (one clock spine per
+tile column) or along the chain. The tile's grid is M1 and M2 rails with M5 and
+M6 straps and supply pins on M6, which leaves M7 free over the tiles. The
+engine's M8 and M9 mesh covers the die and reaches the tiles' M6 straps through
+via stacks. The 2% IR limit is shared as 0.5% in the tile and 1.5% at the
+engine, with the SRAMs at 4 mW (256x256) and 1 mW (the others).
+
+The outline is set at RTL freeze.
+
+Sizes and margins
+=================
+
+Tile registers
+--------------
+
+=============================  ===================================  ======
+group                          bits at KP                           KP = 2
+=============================  ===================================  ======
+down register                  535 + 16 KP                          567
+up register                    6 + 70 KP                            146
+slice buffer                   12 × (128 + 2) + 12 pending bits     1,572
+K/V registers, two banks       256 KP                               512
+held answer                    5 + 16 KP                            37
+lane product registers         about 128 KP                         256
+own-sum queue, 5 entries       5 × (62 KP + 5)                      645
+window banks                   16 KP × 2 × 28                       1,792
+FP32 registers                 16 KP × 32                           1,024
+header registers, two banks    2 × (13 + 6 KP)                      50
+promotion and control          about 210                            210
+total                                                               6,811
+=============================  ===================================  ======
+
+That gives about 4,600 flops at KP = 1 and 9,000 at KP = 3. At KP = 2 the 32
+scan chains of a tile hold about 210 flops each. The measured count comes from
+first synthesis (pending).
+
+Tile cells and outline
+----------------------
+
+The target is about 27,000 cells per tile (locked limit 54,000), and first
+synthesis counts KP = 1, 2 and 3 and sets KP to the one nearest that target
+(pending). The outline follows from the cell area at 54% utilization. The 78 ×
+104 µm estimate (8,112 µm²) assumes a mean cell of about 0.16 µm², which the
+first synthesis will replace with the measured area.
+
+The floorplan estimate then gives a bounding box of about 680 × 353 µm. Across,
+the column (120), the west strip (25), six tiles and five channels (6 × 78 +
+5 × 8.4) and the east strip (25) add up to 680 µm. Up, the two perimeter strips
+(2 × 12) and three rows (3 × 104 + 2 × 8.32) add up to 353 µm. The notch is
+then about 190 µm wide and the height of a row and its strip. The six 256x256
+macros (33.25 × 84 µm each) fit the column as two stacks of three, 66.5 µm wide
+and 252 µm tall, and leave about 50 µm of the column's width for the logic.
+
+Each tile edge carries 778 chain and scan pins at KP = 2 (864 at KP = 3). Along
+a 104 µm edge, every second M4 track (0.096 µm) and every second M6 track
+(0.128 µm) give about 1,890 sites.
+
+Stage budgets
+-------------
+
+The stage budgets use the kit's scan flop at the slow corner with short slews,
+about 100 ps from clock to output and 35 ps of setup.
+
+==========================================  ============  ============
+item (ps)                                   in a tile     tile to tile
+==========================================  ============  ============
+period                                      1176.5        1176.5
+setup uncertainty                           −35           −35
+flop setup                                  −35           −35
+clock arrival difference                    −15           −30
+left for the data path                      1091.5        1076.5
+after the 5% late derate (÷ 1.05)           1039.5        1025.2
+clock to output                             −100          −100
+logic and wire                              about 940     about 925
+==========================================  ============  ============
+
+Inside a tile the arrival difference is the 5% derate on about 150 ps of
+unshared clock tree. Between tiles it is the 30 ps that neighboring tiles'
+chain registers may differ by. A stage therefore has about 0.94 ns inside a
+tile, and a chain crossing about 0.92 ns for the wire across one tile and one
+channel. The up-chain crossing also carries the chain add. The turns are about
+2.5 times as long as a straight crossing, and placed timing will show whether
+they need a register (pending). A promotion (FP32 add with rounding) takes two
+stages.
+
+Round-trip margin
+-----------------
+
+The round trip is at most 44 cycles (g = 0) against the required 60, a margin
+of 16. In steady state a slice buffer entry is rewritten 60 cycles after it was
+written (12 rows of 5 cycles), and the last read comes 47 cycles after entry,
+which leaves 13 cycles.
+
+The answers leave only at phase 4, so added latency counts in whole frames.
+With one extra frame (up to 5 cycles) row r + 12 is still free to leave 60
+cycles after row r, and with two frames (up to 10 cycles) it leaves exactly in
+time. Up to 10 cycles can thus be added for turn registers or P/dS stages
+without slowing the 5-cycle row rate, and the round trip stays within 54.
+
+Budgets
+=======
+
+======================  ==================================  =====================
+item                    target                              measured by
+======================  ==================================  =====================
+tile cells              about 27,000, limit 54,000          first synthesis,
+                                                            pending
+engine's own cells      about 17,000 (20,000 to 26,000      first synthesis,
+                        with the P/dS lanes and SRAM hold   pending
+                        buffers), limit 34,000
+whole engine            about 450,000 cells placed          sum of levels, pending
+timing                  1.1765 ns at SS, 0.63 V, 100 C,     sign-off and flat
+                        5% OCV, uncertainty 35 ps setup     timing, pending
+                        and 8 ps hold, hold at SS and FF
+tile utilization        54%                                 project script,
+                                                            pending
+SLVT share              at most 35% of cells per level      project script,
+                                                            pending
+skew                    100 ps over all flops, 30 ps        skew script, pending
+                        between neighbors' chain registers
+IR drop                 0.5% tile, 1.5% engine              sign-off, pending
+routing                 tiles M1 to M6, engine M1 to M7,    sign-off, pending
+                        power on M8 and M9
+throughput              at most 5.0 cycles per row          workload run, pending
+======================  ==================================  =====================

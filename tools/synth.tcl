@@ -74,6 +74,7 @@ report_results > $out/results.rpt
 report_cell_usage -flat > $out/usage.rpt
 report_checks -path_count 20 -format end > $out/endpoints.rpt
 report_checks -path_count 5 > $out/paths.rpt
+report_estimate -path_count 5 > $out/estimate.rpt
 
 # Counts for the run table
 set cells 0

@@ -17,7 +17,7 @@ ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAMS = fakeram7_256x256 fakeram7_128x64 fakeram_256x64
 
 TILE_RTL ?= rtl/abe_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/abe_tile*.sv)
-ENGINE_RTL ?= rtl/abe_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/engine/*.sv) rtl/abe_engine.sv \
+ENGINE_RTL ?= rtl/abe_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard rtl/abe_engine*.sv) \
 	$(wildcard rtl/tile/*.sv) $(wildcard rtl/abe_tile*.sv)
 
 # Slow-corner cells of every threshold, in the order that synthesis reads them

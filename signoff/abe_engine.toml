@@ -1,0 +1,49 @@
+include = "signoff/abe_engine.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/abe_engine/abe_engine.v"
+def = "build/phys/engine/final.def"
+gds = "build/phys/engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/abe_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/abe_engine.shift.sdc"]
+
+# Replace-on-write models of the SRAMs
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# Hardened tile, from its own run
+[[macro]]
+name = "abe_tile"
+lef = "build/phys/tile/abe_tile.lef"
+gds = "build/phys/tile/final.gds"
+lib = { slow = "build/phys/tile/abe_tile_ss.lib", fast = "build/phys/tile/abe_tile_ff.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains of the engine are stitched after placement; the RTL registers scan_in straight to scan_out"

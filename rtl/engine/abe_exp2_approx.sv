@@ -14,8 +14,10 @@ module abe_exp2_approx (
   logic [36:0]        shifted;
   logic [13:0]        magnitude;
   logic               fraction_left;
+  logic [7:0]         whole;
+  logic [5:0]         step;
+  logic               below_whole;
   logic               clamp_high;
-  logic signed [13:0] scaled;
   logic [5:0]         table_index;
 
   assign sign = x[31];
@@ -28,22 +30,28 @@ module abe_exp2_approx (
   assign shifted = {13'd0, 1'b1, x[22:0]} << shift;
   assign magnitude = tiny ? 14'd0 : shifted[36:23];
   assign fraction_left = tiny ? !x_zero : |shifted[22:0];
+  assign whole = magnitude[13:6];
+  assign step = magnitude[5:0];
+  assign below_whole = (step != 6'd0) || fraction_left;
 
-  // floor(x * 64), clamped to 511 at x >= 8; P is zero below x = -64
+  // floor(x * 64) = 64 n + k, clamped to 511 at x >= 8; P is zero below x = -64
+  // For x < 0 we form n and k from |x| directly, without negating floor(|x| * 64):
+  // n = -whole - below_whole and k = -(step + fraction_left) mod 64.
   assign clamp_high = !sign && (exponent >= 10'sd3);
   assign p_zero = sign && ((exponent > 10'sd6) || ((exponent == 10'sd6) && (x[22:0] != 23'd0)));
 
   always_comb begin
-    if (clamp_high)
-      scaled = 14'sd511;
-    else if (sign)
-      scaled = -$signed(magnitude + {13'd0, fraction_left});
-    else
-      scaled = $signed(magnitude);
+    if (clamp_high) begin
+      p_exponent = 8'd134;
+      table_index = 6'd63;
+    end else if (sign) begin
+      p_exponent = 8'd127 + ~whole + {7'd0, !below_whole};
+      table_index = fraction_left ? ~step : 6'(~step + 6'd1);
+    end else begin
+      p_exponent = 8'd127 + whole;
+      table_index = step;
+    end
   end
-
-  assign p_exponent = scaled[13:6] + 8'd127;
-  assign table_index = scaled[5:0];
 
   // Rounded 1024 * (2^((k + 0.5) / 64) - 1)
   always_comb begin

@@ -1,9 +1,11 @@
-// FP32 adder, two pipeline stages
+// First stage of the FP32 adder: order, align and add; abe_fp32_normalize rounds the sum
 module abe_fp32_add (
-  input  logic        clk,
-  input  logic [31:0] a,
-  input  logic [31:0] b,
-  output logic [31:0] sum
+  input  logic              clk,
+  input  logic [31:0]       a,
+  input  logic [31:0]       b,
+  output logic              sum_sign,
+  output logic signed [9:0] sum_lsb_exponent,
+  output logic [27:0]       sum_magnitude
 );
 
   logic        a_larger;
@@ -16,11 +18,6 @@ module abe_fp32_add (
   logic [50:0] lesser_shifted;
   logic [26:0] lesser_aligned;
   logic [27:0] raw_sum;
-
-  logic        mid_sign;
-  logic [7:0]  mid_exponent;
-  logic [27:0] mid_sum;
-  logic [31:0] normalized;
 
   // Order by magnitude
   assign a_larger = a[30:0] >= b[30:0];
@@ -40,22 +37,11 @@ module abe_fp32_add (
   assign raw_sum = (a[31] ^ b[31]) ? {1'b0, greater_significand, 3'd0} - {1'b0, lesser_aligned}
                                    : {1'b0, greater_significand, 3'd0} + {1'b0, lesser_aligned};
 
+  // The sum's LSB weighs 2^(E - 153) for the larger operand's exponent field E
   always_ff @(posedge clk) begin
-    mid_sign <= greater[31];
-    mid_exponent <= greater[30:23];
-    mid_sum <= raw_sum;
-  end
-
-  // Normalize and round
-  abe_fp32_normalize u_normalize (
-    .sign         (mid_sign),
-    .lsb_exponent ($signed({2'd0, mid_exponent}) - 10'sd153),
-    .magnitude    (mid_sum),
-    .result       (normalized)
-  );
-
-  always_ff @(posedge clk) begin
-    sum <= normalized;
+    sum_sign <= greater[31];
+    sum_lsb_exponent <= $signed({2'd0, greater[30:23]}) - 10'sd153;
+    sum_magnitude <= raw_sum;
   end
 
 endmodule

@@ -1,32 +1,40 @@
 // One key of the P/dS unit: S and dP of a row in, P and dS as E4M3 codes out.
-// S and dP are promoted to FP32, P comes from the exponent approximation of S * c - LSE,
-// and dS = P * ((dP - D) * a). P takes a fixed scale of 2^8, dS the key's current scale,
-// and the key keeps a running amax of |dS| from which each block sets the next block's scale.
+// Rows come at least five cycles apart, so the lane runs the S and dP halves of the
+// arithmetic through one normalizer, one multiplier and one adder at different cycles, as
+// below, and only dS = P * w has a multiplier of its own. The key keeps a running amax of
+// |dS|, from which each block sets the scale of the next one.
+//
+//   cycle  normalizer      multiplier      adder          other
+//   0      S to FP32
+//   1      dP to FP32      S * c
+//   2                                      dP - D
+//   3      round dP - D                    S * c - LSE
+//   4      round x         (dP - D) * a
+//   5                                                     P from x
+//   6                                                     dS = P * w, P8
+//   8                                                     dS8, amax
 module abe_psds_lane (
   input  logic              clk,
   input  logic              rst,
 
-  // Stage 0, from the input register
+  // Row at cycle 0
   input  logic [34:0]       s_window,
   input  logic [34:0]       dp_window,
   input  logic signed [6:0] s_scale,
   input  logic signed [6:0] dp_scale,
 
-  // Row values, each delayed to the stage that reads it
-  input  logic [31:0]       neg_d,
-  input  logic [31:0]       neg_lse,
+  // Shared operands, and where rows are (bit c: a row is at cycle c)
+  input  logic [31:0]       multiplier_constant,
+  input  logic [31:0]       adder_operand,
+  input  logic [3:0]        row_cycle,
 
-  // Job
-  input  logic [31:0]       sm_scale,
-  input  logic [31:0]       sm_scale_log2,
+  // Row control at cycles 7 and 8
+  input  logic              scale_block_first,
+  input  logic              scale_pass_first,
   input  logic signed [5:0] ds_init,
-
-  // Row control at the quantization stage
   input  logic              quant_valid,
   input  logic              quant_key,
-  input  logic              quant_block_first,
   input  logic              quant_block_last,
-  input  logic              quant_pass_first,
 
   output logic [7:0]        out_p,
   output logic [7:0]        out_ds,
@@ -34,28 +42,44 @@ module abe_psds_lane (
   output logic signed [5:0] ds_scale_next
 );
 
-  logic [31:0]       score_value;
-  logic [31:0]       dp_value;
-  logic [31:0]       score;
-  logic [31:0]       dp;
-  logic [31:0]       score_log2;
-  logic [31:0]       delta;
-  logic [31:0]       log_probability;
-  logic [31:0]       scaled_delta;
+  logic              s_sign;
+  logic signed [9:0] s_exponent;
+  logic [27:0]       s_magnitude;
+  logic              dp_sign_value;
+  logic signed [9:0] dp_exponent_value;
+  logic [27:0]       dp_magnitude_value;
+  logic              dp_sign;
+  logic signed [9:0] dp_exponent;
+  logic [27:0]       dp_magnitude;
+
+  logic              select_dp;
+  logic              select_difference;
+  logic              select_sum;
+
+  logic              sum_sign;
+  logic signed [9:0] sum_lsb_exponent;
+  logic [27:0]       sum_magnitude;
+
+  logic              norm_sign;
+  logic signed [9:0] norm_exponent;
+  logic [27:0]       norm_magnitude;
+  logic [31:0]       norm_value;
+  logic [31:0]       norm_result;
+  logic [31:0]       product;
+  logic [31:0]       adder_input;
+
   logic              probability_zero_value;
   logic [7:0]        probability_exponent_value;
   logic [9:0]        probability_fraction_value;
-  logic              probability_zero;
   logic [7:0]        probability_exponent;
   logic [9:0]        probability_fraction;
   logic [31:0]       probability;
-  logic [31:0]       scaled_delta_late;
   logic [31:0]       ds;
   logic [7:0]        p_code_value;
   logic [7:0]        p_code;
   logic [7:0]        p_code_late;
 
-  logic signed [5:0] scale_used;
+  logic signed [5:0] row_scale;
   logic signed [9:0] ds_exponent;
   logic [7:0]        ds_code;
   logic [30:0]       amax;
@@ -63,82 +87,113 @@ module abe_psds_lane (
   logic signed [9:0] amax_log2;
   logic signed [5:0] amax_scale;
 
-  // Stage 1: windows to FP32
-  abe_window_to_fp32 u_score_convert (
-    .window (s_window),
-    .scale  (s_scale),
-    .result (score_value)
+  // Windows
+  abe_window_unpack u_s_unpack (
+    .window       (s_window),
+    .scale        (s_scale),
+    .sign         (s_sign),
+    .lsb_exponent (s_exponent),
+    .magnitude    (s_magnitude)
   );
 
-  abe_window_to_fp32 u_dp_convert (
-    .window (dp_window),
-    .scale  (dp_scale),
-    .result (dp_value)
+  abe_window_unpack u_dp_unpack (
+    .window       (dp_window),
+    .scale        (dp_scale),
+    .sign         (dp_sign_value),
+    .lsb_exponent (dp_exponent_value),
+    .magnitude    (dp_magnitude_value)
   );
 
   always_ff @(posedge clk) begin
-    score <= score_value;
-    dp <= dp_value;
+    dp_sign <= dp_sign_value;
+    dp_exponent <= dp_exponent_value;
+    dp_magnitude <= dp_magnitude_value;
   end
 
-  // Stages 2 and 3: S * c and dP - D
-  abe_fp32_mul u_score_mul (
+  // Each lane registers its own selects a cycle ahead, to keep their fanout small
+  always_ff @(posedge clk) begin
+    select_dp <= row_cycle[0];
+    select_difference <= row_cycle[1];
+    select_sum <= row_cycle[2] || row_cycle[3];
+  end
+
+  // Normalizer
+  always_comb begin
+    if (select_dp) begin
+      norm_sign = dp_sign;
+      norm_exponent = dp_exponent;
+      norm_magnitude = dp_magnitude;
+    end else if (select_sum) begin
+      norm_sign = sum_sign;
+      norm_exponent = sum_lsb_exponent;
+      norm_magnitude = sum_magnitude;
+    end else begin
+      norm_sign = s_sign;
+      norm_exponent = s_exponent;
+      norm_magnitude = s_magnitude;
+    end
+  end
+
+  abe_fp32_normalize u_normalize (
+    .sign         (norm_sign),
+    .lsb_exponent (norm_exponent),
+    .magnitude    (norm_magnitude),
+    .result       (norm_value)
+  );
+
+  always_ff @(posedge clk) begin
+    norm_result <= norm_value;
+  end
+
+  // Multiplier
+  abe_fp32_mul u_multiplier (
     .clk     (clk),
-    .a       (score),
-    .b       (sm_scale_log2),
-    .product (score_log2)
+    .a       (norm_result),
+    .b       (multiplier_constant),
+    .product (product)
   );
 
-  abe_fp32_add u_delta_add (
-    .clk (clk),
-    .a   (dp),
-    .b   (neg_d),
-    .sum (delta)
+  // Adder
+  assign adder_input = select_difference ? norm_result : product;
+
+  abe_fp32_add u_adder (
+    .clk              (clk),
+    .a                (adder_input),
+    .b                (adder_operand),
+    .sum_sign         (sum_sign),
+    .sum_lsb_exponent (sum_lsb_exponent),
+    .sum_magnitude    (sum_magnitude)
   );
 
-  // Stages 4 and 5: x = S * c - LSE and (dP - D) * a
-  abe_fp32_add u_log_probability_add (
-    .clk (clk),
-    .a   (score_log2),
-    .b   (neg_lse),
-    .sum (log_probability)
-  );
-
-  abe_fp32_mul u_delta_mul (
-    .clk     (clk),
-    .a       (delta),
-    .b       (sm_scale),
-    .product (scaled_delta)
-  );
-
-  // Stage 6: P
+  // P
   abe_exp2_approx u_exp2 (
-    .x          (log_probability),
+    .x          (norm_result),
     .p_zero     (probability_zero_value),
     .p_exponent (probability_exponent_value),
     .p_fraction (probability_fraction_value)
   );
 
+  // A zero P keeps its table fraction, because the multiplier and the quantizer look
+  // only at the exponent field
   always_ff @(posedge clk) begin
-    probability_zero <= probability_zero_value;
-    probability_exponent <= probability_exponent_value;
+    probability_exponent <= probability_zero_value ? 8'd0 : probability_exponent_value;
     probability_fraction <= probability_fraction_value;
-    scaled_delta_late <= scaled_delta;
   end
 
-  assign probability = probability_zero ? 32'd0 : {1'b0, probability_exponent, probability_fraction, 13'd0};
+  assign probability = {1'b0, probability_exponent, probability_fraction, 13'd0};
 
-  // Stages 7 and 8: dS = P * w, and P8 = P * 2^8 as E4M3
-  abe_fp32_mul u_ds_mul (
+  // dS and P8
+  // P goes in as a, so the split operand is w and both half products are only 11 by 12 bits
+  abe_fp32_mul u_ds_multiplier (
     .clk     (clk),
     .a       (probability),
-    .b       (scaled_delta_late),
+    .b       (product),
     .product (ds)
   );
 
   abe_e4m3_quant u_p_quant (
     .sign     (1'b0),
-    .zero     (probability_zero),
+    .zero     (probability_exponent == 8'd0),
     .exponent ($signed({2'd0, probability_exponent}) - 10'sd119),
     .fraction ({probability_fraction, 13'd0}),
     .code     (p_code_value)
@@ -149,19 +204,19 @@ module abe_psds_lane (
     p_code_late <= p_code;
   end
 
-  // Stage 9: dS scale, quantization and amax
-  // The first row of a block takes the scale that the previous block left in ds_scale_next
-  // directly, because it can reach this stage one cycle after that block's last row.
-  always_comb begin
-    if (quant_pass_first)
-      scale_used = ds_init;
-    else if (quant_block_first)
-      scale_used = ds_scale_next;
+  // dS scale
+  // The first row of a block takes the scale that the previous block left in ds_scale_next.
+  // It is chosen a cycle ahead, which is safe because rows come at least five cycles apart.
+  always_ff @(posedge clk) begin
+    if (scale_pass_first)
+      row_scale <= ds_init;
+    else if (scale_block_first)
+      row_scale <= ds_scale_next;
     else
-      scale_used = ds_scale;
+      row_scale <= ds_scale;
   end
 
-  assign ds_exponent = $signed({2'd0, ds[30:23]}) - 10'sd127 - {{4{scale_used[5]}}, scale_used};
+  assign ds_exponent = $signed({2'd0, ds[30:23]}) - 10'sd127 - {{4{row_scale[5]}}, row_scale};
 
   abe_e4m3_quant u_ds_quant (
     .sign     (ds[31]),
@@ -171,9 +226,8 @@ module abe_psds_lane (
     .code     (ds_code)
   );
 
+  // Running amax and the next block's scale, floor(log2(amax)) - 7 within the scale range
   assign amax_candidate = (quant_key && (ds[30:0] > amax)) ? ds[30:0] : amax;
-
-  // floor(log2(amax)) - 7, clamped to the scale range
   assign amax_log2 = $signed({2'd0, amax_candidate[30:23]}) - 10'sd134;
   assign amax_scale = (amax_log2 < -10'sd32) ? -6'sd32 : (amax_log2 > 10'sd31) ? 6'sd31 : amax_log2[5:0];
 
@@ -190,12 +244,12 @@ module abe_psds_lane (
       if (quant_block_last && (amax_candidate != 31'd0))
         ds_scale_next <= amax_scale;
       else if (quant_block_last)
-        ds_scale_next <= scale_used;
-      if (quant_block_first)
-        ds_scale <= scale_used;
+        ds_scale_next <= row_scale;
+      ds_scale <= row_scale;
     end
   end
 
+  // Answer codes
   always_ff @(posedge clk) begin
     if (rst) begin
       out_p <= 8'd0;

@@ -1,0 +1,94 @@
+# Libraries, stage files and checks shared by the stages of both levels
+
+set platform_dir $::env(PLATFORM_DIR)
+set library_dir $platform_dir/lib/NLDM
+set thresholds {LVT RVT SLVT}
+
+proc read_technology {} {
+    read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach suffix {R L SL} {
+        read_lef $::platform_dir/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+    }
+}
+
+# One corner of the standard cells, SS or FF, in every threshold
+proc read_corner {corner} {
+    foreach threshold $::thresholds {
+        read_liberty $::library_dir/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
+        read_liberty $::library_dir/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
+        read_liberty $::library_dir/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
+        read_liberty $::library_dir/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
+        read_liberty $::library_dir/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
+    }
+}
+
+# Database units to microns, as the placement commands take them
+proc microns {value} {
+    format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc stage_file {level stage {suffix odb}} {
+    return build/phys/$level/$stage.$suffix
+}
+
+# Database and DEF of a finished stage
+# OpenROAD reads only the DEF, so every stage leaves both for pictures and
+# for the sign-off command's early run.
+proc save_stage {level stage} {
+    file mkdir build/phys/$level
+    write_db [stage_file $level $stage]
+    write_def [stage_file $level $stage def]
+}
+
+# Constraints, with a stop on any name that matches nothing
+# The timer only warns when a pattern matches no object, and the command
+# that held it then does nothing, so we keep the messages of the read and
+# turn each warning into an error.
+proc read_constraints {sdc log} {
+    log_begin $log
+    read_sdc $sdc
+    log_end
+    set file [open $log]
+    set warnings [lsearch -all -inline [split [read $file] \n] {*WARNING STA-*}]
+    close $file
+    if {[llength $warnings]} {
+        error "constraints $sdc:\n[join $warnings \n]"
+    }
+}
+
+# Timing checks of the constraints
+# check_setup lists nothing when every endpoint and port is constrained, so
+# any line it writes is a fault.
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    set file [open $report]
+    set lines [lsearch -all -inline -not [split [read $file] \n] {}]
+    close $file
+    set lines [lsearch -all -inline -not $lines {*generated-by*}]
+    if {[llength $lines]} {
+        error "check_setup found gaps in the constraints (see $report):\n[join [lrange $lines 0 20] \n]"
+    }
+}
+
+# Every supply pin of every instance on a supply net, and both grids whole
+# Before placement the grid is checked on its own, without the cells.
+proc check_supplies {level stage {placed 1}} {
+    set unconnected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} continue
+            if {[$iterm getNet] eq "NULL"} {
+                lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $unconnected]} {
+        error "[llength $unconnected] supply pins on no net, such as [lrange $unconnected 0 9]"
+    }
+    set options {}
+    if {!$placed} { lappend options -floorplanning }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$options -error_file build/phys/$level/$stage.$net.grid.rpt
+    }
+}

@@ -1,0 +1,54 @@
+# Layout rules of both levels, run by laypnr from the stages in flow/
+# Include it after tools.mk, or call it alone: make -f tools/layout.mk tile-place
+
+ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
+include tools/tools.mk
+endif
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_THREADS ?= 8
+LAYOUT_CPUS ?= 0-7
+TILE_NETLIST ?= $(SYNTH_DIR)/abe_tile/abe_tile.v
+ENGINE_NETLIST ?= $(SYNTH_DIR)/abe_engine/abe_engine.v
+
+# The stages write to build/phys/LEVEL/, as flow/common.tcl names them.
+TILE_DIR = build/phys/tile
+ENGINE_DIR = build/phys/engine
+
+# $(call layout,SCRIPT,LOG): laypnr on its own cores, stopping at the first error
+layout = PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(LAYOUT_CPUS) \
+	$(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
+
+TILE_FLOW = flow/common.tcl flow/tile/settings.tcl
+
+$(TILE_DIR)/floorplan.odb: flow/tile/floorplan.tcl flow/tile/pin_order.txt $(TILE_FLOW) $(TILE_NETLIST)
+	mkdir -p $(@D)
+	TILE_NETLIST=$(TILE_NETLIST) $(call layout,$<,$(@D)/floorplan.log)
+
+$(TILE_DIR)/pdn.odb: flow/tile/pdn.tcl $(TILE_DIR)/floorplan.odb $(TILE_FLOW)
+	$(call layout,$<,$(@D)/pdn.log)
+
+$(TILE_DIR)/scan_swap.odb: flow/tile/scan_swap.tcl $(TILE_DIR)/pdn.odb $(TILE_FLOW)
+	$(call layout,$<,$(@D)/scan_swap.log)
+
+$(TILE_DIR)/place.odb: flow/tile/place.tcl flow/tile/stitch.tcl constraints/abe_tile.func.sdc \
+		$(TILE_DIR)/scan_swap.odb $(TILE_FLOW)
+	$(call layout,$<,$(@D)/place.log)
+
+# Views of the placed tile, one corner a session
+$(TILE_DIR)/abe_tile.ss.lib $(TILE_DIR)/abe_tile.lef &: flow/tile/abstract.tcl $(TILE_DIR)/place.odb
+	ABSTRACT_CORNER=SS $(call layout,$<,$(@D)/abstract.ss.log)
+
+$(TILE_DIR)/abe_tile.ff.lib: flow/tile/abstract.tcl $(TILE_DIR)/place.odb
+	ABSTRACT_CORNER=FF $(call layout,$<,$(@D)/abstract.ff.log)
+
+.PHONY: tile-floorplan tile-place tile-abstract
+tile-floorplan: $(TILE_DIR)/pdn.odb
+tile-place: $(TILE_DIR)/place.odb
+tile-abstract: $(TILE_DIR)/abe_tile.ss.lib $(TILE_DIR)/abe_tile.ff.lib $(TILE_DIR)/abe_tile.lef
+
+# CI takes the tile through placement, whose stages stop on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal placement or a
+# supply pin off the grid.
+.PHONY: place-tile-ci
+place-tile-ci: $(TILE_DIR)/place.odb

@@ -63,7 +63,7 @@ module abe_tile
 
   logic [1:0]                                   slice_beat;
   logic [1:0]                                   slice_index;
-  logic                                         near;
+  logic                                         direct;
   logic                                         last;
   logic                                         drain_late;
   logic [ID_WIDTH-1:0]                          kv_beat;
@@ -73,6 +73,7 @@ module abe_tile
   logic                                         kv_hit;
   logic                                         header_hit;
   logic                                         drain_hit;
+  logic [SLICE_WIDTH-1:0]                       slice_next;
   logic [SLICE_WIDTH-1:0]                       slice;
   logic [KV_TILE_WIDTH-1:0]                     kv_data;
 
@@ -91,15 +92,14 @@ module abe_tile
   logic                                         product_answer_p;
   logic                                         product_answer_ds;
   logic [SLOT_WIDTH-1:0]                        product_slot;
-  logic                                         product_acc_bank;
+  logic [LANES-1:0]                             product_kind;
+  logic [LANES-1:0]                             product_acc_bank;
   logic                                         product_group_last;
   logic [LANES-1:0]                             product_sign;
-  logic [LANES-1:0][7:0]                        product_significand;
-  logic [LANES-1:0][4:0]                        product_exponent;
-  logic [LANES-1:0][5:0]                        product_top;
+  logic [LANES-1:0][6:0]                        product_fraction;
+  logic [LANES-1:0][5:0]                        product_quantum;
   logic [LANES-1:0]                             product_nonzero;
-  logic [KEYS_PER_PASS-1:0][5:0]                product_top_max;
-  logic [KEYS_PER_PASS-1:0]                     product_any_nonzero;
+  logic [KEYS_PER_PASS-1:0][5:0]                product_quantum_max;
   logic                                         group_last_pending;
 
   logic [KEYS_PER_PASS-1:0][EXP_WIDTH-1:0]      sum_q;
@@ -113,6 +113,7 @@ module abe_tile
   logic                                         promote_busy;
   logic                                         promote_read_valid;
   logic [LANE_WIDTH-1:0]                        promote_read_lane;
+  logic [DRAIN_TAG_WIDTH-1:0]                   promote_read_dim;
   logic                                         promote_read_kind;
   logic                                         promote_read_bank;
   logic                                         promote_result_valid;
@@ -120,10 +121,12 @@ module abe_tile
   logic                                         promote_result_kind;
   logic [FP32_WIDTH-1:0]                        promote_result_value;
   logic [LANES-1:0]                             window_zero;
-  logic [LANES-1:0][EXP_WIDTH-1:0]              window_q;
+  logic [LANES-1:0][6:0]                        window_quantum;
   logic [LANES-1:0]                             window_sign;
   logic [LANES-1:0][19:0]                       window_magnitude;
   logic [LANES-1:0][1:0][FP32_WIDTH-1:0]        fp32;
+  logic [DRAIN_TAG_WIDTH-1:0]                   dim;
+  logic [KEYS_PER_PASS-1:0][1:0][FP32_WIDTH-1:0] dim_fp32;
 
   logic                                         drain_waiting;
   logic [DRAIN_TAG_WIDTH-1:0]                   drain_waiting_index;
@@ -140,7 +143,20 @@ module abe_tile
   logic                                         up_clk;
 
   // Down register
+  // The tile's own slice is picked from the incoming beat and registered
+  // beside it, so the lanes see it without a mux. The pick is set by the
+  // tile id, which never changes.
+  always_comb begin
+    slice_next = '0;
+    for (int index = 0; index < SLICES_PER_BEAT; index++) begin
+      if (slice_index == 2'(index)) begin
+        slice_next = dn_in_data[index*SLICE_WIDTH +: SLICE_WIDTH];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    slice <= slice_next;
     dn_type <= dn_in_type;
     dn_tag <= dn_in_tag;
     dn_data <= dn_in_data;
@@ -173,18 +189,18 @@ module abe_tile
   // of the row words arriving at the top.
   assign slice_beat = ~tile_id[3:2];
   assign slice_index = ~tile_id[1:0];
-  assign near = slice_beat == 2'd0;
   assign last = tile_id == ID_WIDTH'(NUM_TILES - 1);
   assign drain_late = (tile_id == 4'd4) || (tile_id == 4'd9) || (tile_id == 4'd14);
   assign kv_beat = tile_id / ID_WIDTH'(KV_TILES_PER_BEAT);
   assign kv_offset = tile_id % ID_WIDTH'(KV_TILES_PER_BEAT);
+
+  assign direct = slice_beat == 2'd0;
 
   // Beat decode
   assign row_hit = (dn_type == DN_ROW) && (dn_tag[ROW_TAG_BEAT +: 2] == slice_beat);
   assign kv_hit = (dn_type == DN_KV) && (dn_tag[0 +: ID_WIDTH] == kv_beat);
   assign header_hit = dn_type == DN_HEADER;
   assign drain_hit = dn_type == DN_DRAIN;
-  assign slice = dn_data[slice_index*SLICE_WIDTH +: SLICE_WIDTH];
 
   // K and V
   always_comb begin
@@ -228,7 +244,7 @@ module abe_tile
   abe_tile_lanes u_lanes (
     .clk                 (clk),
     .rst                 (rst),
-    .near                (near),
+    .direct              (direct),
     .slice_beat          (slice_beat),
     .capture_valid       (row_hit),
     .capture_slot        (dn_tag[0 +: SLOT_WIDTH]),
@@ -251,15 +267,14 @@ module abe_tile
     .product_answer_p    (product_answer_p),
     .product_answer_ds   (product_answer_ds),
     .product_slot        (product_slot),
+    .product_kind        (product_kind),
     .product_acc_bank    (product_acc_bank),
     .product_group_last  (product_group_last),
     .product_sign        (product_sign),
-    .product_significand (product_significand),
-    .product_exponent    (product_exponent),
-    .product_top         (product_top),
+    .product_fraction    (product_fraction),
+    .product_quantum     (product_quantum),
     .product_nonzero     (product_nonzero),
-    .product_top_max     (product_top_max),
-    .product_any_nonzero (product_any_nonzero),
+    .product_quantum_max (product_quantum_max),
     .group_last_pending  (group_last_pending)
   );
 
@@ -267,10 +282,10 @@ module abe_tile
   for (genvar k = 0; k < KEYS_PER_PASS; k++) begin : g_own
     abe_tile_window_sum u_sum (
       .sign        (product_sign[k*TILE_DIMS +: TILE_DIMS]),
-      .significand (product_significand[k*TILE_DIMS +: TILE_DIMS]),
-      .exponent    (product_exponent[k*TILE_DIMS +: TILE_DIMS]),
-      .top         (product_top_max[k]),
-      .nonzero     (product_any_nonzero[k]),
+      .nonzero     (product_nonzero[k*TILE_DIMS +: TILE_DIMS]),
+      .fraction    (product_fraction[k*TILE_DIMS +: TILE_DIMS]),
+      .distance    (product_quantum[k*TILE_DIMS +: TILE_DIMS]),
+      .quantum_max (product_quantum_max[k]),
       .q           (sum_q[k]),
       .v           (sum_v[k])
     );
@@ -299,18 +314,17 @@ module abe_tile
       .rst                 (rst),
       .test_enable         (scan_en_in),
       .update_valid        (product_answer_p || product_answer_ds),
-      .update_kind         (product_answer_ds),
-      .update_bank         (product_acc_bank),
+      .update_kind         (product_kind[lane]),
+      .update_bank         (product_acc_bank[lane]),
       .product_sign        (product_sign[lane]),
-      .product_significand (product_significand[lane]),
-      .product_exponent    (product_exponent[lane]),
-      .product_top         (product_top[lane]),
+      .product_fraction    (product_fraction[lane]),
+      .product_quantum     (product_quantum[lane]),
       .product_nonzero     (product_nonzero[lane]),
       .read_kind           (promote_read_kind),
       .read_bank           (promote_read_bank),
       .clear_valid         (promote_read_valid && (promote_read_lane == LANE_WIDTH'(lane))),
       .read_zero           (window_zero[lane]),
-      .read_q              (window_q[lane]),
+      .read_quantum        (window_quantum[lane]),
       .read_sign           (window_sign[lane]),
       .read_magnitude      (window_magnitude[lane]),
       .result_valid        (promote_result_valid && (promote_result_lane == LANE_WIDTH'(lane))),
@@ -332,17 +346,18 @@ module abe_tile
     .header_sdo       (dn_data[HEADER_SDO +: SCALE_WIDTH]),
     .header_sds       (header_scales(dn_data)),
     .request_valid    (product_answer_ds && product_group_last),
-    .request_bank     (product_acc_bank),
+    .request_bank     (product_acc_bank[0]),
     .busy             (promote_busy),
     .read_valid       (promote_read_valid),
     .read_lane        (promote_read_lane),
+    .read_dim         (promote_read_dim),
     .read_kind        (promote_read_kind),
     .read_bank        (promote_read_bank),
     .window_zero      (window_zero),
-    .window_q         (window_q),
+    .window_quantum   (window_quantum),
     .window_sign      (window_sign),
     .window_magnitude (window_magnitude),
-    .fp32             (fp32),
+    .fp32             (dim_fp32),
     .result_valid     (promote_result_valid),
     .result_lane      (promote_result_lane),
     .result_kind      (promote_result_kind),
@@ -374,10 +389,25 @@ module abe_tile
   assign drain_now = drain_late ? drain_waiting : drain_hit;
   assign drain_index = drain_late ? drain_waiting_index : dn_tag[0 +: DRAIN_TAG_WIDTH];
 
+  // One read of the accumulators serves both the drain and the promotion,
+  // which never overlap.
+  assign dim = promote_busy ? promote_read_dim : drain_index;
+
+  always_comb begin
+    for (int k = 0; k < KEYS_PER_PASS; k++) begin
+      dim_fp32[k] = '0;
+      for (int d = 0; d < TILE_DIMS; d++) begin
+        if (dim == DRAIN_TAG_WIDTH'(d)) begin
+          dim_fp32[k] = fp32[k*TILE_DIMS + d];
+        end
+      end
+    end
+  end
+
   always_comb begin
     drain_word = '0;
     for (int k = 0; k < KEYS_PER_PASS; k++) begin
-      drain_word[k*DRAIN_WIDTH +: DRAIN_WIDTH] = {fp32[k*TILE_DIMS + int'(drain_index)][1], fp32[k*TILE_DIMS + int'(drain_index)][0]};
+      drain_word[k*DRAIN_WIDTH +: DRAIN_WIDTH] = dim_fp32[k];
     end
   end
 

@@ -11,9 +11,8 @@ module abe_tile_accumulator
   input  logic                                  update_kind,
   input  logic                                  update_bank,
   input  logic                                  product_sign,
-  input  logic [7:0]                            product_significand,
-  input  logic [4:0]                            product_exponent,
-  input  logic [5:0]                            product_top,
+  input  logic [6:0]                            product_fraction,
+  input  logic [5:0]                            product_quantum,
   input  logic                                  product_nonzero,
 
   // Promotion
@@ -21,7 +20,7 @@ module abe_tile_accumulator
   input  logic                                  read_bank,
   input  logic                                  clear_valid,
   output logic                                  read_zero,
-  output logic signed [EXP_WIDTH-1:0]           read_q,
+  output logic [6:0]                            read_quantum,
   output logic                                  read_sign,
   output logic [19:0]                           read_magnitude,
   input  logic                                  result_valid,
@@ -31,14 +30,14 @@ module abe_tile_accumulator
 );
 
   // Banks are indexed by {kind, bank}, kind 0 for dV and 1 for dK
-  logic signed [EXP_WIDTH-1:0] bank_q [4];
+  logic [6:0]                  bank_quantum [4];
   logic                        bank_sign [4];
   logic [19:0]                 bank_magnitude [4];
   logic [3:0]                  bank_zero;
   logic [3:0]                  bank_clk;
   logic [1:0]                  update_index;
   logic [1:0]                  read_index;
-  logic signed [EXP_WIDTH-1:0] sum_q;
+  logic [6:0]                  sum_quantum;
   logic                        sum_sign;
   logic [19:0]                 sum_magnitude;
   logic [1:0]                  fp32_clk;
@@ -49,15 +48,14 @@ module abe_tile_accumulator
   // Bank update
   abe_tile_bank_update u_update (
     .product_sign        (product_sign),
-    .product_significand (product_significand),
-    .product_exponent    (product_exponent),
-    .product_top         (product_top),
+    .product_fraction    (product_fraction),
+    .product_quantum     (product_quantum),
     .product_nonzero     (product_nonzero),
     .bank_zero           (bank_zero[update_index]),
-    .bank_q              (bank_q[update_index]),
+    .bank_quantum        (bank_quantum[update_index]),
     .bank_sign           (bank_sign[update_index]),
     .bank_magnitude      (bank_magnitude[update_index]),
-    .sum_q               (sum_q),
+    .sum_quantum         (sum_quantum),
     .sum_sign            (sum_sign),
     .sum_magnitude       (sum_magnitude)
   );
@@ -70,17 +68,17 @@ module abe_tile_accumulator
       .gated_clk   (bank_clk[index])
     );
 
-    logic signed [EXP_WIDTH-1:0] q_stored;
+    logic [6:0]                  quantum_stored;
     logic                        sign_stored;
     logic [19:0]                 magnitude_stored;
 
     always_ff @(posedge bank_clk[index]) begin
-      q_stored <= sum_q;
+      quantum_stored <= sum_quantum;
       sign_stored <= sum_sign;
       magnitude_stored <= sum_magnitude;
     end
 
-    assign bank_q[index] = q_stored;
+    assign bank_quantum[index] = quantum_stored;
     assign bank_sign[index] = sign_stored;
     assign bank_magnitude[index] = magnitude_stored;
   end
@@ -102,7 +100,7 @@ module abe_tile_accumulator
 
   // Promotion read
   assign read_zero = bank_zero[read_index];
-  assign read_q = bank_q[read_index];
+  assign read_quantum = bank_quantum[read_index];
   assign read_sign = bank_sign[read_index];
   assign read_magnitude = bank_magnitude[read_index];
 

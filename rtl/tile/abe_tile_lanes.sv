@@ -4,14 +4,14 @@
 // products (Q x K) and dP products (dO x V) for the pass's keys, then, once the
 // top has answered, P x dO for the dV banks and dS x Q for the dK banks. We
 // time all of it from the row beat and the answer themselves, so there is no
-// frame counter. Products are registered together with the largest top of
-// each key, which the window sums need.
+// frame counter. Products are registered together with the largest quantum
+// of each key, which the window sums need.
 module abe_tile_lanes
   import abe_pkg::*;
 (
   input  logic                                                  clk,
   input  logic                                                  rst,
-  input  logic                                                  near,
+  input  logic                                                  direct,
   input  logic [1:0]                                            slice_beat,
 
   // Row beat carrying this tile's slice, in the down register
@@ -44,15 +44,14 @@ module abe_tile_lanes
   output logic                                                  product_answer_p,
   output logic                                                  product_answer_ds,
   output logic [SLOT_WIDTH-1:0]                                 product_slot,
-  output logic                                                  product_acc_bank,
+  output logic [LANES-1:0]                                      product_kind,
+  output logic [LANES-1:0]                                      product_acc_bank,
   output logic                                                  product_group_last,
   output logic [LANES-1:0]                                      product_sign,
-  output logic [LANES-1:0][7:0]                                 product_significand,
-  output logic [LANES-1:0][4:0]                                 product_exponent,
-  output logic [LANES-1:0][5:0]                                 product_top,
+  output logic [LANES-1:0][6:0]                                 product_fraction,
+  output logic [LANES-1:0][5:0]                                 product_quantum,
   output logic [LANES-1:0]                                      product_nonzero,
-  output logic [KEYS_PER_PASS-1:0][5:0]                         product_top_max,
-  output logic [KEYS_PER_PASS-1:0]                              product_any_nonzero,
+  output logic [KEYS_PER_PASS-1:0][5:0]                         product_quantum_max,
 
   output logic                                                  group_last_pending
 );
@@ -61,11 +60,11 @@ module abe_tile_lanes
 
   logic                             score_wait;
   logic [1:0]                       score_count;
+  logic                             score_fire;
   logic [SLOT_WIDTH-1:0]            score_slot;
   logic                             score_kv_bank;
-  logic                             score_fire;
-  logic                             score_late;
   logic                             score_direct;
+  logic                             score_late;
   logic                             dp_run;
   logic [1:0]                       answer_wait;
   logic                             answer_p_run;
@@ -78,6 +77,7 @@ module abe_tile_lanes
 
   logic                             lane_score;
   logic                             lane_busy;
+  logic                             from_operand;
   logic                             kv_bank;
   logic                             operand_load;
   logic [HALF-1:0]                  operand_next;
@@ -86,20 +86,21 @@ module abe_tile_lanes
 
   logic [LANES-1:0][CODE_WIDTH-1:0] lane_b;
   logic [LANES-1:0]                 lane_sign;
-  logic [LANES-1:0][7:0]            lane_significand;
-  logic [LANES-1:0][4:0]            lane_exponent;
-  logic [LANES-1:0][5:0]            lane_top;
+  logic [LANES-1:0][6:0]            lane_fraction;
+  logic [LANES-1:0][5:0]            lane_quantum;
+  logic [LANES-1:0][5:0]            lane_field;
   logic [LANES-1:0]                 lane_nonzero;
-  logic [KEYS_PER_PASS-1:0][5:0]    top_max;
-  logic [KEYS_PER_PASS-1:0]         any_nonzero;
+  logic [KEYS_PER_PASS-1:0][5:0]    quantum_max;
 
   // Score timing
-  // A tile whose slice rides beat 0 multiplies it straight from the down
-  // register, which is what lets tile 15 reach its up register 3 cycles after
-  // the slice. The other tiles wait for the frame's fifth cycle, then read the
-  // slice back, so that every tile runs its lanes in the same order: score,
-  // dP, P x dO, dS x Q and one idle cycle.
-  assign score_direct = near && capture_valid;
+  // Tiles 12 to 15 multiply their slice straight from the down register,
+  // which is what lets tile 15 reach its up register 3 cycles after the
+  // slice. The other tiles read the slice back in the fifth cycle of the
+  // frame, so that every tile runs its lanes in the same order: score, dP,
+  // P x dO, dS x Q and one idle cycle. Both reads of K and V come at most 5
+  // cycles after the slice, so a row never meets the K/V beats that refill
+  // its bank for a later pass.
+  assign score_direct = direct && capture_valid;
   assign score_fire = score_wait && (score_count == 2'd0);
   assign lane_score = score_direct || score_late;
 
@@ -109,7 +110,7 @@ module abe_tile_lanes
       score_late <= 1'b0;
       dp_run <= 1'b0;
     end else begin
-      if (capture_valid && !near) begin
+      if (capture_valid && !direct) begin
         score_wait <= 1'b1;
       end else if (score_fire) begin
         score_wait <= 1'b0;
@@ -130,10 +131,9 @@ module abe_tile_lanes
   end
 
   // Answer timing
-  // The answer is held for the P x dO products two cycles later and the
-  // dS x Q products three cycles later. The last read of the slice is then
-  // 3 cycles after the answer, when the next row into the same slot can
-  // already be written.
+  // The answer is held for the P x dO products three cycles later and the
+  // dS x Q products four cycles later. The slice is last read 3 cycles after
+  // the answer, when the next row into the same slot can already be written.
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_wait <= 2'b00;
@@ -184,22 +184,26 @@ module abe_tile_lanes
   end
 
   // Multipliers
-  assign operand_a = score_direct ? capture_slice[0 +: HALF] : operand;
-  assign kv_bank = score_direct ? capture_kv_bank : score_kv_bank;
+  // Operand selects come from registers only. In a cycle with no registered
+  // operation the lanes take the slice in the down register, which is the
+  // direct score case and harmless otherwise.
+  assign from_operand = score_late || dp_run || answer_p_run || answer_ds_run;
+  assign operand_a = from_operand ? operand : capture_slice[0 +: HALF];
+  assign kv_bank = (score_late || dp_run) ? score_kv_bank : capture_kv_bank;
 
   for (genvar k = 0; k < KEYS_PER_PASS; k++) begin : g_key
     for (genvar d = 0; d < TILE_DIMS; d++) begin : g_dim
       localparam int LANE = k * TILE_DIMS + d;
 
       always_comb begin
-        if (lane_score) begin
-          lane_b[LANE] = key[kv_bank][k][d];
-        end else if (dp_run) begin
+        if (dp_run) begin
           lane_b[LANE] = value[kv_bank][k][d];
         end else if (answer_p_run) begin
           lane_b[LANE] = answer_p_held[k*CODE_WIDTH +: CODE_WIDTH];
-        end else begin
+        end else if (answer_ds_run) begin
           lane_b[LANE] = answer_ds_held[k*CODE_WIDTH +: CODE_WIDTH];
+        end else begin
+          lane_b[LANE] = key[kv_bank][k][d];
         end
       end
 
@@ -207,21 +211,20 @@ module abe_tile_lanes
         .a           (operand_a[d*CODE_WIDTH +: CODE_WIDTH]),
         .b           (lane_b[LANE]),
         .sign        (lane_sign[LANE]),
-        .significand (lane_significand[LANE]),
-        .exponent    (lane_exponent[LANE]),
-        .top         (lane_top[LANE]),
+        .fraction    (lane_fraction[LANE]),
+        .quantum     (lane_quantum[LANE]),
         .nonzero     (lane_nonzero[LANE])
       );
     end
 
-    // Largest top of the key's eight products
-    // Zero products take part as 0, below every real top (2 or more).
+    // Largest quantum of the key's eight products
+    // Zero products take part as 0, below every real quantum (27 or more).
     logic [TILE_DIMS-1:0][5:0] masked;
     logic [3:0][5:0]           pair_max;
     logic [1:0][5:0]           quad_max;
 
     for (genvar d = 0; d < TILE_DIMS; d++) begin : g_mask
-      assign masked[d] = lane_nonzero[k*TILE_DIMS+d] ? lane_top[k*TILE_DIMS+d] : 6'd0;
+      assign masked[d] = lane_nonzero[k*TILE_DIMS+d] ? lane_quantum[k*TILE_DIMS+d] : 6'd0;
     end
 
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
@@ -232,8 +235,13 @@ module abe_tile_lanes
       assign quad_max[quad] = (pair_max[2*quad] > pair_max[2*quad+1]) ? pair_max[2*quad] : pair_max[2*quad+1];
     end
 
-    assign top_max[k] = (quad_max[0] > quad_max[1]) ? quad_max[0] : quad_max[1];
-    assign any_nonzero[k] = lane_nonzero[k*TILE_DIMS +: TILE_DIMS] != '0;
+    assign quantum_max[k] = (quad_max[0] > quad_max[1]) ? quad_max[0] : quad_max[1];
+
+    // Score and dP products keep their distance below the largest quantum in
+    // place of their quantum, which saves the window sum a subtraction.
+    for (genvar d = 0; d < TILE_DIMS; d++) begin : g_distance
+      assign lane_field[k*TILE_DIMS+d] = (lane_score || dp_run) ? quantum_max[k] - lane_quantum[k*TILE_DIMS+d] : lane_quantum[k*TILE_DIMS+d];
+    end
   end
 
   // Product registers
@@ -256,21 +264,20 @@ module abe_tile_lanes
   always_ff @(posedge clk) begin
     if (lane_busy) begin
       product_sign <= lane_sign;
-      product_significand <= lane_significand;
-      product_exponent <= lane_exponent;
-      product_top <= lane_top;
+      product_fraction <= lane_fraction;
+      product_quantum <= lane_field;
       product_nonzero <= lane_nonzero;
-      product_top_max <= top_max;
-      product_any_nonzero <= any_nonzero;
+      product_quantum_max <= quantum_max;
       product_slot <= score_slot;
-      product_acc_bank <= answer_acc_bank;
+      product_kind <= {LANES{answer_ds_run}};
+      product_acc_bank <= {LANES{answer_acc_bank}};
       product_group_last <= answer_group_last;
     end
   end
 
   assign group_last_pending = answer_group_last && (answer_p_run || answer_ds_run || product_answer_p || product_answer_ds);
 
-  // Lane schedule checks
+  // Schedule checks
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert ($onehot0({lane_score, dp_run, answer_p_run, answer_ds_run}))

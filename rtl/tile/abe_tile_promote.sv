@@ -1,11 +1,11 @@
 // Promotion of a window bank into the FP32 accumulators.
 //
 // When the last row of a group has gone into its bank, we walk the tile's
-// accumulators one per cycle. Each bank value is scaled by the group's block
-// header into an exact FP32 value, which replaces the accumulator in the first
-// group of a pass and is added to it otherwise. The bank is then empty again.
-// Each bank has its own header registers, so a header for the other bank may
-// arrive at any time.
+// accumulators one per cycle, in the order the drain reads them. Each bank
+// value is scaled by the group's block header into an exact FP32 value, which
+// replaces the accumulator in the first group of a pass and is added to it
+// otherwise. The bank is then empty again. Each bank has its own header
+// registers, so a header for the other bank may arrive at any time.
 module abe_tile_promote
   import abe_pkg::*;
 (
@@ -29,13 +29,16 @@ module abe_tile_promote
   // Bank read, shared by the accumulators
   output logic                                          read_valid,
   output logic [LANE_WIDTH-1:0]                         read_lane,
+  output logic [DRAIN_TAG_WIDTH-1:0]                    read_dim,
   output logic                                          read_kind,
   output logic                                          read_bank,
   input  logic [LANES-1:0]                              window_zero,
-  input  logic [LANES-1:0][EXP_WIDTH-1:0]               window_q,
+  input  logic [LANES-1:0][6:0]                         window_quantum,
   input  logic [LANES-1:0]                              window_sign,
   input  logic [LANES-1:0][19:0]                        window_magnitude,
-  input  logic [LANES-1:0][1:0][FP32_WIDTH-1:0]         fp32,
+
+  // Accumulators of dimension read_dim, as the drain sees them
+  input  logic [KEYS_PER_PASS-1:0][1:0][FP32_WIDTH-1:0] fp32,
 
   // Accumulator write
   output logic                                          result_valid,
@@ -45,6 +48,7 @@ module abe_tile_promote
 );
 
   localparam int HEADER_WIDTH = 1 + 2 * SCALE_WIDTH + KEYS_PER_PASS * SCALE_WIDTH;
+  localparam int KEY_WIDTH = (KEYS_PER_PASS > 1) ? $clog2(KEYS_PER_PASS) : 1;
 
   logic [1:0]                                   header_clk;
   logic [1:0][HEADER_WIDTH-1:0]                 header;
@@ -56,8 +60,10 @@ module abe_tile_promote
   logic signed [SCALE_WIDTH-1:0]                scale_dk;
 
   logic                                         running;
+  logic [KEY_WIDTH-1:0]                         read_key;
+  logic                                         last_step;
   logic                                         zero;
-  logic signed [EXP_WIDTH-1:0]                  q;
+  logic [6:0]                                   quantum;
   logic                                         sign;
   logic [19:0]                                  magnitude;
   logic signed [SCALE_WIDTH:0]                  scale;
@@ -75,6 +81,7 @@ module abe_tile_promote
   logic                                         sum_valid;
   logic [LANE_WIDTH-1:0]                        sum_lane;
   logic                                         sum_kind;
+  logic [FP32_WIDTH-1:0]                        sum_value;
 
   // Header registers, one set per bank
   for (genvar bank = 0; bank < 2; bank++) begin : g_header
@@ -108,13 +115,16 @@ module abe_tile_promote
     end
   end
 
-  // Walk over the accumulators, dV of every lane first, then dK
+  // Walk: dimension, then key, then dV before dK
+  assign last_step = read_kind && (read_key == KEY_WIDTH'(KEYS_PER_PASS - 1))
+                     && (read_dim == DRAIN_TAG_WIDTH'(TILE_DIMS - 1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
     end else if (request_valid) begin
       running <= 1'b1;
-    end else if (running && read_kind && (read_lane == LANE_WIDTH'(LANES - 1))) begin
+    end else if (last_step) begin
       running <= 1'b0;
     end
   end
@@ -122,32 +132,41 @@ module abe_tile_promote
   always_ff @(posedge clk) begin
     if (request_valid) begin
       read_bank <= request_bank;
-      read_lane <= '0;
+      read_dim <= '0;
+      read_key <= '0;
       read_kind <= 1'b0;
     end else if (running) begin
-      if (read_lane == LANE_WIDTH'(LANES - 1)) begin
-        read_lane <= '0;
-        read_kind <= 1'b1;
-      end else begin
-        read_lane <= read_lane + 1'b1;
+      read_kind <= !read_kind;
+      if (read_kind) begin
+        if (read_key == KEY_WIDTH'(KEYS_PER_PASS - 1)) begin
+          read_key <= '0;
+          read_dim <= read_dim + 1'b1;
+        end else begin
+          read_key <= read_key + 1'b1;
+        end
       end
     end
   end
 
   assign read_valid = running;
+  assign read_lane = LANE_WIDTH'(int'(read_key) * TILE_DIMS + int'(read_dim));
 
   // Bank value to FP32
-  // The value is magnitude * 2^(q + scale), with scale sdO - 8 for dV and
-  // sdS + sQ for dK. A 20-bit magnitude fits the significand, so the
+  // The value is magnitude * 2^(quantum - 64 + scale), with scale sdO - 8 for
+  // dV and sdS + sQ for dK. A 20-bit magnitude fits the significand, so the
   // conversion is exact.
-  assign zero = window_zero[read_lane];
-  assign q = window_q[read_lane];
-  assign sign = window_sign[read_lane];
-  assign magnitude = window_magnitude[read_lane];
   always_comb begin
+    zero = 1'b1;
+    quantum = '0;
+    sign = 1'b0;
+    magnitude = '0;
     scale_dk = '0;
     for (int k = 0; k < KEYS_PER_PASS; k++) begin
-      if (int'(read_lane) / TILE_DIMS == k) begin
+      if (read_key == KEY_WIDTH'(k)) begin
+        zero = window_zero[k*TILE_DIMS + int'(read_dim)];
+        quantum = window_quantum[k*TILE_DIMS + int'(read_dim)];
+        sign = window_sign[k*TILE_DIMS + int'(read_dim)];
+        magnitude = window_magnitude[k*TILE_DIMS + int'(read_dim)];
         scale_dk = scale_ds[k];
       end
     end
@@ -166,17 +185,27 @@ module abe_tile_promote
   end
 
   assign normalized = 19'(magnitude << leading_zeros);
-  assign exponent = 8'(q) + 8'(scale) + 8'd146 - {3'd0, leading_zeros};
+  assign exponent = {1'b0, quantum} + 8'(scale) + 8'd82 - {3'd0, leading_zeros};
   assign grown = (zero || (magnitude == 20'd0)) ? '0 : {sign, exponent, normalized, 4'd0};
-  assign previous = fp32[read_lane][read_kind];
+
+  always_comb begin
+    previous = '0;
+    for (int k = 0; k < KEYS_PER_PASS; k++) begin
+      if (read_key == KEY_WIDTH'(k)) begin
+        previous = fp32[k][read_kind];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       add_valid <= 1'b0;
       sum_valid <= 1'b0;
+      result_valid <= 1'b0;
     end else begin
       add_valid <= running;
       sum_valid <= add_valid;
+      result_valid <= sum_valid;
     end
   end
 
@@ -191,21 +220,24 @@ module abe_tile_promote
       sum_lane <= add_lane;
       sum_kind <= add_kind;
     end
+    if (sum_valid) begin
+      result_lane <= sum_lane;
+      result_kind <= sum_kind;
+      result_value <= sum_value;
+    end
   end
 
   // Shared FP32 adder
+  // Its sum is registered once more before it fans out to the accumulators.
   abe_tile_fp32_add u_add (
     .clk    (clk),
     .enable (add_valid),
     .a      (add_a),
     .b      (add_b),
-    .sum    (result_value)
+    .sum    (sum_value)
   );
 
-  assign result_valid = sum_valid;
-  assign result_lane = sum_lane;
-  assign result_kind = sum_kind;
-  assign busy = running || add_valid || sum_valid;
+  assign busy = running || add_valid || sum_valid || result_valid;
 
   // Protocol checks
   always_ff @(posedge clk) begin

@@ -57,16 +57,44 @@ proc read_constraints {sdc log} {
 }
 
 # Timing checks of the constraints
-# check_setup lists nothing when every endpoint and port is constrained, so
-# any line it writes is a fault.
+# check_setup opens each kind of gap it finds with a line "Warning: There
+# are ...", so any such line is a fault.
 proc check_constraints {report} {
     check_setup -verbose > $report
     set file [open $report]
-    set lines [lsearch -all -inline -not [split [read $file] \n] {}]
+    set gaps [lsearch -all -inline [split [read $file] \n] {Warning: *}]
     close $file
-    set lines [lsearch -all -inline -not $lines {*generated-by*}]
-    if {[llength $lines]} {
-        error "check_setup found gaps in the constraints (see $report):\n[join [lrange $lines 0 20] \n]"
+    if {[llength $gaps]} {
+        error "check_setup found gaps in the constraints (see $report):\n[join $gaps \n]"
+    }
+}
+
+# Every stretch of every row within 30 um of a tap in that row, which covers
+# both wells of each cell placed there
+proc check_tap_reach {} {
+    set block [ord::get_db_block]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R"} continue
+        set box [$inst getBBox]
+        dict lappend taps [$box yMin] [$box xMin]
+    }
+    set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set xs {}
+        if {[dict exists $taps [$box yMin]]} {
+            foreach x [dict get $taps [$box yMin]] {
+                if {$x >= [$box xMin] && $x < [$box xMax]} { lappend xs $x }
+            }
+        }
+        if {![llength $xs]} { error "row [$row getName] has no tap" }
+        set xs [lsort -integer $xs]
+        set gaps [list [expr {[lindex $xs 0] - [$box xMin]}] [expr {[$box xMax] - [lindex $xs end]}]]
+        foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+            lappend gaps [expr {($right - $left) / 2}]
+        }
+        if {[tcl::mathfunc::max {*}$gaps] > $reach} { error "row [$row getName] has a stretch over 30 um from a tap" }
     }
 }
 

@@ -9,8 +9,25 @@ if {[info exists ::env(PICTURE_LEFS)]} {
     foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 }
 read_def $::env(PICTURE_DEF)
-
-# About 1200 pixels over the die's height
 set block [ord::get_db_block]
-set height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$height / 1200}] $::env(PICTURE_IMAGE)
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# The viewer's layer controls need a display, so a picture of the cells
+# alone is drawn from a copy without the supply wiring.
+if {[info exists ::env(PICTURE_GRID)] && $::env(PICTURE_GRID) eq "off"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    }
+}
+
+# About 1200 pixels over the height of the die, or of an area given in
+# microns (x0 y0 x1 y1). Cells under a few pixels are not drawn, so a
+# picture of a large die's cells needs an area and a finer resolution.
+set area [list 0 0 [microns [[$block getDieArea] xMax]] [microns [[$block getDieArea] yMax]]]
+if {[info exists ::env(PICTURE_AREA)]} { set area $::env(PICTURE_AREA) }
+set resolution [expr {([lindex $area 3] - [lindex $area 1]) / 1200.0}]
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -area $area -resolution $resolution $::env(PICTURE_IMAGE)

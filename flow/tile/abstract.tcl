@@ -29,7 +29,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 write_timing_model -library_name abe_tile_[string tolower $corner] -cell_name abe_tile \
-    build/phys/tile/abe_tile.[string tolower $corner].lib
+    build/phys/tile/abe_tile_[string tolower $corner].lib
 
 # LEF abstract
 # Until the tile is routed its wiring is unknown, so the abstract closes M1

@@ -209,25 +209,6 @@ if {![file exists $committed] || [exec cat $committed] ne [exec cat $order_file]
     error "pin order differs from $committed: review $order_file and commit it"
 }
 
-# Tap reach
-# Every stretch of a row lies within 30 um of a tap in that row, which
-# covers both of a cell's wells.
-set taps {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R"} continue
-    set box [$inst getBBox]
-    dict lappend taps [$box yMin] [$box xMin]
-}
-set reach [expr {30 * $dbu}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {![dict exists $taps [$box yMin]]} { error "row [$row getName] has no tap" }
-    set xs [lsort -integer [dict get $taps [$box yMin]]]
-    set gaps [list [expr {[lindex $xs 0] - [$box xMin]}] [expr {[$box xMax] - [lindex $xs end]}]]
-    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
-        lappend gaps [expr {($right - $left) / 2}]
-    }
-    if {[tcl::mathfunc::max {*}$gaps] > $reach} { error "row [$row getName] has a stretch over 30 um from a tap" }
-}
+check_tap_reach
 
 save_stage tile floorplan

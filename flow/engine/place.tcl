@@ -1,0 +1,74 @@
+# Engine placement: the column's and strips' cells around the fixed tiles and SRAMs
+
+source flow/common.tcl
+source flow/engine/settings.tcl
+
+read_corner SS
+read_macro_views SS
+read_db [stage_file engine pdn]
+read_constraints constraints/abe_engine.func.sdc build/phys/engine/place.sdc.log
+
+# Wires and cells
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFF*}
+
+# Macros stay where the floorplan put them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
+}
+
+check_constraints build/phys/engine/place.check_setup.rpt
+
+# Placement and repair
+global_placement -timing_driven -density 0.60
+buffer_ports -inputs -outputs
+detailed_placement
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Checks
+check_constraints build/phys/engine/place.check_setup.rpt
+check_supplies engine place
+
+# Cells stay out of the channels between tiles.
+set block [ord::get_db_block]
+set channels {}
+foreach blockage [$block getBlockages] {
+    lappend channels [$blockage getBBox]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $channels {
+        if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+            error "cell [$inst getName] stands in a channel of the tile array"
+        }
+    }
+}
+
+# Reports
+set reports build/phys/engine/place
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
+report_checks -path_delay max -group_path_count 50 -format end > $reports.endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.rpt
+report_design_area
+report_worst_slack -max
+report_tns -max
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+puts [format "cells %d, SLVT %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
+
+save_stage engine place

@@ -36,16 +36,33 @@ $(TILE_DIR)/place.odb: flow/tile/place.tcl flow/tile/stitch.tcl constraints/abe_
 	$(call layout,$<,$(@D)/place.log)
 
 # Views of the placed tile, one corner a session
-$(TILE_DIR)/abe_tile.ss.lib $(TILE_DIR)/abe_tile.lef &: flow/tile/abstract.tcl $(TILE_DIR)/place.odb
+$(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile.lef &: flow/tile/abstract.tcl $(TILE_DIR)/place.odb
 	ABSTRACT_CORNER=SS $(call layout,$<,$(@D)/abstract.ss.log)
 
-$(TILE_DIR)/abe_tile.ff.lib: flow/tile/abstract.tcl $(TILE_DIR)/place.odb
+$(TILE_DIR)/abe_tile_ff.lib: flow/tile/abstract.tcl $(TILE_DIR)/place.odb
 	ABSTRACT_CORNER=FF $(call layout,$<,$(@D)/abstract.ff.log)
 
 .PHONY: tile-floorplan tile-place tile-abstract
 tile-floorplan: $(TILE_DIR)/pdn.odb
 tile-place: $(TILE_DIR)/place.odb
-tile-abstract: $(TILE_DIR)/abe_tile.ss.lib $(TILE_DIR)/abe_tile.ff.lib $(TILE_DIR)/abe_tile.lef
+tile-abstract: $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_ff.lib $(TILE_DIR)/abe_tile.lef
+
+ENGINE_FLOW = flow/common.tcl flow/engine/settings.tcl
+TILE_VIEWS = $(TILE_DIR)/abe_tile.lef $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_ff.lib
+
+$(ENGINE_DIR)/floorplan.odb: flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_NETLIST) $(TILE_VIEWS)
+	mkdir -p $(@D)
+	ENGINE_NETLIST=$(ENGINE_NETLIST) $(call layout,$<,$(@D)/floorplan.log)
+
+$(ENGINE_DIR)/pdn.odb: flow/engine/pdn.tcl $(ENGINE_DIR)/floorplan.odb $(ENGINE_FLOW)
+	$(call layout,$<,$(@D)/pdn.log)
+
+$(ENGINE_DIR)/place.odb: flow/engine/place.tcl constraints/abe_engine.func.sdc $(ENGINE_DIR)/pdn.odb $(ENGINE_FLOW)
+	$(call layout,$<,$(@D)/place.log)
+
+.PHONY: engine-floorplan engine-place
+engine-floorplan: $(ENGINE_DIR)/pdn.odb
+engine-place: $(ENGINE_DIR)/place.odb
 
 # CI takes the tile through placement, whose stages stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal placement or a

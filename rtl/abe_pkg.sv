@@ -14,6 +14,8 @@ package abe_pkg;
   localparam int LANES = TILE_DIMS * KEYS_PER_PASS;
   localparam int ACCS = 2 * LANES;
   localparam int LANE_WIDTH = $clog2(LANES);
+  localparam int PAIRS = LANES / 2;
+  localparam int PAIR_WIDTH = $clog2(PAIRS);
   localparam int SLICE_ROWS = 12;
   localparam int BLOCK_ROWS = 128;
 

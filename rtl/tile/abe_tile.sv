@@ -89,12 +89,15 @@ module abe_tile
 
   logic                                         product_score;
   logic                                         product_dp;
-  logic                                         product_answer_p;
-  logic                                         product_answer_ds;
   logic [SLOT_WIDTH-1:0]                        product_slot;
-  logic [LANES-1:0]                             product_kind;
-  logic [LANES-1:0]                             product_acc_bank;
-  logic                                         product_group_last;
+  logic                                         side_load;
+  logic                                         update_valid;
+  logic                                         update_lane;
+  logic                                         update_kind;
+  logic                                         update_bank;
+  logic                                         update_side;
+  logic                                         promote_request;
+  logic                                         promote_bank;
   logic [LANES-1:0]                             product_sign;
   logic [LANES-1:0][6:0]                        product_fraction;
   logic [LANES-1:0][5:0]                        product_quantum;
@@ -112,19 +115,21 @@ module abe_tile
 
   logic                                         promote_busy;
   logic                                         promote_read_valid;
-  logic [LANE_WIDTH-1:0]                        promote_read_lane;
+  logic [PAIR_WIDTH-1:0]                        promote_read_pair;
+  logic                                         promote_read_second;
   logic [DRAIN_TAG_WIDTH-1:0]                   promote_read_dim;
   logic                                         promote_read_kind;
   logic                                         promote_read_bank;
   logic                                         promote_result_valid;
-  logic [LANE_WIDTH-1:0]                        promote_result_lane;
+  logic [PAIR_WIDTH-1:0]                        promote_result_pair;
+  logic                                         promote_result_second;
   logic                                         promote_result_kind;
   logic [FP32_WIDTH-1:0]                        promote_result_value;
-  logic [LANES-1:0]                             window_zero;
-  logic [LANES-1:0][6:0]                        window_quantum;
-  logic [LANES-1:0]                             window_sign;
-  logic [LANES-1:0][19:0]                       window_magnitude;
-  logic [LANES-1:0][1:0][FP32_WIDTH-1:0]        fp32;
+  logic [PAIRS-1:0]                             window_zero;
+  logic [PAIRS-1:0][6:0]                        window_quantum;
+  logic [PAIRS-1:0]                             window_sign;
+  logic [PAIRS-1:0][19:0]                       window_magnitude;
+  logic [PAIRS-1:0][1:0][1:0][FP32_WIDTH-1:0]   fp32;
   logic [DRAIN_TAG_WIDTH-1:0]                   dim;
   logic [KEYS_PER_PASS-1:0][1:0][FP32_WIDTH-1:0] dim_fp32;
 
@@ -264,17 +269,20 @@ module abe_tile
     .value               (value),
     .product_score       (product_score),
     .product_dp          (product_dp),
-    .product_answer_p    (product_answer_p),
-    .product_answer_ds   (product_answer_ds),
     .product_slot        (product_slot),
-    .product_kind        (product_kind),
-    .product_acc_bank    (product_acc_bank),
-    .product_group_last  (product_group_last),
     .product_sign        (product_sign),
     .product_fraction    (product_fraction),
     .product_quantum     (product_quantum),
     .product_nonzero     (product_nonzero),
     .product_quantum_max (product_quantum_max),
+    .side_load           (side_load),
+    .update_valid        (update_valid),
+    .update_lane         (update_lane),
+    .update_kind         (update_kind),
+    .update_bank         (update_bank),
+    .update_side         (update_side),
+    .promote_request     (promote_request),
+    .promote_bank        (promote_bank),
     .group_last_pending  (group_last_pending)
   );
 
@@ -308,29 +316,36 @@ module abe_tile
   );
 
   // Accumulators
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    abe_tile_accumulator u_accumulator (
-      .clk                 (clk),
-      .rst                 (rst),
-      .test_enable         (scan_en_in),
-      .update_valid        (product_answer_p || product_answer_ds),
-      .update_kind         (product_kind[lane]),
-      .update_bank         (product_acc_bank[lane]),
-      .product_sign        (product_sign[lane]),
-      .product_fraction    (product_fraction[lane]),
-      .product_quantum     (product_quantum[lane]),
-      .product_nonzero     (product_nonzero[lane]),
-      .read_kind           (promote_read_kind),
-      .read_bank           (promote_read_bank),
-      .clear_valid         (promote_read_valid && (promote_read_lane == LANE_WIDTH'(lane))),
-      .read_zero           (window_zero[lane]),
-      .read_quantum        (window_quantum[lane]),
-      .read_sign           (window_sign[lane]),
-      .read_magnitude      (window_magnitude[lane]),
-      .result_valid        (promote_result_valid && (promote_result_lane == LANE_WIDTH'(lane))),
-      .result_kind         (promote_result_kind),
-      .result_value        (promote_result_value),
-      .fp32                (fp32[lane])
+  // Pair p holds lanes p and p + PAIRS, which for two keys are the same
+  // dimension of both keys.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    abe_tile_accumulator_pair u_accumulators (
+      .clk              (clk),
+      .rst              (rst),
+      .test_enable      (scan_en_in),
+      .product_sign     ({product_sign[pair+PAIRS], product_sign[pair]}),
+      .product_fraction ({product_fraction[pair+PAIRS], product_fraction[pair]}),
+      .product_quantum  ({product_quantum[pair+PAIRS], product_quantum[pair]}),
+      .product_nonzero  ({product_nonzero[pair+PAIRS], product_nonzero[pair]}),
+      .side_load        (side_load),
+      .update_valid     (update_valid),
+      .update_lane      (update_lane),
+      .update_kind      (update_kind),
+      .update_bank      (update_bank),
+      .update_side      (update_side),
+      .read_lane        (promote_read_second),
+      .read_kind        (promote_read_kind),
+      .read_bank        (promote_read_bank),
+      .clear_valid      (promote_read_valid && (promote_read_pair == PAIR_WIDTH'(pair))),
+      .read_zero        (window_zero[pair]),
+      .read_quantum     (window_quantum[pair]),
+      .read_sign        (window_sign[pair]),
+      .read_magnitude   (window_magnitude[pair]),
+      .result_valid     (promote_result_valid && (promote_result_pair == PAIR_WIDTH'(pair))),
+      .result_lane      (promote_result_second),
+      .result_kind      (promote_result_kind),
+      .result_value     (promote_result_value),
+      .fp32             (fp32[pair])
     );
   end
 
@@ -345,11 +360,12 @@ module abe_tile
     .header_sq        (dn_data[HEADER_SQ +: SCALE_WIDTH]),
     .header_sdo       (dn_data[HEADER_SDO +: SCALE_WIDTH]),
     .header_sds       (header_scales(dn_data)),
-    .request_valid    (product_answer_ds && product_group_last),
-    .request_bank     (product_acc_bank[0]),
+    .request_valid    (promote_request),
+    .request_bank     (promote_bank),
     .busy             (promote_busy),
     .read_valid       (promote_read_valid),
-    .read_lane        (promote_read_lane),
+    .read_pair        (promote_read_pair),
+    .read_second      (promote_read_second),
     .read_dim         (promote_read_dim),
     .read_kind        (promote_read_kind),
     .read_bank        (promote_read_bank),
@@ -359,7 +375,8 @@ module abe_tile
     .window_magnitude (window_magnitude),
     .fp32             (dim_fp32),
     .result_valid     (promote_result_valid),
-    .result_lane      (promote_result_lane),
+    .result_pair      (promote_result_pair),
+    .result_second    (promote_result_second),
     .result_kind      (promote_result_kind),
     .result_value     (promote_result_value)
   );
@@ -398,7 +415,7 @@ module abe_tile
       dim_fp32[k] = '0;
       for (int d = 0; d < TILE_DIMS; d++) begin
         if (dim == DRAIN_TAG_WIDTH'(d)) begin
-          dim_fp32[k] = fp32[k*TILE_DIMS + d];
+          dim_fp32[k] = fp32[(k*TILE_DIMS + d) % PAIRS][(k*TILE_DIMS + d) / PAIRS];
         end
       end
     end

@@ -1,5 +1,8 @@
-// One product into a window bank, kept as sign and 20-bit magnitude
+// One product into a window bank, kept as sign and 20-bit magnitude, in two stages
 module abe_tile_bank_update (
+  input  logic        clk,
+  input  logic        enable,
+
   input  logic        product_sign,
   input  logic [6:0]  product_fraction,
   input  logic [5:0]  product_quantum,
@@ -8,6 +11,8 @@ module abe_tile_bank_update (
   input  logic [6:0]  bank_quantum,
   input  logic        bank_sign,
   input  logic [19:0] bank_magnitude,
+
+  // One cycle later
   output logic [6:0]  sum_quantum,
   output logic        sum_sign,
   output logic [19:0] sum_magnitude
@@ -22,17 +27,20 @@ module abe_tile_bank_update (
   logic              raises;
   logic [4:0]        shift;
   logic [19:0]       moving;
-  logic              moving_sign;
   logic [19:0]       staying;
-  logic              staying_sign;
+
   logic [19:0]       moved;
-  logic [20:0]       total;
-  logic [20:0]       staying_minus_moved;
-  logic [20:0]       moved_minus_staying;
-  logic              same_sign;
-  logic              staying_larger;
-  logic [20:0]       result;
+  logic              moving_sign;
+  logic [19:0]       kept;
+  logic              kept_sign;
   logic [6:0]        new_quantum;
+
+  logic [20:0]       total;
+  logic [20:0]       kept_minus_moved;
+  logic [20:0]       moved_minus_kept;
+  logic              same_sign;
+  logic              kept_larger;
+  logic [20:0]       result;
 
   // Quanta here are q + 64, so an empty bank reads as quantum 0
   assign old_quantum = bank_zero ? 7'd0 : bank_quantum;
@@ -53,20 +61,26 @@ module abe_tile_bank_update (
   assign shift = raises ? ((rise > 8'sd31) ? 5'd31 : 5'(rise))
                         : ((fall > 8'sd31) ? 5'd31 : 5'(fall));
   assign moving = raises ? old_magnitude : product_magnitude;
-  assign moving_sign = raises ? old_sign : product_sign;
   assign staying = raises ? product_magnitude : old_magnitude;
-  assign staying_sign = raises ? product_sign : old_sign;
-  assign moved = moving >> shift;
-  assign new_quantum = raises ? {1'b0, product_quantum} : old_quantum;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      moved <= moving >> shift;
+      moving_sign <= raises ? old_sign : product_sign;
+      kept <= staying;
+      kept_sign <= raises ? product_sign : old_sign;
+      new_quantum <= raises ? {1'b0, product_quantum} : old_quantum;
+    end
+  end
 
   // Signed-magnitude add
-  assign same_sign = moving_sign == staying_sign;
-  assign total = {1'b0, staying} + {1'b0, moved};
-  assign staying_minus_moved = {1'b0, staying} - {1'b0, moved};
-  assign moved_minus_staying = {1'b0, moved} - {1'b0, staying};
-  assign staying_larger = !staying_minus_moved[20];
-  assign result = same_sign ? total : staying_larger ? staying_minus_moved : moved_minus_staying;
-  assign sum_sign = (same_sign || staying_larger) ? staying_sign : moving_sign;
+  assign same_sign = moving_sign == kept_sign;
+  assign total = {1'b0, kept} + {1'b0, moved};
+  assign kept_minus_moved = {1'b0, kept} - {1'b0, moved};
+  assign moved_minus_kept = {1'b0, moved} - {1'b0, kept};
+  assign kept_larger = !kept_minus_moved[20];
+  assign result = same_sign ? total : kept_larger ? kept_minus_moved : moved_minus_kept;
+  assign sum_sign = (same_sign || kept_larger) ? kept_sign : moving_sign;
 
   // Register truncation
   // A result of 2^20 or more is halved toward zero and the quantum goes up.

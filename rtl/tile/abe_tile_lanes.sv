@@ -41,17 +41,22 @@ module abe_tile_lanes
   // Product registers
   output logic                                                  product_score,
   output logic                                                  product_dp,
-  output logic                                                  product_answer_p,
-  output logic                                                  product_answer_ds,
   output logic [SLOT_WIDTH-1:0]                                 product_slot,
-  output logic [LANES-1:0]                                      product_kind,
-  output logic [LANES-1:0]                                      product_acc_bank,
-  output logic                                                  product_group_last,
   output logic [LANES-1:0]                                      product_sign,
   output logic [LANES-1:0][6:0]                                 product_fraction,
   output logic [LANES-1:0][5:0]                                 product_quantum,
   output logic [LANES-1:0]                                      product_nonzero,
   output logic [KEYS_PER_PASS-1:0][5:0]                         product_quantum_max,
+
+  // Bank update steps of the lane pairs
+  output logic                                                  side_load,
+  output logic                                                  update_valid,
+  output logic                                                  update_lane,
+  output logic                                                  update_kind,
+  output logic                                                  update_bank,
+  output logic                                                  update_side,
+  output logic                                                  promote_request,
+  output logic                                                  promote_bank,
 
   output logic                                                  group_last_pending
 );
@@ -74,6 +79,14 @@ module abe_tile_lanes
   logic [ANSWER_WIDTH-1:0]          answer_ds_held;
   logic                             answer_acc_bank;
   logic                             answer_group_last;
+  logic                             product_answer_p;
+  logic                             product_answer_ds;
+  logic                             product_acc_bank;
+  logic                             product_group_last;
+  logic                             second_ds;
+  logic                             second_p;
+  logic                             late_acc_bank;
+  logic                             late_group_last;
 
   logic                             lane_score;
   logic                             lane_busy;
@@ -269,13 +282,46 @@ module abe_tile_lanes
       product_nonzero <= lane_nonzero;
       product_quantum_max <= quantum_max;
       product_slot <= score_slot;
-      product_kind <= {LANES{answer_ds_run}};
-      product_acc_bank <= {LANES{answer_acc_bank}};
+      product_acc_bank <= answer_acc_bank;
       product_group_last <= answer_group_last;
     end
   end
 
-  assign group_last_pending = answer_group_last && (answer_p_run || answer_ds_run || product_answer_p || product_answer_ds);
+  // Bank update steps
+  // Each lane pair takes P x dO of its first lane while the P products are in
+  // the product registers, dS x Q of both lanes in the two cycles that the dS
+  // products stay there (the lanes are idle in the second), and then P x dO
+  // of its second lane from the side register. The promotion may start once
+  // the last step of a group's last row has been written.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_ds <= 1'b0;
+      second_p <= 1'b0;
+      promote_request <= 1'b0;
+    end else begin
+      second_ds <= product_answer_ds;
+      second_p <= second_ds;
+      promote_request <= second_p && late_group_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_answer_ds) begin
+      late_acc_bank <= product_acc_bank;
+      late_group_last <= product_group_last;
+    end
+  end
+
+  assign side_load = product_answer_p;
+  assign update_valid = product_answer_p || product_answer_ds || second_ds || second_p;
+  assign update_lane = second_ds || second_p;
+  assign update_kind = product_answer_ds || second_ds;
+  assign update_bank = (second_ds || second_p) ? late_acc_bank : product_acc_bank;
+  assign update_side = second_p;
+  assign promote_bank = late_acc_bank;
+
+  assign group_last_pending = (answer_group_last && (answer_p_run || answer_ds_run || product_answer_p || product_answer_ds))
+                              || (late_group_last && (second_ds || second_p)) || promote_request;
 
   // Schedule checks
   always_ff @(posedge clk) begin
@@ -284,6 +330,8 @@ module abe_tile_lanes
         else $error("two lane operations in one cycle");
       assert (!(score_fire && (answer_wait[1] || answer_p_run)))
         else $error("score and answer read the slice buffer in one cycle");
+      assert (!(product_answer_ds && lane_busy))
+        else $error("dS products replaced before the second lanes took them");
     end
   end
 

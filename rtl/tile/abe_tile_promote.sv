@@ -28,21 +28,23 @@ module abe_tile_promote
 
   // Bank read, shared by the accumulators
   output logic                                          read_valid,
-  output logic [LANE_WIDTH-1:0]                         read_lane,
+  output logic [PAIR_WIDTH-1:0]                         read_pair,
+  output logic                                          read_second,
   output logic [DRAIN_TAG_WIDTH-1:0]                    read_dim,
   output logic                                          read_kind,
   output logic                                          read_bank,
-  input  logic [LANES-1:0]                              window_zero,
-  input  logic [LANES-1:0][6:0]                         window_quantum,
-  input  logic [LANES-1:0]                              window_sign,
-  input  logic [LANES-1:0][19:0]                        window_magnitude,
+  input  logic [PAIRS-1:0]                              window_zero,
+  input  logic [PAIRS-1:0][6:0]                         window_quantum,
+  input  logic [PAIRS-1:0]                              window_sign,
+  input  logic [PAIRS-1:0][19:0]                        window_magnitude,
 
   // Accumulators of dimension read_dim, as the drain sees them
   input  logic [KEYS_PER_PASS-1:0][1:0][FP32_WIDTH-1:0] fp32,
 
   // Accumulator write
   output logic                                          result_valid,
-  output logic [LANE_WIDTH-1:0]                         result_lane,
+  output logic [PAIR_WIDTH-1:0]                         result_pair,
+  output logic                                          result_second,
   output logic                                          result_kind,
   output logic [FP32_WIDTH-1:0]                         result_value
 );
@@ -73,6 +75,7 @@ module abe_tile_promote
   logic [FP32_WIDTH-1:0]                        grown;
   logic [FP32_WIDTH-1:0]                        previous;
 
+  logic [LANE_WIDTH-1:0]                        read_lane;
   logic                                         add_valid;
   logic [LANE_WIDTH-1:0]                        add_lane;
   logic                                         add_kind;
@@ -148,8 +151,11 @@ module abe_tile_promote
     end
   end
 
+  // Lane k * 8 + d sits in pair (k * 8 + d) % PAIRS
   assign read_valid = running;
   assign read_lane = LANE_WIDTH'(int'(read_key) * TILE_DIMS + int'(read_dim));
+  assign read_pair = PAIR_WIDTH'(int'(read_lane) % PAIRS);
+  assign read_second = int'(read_lane) >= PAIRS;
 
   // Bank value to FP32
   // The value is magnitude * 2^(quantum - 64 + scale), with scale sdO - 8 for
@@ -163,11 +169,15 @@ module abe_tile_promote
     scale_dk = '0;
     for (int k = 0; k < KEYS_PER_PASS; k++) begin
       if (read_key == KEY_WIDTH'(k)) begin
-        zero = window_zero[k*TILE_DIMS + int'(read_dim)];
-        quantum = window_quantum[k*TILE_DIMS + int'(read_dim)];
-        sign = window_sign[k*TILE_DIMS + int'(read_dim)];
-        magnitude = window_magnitude[k*TILE_DIMS + int'(read_dim)];
         scale_dk = scale_ds[k];
+      end
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (read_pair == PAIR_WIDTH'(pair)) begin
+        zero = window_zero[pair];
+        quantum = window_quantum[pair];
+        sign = window_sign[pair];
+        magnitude = window_magnitude[pair];
       end
     end
   end
@@ -221,7 +231,8 @@ module abe_tile_promote
       sum_kind <= add_kind;
     end
     if (sum_valid) begin
-      result_lane <= sum_lane;
+      result_pair <= PAIR_WIDTH'(int'(sum_lane) % PAIRS);
+      result_second <= int'(sum_lane) >= PAIRS;
       result_kind <= sum_kind;
       result_value <= sum_value;
     end

@@ -40,6 +40,84 @@ proc save_stage {level stage} {
     write_def [stage_file $level $stage def]
 }
 
+# Scan flops in place of the plain ones, their enables on the given port
+# Synthesis maps every register to DFFHQNx1 to x3, whose scan twins SDFHx1
+# to x3 have the same pins but for SE and SI. Both drive only QN, so the
+# functional polarity is kept, and each flop of a chain inverts the shifted
+# bit.
+proc swap_scan_flops {enable_port} {
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm $enable_port] getNet]
+    set swapped 0
+    foreach cell [all_registers -edge_triggered -cells] {
+        set name [get_full_name $cell]
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> size threshold]} {
+            error "register $name is a $master, which has no scan twin"
+        }
+        set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$threshold]
+
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        set status [$inst getPlacementStatus]
+        set location [$inst getLocation]
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        foreach {pin net} $connections {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SE] connect $scan_enable
+        if {$status ne "NONE"} {
+            $inst setLocation {*}$location
+            $inst setPlacementStatus $status
+        }
+        incr swapped
+    }
+    puts "scan swap: $swapped flops"
+
+    foreach cell [all_registers -level_sensitive -cells] {
+        if {![string match ICG* [get_property $cell ref_name]]} {
+            error "latch [get_full_name $cell] would stop a scan chain"
+        }
+    }
+}
+
+# Flops in the order of a snake through columns of the given width, west to
+# east, up one column and down the next
+proc snake_order {insts column_width} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $column_width}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# A chain from the net of its scan input through the flops in order, each
+# SI taking the QN before it; returns the net of the last QN
+proc link_chain {net insts name} {
+    set block [ord::get_db_block]
+    set link 0
+    foreach inst $insts {
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "${name}_link_$link"]
+            $output connect $net
+        }
+        incr link
+    }
+    return $net
+}
+
 # Constraints, with a stop on any name that matches nothing
 # The timer only warns when a pattern matches no object, and the command
 # that held it then does nothing, so we keep the messages of the read and

@@ -102,6 +102,43 @@ foreach cell $tiles {
     place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation $orientation -exact
 }
 
+# Chain pins on the engine's tracks
+# Every M4 and M6 pin of every tile lies on one of the engine's tracks, and
+# each downstream pin faces its partner on the next tile in the row at the
+# same height.
+foreach layer {M4 M6} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set track_first($layer) [lindex [$grid getGridY] 0]
+    set track_pitch($layer) [expr {[lindex [$grid getGridY] 1] - $track_first($layer)}]
+}
+foreach cell $tiles {
+    foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        if {$layer ni {M4 M6}} continue
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($y - $track_first($layer)) % $track_pitch($layer)} {
+            error "pin [get_full_name $cell]/[$mterm getName] is off the engine's $layer tracks"
+        }
+    }
+}
+set downstream {dn_out_ dn_in_ up_in_ up_out_ scan_ret_in scan_ret_out scan_out scan_in scan_en_out scan_en_in}
+for {set index 0} {$index < 15} {incr index} {
+    if {$index == 5 || $index == 11} continue
+    set upstream [$block findInst u_tile_$index]
+    set next [$block findInst u_tile_[expr {$index + 1}]]
+    foreach iterm [$upstream getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![regexp {^(dn_out_|up_in_|scan_out|scan_ret_in|scan_en_out)} $name]} continue
+        set partner [$next findITerm [string map $downstream $name]]
+        if {[[$iterm getBBox] yMin] != [[$partner getBBox] yMin]} {
+            error "u_tile_$index/$name and its partner on the next tile are at different heights"
+        }
+    }
+}
+
 # SRAM column
 # The query FIFO stands against the west edge, where the load port enters.
 # The key store, the LSE/D store and the drain buffer stand further east,

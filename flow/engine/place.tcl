@@ -5,7 +5,7 @@ source flow/engine/settings.tcl
 
 read_corner SS
 read_macro_views SS
-read_db [stage_file engine pdn]
+read_db [stage_file engine scan_swap]
 read_constraints constraints/abe_engine.func.sdc build/phys/engine/place.sdc.log
 
 # Wires and cells
@@ -19,10 +19,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
 }
 
+# Global placement
+# The scan inputs float until the chains are stitched, so the constraints
+# are checked only after that.
+global_placement -timing_driven -density 0.60
+source flow/engine/stitch.tcl
 check_constraints build/phys/engine/place.check_setup.rpt
 
-# Placement and repair
-global_placement -timing_driven -density 0.60
+# Legal placement and repair
 buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
@@ -36,8 +40,11 @@ estimate_parasitics -placement
 check_constraints build/phys/engine/place.check_setup.rpt
 check_supplies engine place
 
-# Cells stay out of the channels between tiles.
 set block [ord::get_db_block]
+set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+if {$enable_loads > 64} { error "scan_en drives $enable_loads pins without a buffer tree" }
+
+# Cells stay out of the channels between tiles.
 set channels {}
 foreach blockage [$block getBlockages] {
     lappend channels [$blockage getBBox]

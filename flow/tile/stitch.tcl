@@ -34,18 +34,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set band [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
 
     # Within its band a chain snakes through columns as wide as the band is
-    # tall, up one column and down the next.
-    set low [lindex $band 0 2]
-    set high [lindex $band end 2]
-    set column_width [expr {max($high - $low, 2 * $dbu)}]
-    set keyed {}
-    foreach flop $band {
-        lassign $flop inst x y
-        set column [expr {$x / $column_width}]
-        set height [expr {$column % 2 ? $high - $y : $y - $low}]
-        lappend keyed [list $column $height $x $inst]
-    }
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 3 }]
+    # tall.
+    set insts [lmap flop $band { lindex $flop 0 }]
+    set height [expr {[lindex $band end 2] - [lindex $band 0 2]}]
+    set ordered [snake_order $insts [expr {max($height, 2 * $dbu)}]]
 
     # The feed-through buffer that synthesis left from scan_in to scan_out
     # goes, and the chain takes its place.
@@ -58,18 +50,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[$iterm isInputSignal]} { error "scan_in\[$chain\] still drives [[$iterm getInst] getName]" }
     }
 
-    set net $scan_in
-    set link 0
-    foreach inst $ordered {
-        [$inst findITerm SI] connect $net
-        set output [$inst findITerm QN]
-        set net [$output getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_chain_${chain}_link_$link"]
-            $output connect $net
-        }
-        incr link
-    }
+    set net [link_chain $scan_in $ordered scan_chain_$chain]
 
     # Lockup latch
     # It is open while the clock is low, so the next tile's first flop takes

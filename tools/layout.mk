@@ -57,7 +57,11 @@ $(ENGINE_DIR)/floorplan.odb: flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_N
 $(ENGINE_DIR)/pdn.odb: flow/engine/pdn.tcl $(ENGINE_DIR)/floorplan.odb $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/pdn.log)
 
-$(ENGINE_DIR)/place.odb: flow/engine/place.tcl constraints/abe_engine.func.sdc $(ENGINE_DIR)/pdn.odb $(ENGINE_FLOW)
+$(ENGINE_DIR)/scan_swap.odb: flow/engine/scan_swap.tcl $(ENGINE_DIR)/pdn.odb $(ENGINE_FLOW)
+	$(call layout,$<,$(@D)/scan_swap.log)
+
+$(ENGINE_DIR)/place.odb: flow/engine/place.tcl flow/engine/stitch.tcl constraints/abe_engine.func.sdc \
+		$(ENGINE_DIR)/scan_swap.odb $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/place.log)
 
 .PHONY: engine-floorplan engine-place

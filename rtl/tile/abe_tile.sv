@@ -319,7 +319,7 @@ module abe_tile
   // Pair p holds lanes p and p + PAIRS, which for two keys are the same
   // dimension of both keys.
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    abe_tile_accumulator_pair u_accumulators (
+    abe_tile_accumulator u_accumulators (
       .clk              (clk),
       .rst              (rst),
       .test_enable      (scan_en_in),

@@ -5,7 +5,7 @@
 // the second lane, and P x dO of the second lane, which waits in a side
 // register for its turn. The bank update takes two cycles, and the same bank
 // is written at most once per row, so no read ever meets a pending write.
-module abe_tile_accumulator_pair
+module abe_tile_accumulator
   import abe_pkg::*;
 (
   input  logic                                  clk,

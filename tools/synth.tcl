@@ -65,6 +65,11 @@ set_design_rules -same_polarity -keep_macros
 link_design $top
 read_sdc -read_dir [dict get $options sdc_dir] [dict get $options sdc]
 
+# Port budgets count from the registers' mean clock arrival, so the clock
+# tree's insertion delay cancels at the ports. The estimate leaves it out, or
+# it would take the tree's depth off every output budget.
+set_layout_estimate -figures {latency 0}
+
 synthesize -effort [dict get $options effort] -stages $out/stages
 
 # Netlist and reports
@@ -75,6 +80,11 @@ report_cell_usage -flat > $out/usage.rpt
 report_checks -path_count 20 -format end > $out/endpoints.rpt
 report_checks -path_count 5 > $out/paths.rpt
 report_estimate -path_count 5 > $out/estimate.rpt
+
+# Worst slack of the estimate, the timing that synthesis builds by
+set estimate_file [open $out/estimate.rpt]
+regexp {slack (-?[0-9.]+)} [read $estimate_file] -> estimate_slack
+close $estimate_file
 
 # Counts for the run table
 set cells 0
@@ -97,4 +107,5 @@ puts $counts "area_um2 [format %.1f $area]"
 puts $counts "slvt_share [format %.3f [expr {$cells ? double($slvt) / $cells : 0}]]"
 puts $counts "wns_ps [format %.1f [worst_slack -max]]"
 puts $counts "tns_ps [format %.1f [total_negative_slack -max]]"
+puts $counts "estimate_wns_ps [format %.1f $estimate_slack]"
 close $counts

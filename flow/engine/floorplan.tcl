@@ -18,6 +18,7 @@ link_design abe_engine
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set tile_master [[ord::get_db] findMaster abe_tile]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
@@ -35,15 +36,15 @@ set row_step 540
 proc snap_up {value grid} { expr {(($value + $grid - 1) / $grid) * $grid} }
 
 # Outline
-# With the placed tile at 84.024 x 111.78 um:
-#   column pitch  84.024 + 8.5 rounded up to the x grid = 92.88, a channel of 8.856
-#   row pitch     111.78 + 8.5 rounded up to the y grid = 120.96, a channel of 9.18
+# With the placed tile at 81.0 x 103.68 um:
+#   column pitch  81.0 + 8.5 rounded up to the x grid = 89.856, a channel of 8.856
+#   row pitch     103.68 + 8.5 rounded up to the y grid = 112.32, a channel of 8.64
 #   first column  column 120 + west turn strip 25, rounded up: x = 145.152
-#   rows          south strip of one y step: y = 8.64, 129.6 and 250.56
-#   east edge     six columns end at 693.576, + east turn strip 25 = 718.848
-#   north edge    row 2 ends at 362.34, + north strip 11.5 on the row grid = 374.22
-#   notch         east of column 4 (x 516.672) and above row 1 (y 250.56)
-# The die is then 718.848 x 374.22 um less the 202.176 x 123.66 um notch.
+#   rows          south strip of one y step: y = 8.64, 120.96 and 233.28
+#   east edge     six columns end at 675.432, + east turn strip 25 = 700.704
+#   north edge    row 2 ends at 336.96, + north strip 11.5 on the row grid = 348.84
+#   notch         east of column 4 (x 504.576) and above row 1 (y 233.28)
+# The die is then 700.704 x 348.84 um less the 196.128 x 115.56 um notch.
 set column_pitch [snap_up [expr {$tile_width + round($channel_least * $dbu)}] $x_grid]
 set row_pitch [snap_up [expr {$tile_height + round($channel_least * $dbu)}] $y_grid]
 set channel_x [expr {$column_pitch - $tile_width}]
@@ -148,8 +149,13 @@ for {set index 0} {$index < 15} {incr index} {
 set stacks [list \
     west [list {*u_query_fifo.u_sram_a_low*} {*u_query_fifo.u_sram_a_high*} {*u_query_fifo.u_sram_b_low*} {*u_query_fifo.u_sram_b_high*}] \
     east [list {*u_key_store.u_sram_high*} {*u_key_store.u_sram_low*} {*u_lsed_store.u_sram*} {*u_drain_buffer.u_sram*}]]
+# SRAMs stand on the sites in x and on a 2.16 um grid in y (rows of 0.27 and
+# M4 tracks of 0.048), so their pins lie on the M4 tracks. The east stack's
+# pin edge is at x = 91.8 um, which leaves 28 um of logic beside it.
 set placed {}
 set column_east [expr {round(91.8 * $dbu)}]
+set sram_x_grid [$site getWidth]
+set sram_y_grid 2160
 foreach {stack patterns} $stacks {
     set y_top [expr {$die_height - $margin}]
     set heights 0
@@ -165,8 +171,9 @@ foreach {stack patterns} $stacks {
         set name [get_full_name $cell]
         set master [[ord::get_db] findMaster [get_property $cell ref_name]]
         set x [expr {$stack eq "west" ? $margin : $column_east - [$master getWidth]}]
-        set x [expr {($x / 54) * 54}]
-        set y [expr {(($y_top - $gap - [$master getHeight]) / 2160) * 2160}]
+        set x [expr {($x / $sram_x_grid) * $sram_x_grid}]
+        set y [expr {(($y_top - $gap - [$master getHeight]) / $sram_y_grid) * $sram_y_grid}]
+        if {$y < $margin} { error "the $stack stack of SRAMs does not fit the column's height" }
         place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation MY -exact
         set y_top $y
         lappend placed $name

@@ -15,15 +15,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [$site getWidth]
-set row_height [$site getHeight]
 
 # Outline
 # The core takes the synthesized cell area at the planned utilization, in
-# the plan's proportions (78 x 104 um). The die is a whole number of sites
-# wide, and that number is 4 more than a multiple of 8, so that the M5
-# tracks of a tile mirrored about its vertical axis (row 1 of the engine)
-# still land on the engine's M5 tracks. The core holds an even number of
-# rows.
+# about the plan's proportions (78 x 104 um). The die is a whole number of
+# 8.64 um steps tall, the engine's grid for tiles, so that a tile and one
+# more step make a row of the array with a channel of 8.64 um. The width
+# then follows from the area. It is a whole number of sites, and that
+# number is 4 more than a multiple of 8, so that the M5 tracks of a tile
+# mirrored about its vertical axis (row 1 of the engine) still land on the
+# engine's M5 tracks.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -31,16 +32,15 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set core_area [expr {$cell_area / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_area / $core_width}]
+set core_height [expr {sqrt($core_area * $aspect_ratio)}]
 
 set margin [expr {round($core_margin * $dbu)}]
+set step [expr {round($height_step * $dbu)}]
+set die_height [expr {max(1, round(($core_height * $dbu + 2 * $margin) / $step)) * $step}]
+set core_width [expr {$core_area * $dbu / ($die_height - 2 * $margin)}]
 set sites [expr {int(ceil(($core_width * $dbu + 2 * $margin) / $site_width))}]
 set sites [expr {$sites + (12 - $sites % 8) % 8}]
 set die_width [expr {$sites * $site_width}]
-set rows [expr {int(ceil($core_height * $dbu / $row_height))}]
-set rows [expr {$rows + $rows % 2}]
-set die_height [expr {$rows * $row_height + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [microns $die_width] [microns $die_height]] \

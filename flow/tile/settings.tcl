@@ -4,13 +4,14 @@
 set utilization 0.54
 set aspect_ratio [expr {104.0 / 78.0}]
 set core_margin 0.54
+set height_step 8.64
 set tap_distance 25
 
 # Power grid
 # The floorplan keeps the M6 chain pins clear of the M6 straps, so both
 # stages take the strap sets from here. Offsets count from the core's
 # lower left corner.
-set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 1.08}
+set m5_straps {width 0.12 spacing 0.072 pitch 2.7 offset 1.08}
 set m6_straps {width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
 
 # Scan

@@ -113,6 +113,7 @@ module abe_tile
   logic [KEYS_PER_PASS-1:0][1:0][OWN_WIDTH-1:0] head_v;
   logic                                         pop;
 
+  logic [KEYS_PER_PASS-1:0][SCALE_WIDTH-1:0]    header_sds;
   logic                                         promote_busy;
   logic                                         promote_read_valid;
   logic [PAIR_WIDTH-1:0]                        promote_read_pair;
@@ -198,7 +199,6 @@ module abe_tile
   assign drain_late = (tile_id == 4'd4) || (tile_id == 4'd9) || (tile_id == 4'd14);
   assign kv_beat = tile_id / ID_WIDTH'(KV_TILES_PER_BEAT);
   assign kv_offset = tile_id % ID_WIDTH'(KV_TILES_PER_BEAT);
-
   assign direct = slice_beat == 2'd0;
 
   // Beat decode
@@ -350,6 +350,10 @@ module abe_tile
   end
 
   // Promotion
+  for (genvar k = 0; k < KEYS_PER_PASS; k++) begin : g_header
+    assign header_sds[k] = dn_data[HEADER_SDS + k*HEADER_SDS_STRIDE +: SCALE_WIDTH];
+  end
+
   abe_tile_promote u_promote (
     .clk              (clk),
     .rst              (rst),
@@ -359,7 +363,7 @@ module abe_tile
     .header_first     (dn_tag[HEADER_TAG_FIRST]),
     .header_sq        (dn_data[HEADER_SQ +: SCALE_WIDTH]),
     .header_sdo       (dn_data[HEADER_SDO +: SCALE_WIDTH]),
-    .header_sds       (header_scales(dn_data)),
+    .header_sds       (header_sds),
     .request_valid    (promote_request),
     .request_bank     (promote_bank),
     .busy             (promote_busy),
@@ -380,12 +384,6 @@ module abe_tile
     .result_kind      (promote_result_kind),
     .result_value     (promote_result_value)
   );
-
-  function automatic logic [KEYS_PER_PASS-1:0][SCALE_WIDTH-1:0] header_scales(input logic [BEAT_WIDTH-1:0] data);
-    for (int k = 0; k < KEYS_PER_PASS; k++) begin
-      header_scales[k] = data[HEADER_SDS + k*HEADER_SDS_STRIDE +: SCALE_WIDTH];
-    end
-  endfunction
 
   // Drain
   // The word for request n carries dV and dK of dimension n for every key.

@@ -106,7 +106,7 @@ module abe_tile_lanes
   logic [KEYS_PER_PASS-1:0][5:0]    quantum_max;
 
   // Score timing
-  // Tiles 12 to 15 multiply their slice straight from the down register,
+  // Tiles 12 to 15 multiply their slice straight from the slice register,
   // which is what lets tile 15 reach its up register 3 cycles after the
   // slice. The other tiles read the slice back in the fifth cycle of the
   // frame, so that every tile runs its lanes in the same order: score, dP,
@@ -198,8 +198,8 @@ module abe_tile_lanes
 
   // Multipliers
   // Operand selects come from registers only. In a cycle with no registered
-  // operation the lanes take the slice in the down register, which is the
-  // direct score case and harmless otherwise.
+  // operation the lanes take the slice register, which is the direct score
+  // case and harmless otherwise.
   assign from_operand = score_late || dp_run || answer_p_run || answer_ds_run;
   assign operand_a = from_operand ? operand : capture_slice[0 +: HALF];
   assign kv_bank = (score_late || dp_run) ? score_kv_bank : capture_kv_bank;

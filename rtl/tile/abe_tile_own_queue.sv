@@ -23,8 +23,9 @@ module abe_tile_own_queue
   output logic [KEYS_PER_PASS-1:0][1:0][OWN_WIDTH-1:0]          head_v
 );
 
-  // Tile 0 holds an own word from cycle 8 to cycle 33 of its row, and rows
-  // come 5 cycles apart, so at most five words wait at once.
+  // Tile 0 writes a row's own word 8 cycles after the row's first beat left
+  // the top and adds it 33 cycles after, and rows come 5 cycles apart, so at
+  // most five words wait at once.
   localparam int DEPTH = 5;
   localparam int WORD_WIDTH = KEYS_PER_PASS * 2 * (EXP_WIDTH + OWN_WIDTH);
   localparam int POINTER_WIDTH = $clog2(DEPTH);

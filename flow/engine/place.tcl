@@ -79,3 +79,6 @@ foreach inst [$block getInsts] {
 puts [format "cells %d, SLVT %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
 
 save_stage engine place
+
+# Netlist for the equivalence check, without the physical-only taps
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R build/phys/engine/place.v

@@ -1,6 +1,7 @@
 # Venosa-ABE build and checks. Tool commands live in tools/tools.mk.
 
 include tools/tools.mk
+include tools/layout.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff

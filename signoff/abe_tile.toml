@@ -20,3 +20,43 @@ hold = { scan_en_in = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the RTL passes scan_in straight to scan_out; the chains and their lockup latches are stitched after placement"
+
+# Port budgets of the tile, from the floorplan: the down register sits at the
+# west edge and drives straight across the tile, the up register sits at the
+# west edge after the adder, so dn_in arrives late and up_out leaves early.
+[[timing.port]]
+name = ["dn_in_*"]
+modes = ["func"]
+input_ns = [0.01, 0.70]
+
+[[timing.port]]
+name = ["dn_out_*"]
+modes = ["func"]
+output_ns = [-0.04, 0.5265]
+
+[[timing.port]]
+name = ["up_in_*"]
+modes = ["func"]
+input_ns = [-0.03, 0.30]
+
+[[timing.port]]
+name = ["up_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.9265]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4706]
+output_ns = [0.0, 0.4706]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

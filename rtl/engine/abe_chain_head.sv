@@ -71,7 +71,9 @@ module abe_chain_head
 
   // The drain timer is loaded in the cycle of the pass's last answer, and a
   // request decided with the timer at zero leaves 48 cycles later or more.
-  localparam logic [5:0] DRAIN_FIRST_WAIT = 6'd46;
+  // The tiles' promotion walks 16 accumulators per key, so with three keys
+  // it runs 16 cycles longer and the first request waits 16 cycles more.
+  localparam logic [5:0] DRAIN_FIRST_WAIT = KP > 2 ? 6'd62 : 6'd46;
   // Requests are 35 cycles apart. With three keys a drain word brings three
   // beats, more than the store side takes in 35 cycles, so they are spaced
   // to 55 cycles to bound the drain buffer's input queue.

@@ -2,7 +2,8 @@
 module abe_core_reset (
   input  logic clk,
   input  logic rst_n,
-  output logic core_rst
+  output logic core_rst,
+  output logic port_rst
 );
 
   logic       rst_sync_n;
@@ -26,5 +27,9 @@ module abe_core_reset (
       core_rst <= hold_count != 6'd0;
     end
   end
+
+  // The port handshakes drop a cycle ahead of core_rst, so that no beat is
+  // taken in the first cycle of the reset and then lost.
+  assign port_rst = !rst_sync_n || core_rst;
 
 endmodule

@@ -57,6 +57,7 @@ module abe_engine
 
   // Resets
   logic         core_rst;
+  logic         port_rst;
   logic         axi_rst_sync_n;
   logic         axi_rst;
 
@@ -180,7 +181,8 @@ module abe_engine
   abe_core_reset u_core_reset (
     .clk      (clk),
     .rst_n    (rst_n),
-    .core_rst (core_rst)
+    .core_rst (core_rst),
+    .port_rst (port_rst)
   );
 
   abe_reset_sync u_axi_reset_sync (
@@ -260,6 +262,7 @@ module abe_engine
   abe_load_port u_load_port (
     .clk              (clk),
     .rst              (core_rst),
+    .port_rst         (port_rst),
     .scan_en          (scan_en),
     .job_start        (job_start),
     .num_keys         (num_keys),
@@ -486,6 +489,7 @@ module abe_engine
   abe_store_port u_store_port (
     .clk         (clk),
     .rst         (core_rst),
+    .port_rst    (port_rst),
     .job_start   (job_start),
     .beat_valid  (drain_valid),
     .beat_data   (drain_data),

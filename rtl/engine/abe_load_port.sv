@@ -7,6 +7,7 @@
 module abe_load_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   // Job
@@ -89,7 +90,7 @@ module abe_load_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || job_start)
+    if (port_rst || job_start)
       ld_ready <= 1'b0;
     else if (accept)
       ld_ready <= ready_advance;

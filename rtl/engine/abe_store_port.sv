@@ -4,6 +4,7 @@ module abe_store_port
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        job_start,
 
   // Beats from the drain buffer
@@ -28,7 +29,7 @@ module abe_store_port
   assign beat_take = beat_valid && (!st_valid || st_ready);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       st_valid <= 1'b0;
       st_last <= 1'b0;
       pass_stored <= 1'b0;

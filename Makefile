@@ -42,6 +42,21 @@ early-abe_tile: build/phys/tile/place.def
 early-abe_engine: $(SYNTH_DIR)/abe_engine/abe_engine.v
 	$(SIGNOFF) run signoff/abe_engine.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/abe_engine.early
 
+# Floorplan and scan targets of the placed tile and engine
+OPENROAD ?= openroad
+floorplan_check = PLATFORM_DIR=$(PLATFORM_DIR) TILE_NETLIST=$(TILE_NETLIST) OPENROAD=$(OPENROAD)
+
+.PHONY: floorplan-check floorplan-check-selftest
+floorplan-check:
+	status=0; \
+	for level in tile engine; do \
+		FLOORPLAN_LEVEL=$$level $(floorplan_check) $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+floorplan-check-selftest:
+	$(floorplan_check) $(PYTHON) tests/floorplan/broken_inputs.py
+
 # Everything that CI runs, with a closing count
 ci:
 	bash scripts/ci_checks.sh

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Feeds the floorplan check broken copies of the placed tile and engine and expects it to fail each."""
+
+import os
+import re
+import subprocess
+import sys
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+WORK = os.path.join("build", "floorplan", "selftest")
+OPENROAD = os.environ.get("OPENROAD", "openroad")
+
+
+def run_check(level, **overrides):
+    environment = dict(os.environ, FLOORPLAN_LEVEL=level, **overrides)
+    result = subprocess.run(
+        [OPENROAD, "-exit", "-no_splash", "-no_init", "scripts/check_floorplan.tcl"],
+        env=environment, capture_output=True, text=True)
+    verdicts = {name: verdict for verdict, name in re.findall(r"^(PASS|FAIL) (\S+)", result.stdout, re.M)}
+    return result.returncode, verdicts, result.stdout
+
+
+def broken_copy(source, name, change):
+    with open(source) as file:
+        text = file.read()
+    broken = change(text)
+    if broken == text:
+        raise RuntimeError(f"{name}: the change found nothing to break in {source}")
+    path = os.path.join(WORK, name)
+    with open(path, "w") as file:
+        file.write(broken)
+    return path
+
+
+# Broken inputs
+
+def pin_to_east(text):
+    """dn_in_data[5] moved from the west edge to the east edge at the same height."""
+    width = int(re.search(r"^DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text, re.M).group(1))
+    pattern = r"(- dn_in_data\[5\] .*?\+ (?:FIXED|PLACED) \( )(\d+)( \d+ \))"
+    return re.sub(pattern, lambda m: f"{m.group(1)}{width - int(m.group(2))}{m.group(3)}",
+                  text, count=1, flags=re.S)
+
+
+def tile_turned(text):
+    """u_tile_7 in row 1 placed R0 instead of mirrored."""
+    return re.sub(r"(- u_tile_7 abe_tile \+ \w+ \( \d+ \d+ \)) FN ;", r"\1 N ;", text, count=1)
+
+
+def utilization_raised(text):
+    """The tile's utilization setting off the target."""
+    return re.sub(r"^set utilization \S+", "set utilization 0.60", text, count=1, flags=re.M)
+
+
+def main():
+    os.chdir(REPOSITORY)
+    os.makedirs(WORK, exist_ok=True)
+    tile_def = "build/phys/tile/place.def"
+    engine_def = "build/phys/engine/place.def"
+
+    # Each case: level, check that must fail, overrides of the check's inputs
+    cases = [
+        ("tile", "tile_pin_sides",
+         {"FLOORPLAN_DEF": lambda: broken_copy(tile_def, "tile_pin_east.def", pin_to_east)}),
+        ("tile", "tile_utilization_setting",
+         {"FLOORPLAN_SETTINGS": lambda: broken_copy("flow/tile/settings.tcl", "tile_settings.tcl", utilization_raised)}),
+        ("engine", "engine_tile_rows",
+         {"FLOORPLAN_DEF": lambda: broken_copy(engine_def, "engine_tile_turned.def", tile_turned)}),
+        ("engine", "engine_inputs",
+         {"FLOORPLAN_DEF": lambda: os.path.join(WORK, "missing.def")}),
+    ]
+
+    originals = {}
+    misses = 0
+    for level, check, overrides in cases:
+        if level not in originals:
+            originals[level] = run_check(level)[1]
+        try:
+            files = {key: make() for key, make in overrides.items()}
+        except (OSError, RuntimeError, AttributeError) as error:
+            print(f"FAIL {check}: no broken input ({error})")
+            misses += 1
+            continue
+        code, verdicts, output = run_check(level, **files)
+        broken = " ".join(os.path.basename(path) for path in files.values())
+
+        # The check must pass on the placed design, so that the failure
+        # comes from the break and not from the design.
+        baseline = originals[level].get(check, "PASS" if check.endswith("_inputs") else "missing")
+        if code == 1 and verdicts.get(check) == "FAIL" and baseline == "PASS":
+            print(f"PASS {check} fails on {broken}")
+        else:
+            print(f"FAIL {check} on {broken}: exit {code}, {verdicts.get(check, 'no line')}, "
+                  f"on the placed design {baseline}")
+            print(output, end="")
+            misses += 1
+
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -129,6 +129,7 @@ module abe_chain_head
   logic        last_pass;
   logic        drains_clear;
   logic        last_row_clear;
+  logic        issue_allowed;
   logic        issue;
   logic        header_ok;
   logic        drain_ok;
@@ -155,12 +156,20 @@ module abe_chain_head
   assign drains_clear = issue_block != 8'd0 || issue_pass == 7'd0 || drained_passes >= issue_pass;
   assign last_row_clear = !group_last || (!header_pending && drains_clear);
 
-  assign issue = phase == 3'd1
-              && issuing
-              && rows_ready != 8'd0
-              && rows_in_flight < 4'd12
-              && kv_sent_passes > issue_pass
-              && last_row_clear;
+  // Everything but the loaded rows is steady from phase 0 to phase 1, so it
+  // is checked a cycle early to keep the issue decision short.
+  always_ff @(posedge clk) begin
+    if (rst)
+      issue_allowed <= 1'b0;
+    else
+      issue_allowed <= phase == 3'd0
+                    && issuing
+                    && rows_in_flight < 4'd12
+                    && kv_sent_passes > issue_pass
+                    && last_row_clear;
+  end
+
+  assign issue = issue_allowed && rows_ready != 8'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -193,18 +202,22 @@ module abe_chain_head
   always_ff @(posedge clk) begin
     if (rst || job_start)
       rows_ready <= 8'd0;
-    else
-      rows_ready <= rows_ready + 8'(row_loaded) - 8'(issue);
+    else if (row_loaded && !issue)
+      rows_ready <= rows_ready + 8'd1;
+    else if (issue && !row_loaded)
+      rows_ready <= rows_ready - 8'd1;
   end
 
   // Credit: a row may start once the answer of the row twelve before it left
   // at least three cycles earlier. Answers leave at phase 4 and the count is
-  // read at phase 1, so an answer counts from the frame after it left.
+  // checked at phase 0, six cycles before the row's first beat leaves.
   always_ff @(posedge clk) begin
     if (rst)
       rows_in_flight <= 4'd0;
-    else
-      rows_in_flight <= rows_in_flight + 4'(issue) - 4'(answer_valid);
+    else if (issue)
+      rows_in_flight <= rows_in_flight + 4'd1;
+    else if (answer_valid)
+      rows_in_flight <= rows_in_flight - 4'd1;
   end
 
   always_ff @(posedge clk) begin

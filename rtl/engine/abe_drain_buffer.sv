@@ -9,6 +9,7 @@ module abe_drain_buffer
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   // Drain words from the input register
   input  logic                         word_valid,
@@ -90,10 +91,33 @@ module abe_drain_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid)
-      for (int key = 0; key < KP; key++)
-        inbox[inbox_tail + INBOX_BITS'(key)] <= word_data[64*key +: 64];
+  // Inbox entries, each behind its own clock gate
+  for (genvar entry = 0; entry < INBOX_DEPTH; entry++) begin : g_inbox
+    logic [INBOX_BITS-1:0] offset;
+    logic [63:0]           beat;
+    logic [63:0]           stored;
+    logic                  entry_clk;
+
+    assign offset = INBOX_BITS'(entry) - inbox_tail;
+
+    always_comb begin
+      beat = word_data[63:0];
+      for (int key = 1; key < KP; key++)
+        if (offset == INBOX_BITS'(key))
+          beat = word_data[64*key +: 64];
+    end
+
+    abe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_valid && offset < INBOX_BITS'(KP)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      stored <= beat;
+
+    assign inbox[entry] = stored;
   end
 
   always @(posedge clk)
@@ -122,7 +146,10 @@ module abe_drain_buffer
         sram_tail <= sram_tail + 8'd1;
       if (sram_read)
         sram_head <= sram_head + 8'd1;
-      sram_count <= sram_count + 9'(sram_write) - 9'(sram_read);
+      if (sram_write)
+        sram_count <= sram_count + 9'd1;
+      else if (sram_read)
+        sram_count <= sram_count - 9'd1;
       read_pending <= sram_read;
     end
   end
@@ -141,13 +168,29 @@ module abe_drain_buffer
         outbox_tail <= next_outbox(outbox_tail);
       if (out_take)
         outbox_head <= next_outbox(outbox_head);
-      outbox_count <= outbox_count + 2'(outbox_push) - 2'(out_take);
+      if (outbox_push && !out_take)
+        outbox_count <= outbox_count + 2'd1;
+      else if (out_take && !outbox_push)
+        outbox_count <= outbox_count - 2'd1;
     end
   end
 
-  always_ff @(posedge clk)
-    if (outbox_push)
-      outbox[outbox_tail] <= outbox_data;
+  for (genvar entry = 0; entry < OUTBOX_DEPTH; entry++) begin : g_outbox
+    logic [63:0] stored;
+    logic        entry_clk;
+
+    abe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (outbox_push && outbox_tail == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      stored <= outbox_data;
+
+    assign outbox[entry] = stored;
+  end
 
   assign out_valid = outbox_count != 2'd0;
   assign out_data = outbox[outbox_head];

@@ -234,6 +234,7 @@ module abe_engine
     .clk               (clk),
     .rst               (core_rst),
     .axi_rst           (axi_rst),
+    .scan_en           (scan_en),
     .start_toggle      (start_toggle),
     .done_clear_toggle (done_clear_toggle),
     .cfg_num_keys      (cfg_num_keys),
@@ -315,6 +316,7 @@ module abe_engine
   abe_lsed_store u_lsed_store (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .write_valid (trailer_valid),
     .write_row   (beat_row),
     .write_data  (beat_data[63:0]),
@@ -477,6 +479,7 @@ module abe_engine
   abe_drain_buffer u_drain_buffer (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .request_sent (drain_request),
@@ -490,6 +493,7 @@ module abe_engine
     .clk         (clk),
     .rst         (core_rst),
     .port_rst    (port_rst),
+    .scan_en     (scan_en),
     .job_start   (job_start),
     .beat_valid  (drain_valid),
     .beat_data   (drain_data),

@@ -5,6 +5,7 @@ module abe_job_control
   input  logic        clk,
   input  logic        rst,
   input  logic        axi_rst,
+  input  logic        scan_en,
 
   // Register file
   input  logic        start_toggle,
@@ -42,6 +43,7 @@ module abe_job_control
   logic       start_request;
   logic       done_clear_request;
   logic [6:0] passes_needed;
+  logic       copy_clk;
 
   // Toggle edges. An AXI reset returns both toggles to zero, so during that
   // reset the copies follow them and no request is taken.
@@ -67,14 +69,19 @@ module abe_job_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_request) begin
-      scale_k <= cfg_scale_k;
-      scale_v <= cfg_scale_v;
-      ds_init <= cfg_ds_init;
-      sm_scale <= cfg_sm_scale;
-      sm_scale_log2 <= cfg_sm_scale_log2;
-    end
+  abe_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (start_request),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    scale_k <= cfg_scale_k;
+    scale_v <= cfg_scale_v;
+    ds_init <= cfg_ds_init;
+    sm_scale <= cfg_sm_scale;
+    sm_scale_log2 <= cfg_sm_scale_log2;
   end
 
   // Job status

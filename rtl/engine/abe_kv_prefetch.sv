@@ -36,27 +36,29 @@ module abe_kv_prefetch
   localparam int SLICE_BITS = 64 * TILES_PER_BEAT;
   localparam int PIECES = 2 * KP;
   localparam int TILE_BITS = 128 * KP;
+  localparam int SLICES_PER_WORD = 256 / SLICE_BITS;
+  localparam int SELECT_BITS = SLICES_PER_WORD > 1 ? $clog2(SLICES_PER_WORD) : 1;
 
   logic       gathering;
   logic       finished;
   logic [2:0] piece;
   logic [6:0] key_base;
   logic [6:0] piece_key;
-  logic [6:0] first_dim;
+  logic [1:0] word_index;
   logic       request_valid;
   logic       request_zero;
   logic       request_last;
   logic [2:0] request_piece;
-  logic [4:0] request_offset;
+  logic [SELECT_BITS-1:0] request_select;
   logic       load_valid;
   logic       load_zero;
   logic       load_last;
   logic [2:0] load_piece;
-  logic [4:0] load_offset;
+  logic [SELECT_BITS-1:0] load_select;
   logic [SLICE_BITS-1:0] slice;
 
-  // First dimension of the beat's tiles, and the key of the current piece
-  assign first_dim = 7'(beat_index) * 7'(8 * TILES_PER_BEAT);
+  // Which 32 dimensions hold the beat's tiles, and the key of the current piece
+  assign word_index = 2'(beat_index / 4'(SLICES_PER_WORD));
   assign piece_key = key_base + 7'(piece >> 1);
 
   // Read sequence: one piece per cycle
@@ -75,9 +77,9 @@ module abe_kv_prefetch
       request_piece <= piece;
       request_zero <= piece_key >= num_keys;
       request_last <= piece == 3'(PIECES - 1);
-      request_offset <= first_dim[4:0];
-      read_high <= first_dim[5];
-      read_addr <= {piece_key[5:0], piece[0], first_dim[6]};
+      request_select <= SELECT_BITS'(beat_index % 4'(SLICES_PER_WORD));
+      read_high <= word_index[0];
+      read_addr <= {piece_key[5:0], piece[0], word_index[1]};
 
       if (gathering) begin
         piece <= piece + 3'd1;
@@ -119,10 +121,15 @@ module abe_kv_prefetch
     load_piece <= request_piece;
     load_zero <= request_zero;
     load_last <= request_last;
-    load_offset <= request_offset;
+    load_select <= request_select;
   end
 
-  assign slice = read_data[{load_offset, 3'b000} +: SLICE_BITS];
+  // Slices of the beat's tiles within the 32 dimensions of the word
+  if (SLICES_PER_WORD == 1) begin : g_whole_word
+    assign slice = read_data;
+  end else begin : g_word_part
+    assign slice = read_data[load_select * SLICE_BITS +: SLICE_BITS];
+  end
 
   // Piece registers, each behind its own clock gate
   for (genvar index = 0; index < PIECES; index++) begin : g_piece

@@ -177,9 +177,18 @@ module abe_load_port (
       lsed_rows <= 8'd0;
       blocks_held <= 2'd0;
     end else begin
-      fifo_rows <= fifo_rows + 8'(reserve) - 8'(row_freed);
-      lsed_rows <= lsed_rows + 8'(reserve) - 8'(lsed_freed);
-      blocks_held <= blocks_held + 2'(block_reserve) - 2'(block_freed);
+      if (reserve && !row_freed)
+        fifo_rows <= fifo_rows + 8'd1;
+      else if (row_freed && !reserve)
+        fifo_rows <= fifo_rows - 8'd1;
+      if (reserve && !lsed_freed)
+        lsed_rows <= lsed_rows + 8'd1;
+      else if (lsed_freed && !reserve)
+        lsed_rows <= lsed_rows - 8'd1;
+      if (block_reserve && !block_freed)
+        blocks_held <= blocks_held + 2'd1;
+      else if (block_freed && !block_reserve)
+        blocks_held <= blocks_held - 2'd1;
     end
   end
 

@@ -2,6 +2,7 @@
 module abe_lsed_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Trailers from the load port
   input  logic        write_valid,
@@ -21,6 +22,7 @@ module abe_lsed_store (
   logic        hold_write;
   logic        direct_write;
   logic        hold_load;
+  logic        hold_clk;
   logic        ce;
   logic [6:0]  addr;
 
@@ -58,11 +60,19 @@ module abe_lsed_store (
       hold_valid <= hold_load || (hold_valid && !hold_write);
       write_done <= hold_write || direct_write;
     end
-    if (hold_load) begin
+    if (hold_load)
       hold_row <= write_row;
-      hold_data <= write_data;
-    end
   end
+
+  abe_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk)
+    hold_data <= write_data;
 
   always @(posedge clk)
     if (!rst)

@@ -1,8 +1,9 @@
 // Query FIFO: 128 rows of four 512-bit beats in four 256x256 SRAMs. Beats 0
 // and 2 of a row live in pair A and beats 1 and 3 in pair B, each beat split
-// over the two SRAMs of its pair. A read always wins its pair. The reader
-// never takes one pair in two cycles running and the writer alternates
-// pairs, so a single holding register is enough for a write that loses.
+// over the two SRAMs of its pair. A read always wins its pair, and one beat
+// is written per cycle, the held one first. The reader never takes one pair
+// in two cycles running and the writer alternates pairs, so a single holding
+// register is enough for a write that has to wait.
 module abe_query_fifo (
   input  logic         clk,
   input  logic         rst,
@@ -32,12 +33,13 @@ module abe_query_fifo (
   logic         hold_load;
 
   logic [1:0]   pair_read;
+  logic [1:0]   pair_held;
   logic [1:0]   pair_hold;
   logic [1:0]   pair_direct;
   logic [1:0]   pair_ce;
   logic [1:0]   pair_we;
   logic [7:0]   pair_addr [2];
-  logic [511:0] pair_wdata [2];
+  logic [511:0] wdata;
   logic [511:0] pair_rdata [2];
 
   logic         read_pending;
@@ -48,23 +50,26 @@ module abe_query_fifo (
   assign hold_write = hold_valid && !(read_valid && read_beat[0] == hold_beat[0]);
   assign direct_write = write_valid
                      && !(read_valid && read_beat[0] == write_beat[0])
-                     && !(hold_write && hold_beat[0] == write_beat[0]);
+                     && !hold_write;
   assign hold_load = write_valid && !direct_write;
+  assign wdata = hold_write ? hold_data : write_data;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       pair_read[pair] = read_valid && read_beat[0] == 1'(pair);
-      pair_hold[pair] = hold_write && hold_beat[0] == 1'(pair);
+      pair_held[pair] = hold_valid && hold_beat[0] == 1'(pair);
+      pair_hold[pair] = pair_held[pair] && !pair_read[pair];
       pair_direct[pair] = direct_write && write_beat[0] == 1'(pair);
       pair_ce[pair] = pair_read[pair] || pair_hold[pair] || pair_direct[pair];
       pair_we[pair] = !pair_read[pair] && (pair_hold[pair] || pair_direct[pair]);
+      // The address select leaves out the write decision, which also
+      // drives the wide data select, to keep it off the address path.
       if (pair_read[pair])
         pair_addr[pair] = {read_row, read_beat[1]};
-      else if (pair_hold[pair])
+      else if (pair_held[pair])
         pair_addr[pair] = {hold_row, hold_beat[1]};
       else
         pair_addr[pair] = {write_row, write_beat[1]};
-      pair_wdata[pair] = pair_hold[pair] ? hold_data : write_data;
     end
   end
 
@@ -101,7 +106,7 @@ module abe_query_fifo (
     .ce    (pair_ce[0]),
     .we    (pair_we[0]),
     .addr  (pair_addr[0]),
-    .wdata (pair_wdata[0][255:0]),
+    .wdata (wdata[255:0]),
     .rdata (pair_rdata[0][255:0])
   );
 
@@ -110,7 +115,7 @@ module abe_query_fifo (
     .ce    (pair_ce[0]),
     .we    (pair_we[0]),
     .addr  (pair_addr[0]),
-    .wdata (pair_wdata[0][511:256]),
+    .wdata (wdata[511:256]),
     .rdata (pair_rdata[0][511:256])
   );
 
@@ -119,7 +124,7 @@ module abe_query_fifo (
     .ce    (pair_ce[1]),
     .we    (pair_we[1]),
     .addr  (pair_addr[1]),
-    .wdata (pair_wdata[1][255:0]),
+    .wdata (wdata[255:0]),
     .rdata (pair_rdata[1][255:0])
   );
 
@@ -128,7 +133,7 @@ module abe_query_fifo (
     .ce    (pair_ce[1]),
     .we    (pair_we[1]),
     .addr  (pair_addr[1]),
-    .wdata (pair_wdata[1][511:256]),
+    .wdata (wdata[511:256]),
     .rdata (pair_rdata[1][511:256])
   );
 

@@ -5,6 +5,7 @@ module abe_store_port
   input  logic        clk,
   input  logic        rst,
   input  logic        port_rst,
+  input  logic        scan_en,
   input  logic        job_start,
 
   // Beats from the drain buffer
@@ -25,6 +26,7 @@ module abe_store_port
   localparam int PASS_BEATS = 128 * KEYS_PER_PASS;
 
   logic [8:0] beat_count;
+  logic       data_clk;
 
   assign beat_take = beat_valid && (!st_valid || st_ready);
 
@@ -43,9 +45,19 @@ module abe_store_port
       end
       pass_stored <= st_valid && st_ready && st_last;
     end
-    if (beat_take)
-      st_data <= beat_data;
   end
+
+  // The data register is gated by the take, which keeps the late st_ready
+  // off 64 enable muxes.
+  abe_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (beat_take),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk)
+    st_data <= beat_data;
 
   always_ff @(posedge clk) begin
     if (rst || job_start)

@@ -1,0 +1,8 @@
+# Simulator command lines of the scan shift and four-state reset checks
+
+# $(call scan_shift_simulation,FOLDER): the placed netlists with the kit's
+# cell models, whose timing blocks are left out
+scan_shift_simulation = $(call simulate,$(1)/files.f,scan_shift_sim,1,-nospecify +incdir+$(1))
+
+# $(call xprop_simulation,FILE LIST,PLUSARGS): the engine RTL in four states
+xprop_simulation = $(call simulate,$(1),xprop_tb,1,-nospecify $(2))

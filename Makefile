@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/sim_checks.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -56,6 +57,55 @@ floorplan-check:
 
 floorplan-check-selftest:
 	$(floorplan_check) $(PYTHON) tests/floorplan/broken_inputs.py
+
+# Scan shift through every chain of the placed netlists
+SCAN_DIR = build/scan
+TILE_PLACED ?= build/phys/tile/place.v
+ENGINE_PLACED ?= build/phys/engine/place.v
+ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# $(call scan_shift,TILE NETLIST,ENGINE NETLIST,FOLDER)
+scan_shift = $(PYTHON) scripts/scan_shift_sim.py --tile $(1) --engine $(2) \
+	--cells $(ASAP7_VERILOG) --out $(3) -- $(call scan_shift_simulation,$(3))
+
+.PHONY: scan-shift scan-shift-selftest
+scan-shift:
+	$(call scan_shift,$(TILE_PLACED),$(ENGINE_PLACED),$(SCAN_DIR)/shift)
+
+# Two engine chains crossed, or one flop without its scan enable, must fail
+# in the simulation. Two tile chains crossed cancel out over the sixteen
+# tiles, so only the trace sees them.
+scan_break = $(PYTHON) tests/scan/break_chain.py --tile $(TILE_PLACED)
+scan_selftest = $(PYTHON) scripts/sim_check.py "scan shift" --log $(SCAN_DIR)/$(1).log --expect-failure "$(2)" --
+
+scan-shift-selftest:
+	$(scan_break) --engine $(ENGINE_PLACED) --chains 33 35 --out $(SCAN_DIR)/engine_crossed/abe_engine.v
+	$(call scan_selftest,engine_crossed,FAIL scan shift simulation: chain) \
+		$(call scan_shift,$(TILE_PLACED),$(SCAN_DIR)/engine_crossed/abe_engine.v,$(SCAN_DIR)/engine_crossed)
+	$(scan_break) --engine $(ENGINE_PLACED) --chains 34 --drop-enable --out $(SCAN_DIR)/enable_low/abe_engine.v
+	$(call scan_selftest,enable_low,FAIL scan shift simulation: chain) \
+		$(call scan_shift,$(TILE_PLACED),$(SCAN_DIR)/enable_low/abe_engine.v,$(SCAN_DIR)/enable_low)
+	$(scan_break) --chains 3 20 --out $(SCAN_DIR)/tile_crossed/abe_tile.v
+	$(call scan_selftest,tile_crossed,FAIL scan chains: abe_tile) \
+		$(call scan_shift,$(SCAN_DIR)/tile_crossed/abe_tile.v,$(ENGINE_PLACED),$(SCAN_DIR)/tile_crossed)
+
+# Four-state reset run of the engine RTL, and its self-test without the resets
+# The clock gates run on the kit's own model of the ICG cell.
+XPROP_DIR = build/xprop
+
+$(XPROP_DIR)/files.f: design.json tests/xprop/xprop_tb.sv
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	printf '%s\n' $(wildcard tb/macros/*.sv) $(ASAP7_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		tests/xprop/xprop_tb.sv >> $@
+
+.PHONY: xprop xprop-selftest
+xprop: $(XPROP_DIR)/files.f
+	$(PYTHON) scripts/sim_check.py xprop --log $(XPROP_DIR)/xprop.log -- $(call xprop_simulation,$<)
+
+xprop-selftest: $(XPROP_DIR)/files.f
+	$(PYTHON) scripts/sim_check.py xprop --log $(XPROP_DIR)/no_reset.log --expect-failure "FAIL xprop" -- \
+		$(call xprop_simulation,$<,+no_reset)
 
 # Everything that CI runs, with a closing count
 ci:

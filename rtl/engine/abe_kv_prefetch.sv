@@ -49,12 +49,10 @@ module abe_kv_prefetch
   logic       request_zero;
   logic       request_last;
   logic [2:0] request_piece;
-  logic [SELECT_BITS-1:0] request_select;
   logic       load_valid;
   logic       load_zero;
   logic       load_last;
   logic [2:0] load_piece;
-  logic [SELECT_BITS-1:0] load_select;
   logic [SLICE_BITS-1:0] slice;
 
   // Which 32 dimensions hold the beat's tiles, and the key of the current piece
@@ -77,7 +75,6 @@ module abe_kv_prefetch
       request_piece <= piece;
       request_zero <= piece_key >= num_keys;
       request_last <= piece == 3'(PIECES - 1);
-      request_select <= SELECT_BITS'(beat_index % 4'(SLICES_PER_WORD));
       read_high <= word_index[0];
       read_addr <= {piece_key[5:0], piece[0], word_index[1]};
 
@@ -121,13 +118,20 @@ module abe_kv_prefetch
     load_piece <= request_piece;
     load_zero <= request_zero;
     load_last <= request_last;
-    load_select <= request_select;
   end
 
   // Slices of the beat's tiles within the 32 dimensions of the word
   if (SLICES_PER_WORD == 1) begin : g_whole_word
     assign slice = read_data;
   end else begin : g_word_part
+    logic [SELECT_BITS-1:0] request_select;
+    logic [SELECT_BITS-1:0] load_select;
+
+    always_ff @(posedge clk) begin
+      request_select <= SELECT_BITS'(beat_index % 4'(SLICES_PER_WORD));
+      load_select <= request_select;
+    end
+
     assign slice = read_data[load_select * SLICE_BITS +: SLICE_BITS];
   end
 

@@ -2,9 +2,9 @@
 // carries one query row, beat g at phase g, and the fifth slot (phase 4)
 // carries K/V beats, block headers and drain requests. A row is issued at
 // phase 1 of the frame before its beats leave, because its first beat is read
-// from the query FIFO three cycles ahead; it needs credit in the chain, the
-// K/V beats of its pass, and for a group's last row the group's header and,
-// in a pass's first group, the previous pass's drain requests.
+// from the query FIFO three cycles ahead. It needs credit in the chain and
+// the K/V beats of its pass, and a group's last row also needs the group's
+// header and, in a pass's first group, the previous pass's drain requests.
 module abe_chain_head
   import abe_pkg::*;
 (

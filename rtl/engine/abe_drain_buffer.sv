@@ -1,6 +1,6 @@
 // Drain buffer: drained gradient beats on their way to the store port. Each
 // drain word brings KP beats into a small inbox. While the SRAM is empty and
-// the outbox has room, the inbox passes beats straight on; otherwise it
+// the outbox has room, the inbox passes beats straight on. Otherwise it
 // writes them to the 256x64 SRAM, which is read back in order whenever no
 // write needs its single port. The chain head sends a drain request only
 // when the space not yet promised to earlier requests holds a whole one.

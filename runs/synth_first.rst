@@ -84,8 +84,11 @@ Not checked
 The tile's netlist was proved equal to its RTL in 20 s. The engine's proof
 found no answer in 12 minutes, with 1,290 registers of the RTL left unpaired,
 and its checker asks for the reset to be named. A second attempt with both
-resets held for eight clocks had not ended after 25 minutes, so the engine's
-netlist is not proved yet.
+resets held for eight clocks ran out of its budget after 41 minutes with the
+same 1,290 registers open, so the engine's netlist is not proved. Synthesis
+also warned that the netlist can give x at the query FIFO's SRAM inputs where
+the RTL has a value, behind ``u_chain_head.read_beat``, which has no reset.
+That is the first suspect.
 
 The early sign-off run read the netlists of both levels with their
 constraints. Lock, exceptions and constrained passed at both levels, and sdc

@@ -11,15 +11,44 @@ proc read_technology {} {
     }
 }
 
+proc corner_libraries {corner} {
+    set libraries {}
+    foreach threshold $::thresholds {
+        lappend libraries \
+            $::library_dir/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz \
+            $::library_dir/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz \
+            $::library_dir/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz \
+            $::library_dir/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz \
+            $::library_dir/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
+    }
+    return $libraries
+}
+
 # One corner of the standard cells, SS or FF, in every threshold
 proc read_corner {corner} {
-    foreach threshold $::thresholds {
-        read_liberty $::library_dir/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
-        read_liberty $::library_dir/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
-        read_liberty $::library_dir/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
-        read_liberty $::library_dir/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
-        read_liberty $::library_dir/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
+    foreach library [corner_libraries $corner] {
+        read_liberty $library
     }
+}
+
+# Both corners in one session, named ss and ff, for the repairs that must
+# hold at each
+proc read_corners {} {
+    define_corners ss ff
+    foreach corner {SS FF} {
+        foreach library [corner_libraries $corner] {
+            read_liberty -corner [string tolower $corner] $library
+        }
+    }
+}
+
+# Worst setup and hold endpoint at each corner of the session
+proc report_corners {} {
+    foreach scene [sta::scenes] {
+        puts "corner [$scene name]"
+        report_checks -path_delay min_max -scenes [$scene name] -group_path_count 1 -format end
+    }
+    report_tns -max
 }
 
 # Database units to microns, as the placement commands take them
@@ -44,7 +73,9 @@ proc save_stage {level stage} {
 # Synthesis maps every register to DFFHQNx1 to x3, whose scan twins SDFHx1
 # to x3 have the same pins but for SE and SI. Both drive only QN, so the
 # functional polarity is kept, and each flop of a chain inverts the shifted
-# bit.
+# bit. Each twin takes the register's name without the cell suffix that
+# synthesis appends ($_DFF_P_ and the like), because the timer reads no
+# parasitics for a net that touches a name with a dollar sign.
 proc swap_scan_flops {enable_port} {
     set block [ord::get_db_block]
     set scan_enable [[$block findBTerm $enable_port] getNet]
@@ -68,7 +99,11 @@ proc swap_scan_flops {enable_port} {
         set status [$inst getPlacementStatus]
         set location [$inst getLocation]
         odb::dbInst_destroy $inst
-        set inst [odb::dbInst_create $block $twin $name]
+        regsub {\$_[A-Za-z0-9_]+$} $name {} plain_name
+        if {[string first \$ $plain_name] >= 0 || [$block findInst $plain_name] ne "NULL"} {
+            error "register $name can not be renamed to $plain_name"
+        }
+        set inst [odb::dbInst_create $block $twin $plain_name]
         foreach {pin net} $connections {
             [$inst findITerm $pin] connect $net
         }
@@ -129,6 +164,11 @@ proc read_constraints {sdc log} {
     set file [open $log]
     set warnings [lsearch -all -inline [split [read $file] \n] {*WARNING STA-*}]
     close $file
+
+    # The fast corner's XOR2 and XNOR2 cells lack an arc group of the slow
+    # ones. The timer warns of it when it first builds its graph, which can
+    # happen inside the read, so those lines are no fault of the constraints.
+    set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
     if {[llength $warnings]} {
         error "constraints $sdc:\n[join $warnings \n]"
     }

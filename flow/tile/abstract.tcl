@@ -6,11 +6,12 @@ source flow/common.tcl
 # With both corners loaded the fast model would take the slow clock-to-output,
 # which hides hold misses at the engine.
 set corner $::env(ABSTRACT_CORNER)
-set stage place
+set stage final
 if {[info exists ::env(ABSTRACT_STAGE)]} { set stage $::env(ABSTRACT_STAGE) }
 
 read_corner $corner
 read_db [stage_file tile $stage]
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 
 # Constraints without a driver on the clock
 # At the engine the clock comes from the engine's own tree, so the model
@@ -25,17 +26,26 @@ read_constraints constraints/abe_tile.func.sdc build/phys/tile/abstract.[string 
 rename set_driving_cell {}
 rename set_driving_cell_on_ports set_driving_cell
 
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Wires
+# The routed tile is timed on its extracted wires, with the clock through
+# its own tree. Before routing they are estimated.
+if {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    read_spef [stage_file tile final spef]
+} else {
+    if {$stage ne "place"} { set_propagated_clock [all_clocks] }
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 write_timing_model -library_name abe_tile_[string tolower $corner] -cell_name abe_tile \
     build/phys/tile/abe_tile_[string tolower $corner].lib
 
 # LEF abstract
-# Until the tile is routed its wiring is unknown, so the abstract closes M1
-# to M6 over the whole tile but for the edge strips that hold the chain pins
-# and a slot above the clock pin. The engine then routes over the tile on M7
-# alone, and reaches the supply straps through via stacks.
+# The abstract closes M1 to M6 over the whole tile but for the edge strips
+# that hold the chain pins and a slot above the clock pin, where the engine's
+# wires meet the pins on their own tracks. The engine then routes over the
+# tile on M7 alone, and reaches the supply straps through via stacks.
 if {$corner eq "SS"} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -35,16 +35,26 @@ $(TILE_DIR)/place.odb: flow/tile/place.tcl flow/tile/stitch.tcl constraints/abe_
 		$(TILE_DIR)/scan_swap.odb $(TILE_FLOW)
 	$(call layout,$<,$(@D)/place.log)
 
-# Views of the placed tile, one corner a session
-$(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile.lef &: flow/tile/abstract.tcl $(TILE_DIR)/place.odb
+$(TILE_DIR)/cts.odb: flow/tile/cts.tcl constraints/abe_tile.func.sdc $(TILE_DIR)/place.odb $(TILE_FLOW)
+	$(call layout,$<,$(@D)/cts.log)
+
+TILE_FINAL = $(addprefix $(TILE_DIR)/final.,odb def v spef)
+
+$(TILE_FINAL) &: flow/tile/route.tcl constraints/abe_tile.func.sdc $(TILE_DIR)/cts.odb $(TILE_FLOW)
+	$(call layout,$<,$(@D)/route.log)
+
+# Views of the routed tile, one corner a session
+$(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile.lef &: flow/tile/abstract.tcl $(TILE_FINAL)
 	ABSTRACT_CORNER=SS $(call layout,$<,$(@D)/abstract.ss.log)
 
-$(TILE_DIR)/abe_tile_ff.lib: flow/tile/abstract.tcl $(TILE_DIR)/place.odb
+$(TILE_DIR)/abe_tile_ff.lib: flow/tile/abstract.tcl $(TILE_FINAL)
 	ABSTRACT_CORNER=FF $(call layout,$<,$(@D)/abstract.ff.log)
 
-.PHONY: tile-floorplan tile-place tile-abstract
+.PHONY: tile-floorplan tile-place tile-cts tile-route tile-abstract
 tile-floorplan: $(TILE_DIR)/pdn.odb
 tile-place: $(TILE_DIR)/place.odb
+tile-cts: $(TILE_DIR)/cts.odb
+tile-route: $(TILE_FINAL)
 tile-abstract: $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_ff.lib $(TILE_DIR)/abe_tile.lef
 
 ENGINE_FLOW = flow/common.tcl flow/engine/settings.tcl
@@ -73,3 +83,6 @@ engine-place: $(ENGINE_DIR)/place.odb
 # supply pin off the grid.
 .PHONY: place-tile-ci
 place-tile-ci: $(TILE_DIR)/place.odb
+
+# GDS merge and pictures, made by open tools from the layout's DEF
+include flow/views.mk

@@ -8,14 +8,24 @@ They worked concrete cases through it and reported the faults they could show
 all three held. Each finding changed the plan as its fix says, and no
 requirement was eased.
 
-Tests are the testbench's runs by name, tile assertions are on in every
-simulation, and the other checks are runs of the flow or of the project's
-scripts. A check marked planned has not run yet and counts as a miss until it
-runs and passes.
+Tests are the testbench's runs by name (``+test=NAME``), tile assertions are
+on in every simulation, and the other checks are runs of synthesis, of the flow
+or of the project's scripts. The status of a row is one of these:
+
+* passing, with the run that shows it
+* failing, which counts as a miss until it passes
+* planned, for a check that has not run yet, which also counts as a miss
+
+All eleven testbench runs (workload, backpressure, scales, zero_sat,
+store_stall, descriptor_rewrite, axi_reset, core_reset, registers, short and
+odd_keys) pass on the RTL of commit 7acc48c, with the tile assertions on.
+Synthesis counts are of the same RTL, and the record of first synthesis is
+``runs/synth_first.rst``. The floorplan and scan check
+(``scripts/check_floorplan.tcl``) passes on the placed tile and engine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 20 8
+   :widths: 4 30 8 30 20 12
 
    * - id
      - failing case
@@ -29,12 +39,13 @@ runs and passes.
        r + 12's slice into dK.
      - serious
      - One down-chain register per tile, at its upstream edge. The round trip
-       is 44 − g and the last slice read at most 47 cycles after entry. The
+       is 44 − g and the last slice read 47 − g cycles after entry. The
        lane schedule is specified, and the row credit counts to 3 cycles
        after the answer.
-     - tile assertion (slice overwrite) in every run, round trip of each
-       position measured in simulation
-     - planned
+     - tile assertion (slice overwrite) in every run, and the round trip of
+       each position, measured in the tile's chain simulation and given in
+       the plan
+     - passing (every run)
    * - R2
      - With one bank per accumulator, one adder promotes only 5 of 32 sums in
        the 5 cycles between rows 127 and 128, so 27 take a product of the next
@@ -42,9 +53,9 @@ runs and passes.
        2\ :sup:`−3` to 2\ :sup:`2`).
      - serious
      - Two window banks per accumulator, swapped at every group, the idle
-       bank promoted within 40 cycles.
+       bank promoted while the next group streams.
      - scales
-     - planned
+     - passing (scales)
    * - R3
      - At KP = 3 a pass drains 768 FP32 values, 384 words for 256 entries,
        and a single port needs 768 accesses in 640 cycles. The store stream
@@ -53,8 +64,8 @@ runs and passes.
      - Drain words go straight to the store register when the port is ready
        and the drain memory takes only the rest. The top pulls drain words by
        request, and a pass stores 128 · KP beats.
-     - first synthesis cell counts at KP = 1, 2 and 3, short_sequence
-     - planned
+     - first synthesis cell counts at KP = 1, 2 and 3, short, store_stall
+     - passing (synthesis, short, store_stall)
    * - R4
      - A running job read the register file live, so a write of the next
        job's initial dS scale during pass 10, or an ``axi_rst_n`` pulse
@@ -63,7 +74,7 @@ runs and passes.
      - The descriptor is copied into the core at START and the job uses only
        the copy. Status comes from core state.
      - descriptor_rewrite, axi_reset
-     - planned
+     - passing (descriptor_rewrite, axi_reset)
    * - R5
      - L, D and two scale exponents (about 80 bits) did not fit the 64-bit
        memory. With the FIFO full after a store stall, row k + 128's trailer
@@ -72,7 +83,7 @@ runs and passes.
      - The scale exponents go to a three-entry block queue, and ``ld_ready``
        also needs a free L and D entry, freed at the P/dS read.
      - store_stall
-     - planned
+     - passing (store_stall)
    * - R6
      - The tiles never received sQ and sdO, and a header sent ahead of its
        block could not carry the dS scale, which is final only about 44
@@ -81,15 +92,15 @@ runs and passes.
      - A block header with all three scales, sent during its block once the
        amax is final and before its promotion.
      - scales, tile assertion (header before promotion)
-     - planned
+     - passing (scales, every run)
    * - R7
      - Masked rows (dO = 0) give blocks with a zero amax, and the next
        block's scale exponent came out near 135. Saturation was not stated.
      - moderate
      - A zero amax keeps the key's scale, the exponent is clamped to −32 to
        31, and quantization saturates at 448 and never gives NaN.
-     - zero_and_saturation
-     - planned
+     - zero_sat
+     - passing (zero_sat)
    * - R8
      - START in the first AXI cycle after a core reset was answered OKAY while
        the core held reset for about 96 more cycles, and the load port became
@@ -98,8 +109,8 @@ runs and passes.
      - CTRL and STATUS writes answer SLVERR until the hold ends, STATUS shows
        CORE_RESET, ``ld_ready`` stays low until a START, and the load stream
        restarts at a key block.
-     - core_reset, axi_reset
-     - planned
+     - core_reset, axi_reset, registers
+     - passing (core_reset, axi_reset, registers)
    * - R9
      - In shift mode tile 15's lockup latch launches at 5.0 ns, and about
        1.7 mm of feed-through brings the bit to ``scan_out`` at about 6.5 ns
@@ -108,8 +119,8 @@ runs and passes.
      - Each returned chain ends in a rising-edge flop in the column before
        its port.
      - shift-mode timing at sign-off, scan shift simulation through every
-       chain
-     - planned
+       chain (``make scan-shift``)
+     - planned (no recorded result yet)
    * - R10
      - With 50 ps of skew between neighboring tiles, every chain bit at a
        crossing failed hold at FF by about 27 ps, which needed 1,500 to 2,200
@@ -118,8 +129,9 @@ runs and passes.
      - Neighboring tiles' chain registers see clock arrivals within 30 ps,
        the tile's input budget includes that, and the single down-chain
        register puts a tile's width of wire into every crossing.
-     - flat timing (hold at FF on every tile-to-tile path), skew script
-     - planned
+     - flat timing (hold at FF on every tile-to-tile path), skew script,
+       floorplan and scan check (neighbors' chain tracks, channels)
+     - passing (floorplan check), planned (flat timing, skew)
    * - R11
      - Measured at the load port, the 128-row FIFO hid a chain deficit of 128
        cycles per pass for three passes, so the figure read 5.0 while the
@@ -128,7 +140,7 @@ runs and passes.
      - The figure is measured at the store port, between the second and the
        last pass.
      - workload
-     - planned
+     - passing (workload, 5.000 cycles per row)
    * - R12
      - The top was underestimated. The P/dS lanes and hold buffers on 1,743
        SRAM input pins put it at 20,000 to 26,000 cells, the SRAM's clock to
@@ -139,7 +151,7 @@ runs and passes.
      - The budgets say so, every engine output comes from a flop, and SRAM
        timing is marked as an estimate.
      - first synthesis cell counts, placed timing
-     - planned
+     - passing (synthesis, 21,324 cells), planned (placed timing)
    * - R13
      - The kit's SRAM models OR a write into the old word, so a simulation
        fails from the second pass, when FIFO words are rewritten.
@@ -147,7 +159,7 @@ runs and passes.
      - The project's own replace-on-write models of all three macros in every
        simulation.
      - every multi-pass run (workload, scales, store_stall)
-     - planned
+     - passing (workload, scales, store_stall)
    * - S1
      - dK was never multiplied by the softmax scale a. With a = 1/sqrt(128)
        every stored dK came out 11.3 times too large, no power-of-two scale
@@ -157,8 +169,10 @@ runs and passes.
        factor a is held apart from a · log2(e) (``SM_SCALE`` and
        ``SM_SCALE_LOG2``), and the model is checked against plain
        floating-point attention gradients.
-     - model accuracy check against float64 gradients, workload, scales
-     - planned
+     - the model's accuracy script against float64 gradients, workload,
+       scales
+     - passing (the accuracy script gives dK / (a · Σ dS · Q) = 0.998 and
+       1.001 on zero-mean and same-sign data, workload, scales)
    * - S2
      - At KP = 2 with one block per pass and ``st_ready`` high one cycle in
        ten, about 192 of a pass's 256 beats are still in the tiles when the
@@ -168,9 +182,9 @@ runs and passes.
      - The last row of a pass's first group waits until every drain request
        of the previous pass has been sent, and drain requests continue while
        rows are held. A request is sent only with room for all its beats.
-     - store_stall (one cycle in ten), short_sequence, tile assertion (no
-       drain during promotion)
-     - planned
+     - store_stall (one cycle in ten), short, tile assertion (no drain
+       during promotion)
+     - passing (store_stall, short, every run)
    * - S3
      - Block n's promotion runs for up to 40 cycles from about 49 + t, and
        header n + 1 could leave at about cycle 49 and reach the tile at
@@ -179,5 +193,6 @@ runs and passes.
      - serious
      - Each window bank has its own header registers, and the header names
        its bank.
-     - scales, tile assertion (header before promotion)
-     - planned
+     - scales, tile assertions (header before promotion, no header for a
+       bank while its promotion is pending or running)
+     - passing (scales, every run), planned (the assertion's pending case)

@@ -197,6 +197,11 @@ rises at most 5 ``axi_clk`` cycles after the job's last store beat if IRQ_EN is
 set, and falls at most 2 ``axi_clk`` cycles after the write response of a START, of
 a W1C of DONE, or of a CTRL write that clears IRQ_EN.
 
+The port takes AW and W in either order or together. The write is done, and
+``s_axi_bvalid`` rises, at the edge after the one that completes the pair, so
+the response comes one cycle after both AW and W have been taken. Read data
+and ``s_axi_rvalid`` come one cycle after AR is taken.
+
 Every read answers OKAY. Writes answer OKAY except in these cases, which answer
 SLVERR and have no effect at all:
 
@@ -224,8 +229,9 @@ load port              ``ld_ready`` low by the third   unaffected
                        ``clk`` edge after the pin
                        falls
 store port             ``st_valid`` low by the third   unaffected, results keep
-                       ``clk`` edge, results of the    leaving
-                       job lost
+                       ``clk`` edge after the pin      leaving
+                       falls, results of the job
+                       lost
 AXI port               answers, CTRL and STATUS        ready and valid outputs low,
                        writes get SLVERR               a transfer in progress is
                                                        abandoned
@@ -235,16 +241,25 @@ PASSES_DONE            0                               core state, unchanged
 ``irq``                low (DONE is 0)                 low (IRQ_EN is 0)
 =====================  ==============================  ==============================
 
+The load and store handshakes drop at the same edge at which the core enters
+reset, the third ``clk`` edge after ``rst_n`` falls. A beat can still move on
+that edge, and it belongs to the abandoned job like every earlier one. No beat
+moves while the core is in reset.
+
 After a core reset the top holds the core in reset for 64 more ``clk`` cycles,
 66 cycles after the pin rises in all, and CORE_RESET reads 1 until then. It
 reads 0 at the latest 35 ``axi_clk`` cycles after ``rst_n`` rises. The core is
 then idle, ``ld_ready`` stays low until a START is accepted, and the load
 stream starts again with the key block of the new job.
 
-After an AXI reset the port is ready for a transfer at the latest 4 ``axi_clk``
-cycles after ``axi_rst_n`` rises. A running job finishes, sets DONE and counts
-PASSES_DONE as usual. Because IRQ_EN was cleared, ``irq`` stays low until
-software sets it again.
+The AXI reset ends at the second ``axi_clk`` edge after ``axi_rst_n`` rises.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the next
+edge, in the second cycle after the reset ends, so the first transfer can be
+taken on the fourth edge. A running job finishes, sets DONE and counts
+PASSES_DONE as usual. The AXI reset never starts a job and never clears DONE,
+because the START and DONE-clear requests to the core follow the core reset
+only. Because IRQ_EN was cleared, ``irq`` stays low until software sets it
+again.
 
 When both resets are asserted, both columns apply.
 
@@ -405,7 +420,14 @@ lower 35 of them and the dP window the upper 35. Each window is
 a drain word, key k takes the 64 bits from bit 64k, with dV[k][n] in the low 32
 and dK[k][n] in the high 32, and the remaining bits are 0.
 
-The tile checks three rules with assertions that are on in every simulation. No
-slice buffer entry is overwritten before its last read, every promotion has its
-bank's header, and no drain request arrives while a promotion is pending or
-running.
+The tile checks the chain's timing rules with assertions that are on in every
+simulation:
+
+* no slice buffer entry is overwritten before its last read
+* every promotion has its bank's header
+* no header for a bank arrives while that bank is being promoted
+* no drain request arrives while a promotion is pending or running
+* no two kinds of lane cycle fall in one cycle
+
+The cycles behind these rules are given in the Venosa-ABE plan, section
+Pipeline.

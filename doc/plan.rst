@@ -81,8 +81,10 @@ FP32
 
 FP32 operations round to nearest even. Inputs with a zero exponent field are
 read as zero, results below 2\ :sup:`−126` become +0, and results beyond the
-largest finite value become the largest finite value of their sign. Infinities
-and NaNs are never produced, and a zero result is +0.
+largest finite value become the largest finite value of their sign. Both limits
+apply to the rounded magnitude, so a result that rounds up to 2\ :sup:`−126`
+is kept, and one that rounds up past the largest finite value saturates.
+Infinities and NaNs are never produced, and a zero result is +0.
 
 Window numbers
 --------------
@@ -283,7 +285,9 @@ Pipeline
 Cycles in this section count from r0, the cycle in which beat 0 of row r is in
 the top's down register. Each tile has one down-chain register at its upstream
 edge and one up-chain register after its adder. Each crossing between tiles is
-a flop-to-flop path with buffers only.
+a flop-to-flop path with buffers only. The cycles given here are those of the
+RTL, which the tile's chain simulation (16 tiles in a chain against the
+arithmetic model) checks cycle by cycle.
 
 Frame and down chain
 --------------------
@@ -294,32 +298,44 @@ block header or drain request, and the answer field carries one row's P8 and
 dS8 at phase 4 too. A beat that leaves the top at cycle x is in tile t's input
 register at x + t + 1. Beat g of row r thus reaches tile t at r0 + t + 1 + g.
 
-Tile t takes its slice from beat g = (15 − t) div 4. Tiles 12 to 15 read beat 0
-and tiles 0 to 3 read beat 3. In the tile's local phase p = (frame phase − t)
-mod 5, taken with the top's frame phase of the same cycle, answers and
-fifth-slot beats arrive at p = 0 and the tile's own slice at p = 1 + g.
+Tile t takes its slice from beat g = (15 − t) div 4, so tiles 12 to 15 read
+beat 0 and tiles 0 to 3 read beat 3. Each tile works in a local phase p =
+(cycle − r0 − t − 1) mod 5, which is 0 whenever a beat sent at frame phase 0 is
+in its input register. The tile's own slice arrives at p = g, and answers and
+fifth-slot beats arrive at p = 4.
 
 Latency
 -------
 
-====================================================  ======================
-step                                                  cycle
-====================================================  ======================
-beat g of row r in tile t's input register            t + 1 + g
-tile 15 multiplies its slice                          16 and 17
-tile 15's up register holds its own sums              19
-tile t's up register holds the row's word             34 − t
-top's input register holds the finished sums          35
-answer in the top's down register (P/dS, 9 stages)    44
-answer in tile t's input register                     45 + t
-last answer lane cycle in tile t                      48 + t (g = 0),
-                                                      46 + t (g > 0)
-====================================================  ======================
+In the table, A = r0 + 44 is the cycle in which the row's answer is in the
+top's down register, and a = A + t + 1 the cycle in which it is in tile t's
+input register.
 
-The round trip from a slice entering tile t to its answer arriving is (45 +
-t) − (t + 1 + g) = 44 − g cycles, against the required 60. The last read of the
-slice comes 47 cycles after entry at g = 0 and 45 − g cycles at g > 0 (44, 43
-and 42 for g = 1 to 3).
+=================================================  ==================================
+event                                              cycle
+=================================================  ==================================
+slice in tile t's input register                   r0 + t + 1 + g
+score products, tiles 12 to 15                     r0 + t + 1
+score products, tiles 0 to 11                      r0 + t + 6
+dP products                                        one cycle after the score products
+own sums ready                                     3 cycles after the score products
+row word in tile t's up register                   r0 + 34 − t
+finished sums in the top's input register          r0 + 35
+answer in the top's down register                  A = r0 + 44
+answer in tile t's input register                  a = A + t + 1
+slice reads for the answer                         a + 2 (dO) and a + 3 (Q)
+P × dO and dS × Q products                         a + 3 and a + 4
+bank writes                                        a + 5 to a + 8
+=================================================  ==================================
+
+Tile 15 sets the pace. Its slice arrives at r0 + 16 and is multiplied in the
+same cycle, and its own sums go straight into its up register at r0 + 19,
+because its incoming word is zero. Every other tile adds its own sums to the
+word from tile t + 1 in cycle r0 + 33 − t.
+
+The round trip from a slice entering tile t to its answer arriving is a − (r0 +
+t + 1 + g) = 44 − g cycles, against the required 60. The Q read at a + 3 is the
+last read of the slice, 47 − g cycles after it entered.
 
 A second down-chain register per tile would add 16 cycles to the round trip,
 and the arithmetic needs its stages (3 in the tile's own sum and 9 in the P/dS
@@ -330,73 +346,75 @@ Lane schedule
 
 A tile's 8 · KP lanes each multiply two E4M3 codes per cycle. A row takes four
 lane cycles in each tile, each covering all keys of the pass and all dimensions
-of the slice:
+of the slice. Each kind of lane cycle has a local phase of its own:
 
-==========  ==========================  ========================
-lane cycle  products                    feeds
-==========  ==========================  ========================
-SA          Q[d] × K\ :sub:`k`\ [d]     own sum of S\ :sub:`k`
-SB          dO[d] × V\ :sub:`k`\ [d]    own sum of dP\ :sub:`k`
-AA          P8\ :sub:`k` × dO[d]        dV bank (k, d)
-AB          dS8\ :sub:`k` × Q[d]        dK bank (k, d)
-==========  ==========================  ========================
+===  ===============================  ========================
+p    products                         feeds
+===  ===============================  ========================
+0    Q[d] × K\ :sub:`k`\ [d] (score)  own sum of S\ :sub:`k`
+1    dO[d] × V\ :sub:`k`\ [d] (dP)    own sum of dP\ :sub:`k`
+2    P8\ :sub:`k` × dO[d]             dV bank (k, d)
+3    dS8\ :sub:`k` × Q[d]             dK bank (k, d)
+4    idle
+===  ===============================  ========================
 
-SA reads the slice from the input register in the cycle it arrives. SB reads it
-from the slice buffer. AA reads the answer from the input register and the
-slice from the buffer entry of the answer's slot, and AB reads a held copy of
-the answer. The wait of a lane cycle is the number of cycles it runs after the
-earliest cycle it could use, which is the arrival for the first cycle of a pair
-and the cycle after it for the second.
+Because no two kinds share a phase, the schedule is free of conflicts at every
+tile position, whatever mix of rows and answers is in flight. Tiles 12 to 15
+receive their slice at p = 0 and multiply it at once. Tiles 0 to 11 receive it
+at p = 1, 2 or 3 and wait for the next p = 0, which falls at r0 + t + 6 for all
+of them. The answer arrives at p = 4, and the tile reads dO from the slice
+buffer at p = 1 and Q at p = 2 of the next frame.
 
-Each local phase is given to one kind of lane cycle, according to the tile's
-beat g:
+===  ========  =====  =====  =====  ========  =====================
+g    tiles     slice  score  dP     own sums  last read after entry
+===  ========  =====  =====  =====  ========  =====================
+0    12 to 15  t + 1  t + 1  t + 2  t + 4     47
+1    8 to 11   t + 2  t + 6  t + 7  t + 9     46
+2    4 to 7    t + 3  t + 6  t + 7  t + 9     45
+3    0 to 3    t + 4  t + 6  t + 7  t + 9     44
+===  ========  =====  =====  =====  ========  =====================
 
-===  ========  ====  ====  =========  ====  ====  ===========
-g    tiles     p=0   p=1   p=2        p=3   p=4   wait
-===  ========  ====  ====  =========  ====  ====  ===========
-0    12 to 15  AA    SA    SB         AB    idle  AB waits 2
-1    8 to 11   AA    AB    SA         SB    idle  none
-2    4 to 7    AA    AB    idle       SA    SB    none
-3    0 to 3    AA    AB    SB (late)  idle  SA    SB waits 2
-===  ========  ====  ====  =========  ====  ====  ===========
+Cycles in this table count from r0. An own sum is ready 3 cycles after the
+score products, once the dP products have been summed too. It then waits in a
+queue until the word from tile t + 1 arrives at r0 + 33 − t, which takes 29 −
+2t cycles at tiles 12 to 14 and 24 − 2t cycles at tiles 0 to 11. Tile 0 waits
+longest (24 cycles) and holds the sums of up to 5 rows, so the own-sum queue is
+5 entries deep.
 
-At g = 3 the slice arrives at p = 4, and SB of that row runs at p = 2 of the
-next frame.
+A bank update takes two stages, and two lanes share each update circuit, so the
+bank writes of one answer fall in cycles a + 5 to a + 8.
 
-The schedule is free of conflicts because in each line a phase has at most one
-user, and the pattern repeats every frame whatever mix of rows and answers is
-present. At g = 0 the slice pair must take p = 1 and 2 so that tile 15 finishes
-in time, which pushes AB to p = 3. At g = 3 the answer holds p = 0 and 1 and
-the slice arrives at p = 4, so SB waits until p = 2. No lane cycle waits more
-than 2 cycles.
+P/dS unit
+---------
 
-The exact cycles follow from the table:
+A row's finished sums are in the top's input register at r0 + 35, frame phase
+0, and its answer is in the answer field of the down register at r0 + 44, phase
+4. Between them the P/dS unit has nine stages. It has one lane per key of the
+pass, and each lane runs the steps listed under P and dS for one row at a
+time.
 
-===  =====  =====  =====  =========  ======  ======  =====================
-g    slice  SA     SB     own sums   AA      AB      last read after entry
-===  =====  =====  =====  =========  ======  ======  =====================
-0    t + 1  t + 1  t + 2  t + 4      45 + t  48 + t  47
-1    t + 2  t + 2  t + 3  t + 5      45 + t  46 + t  44
-2    t + 3  t + 3  t + 4  t + 6      45 + t  46 + t  43
-3    t + 4  t + 4  t + 7  t + 9      45 + t  46 + t  42
-===  =====  =====  =====  =========  ======  ======  =====================
+Row words reach the unit only at phase 0, so rows are at least 5 cycles apart.
+That lets each lane share one normalizer, one FP32 multiplier and one FP32
+adder between the S and dP steps, at different cycles. Only ds = P × w has a
+multiplier of its own.
 
-An own sum takes two stages. The lane cycle multiplies and finds the largest
-top of the 8 products of each key, and the next cycle aligns and adds. The own
-sums are in a register two cycles after SB. Tile 15 has SA at 16 and SB at 17,
-and its dP sum, formed in cycle 18, goes straight into the up register, which
-holds it at 19. Tile 15's incoming word is zero, which makes its up word its
-own sum with no chain add. This is the only position where the schedule is
-tight.
+=====  ============  ==========  ==========  ==============
+cycle  normalizer    multiplier  adder       other
+=====  ============  ==========  ==========  ==============
+0      S to FP32
+1      dP to FP32    s32 × c
+2                                dp32 − D
+3      round y                   sp − L
+4      round x       y × a
+5                                            P from x
+6                                            ds = P × w, P8
+7
+8                                            dS8, amax
+=====  ============  ==========  ==========  ==============
 
-The other tiles add their own sums to the word from tile t + 1 in cycle 33 − t.
-Their own sums wait 29 − 2t cycles at g = 0, 28 − 2t at g = 1, 27 − 2t at g = 2
-and 24 − 2t at g = 3. Tile 0 waits longest (24 cycles) and holds the sums of 5
-rows at once, which sets the own-sum queue at 5 entries.
-
-Each answer lane cycle updates the banks in the following cycle, and a bank
-holds a row's contribution 2 cycles after the lane cycle. At g = 0 the last
-bank update of a row lands at 50 + t.
+Cycle 0 is the cycle of the sums in the top's input register. The job's scales,
+*a* and *c* are copied at START and stay unchanged during the job, so they need
+no pipeline registers.
 
 Up chain and drain
 ------------------
@@ -416,8 +434,25 @@ no drain word meets a row word or another drain word, and the words of one
 request reach the top's input register at c + 2t + 3 + d\ :sub:`t`, in tile
 order, between c + 3 and c + 33.
 
-Issue rules of the top
-----------------------
+Promotion and the first drain request
+-------------------------------------
+
+After the last row of a group, the tile requests the promotion of that group's
+bank at a + 8, when the row's last bank write is in. The shared adder reads
+one accumulator per cycle, 16 · KP in all, from a + 9 on (to a + 40 at KP = 2).
+Each FP32 register is final 4 cycles after its read, the last one at a + 12 +
+16 · KP (a + 44 at KP = 2).
+
+A pass's results can be drained only once its last promotion has ended. The
+first drain request of a pass therefore leaves the top at least 16 · KP + 16
+cycles after the pass's last answer was in the top's down register (32, 48 and
+64 cycles at KP = 1, 2 and 3), in the first fifth slot after that. The top
+waits 48 cycles at KP = 1 and 2 and 64 at KP = 3. At KP = 2 the first request
+is in the down register at A + 50 and reaches tile t at a + 50, 6 cycles after
+the tile's last accumulator is final. At every KP at least 4 cycles remain.
+
+Rules of the chain head
+-----------------------
 
 The tiles depend on the following rules, which the top keeps and the tiles may
 check:
@@ -429,35 +464,29 @@ check:
   first row of pass p has left, and those of pass 0 before its first row.
 * The header of group g leaves during group g, after the previous block's
   amax is final and before the group's last row.
-* The first drain request of pass p leaves at least 48 cycles after the last
-  answer of pass p, and drain requests are at least 35 cycles apart.
+* The first drain request of pass p leaves at least 16 · KP + 16 cycles after
+  the last answer of pass p. Drain requests are at least 35 cycles apart, and
+  the top spaces them 55 cycles apart at KP = 3.
 * The last row of the first group of pass p + 1 leaves only after every drain
   request of pass p has been sent. Drain requests continue while rows are
   held.
 * A drain request leaves only when the drain buffer has room for all 16 · KP
   beats that it brings.
 
-The row credit protects the slice buffer when rows bunch up. Row r + 12 then
-reaches tile t at least A + 7 + t + g, where A is the cycle in which row r's
-answer left, and row r's last read is at A + 4 + t (g = 0) or A + 2 + t (g >
-0), so at least 3 cycles remain.
+The row credit protects the slice buffer when rows bunch up. If row r's answer
+left at A, row r + 12 leaves at A + 6 or later and reaches tile t at A + 7 + t
++ g or later. Row r's last read is at a + 3 = A + 4 + t at every position, so
+at least 3 cycles remain.
 
-K/V beats for pass p + 1 land after the last score read of pass p − 1 in all
-tiles. The last row of pass p − 1 reaches tile t at least 5 cycles before the
-first row of pass p, its SB is at most 3 cycles after its slice, and the K/V
-beat follows the first row of pass p.
+K/V beats for pass p + 1 land after the last dP products of pass p − 1 in all
+tiles. If the last row of pass p − 1 starts at r0, the first row of pass p
+starts at r0 + 5 or later, and the K/V beat that follows it reaches tile t at
+r0 + t + 10 or later. The last dP products of that row are at r0 + t + 7 at
+the latest.
 
 Each window bank has its own header registers, written by a header that names
 the bank. A header for one bank therefore never disturbs the promotion of the
 other, however early it comes.
-
-The last answer of a pass reaches tile t at a = A + t + 1. Its banks are final
-at a + 5, and the shared adder, one accumulator per cycle with two stages,
-writes the last FP32 register at a + 6 + 16 · KP, which is a + 38 at KP = 2. A
-drain request leaves the top at least 48 cycles after A and reaches tile t at
-a + 48 or later, which leaves 10 cycles at KP = 2. At KP = 3 the 48
-accumulators need until a + 54, and KP = 3 needs either a second adder or a
-drain gap of 55 cycles. This is settled if first synthesis selects KP = 3.
 
 The drain of pass p runs while the first group of pass p + 1 streams. Every
 tile has put its word of request c into its up register by c + 17, long before
@@ -509,10 +538,10 @@ The drain memory is an elastic buffer between the up chain and the store port.
 Drain words go straight to the store register when the port is ready, and the
 memory takes only the beats that the port cannot. Each request brings 16 · KP
 beats in the 31 cycles from c + 3 to c + 33. At KP = 2 that is about one beat
-per cycle, which the port takes as it comes. At KP = 3 the memory gains about
-13 beats per request, at most 104 after the eighth, and empties within 384
-cycles of the first word. A pass takes 640 cycles per block, so the drain never
-limits throughput while the port is ready.
+per cycle, which the port takes as it comes. At KP = 3 a request brings 48
+beats, more than the port takes in 35 cycles, so the top spaces the requests
+55 cycles apart and the memory empties between them. A pass takes 640 cycles
+per block, so the drain never limits throughput while the port is ready.
 
 Throughput
 ==========
@@ -526,9 +555,10 @@ sequence take 32 passes of 32 blocks, about 655,000 cycles or 771 µs at 850
 MHz.
 
 Nothing at a pass boundary costs cycles. K/V beats for the next pass are sent
-during the current one, the last group's promotion ends within 40 cycles, and
-the drain runs during the next pass's first group. Only a store port that falls
-behind stalls the rows, by the issue rules above.
+during the current one, the last group's promotion ends 12 + 16 · KP cycles
+after the last answer reaches the tile, and the drain runs during the next
+pass's first group. Only a store port that falls
+behind stalls the rows, by the chain head's rules above.
 
 The sustained workload run prints ``FIGURE cycles_per_row N``, the cycles
 between the first store beats of the second pass and of the last pass divided
@@ -561,6 +591,10 @@ Each domain synchronizes its own reset in a two-flop synchronizer behind
 ``abe_reset_sync``, and the logic uses synchronous resets because the ASAP7
 scan flops have no asynchronous reset.
 
+The load and store handshakes (``ld_ready`` and ``st_valid``) drop one cycle
+ahead of the core reset, as soon as the synchronizer asserts it, so that no
+beat is taken in the first cycle of the reset and then lost.
+
 The core reset reaches the tiles on the down chain (``dn_rst``), registered
 like the data, and tile t leaves reset t + 1 cycles after the top. A beat that
 leaves the top after the reset always finds the tile ready, because it travels
@@ -577,7 +611,7 @@ Scan
 ----
 
 Scan is full, with shift at 100 MHz on both clocks, and no chain mixes clocks.
-Each tile has 32 chains of about 210 flops. The tiles' chains are joined along
+Each tile has 32 chains of 238 or 239 flops. The tiles' chains are joined along
 the down chain (tile t's ``scan_out`` faces tile t + 1's ``scan_in``) with a
 lockup latch at each tile's scan outputs. At tile 15 each chain turns back
 through a 32-bit feed-through in each tile (``scan_ret_in`` east,
@@ -607,26 +641,43 @@ The turn from tile 5 to tile 6 runs up the east strip, and the turn from tile
 11 to tile 12 runs up the west strip between the column and the array, beside
 the chain head's link to tile 0.
 
-=======================  ==========================  =============================
-region                   size (estimate)             holds
-=======================  ==========================  =============================
-tile                     about 78 × 104 µm           one tile
-channels                 8 to 10 µm                  top-level wires only
-west column              about 120 µm wide           top logic, 8 SRAMs, chain head
-west and east strips     about 25 µm                 turn wiring, repeaters
-south and north strips   about 12 µm                 clock, scan enable and reset
-                                                     buffers
-=======================  ==========================  =============================
+The sizes below are those of the placed floorplan, and they are frozen with the
+outline at RTL freeze.
+
+======================  =====================  ===============================
+region                  size                   holds
+======================  =====================  ===============================
+die                     700.704 × 348.84 µm,   everything
+                        less the notch
+notch (northeast)       196.128 × 115.56 µm    nothing (NoC router)
+tile                    81.0 × 103.68 µm       one tile
+channels in a row       8.856 µm               top-level wires only
+channels between rows   8.64 µm                top-level wires only
+west column             120 µm wide            top logic, 8 SRAMs, chain head
+west turn strip         25.152 µm              turn wiring, repeaters
+east turn strip         25.272 µm              turn wiring, repeaters
+south strip             8.64 µm                clock, scan enable and reset
+                                               buffers
+north strip             11.88 µm               clock, scan enable and reset
+                                               buffers
+======================  =====================  ===============================
 
 Tile ports sit on the east and west edges in one order and at the same heights,
 on M4 and M6 tracks, and ``clk`` is at the middle of the south edge on M5.
 Tiles are placed on both the row grid and the track grids, so a neighbor's pins
-land on matching tracks. The common multiple of the 0.27 µm row and the M4
-(0.048 µm) and M6 (0.064 µm) pitches is 8.64 µm, and row origins sit on that
-grid in y. Tile origins in x sit on a 1.728 µm grid, the common multiple of the
-0.054 µm site and the M5 and M7 pitches. With a 78 µm tile, a tile pitch of
-86.4 µm (50 × 1.728) leaves 8.4 µm channels, and with a 104 µm tile a row pitch
-of 112.32 µm (13 × 8.64) leaves 8.32 µm.
+land on matching tracks. In y the grid is 8.64 µm, the common multiple of the
+0.27 µm row and the M4 (0.048 µm) and M6 (0.064 µm) pitches, and the tile is a
+whole number of these steps tall (12 × 8.64 = 103.68 µm). In x the grid is
+0.432 µm, the common multiple of the 0.054 µm site and the 0.048 µm M5 pitch.
+The tile is 1,500 sites wide, 4 more than a multiple of 8, so a mirrored tile
+in row 1 still has its clock pin on an M5 track.
+
+The SRAMs stand in two stacks in the column, all mirrored so that their pins
+face east. The four query FIFO macros stand against the west edge, where the
+load port enters. The two key block macros, the L and D memory and the drain
+memory stand further east and high in the column, with their pin edge at x =
+91.8 µm, which leaves 28 µm of logic beside them. The south end of the column,
+beside tile 0, holds the chain head, the row return and the P/dS unit.
 
 Top-level cells go only in the column and the perimeter and turn strips. Nets
 into the tiles reach them from there over the tiles on M7 (one clock spine per
@@ -635,8 +686,6 @@ M6 straps and supply pins on M6, which leaves M7 free over the tiles. The
 engine's M8 and M9 mesh covers the die and reaches the tiles' M6 straps through
 via stacks. The 2% IR limit is shared as 0.5% in the tile and 1.5% at the
 engine, with the SRAMs at 4 mW (256x256) and 1 mW (the others).
-
-The outline is set at RTL freeze.
 
 Sizes and margins
 =================
@@ -661,29 +710,40 @@ promotion and control          about 210                            210
 total                                                               6,811
 =============================  ===================================  ======
 
-That gives about 4,600 flops at KP = 1 and 9,000 at KP = 3. At KP = 2 the 32
-scan chains of a tile hold about 210 flops each. The measured count comes from
-first synthesis (pending).
+That gives about 4,600 flops at KP = 1 and 9,000 at KP = 3. Synthesis counts
+5,068, 7,620 and 10,173 flops at KP = 1, 2 and 3, so at KP = 2 the tile has
+about 800 more than this estimate. Its 32 scan chains hold 238 or 239 flops
+each.
 
 Tile cells and outline
 ----------------------
 
-The target is about 27,000 cells per tile (locked limit 54,000), and first
-synthesis counts KP = 1, 2 and 3 and sets KP to the one nearest that target
-(pending). The outline follows from the cell area at 54% utilization. The 78 ×
-104 µm estimate (8,112 µm²) assumes a mean cell of about 0.16 µm², which the
-first synthesis will replace with the measured area.
+First synthesis, of the RTL of commit 1ce6ee2, counted 20,599, 33,645 and
+47,800 cells per tile at KP = 1, 2 and 3 (``runs/synth_first.rst``). After the
+tile's critical paths were shortened and its area trimmed, synthesis of the RTL
+of commit 7acc48c counts 17,044, 27,534 and 36,498 cells. KP = 2 is nearest
+the target of about 27,000 cells (locked limit 54,000) and stays. The engine's
+own logic, with the tiles and SRAMs as black boxes, has 21,324 cells and 5,251
+flops, inside the expected 20,000 to 26,000 and the locked limit of 34,000.
 
-The floorplan estimate then gives a bounding box of about 680 × 353 µm. Across,
-the column (120), the west strip (25), six tiles and five channels (6 × 78 +
-5 × 8.4) and the east strip (25) add up to 680 µm. Up, the two perimeter strips
-(2 × 12) and three rows (3 × 104 + 2 × 8.32) add up to 353 µm. The notch is
-then about 190 µm wide and the height of a row and its strip. The six 256x256
-macros (33.25 × 84 µm each) fit the column as two stacks of three, 66.5 µm wide
-and 252 µm tall, and leave about 50 µm of the column's width for the logic.
+The tile's floorplan takes the synthesized cell area at KP = 2 (4,404.7 µm²)
+at 54% utilization, in about the proportions of the first estimate (78 × 104
+µm). It rounds the height to whole 8.64 µm steps and the width to the site
+rule above, which gives 81.0 × 103.68 µm.
+
+The engine outline follows from the tile. The flow takes a channel of at least
+8.5 µm and rounds each pitch up to its grid, which gives a column pitch of
+89.856 µm (a channel of 8.856 µm) and a row pitch of 112.32 µm (a channel of
+8.64 µm). Across, the column (120 µm) and the west turn strip (25 µm, rounded
+up to the grid) put the first tile at x = 145.152 µm. Six tiles end at 675.432
+µm, and the east turn strip brings the die to 700.704 µm. Up, the south strip
+puts row 0 at y = 8.64 µm, rows 1 and 2 follow at 120.96 and 233.28 µm, and
+row 2 ends at 336.96 µm. An 11.5 µm north strip, rounded up to the row grid,
+brings the die to 348.84 µm. The notch starts one channel east of tile 15 (x
+= 504.576 µm) and at the foot of row 2, so it is 196.128 × 115.56 µm.
 
 Each tile edge carries 778 chain and scan pins at KP = 2 (864 at KP = 3). Along
-a 104 µm edge, every second M4 track (0.096 µm) and every second M6 track
+a 103.68 µm edge, every second M4 track (0.096 µm) and every second M6 track
 (0.128 µm) give about 1,890 sites.
 
 Stage budgets
@@ -731,26 +791,33 @@ without slowing the 5-cycle row rate, and the round trip stays within 54.
 Budgets
 =======
 
-======================  ==================================  =====================
-item                    target                              measured by
-======================  ==================================  =====================
-tile cells              about 27,000, limit 54,000          first synthesis,
-                                                            pending
-engine's own cells      about 17,000 (20,000 to 26,000      first synthesis,
-                        with the P/dS lanes and SRAM hold   pending
-                        buffers), limit 34,000
-whole engine            about 450,000 cells placed          sum of levels, pending
-timing                  1.1765 ns at SS, 0.63 V, 100 C,     sign-off and flat
-                        5% OCV, uncertainty 35 ps setup     timing, pending
+Figures marked pending have not been measured yet, and each counts as a miss
+until it is. Synthesis figures are of the RTL of commit 7acc48c, and floorplan
+figures are from the floorplan and scan check on the placed tile and engine.
+
+======================  ================================  ================================
+item                    target                            measured
+======================  ================================  ================================
+tile cells              about 27,000, limit 54,000        27,534 at KP = 2 (synthesis)
+engine's own cells      about 17,000 (20,000 to 26,000    21,324 (synthesis)
+                        with the P/dS lanes and SRAM
+                        hold buffers), limit 34,000
+whole engine            about 450,000 cells placed        461,868 synthesized (16 tiles
+                                                          and the top), placed pending
+timing                  1.1765 ns at SS, 0.63 V, 100 C,   pending (sign-off and flat
+                        5% OCV, uncertainty 35 ps setup   timing)
                         and 8 ps hold, hold at SS and FF
-tile utilization        54%                                 project script,
-                                                            pending
-SLVT share              at most 35% of cells per level      project script,
-                                                            pending
-skew                    100 ps over all flops, 30 ps        skew script, pending
-                        between neighbors' chain registers
-IR drop                 0.5% tile, 1.5% engine              sign-off, pending
-routing                 tiles M1 to M6, engine M1 to M7,    sign-off, pending
-                        power on M8 and M9
-throughput              at most 5.0 cycles per row          workload run, pending
-======================  ==================================  =====================
+tile utilization        54%                               53.7% of synthesized cells,
+                                                          64.1% once placed (floorplan
+                                                          check)
+SLVT share              at most 35% of cells per level    11.9% tile, 7.3% engine
+                                                          (synthesis), placed pending
+skew                    100 ps over all flops, 30 ps      pending (skew script)
+                        between neighbors' chain
+                        registers
+IR drop                 0.5% tile, 1.5% engine            pending (sign-off)
+routing                 tiles M1 to M6, engine M1 to      layer settings pass the
+                        M7, power on M8 and M9            floorplan check, routing
+                                                          pending
+throughput              at most 5.0 cycles per row        5.000 (workload)
+======================  ================================  ================================

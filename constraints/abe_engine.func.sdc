@@ -69,10 +69,10 @@ set_output_delay {*}$axi -min 0 [get_ports {scan_out[37]}]
 
 # Scan return
 # The 32 returned chains run back through the feed-throughs of all 16 tiles,
-# about 1.7 mm, into flops that drive only scan_out[31:0]. Nothing but a
-# shift reads those ports, so in this mode we cut the path through tile 0's
-# return outputs rather than ask a single cycle of it.
-set_false_path -through [get_pins u_tile_0/scan_ret_out*]
+# about 1.7 mm, into flops that drive only scan_out[31:0]. In this mode those
+# ports carry no specified value and no register reads the flops, so we bound
+# the path by the shift period instead of one core cycle. Hold stays checked.
+set_max_delay 10000 -through [get_pins u_tile_0/scan_ret_out*]
 
 # Resets
 # rst_n and axi_rst_n are asynchronous and reach only the first flop of

@@ -1,36 +1,64 @@
 #!/usr/bin/env bash
-# Runs every check that CI holds the project to, in order, and prints one line
-# per check and a closing count. A check that cannot run counts as failed.
+# Runs every check that CI holds the project to and prints one line per check
+# and a closing count. The simulation checks and the layout checks run side by
+# side, each group in order. A check that cannot run counts as failed.
 set -u
 cd "$(dirname "$0")/.."
 
-checks=(
+simulation=(
   model-test
   cases-check
   mutants-abe_engine
   bench-abe_tile
+  xprop
+  xprop-selftest
+)
+layout=(
   place-tile-ci
-  equivalence-tile
+  equivalence-tile-placed
   early-abe_tile
+  engine-place
   early-abe_engine
   floorplan-check
+  floorplan-check-selftest
+  scan-shift
+  scan-shift-selftest
 )
 
 mkdir -p build/ci
+rm -f build/ci/*.result
+
+run_group() {
+  local check start result
+  for check in "$@"; do
+    start=$(date +%s)
+    if make --no-print-directory "$check" > "build/ci/$check.log" 2>&1; then
+      result=PASS
+    else
+      result=FAIL
+    fi
+    echo "$result $check $(( $(date +%s) - start ))" > "build/ci/$check.result"
+  done
+}
+
+run_group "${simulation[@]}" &
+run_group "${layout[@]}" &
+wait
+
 passed=0
 failed=0
-for check in "${checks[@]}"; do
-  start=$(date +%s)
-  if make --no-print-directory "$check" > "build/ci/$check.log" 2>&1; then
-    result=PASS
+for check in "${simulation[@]}" "${layout[@]}"; do
+  if [ -f "build/ci/$check.result" ]; then
+    read -r result name seconds < "build/ci/$check.result"
+  else
+    result=FAIL; seconds=0
+  fi
+  printf '%-4s %-26s %5ss\n' "$result" "$check" "$seconds"
+  if [ "$result" = PASS ]; then
     passed=$((passed + 1))
   else
-    result=FAIL
     failed=$((failed + 1))
-  fi
-  printf '%-4s %-22s %5ss\n' "$result" "$check" "$(( $(date +%s) - start ))"
-  if [ "$result" = FAIL ]; then
-    tail -n 15 "build/ci/$check.log" | sed 's/^/     | /'
+    tail -n 15 "build/ci/$check.log" 2>/dev/null | sed 's/^/     | /'
   fi
 done
 

@@ -33,7 +33,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "abe_tile"
 lef = "build/phys/tile/abe_tile.lef"
 gds = "build/phys/tile/final.gds"
-lib = { slow = "build/phys/tile/abe_tile_ss.lib", fast = "build/phys/tile/abe_tile_ff.lib" }
+lib = { slow = "build/phys/tile/abe_tile_ss.lib", typical = "build/phys/tile/abe_tile_tt.lib", fast = "build/phys/tile/abe_tile_ff.lib" }
 
 # Resets
 [[crossing]]
@@ -47,3 +47,17 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains of the engine are stitched after placement; the RTL registers scan_in straight to scan_out"
+
+# Scan ports in functional mode carry no data and take the shift mode's share
+# of 40% of the period, on clk but for chain 37, which is an axi_clk chain.
+[[timing.port]]
+name = ["scan_in[37]", "scan_out[37]"]
+modes = ["func"]
+input_ns = [0.0, 0.9412]
+output_ns = [0.0, 0.9412]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4706]
+output_ns = [0.0, 0.4706]

@@ -50,15 +50,18 @@ $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile.lef &: flow/tile/abstract.tcl $
 $(TILE_DIR)/abe_tile_ff.lib: flow/tile/abstract.tcl $(TILE_FINAL)
 	ABSTRACT_CORNER=FF $(call layout,$<,$(@D)/abstract.ff.log)
 
+$(TILE_DIR)/abe_tile_tt.lib: flow/tile/abstract.tcl $(TILE_FINAL)
+	ABSTRACT_CORNER=TT $(call layout,$<,$(@D)/abstract.tt.log)
+
 .PHONY: tile-floorplan tile-place tile-cts tile-route tile-abstract
 tile-floorplan: $(TILE_DIR)/pdn.odb
 tile-place: $(TILE_DIR)/place.odb
 tile-cts: $(TILE_DIR)/cts.odb
 tile-route: $(TILE_FINAL)
-tile-abstract: $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_ff.lib $(TILE_DIR)/abe_tile.lef
+tile-abstract: $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_tt.lib $(TILE_DIR)/abe_tile_ff.lib $(TILE_DIR)/abe_tile.lef
 
 ENGINE_FLOW = flow/common.tcl flow/engine/settings.tcl
-TILE_VIEWS = $(TILE_DIR)/abe_tile.lef $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_ff.lib
+TILE_VIEWS = $(TILE_DIR)/abe_tile.lef $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_tt.lib $(TILE_DIR)/abe_tile_ff.lib
 
 $(ENGINE_DIR)/floorplan.odb: flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_NETLIST) $(TILE_VIEWS)
 	mkdir -p $(@D)

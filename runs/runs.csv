@@ -3,3 +3,5 @@ synth_first_tile_kp1,2026-12-20,abe_tile,synthesis,20599,3082.3,0.095,0.000,-0.0
 synth_first_tile_kp2,2026-12-20,abe_tile,synthesis,33645,4950.9,0.083,0.000,-0.028,,,"two keys per pass; 7003 flops, SLVT 31.6%, estimate slack +0.002 ns; ideal clocks, no wires"
 synth_first_tile_kp3,2026-12-20,abe_tile,synthesis,47800,6892.5,-0.079,-31.606,-0.032,,,"three keys per pass, counts only; 9332 flops, SLVT 28.9%, estimate slack -0.073 ns; ideal clocks, no wires"
 synth_first_engine,2026-12-20,abe_engine,synthesis,27905,3935.5,0.074,0.000,-0.020,,,"tiles as black boxes; 5466 flops, SLVT 8.6%, SRAMs add 17543 um2, estimate slack +0.0004 ns; ideal clocks, no wires"
+place_first_tile,2026-12-20,abe_tile,placement,30949,5258,-0.0079,-0.239,,,,"RTL 7acc48c; all TNS on scan_out behind the lockup latches; SLVT 9.9%; ideal clocks, estimated wires"
+place_first_engine,2026-12-20,abe_engine,placement,30892,156919,0.106,0.000,,,,"RTL 7acc48c; constraints without the scan-return false path; area includes macros; SLVT 12.5%"

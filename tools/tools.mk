@@ -15,6 +15,7 @@ EQUIV_WALL_S ?= 3600
 SYNTH_DIR ?= build/synth
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAMS = fakeram7_256x256 fakeram7_128x64 fakeram_256x64
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 
 TILE_RTL ?= rtl/abe_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/abe_tile*.sv)
 ENGINE_RTL ?= rtl/abe_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard rtl/abe_engine*.sv) \
@@ -63,25 +64,25 @@ $(SYNTH_DIR)/abe_tile/ref.v: $(SYNTH_DIR)/abe_tile/abe_tile.v
 
 $(SYNTH_DIR)/abe_engine/ref.v: $(SYNTH_DIR)/abe_engine/abe_engine.v
 	$(SYNTH) ref --top abe_engine --blackbox abe_tile $(addprefix --lib ,$(STD_LIBS)) \
-		$(foreach sram,$(SRAMS),--lib $(ASAP7_LIB_DIR)/$(sram).lib) -o $@ --findings $@.findings $(ENGINE_RTL)
+		$(addprefix --lib ,$(SRAM_LIBS)) -o $@ --findings $@.findings $(ENGINE_RTL)
 
 comma := ,
 space := $(subst ,, )
 quoted_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
 
-# $(call equivalence_job,LEVEL,CLOCKS,MACRO LIBRARIES)
+# $(call equivalence_job,FOLDER,TOP,CLOCKS,HINTS,MACRO LIBRARIES)
 equivalence_job = printf '%s\n' \
 	"input_paths:" \
 	"  - ['$(1)/ref.v', '$(1)/ref.v.boxes']" \
-	"  - ['$(1)/$(1).v', '$(1)/ref.v.boxes']" \
-	"verilog_design1_top: '$(1)'" \
-	"verilog_design2_top: '$(1)'" \
-	"liberty_files: $(call quoted_list,$(STD_LIBS) $(3))" \
+	"  - ['$(1)/$(2).v', '$(1)/ref.v.boxes']" \
+	"verilog_design1_top: '$(2)'" \
+	"verilog_design2_top: '$(2)'" \
+	"liberty_files: $(call quoted_list,$(STD_LIBS) $(5))" \
 	"mode: replace" \
 	"golden_x: free" \
 	"coarse_cells: true" \
-	"clock: $(call quoted_list,$(2))" \
-	"hints: ['$(1)/stages']" \
+	"clock: $(call quoted_list,$(3))" \
+	"hints: ['$(4)']" \
 	"threads: $(EQUIV_THREADS)" \
 	"budget_wall_s: $(EQUIV_WALL_S)" \
 	"report_json: $(1)/equivalence.json" \
@@ -89,13 +90,36 @@ equivalence_job = printf '%s\n' \
 
 .PHONY: equivalence-tile equivalence-engine
 equivalence-tile: $(SYNTH_DIR)/abe_tile/ref.v
-	$(call equivalence_job,abe_tile,clk) > $(SYNTH_DIR)/abe_tile.equivalence.yaml
+	$(call equivalence_job,abe_tile,abe_tile,clk,abe_tile/stages) > $(SYNTH_DIR)/abe_tile.equivalence.yaml
 	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_tile.equivalence.yaml
+
+# Placed tile, with its scan chains stitched
+# Scan enable is held low, and scan_out leaves both sides: the RTL passes
+# scan_in straight to it, the placed tile drives it from the chains' lockup
+# latches. The copy of the netlist keeps scan_out as an inner wire.
+PLACED_TILE ?= build/phys/tile/place.v
+PLACED_TILE_DIR = $(SYNTH_DIR)/abe_tile_placed
+
+$(PLACED_TILE_DIR)/ref.v: $(TILE_RTL)
+	mkdir -p $(@D)
+	$(SYNTH) ref --top abe_tile --remove-port scan_out $(addprefix --lib ,$(STD_LIBS)) \
+		-o $@ --findings $@.findings $(TILE_RTL)
+
+$(PLACED_TILE_DIR)/abe_tile.v: $(PLACED_TILE)
+	mkdir -p $(@D)
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[31:0\] scan_out;$$/ wire [31:0] scan_out;/' $< > $@
+	! grep -q '^ output .*scan_out;' $@
+
+.PHONY: equivalence-tile-placed
+equivalence-tile-placed: place-tile-ci $(PLACED_TILE_DIR)/ref.v $(PLACED_TILE_DIR)/abe_tile.v
+	$(call equivalence_job,abe_tile_placed,abe_tile,clk,abe_tile/stages) > $(SYNTH_DIR)/abe_tile_placed.equivalence.yaml
+	echo "constants: {scan_en_in: 0}" >> $(SYNTH_DIR)/abe_tile_placed.equivalence.yaml
+	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_tile_placed.equivalence.yaml
 
 # Two clocks: the rule on pulses at clocks is off, so glitches and crossings
 # are left to the crossing check of sign-off.
 equivalence-engine: $(SYNTH_DIR)/abe_engine/ref.v
-	$(call equivalence_job,abe_engine,clk axi_clk,$(foreach sram,$(SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)) \
+	$(call equivalence_job,abe_engine,abe_engine,clk axi_clk,abe_engine/stages,$(SRAM_LIBS)) \
 		> $(SYNTH_DIR)/abe_engine.equivalence.yaml
 	echo "control_rule: off" >> $(SYNTH_DIR)/abe_engine.equivalence.yaml
 	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_engine.equivalence.yaml

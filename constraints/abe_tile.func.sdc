@@ -55,11 +55,26 @@ set_output_delay {*}$outside -max 926.5 [get_ports up_out_*]
 set_output_delay {*}$outside -min 0 [get_ports up_out_*]
 
 # Scan ports
-# They carry no data in this mode, so they take the shift mode's share of 40%
-# of the period on each side, as every engine port does.
-set scan_inputs [get_ports {scan_in* scan_ret_in* scan_en_in}]
-set scan_outputs [get_ports {scan_out* scan_ret_out* scan_en_out}]
-set_input_delay {*}$outside -max 470.6 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 470.6 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+# They carry no data in this mode, but each chain still crosses the channel
+# as the down chain does. The chain leaves through a lockup latch that opens
+# at the falling edge (588.25), so we keep 850 of the period for the latch,
+# the clock skew it may have inside the tile and the port buffer
+# (1176.5 - 850 = 326.5 outside). The routed tile needs about 130 of the 262
+# that this leaves after the falling edge.
+set_output_delay {*}$outside -max 326.5 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The upstream tile's scan_out budget of 850, with 20 for the channel and 30
+# for neighbor skew, gives 900 at scan_in, which leaves 276.5 to reach the
+# first flop of each chain.
+set_input_delay {*}$outside -max 900 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+
+# The scan return and scan enable feed-throughs take the shift mode's share
+# of 40% of the period on each side, as every engine port does.
+set feed_inputs [get_ports {scan_ret_in* scan_en_in}]
+set feed_outputs [get_ports {scan_ret_out* scan_en_out}]
+set_input_delay {*}$outside -max 470.6 $feed_inputs
+set_input_delay {*}$outside -min 0 $feed_inputs
+set_output_delay {*}$outside -max 470.6 $feed_outputs
+set_output_delay {*}$outside -min 0 $feed_outputs

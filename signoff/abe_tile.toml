@@ -44,11 +44,12 @@ name = ["up_out_*"]
 modes = ["func"]
 output_ns = [0.0, 0.9265]
 
+# Scan outputs leave through lockup latches that open at the falling edge.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.4706]
-output_ns = [0.0, 0.4706]
+output_ns = [0.0, 0.3265]
 
 [[timing.port]]
 name = "*"

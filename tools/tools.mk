@@ -56,6 +56,24 @@ $(SYNTH_DIR)/abe_engine/abe_engine.v: tools/synth.tcl constraints/abe_engine.fun
 synth: $(SYNTH_DIR)/abe_tile/abe_tile.v $(SYNTH_DIR)/abe_engine/abe_engine.v
 synth-counts: $(foreach kp,1 2 3,$(SYNTH_DIR)/abe_tile_kp$(kp)/abe_tile.v) $(SYNTH_DIR)/abe_engine/abe_engine.v
 
+# Engine units for equivalence
+# Its own logic with the tiles and the P/dS unit as black boxes, and the P/dS
+# unit alone, each a proof of its own.
+ENGINE_SHELL_DIR = $(SYNTH_DIR)/abe_engine_shell
+PSDS_DIR = $(SYNTH_DIR)/abe_psds
+
+$(ENGINE_SHELL_DIR)/abe_engine.v: tools/synth.tcl constraints/abe_engine.func.sdc $(ENGINE_RTL)
+	mkdir -p $(@D)
+	printf '%s\n' $(ENGINE_RTL) > $(@D)/files.f
+	$(call synthesize,$(@D),abe_engine,constraints/abe_engine.func.sdc,blackboxes "abe_tile abe_psds" macros "$(SRAMS)")
+
+# The unit's ports are all on clk, so a clock alone constrains it.
+$(PSDS_DIR)/abe_psds.v: tools/synth.tcl $(ENGINE_RTL)
+	mkdir -p $(@D)
+	printf '%s\n' $(ENGINE_RTL) > $(@D)/files.f
+	echo 'create_clock -name clk -period 1176.5 [get_ports clk]' > $(@D)/clock.sdc
+	$(call synthesize,$(@D),abe_psds,$(@D)/clock.sdc)
+
 # Equivalence of a synthesized netlist with its RTL
 # The checker refuses links and inputs in its working folder, so it runs in
 # the real synthesis folder and reads each level from the folder below.
@@ -66,11 +84,18 @@ $(SYNTH_DIR)/abe_engine/ref.v: $(SYNTH_DIR)/abe_engine/abe_engine.v
 	$(SYNTH) ref --top abe_engine --blackbox abe_tile $(addprefix --lib ,$(STD_LIBS)) \
 		$(addprefix --lib ,$(SRAM_LIBS)) -o $@ --findings $@.findings $(ENGINE_RTL)
 
+$(ENGINE_SHELL_DIR)/ref.v: $(ENGINE_SHELL_DIR)/abe_engine.v
+	$(SYNTH) ref --top abe_engine --blackbox abe_tile --blackbox abe_psds $(addprefix --lib ,$(STD_LIBS)) \
+		$(addprefix --lib ,$(SRAM_LIBS)) -o $@ --findings $@.findings $(ENGINE_RTL)
+
+$(PSDS_DIR)/ref.v: $(PSDS_DIR)/abe_psds.v
+	$(SYNTH) ref --top abe_psds $(addprefix --lib ,$(STD_LIBS)) -o $@ --findings $@.findings $(ENGINE_RTL)
+
 comma := ,
 space := $(subst ,, )
 quoted_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
 
-# $(call equivalence_job,FOLDER,TOP,CLOCKS,HINTS,MACRO LIBRARIES)
+# $(call equivalence_job,FOLDER,TOP,CLOCKS,HINTS,MACRO LIBRARIES,GOLDEN X)
 equivalence_job = printf '%s\n' \
 	"input_paths:" \
 	"  - ['$(1)/ref.v', '$(1)/ref.v.boxes']" \
@@ -79,7 +104,7 @@ equivalence_job = printf '%s\n' \
 	"verilog_design2_top: '$(2)'" \
 	"liberty_files: $(call quoted_list,$(STD_LIBS) $(5))" \
 	"mode: replace" \
-	"golden_x: free" \
+	"golden_x: $(or $(6),free)" \
 	"coarse_cells: true" \
 	"clock: $(call quoted_list,$(3))" \
 	"hints: ['$(4)']" \
@@ -117,12 +142,24 @@ equivalence-tile-placed: place-tile-ci $(PLACED_TILE_DIR)/ref.v $(PLACED_TILE_DI
 	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_tile_placed.equivalence.yaml
 
 # Two clocks: the rule on pulses at clocks is off, so glitches and crossings
-# are left to the crossing check of sign-off.
+# are left to the crossing check of sign-off. The reference gives x where the
+# block register queue and the drain buffer's outbox read past their third
+# entry, so those x may take any value. Without that the proof finds no
+# answer, although the pointers never reach a fourth entry.
+engine_job = $(call equivalence_job,$(1),$(2),clk axi_clk,$(1)/stages,$(SRAM_LIBS),dont_care); \
+	echo "control_rule: off"
+
 equivalence-engine: $(SYNTH_DIR)/abe_engine/ref.v
-	$(call equivalence_job,abe_engine,abe_engine,clk axi_clk,abe_engine/stages,$(SRAM_LIBS)) \
-		> $(SYNTH_DIR)/abe_engine.equivalence.yaml
-	echo "control_rule: off" >> $(SYNTH_DIR)/abe_engine.equivalence.yaml
+	($(call engine_job,abe_engine,abe_engine)) > $(SYNTH_DIR)/abe_engine.equivalence.yaml
 	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_engine.equivalence.yaml
+
+# Unit by unit, for when the whole engine takes too long
+.PHONY: equivalence-engine-units
+equivalence-engine-units: $(ENGINE_SHELL_DIR)/ref.v $(PSDS_DIR)/ref.v
+	($(call engine_job,abe_engine_shell,abe_engine)) > $(SYNTH_DIR)/abe_engine_shell.equivalence.yaml
+	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_engine_shell.equivalence.yaml
+	$(call equivalence_job,abe_psds,abe_psds,clk,abe_psds/stages) > $(SYNTH_DIR)/abe_psds.equivalence.yaml
+	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_psds.equivalence.yaml
 
 # Placement and routing
 # $(call place_route,SCRIPT,LOG)

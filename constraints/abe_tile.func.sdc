@@ -70,6 +70,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside -max 900 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
+# Until the chains are stitched after placement, the RTL passes each scan_in
+# straight to its scan_out, and the two budgets above add up to more than a
+# period. That path is cut while the tile has no lockup latch. The stitched
+# tile has no such path.
+if {[llength [get_cells -quiet scan_lockup_*]] == 0} {
+    set_false_path -from [get_ports scan_in*] -to [get_ports scan_out*]
+}
+
 # The scan return and scan enable feed-throughs take the shift mode's share
 # of 40% of the period on each side, as every engine port does.
 set feed_inputs [get_ports {scan_ret_in* scan_en_in}]

@@ -73,9 +73,10 @@ proc save_stage {level stage} {
 # Synthesis maps every register to DFFHQNx1 to x3, whose scan twins SDFHx1
 # to x3 have the same pins but for SE and SI. Both drive only QN, so the
 # functional polarity is kept, and each flop of a chain inverts the shifted
-# bit. Each twin takes the register's name without the cell suffix that
-# synthesis appends ($_DFF_P_ and the like), because the timer reads no
-# parasitics for a net that touches a name with a dollar sign.
+# bit. Each twin takes the register's name with _reg in place of the cell
+# suffix that synthesis appends ($_DFF_P_ and the like), because the timer
+# reads no parasitics for a net that touches a name with a dollar sign, and a
+# cell may not share its name with a net.
 proc swap_scan_flops {enable_port} {
     set block [ord::get_db_block]
     set scan_enable [[$block findBTerm $enable_port] getNet]
@@ -100,7 +101,9 @@ proc swap_scan_flops {enable_port} {
         set location [$inst getLocation]
         odb::dbInst_destroy $inst
         regsub {\$_[A-Za-z0-9_]+$} $name {} plain_name
-        if {[string first \$ $plain_name] >= 0 || [$block findInst $plain_name] ne "NULL"} {
+        if {![regsub {(\[\d+\])$} $plain_name {_reg\1} plain_name]} { append plain_name _reg }
+        if {[string first \$ $plain_name] >= 0 || [$block findInst $plain_name] ne "NULL"
+                || [$block findNet $plain_name] ne "NULL"} {
             error "register $name can not be renamed to $plain_name"
         }
         set inst [odb::dbInst_create $block $twin $plain_name]
@@ -165,10 +168,12 @@ proc read_constraints {sdc log} {
     set warnings [lsearch -all -inline [split [read $file] \n] {*WARNING STA-*}]
     close $file
 
-    # The fast corner's XOR2 and XNOR2 cells lack an arc group of the slow
-    # ones. The timer warns of it when it first builds its graph, which can
-    # happen inside the read, so those lines are no fault of the constraints.
+    # The timer warns once, when it first builds its graph, which can happen
+    # inside the read, that the fast corner's XOR2 and XNOR2 cells lack an arc
+    # group of the slow ones (STA-1122) and that the tiles' models see tied
+    # pins (STA-3793). Neither is a fault of the constraints.
     set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
+    set warnings [lsearch -all -inline -not $warnings {*STA-3793*}]
     if {[llength $warnings]} {
         error "constraints $sdc:\n[join $warnings \n]"
     }
@@ -176,14 +181,40 @@ proc read_constraints {sdc log} {
 
 # Timing checks of the constraints
 # check_setup opens each kind of gap it finds with a line "Warning: There
-# are ...", so any such line is a fault.
+# are ...", so any such line is a fault. An input port that drives nothing
+# (the low AXI address bits, say) is listed as an unconstrained endpoint
+# once its delay counts from a register of the tree, though no path ends
+# there, so such ports are passed over.
 proc check_constraints {report} {
     check_setup -verbose > $report
     set file [open $report]
-    set gaps [lsearch -all -inline [split [read $file] \n] {Warning: *}]
+    set lines [split [read $file] \n]
     close $file
+    set sections {}
+    set section ""
+    foreach line $lines {
+        if {[string match {Warning: *} $line]} {
+            set section $line
+            dict set sections $section {}
+        } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+            dict lappend sections $section $name
+        }
+    }
+    set gaps {}
+    dict for {section names} $sections {
+        if {![llength $names]} {
+            lappend gaps $section
+            continue
+        }
+        foreach name $names {
+            set port [[ord::get_db_block] findBTerm $name]
+            if {[string match {*unconstrained endpoints*} $section] && $port ne "NULL"
+                    && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
+            lappend gaps "$section $name"
+        }
+    }
     if {[llength $gaps]} {
-        error "check_setup found gaps in the constraints (see $report):\n[join $gaps \n]"
+        error "check_setup found gaps in the constraints (see $report):\n[join [lrange $gaps 0 19] \n]"
     }
 }
 

@@ -25,12 +25,24 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def
 	$(call technology,$(@D),$(ASAP7_LEFS))
 	$(call merge,abe_tile,$(@D),$(ASAP7_GDS))
 
+# The tiles' layouts go into the engine's GDS, and the SRAMs stay empty,
+# since the kit has only their abstracts.
+ENGINE_LEFS = $(ASAP7_LEFS) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_DIR)/abe_tile.lef
+
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.def $(TILE_DIR)/final.gds
+	$(call technology,$(@D),$(ENGINE_LEFS))
+	GDS_ALLOW_EMPTY='fakeram.*' $(call merge,abe_engine,$(@D),$(ASAP7_GDS) $(TILE_DIR)/final.gds)
+
 # $(call picture,DEF,IMAGE,EXTRA LEFS)
 picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_IMAGE=$(2) PICTURE_LEFS="$(3)" \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(basename $(2)).log 2>&1
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(basename $(2)).picture.log 2>&1
 
 $(TILE_DIR)/final.png: $(TILE_DIR)/final.def flow/picture.tcl
 	$(call picture,$<,$@)
 
-.PHONY: tile-gds
+$(ENGINE_DIR)/final.png: $(ENGINE_DIR)/final.def flow/picture.tcl
+	$(call picture,$<,$@,$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_DIR)/abe_tile.lef)
+
+.PHONY: tile-gds engine-gds
 tile-gds: $(TILE_DIR)/final.gds $(TILE_DIR)/final.png
+engine-gds: $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/final.png

@@ -47,7 +47,12 @@ puts "global route, repaired"
 report_corners
 
 # Detailed route
+# The last repairs run on extracted wires, where sign-off's hold margins and
+# the few scan inputs that hold buffers pushed past setup are settled.
 detailed_route -output_drc build/phys/tile/route.drc.rpt -verbose 1
+repair_routed_timing -rounds 3 -hold_margin 5 \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -output_drc build/phys/tile/route.drc.rpt]
 set violations [detailed_route -check_only -output_drc build/phys/tile/route.check.rpt]
 
 # Fill

@@ -21,9 +21,15 @@ layout = PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(LAYOUT_CPUS) \
 
 TILE_FLOW = flow/common.tcl flow/tile/settings.tcl
 
-$(TILE_DIR)/floorplan.odb: flow/tile/floorplan.tcl flow/tile/pin_order.txt $(TILE_FLOW) $(TILE_NETLIST)
+# Each level starts from its own copy of the synthesized netlist, which the
+# sign-off configuration names, so a later synthesis run can't change the
+# netlist that the layout is compared with.
+$(TILE_DIR)/synth.v: $(TILE_NETLIST)
 	mkdir -p $(@D)
-	TILE_NETLIST=$(TILE_NETLIST) $(call layout,$<,$(@D)/floorplan.log)
+	cp $< $@
+
+$(TILE_DIR)/floorplan.odb: flow/tile/floorplan.tcl flow/tile/pin_order.txt $(TILE_FLOW) $(TILE_DIR)/synth.v
+	TILE_NETLIST=$(TILE_DIR)/synth.v $(call layout,$<,$(@D)/floorplan.log)
 
 $(TILE_DIR)/pdn.odb: flow/tile/pdn.tcl $(TILE_DIR)/floorplan.odb $(TILE_FLOW)
 	$(call layout,$<,$(@D)/pdn.log)
@@ -63,9 +69,12 @@ tile-abstract: $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_tt.lib $(TILE_DI
 ENGINE_FLOW = flow/common.tcl flow/engine/settings.tcl
 TILE_VIEWS = $(TILE_DIR)/abe_tile.lef $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_tt.lib $(TILE_DIR)/abe_tile_ff.lib
 
-$(ENGINE_DIR)/floorplan.odb: flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_NETLIST) $(TILE_VIEWS)
+$(ENGINE_DIR)/synth.v: $(ENGINE_NETLIST)
 	mkdir -p $(@D)
-	ENGINE_NETLIST=$(ENGINE_NETLIST) $(call layout,$<,$(@D)/floorplan.log)
+	cp $< $@
+
+$(ENGINE_DIR)/floorplan.odb: flow/engine/floorplan.tcl $(ENGINE_FLOW) $(ENGINE_DIR)/synth.v $(TILE_VIEWS)
+	ENGINE_NETLIST=$(ENGINE_DIR)/synth.v $(call layout,$<,$(@D)/floorplan.log)
 
 $(ENGINE_DIR)/pdn.odb: flow/engine/pdn.tcl $(ENGINE_DIR)/floorplan.odb $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/pdn.log)
@@ -77,9 +86,20 @@ $(ENGINE_DIR)/place.odb: flow/engine/place.tcl flow/engine/stitch.tcl constraint
 		$(ENGINE_DIR)/scan_swap.odb $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/place.log)
 
-.PHONY: engine-floorplan engine-place
+$(ENGINE_DIR)/cts.odb: flow/engine/cts.tcl flow/engine/clock_trunk.tcl constraints/abe_engine.func.sdc \
+		$(ENGINE_DIR)/place.odb $(ENGINE_FLOW)
+	$(call layout,$<,$(@D)/cts.log)
+
+ENGINE_FINAL = $(addprefix $(ENGINE_DIR)/final.,odb def v spef)
+
+$(ENGINE_FINAL) &: flow/engine/route.tcl constraints/abe_engine.func.sdc $(ENGINE_DIR)/cts.odb $(ENGINE_FLOW)
+	$(call layout,$<,$(@D)/route.log)
+
+.PHONY: engine-floorplan engine-place engine-cts engine-route
 engine-floorplan: $(ENGINE_DIR)/pdn.odb
 engine-place: $(ENGINE_DIR)/place.odb
+engine-cts: $(ENGINE_DIR)/cts.odb
+engine-route: $(ENGINE_FINAL)
 
 # CI takes the tile through placement, whose stages stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal placement or a

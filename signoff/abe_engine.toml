@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/synth/abe_engine/abe_engine.v"
+synth = "build/phys/engine/synth.v"
 def = "build/phys/engine/final.def"
 gds = "build/phys/engine/final.gds"
 

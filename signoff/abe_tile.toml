@@ -2,7 +2,7 @@ include = "signoff/abe_tile.limits.toml"
 design = "designs/abe_tile.json"
 
 [files]
-synth = "build/synth/abe_tile/abe_tile.v"
+synth = "build/phys/tile/synth.v"
 def = "build/phys/tile/final.def"
 gds = "build/phys/tile/final.gds"
 

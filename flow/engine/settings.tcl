@@ -20,3 +20,18 @@ proc read_macro_views {corner} {
     }
     read_liberty build/phys/tile/abe_tile_[string tolower $corner].lib
 }
+
+# Both corners in one session, the cells' and the tile's own views at each
+proc read_engine_corners {} {
+    define_corners ss ff
+    foreach corner {SS FF} {
+        set name [string tolower $corner]
+        foreach library [corner_libraries $corner] {
+            read_liberty -corner $name $library
+        }
+        foreach sram $::srams {
+            read_liberty -corner $name $::library_dir/$sram.lib
+        }
+        read_liberty -corner $name build/phys/tile/abe_tile_$name.lib
+    }
+}

@@ -1,0 +1,124 @@
+# Engine clock trees, timing repair at both corners, detailed placement
+
+source flow/common.tcl
+source flow/engine/settings.tcl
+
+read_engine_corners
+read_db [stage_file engine place]
+read_constraints constraints/abe_engine.func.sdc build/phys/engine/cts.sdc.log
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DFF* DLL*}
+
+# Repair closes every end that can meet, rather than stop at one that can't.
+set_opt_config -close_reachable 1
+
+# Clock trees
+# Rows exist only in the column and the perimeter and turn strips, so the
+# tree builder would string long chains of buffers around the array. The
+# tiles therefore get a trunk of our own, whose pins are first brought to
+# one arrival by delay cells ahead of the early ones. A BUFx4 adds about 35
+# ps there at SS, so each round adds whole cells below the gap and the next
+# one measures again.
+source flow/engine/clock_trunk.tcl
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set delay_cell BUFx4_ASAP7_75t_R
+set delay_step 35.0
+foreach round {1 2 3} {
+    set arrivals [dict map {tile info} $tile_pins { clock_arrival u_tile_$tile/clk }]
+    puts "tile pins, round $round: [dict map {tile arrival} $arrivals { format %.1f $arrival }]"
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {tile arrival} $arrivals {
+        set count [expr {int(($latest - $arrival) / $delay_step)}]
+        if {$count > 0} { insert_delay [$block findInst clk_tile_$tile] $count $delay_cell }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+hold_trunks
+
+# The builder then makes the column's trees from the ports. It counts the
+# time behind the trunk and the tile's own insertion delay from its model,
+# so the column's flops are balanced against the tiles' flops.
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list BUFx12_ASAP7_75t_SL \
+    -max_skew 30 \
+    -max_slew 70
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# AXI clock
+# Its tree is short, so delay cells ahead of its root bring its flops to
+# the mean arrival of the core clock's.
+proc register_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        lappend arrivals [clock_arrival [get_full_name $pin]]
+    }
+    return $arrivals
+}
+set axi_roots {}
+foreach iterm [[[$block findBTerm axi_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend axi_roots [$iterm getInst] }
+}
+if {[llength $axi_roots] != 1} { error "axi_clk drives [llength $axi_roots] cells, not one root of its tree" }
+set core_mean [mean [register_arrivals clk]]
+foreach round {1 2 3} {
+    set count [expr {int(($core_mean - [mean [register_arrivals axi_clk]]) / $delay_step)}]
+    if {$count > 0} { insert_delay [lindex $axi_roots 0] $count $delay_cell }
+    detailed_placement
+    estimate_parasitics -placement
+}
+hold_trunks
+
+set tile_arrivals [lmap tile [dict keys $tile_pins] { expr {[clock_arrival u_tile_$tile/clk] + [tile_insertion]} }]
+set core [register_arrivals clk]
+set axi [register_arrivals axi_clk]
+puts [format "clock arrivals at SS: tiles' flops %.1f to %.1f, core flops %.1f to %.1f (mean %.1f), AXI flops %.1f to %.1f (mean %.1f)" \
+    [tcl::mathfunc::min {*}$tile_arrivals] [tcl::mathfunc::max {*}$tile_arrivals] \
+    [tcl::mathfunc::min {*}$core] [tcl::mathfunc::max {*}$core] [mean $core] \
+    [tcl::mathfunc::min {*}$axi] [tcl::mathfunc::max {*}$axi] [mean $axi]]
+report_clock_skew > build/phys/engine/cts.skew.rpt
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints constraints/abe_engine.func.sdc build/phys/engine/cts.sdc.log
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin 10
+
+# Hold at both corners, shift paths included
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 20
+read_constraints constraints/abe_engine.func.sdc build/phys/engine/cts.sdc.log
+set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Checks
+check_constraints build/phys/engine/cts.check_setup.rpt
+check_supplies engine cts
+
+# Reports
+set reports build/phys/engine/cts
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports.hold.rpt
+report_checks -path_delay max -group_path_count 50 -format end > $reports.endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.rpt
+report_clock_skew >> $reports.skew.rpt
+report_design_area
+report_corners
+
+save_stage engine cts

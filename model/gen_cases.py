@@ -15,14 +15,16 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np  # noqa: E402
 
 from abe_arith import (
-    e4m3_from_float, e4m3_to_float, fp32_from_float, fp32_to_float, from_signed6,
+    e4m3_from_float, e4m3_to_float, fp32_add, fp32_from_float, fp32_from_window, fp32_mul,
+    fp32_neg, fp32_to_float, from_signed6,
 )
-from abe_model import BLOCK_ROWS, HEAD_DIM, Registers, load_stream, run_job
+from abe_model import BLOCK_ROWS, HEAD_DIM, Registers, chain_sum, load_stream, run_job
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
 KEYS_PER_PASS = (1, 2, 3)
 E4M3_MAX = 448.0
+FP32_MAX = 0x7F7FFFFF
 
 
 # Quantization
@@ -245,6 +247,111 @@ def case_restart(keys_per_pass):
     return normal_case(107, 2, 1)
 
 
+def subnormal_codes(rng, shape):
+    """Random E4M3 subnormals of either sign, every mantissa 1 to 7."""
+    return rng.integers(1, 8, shape) | (rng.integers(0, 2, shape) << 7)
+
+
+def case_corners(keys_per_pass):
+    rng = np.random.default_rng(108)
+    rows = 3 * BLOCK_ROWS
+    query = rng.standard_normal((rows, HEAD_DIM))
+    key = rng.standard_normal((2, HEAD_DIM))
+    value = rng.standard_normal((2, HEAD_DIM))
+    grad = rng.standard_normal((rows, HEAD_DIM)) * 1e-3
+    case = Case(query, key, value, grad)
+    # one dO scale for the three blocks, so that their promoted groups below
+    # are in a fixed ratio
+    case.scale_do = [case.scale_do[0]] * 3
+
+    # subnormal operands in every lane: dO of block 1, Q of half of block 2,
+    # and every fourth dimension of K and of V
+    block1 = slice(BLOCK_ROWS, 2 * BLOCK_ROWS)
+    case.do_codes[block1] = subnormal_codes(rng, case.do_codes[block1].shape)
+    half2 = slice(2 * BLOCK_ROWS, 2 * BLOCK_ROWS + 64)
+    case.q_codes[half2] = subnormal_codes(rng, case.q_codes[half2].shape)
+    case.k_codes[:, 1::4] = subnormal_codes(rng, case.k_codes[:, 1::4].shape)
+    case.v_codes[:, 2::4] = subnormal_codes(rng, case.v_codes[:, 2::4].shape)
+
+    # rows 8 to 55: dimension 0 leads both sums, so tile 0's own sum is ahead
+    # of the incoming word in the chain add. Q of dimension 0 takes the sign
+    # of K of key (row mod 2), so the other key's score is far lower.
+    lead_rows = range(8, 56)
+    case.k_codes[:, 0] = rng.integers(0x70, 0x7F, 2) | np.array([0x00, 0x80])
+    case.v_codes[:, 0] = rng.integers(0x70, 0x7F, 2) | (rng.integers(0, 2, 2) << 7)
+    for row in lead_rows:
+        for codes in (case.q_codes, case.do_codes):
+            codes[row, 1:] = [e4m3_from_float(e4m3_to_float(int(code)) / 64) for code in codes[row, 1:]]
+        case.q_codes[row, 0] = rng.integers(0x70, 0x7F) | (0x80 * (row % 2))
+        case.do_codes[row, 0] = rng.integers(0x70, 0x7F) | (0x80 * rng.integers(0, 2))
+
+    # two dimensions per tile are zero but in a few rows whose Q is zero and
+    # whose LSE gives P8 exactly 1 or 2^-9. The promoted groups of the first
+    # are 2^e, -2^(e-24) and -2^e, so the third add cancels to -2^(e-24). Those
+    # of the second are 2^e, -2^(e-24) and 2^(e-25), a tie that rounds up into
+    # the next binade.
+    cancel = [8 * tile + (tile + 3) % 8 for tile in range(16)]
+    carry = [8 * tile + (tile + 5) % 8 for tile in range(16)]
+    single = [(100, 0x68, 0x78, 8.0 - 1 / 128),
+              (BLOCK_ROWS + 100, 0x81, 0x84, 17.5),
+              (2 * BLOCK_ROWS + 100, 0xE8, 0x00, 8.0 - 1 / 128),
+              (2 * BLOCK_ROWS + 101, 0x00, 0x02, 17.5)]
+    case.do_codes[:, cancel + carry] = 0
+    for row, cancel_code, carry_code, _ in single:
+        case.do_codes[row, cancel] = cancel_code
+        case.do_codes[row, carry] = carry_code
+        case.q_codes[row] = 0
+
+    lse, delta, _, _ = case.forward()
+    for row, _, _, target in single:
+        case.lse_offset[row] = target - lse[row]
+
+    # In the lead rows D equals dP of one key exactly, so dS of that key is
+    # exactly zero and any error in dP's low bits shows. LSE puts x of that
+    # key at most a few FP32 steps above -58/64, where P8 rounds up to 144;
+    # one step of the exponent table lower it rounds down to 128.
+    for row in lead_rows:
+        slot = row % 2
+        window = chain_sum([int(code) for code in case.do_codes[row]],
+                           [int(code) for code in case.v_codes[slot]])
+        gradient = fp32_from_window(window, case.scale_do[0] + case.scale_v)
+        case.delta_offset[row] = fp32_to_float(gradient) - delta[row]
+
+        window = chain_sum([int(code) for code in case.q_codes[row]],
+                           [int(code) for code in case.k_codes[slot]])
+        score = fp32_mul(fp32_from_window(window, case.scale_q[0] + case.scale_k), case.sm_scale_log2)
+        boundary = -58 / 64
+        candidates = []
+        for step in range(-16, 17):
+            lse_bits = fp32_from_float(fp32_to_float(score) - boundary) + step
+            x = fp32_to_float(fp32_add(score, fp32_neg(lse_bits)))
+            if x >= boundary:
+                candidates.append((x, lse_bits))
+        case.lse_offset[row] = fp32_to_float(min(candidates)[1]) - lse[row]
+    return case
+
+
+class LargeScaleCase(Case):
+    """Software writes the largest FP32 value as both softmax scales."""
+
+    def registers(self):
+        return super().registers()._replace(sm_scale=FP32_MAX, sm_scale_log2=FP32_MAX)
+
+
+def case_overflow(keys_per_pass):
+    # P x a x log2(e) and P x (dP - D) x a overflow FP32 and saturate
+    rng = np.random.default_rng(110)
+    query = rng.standard_normal((BLOCK_ROWS, HEAD_DIM))
+    key = rng.standard_normal((2, HEAD_DIM))
+    value = rng.standard_normal((2, HEAD_DIM))
+    grad = rng.standard_normal((BLOCK_ROWS, HEAD_DIM)) * 1e-3
+    return LargeScaleCase(query, key, value, grad)
+
+
+def case_passes(keys_per_pass):
+    return normal_case(109, 49, 1)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "scales": case_scales,
@@ -253,6 +360,9 @@ CASE_BUILDERS = {
     "odd_keys": case_odd_keys,
     "same_sign": case_same_sign,
     "restart": case_restart,
+    "corners": case_corners,
+    "passes": case_passes,
+    "overflow": case_overflow,
 }
 
 

@@ -130,9 +130,18 @@ $(PLACED_TILE_DIR)/ref.v: $(TILE_RTL)
 	$(SYNTH) ref --top abe_tile --remove-port scan_out $(addprefix --lib ,$(STD_LIBS)) \
 		-o $@ --findings $@.findings $(TILE_RTL)
 
-$(PLACED_TILE_DIR)/abe_tile.v: $(PLACED_TILE)
+# The layout renames each scan flop from name$$_DFF_P_ (or a like suffix) to
+# name_reg. The copy takes back the names of synthesis, which the proof's
+# search pairs with the reference's registers.
+$(PLACED_TILE_DIR)/abe_tile.v: $(PLACED_TILE) $(SYNTH_DIR)/abe_tile/abe_tile.v
 	mkdir -p $(@D)
-	sed -e '/^    scan_out,$$/d' -e 's/^ output \[31:0\] scan_out;$$/ wire [31:0] scan_out;/' $< > $@
+	awk 'FNR == NR { if ($$1 ~ /^DFFHQN/) { name = $$2; sub(/^\\/, "", name); plain = name; \
+			sub(/\$$_[A-Za-z0-9_]+$$/, "_reg", plain); synthesized[plain] = name }; next } \
+		$$1 ~ /^SDFH/ { plain = $$2; sub(/^\\/, "", plain); \
+			if (plain in synthesized) { rest = substr($$0, index($$0, $$2) + length($$2)); \
+				$$0 = " " $$1 " \\" synthesized[plain] " " rest } } \
+		{ print }' $(SYNTH_DIR)/abe_tile/abe_tile.v $(PLACED_TILE) \
+		| sed -e '/^    scan_out,$$/d' -e 's/^ output \[31:0\] scan_out;$$/ wire [31:0] scan_out;/' > $@
 	! grep -q '^ output .*scan_out;' $@
 
 .PHONY: equivalence-tile-placed

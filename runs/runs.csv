@@ -5,3 +5,7 @@ synth_first_tile_kp3,2026-12-20,abe_tile,synthesis,47800,6892.5,-0.079,-31.606,-
 synth_first_engine,2026-12-20,abe_engine,synthesis,27905,3935.5,0.074,0.000,-0.020,,,"tiles as black boxes; 5466 flops, SLVT 8.6%, SRAMs add 17543 um2, estimate slack +0.0004 ns; ideal clocks, no wires"
 place_first_tile,2026-12-20,abe_tile,placement,30949,5258,-0.0079,-0.239,,,,"RTL 7acc48c; all TNS on scan_out behind the lockup latches; SLVT 9.9%; ideal clocks, estimated wires"
 place_first_engine,2026-12-20,abe_engine,placement,30892,156919,0.106,0.000,,,,"RTL 7acc48c; constraints without the scan-return false path; area includes macros; SLVT 12.5%"
+synth_head_tile_kp1,2026-12-20,abe_tile,synthesis,17090,2780.8,0.092,0.000,-0.024,,,"RTL 755534b; one key per pass, counts only; 5068 flops, SLVT 14.7%, estimate slack +0.011 ns; ideal clocks, no wires"
+synth_head_tile_kp2,2026-12-20,abe_tile,synthesis,27489,4398.2,0.101,0.000,-0.024,,,"RTL 755534b; two keys per pass, the default netlist; 7620 flops, SLVT 16.7%, estimate slack +0.011 ns; ideal clocks, no wires"
+synth_head_tile_kp3,2026-12-20,abe_tile,synthesis,36308,5875.0,0.079,0.000,-0.029,,,"RTL 755534b; three keys per pass, counts only; 10173 flops, SLVT 15.5%, estimate slack 0.000 ns; ideal clocks, no wires"
+synth_head_engine,2026-12-20,abe_engine,synthesis,21364,3160.5,0.092,0.000,-0.020,,,"RTL 755534b; tiles as black boxes; 5251 flops, SLVT 7.0%, SRAMs add 17543 um2, estimate slack +0.003 ns; hold of its own logic; ideal clocks, no wires"

@@ -61,3 +61,9 @@ output_pct = [0.0, 40.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch at each scan output, so that the next tile's chain, clocked later, keeps hold across the channel"

@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/layout.mk
 include tools/sim_checks.mk
+include tools/timing.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -106,6 +107,89 @@ xprop: $(XPROP_DIR)/files.f
 xprop-selftest: $(XPROP_DIR)/files.f
 	$(PYTHON) scripts/sim_check.py xprop --log $(XPROP_DIR)/no_reset.log --expect-failure "FAIL xprop" -- \
 		$(call xprop_simulation,$<,+no_reset)
+
+# Flat timing of the engine with all sixteen tiles, one corner a session
+# The tile's chain ports are first timed alone against its budgets, and the
+# flat session then compares every crossing with them. The engine's files
+# are those of the routed engine, and a parasitics file of "none" runs
+# without wire delays, as on the placed netlists.
+FLAT_DIR = build/flat
+FLAT_THREADS ?= 2
+FLAT_CLOCKS ?= propagated
+FLAT_TILE_NETLIST ?= build/phys/tile/final.v
+FLAT_TILE_SPEF ?= build/phys/tile/final.spef
+FLAT_ENGINE_NETLIST ?= build/phys/engine/final.v
+FLAT_ENGINE_SPEF ?= build/phys/engine/final.spef
+
+# $(call flat_session,SCRIPT,FOLDER,CORNER,CHECKS,MORE VARIABLES)
+flat_session = env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(3) FLAT_OUT=$(2) FLAT_CHECKS="$(4)" \
+	FLAT_THREADS=$(FLAT_THREADS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) $(5) \
+	$(FLAT_TIMER) $(1)
+
+# $(call tile_budgets,FOLDER,CORNER,MORE VARIABLES)
+tile_budgets = mkdir -p $(1) && $(call flat_session,scripts/tile_budgets.tcl,$(1),$(2),,$(3)) \
+	> $(1)/tile_budgets.log 2>&1 || { tail -5 $(1)/tile_budgets.log; echo "FAIL flat timing: the tile's budget session failed"; exit 1; }
+
+# $(call flat_check,NAME,LOG,FOLDER,CORNER,CHECKS,MORE VARIABLES,EXPECTED FAILURE)
+flat_check = $(PYTHON) scripts/sim_check.py "$(1)" --log $(3)/$(2).log $(if $(7),--expect-failure "$(7)") \
+	-- $(call flat_session,scripts/flat_timing.tcl,$(3),$(4),$(5),$(6))
+
+.PHONY: flat-timing clock-skew flat-checks vt-share
+flat-timing: flat-timing-SS flat-timing-FF
+clock-skew: clock-skew-SS clock-skew-FF
+flat-checks: flat-checks-SS flat-checks-FF
+
+flat-timing-%:
+	$(call tile_budgets,$(FLAT_DIR)/$*,$*)
+	$(call flat_check,flat timing,flat_timing,$(FLAT_DIR)/$*,$*,crossings)
+
+clock-skew-%:
+	$(call tile_budgets,$(FLAT_DIR)/$*,$*)
+	$(call flat_check,clock skew,clock_skew,$(FLAT_DIR)/$*,$*,skew)
+
+# Both checks from one reading of the engine
+flat-checks-%:
+	$(call tile_budgets,$(FLAT_DIR)/$*,$*)
+	$(call flat_check,flat checks,flat_checks,$(FLAT_DIR)/$*,$*,crossings skew)
+
+# SLVT share of each level's routed netlist
+VT_TILE_NETLIST ?= build/phys/tile/final.v
+VT_ENGINE_NETLIST ?= build/phys/engine/final.v
+
+vt-share:
+	$(PYTHON) scripts/vt_share.py abe_tile=$(VT_TILE_NETLIST) abe_engine=$(VT_ENGINE_NETLIST)
+
+# Each check must fail on a broken input: the tile's dn_out budget raised to
+# the whole period (every down crossing then disagrees with the flat timing),
+# the engine's core clock at 700 ps, a missing engine netlist, skew limits of
+# 1 ps, and a tile netlist swapped to SLVT cells.
+FLAT_SELFTEST = $(FLAT_DIR)/selftest
+
+.PHONY: flat-timing-selftest clock-skew-selftest vt-share-selftest
+flat-timing-selftest:
+	mkdir -p $(FLAT_SELFTEST)
+	$(PYTHON) tests/timing/bad_inputs.py tight-budget constraints/abe_tile.func.sdc $(FLAT_SELFTEST)/abe_tile.tight.sdc
+	$(call tile_budgets,$(FLAT_SELFTEST)/tight,SS,FLAT_TILE_SDC=$(FLAT_SELFTEST)/abe_tile.tight.sdc)
+	$(call flat_check,flat timing,flat_timing,$(FLAT_SELFTEST)/tight,SS,crossings,,FAIL flat timing: budgets disagree at SS)
+	$(PYTHON) tests/timing/bad_inputs.py fast-clock constraints/abe_engine.func.sdc $(FLAT_SELFTEST)/abe_engine.fast.sdc
+	$(call tile_budgets,$(FLAT_SELFTEST)/fast,SS)
+	$(call flat_check,flat timing,flat_timing,$(FLAT_SELFTEST)/fast,SS,crossings,FLAT_ENGINE_SDC=$(FLAT_SELFTEST)/abe_engine.fast.sdc,FAIL flat timing: paths fail at SS)
+	$(call tile_budgets,$(FLAT_SELFTEST)/missing,SS)
+	$(call flat_check,flat timing,flat_timing,$(FLAT_SELFTEST)/missing,SS,crossings,FLAT_ENGINE_NETLIST=$(FLAT_SELFTEST)/missing/abe_engine.v,FAIL flat timing: FLAT_ENGINE_NETLIST)
+
+clock-skew-selftest:
+	$(call tile_budgets,$(FLAT_SELFTEST)/skew,SS)
+	$(call flat_check,clock skew,clock_skew,$(FLAT_SELFTEST)/skew,SS,skew,FLAT_SKEW_LIMIT=1 FLAT_NEIGHBOR_SKEW_LIMIT=1,FAIL clock skew: down chain registers of tiles 0 and 1)
+
+vt-share-selftest:
+	mkdir -p $(FLAT_SELFTEST)
+	$(PYTHON) tests/timing/bad_inputs.py slvt-netlist $(VT_TILE_NETLIST) $(FLAT_SELFTEST)/abe_tile.slvt.v
+	$(PYTHON) scripts/sim_check.py "vt share" --log $(FLAT_SELFTEST)/vt_share.log --expect-failure "FAIL vt share: abe_tile" -- \
+		$(PYTHON) scripts/vt_share.py abe_tile=$(FLAT_SELFTEST)/abe_tile.slvt.v
+	$(PYTHON) scripts/sim_check.py "vt share" --log $(FLAT_SELFTEST)/vt_missing.log --expect-failure "FAIL vt share: abe_engine" -- \
+		$(PYTHON) scripts/vt_share.py abe_engine=$(FLAT_SELFTEST)/abe_engine.v
 
 # Everything that CI runs, with a closing count
 ci:

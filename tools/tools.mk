@@ -123,6 +123,7 @@ equivalence-tile: $(SYNTH_DIR)/abe_tile/ref.v
 # scan_in straight to it, the placed tile drives it from the chains' lockup
 # latches. The copy of the netlist keeps scan_out as an inner wire.
 PLACED_TILE ?= build/phys/tile/place.v
+PLACED_TILE_SOURCE ?= build/phys/tile/synth.v
 PLACED_TILE_DIR = $(SYNTH_DIR)/abe_tile_placed
 
 $(PLACED_TILE_DIR)/ref.v: $(TILE_RTL)
@@ -130,25 +131,38 @@ $(PLACED_TILE_DIR)/ref.v: $(TILE_RTL)
 	$(SYNTH) ref --top abe_tile --remove-port scan_out $(addprefix --lib ,$(STD_LIBS)) \
 		-o $@ --findings $@.findings $(TILE_RTL)
 
-# The layout renames each scan flop from name$$_DFF_P_ (or a like suffix) to
-# name_reg. The copy takes back the names of synthesis, which the proof's
-# search pairs with the reference's registers.
-$(PLACED_TILE_DIR)/abe_tile.v: $(PLACED_TILE) $(SYNTH_DIR)/abe_tile/abe_tile.v
+# The layout renames each scan flop from name$_DFF_P_ (or a like suffix) to
+# name_reg, with _reg after the name or ahead of its bit index. The proof
+# pairs registers by the names of synthesis and found no answer in 13 minutes
+# without them, so the copy takes back every flop's name from the netlist
+# that the layout started from and stops if one flop has no partner.
+$(PLACED_TILE_DIR)/abe_tile.v: tools/restore_flop_names.py $(PLACED_TILE) $(PLACED_TILE_SOURCE)
 	mkdir -p $(@D)
-	awk 'FNR == NR { if ($$1 ~ /^DFFHQN/) { name = $$2; sub(/^\\/, "", name); plain = name; \
-			sub(/\$$_[A-Za-z0-9_]+$$/, "_reg", plain); synthesized[plain] = name }; next } \
-		$$1 ~ /^SDFH/ { plain = $$2; sub(/^\\/, "", plain); \
-			if (plain in synthesized) { rest = substr($$0, index($$0, $$2) + length($$2)); \
-				$$0 = " " $$1 " \\" synthesized[plain] " " rest } } \
-		{ print }' $(SYNTH_DIR)/abe_tile/abe_tile.v $(PLACED_TILE) \
-		| sed -e '/^    scan_out,$$/d' -e 's/^ output \[31:0\] scan_out;$$/ wire [31:0] scan_out;/' > $@
-	! grep -q '^ output .*scan_out;' $@
+	$(PYTHON) tools/restore_flop_names.py --synthesized-flops '^DFFHQN' --placed-flops '^SDFH' \
+		--inner scan_out $(PLACED_TILE_SOURCE) $(PLACED_TILE) $@
 
-.PHONY: equivalence-tile-placed
+placed_tile_job = $(call equivalence_job,$(1),abe_tile,clk,abe_tile/stages); \
+	echo "constants: {scan_en_in: 0}"
+
+.PHONY: equivalence-tile-placed equivalence-tile-placed-selftest
 equivalence-tile-placed: place-tile-ci $(PLACED_TILE_DIR)/ref.v $(PLACED_TILE_DIR)/abe_tile.v
-	$(call equivalence_job,abe_tile_placed,abe_tile,clk,abe_tile/stages) > $(SYNTH_DIR)/abe_tile_placed.equivalence.yaml
-	echo "constants: {scan_en_in: 0}" >> $(SYNTH_DIR)/abe_tile_placed.equivalence.yaml
+	($(call placed_tile_job,abe_tile_placed)) > $(SYNTH_DIR)/abe_tile_placed.equivalence.yaml
 	cd $(realpath $(SYNTH_DIR)) && $(EQUIV) --config abe_tile_placed.equivalence.yaml
+
+# The same proof on a copy with the gate at up_out_valid's data input
+# changed (an AND to an OR) must end in a difference, exit 1. No answer
+# (exit 2) fails the self-test as well.
+PLACED_CHANGED_DIR = $(SYNTH_DIR)/abe_tile_changed
+
+equivalence-tile-placed-selftest: place-tile-ci $(PLACED_TILE_DIR)/ref.v $(PLACED_TILE_DIR)/abe_tile.v
+	mkdir -p $(PLACED_CHANGED_DIR)
+	cp $(PLACED_TILE_DIR)/ref.v $(PLACED_TILE_DIR)/ref.v.boxes $(PLACED_CHANGED_DIR)/
+	$(PYTHON) tests/equivalence/change_gate.py --register up_out_valid \
+		$(PLACED_TILE_DIR)/abe_tile.v $(PLACED_CHANGED_DIR)/abe_tile.v
+	($(call placed_tile_job,abe_tile_changed)) > $(SYNTH_DIR)/abe_tile_changed.equivalence.yaml
+	cd $(realpath $(SYNTH_DIR)) && { $(EQUIV) --config abe_tile_changed.equivalence.yaml; status=$$?; \
+		if [ $$status -eq 1 ]; then echo "PASS equivalence selftest: the changed tile differs (exit 1)"; \
+		else echo "FAIL equivalence selftest: exit $$status where a difference (exit 1) was due"; exit 1; fi; }
 
 # Two clocks: the rule on pulses at clocks is off, so glitches and crossings
 # are left to the crossing check of sign-off. The reference gives x where the

@@ -74,9 +74,11 @@ proc save_stage {level stage} {
 # to x3 have the same pins but for SE and SI. Both drive only QN, so the
 # functional polarity is kept, and each flop of a chain inverts the shifted
 # bit. Each twin takes the register's name with _reg in place of the cell
-# suffix that synthesis appends ($_DFF_P_ and the like), because the timer
-# reads no parasitics for a net that touches a name with a dollar sign, and a
-# cell may not share its name with a net.
+# suffix that synthesis appends ($_DFF_P_ and the like), so that no cell
+# shares its name with a net. The name comes from the database, where the
+# brackets of a register's bit index are escaped. The timer's name has them
+# bare, and a cell created under that name gets no parasitics from the
+# extracted SPEF.
 proc swap_scan_flops {enable_port} {
     set block [ord::get_db_block]
     set scan_enable [[$block findBTerm $enable_port] getNet]
@@ -99,9 +101,8 @@ proc swap_scan_flops {enable_port} {
         }
         set status [$inst getPlacementStatus]
         set location [$inst getLocation]
+        regsub {\$_[A-Za-z0-9_]+$} [$inst getName] {_reg} plain_name
         odb::dbInst_destroy $inst
-        regsub {\$_[A-Za-z0-9_]+$} $name {} plain_name
-        if {![regsub {(\[\d+\])$} $plain_name {_reg\1} plain_name]} { append plain_name _reg }
         if {[string first \$ $plain_name] >= 0 || [$block findInst $plain_name] ne "NULL"
                 || [$block findNet $plain_name] ne "NULL"} {
             error "register $name can not be renamed to $plain_name"

@@ -28,9 +28,9 @@ report_corners
 
 # Repair on the global routes
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 20
 read_constraints constraints/abe_engine.func.sdc build/phys/engine/route.sdc.log
 set_propagated_clock [all_clocks]
@@ -45,10 +45,12 @@ report_corners
 # The last repairs run on extracted wires, where sign-off's hold margins and
 # the few scan inputs that hold buffers pushed past setup are settled.
 detailed_route -output_drc build/phys/engine/route.drc.rpt -verbose 1
-repair_routed_timing -rounds 3 -hold_margin 5 \
+repair_routed_timing -rounds 3 -hold_margin 10 \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -output_drc build/phys/engine/route.drc.rpt]
-set violations [detailed_route -check_only -output_drc build/phys/engine/route.check.rpt]
+# Any marker that the repairs' reroutes left is mended here, and the count
+# that remains is reported.
+set violations [finish_route]
 
 # Fill
 set fillers [concat {*}[lmap threshold {R L SL} { list FILLER_ASAP7_75t_$threshold FILLERxp5_ASAP7_75t_$threshold }]]

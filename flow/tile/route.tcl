@@ -31,11 +31,12 @@ report_corners
 
 # Repair on the global routes
 # Sign-off extracts the wires afresh and reads slews a little above ours,
-# so limits keep 10% in hand.
+# so limits keep 10% in hand. The scan enable is left free here, so its
+# tree is repaired too and hold is repaired on the scan paths.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en_in]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-unset_case_analysis [get_ports scan_en_in]
 repair_timing -hold -hold_margin 10
 read_constraints constraints/abe_tile.func.sdc build/phys/tile/route.sdc.log
 set_propagated_clock [all_clocks]
@@ -47,13 +48,17 @@ puts "global route, repaired"
 report_corners
 
 # Detailed route
-# The last repairs run on extracted wires, where sign-off's hold margins and
-# the few scan inputs that hold buffers pushed past setup are settled.
+# The last repairs run on extracted wires, where the few scan inputs that
+# hold buffers pushed past setup are settled. Sign-off reads hold at the
+# ports about 14 ps worse than our timer, whose port delays count from a
+# derated clock, so hold keeps 15 ps in hand.
 detailed_route -output_drc build/phys/tile/route.drc.rpt -verbose 1
-repair_routed_timing -rounds 3 -hold_margin 5 \
+repair_routed_timing -rounds 3 -hold_margin 15 \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -output_drc build/phys/tile/route.drc.rpt]
-set violations [detailed_route -check_only -output_drc build/phys/tile/route.check.rpt]
+# Any marker that the repairs' reroutes left is mended here, and the count
+# that remains is reported.
+set violations [finish_route]
 
 # Fill
 # Each gap takes fillers of its neighbours' threshold, so all three sets

@@ -16,6 +16,7 @@ simulation=(
 layout=(
   place-tile-ci
   equivalence-tile-placed
+  equivalence-tile-placed-selftest
   early-abe_tile
   engine-place
   early-abe_engine

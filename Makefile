@@ -191,6 +191,11 @@ vt-share-selftest:
 	$(PYTHON) scripts/sim_check.py "vt share" --log $(FLAT_SELFTEST)/vt_missing.log --expect-failure "FAIL vt share: abe_engine" -- \
 		$(PYTHON) scripts/vt_share.py abe_engine=$(FLAT_SELFTEST)/abe_engine.v
 
+# Both levels from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks
+signoff:
+	bash scripts/signoff_all.sh
+
 # Everything that CI runs, with a closing count
 ci:
 	bash scripts/ci_checks.sh

@@ -51,6 +51,13 @@ modes = ["func"]
 input_ns = [0.0, 0.4706]
 output_ns = [0.0, 0.3265]
 
+# In shift the down chain keeps its functional hold arrival, since the wires
+# across the channel are the same.
+[[timing.port]]
+name = ["dn_in_*"]
+modes = ["shift"]
+input_ns = [0.01, 4.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

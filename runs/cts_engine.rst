@@ -1,0 +1,60 @@
+Engine clock tree
+=================
+
+The engine's core clock reaches about 5,300 sinks in the west column (flops,
+clock gates and the eight SRAMs) and the sixteen tile clock pins, each of
+which stands for about 190 ps of the tile's own tree at SS (its model's
+``max_clock_tree_path``). Rows exist only in the column and in the turn and
+perimeter strips, so no buffer can stand over the array. All figures below
+are estimates at SS on placed wires, from the engine's CTS stage.
+
+Tree builder alone
+------------------
+
+Built from the clock ports with BUFx12 only, the builder strung its buffers
+along the strips and around the array, up to 14 levels deep, 30 to 125 ps a
+level. The clock pins of the tiles came out between 690 and 800 ps, the
+column's flops between 900 and 1,016 ps, and one register saw a clock slew
+of 150 ps. Changing ``-distance_between_buffers`` (80, 150 and 250 um) and
+dropping the skew limit moved the range to 500 to 750 ps but left 200 to
+245 ps of skew.
+
+Trunk of our own
+----------------
+
+``flow/engine/clock_trunk.tcl`` now drives the tiles from one buffer beside
+the clock port: a repeated run down the west strip to the south strip and up
+to the north strip, then from the middle of each strip in two balanced steps
+to one buffer per tile under its pin. Rows 0 and 1 are fed from the south
+strip, row 2 from the north strip, so rows 1 and 2 see about 110 um of M7 to
+their pins. Delay cells ahead of the early tile buffers then bring the
+sixteen pins within one cell (about 35 ps) of each other.
+
+Building only the column's trees below their own roots (``-clk_nets``) left
+the gated branches unbalanced: the column's flops spread from 310 to 500 ps.
+The builder is therefore run from the ports with the trunk held by
+``set_dont_touch``. It counts the time behind the trunk and the tiles' own
+insertion delay, and balanced the column's flops against the tiles' flops by
+itself. The AXI clock's short tree is delayed by cells ahead of its root to
+the mean of the core clock's flops.
+
+===============================  ==============  ===============
+clock arrival at SS              builder alone   trunk + builder
+===============================  ==============  ===============
+tiles' clock pins                688 to 800 ps   505 to 540 ps
+tiles' flops (pin + 190 ps)      880 to 990 ps   699 to 732 ps
+column's flops                   900 to 1016 ps  718 to 753 ps
+AXI flops                        about 100 ps    717 to 719 ps
+===============================  ==============  ===============
+
+With the trunk the routed engine meets setup at SS by 1.7 ps
+(``u_job_control.num_blocks[7]_reg``) and hold at FF by 16.8 ps, with no
+router marker.
+
+Not checked here
+----------------
+
+These arrivals come from the placement estimate and the tile's Liberty
+model. The skew between neighboring tiles' chain registers and over all
+flops of both levels needs flat timing on the routed netlists with their
+extracted parasitics, which was not run.

@@ -7,14 +7,15 @@ set trunk_cells {}
 set trunk_nets {}
 
 # One buffer of a trunk at a place given in microns, driven by a net, with a
-# new net on its output
+# new net on its output. The net takes the buffer's name with _clock added,
+# since a cell may not share its name with a net.
 proc add_stage {name master x y input} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     set x [expr {round($x * $::dbu / $::site_width) * $::site_width}]
     $inst setLocation $x [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_clock]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     lappend ::trunk_cells $inst

@@ -61,3 +61,14 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.4706]
 output_ns = [0.0, 0.4706]
+
+# AXI4-Lite fields that the register file does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are decoded from address bits 11 to 2, and protection types are not checked"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rresp"]
+reason = "every read answers OKAY, including reads of unmapped addresses"

@@ -47,9 +47,11 @@ column's flops                   900 to 1016 ps  718 to 753 ps
 AXI flops                        about 100 ps    717 to 719 ps
 ===============================  ==============  ===============
 
-With the trunk the routed engine meets setup at SS by 1.7 ps
-(``u_job_control.num_blocks[7]_reg``) and hold at FF by 16.8 ps, with no
-router marker.
+With the trunk the routed engine meets setup at SS by 23.7 ps
+(``u_job_control.core_done_reg``) and hold at FF by 18.3 ps, by our own
+timer on its extracted wires, with no router marker. The trunk's nets first
+carried their buffers' names, which the netlist reader of sign-off refuses,
+so each net now takes the name with ``_clock`` added.
 
 Not checked here
 ----------------

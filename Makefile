@@ -33,7 +33,7 @@ bench-%:
 mutants: $(addprefix mutants-,$(LEVELS))
 
 mutants-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/$*.mutants
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.mutants
 
 # Constraints against the placed tile and the synthesized engine
 early: early-abe_tile early-abe_engine

@@ -94,6 +94,9 @@
       "+test=registers",
       "+test=short",
       "+test=odd_keys"
+    ],
+    "defines": [
+      "ABE_CHECKS_AFTER_RESET"
     ]
   },
   "spec": "doc/plan.rst",

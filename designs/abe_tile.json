@@ -69,6 +69,9 @@
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload"
+    ],
+    "defines": [
+      "ABE_CHECKS_AFTER_RESET"
     ]
   },
   "spec": "doc/plan.rst",

@@ -250,9 +250,33 @@ module abe_tile_promote
 
   assign busy = running || add_valid || sum_valid || result_valid;
 
-  // Protocol checks
+  // Checks start once the tile has been held in reset for 31 cycles in a row.
+  // A netlist simulation starts from a random state, and until the top's reset
+  // has run down the chain a tile's reset register holds random bits. Synthesis
+  // never defines the macro, so it sees a constant.
+`ifdef ABE_CHECKS_AFTER_RESET
+  logic [4:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != '1) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end
+    if (reset_cycles == '1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+`else
+  logic checks_armed;
+
+  assign checks_armed = 1'b1;
+`endif
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(request_valid && !header_ready[request_bank]))
         else $error("bank %0d promoted without its block header", request_bank);
       assert (!(request_valid && busy))

@@ -8,7 +8,9 @@ engine top (`abe_engine`) that holds the load and store ports, the AXI4-Lite
 registers, the P/dS unit and eight SRAMs. It is built on ASAP7 for 850 MHz at
 SS, 0.63 V, 100 C.
 
-![Placed engine: the SRAM column on the west edge, tiles in rows of six, six and four beside the notch](doc/images/engine_placed.png)
+![Routed engine: the SRAM column and the engine logic on the west edge, tiles in rows of six, six and four, the short row beside the notch](doc/images/engine_routed.png)
+
+![Routed tile](doc/images/tile_routed.png)
 
 The specification is `doc/plan.rst`, the ports, streams and registers are in
 `doc/interface.rst`, and the design review's findings with their tests are in
@@ -16,45 +18,60 @@ The specification is `doc/plan.rst`, the ports, streams and registers are in
 
 ## Status
 
-Figures below come from commit 7acc48c (RTL) and the layout runs recorded in `runs/` unless a row says otherwise.
 The design is **not signed off**: no whole sign-off run of either level has
-given SIGNOFF PASS yet.
+given SIGNOFF PASS yet. Figures below come from the layout and sign-off runs
+of commits 5f84ed8 to 1d8cd37 (RTL of 755534b, whose synthesized logic is
+unchanged since), each recorded in `runs/`.
 
 Closed:
 
 - Specification, bit-exact reference model (`model/`), full RTL of both levels
-  at two keys per pass, and the self-checking testbench (eleven runs, all
-  passing on the RTL, workload at 5.0 cycles per row).
-- First synthesis at one, two and three keys per pass; two keys per pass come
-  nearest the 27,000-cell tile and stay.
-- Both levels placed at full size on their designed floorplans.
+  at two keys per pass, and the self-checking testbench: eleven runs pass on
+  the RTL, the workload at 5.0 cycles per row, coverage 100% of lines and
+  branches, and mutants 30 of 30 and 17 of 20 caught.
+- Synthesis at one, two and three keys per pass; two keys per pass come
+  nearest the 27,000-cell tile (27,489) and stay.
+- Both levels placed, clock trees built, routed with no router marker, and
+  streamed to GDS, on their designed floorplans.
+- A whole sign-off run of the tile passed timing at every corner in both
+  modes, equivalence, RTL comparison, gate-level simulation, routing, DRC,
+  LVS, power and IR drop. Its three failures (lockup latches not allowed,
+  the shift-mode hold arrival on the down chain, and the scan enable's slew)
+  have fixes in the configuration and the flow that a new run must confirm.
+- A whole sign-off run of the engine passed timing, clocks, electrical,
+  equivalence, RTL comparison, routing, LVS, macros, power and IR drop.
+- CI (`make ci`) runs green in a clean clone in about 17 minutes.
 
-Open:
+Open (each listed in `signoff/pending` with its figure):
 
-- Clock trees, routing and whole sign-off runs of both levels (in progress;
-  see `signoff/pending` and `runs/`).
-- Surviving mutants of the first mutant run need better tests, though the bars
-  are met.
-- Flat timing across the hierarchy, skew, IR drop and hold at FF are not
-  measured yet.
-- The engine's netlist is not yet proved equal to its RTL (the tile's is).
-- RTL freeze is not declared.
+- Clock arrival spread over all flops of both levels: 156.8 ps at SS against
+  100 ps, and 39.3 ps between two pairs of neighbouring tiles against 30 ps
+  (`make clock-skew`). The engine's own flops are clocked later than the
+  tiles'.
+- Gate-level simulation of the engine's final netlist from one of the random
+  starts stops on a tile check before the reset has run down the chain.
+- Both levels must be run whole again after the last fixes; the engine's DRC
+  result of its first whole run is still to be read.
+- RTL freeze is not declared yet, and the outline is not frozen.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.1765 ns | tile placed WNS -7.9 ps, all on `scan_out` behind the lockup latches; engine placed +106 ps | `runs/place_first.rst` |
+| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +29.8 ps, engine slack check passed (router's timer +23.7 ps) | sign-off runs, `runs/route_tile.rst`, `runs/cts_engine.rst` |
+| hold at SS and FF | slack at least 0 | tile +13.5 ps; engine passed | sign-off runs |
+| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +53.7 ps (SS), hold +80.5 ps (FF), no mismatch | `runs/flat_timing.rst` |
+| skew | 100 ps over all flops, 30 ps between neighbours | 156.8 ps and 39.3 ps at SS (missed) | `runs/flat_timing.rst` |
 | sustained throughput | at most 5.0 cycles per row | 5.000 | testbench run `workload` |
-| tile size | about 27,000 cells (limit 54,000) | 27,534 synthesized at two keys per pass | `runs/synth_first.rst`, `doc/plan.rst` |
-| engine's own size | limit 34,000 cells | 21,324 synthesized | `doc/plan.rst` (RTL 7acc48c) |
-| tile utilization | 54% | 53.7% of the core by synthesized area, 64.1% placed | `runs/place_first.rst` |
-| plain channels | at most 10 um | 8.856 and 8.64 um, blocked, no engine cells | `make floorplan-check` |
-| SLVT share | at most 35% per level | tile 9.9%, engine 12.5% (placed) | `runs/place_first.rst` |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 caught | sign-off command, mutants (RTL of commit fe65e7e) |
-| hold at SS and FF | no negative slack | not met yet | whole sign-off run of the tile, in progress |
-| skew | 100 ps overall, 30 ps between neighbours | not measured yet | planned flat timing check |
-| static IR drop | 0.5% tile, 1.5% engine | not measured yet | sign-off command, ir |
+| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 34,692 placed and routed | `runs/synth_head.rst`, `runs/route_tile.rst` |
+| engine's own size | limit 34,000 cells | 21,364 synthesized | `runs/synth_head.rst` |
+| tile utilization | 54% | 53.7% of the core by synthesized area, 68.5% after routing | `runs/place_first.rst`, tile sign-off |
+| plain channels | at most 10 um, no engine cells | 8.856 and 8.64 um, blocked and empty | `make floorplan-check` |
+| SLVT share | at most 35% per level | tile 8.5%, engine 10.8% | `make vt-share` |
+| static IR drop | 0.5% tile, 1.5% engine | tile 0.158%; engine passed | sign-off runs |
+| tile power | | 9.60 mW on the workload | tile sign-off |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off command, coverage |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | sign-off command, mutants |
 
 ## Building and testing
 

@@ -641,8 +641,11 @@ The turn from tile 5 to tile 6 runs up the east strip, and the turn from tile
 11 to tile 12 runs up the west strip between the column and the array, beside
 the chain head's link to tile 0.
 
-The sizes below are those of the placed floorplan, and they are frozen with the
-outline at RTL freeze.
+The sizes below are those of the placed floorplan. They were frozen with the
+outline at RTL freeze: the tile's die is 81.0 × 103.68 µm (8,398.08 µm²), and
+the engine's bounding box is 700.704 × 348.84 µm (244,433.58 µm²), less a
+northeast notch of 196.128 × 115.56 µm (22,664.55 µm²), which leaves an engine
+die of 221,769.03 µm².
 
 ======================  =====================  ===============================
 region                  size                   holds

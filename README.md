@@ -40,7 +40,11 @@ Closed:
   have fixes in the configuration and the flow that a new run must confirm.
 - A whole sign-off run of the engine passed timing, clocks, electrical,
   equivalence, RTL comparison, routing, LVS, macros, power and IR drop.
-- CI (`make ci`) runs green in a clean clone in about 17 minutes.
+- CI (`make ci`) runs in a clean clone in about 20 minutes.
+- RTL freeze is declared at commit aaa338e: `rtl/` stays as it is there, and
+  later changes go in as ECOs. The outline frozen with it is stated in
+  `doc/plan.rst` (section Floorplan): a tile die of 81.0 x 103.68 um and an
+  engine of 700.704 x 348.84 um less a 196.128 x 115.56 um notch.
 
 Open (each listed in `signoff/pending` with its figure):
 
@@ -52,7 +56,6 @@ Open (each listed in `signoff/pending` with its figure):
   starts stops on a tile check before the reset has run down the chain.
 - Both levels must be run whole again after the last fixes; the engine's DRC
   result of its first whole run is still to be read.
-- RTL freeze is not declared yet, and the outline is not frozen.
 
 ## Targets and results
 

@@ -53,6 +53,20 @@ timer on its extracted wires, with no router marker. The trunk's nets first
 carried their buffers' names, which the netlist reader of sign-off refuses,
 so each net now takes the name with ``_clock`` added.
 
+Sign-off run
+------------
+
+The whole sign-off run of the engine on this layout passed lock, size,
+design, bench, coverage, mutants, equivalence, the RTL comparison, crossings,
+grid, placement, macros, parasitics, electrical, slack (36 of 36 items, the
+tiles by their Liberty views), corners, clocks, constraints, exceptions,
+power, IR drop, routing and LVS. It failed structure, on the two tied read
+response bits and ten AXI inputs that the register map leaves unread, and
+gate-level simulation, where every test from a random start stops at 1 ns on
+the tile's assertion of two lane operations in one cycle, on the synthesized
+netlist as on the final one. Neither is a matter of the layout. DRC of the
+engine runs on 497 windows and took over an hour.
+
 Not checked here
 ----------------
 

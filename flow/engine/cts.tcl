@@ -76,6 +76,24 @@ foreach round {1 2 3} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Balance on global routes
+# On placed wires the trunk's long runs read slower than they route, and a
+# flat timing of the routed levels put the column's flops about 80 ps after
+# the tiles'. The balance is therefore measured again on global routes, and
+# the tiles' trunk takes delay cells at its root for the difference.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set tile_mean [expr {[mean [lmap tile [dict keys $tile_pins] { clock_arrival u_tile_$tile/clk }]] + [tile_insertion]}]
+set gap [expr {[mean [register_arrivals clk]] - $tile_mean}]
+puts [format "on global routes the core flops are %.1f ps after the tiles' flops" $gap]
+set count [expr {round($gap / $delay_step)}]
+if {$count > 0} {
+    unset_dont_touch [get_cells clk_tiles_root]
+    insert_delay [$block findInst clk_tiles_root] $count $delay_cell
+}
+detailed_placement
+estimate_parasitics -placement
 hold_trunks
 
 set tile_arrivals [lmap tile [dict keys $tile_pins] { expr {[clock_arrival u_tile_$tile/clk] + [tile_insertion]} }]

@@ -120,7 +120,8 @@ Synthesis counts are of the same RTL, and the record of first synthesis is
        its port.
      - shift-mode timing at sign-off, scan shift simulation through every
        chain (``make scan-shift``)
-     - planned (no recorded result yet)
+     - passing (engine sign-off, shift mode at SS and FF; ``make scan-shift``
+       through all 38 chains)
    * - R10
      - With 50 ps of skew between neighboring tiles, every chain bit at a
        crossing failed hold at FF by about 27 ps, which needed 1,500 to 2,200
@@ -131,7 +132,9 @@ Synthesis counts are of the same RTL, and the record of first synthesis is
        register puts a tile's width of wire into every crossing.
      - flat timing (hold at FF on every tile-to-tile path), skew script,
        floorplan and scan check (neighbors' chain tracks, channels)
-     - passing (floorplan check), planned (flat timing, skew)
+     - passing (floorplan check; flat timing, hold at FF +80.5 ps on the
+       worst crossing), failing (skew script: 39.3 ps between tiles 5 and 4
+       at SS, a listed miss)
    * - R11
      - Measured at the load port, the 128-row FIFO hid a chain deficit of 128
        cycles per pass for three passes, so the figure read 5.0 while the
@@ -151,7 +154,8 @@ Synthesis counts are of the same RTL, and the record of first synthesis is
      - The budgets say so, every engine output comes from a flop, and SRAM
        timing is marked as an estimate.
      - first synthesis cell counts, placed timing
-     - passing (synthesis, 21,324 cells), planned (placed timing)
+     - passing (synthesis, 21,364 cells; placed and routed timing of the
+       engine at sign-off)
    * - R13
      - The kit's SRAM models OR a write into the old word, so a simulation
        fails from the second pass, when FIFO words are rewritten.

@@ -40,7 +40,8 @@ Closed:
   have fixes in the configuration and the flow that a new run must confirm.
 - A whole sign-off run of the engine passed timing, clocks, electrical,
   equivalence, RTL comparison, routing, LVS, macros, power and IR drop.
-- CI (`make ci`) runs in a clean clone in about 20 minutes.
+- CI (`make ci`) passed all 16 checks in a clean clone of commit 17027c0,
+  with an empty HOME, in about 20 minutes (mutants and coverage take 16).
 - RTL freeze is declared at commit aaa338e: `rtl/` stays as it is there, and
   later changes go in as ECOs. The outline frozen with it is stated in
   `doc/plan.rst` (section Floorplan): a tile die of 81.0 x 103.68 um and an

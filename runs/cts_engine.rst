@@ -74,3 +74,30 @@ These arrivals come from the placement estimate and the tile's Liberty
 model. The skew between neighboring tiles' chain registers and over all
 flops of both levels needs flat timing on the routed netlists with their
 extracted parasitics, which was not run.
+
+Balance on global routes
+------------------------
+
+A flat timing of the routed levels at SS showed what the placed wires hid:
+the tiles' flops between 529.8 and 609.7 ps and the column's between 640.8
+and 686.6 ps, a spread of 156.8 ps against 100, and up-chain registers of
+tiles 5 and 4 39.3 ps apart against 30. The trunk's long runs route faster
+than the placement estimate prices them. The clock tree stage now measures
+on global routes after the builder, brings the tiles' pins together there
+with BUFx4 and then BUFx2 delay cells, and delays the trunk's root by the
+remaining gap to the column's flops (21.1 ps, one cell).
+
+==========================================  ==========  ==========
+flat timing at SS, routed levels            before      after
+==========================================  ==========  ==========
+spread of clock arrival over all flops      156.8 ps    58.2 ps
+tiles' pins, on global routes               (not read)  430 to 450 ps
+largest skew, neighbors' chain registers    39.3 ps     30.7 ps
+worst pair                                  tiles 5-4   tiles 13-12
+==========================================  ==========  ==========
+
+The largest neighbor skew is still 0.7 ps over 30 ps, on the up chain from
+tile 13 to 12, where the two pins sit 9.8 ps apart and the up registers of a
+tile spread over about 21 ps. FF was not run flat on this layout. These
+figures come from a trial build of the committed stages in a scratch folder.
+The engine under the whole sign-off run above was built before this change.

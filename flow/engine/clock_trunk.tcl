@@ -119,6 +119,8 @@ global_connect
 # Buffers ahead of an instance's input, standing beside it
 proc insert_delay {inst count master} {
     set input [[$inst findITerm A] getNet]
+    unset_dont_touch [get_nets [$input getName]]
+    unset_dont_touch [get_cells [$inst getName]]
     lassign [$inst getLocation] x y
     set name [$inst getName]
     for {set stage 0} {$stage < $count} {incr stage} {

@@ -18,10 +18,8 @@ set_opt_config -close_reachable 1
 # Clock trees
 # Rows exist only in the column and the perimeter and turn strips, so the
 # tree builder would string long chains of buffers around the array. The
-# tiles therefore get a trunk of our own, whose pins are first brought to
-# one arrival by delay cells ahead of the early ones. A BUFx4 adds about 35
-# ps there at SS, so each round adds whole cells below the gap and the next
-# one measures again.
+# tiles therefore get a trunk of our own. A BUFx4 delay cell adds about 35 ps
+# on it at SS.
 source flow/engine/clock_trunk.tcl
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -29,17 +27,6 @@ estimate_parasitics -placement
 
 set delay_cell BUFx4_ASAP7_75t_R
 set delay_step 35.0
-foreach round {1 2 3} {
-    set arrivals [dict map {tile info} $tile_pins { clock_arrival u_tile_$tile/clk }]
-    puts "tile pins, round $round: [dict map {tile arrival} $arrivals { format %.1f $arrival }]"
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    dict for {tile arrival} $arrivals {
-        set count [expr {int(($latest - $arrival) / $delay_step)}]
-        if {$count > 0} { insert_delay [$block findInst clk_tile_$tile] $count $delay_cell }
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
 hold_trunks
 
 # The builder then makes the column's trees from the ports. It counts the
@@ -84,6 +71,23 @@ foreach round {1 2 3} {
 # the tiles' trunk takes delay cells at its root for the difference.
 global_route -allow_congestion
 estimate_parasitics -global_routing
+
+# The tiles' pins are brought to one arrival on the same routes, by delay
+# cells ahead of the early ones, BUFx4 (about 35 ps) and then BUFx2 (about
+# 12 ps).
+foreach {cell step} {BUFx4_ASAP7_75t_R 35.0 BUFx2_ASAP7_75t_SL 12.0 BUFx2_ASAP7_75t_SL 12.0} {
+    set arrivals [dict map {tile info} $tile_pins { clock_arrival u_tile_$tile/clk }]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {tile arrival} $arrivals {
+        set count [expr {int(($latest - $arrival) / $step)}]
+        if {$count > 0} { insert_delay [$block findInst clk_tile_$tile] $count $cell }
+    }
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+puts "tile pins on global routes: [dict map {tile info} $tile_pins { format %.1f [clock_arrival u_tile_$tile/clk] }]"
+
 set tile_mean [expr {[mean [lmap tile [dict keys $tile_pins] { clock_arrival u_tile_$tile/clk }]] + [tile_insertion]}]
 set gap [expr {[mean [register_arrivals clk]] - $tile_mean}]
 puts [format "on global routes the core flops are %.1f ps after the tiles' flops" $gap]

@@ -49,10 +49,11 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- Clock arrival spread over all flops of both levels: 156.8 ps at SS against
-  100 ps, and 39.3 ps between two pairs of neighbouring tiles against 30 ps
-  (`make clock-skew`). The engine's own flops are clocked later than the
-  tiles'.
+- Clock skew between neighbouring tiles' chain registers: 30.7 ps at SS
+  (tiles 13 and 12) against 30 ps. Balancing the engine's clock trunk on
+  global routes brought the spread over every flop from 156.8 ps to 58.2 ps
+  (limit 100) in a trial build of the committed stages (`runs/cts_engine.rst`);
+  FF was not yet timed flat on that layout.
 - Gate-level simulation of the engine's final netlist from one of the random
   starts stops on a tile check before the reset has run down the chain.
 - Both levels must be run whole again after the last fixes; the engine's DRC
@@ -65,7 +66,7 @@ Open (each listed in `signoff/pending` with its figure):
 | core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +29.8 ps, engine slack check passed (router's timer +23.7 ps) | sign-off runs, `runs/route_tile.rst`, `runs/cts_engine.rst` |
 | hold at SS and FF | slack at least 0 | tile +13.5 ps; engine passed | sign-off runs |
 | tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +53.7 ps (SS), hold +80.5 ps (FF), no mismatch | `runs/flat_timing.rst` |
-| skew | 100 ps over all flops, 30 ps between neighbours | 156.8 ps and 39.3 ps at SS (missed) | `runs/flat_timing.rst` |
+| skew | 100 ps over all flops, 30 ps between neighbours | 58.2 ps and 30.7 ps at SS (neighbours missed by 0.7 ps) | `runs/cts_engine.rst`, first layout in `runs/flat_timing.rst` |
 | sustained throughput | at most 5.0 cycles per row | 5.000 | testbench run `workload` |
 | tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 34,692 placed and routed | `runs/synth_head.rst`, `runs/route_tile.rst` |
 | engine's own size | limit 34,000 cells | 21,364 synthesized | `runs/synth_head.rst` |

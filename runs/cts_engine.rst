@@ -64,8 +64,16 @@ power, IR drop, routing and LVS. It failed structure, on the two tied read
 response bits and ten AXI inputs that the register map leaves unread, and
 gate-level simulation, where every test from a random start stops at 1 ns on
 the tile's assertion of two lane operations in one cycle, on the synthesized
-netlist as on the final one. Neither is a matter of the layout. DRC of the
-engine runs on 497 windows and took over an hour.
+netlist as on the final one. Neither is a matter of the layout. It also
+failed levels, since the tile's own run had failed and the tile's RTL has
+changed since, and DRC, which ran on 497 windows for almost two hours and
+found 4,922 markers of three rules in the supply grid's via stacks: V6
+spacing (3,983), M7 width (391) and M6 width (548). The stacks go from M9
+down to the tiles' M6 straps and the column's M5 straps, and their cuts and
+landing shapes come from ``flow/engine/pdn.tcl``, which needs a wider V6 cut
+pitch and narrower landings. Sign-off reads 47.3 ps of setup slack, 17.5 ps
+of hold slack, 40.6 ps of skew among the engine's own registers, 222 mW and
+1.29% of IR drop against the engine's 1.5%.
 
 Not checked here
 ----------------

@@ -12,3 +12,4 @@ synth_head_engine,2026-12-20,abe_engine,synthesis,21364,3160.5,0.092,0.000,-0.02
 route_tile_first,2026-12-20,abe_tile,routed,30949,5471,0.0071,0.000,-0.0087,0,0,"sign-off: 12129 nets without parasitics (scan flops under unescaped names), equivalence against a netlist rewritten during the run, 32 lockup latches not allowed"
 route_tile,2026-12-20,abe_tile,routed,34692,5579.1,0.0298,0.000,0.0135,0,0,"sign-off FAIL on lockup latches not allowed, shift input delay, 11 scan-enable pins at 350 ps slew; power 9.60 mW, IR 0.158%, skew 31.9 ps"
 route_engine,2026-12-20,abe_engine,routed,30162,158296,0.0237,0.000,0.0183,0,0,"router's own figures at SS and FF; own clock trunk to the tiles, tiles' flops 699 to 732 ps and column's 718 to 753 ps at SS; area includes macros"
+route_engine_signoff,2026-12-20,abe_engine,routed,48573,158296,0.0473,0.000,0.0175,0,4922,"sign-off FAIL: DRC in the supply grid's via stacks (V6 spacing 3983, M7 width 391, M6 width 548), levels, gate-level start, structure; IR 1.29%, 222 mW; built before the clock balance on global routes"

@@ -1,4 +1,18 @@
 name,figure,value
+abe_engine,bench_cycles_per_row,5
+abe_engine,cell_area_um2,5902.36
+abe_engine,core_area_um2,230193
+abe_engine,die_area_um2,244434
+abe_engine,excepted_endpoints,72
+abe_engine,exceptions,7
+abe_engine,hold_slack_ns,0.017472
+abe_engine,max_delays_ns,11.1765
+abe_engine,period_ns,1.1765
+abe_engine,power_mw,222.419
+abe_engine,setup_slack_ns,0.04734
+abe_engine,synth_cells,21364
+abe_engine,timed_endpoints,48294
+abe_engine,wire_length_um,945073
 abe_tile,bench_cycles_per_row,5
 abe_tile,cell_area_um2,5579.12
 abe_tile,core_area_um2,8199.79

@@ -38,8 +38,10 @@ Closed:
   LVS, power and IR drop. Its three failures (lockup latches not allowed,
   the shift-mode hold arrival on the down chain, and the scan enable's slew)
   have fixes in the configuration and the flow that a new run must confirm.
-- A whole sign-off run of the engine passed timing, clocks, electrical,
-  equivalence, RTL comparison, routing, LVS, macros, power and IR drop.
+- A whole sign-off run of the engine (SIGNOFF FAIL, 25 checks passed) passed
+  timing (setup +47.3 ps, hold +17.5 ps), clocks, electrical, equivalence,
+  RTL comparison, routing, LVS, macros, power (222 mW) and IR drop (1.29%
+  against 1.5%). Its structure failure is fixed in the configuration.
 - CI (`make ci`) passed all 16 checks in a clean clone of commit 17027c0,
   with an empty HOME, in about 20 minutes (mutants and coverage take 16).
 - RTL freeze is declared at commit aaa338e: `rtl/` stays as it is there, and
@@ -56,15 +58,17 @@ Open (each listed in `signoff/pending` with its figure):
   FF was not yet timed flat on that layout.
 - Gate-level simulation of the engine's final netlist from one of the random
   starts stops on a tile check before the reset has run down the chain.
-- Both levels must be run whole again after the last fixes; the engine's DRC
-  result of its first whole run is still to be read.
+- The engine's DRC: 4,922 markers in the supply grid's via stacks (V6
+  spacing, M6 and M7 landing width) from `flow/engine/pdn.tcl`, not yet fixed.
+- Both levels must be run whole again on the latest layouts (`make signoff`);
+  the engine's levels check fails until the tile's run passes.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +29.8 ps, engine slack check passed (router's timer +23.7 ps) | sign-off runs, `runs/route_tile.rst`, `runs/cts_engine.rst` |
-| hold at SS and FF | slack at least 0 | tile +13.5 ps; engine passed | sign-off runs |
+| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +29.8 ps, engine +47.3 ps | sign-off runs, `runs/route_tile.rst`, `runs/cts_engine.rst` |
+| hold at SS and FF | slack at least 0 | tile +13.5 ps, engine +17.5 ps | sign-off runs |
 | tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +53.7 ps (SS), hold +80.5 ps (FF), no mismatch | `runs/flat_timing.rst` |
 | skew | 100 ps over all flops, 30 ps between neighbours | 58.2 ps and 30.7 ps at SS (neighbours missed by 0.7 ps) | `runs/cts_engine.rst`, first layout in `runs/flat_timing.rst` |
 | sustained throughput | at most 5.0 cycles per row | 5.000 | testbench run `workload` |
@@ -73,7 +77,7 @@ Open (each listed in `signoff/pending` with its figure):
 | tile utilization | 54% | 53.7% of the core by synthesized area, 68.5% after routing | `runs/place_first.rst`, tile sign-off |
 | plain channels | at most 10 um, no engine cells | 8.856 and 8.64 um, blocked and empty | `make floorplan-check` |
 | SLVT share | at most 35% per level | tile 8.5%, engine 10.8% | `make vt-share` |
-| static IR drop | 0.5% tile, 1.5% engine | tile 0.158%; engine passed | sign-off runs |
+| static IR drop | 0.5% tile, 1.5% engine | tile 0.158%, engine 1.29% | sign-off runs |
 | tile power | | 9.60 mW on the workload | tile sign-off |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off command, coverage |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | sign-off command, mutants |

@@ -20,7 +20,7 @@ The specification is `doc/plan.rst`, the ports, streams and registers are in
 
 The design is **not signed off**: no whole sign-off run of either level has
 given SIGNOFF PASS yet. Figures below come from the layout and sign-off runs
-of commits 5f84ed8 to 1d8cd37 (RTL of 755534b, whose synthesized logic is
+of commits 5f84ed8 to 78a5748 (RTL of 755534b, whose synthesized logic is
 unchanged since), each recorded in `runs/`.
 
 Closed:

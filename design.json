@@ -8,6 +8,7 @@
     "rtl/lib/abe_sram_256x256.sv",
     "rtl/lib/abe_sram_256x64.sv",
     "rtl/tile/abe_tile.sv",
+    "rtl/tile/abe_tile_check_arm.sv",
     "rtl/tile/abe_tile_accumulator.sv",
     "rtl/tile/abe_tile_bank_update.sv",
     "rtl/tile/abe_tile_chain_add.sv",

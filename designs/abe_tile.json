@@ -4,6 +4,7 @@
     "rtl/abe_pkg.sv",
     "rtl/lib/abe_clock_gate.sv",
     "rtl/tile/abe_tile.sv",
+    "rtl/tile/abe_tile_check_arm.sv",
     "rtl/tile/abe_tile_accumulator.sv",
     "rtl/tile/abe_tile_bank_update.sv",
     "rtl/tile/abe_tile_chain_add.sv",

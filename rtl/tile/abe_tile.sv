@@ -500,24 +500,15 @@ module abe_tile
     up_out_data <= up_data;
   end
 
-  // Checks start once the tile has been held in reset for 31 cycles in a row.
-  // A netlist simulation starts from a random state, and until the top's reset
-  // has run down the chain a tile's reset register holds random bits. Synthesis
-  // never defines the macro, so it sees a constant.
+  // Checks arm from the tile's own reset register (abe_tile_check_arm).
 `ifdef ABE_CHECKS_AFTER_RESET
-  logic [4:0] reset_cycles = '0;
-  logic       checks_armed = 1'b0;
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      reset_cycles <= '0;
-    end else if (reset_cycles != '1) begin
-      reset_cycles <= reset_cycles + 5'd1;
-    end
-    if (reset_cycles == '1) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  abe_tile_check_arm u_check_arm (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (checks_armed)
+  );
 `else
   logic checks_armed;
 

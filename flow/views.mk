@@ -46,3 +46,12 @@ $(ENGINE_DIR)/final.png: $(ENGINE_DIR)/final.def flow/picture.tcl
 .PHONY: tile-gds engine-gds
 tile-gds: $(TILE_DIR)/final.gds $(TILE_DIR)/final.png
 engine-gds: $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/final.png
+
+# Floorplan picture for the documents: outline, notch, macros and ports of
+# the engine's floorplan stage, without supply or signal wiring
+doc/images/engine_floorplan.png: scripts/floorplan_picture.py $(ENGINE_DIR)/floorplan.odb
+	$(PYTHON) scripts/floorplan_picture.py --def $(ENGINE_DIR)/floorplan.def \
+		$(addprefix --lef ,$(ENGINE_LEFS)) --out $@
+
+.PHONY: picture-floorplan
+picture-floorplan: doc/images/engine_floorplan.png

@@ -1,0 +1,494 @@
+=============================
+Venosa-ABE integration notes
+=============================
+
+The chip takes the engine (``abe_engine``) as a hard macro, one copy in each
+of its 48 compute clusters. The engine is a rectangle of 700.704 × 348.84 µm
+with its northeast corner cut away for the cluster's NoC router. Its sixteen
+tiles stand in three rows, and a column along the west edge holds the
+engine's logic and its eight SRAMs. All ports are on the west edge, where
+the cluster's fabric meets the engine.
+
+Ports, streams and registers are specified in the Venosa-ABE interface, and
+the function, pipeline and floorplan in the Venosa-ABE plan. Figures that come
+from runs are kept in one table at the end (Sign-off figures), each with the
+run that made it, and the text refers to them there.
+
+.. figure:: images/engine_floorplan.png
+   :width: 100%
+
+   The engine's floorplan, drawn by ``make picture-floorplan`` from the
+   floorplan stage of the layout. The triangle in each tile marks the corner
+   of the tile's origin, so the mirrored tiles of the middle row carry it at
+   the south-east. Ticks on the west edge are the ports.
+
+Outline and keep-outs
+=====================
+
+The outline was frozen at RTL freeze (Venosa-ABE plan, section Floorplan).
+
+=========================  ==============================================
+item                       size and place (µm, from the engine's origin)
+=========================  ==============================================
+bounding box               700.704 × 348.84 (244,433.58 µm²)
+notch (northeast corner)   196.128 × 115.56, from x = 504.576, y = 233.28
+engine die                 the box less the notch, 221,769.03 µm²
+tile                       81.0 × 103.68, 16 copies, rows at y = 8.64,
+                           120.96 and 233.28
+core margin                0.54 inside each edge of the die
+=========================  ==============================================
+
+The notch belongs to the router. The engine puts no cell, wire, pin or supply
+strap into it, and the two notch edges carry no pins. Note that sign-off
+reports the die area as the bounding box, notch included.
+
+Over the rest of its die the engine uses all nine metal layers. M1 to M7 carry
+its signals, M7 carries supply straps as well, and M8 and M9 carry its supply
+mesh. The chip should therefore route nothing across the engine and keep its
+cells out of the notched outline.
+
+The engine can be placed R0 or MY, with its origin on a multiple of 0.192 µm
+in y. Its ports lie on the kit's M4 tracks (0.012 µm offset, 0.048 µm pitch)
+and M6 tracks (0.016 µm offset, 0.064 µm pitch), so such a placement puts
+them on the chip's tracks too, where the chip lays the kit's track pattern
+from the chip's origin. Placed MX or R180, the ports can't meet both grids,
+because the height of 348.84 µm is not a whole number of M6 pitches.
+Rotations by 90 degrees would turn the horizontal port layers upright. MY
+puts the ports on the east edge and the notch at the northwest.
+
+Pins
+====
+
+All 775 signal ports sit on the west edge at x = 0, 466 of them on M4 and 309
+on M6. A pin on M4 is 84 × 24 nm and one on M6 is 69 × 32 nm, each at the
+die edge on a track of its layer. The south, north, east and notch edges
+carry no signal pin. The routed layout keeps every pin where the floorplan
+put it.
+
+The pin placer puts each port near the logic that serves it, so groups
+follow the column's floorplan and mix at their borders (a few ``ld_data``
+bits stand among the AXI pins, for example). In the current floorplan, from
+south to north:
+
+=============  ==============================================================
+y (µm)         ports
+=============  ==============================================================
+0.8 to 1.3     ``s_axi_awprot``, ``s_axi_arprot``, ``s_axi_awaddr[1:0]``,
+               which the register file does not read
+11 to 109      ``scan_in[31:0]`` and ``scan_out[31:0]``, chain by chain,
+               each input beside its output
+107 to 133     ``st_*``, the AXI port, ``irq``, ``clk`` (M6, near 122.4),
+               ``scan_en``, ``axi_clk`` (M4, near 126.3), ``axi_rst_n``,
+               ``scan_in[37]`` and ``scan_out[37]``
+141 to 146     ``rst_n``, ``ld_valid``, ``ld_ready``
+145 to 299     ``ld_data``, with ``scan_in[36:32]``, ``scan_out[36:32]``
+               and ``s_axi_rresp`` near 175
+347.1          ``s_axi_araddr[1:0]``, also unread
+=============  ==============================================================
+
+Unlike the tile, whose chain pins follow a committed order, the engine's pin
+order is what the pin placer chose for the layout. The pin-order table of
+the hand-off lists each port with its layer, edge and position, from the
+layout that is handed off, and it is the reference for the cluster's
+wiring. The ranges above only show the arrangement.
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the mesh,
+described under Power.
+
+The constraints drive each input from a BUFx4 and load each output with
+5 fF, and the port budgets below hold only for the cluster that keeps to
+that (a BUFx4 or stronger driver and no more than 5 fF on an output pin).
+
+Clocks
+======
+
+=============  =======================  ======================================
+clock          period                   logic behind it
+=============  =======================  ======================================
+``clk``        1.1765 ns (850 MHz)      core, tiles, load and store ports,
+                                        scan chains 0 to 36
+``axi_clk``    2.353 ns (425 MHz)       register file, AXI port, ``irq``,
+                                        scan chain 37
+both           10 ns (100 MHz) in       every scan chain
+               scan shift
+=============  =======================  ======================================
+
+The cluster's clock generator divides ``axi_clk`` from ``clk``, with its
+rising edge on every other rising edge of ``clk``. The engine receives it at
+a pin of its own and divides nothing itself. The constraints create both
+clocks at their pins in the same phase, and the register file talks to the
+core over ordinary timed paths without synchronizers. The two rising edges
+must therefore reach the two pins together. The engine's uncertainty (35 ps
+for setup, 8 ps for hold) holds no margin for an offset between the pins, so
+the cluster must carry that offset in its clock budget.
+
+Inside, the two trees were built separately and then balanced. A trunk of
+our own drives the sixteen tiles' clock pins from a buffer beside the
+``clk`` port. The tree builder then makes the column's trees and balances
+the column's flops against the tiles' flops. Delay cells ahead of the short
+``axi_clk`` tree bring its flops to the mean arrival of the core clock's
+flops at SS. The current flow measures the balance again on global routes
+and delays the tiles' trunk by the difference, because the trunk's long
+runs route faster than the placement estimate prices them.
+
+The port budgets count from the mean clock arrival at the engine's
+registers, clock by clock and corner by corner. To the cluster's clock tree,
+each clock pin of the engine is therefore a sink with that mean arrival as
+its insertion delay. A cluster register that sends ``ld_data`` should see
+its clock edge at the time at which the mean register inside the engine
+sees it. Sign-off also requires the engine's registers on port paths to lie
+within 5% of the clock period of that mean. The insertion delays at SS, TT and FF,
+and the arrival spread over the tiles' and the column's flops, are listed in
+Sign-off figures. They differ by corner. At FF the ``axi_clk`` registers are
+clocked well ahead of the column's ``clk`` registers, so each clock must be
+balanced at each corner with the figure of that corner.
+
+Resets
+======
+
+``rst_n`` resets the core domain (the column's ``clk`` logic and the tiles)
+and ``axi_rst_n`` the AXI domain (register file, AXI port, ``irq``). Both are
+active low and asynchronous at the pin. Each passes through a two-flop
+synchronizer on its clock, since the kit's scan flops have no
+asynchronous clear, so it takes effect two cycles of its clock after the pin
+falls and ends two cycles after the pin rises. The constraints bound each
+pin to its synchronizer by one core period and check no hold on it.
+
+Either reset can be asserted alone at any time. What each does at the ports
+is specified in the Venosa-ABE interface, section Resets. In short:
+
+====================  ===================================  =================================
+                      core reset alone (``rst_n``)         AXI reset alone (``axi_rst_n``)
+====================  ===================================  =================================
+running job           abandoned, its results are lost      finishes from its copy of the
+                                                           descriptor
+load and store        ``ld_ready`` and ``st_valid`` low    unaffected
+                      from the third ``clk`` edge after
+                      the pin falls
+AXI port              answers, writes to CTRL and STATUS   ready and valid outputs low,
+                      get SLVERR                           registers cleared to 0
+end of the reset      core held 66 ``clk`` cycles after    first transfer on the fourth
+                      the pin rises, CORE_RESET reads 1    ``axi_clk`` edge after the pin
+                      until then                           rises
+====================  ===================================  =================================
+
+The cluster must keep these rules around a reset:
+
+#. Both clocks run before a reset is asserted, through it and after it,
+   since both edges of each reset pass through its synchronizer.
+#. Each pin stays low for at least two cycles of its clock, which is
+   four ``clk`` cycles for ``axi_rst_n``. The pins must be free of glitches.
+#. A load beat can still move on the third ``clk`` edge after ``rst_n``
+   falls. It belongs to the abandoned job like the beats before it.
+#. The two resets can be released in either order. Software starts the next
+   job only after STATUS reads CORE_RESET = 0, because a START while the core
+   is held gets SLVERR and has no effect.
+#. After a core reset the load source discards the rest of the abandoned
+   stream and begins again with the key block of the next job, once START is
+   taken. The store side discards the partial pass, which never ends with
+   ``st_last``.
+#. After an AXI reset alone the descriptor registers and IRQ_EN read 0, so
+   software writes them again before the next START.
+
+The resets do not act on the shift. The synchronizer flops sit on the
+chains like any other flop, and the logic resets synchronously through the
+functional path, which the scan multiplexers bypass.
+
+Port budgets
+============
+
+Budgets are the delays outside the engine, counted from the mean clock
+arrival at the engine's registers (see Clocks). An input delay is the time
+that the cluster takes after the edge to bring the input to the pin, and an
+output delay the time that the cluster needs before the next edge. A minimum
+of 0 means that the engine allows an input to change right after the edge
+and that its outputs hold until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 20 20 12
+
+   * - ports
+     - mode
+     - input delay, max and min
+     - output delay, max and min
+     - clock
+   * - ``ld_*``, ``st_*``
+     - func
+     - 560 and 0 ps
+     - 470 and 0 ps
+     - clk
+   * - ``s_axi_*``, ``irq``
+     - func
+     - 1,100 and 0 ps
+     - 1,100 and 0 ps
+     - axi_clk
+   * - ``scan_en``, ``scan_in[36:0]``, ``scan_out[36:0]``
+     - func
+     - 470.6 and 0 ps
+     - 470.6 and 0 ps
+     - clk
+   * - ``scan_in[37]``, ``scan_out[37]``
+     - func
+     - 941.2 and 0 ps
+     - 941.2 and 0 ps
+     - axi_clk
+   * - every port but the clocks and resets
+     - shift
+     - 4,000 and 0 ps
+     - 4,000 and 0 ps
+     - the port's
+   * - ``rst_n``, ``axi_rst_n``
+     - both
+     - asynchronous, at most 1,176.5 ps to the synchronizer, no hold check
+     -
+     -
+
+In both modes the scan ports take 40% of the period of their clock. In the
+functional mode they carry no data, and ``scan_en`` is held low, as the
+functional constraints assume by case analysis. The returned chains behind
+``scan_out[31:0]`` are bounded in the functional mode by the shift period
+(10 ns) instead of one core cycle, since no register reads those flops and
+the ports carry no specified value.
+
+Every engine output comes from a flop. The load and store ports take the
+same budgets in both directions, because the cluster's fabric lies across
+the engine from both of them.
+
+Scan
+====
+
+Scan is full, and no chain mixes clocks. Both clocks shift at 100 MHz with
+their rising edges together, as the shift constraints assume, and
+``scan_en`` is high while shifting. The kit's clock gates have their test
+enable tied to ``scan_en``, so all gates are open during the shift.
+
+=========  ========  =========================================================
+chains     clock     path and length
+=========  ========  =========================================================
+0 to 31    clk       from ``scan_in[i]`` through tiles 0 to 15 (238 or 239
+                     flops in each tile), back through the tiles'
+                     feed-throughs into one flop in the column, then
+                     ``scan_out[i]``: 3,809 or 3,825 flops
+32 to 36   clk       the column's ``clk`` flops, in five bands by height, about
+                     1,000 flops each (1,003 or 1,004 in the last layout)
+37         axi_clk   the column's ``axi_clk`` flops (203 in the last layout)
+=========  ========  =========================================================
+
+The longest chain needs 3,825 shift cycles, 38.25 µs at 100 MHz, for each
+load or unload. The lengths of chains 32 to 37 follow from the engine's
+placement, whose stage prints them.
+
+A tile's chains leave its east edge through a lockup latch at each
+``scan_out`` pin. The latch is open while the clock is low and passes the
+last flop's bit half a cycle later, so that the next tile's first flop
+keeps its hold time when its clock arrives later. It adds no shift cycle.
+At tile 15 each chain turns back through a 32-bit feed-through of buffers
+in every tile (``scan_ret_in`` on the east edge, ``scan_ret_out`` on the
+west), about 1.7 mm in all, and ends in a rising-edge flop in the column
+before its ``scan_out`` port. That flop is there because the feed-through
+brings the bit from tile 15 too late for the output budget of the shift
+mode. All 38 ``scan_out`` ports therefore change just after a rising edge of
+their clock.
+
+``scan_en`` enters the column at the west edge, drives the column's flops and
+clock gates, and reaches tile 0's west edge. Each tile buffers it to its east
+edge for the next one, and tile 15's output is left open. The project writes
+no test patterns. The chains are checked by a shift simulation of the placed
+netlists through all 38 chains (``make scan-shift``).
+
+Power
+=====
+
+The engine has one supply pair, ``VDD`` and ``VSS``, on a single voltage
+domain. Its pins are the M9 straps of the mesh, and the chip feeds the mesh
+from its bumps on those straps.
+
+=====  ===========  ========  ============================================
+layer  direction    pitch     role
+=====  ===========  ========  ============================================
+M9     vertical     20 µm     mesh and supply pins, 1.6 µm straps, one
+                              VDD and one VSS strap in each pitch
+M8     horizontal   20 µm     mesh, 1.6 µm straps
+M7     vertical     10 µm     0.544 µm straps over the whole die, down onto
+                              the tiles' M6 straps and the column's M6
+M6     horizontal   10.8 µm   0.288 µm straps in the column and the strips
+M5     vertical     5.4 µm    0.12 µm straps in the column and the strips,
+                              across the SRAMs' M4 supply straps
+M1/M2  horizontal   rows      rails of the standard cells
+=====  ===========  ========  ============================================
+
+Above M5 each via array joins two neighbouring layers (M9 to M8, M8 to M7, M7
+to M6 and M6 to M5), and stacks take M5 down to the rails. We avoid stacks
+above M5 because a stack's landing shapes take the width of the wide straps
+above them, and M6 and M7 shapes may be at most 640 nm wide. Over the tiles
+the engine draws no M5 or M6, and its M7 straps land on the tile's M6 straps,
+which are the tile's supply pins. The tile has M1 and M2 rails and M5 and M6
+straps of its own below them. The SRAMs are joined where the engine's M5
+straps cross their M4 supply straps.
+
+The 2% static IR limit is shared between the levels, since their drops add:
+0.5% in the tile, with its M6 pins held at the rail, and 1.5% at the engine,
+with its M9 pins held at the rail. The drop in the chip's grid and package
+down to the engine's M9 straps is not part of these two shares and must be
+budgeted by the chip. IR drop is analysed at the power of the sustained
+workload, with the SRAMs at an assumed 4 mW for each 256x256 and 1 mW for each
+of the others. The measured drops and the power of one engine are listed in
+Sign-off figures. The chip's 48 engines draw 48 times that.
+
+What is signed off
+==================
+
+Neither level is signed off: no whole sign-off run of the tile or the engine
+has given SIGNOFF PASS. The open items stand in the project's pending list
+with their figures, and ``make signoff`` rebuilds both levels and runs
+everything again.
+
+The engine's last whole run passed timing at SS, TT and FF in both modes
+(the tiles by their Liberty views), clocks, electrical rules, equivalence,
+the comparison with the RTL, crossings, placement, routing, LVS, macros,
+power and IR drop. It failed four checks:
+
+* structure, on AXI inputs that the register file does not read and the
+  constant read response, which the configuration now allows
+* gate-level simulation, where the tile's assertions fired in runs from
+  random start states before the reset had run down the chain. The checks
+  now wait for the tile's reset register, which needs a new run.
+* DRC, with 4,922 markers in the supply grid's via stacks (V6 spacing, M6
+  and M7 width), on the old grid that stacked vias from M9 down to the
+  tiles' M6 and the column's M5. The grid described under Power replaces it
+  and has not been through DRC yet.
+* levels, because the tile's run had failed
+
+The tile's last whole run failed on its 32 lockup latches, which the
+configuration now allows, on the shift-mode input delay of its down-chain
+inputs, and on the slew at 11 scan-enable pins (350 ps against 320 ps). Each
+has a fix in the configuration or the flow that a new run must confirm.
+
+The project's checks add flat timing across the hierarchy and the clock
+skew over all flops of both levels, which sign-off does not judge. Flat
+timing passes on all tile-to-tile paths at SS and FF. The skew check still
+fails between neighbouring tiles' chain registers by less than 1 ps at SS,
+and FF has not been timed flat on the balanced clock tree.
+
+These parts are not judged at all, or rest on estimates:
+
+* The SRAMs are the kit's fakeram abstracts. The engine's GDS holds an empty
+  cell for each, so DRC and LVS stop at their boundaries. Their timing comes
+  from a typical view only, used at all corners with a 10% derate, so the
+  slack of a path into or out of an SRAM is an estimate. Their power is
+  assumed (4 mW and 1 mW), so the power and IR figures are estimates too.
+* The tiles are timed at the engine by their Liberty views, and sign-off
+  does not compare those views with the tile's layout or the two levels'
+  budgets with each other. Flat timing covers that.
+* Current density (electromigration) in the grid is not judged.
+* The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF,
+  constraints and the pin-order table) must come from the same build as the
+  final run. Sign-off does not read the engine's own LEF and Liberty.
+
+Sign-off figures
+================
+
+Every figure below comes from a run on a layout that predates the current
+flow, which balances the clock tree on global routes and builds the grid
+described under Power. All of them will be replaced from the final sign-off
+run. The runs are:
+
+* engine run: the engine's last whole sign-off run, on the layout recorded
+  up to commit 506b918 (run record Engine clock tree, section Sign-off run)
+* tile run: the tile's last whole sign-off run, on the layout recorded up to
+  commit be7ddfc (run record First routed tile)
+* flat run: flat timing of both routed levels, layout of commit 5f84ed8 (run
+  record Flat timing, clock skew and SLVT share)
+* balance trial: flat timing at SS after the balance on global routes, in a
+  trial build of the committed stages (run record Engine clock tree, section
+  Balance on global routes)
+
+The clock arrivals and the port-register figure of the engine run are read
+from that run's report, which its record does not quote. Figures marked (SRAM)
+rest on the SRAMs' typical-only views or assumed power and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 10 20
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - setup slack, worst corner and mode
+     - engine +47.3 ps (SRAM), tile +29.8 ps
+     - 0
+     - engine run, tile run
+   * - hold slack, worst corner and mode
+     - engine +17.5 ps (SRAM), tile +13.5 ps
+     - 0
+     - engine run, tile run
+   * - tile-to-tile paths, flat
+     - setup +53.7 ps at SS, hold +80.5 ps at FF, no mismatch with the tile's budgets
+     - 0
+     - flat run
+   * - mean ``clk`` arrival at the engine's registers
+     - SS 664.1 ps, TT 513.4 ps, FF 430.6 ps
+     -
+     - engine run
+   * - mean ``axi_clk`` arrival at the engine's registers
+     - SS 663.8 ps, TT 463.3 ps, FF 349.1 ps
+     -
+     - engine run
+   * - ``clk`` port registers from that mean
+     - 21.3 ps at SS
+     - 58.8 ps
+     - engine run
+   * - skew among the engine's registers
+     - 40.6 ps
+     -
+     - engine run
+   * - ``clk`` arrival at the tiles' flops
+     - SS 529.8 to 609.7 ps, FF 344.4 to 384.6 ps
+     -
+     - flat run
+   * - ``clk`` arrival at the column's flops
+     - SS 640.8 to 686.6 ps, FF 349.3 to 444.7 ps
+     -
+     - flat run
+   * - spread of arrival over all flops of both clocks
+     - SS 156.8 ps, FF 100.3 ps
+     - 100 ps
+     - flat run
+   * -
+     - SS 58.2 ps, FF not timed
+     - 100 ps
+     - balance trial
+   * - neighbouring tiles' chain registers
+     - SS 39.3 ps, FF 16.8 ps
+     - 30 ps
+     - flat run
+   * -
+     - SS 30.7 ps, FF not timed
+     - 30 ps
+     - balance trial
+   * - power on the sustained workload, TT
+     - engine 222.4 mW (SRAM), tile 9.60 mW
+     -
+     - engine run, tile run
+   * - static IR drop
+     - engine 1.29% (SRAM)
+     - 1.5%
+     - engine run
+   * -
+     - tile 0.158%
+     - 0.5%
+     - tile run
+   * - DRC markers
+     - engine 4,922, tile 0
+     - 0
+     - engine run, tile run
+   * - throughput, sustained workload
+     - 5.0 cycles per row
+     - 5.0
+     - engine run
+
+The engine's power counts its sixteen tiles and its SRAMs at their assumed
+power. The arrivals are those of a clock edge at each register's clock pin,
+counted from the clock pin of the engine, midway between early and late.

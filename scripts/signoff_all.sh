@@ -16,6 +16,7 @@ steps=(
   "four-state reset|make --no-print-directory xprop"
   "flat timing and skew|make --no-print-directory flat-checks"
   "SLVT share|make --no-print-directory vt-share"
+  "IR split|make --no-print-directory ir-split"
 )
 
 mkdir -p build/signoff_all

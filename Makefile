@@ -161,6 +161,14 @@ VT_ENGINE_NETLIST ?= build/phys/engine/final.v
 vt-share:
 	$(PYTHON) scripts/vt_share.py abe_tile=$(VT_TILE_NETLIST) abe_engine=$(VT_ENGINE_NETLIST)
 
+# Static IR drop across the levels, from each level's sign-off report
+.PHONY: ir-split ir-split-selftest
+ir-split:
+	$(PYTHON) scripts/ir_split.py --tile build/signoff/abe_tile/report.json --engine build/signoff/abe_engine/report.json
+
+ir-split-selftest:
+	$(PYTHON) tests/ir/broken_reports.py
+
 # Each check must fail on a broken input: the tile's dn_out budget raised to
 # the whole period (every down crossing then disagrees with the flat timing),
 # the engine's core clock at 700 ps, a missing engine netlist, skew limits of

@@ -57,4 +57,25 @@ module abe_block_queue (
   assign row_sq = sq[row_ptr];
   assign row_sdo = sdo[row_ptr];
 
+  // Pointers stay within the three entries
+  // Equivalence of the engine lets the x of a read at entry 3 take any value,
+  // so these checks must hold for that proof to stand. They arm at the first
+  // edge that sees reset, because a random start may hold any pointer.
+`ifdef ABE_CHECKS_AFTER_RESET
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    if (!rst && reset_seen) begin
+      assert (!write_valid || write_ptr != 2'd3)
+        else $error("block queue written at entry 3");
+      assert (header_ptr != 2'd3)
+        else $error("block queue header read at entry 3");
+      assert (row_ptr != 2'd3)
+        else $error("block queue row read at entry 3");
+    end
+  end
+`endif
+
 endmodule

@@ -195,6 +195,25 @@ module abe_drain_buffer
   assign out_valid = outbox_count != 2'd0;
   assign out_data = outbox[outbox_head];
 
+  // Outbox pointers stay within the three entries
+  // Equivalence of the engine lets the x of a read at entry 3 take any value,
+  // so these checks must hold for that proof to stand. They arm at the first
+  // edge that sees reset, because a random start may hold any pointer.
+`ifdef ABE_CHECKS_AFTER_RESET
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    if (!rst && reset_seen) begin
+      assert (outbox_head != 2'd3)
+        else $error("drain outbox read at entry 3");
+      assert (!outbox_push || outbox_tail != 2'd3)
+        else $error("drain outbox written at entry 3");
+    end
+  end
+`endif
+
   // Space promised to requests, given back as beats go to the store register
   assign reserved_next = reserved + (request_sent ? 9'(REQUEST_BEATS) : 9'd0) - 9'(take_q);
 

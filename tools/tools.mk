@@ -168,7 +168,10 @@ equivalence-tile-placed-selftest: place-tile-ci $(PLACED_TILE_DIR)/ref.v $(PLACE
 # are left to the crossing check of sign-off. The reference gives x where the
 # block register queue and the drain buffer's outbox read past their third
 # entry, so those x may take any value. Without that the proof finds no
-# answer, although the pointers never reach a fourth entry.
+# answer, although the pointers never reach a fourth entry. That rests on the
+# entry checks in abe_block_queue and abe_drain_buffer, assertions that stop
+# every testbench run in which a pointer reads or writes entry 3 out of reset
+# (self-test: make -f tests/entry_checks/entry_checks.mk entry-checks-selftest).
 engine_job = $(call equivalence_job,$(1),$(2),clk axi_clk,$(1)/stages,$(SRAM_LIBS),dont_care); \
 	echo "control_rule: off"
 

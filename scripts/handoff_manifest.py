@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off views: each file with its checksum and the run that made it."""
+
+import argparse
+import datetime
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+# View, the layout run's file it is a copy of (or none), and the log of the run that made that
+# file, or of the hand-off session that made the view
+VIEWS = [
+    ("abe_tile/abe_tile.gds", "tile/final.gds", "tile/gds.log"),
+    ("abe_tile/abe_tile.lef", "tile/abe_tile.lef", "tile/abstract.ss.log"),
+    ("abe_tile/abe_tile_ss.lib", "tile/abe_tile_ss.lib", "tile/abstract.ss.log"),
+    ("abe_tile/abe_tile_ff.lib", "tile/abe_tile_ff.lib", "tile/abstract.ff.log"),
+    ("abe_tile/abe_tile.v", "tile/final.v", "tile/route.log"),
+    ("abe_tile/abe_tile.spef", "tile/final.spef", "tile/route.log"),
+    ("abe_tile/abe_tile.pg.v", None, "physical.tile.log"),
+    ("abe_tile/abe_tile.pin_order.txt", None, "physical.tile.log"),
+    ("abe_tile/abe_tile.func.sdc", "constraints/abe_tile.func.sdc", None),
+    ("abe_tile/abe_tile.shift.sdc", "constraints/abe_tile.shift.sdc", None),
+    ("abe_engine/abe_engine.gds", "engine/final.gds", "engine/gds.log"),
+    ("abe_engine/abe_engine.lef", None, "physical.engine.log"),
+    ("abe_engine/abe_engine_ss.lib", None, "engine_model.ss.log"),
+    ("abe_engine/abe_engine_ff.lib", None, "engine_model.ff.log"),
+    ("abe_engine/abe_engine.v", "engine/final.v", "engine/route.log"),
+    ("abe_engine/abe_engine.spef", "engine/final.spef", "engine/route.log"),
+    ("abe_engine/abe_engine.pg.v", None, "physical.engine.log"),
+    ("abe_engine/abe_engine.pin_order.txt", None, "physical.engine.log"),
+    ("abe_engine/abe_engine.func.sdc", "constraints/abe_engine.func.sdc", None),
+    ("abe_engine/abe_engine.shift.sdc", "constraints/abe_engine.shift.sdc", None),
+    ("README.rst", "flow/handoff/README.rst", None),
+]
+
+# What each hand-off session read from the layout runs
+SESSION_INPUTS = {
+    "physical.tile.log": ["tile/final.odb"],
+    "physical.engine.log": ["engine/final.odb"],
+    "engine_model.ss.log": ["engine/final.odb", "engine/final.spef", "tile/abe_tile_ss.lib"],
+    "engine_model.ff.log": ["engine/final.odb", "engine/final.spef", "tile/abe_tile_ff.lib"],
+}
+
+# Stage logs of each level's layout run, in the order of the flow
+STAGES = ["floorplan", "pdn", "scan_swap", "place", "cts", "route", "gds"]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def date(path):
+    stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    return stamp.strftime("%Y-%m-%d %H:%M UTC")
+
+
+def tool_line(path):
+    """The first line of a log, which names the program and its build."""
+    with open(path, errors="replace") as log:
+        first = log.readline().strip()
+    return first.removeprefix("generated-by: ")
+
+
+def written_checksums(path):
+    """{file name: sha256} of the files that a layout log records as written."""
+    written = {}
+    with open(path, errors="replace") as log:
+        for line in log:
+            found = re.match(r"wrote (\S+) sha256=([0-9a-f]{64})", line)
+            if found:
+                written[os.path.basename(found.group(1))] = found.group(2)
+    return written
+
+
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--source", required=True, help="folder of the layout runs, with tile/ and engine/")
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--work", required=True, help="folder of the hand-off sessions' logs")
+    parser.add_argument("--checks", nargs="*", default=[], help="logs of the checks run on the views")
+    arguments = parser.parse_args()
+
+    faults = []
+    listed = {view for view, _, _ in VIEWS}
+    present = {os.path.relpath(os.path.join(folder, name), arguments.views)
+               for folder, _, names in os.walk(arguments.views) for name in names}
+    present.discard("manifest.txt")
+    for view in sorted(present - listed):
+        faults.append(f"{view} is in the folder but not described here")
+
+    lines = ["Venosa-ABE hand-off views", ""]
+    try:
+        commit = git("rev-parse", "HEAD").strip()
+        changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+    except (OSError, subprocess.CalledProcessError) as error:
+        print(f"FAIL manifest: git: {error}")
+        sys.exit(1)
+    modified = [line for line in changes if not line.startswith("??")]
+    state = "clean" if not changes else \
+        f"not clean: {len(modified)} changed and {len(changes) - len(modified)} untracked files"
+    lines += [f"commit     {commit} ({state})",
+              f"source     {os.path.abspath(arguments.source)}",
+              f"written    {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}", ""]
+
+    # Layout runs that the views come from
+    lines.append("Layout runs (stage logs and their dates)")
+    for level in ("tile", "engine"):
+        folder = os.path.join(arguments.source, level)
+        stages = []
+        for stage in STAGES:
+            log = os.path.join(folder, f"{stage}.log")
+            if os.path.exists(log):
+                stages.append(f"{stage} {date(log)}")
+        route = os.path.join(folder, "route.log")
+        if not os.path.exists(route):
+            faults.append(f"{level}: no route.log in {folder}")
+            continue
+        lines.append(f"  abe_{level}: {tool_line(route)}")
+        lines += [f"    {stage}" for stage in stages]
+        written = written_checksums(route)
+        for name in ("final.v", "final.def"):
+            path = os.path.join(folder, name)
+            if name not in written:
+                faults.append(f"{level}: route.log records no checksum of {name}")
+            elif not os.path.exists(path):
+                lines.append(f"    {name} not in the source folder; route.log wrote sha256 {written[name]}")
+            elif sha256(path) != written[name]:
+                faults.append(f"{level}: {name} differs from the file that route.log wrote")
+            else:
+                lines.append(f"    {name} is the file that route.log wrote (sha256 {written[name][:16]}...)")
+    lines.append("")
+
+    # Each view
+    lines.append("Files (sha256, bytes, file, made from)")
+    for view, source, log in VIEWS:
+        path = os.path.join(arguments.views, view)
+        if not os.path.exists(path):
+            faults.append(f"{view} is missing")
+            continue
+        checksum = sha256(path)
+        if source:
+            repository = source.startswith(("constraints/", "flow/"))
+            origin = source if repository else os.path.join(arguments.source, source)
+            if not os.path.exists(origin):
+                faults.append(f"{view}: its source {origin} is gone")
+            elif sha256(origin) != checksum:
+                faults.append(f"{view} differs from {origin}, which changed after the copy")
+        if log and "/" not in log:
+            run_log = os.path.join(arguments.work, log)
+            inputs = [os.path.join(arguments.source, name) for name in SESSION_INPUTS[log]]
+            made = f"written by the hand-off from {', '.join(inputs)}; {run_log}"
+            if not os.path.exists(run_log):
+                faults.append(f"{view}: no log {run_log}")
+            else:
+                made += f", {date(run_log)}"
+            for name in inputs:
+                if not os.path.exists(name):
+                    faults.append(f"{view}: its source {name} is gone")
+                elif os.path.getmtime(name) > os.path.getmtime(path):
+                    faults.append(f"{view} is older than {name}")
+        elif log:
+            run_log = os.path.join(arguments.source, log)
+            made = f"copy of {os.path.join(arguments.source, source)}; {run_log}"
+            if os.path.exists(run_log):
+                made += f", {date(run_log)}"
+            else:
+                made += " (log missing)"
+                faults.append(f"{view}: no log {run_log}")
+        else:
+            changed = git("status", "--porcelain", "--", source).strip()
+            made = f"copy of {source}, " + \
+                (f"changed in the working tree since {commit[:12]}" if changed else f"as committed in {commit[:12]}")
+        lines.append(f"  {checksum}  {os.path.getsize(path):>11}  {view}")
+        lines.append(f"      {made}")
+    lines.append("")
+
+    lines.append("Checks run on these views")
+    for check in arguments.checks:
+        if not os.path.exists(check):
+            faults.append(f"no log of the check {check}")
+            continue
+        with open(check) as log:
+            results = [line.strip() for line in log if line.startswith(("PASS ", "FAIL "))]
+        if not results or any(result.startswith("FAIL ") for result in results):
+            faults.append(f"the check {check} did not pass")
+        lines += [f"  {result}" for result in results]
+    lines.append("")
+
+    if faults:
+        for fault in faults:
+            print(f"  {fault}")
+        print(f"FAIL manifest: {len(faults)} faults, such as {faults[0]}")
+        sys.exit(1)
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()

@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/sim_checks.mk
 include tools/timing.mk
+include tools/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -198,6 +199,15 @@ vt-share-selftest:
 		$(PYTHON) scripts/vt_share.py abe_tile=$(FLAT_SELFTEST)/abe_tile.slvt.v
 	$(PYTHON) scripts/sim_check.py "vt share" --log $(FLAT_SELFTEST)/vt_missing.log --expect-failure "FAIL vt share: abe_engine" -- \
 		$(PYTHON) scripts/vt_share.py abe_engine=$(FLAT_SELFTEST)/abe_engine.v
+
+# Hand-off views of both levels for chip integration, from the routed
+# databases under HANDOFF_SOURCE: GDS, LEF, Liberty at SS and FF, netlists,
+# SPEF, SDC by mode, pin order and a manifest, with their checks
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+# Each Liberty model against its own routed level at each corner
+handoff-check: $(HANDOFF_CHECK)/liberty_models.txt
 
 # Both levels from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks

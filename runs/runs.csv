@@ -13,3 +13,4 @@ route_tile_first,2026-12-20,abe_tile,routed,30949,5471,0.0071,0.000,-0.0087,0,0,
 route_tile,2026-12-20,abe_tile,routed,34692,5579.1,0.0298,0.000,0.0135,0,0,"sign-off FAIL on lockup latches not allowed, shift input delay, 11 scan-enable pins at 350 ps slew; power 9.60 mW, IR 0.158%, skew 31.9 ps"
 route_engine,2026-12-20,abe_engine,routed,30162,158296,0.0237,0.000,0.0183,0,0,"router's own figures at SS and FF; own clock trunk to the tiles, tiles' flops 699 to 732 ps and column's 718 to 753 ps at SS; area includes macros"
 route_engine_signoff,2026-12-20,abe_engine,routed,48573,158296,0.0473,0.000,0.0175,0,4922,"sign-off FAIL: DRC in the supply grid's via stacks (V6 spacing 3983, M7 width 391, M6 width 548), levels, gate-level start, structure; IR 1.29%, 222 mW; built before the clock balance on global routes"
+liberty_models,2026-12-20,abe_tile and abe_engine,hand-off,,,,,,,,"each Liberty model against its routed level at SS and FF on the layout run routed at 18:51 (tile) and 19:43 (engine): 112 checks within 0.96 ps (tolerance 2 ps or 1%); the engine models meet every port budget, tightest store outputs early +21.9 ps at FF; runs/liberty_models.rst"

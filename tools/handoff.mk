@@ -7,8 +7,11 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work/views
 HANDOFF_THREADS ?= 4
 
-HANDOFF_TILE = $(HANDOFF_SOURCE)/tile
-HANDOFF_ENGINE = $(HANDOFF_SOURCE)/engine
+# The routed files are named by their absolute paths, which no layout rule
+# makes, so a hand-off takes them as they stand and never starts the layout
+# again; the manifest records which run made them.
+HANDOFF_TILE = $(abspath $(HANDOFF_SOURCE))/tile
+HANDOFF_ENGINE = $(abspath $(HANDOFF_SOURCE))/engine
 HANDOFF_FLOW = flow/common.tcl flow/handoff/handoff.tcl
 HANDOFF_CORNERS = ss ff
 corner_name = $(subst ss,SS,$(subst ff,FF,$(1)))

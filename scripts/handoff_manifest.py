@@ -138,6 +138,16 @@ def main():
                 faults.append(f"{level}: {name} differs from the file that route.log wrote")
             else:
                 lines.append(f"    {name} is the file that route.log wrote (sha256 {written[name][:16]}...)")
+
+    # The engine must have been routed after the tile run whose views go with it. The logs'
+    # dates tell, since the layout files themselves may be copies.
+    engine_route = os.path.join(arguments.source, "engine", "route.log")
+    if os.path.exists(engine_route):
+        for name in ("route.log", "abstract.ss.log", "abstract.ff.log", "gds.log"):
+            log = os.path.join(arguments.source, "tile", name)
+            if os.path.exists(log) and os.path.getmtime(log) > os.path.getmtime(engine_route):
+                faults.append(f"the tile's {name} ({date(log)}) is newer than the engine's routing "
+                              f"({date(engine_route)}), so the engine was built on another tile")
     lines.append("")
 
     # Each view

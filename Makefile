@@ -5,6 +5,7 @@ include tools/layout.mk
 include tools/sim_checks.mk
 include tools/timing.mk
 include tools/handoff.mk
+include tools/area.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -199,6 +200,20 @@ vt-share-selftest:
 		$(PYTHON) scripts/vt_share.py abe_tile=$(FLAT_SELFTEST)/abe_tile.slvt.v
 	$(PYTHON) scripts/sim_check.py "vt share" --log $(FLAT_SELFTEST)/vt_missing.log --expect-failure "FAIL vt share: abe_engine" -- \
 		$(PYTHON) scripts/vt_share.py abe_engine=$(FLAT_SELFTEST)/abe_engine.v
+
+# Cells of each level's layout by the stage and cause that added them, each
+# stage against the instance lists of the stages before it
+.PHONY: area-account
+area-account:
+	mkdir -p $(AREA_DIR)
+	for level in tile engine; do \
+		earlier=""; \
+		for stage in place cts final; do \
+			$(call area_check,$(AREA_DIR)/$$level.$$stage.log,,$$level,$$stage,build/phys/$$level/$$stage.odb,build/phys/$$level/synth.v,$$earlier,$(AREA_DIR)) \
+				|| exit 1; \
+			earlier="$$earlier $(AREA_DIR)/$$level.$$stage.instances.tsv"; \
+		done; \
+	done
 
 # Hand-off views of both levels for chip integration, from the routed
 # databases under HANDOFF_SOURCE: GDS, LEF, Liberty at SS and FF, netlists,

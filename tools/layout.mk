@@ -15,11 +15,12 @@ ENGINE_NETLIST ?= $(SYNTH_DIR)/abe_engine/abe_engine.v
 TILE_DIR = build/phys/tile
 ENGINE_DIR = build/phys/engine
 
-# $(call layout,SCRIPT,LOG): laypnr on its own cores, stopping at the first error
-layout = PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(LAYOUT_CPUS) \
+# $(call layout,SCRIPT,LOG): laypnr on its own cores, stopping at the first error,
+# with the router's own steps from tools/layout_hooks.tcl
+layout = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl taskset -c $(LAYOUT_CPUS) \
 	$(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
-TILE_FLOW = flow/common.tcl flow/tile/settings.tcl
+TILE_FLOW = flow/common.tcl flow/tile/settings.tcl tools/layout_hooks.tcl
 
 # Each level starts from its own copy of the synthesized netlist, which the
 # sign-off configuration names, so a later synthesis run can't change the
@@ -66,7 +67,7 @@ tile-cts: $(TILE_DIR)/cts.odb
 tile-route: $(TILE_FINAL)
 tile-abstract: $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_tt.lib $(TILE_DIR)/abe_tile_ff.lib $(TILE_DIR)/abe_tile.lef
 
-ENGINE_FLOW = flow/common.tcl flow/engine/settings.tcl
+ENGINE_FLOW = flow/common.tcl flow/engine/settings.tcl tools/layout_hooks.tcl
 TILE_VIEWS = $(TILE_DIR)/abe_tile.lef $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile_tt.lib $(TILE_DIR)/abe_tile_ff.lib
 
 $(ENGINE_DIR)/synth.v: $(ENGINE_NETLIST)
@@ -92,7 +93,8 @@ $(ENGINE_DIR)/cts.odb: flow/engine/cts.tcl flow/engine/clock_trunk.tcl constrain
 
 ENGINE_FINAL = $(addprefix $(ENGINE_DIR)/final.,odb def v spef)
 
-$(ENGINE_FINAL) &: flow/engine/route.tcl constraints/abe_engine.func.sdc $(ENGINE_DIR)/cts.odb $(ENGINE_FLOW)
+$(ENGINE_FINAL) &: flow/engine/route.tcl flow/engine/clock_trim.tcl constraints/abe_engine.func.sdc \
+		$(ENGINE_DIR)/cts.odb $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/route.log)
 
 .PHONY: engine-floorplan engine-place engine-cts engine-route

@@ -1,6 +1,9 @@
 # Libraries, stage files and checks shared by the stages of both levels
 
 set platform_dir $::env(PLATFORM_DIR)
+
+# Steps that use the router's own commands, named by the make include
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 set library_dir $platform_dir/lib/NLDM
 set thresholds {LVT RVT SLVT}
 
@@ -269,4 +272,135 @@ proc check_supplies {level stage {placed 1}} {
     foreach net {VDD VSS} {
         check_power_grid -net $net {*}$options -error_file build/phys/$level/$stage.$net.grid.rpt
     }
+}
+
+# Net behind the buffers that a port's net feeds alone
+proc after_buffers {net} {
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} { return $net }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+# Scan chains relinked leaf by leaf, once the clock tree is built
+# A shift from a flop on one leaf buffer of the tree to a flop on another
+# crosses the skew between the two leaves, and hold repair pads most such
+# links, while a link within one leaf needs none. The flops of a set of
+# chains are therefore dealt out again: in the order of their leaf's
+# centre from south to north, each chain taking as many flops as before,
+# so that it keeps its band and its length. Each chain then visits its
+# leaves from west to east, and the flops of one leaf nearest first.
+# A chain is given by its name, the net that feeds its first SI pin, its
+# length and the pin that takes its last QN.
+proc relink_chains_by_leaf {chains flops} {
+    set block [ord::get_db_block]
+
+    # Leaf of each flop, and the centre of each leaf
+    set leaf_of {}
+    set sites {}
+    foreach inst $flops {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        dict set leaf_of $inst $leaf
+        dict lappend sites $leaf [$inst getLocation]
+    }
+    dict for {leaf places} $sites {
+        set count [llength $places]
+        set centre($leaf) [list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / $count}] \
+            [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / $count}]]
+    }
+
+    # Flops dealt to the chains, south to north by leaf
+    set keyed [lmap inst $flops {
+        set leaf [dict get $leaf_of $inst]
+        list $inst [lindex $centre($leaf) 1] $leaf [lindex [$inst getLocation] 1]
+    }]
+    set keyed [lsort -integer -index 3 $keyed]
+    set keyed [lsort -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set dealt [lmap entry $keyed { lindex $entry 0 }]
+
+    # The buffers that now feed scan inputs, to be taken out if they are left
+    # without a load
+    set feeders {}
+    foreach inst $flops {
+        set iterm [$inst findITerm SI]
+        set net [$iterm getNet]
+        $iterm disconnect
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+            dict set feeders $driver 1
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+
+    set start 0
+    set crossings 0
+    foreach chain $chains {
+        lassign $chain name entry length last_pin
+        set members [lrange $dealt $start [expr {$start + $length - 1}]]
+        incr start $length
+
+        # Leaves west to east, each from the flop nearest the last one
+        set groups {}
+        foreach inst $members { dict lappend groups [dict get $leaf_of $inst] $inst }
+        set leaves [lsort -integer -index 1 [lmap leaf [dict keys $groups] { list $leaf [lindex $centre($leaf) 0] }]]
+        set ordered {}
+        set here [list 0 [lindex $centre([lindex $leaves 0 0]) 1]]
+        foreach leaf $leaves {
+            set left [dict get $groups [lindex $leaf 0]]
+            while {[llength $left]} {
+                set best 0
+                set best_distance {}
+                set index 0
+                foreach inst $left {
+                    lassign [$inst getLocation] x y
+                    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                    if {$best_distance eq {} || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                    incr index
+                }
+                set inst [lindex $left $best]
+                set left [lreplace $left $best $best]
+                lappend ordered $inst
+                set here [$inst getLocation]
+            }
+        }
+
+        foreach previous [lrange $ordered 0 end-1] inst [lrange $ordered 1 end] {
+            if {[dict get $leaf_of $previous] ne [dict get $leaf_of $inst]} { incr crossings }
+        }
+        set net [link_chain $entry $ordered $name]
+        $last_pin disconnect
+        $last_pin connect $net
+    }
+
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        dict for {inst unused} $feeders {
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            dict unset feeders $inst
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set again 1
+        }
+    }
+    puts "scan chains relinked over [dict size $sites] leaves:\
+        [expr {[llength $flops] - [llength $chains] - $crossings}] links within a leaf, $crossings across leaves;\
+        $removed buffers taken out"
 }

@@ -48,13 +48,6 @@ proc move_loads {from to {keep {}}} {
     }
 }
 
-# Late rising arrival of the clock at a pin, at the slow corner
-proc clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene ss -digits 3 [get_pins $pin] }
-    if {![regexp {\(\S+ \^\) r [\d.-]+:([\d.-]+)} $text -> late]} { error "no rising clock at $pin" }
-    return $late
-}
-
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 # Root

@@ -13,20 +13,21 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DFF* DLL*}
 
 # Repair closes every end that can meet, rather than stop at one that can't.
-set_opt_config -close_reachable 1
+repair_every_reachable_end
 
 # Clock trees
 # Rows exist only in the column and the perimeter and turn strips, so the
 # tree builder would string long chains of buffers around the array. The
-# tiles therefore get a trunk of our own. A BUFx4 delay cell adds about 35 ps
-# on it at SS.
+# tiles therefore get a trunk of our own. Its delay cells are SLVT like the
+# trunk, so that both scale alike from SS to FF; with RVT cells the AXI flops,
+# balanced at SS, came 80 ps early at FF.
 source flow/engine/clock_trunk.tcl
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set delay_cell BUFx4_ASAP7_75t_R
-set delay_step 35.0
+set delay_cell BUFx4_ASAP7_75t_SL
+set delay_step 25.0
 hold_trunks
 
 # The builder then makes the column's trees from the ports. It counts the
@@ -38,6 +39,52 @@ clock_tree_synthesis \
     -max_skew 30 \
     -max_slew 70
 set_propagated_clock [all_clocks]
+
+# Scan chains by leaf
+# Chains 32 to 36 share the core clock's flops and chain 37 takes the AXI
+# clock's, as at placement. Each chain keeps its flop of the scan return
+# last, and the flops that end the tiles' chains stay out of every chain.
+set ends {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set net [$bterm getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(SDFH|BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            error "scan_out\[$chain\] is not driven through buffers by a scan flop"
+        }
+        if {[string match SDFH* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    dict set ends $chain $driver
+}
+set end_flops [dict values $ends]
+foreach clock {clk axi_clk} chain_set {{32 33 34 35 36} {37}} {
+    set flops {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[[$inst getMaster] isBlock] || $inst in $end_flops} continue
+        lappend flops $inst
+    }
+    set ordered_chains [lsort -integer -index 1 [lmap chain $chain_set {
+        list $chain [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]
+    }]]
+    set count [llength $flops]
+    set chain_count [llength $chain_set]
+    set chains {}
+    set index 0
+    foreach entry $ordered_chains {
+        set chain [lindex $entry 0]
+        set length [expr {($index + 1) * $count / $chain_count - $index * $count / $chain_count}]
+        lappend chains [list scan_chain_$chain [after_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]] \
+            $length [[dict get $ends $chain] findITerm SI]]
+        incr index
+    }
+    relink_chains_by_leaf $chains $flops
+}
 estimate_parasitics -placement
 
 # AXI clock
@@ -73,9 +120,8 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # The tiles' pins are brought to one arrival on the same routes, by delay
-# cells ahead of the early ones, BUFx4 (about 35 ps) and then BUFx2 (about
-# 12 ps).
-foreach {cell step} {BUFx4_ASAP7_75t_R 35.0 BUFx2_ASAP7_75t_SL 12.0 BUFx2_ASAP7_75t_SL 12.0} {
+# cells ahead of the early ones, BUFx4 and then BUFx2 (about 12 ps).
+foreach {cell step} {BUFx4_ASAP7_75t_SL 25.0 BUFx2_ASAP7_75t_SL 12.0 BUFx2_ASAP7_75t_SL 12.0} {
     set arrivals [dict map {tile info} $tile_pins { clock_arrival u_tile_$tile/clk }]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     dict for {tile arrival} $arrivals {
@@ -85,6 +131,29 @@ foreach {cell step} {BUFx4_ASAP7_75t_R 35.0 BUFx2_ASAP7_75t_SL 12.0 BUFx2_ASAP7_
     detailed_placement
     global_route -allow_congestion
     estimate_parasitics -global_routing
+}
+
+# Trim by threshold
+# Each delay cell leaves up to 12 ps, and neighbouring tiles' chain registers
+# may differ by only 30 ps with about 21 ps inside the tile. The tile's own
+# buffer therefore takes the slower threshold of the same size that brings
+# its pin nearest the latest one. The cells have one footprint, so nothing
+# moves.
+set trim_masters {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
+foreach round {1 2} {
+    set latest [tcl::mathfunc::max {*}[dict values [dict map {tile info} $tile_pins { clock_arrival u_tile_$tile/clk }]]]
+    foreach tile [dict keys $tile_pins] {
+        set inst [$block findInst clk_tile_$tile]
+        unset_dont_touch [get_cells clk_tile_$tile]
+        set best {}
+        foreach master $trim_masters {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            set miss [expr {abs($latest - [clock_arrival u_tile_$tile/clk])}]
+            if {$best eq {} || $miss < [lindex $best 1]} { set best [list $master $miss] }
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        set_dont_touch [get_cells clk_tile_$tile]
+    }
 }
 puts "tile pins on global routes: [dict map {tile info} $tile_pins { format %.1f [clock_arrival u_tile_$tile/clk] }]"
 

@@ -8,6 +8,12 @@ read_macro_views SS
 read_db [stage_file engine scan_swap]
 read_constraints constraints/abe_engine.func.sdc build/phys/engine/place.sdc.log
 
+# Repairs buffer for the limits alone. Cures of nets that neighbours may
+# disturb (resets, inputs of the tiles, wires over them) answer no limit of
+# ours and took about 10,800 buffers at the routing stage. The setting stays
+# in the database for the later stages.
+repair_limits_only
+
 # Wires and cells
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

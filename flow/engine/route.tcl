@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DFF* DLL*}
 
 # Repair closes every end that can meet, rather than stop at one that can't.
-set_opt_config -close_reachable 1
+repair_every_reachable_end
 
 # M8 and M9 carry only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -45,12 +45,17 @@ report_corners
 # The last repairs run on extracted wires, where sign-off's hold margins and
 # the few scan inputs that hold buffers pushed past setup are settled.
 detailed_route -output_drc build/phys/engine/route.drc.rpt -verbose 1
-repair_routed_timing -rounds 3 -hold_margin 10 \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -output_drc build/phys/engine/route.drc.rpt]
+
+# Tiles' clock pins on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/phys/engine/route.trim.spef
+read_spef build/phys/engine/route.trim.spef
+source flow/engine/clock_trim.tcl
+
+repair_on_extracted_wires 10 build/phys/engine/route.drc.rpt
 # Any marker that the repairs' reroutes left is mended here, and the count
 # that remains is reported.
-set violations [finish_route]
+set violations [mend_routes]
 
 # Fill
 set fillers [concat {*}[lmap threshold {R L SL} { list FILLER_ASAP7_75t_$threshold FILLERxp5_ASAP7_75t_$threshold }]]

@@ -17,7 +17,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DFF*}
 # The scan outputs behind the lockup latches cannot meet the functional
 # output budget from a falling edge, so repair closes every other end
 # rather than stop at them.
-set_opt_config -close_reachable 1
+repair_every_reachable_end
 
 # Clock tree
 # The tree is built from BUFx12 alone, whose wires are estimated on M5.
@@ -30,6 +30,20 @@ clock_tree_synthesis \
     -max_skew 30 \
     -max_slew 70
 report_clock_skew > build/phys/tile/cts.skew.rpt
+
+# Scan chains by leaf
+# Each chain still runs from its scan_in, behind the port's buffer, to its
+# lockup latch.
+set block [ord::get_db_block]
+set flops [lmap cell [all_registers -edge_triggered -cells] { $block findInst [get_full_name $cell] }]
+set count [llength $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set entry [after_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set length [expr {($chain + 1) * $count / $scan_chains - $chain * $count / $scan_chains}]
+    lappend chains [list scan_chain_$chain $entry $length [[$block findInst scan_lockup_$chain] findITerm D]]
+}
+relink_chains_by_leaf $chains $flops
 
 # Port budgets follow the tree
 # at_mean_arrival gives a reference pin only once the tree is built, so the

@@ -16,7 +16,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DFF*}
 # The scan outputs behind the lockup latches cannot meet the functional
 # output budget from a falling edge, so repair closes every other end
 # rather than stop at them.
-set_opt_config -close_reachable 1
+repair_every_reachable_end
 
 # M7 and above belong to the engine.
 set_routing_layers -signal M2-M6 -clock M2-M6
@@ -53,12 +53,10 @@ report_corners
 # ports about 14 ps worse than our timer, whose port delays count from a
 # derated clock, so hold keeps 15 ps in hand.
 detailed_route -output_drc build/phys/tile/route.drc.rpt -verbose 1
-repair_routed_timing -rounds 3 -hold_margin 15 \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -output_drc build/phys/tile/route.drc.rpt]
+repair_on_extracted_wires 15 build/phys/tile/route.drc.rpt
 # Any marker that the repairs' reroutes left is mended here, and the count
 # that remains is reported.
-set violations [finish_route]
+set violations [mend_routes]
 
 # Fill
 # Each gap takes fillers of its neighbours' threshold, so all three sets

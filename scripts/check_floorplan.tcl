@@ -9,7 +9,7 @@ proc from_environment {name default} {
     return $default
 }
 set level [from_environment FLOORPLAN_LEVEL tile]
-set def [from_environment FLOORPLAN_DEF build/phys/$level/place.def]
+set def [from_environment FLOORPLAN_DEF build/phys/$level/[from_environment FLOORPLAN_STAGE place].def]
 set settings [from_environment FLOORPLAN_SETTINGS flow/$level/settings.tcl]
 set tile_netlist [from_environment TILE_NETLIST build/synth/abe_tile/abe_tile.v]
 set tile_lef build/phys/tile/abe_tile.lef
@@ -167,6 +167,15 @@ if {$level eq "tile"} {
     # The target counts the synthesized cells only, before the scan swap,
     # port buffers, repair and taps, so it is taken from the netlist that
     # was placed. Its flop count must match the placed tile's.
+    # Outline frozen at RTL freeze (81.0 x 103.68 um)
+    check tile_outline {
+        if {[$die xMin] != 0 || [$die yMin] != 0
+                || [$die xMax] != round(81.0 * $dbu) || [$die yMax] != round(103.68 * $dbu)} {
+            error "[um [$die dx]] x [um [$die dy]] um, not the frozen 81.0 x 103.68 um"
+        }
+        format "%s x %s um" [um [$die dx]] [um [$die dy]]
+    }
+
     check tile_utilization_setting {
         if {$utilization != 0.54} { error "$utilization, not 0.54" }
         format %.2f $utilization
@@ -463,6 +472,12 @@ if {$level eq "engine"} {
                 || [lsort $corners] ne [lsort $notched]} {
             set notch_x ""
             error "outline {$outline} is not a rectangle notched at its northeast corner"
+        }
+        # Frozen at RTL freeze: 700.704 x 348.84 um less a 196.128 x 115.56 um notch
+        set frozen [lmap value {700.704 348.84 504.576 233.28} { expr {round($value * $dbu)} }]
+        if {[list $width $height $notch_x $notch_y] ne $frozen} {
+            error "[um $width] x [um $height] um less a [um [expr {$width - $notch_x}]] x\
+                [um [expr {$height - $notch_y}]] um notch, not the frozen outline"
         }
         format "%s x %s um less a %s x %s um notch" [um $width] [um $height] \
             [um [expr {$width - $notch_x}]] [um [expr {$height - $notch_y}]]

@@ -17,30 +17,27 @@ set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [$site getWidth]
 
 # Outline
-# The core takes the synthesized cell area at the planned utilization, in
-# about the plan's proportions (78 x 104 um). The die is a whole number of
-# 8.64 um steps tall, the engine's grid for tiles, so that a tile and one
-# more step make a row of the array with a channel of 8.64 um. The width
-# then follows from the area. It is a whole number of sites, and that
-# number is 4 more than a multiple of 8, so that the M5 tracks of a tile
-# mirrored about its vertical axis (row 1 of the engine) still land on the
-# engine's M5 tracks.
+# The outline is frozen at 81.0 x 103.68 um (1,500 sites by 12 steps of
+# 8.64 um), as the plan states it. It was sized at RTL freeze from the
+# synthesized cell area at 54% utilization. A tile and one more 8.64 um step
+# make a row of the engine's array, and a width of 4 more sites than a
+# multiple of 8 lands the M5 tracks of a tile mirrored about its vertical
+# axis (row 1 of the engine) on the engine's own.
+set margin [expr {round($core_margin * $dbu)}]
+set step [expr {round($height_step * $dbu)}]
+set die_width [expr {round([lindex $tile_outline 0] * $dbu)}]
+set die_height [expr {round([lindex $tile_outline 1] * $dbu)}]
+set sites [expr {$die_width / $site_width}]
+if {$sites * $site_width != $die_width || $sites % 8 != 4 || $die_height % $step} {
+    error "tile outline $tile_outline is not 4 sites more than a multiple of 8 wide and a whole number of steps tall"
+}
+
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set cell_area [expr {$cell_area / $dbu / $dbu}]
-set core_area [expr {$cell_area / $utilization}]
-set core_height [expr {sqrt($core_area * $aspect_ratio)}]
-
-set margin [expr {round($core_margin * $dbu)}]
-set step [expr {round($height_step * $dbu)}]
-set die_height [expr {max(1, round(($core_height * $dbu + 2 * $margin) / $step)) * $step}]
-set core_width [expr {$core_area * $dbu / ($die_height - 2 * $margin)}]
-set sites [expr {int(ceil(($core_width * $dbu + 2 * $margin) / $site_width))}]
-set sites [expr {$sites + (12 - $sites % 8) % 8}]
-set die_width [expr {$sites * $site_width}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [microns $die_width] [microns $die_height]] \

@@ -2,7 +2,7 @@
 
 # Floorplan
 set utilization 0.54
-set aspect_ratio [expr {104.0 / 78.0}]
+set tile_outline {81.0 103.68}
 set core_margin 0.54
 set height_step 8.64
 set tap_distance 25

@@ -52,6 +52,17 @@ def utilization_raised(text):
     return re.sub(r"^set utilization \S+", "set utilization 0.60", text, count=1, flags=re.M)
 
 
+def tile_narrowed(text):
+    """The tile's die 0.432 um narrower than the frozen outline."""
+    return re.sub(r"^DIEAREA \( 0 0 \) \( 81000 ", "DIEAREA ( 0 0 ) ( 80568 ", text, count=1, flags=re.M)
+
+
+def engine_narrowed(text):
+    """The engine's die 2.592 um narrower than the frozen outline, notch and all."""
+    line = re.search(r"^DIEAREA .*$", text, re.M).group(0)
+    return text.replace(line, line.replace("700704", "698112"), 1)
+
+
 def main():
     os.chdir(REPOSITORY)
     os.makedirs(WORK, exist_ok=True)
@@ -62,6 +73,10 @@ def main():
     cases = [
         ("tile", "tile_pin_sides",
          {"FLOORPLAN_DEF": lambda: broken_copy(tile_def, "tile_pin_east.def", pin_to_east)}),
+        ("tile", "tile_outline",
+         {"FLOORPLAN_DEF": lambda: broken_copy(tile_def, "tile_narrowed.def", tile_narrowed)}),
+        ("engine", "engine_outline",
+         {"FLOORPLAN_DEF": lambda: broken_copy(engine_def, "engine_narrowed.def", engine_narrowed)}),
         ("tile", "tile_utilization_setting",
          {"FLOORPLAN_SETTINGS": lambda: broken_copy("flow/tile/settings.tcl", "tile_settings.tcl", utilization_raised)}),
         ("engine", "engine_tile_rows",

@@ -29,9 +29,14 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def
 # since the kit has only their abstracts.
 ENGINE_LEFS = $(ASAP7_LEFS) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_DIR)/abe_tile.lef
 
-$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.def $(TILE_DIR)/final.gds
+# The tile's GDS holds the kit's cells again, and the merge adds their shapes
+# twice, so each cell keeps one copy of each shape.
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.def $(TILE_DIR)/final.gds scripts/gds_unique_shapes.py
 	$(call technology,$(@D),$(ENGINE_LEFS))
 	GDS_ALLOW_EMPTY='fakeram.*' $(call merge,abe_engine,$(@D),$(ASAP7_GDS) $(TILE_DIR)/final.gds)
+	$(KLAYOUT) -zz -r scripts/gds_unique_shapes.py -rd in_gds=$@ -rd out_gds=$@ >> $(@D)/gds.log 2>&1 \
+		|| (tail $(@D)/gds.log; false)
+	tail -n 1 $(@D)/gds.log
 
 # $(call picture,DEF,IMAGE,EXTRA LEFS)
 picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_IMAGE=$(2) PICTURE_LEFS="$(3)" \

@@ -109,3 +109,40 @@ tile 13 to 12, where the two pins sit 9.8 ps apart and the up registers of a
 tile spread over about 21 ps. FF was not run flat on this layout. These
 figures come from a trial build of the committed stages in a scratch folder.
 The engine under the whole sign-off run above was built before this change.
+
+Trim on extracted wires
+-----------------------
+
+The next layout, built with the new supply grid and SLVT delay cells, missed
+the neighbours' limit again at SS: 30.9 ps on the up chain between tiles 12
+and 11. The pins of the north tiles (12 to 15) came about 20 ps after those
+of the south tiles once the trunk was routed in detail, although the clock
+tree stage had brought all sixteen within 13 ps on global routes. Delay cells
+are too coarse and global routes too loose to do better there.
+
+The routing stage now times the tiles' pins on extracted wires right after
+detailed routing and trims the trunk by threshold (``flow/engine/clock_trim.tcl``):
+each step moves one trunk cell to the next slower threshold, the highest cell
+on the earliest tile's path that the latest tile does not share, or else
+moves one on the latest tile's path to a faster threshold. The cells keep
+their footprint, so no wire moves, and the repairs on extracted wires that
+follow take any hold that the later clocks cost. On this layout it took six
+steps, among them the south run's repeater from SLVT to RVT:
+
+====================================================  ==========  ==========
+development build, routed, flat timing                before      after trim
+====================================================  ==========  ==========
+tiles' pins on extracted wires, spread at SS          29.6 ps     9.7 ps
+largest skew, neighbours' chain registers, SS         30.9 ps     21.5 ps
+largest skew, neighbours' chain registers, FF         17.4 ps     14.8 ps
+spread over all flops of clk and axi_clk, SS          64.8 ps     49.9 ps
+spread over all flops of clk and axi_clk, FF          44.8 ps     37.8 ps
+AXI flops against the core clock's range, FF          397 to 400 ps in 377 to 415 ps
+====================================================  ==========  ==========
+
+With RVT delay cells ahead of its root, the AXI tree of the first layout was
+balanced at SS but came about 80 ps early at FF (349 ps against a mean of
+431 ps). Its delay cells are now SLVT, as the trunk is, and the AXI flops
+stay within the core clock's range at both corners. These figures come from
+a development build of the tile at 80.568 um (before the outline was frozen
+at 81.0 um) and are replaced by those of the whole ``make signoff`` run.

@@ -24,8 +24,7 @@ tile's own reset register is high and arms after 34 in a row, twice the
 length of the reset chain (17 registers), so that no run of random bits can
 arm it. The core reset holds the tiles in reset for 64 cycles or more
 (Interface, section Resets). Only simulation builds define the macro that
-instantiates it, so the synthesized netlists are unchanged: the tile's
-synthesis gave the same netlist, and its layout repeated cell for cell.
+instantiates it, so synthesis never reads it and the logic is unchanged.
 
 =====================================  ============  ============
 gate-level simulation of the engine    before        after

@@ -110,6 +110,9 @@ xprop-selftest: $(XPROP_DIR)/files.f
 	$(PYTHON) scripts/sim_check.py xprop --log $(XPROP_DIR)/no_reset.log --expect-failure "FAIL xprop" -- \
 		$(call xprop_simulation,$<,+no_reset)
 
+# Protocol checks of the tile's promotion unit, legal and broken sequences
+include tests/promote_checks/promote_checks.mk
+
 # Flat timing of the engine with all sixteen tiles, one corner a session
 # The tile's chain ports are first timed alone against its budgets, and the
 # flat session then compares every crossing with them. The engine's files

@@ -12,6 +12,7 @@ simulation=(
   bench-abe_tile
   xprop
   xprop-selftest
+  promote-checks-selftest
   ir-split-selftest
 )
 layout=(

@@ -198,5 +198,8 @@ Synthesis counts are of the same RTL, and the record of first synthesis is
      - Each window bank has its own header registers, and the header names
        its bank.
      - scales, tile assertions (header before promotion, no header for a
-       bank while its promotion is pending or running)
-     - passing (scales, every run), planned (the assertion's pending case)
+       bank while its promotion is pending or running), promotion checks'
+       self-test (``make promote-checks-selftest``)
+     - passing (scales, every run; the self-test, whose header in the
+       request cycle no check caught until the pending-header assertion was
+       added)

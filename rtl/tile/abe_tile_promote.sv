@@ -274,6 +274,8 @@ module abe_tile_promote
         else $error("promotion requested while one is running");
       assert (!(header_valid && running && (header_bank == read_bank)))
         else $error("block header for bank %0d arrived during its promotion", header_bank);
+      assert (!(header_valid && header_ready[header_bank]))
+        else $error("block header for bank %0d arrived before its last header was promoted", header_bank);
     end
   end
 

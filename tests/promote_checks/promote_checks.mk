@@ -6,8 +6,7 @@ PYTHON ?= python3
 # Four groups promoted with the next group's header arriving mid-walk must
 # pass. Each other case breaks one rule of the block header or the promotion
 # request and must stop on its own assertion in the unit. A header for the
-# bank in its request cycle is not caught yet, and the walk then takes that
-# header's scales, so header_at_request runs last and fails as a known miss.
+# bank in its request cycle would give the walk that header's scales.
 PROMOTE_CHECKS_DIR ?= build/promote_checks
 PROMOTE_CHECKS_JOBS ?= 3
 VERILATOR ?= verilator
@@ -38,4 +37,4 @@ promote-checks-selftest: $(PROMOTE_CHECKS_DIR)/Vpromote_checks_tb
 	$(call promote_check_failure,request_no_header,bank 0 promoted without its block header)
 	$(call promote_check_failure,request_running,promotion requested while one is running)
 	$(call promote_check_failure,request_finishing,promotion requested while one is running)
-	$(call promote_check_failure,header_at_request,block header for bank 0 arrived during its promotion)
+	$(call promote_check_failure,header_at_request,block header for bank 0 arrived before its last header was promoted)

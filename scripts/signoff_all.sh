@@ -6,14 +6,16 @@
 # levels beside the engine's sign-off; the engine's sign-off waits for the
 # tile's, whose report its levels check reads.
 #
-# SIGNOFF_JOBS sets the cores of each sign-off run, and SIGNOFF_RECORD=1 adds
-# --record, which writes the run's figures to runs/signoff.csv.
+# SIGNOFF_JOBS sets the cores of each sign-off run, SIGNOFF_RECORD=1 adds
+# --record, which writes the run's figures to runs/signoff.csv, and
+# SIGNOFF_RELEASE=1 adds --release, which applies the release bars.
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
-record=
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=--record; fi
+options=
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then options=--record; fi
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then options="$options --release"; fi
 mkdir -p build/signoff_all
 : > build/signoff_all/results.txt
 
@@ -29,12 +31,12 @@ step() {
 
 step "tile layout" "make --no-print-directory tile-gds tile-abstract"
 
-step "tile sign-off" "signoff run signoff/abe_tile.toml -j $jobs $record --out build/signoff/abe_tile" &
+step "tile sign-off" "signoff run signoff/abe_tile.toml -j $jobs $options --out build/signoff/abe_tile" &
 tile_signoff=$!
 step "engine layout" "make --no-print-directory engine-gds"
 wait $tile_signoff
 
-step "engine sign-off" "signoff run signoff/abe_engine.toml -j $jobs $record --out build/signoff/abe_engine" &
+step "engine sign-off" "signoff run signoff/abe_engine.toml -j $jobs $options --out build/signoff/abe_engine" &
 engine_signoff=$!
 step "floorplan and scan targets" "FLOORPLAN_STAGE=final make --no-print-directory floorplan-check"
 step "scan shift" "make --no-print-directory scan-shift TILE_PLACED=build/phys/tile/final.v ENGINE_PLACED=build/phys/engine/final.v"

@@ -8,6 +8,10 @@ include tools/handoff.mk
 include tools/area.mk
 
 PYTHON ?= python3
+
+# Stages redo when an input's content changes, not its date: each tracked
+# file first gets back the date at which the build folder saw its content.
+CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py)
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = abe_tile abe_engine
@@ -61,7 +65,8 @@ floorplan-check:
 floorplan-check-selftest:
 	$(floorplan_check) $(PYTHON) tests/floorplan/broken_inputs.py
 
-# Scan shift through every chain of the placed netlists
+# Scan shift through every chain of the placed netlists (make signoff gives
+# the routed ones, whose chains the clock tree stage relinks by leaf)
 SCAN_DIR = build/scan
 TILE_PLACED ?= build/phys/tile/place.v
 ENGINE_PLACED ?= build/phys/engine/place.v

@@ -15,3 +15,4 @@ route_engine,2026-12-20,abe_engine,routed,30162,158296,0.0237,0.000,0.0183,0,0,"
 route_engine_signoff,2026-12-20,abe_engine,routed,48573,158296,0.0473,0.000,0.0175,0,4922,"sign-off FAIL: DRC in the supply grid's via stacks (V6 spacing 3983, M7 width 391, M6 width 548), levels, gate-level start, structure; IR 1.29%, 222 mW; built before the clock balance on global routes"
 liberty_models,2026-12-20,abe_tile and abe_engine,hand-off,,,,,,,,"each Liberty model against its routed level at SS and FF on the layout run routed at 18:51 (tile) and 19:43 (engine): 112 checks within 0.96 ps (tolerance 2 ps or 1%); the engine models meet every port budget, tightest store outputs early +21.9 ps at FF; runs/liberty_models.rst"
 area_accounting,2026-12-20,abe_tile,routed,32993,5435.6,0.0137,0.000,0.0161,0,0,"scratch build of the netlist of synth_head_tile_kp2 with the scan chains relinked by clock leaf after the tree: 1798 cells and 154.7 um2 fewer than the committed flow from the same placement (34791 cells, 5590.3 um2), 137 hold buffers on scan links against 1866; router's own timer, no sign-off run; runs/area_accounting.rst"
+eco_tile,2026-12-20,abe_tile,eco,34694,5579.5,0.0294,0.000,0.0135,,0,"ECO stage on the layout of route_tile: 20 scan-enable pins over the slew limit and four chain-head hold ends under the 15 ps margin repaired in one round (seven cells resized, two buffers, 29 nets rerouted, no router marker); sign-off slack and electrical pass, 11 pins at 350.3 ps slew before, 268 ps worst after; runs/eco_stage.rst"

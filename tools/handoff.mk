@@ -142,8 +142,8 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/abe_engine.lef.check $(HANDOFF_WORK)/abe_tile.l
 	$(foreach level,tile engine,$(HANDOFF_WORK)/check/$(level)_$(corner).level \
 		$(HANDOFF_WORK)/check/$(level)_$(corner).model))
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --source $(HANDOFF_SOURCE) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) tools/handoff_manifest.py
+	$(PYTHON) tools/handoff_manifest.py --source $(HANDOFF_SOURCE) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 		--checks $(HANDOFF_CHECKS) > $(HANDOFF_WORK)/manifest.run || { cat $(HANDOFF_WORK)/manifest.run; exit 1; }
 	mv $(HANDOFF_WORK)/manifest.run $@
 

@@ -45,10 +45,17 @@ $(TILE_DIR)/place.odb: flow/tile/place.tcl flow/tile/stitch.tcl constraints/abe_
 $(TILE_DIR)/cts.odb: flow/tile/cts.tcl constraints/abe_tile.func.sdc $(TILE_DIR)/place.odb $(TILE_FLOW)
 	$(call layout,$<,$(@D)/cts.log)
 
+TILE_ROUTE = $(addprefix $(TILE_DIR)/route.,odb def v spef)
+
+$(TILE_ROUTE) &: flow/tile/route.tcl constraints/abe_tile.func.sdc $(TILE_DIR)/cts.odb $(TILE_FLOW)
+	$(call layout,$<,$(@D)/route.log)
+
+# The ECO stage always runs last. With nothing to repair it passes the
+# routed files on unchanged.
 TILE_FINAL = $(addprefix $(TILE_DIR)/final.,odb def v spef)
 
-$(TILE_FINAL) &: flow/tile/route.tcl constraints/abe_tile.func.sdc $(TILE_DIR)/cts.odb $(TILE_FLOW)
-	$(call layout,$<,$(@D)/route.log)
+$(TILE_FINAL) &: flow/tile/eco.tcl constraints/abe_tile.func.sdc $(TILE_ROUTE) $(TILE_FLOW)
+	$(call layout,$<,$(@D)/eco.log)
 
 # Views of the routed tile, one corner a session
 $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile.lef &: flow/tile/abstract.tcl $(TILE_FINAL)
@@ -91,11 +98,16 @@ $(ENGINE_DIR)/cts.odb: flow/engine/cts.tcl flow/engine/clock_trunk.tcl constrain
 		$(ENGINE_DIR)/place.odb $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/cts.log)
 
-ENGINE_FINAL = $(addprefix $(ENGINE_DIR)/final.,odb def v spef)
+ENGINE_ROUTE = $(addprefix $(ENGINE_DIR)/route.,odb def v spef)
 
-$(ENGINE_FINAL) &: flow/engine/route.tcl flow/engine/clock_trim.tcl constraints/abe_engine.func.sdc \
+$(ENGINE_ROUTE) &: flow/engine/route.tcl flow/engine/clock_trim.tcl constraints/abe_engine.func.sdc \
 		$(ENGINE_DIR)/cts.odb $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/route.log)
+
+ENGINE_FINAL = $(addprefix $(ENGINE_DIR)/final.,odb def v spef)
+
+$(ENGINE_FINAL) &: flow/engine/eco.tcl constraints/abe_engine.func.sdc $(ENGINE_ROUTE) $(ENGINE_FLOW)
+	$(call layout,$<,$(@D)/eco.log)
 
 .PHONY: engine-floorplan engine-place engine-cts engine-route
 engine-floorplan: $(ENGINE_DIR)/pdn.odb

@@ -25,3 +25,11 @@ proc repair_on_extracted_wires {hold_margin drc_report} {
 proc mend_routes {} {
     finish_route
 }
+
+# Hold repair that mends only the ends under the margin. By default the
+# repair also pads the ends that meet the margin narrowly: on the routed
+# tile, four ends short of the 15 ps margin by at most 1 ps took 431 hold
+# buffers that way, against four resized cells with -hold_missed_only.
+proc repair_missed_hold {hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}

@@ -16,8 +16,8 @@ VIEWS = [
     ("abe_tile/abe_tile.lef", "tile/abe_tile.lef", "tile/abstract.ss.log"),
     ("abe_tile/abe_tile_ss.lib", "tile/abe_tile_ss.lib", "tile/abstract.ss.log"),
     ("abe_tile/abe_tile_ff.lib", "tile/abe_tile_ff.lib", "tile/abstract.ff.log"),
-    ("abe_tile/abe_tile.v", "tile/final.v", "tile/route.log"),
-    ("abe_tile/abe_tile.spef", "tile/final.spef", "tile/route.log"),
+    ("abe_tile/abe_tile.v", "tile/final.v", "tile/eco.log"),
+    ("abe_tile/abe_tile.spef", "tile/final.spef", "tile/eco.log"),
     ("abe_tile/abe_tile.pg.v", None, "physical.tile.log"),
     ("abe_tile/abe_tile.pin_order.txt", None, "physical.tile.log"),
     ("abe_tile/abe_tile.func.sdc", "constraints/abe_tile.func.sdc", None),
@@ -26,8 +26,8 @@ VIEWS = [
     ("abe_engine/abe_engine.lef", None, "physical.engine.log"),
     ("abe_engine/abe_engine_ss.lib", None, "engine_model.ss.log"),
     ("abe_engine/abe_engine_ff.lib", None, "engine_model.ff.log"),
-    ("abe_engine/abe_engine.v", "engine/final.v", "engine/route.log"),
-    ("abe_engine/abe_engine.spef", "engine/final.spef", "engine/route.log"),
+    ("abe_engine/abe_engine.v", "engine/final.v", "engine/eco.log"),
+    ("abe_engine/abe_engine.spef", "engine/final.spef", "engine/eco.log"),
     ("abe_engine/abe_engine.pg.v", None, "physical.engine.log"),
     ("abe_engine/abe_engine.pin_order.txt", None, "physical.engine.log"),
     ("abe_engine/abe_engine.func.sdc", "constraints/abe_engine.func.sdc", None),
@@ -44,7 +44,7 @@ SESSION_INPUTS = {
 }
 
 # Stage logs of each level's layout run, in the order of the flow
-STAGES = ["floorplan", "pdn", "scan_swap", "place", "cts", "route", "gds"]
+STAGES = ["floorplan", "pdn", "scan_swap", "place", "cts", "route", "eco", "gds"]
 
 
 def sha256(path):
@@ -122,22 +122,30 @@ def main():
             if os.path.exists(log):
                 stages.append(f"{stage} {date(log)}")
         route = os.path.join(folder, "route.log")
-        if not os.path.exists(route):
-            faults.append(f"{level}: no route.log in {folder}")
+        eco = os.path.join(folder, "eco.log")
+        missing = [os.path.basename(log) for log in (route, eco) if not os.path.exists(log)]
+        if missing:
+            faults.append(f"{level}: no {' or '.join(missing)} in {folder}")
             continue
         lines.append(f"  abe_{level}: {tool_line(route)}")
         lines += [f"    {stage}" for stage in stages]
+
+        # The ECO stage writes final.* anew after a repair, and otherwise
+        # passes the routing stage's files on unchanged.
         written = written_checksums(route)
-        for name in ("final.v", "final.def"):
+        written.update(written_checksums(eco))
+        for suffix in ("v", "def"):
+            name = f"final.{suffix}"
             path = os.path.join(folder, name)
-            if name not in written:
-                faults.append(f"{level}: route.log records no checksum of {name}")
+            source = f"eco.{suffix}" if f"eco.{suffix}" in written else f"route.{suffix}"
+            if source not in written:
+                faults.append(f"{level}: neither eco.log nor route.log records a checksum of {source}")
             elif not os.path.exists(path):
-                lines.append(f"    {name} not in the source folder; route.log wrote sha256 {written[name]}")
-            elif sha256(path) != written[name]:
-                faults.append(f"{level}: {name} differs from the file that route.log wrote")
+                lines.append(f"    {name} not in the source folder; {source} was written with sha256 {written[source]}")
+            elif sha256(path) != written[source]:
+                faults.append(f"{level}: {name} differs from the {source} that the layout logs record")
             else:
-                lines.append(f"    {name} is the file that route.log wrote (sha256 {written[name][:16]}...)")
+                lines.append(f"    {name} is the {source} that the layout logs record (sha256 {written[source][:16]}...)")
 
     # The engine must have been routed after the tile run whose views go with it. The logs'
     # dates tell, since the layout files themselves may be copies.

@@ -404,3 +404,116 @@ proc relink_chains_by_leaf {chains flops} {
         [expr {[llength $flops] - [llength $chains] - $crossings}] links within a leaf, $crossings across leaves;\
         $removed buffers taken out"
 }
+
+# Endpoints and pins past the given margins, at each corner of the session
+# Setup is timed in the functional mode, with the scan enable held low as
+# the constraints hold it. Hold and the electrical limits are read with the
+# enable free, so that the shift paths and the enable's own tree count too.
+proc timing_violations {scan_enable setup_margin hold_margin} {
+    set counts {}
+    foreach corner {ss ff} {
+        dict set counts setup_$corner [llength [find_timing_paths -path_delay max -scenes $corner \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max $setup_margin]]
+    }
+    unset_case_analysis [get_ports $scan_enable]
+    foreach corner {ss ff} {
+        dict set counts hold_$corner [llength [find_timing_paths -path_delay min -scenes $corner \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin]]
+    }
+    dict set counts slew [sta::max_slew_violation_count]
+    dict set counts capacitance [sta::max_capacitance_violation_count]
+    dict set counts fanout [sta::max_fanout_violation_count]
+    set_case_analysis 0 [get_ports $scan_enable]
+    return $counts
+}
+
+# Violators past the margins, in full, with the scan enable as above
+proc report_violations {scan_enable setup_margin hold_margin report} {
+    report_checks -path_delay max -group_path_count 1000 -slack_max $setup_margin -format end > $report
+    unset_case_analysis [get_ports $scan_enable]
+    report_checks -path_delay min -group_path_count 1000 -slack_max $hold_margin -format end >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    set_case_analysis 0 [get_ports $scan_enable]
+}
+
+# Master, place and orientation of an instance
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+# Instance and port pins of a net, sorted
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    lsort $pins
+}
+
+# State of every instance and the pins of every signal net, for finding
+# what a repair changed
+proc layout_snapshot {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [cell_state $inst]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set nets [$net getName] [net_pins $net] }
+    }
+    return [list $cells $nets]
+}
+
+# Placed cells in the state of the snapshot
+proc unchanged_cells {snapshot} {
+    set cells [lindex $snapshot 0]
+    set unchanged {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+            lappend unchanged $inst
+        }
+    }
+    return $unchanged
+}
+
+# Signal nets whose pins changed since the snapshot, or that reach a cell
+# that is new, resized or moved; their old wires no longer fit
+proc changed_nets {snapshot} {
+    lassign $snapshot cells nets
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $changed $name]} continue
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    return [dict values $changed]
+}
+
+# Router markers left in the design, by a fresh check of the whole layout
+proc router_markers {report} {
+    drt::check_drc -output_file $report
+    set category [[ord::get_db_block] findMarkerCategory DRC]
+    if {$category ne "NULL"} { return [$category getMarkerCount] }
+    if {[file exists $report] && [file size $report] == 0} { return 0 }
+    error "the check wrote $report but stored no markers"
+}
+
+# Instances that have no place
+proc unplaced_cells {} {
+    set unplaced {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} { lappend unplaced [$inst getName] }
+    }
+    return $unplaced
+}

@@ -142,7 +142,7 @@ Not checked, and open
 * The kit has no antenna rules, so the stage has no antenna repair round.
 * A setup miss that needs more than one round, and the stop after three
   rounds, were not seen on a real layout.
-* The hand-off manifest (``scripts/handoff_manifest.py``) still takes the
+* The hand-off manifest (``tools/handoff_manifest.py``) still takes the
   checksums of ``final.v`` and ``final.def`` from ``route.log``. With this
   stage, ``route.log`` records ``route.*``, and ``eco.log`` records the
   round's ``eco.*`` files, which become ``final.*``, or says that the final

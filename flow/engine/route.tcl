@@ -1,4 +1,4 @@
-# Engine routing: global route, repair on its wires, detailed route, fill, final views
+# Engine routing: global route, repair on its wires, detailed route, fill
 
 source flow/common.tcl
 source flow/engine/settings.tcl
@@ -63,14 +63,14 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Final database, DEF and netlist
-save_stage engine final
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] build/phys/engine/final.v
+# Routed database, DEF and netlist
+save_stage engine route
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] build/phys/engine/route.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/phys/engine/final.spef
-read_spef build/phys/engine/final.spef
+write_spef build/phys/engine/route.spef
+read_spef build/phys/engine/route.spef
 set reports build/phys/engine/route
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports.hold.rpt
@@ -82,4 +82,4 @@ puts "routed"
 report_corners
 puts "router violations $violations"
 
-check_supplies engine final
+check_supplies engine route

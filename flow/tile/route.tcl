@@ -1,4 +1,4 @@
-# Tile routing: global route, repair on its wires, detailed route, fill, final views
+# Tile routing: global route, repair on its wires, detailed route, fill
 
 source flow/common.tcl
 source flow/tile/settings.tcl
@@ -66,15 +66,15 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Final database, DEF and netlist
+# Routed database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
-save_stage tile final
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] build/phys/tile/final.v
+save_stage tile route
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] build/phys/tile/route.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/phys/tile/final.spef
-read_spef build/phys/tile/final.spef
+write_spef build/phys/tile/route.spef
+read_spef build/phys/tile/route.spef
 set reports build/phys/tile/route
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports.hold.rpt
@@ -86,4 +86,4 @@ puts "routed"
 report_corners
 puts "router violations $violations"
 
-check_supplies tile final
+check_supplies tile route

@@ -118,6 +118,9 @@ xprop-selftest: $(XPROP_DIR)/files.f
 # Protocol checks of the tile's promotion unit, legal and broken sequences
 include tests/promote_checks/promote_checks.mk
 
+# Entry checks of the block queue and the drain outbox, legal and forced to entry 3
+include tests/entry_checks/entry_checks.mk
+
 # Flat timing of the engine with all sixteen tiles, one corner a session
 # The tile's chain ports are first timed alone against its budgets, and the
 # flat session then compares every crossing with them. The engine's files

@@ -54,7 +54,7 @@ $(TILE_ROUTE) &: flow/tile/route.tcl constraints/abe_tile.func.sdc $(TILE_DIR)/c
 # routed files on unchanged.
 TILE_FINAL = $(addprefix $(TILE_DIR)/final.,odb def v spef)
 
-$(TILE_FINAL) &: flow/tile/eco.tcl constraints/abe_tile.func.sdc $(TILE_ROUTE) $(TILE_FLOW)
+$(TILE_FINAL) &: flow/tile/eco.tcl flow/eco.tcl constraints/abe_tile.func.sdc $(TILE_ROUTE) $(TILE_FLOW)
 	$(call layout,$<,$(@D)/eco.log)
 
 # Views of the routed tile, one corner a session
@@ -106,7 +106,7 @@ $(ENGINE_ROUTE) &: flow/engine/route.tcl flow/engine/clock_trim.tcl constraints/
 
 ENGINE_FINAL = $(addprefix $(ENGINE_DIR)/final.,odb def v spef)
 
-$(ENGINE_FINAL) &: flow/engine/eco.tcl constraints/abe_engine.func.sdc $(ENGINE_ROUTE) $(ENGINE_FLOW)
+$(ENGINE_FINAL) &: flow/engine/eco.tcl flow/eco.tcl constraints/abe_engine.func.sdc $(ENGINE_ROUTE) $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/eco.log)
 
 .PHONY: engine-floorplan engine-place engine-cts engine-route

@@ -18,10 +18,12 @@ or of the project's scripts. The status of a row is one of these:
 
 All eleven testbench runs (workload, backpressure, scales, zero_sat,
 store_stall, descriptor_rewrite, axi_reset, core_reset, registers, short and
-odd_keys) pass on the RTL of commit 7acc48c, with the tile assertions on.
-Synthesis counts are of the same RTL, and the record of first synthesis is
-``runs/synth_first.rst``. The floorplan and scan check
-(``scripts/check_floorplan.tcl``) passes on the placed tile and engine.
+odd_keys) pass on the RTL, with the tile assertions on, in the sign-off runs
+of both levels of ``make signoff`` from a clean checkout of commit 807ee4c,
+and on the synthesized and final netlists from three random starts and from
+all ones. The record of first synthesis is ``runs/synth_first.rst``. The
+floorplan and scan check (``scripts/check_floorplan.tcl``) passes on the
+routed tile and engine of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +134,10 @@ Synthesis counts are of the same RTL, and the record of first synthesis is
        register puts a tile's width of wire into every crossing.
      - flat timing (hold at FF on every tile-to-tile path), skew script,
        floorplan and scan check (neighbors' chain tracks, channels)
-     - passing (floorplan check; flat timing, hold at FF +80.5 ps on the
-       worst crossing), failing (skew script: 39.3 ps between tiles 5 and 4
-       at SS, a listed miss)
+     - passing (``make signoff`` of commit 807ee4c: floorplan check; flat
+       timing, hold at FF +89.9 ps and setup at SS +62.8 ps on the worst
+       crossings; skew script, neighbours' chain registers within 26.1 ps at
+       SS and 15.6 ps at FF, every flop within 62.8 and 43.9 ps)
    * - R11
      - Measured at the load port, the 128-row FIFO hid a chain deficit of 128
        cycles per pass for three passes, so the figure read 5.0 while the

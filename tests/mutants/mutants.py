@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""Copies of the RTL with one surviving mutant, and miter proofs against the RTL."""
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+# Each change: the file, the text it replaces and the text that stands for the
+# mutation, matched exactly once. The last two are the self-test's changes,
+# which a port shows within a few cycles.
+CHANGES = {
+    # drain_hit inverted as the enable of drain_waiting_index
+    "90": ("rtl/tile/abe_tile.sv",
+           "    if (drain_hit) begin\n      drain_waiting_index <= dn_tag[0 +: DRAIN_TAG_WIDTH];\n",
+           "    if (!drain_hit) begin\n      drain_waiting_index <= dn_tag[0 +: DRAIN_TAG_WIDTH];\n"),
+    # core_rst stuck at 0 as the reset of hold_valid
+    "93": ("rtl/engine/abe_query_fifo.sv",
+           "    if (rst)\n      hold_valid <= 1'b0;\n",
+           "    if (1'b0)\n      hold_valid <= 1'b0;\n"),
+    # answer_valid stuck at 1 as the enable of answer_ds_held alone
+    "99": ("rtl/tile/abe_tile_lanes.sv",
+           "    if (answer_valid) begin\n      answer_slot_held <= answer_slot;\n"
+           "      answer_p_held <= answer_p;\n      answer_ds_held <= answer_ds;\n    end\n",
+           "    if (answer_valid) begin\n      answer_slot_held <= answer_slot;\n"
+           "      answer_p_held <= answer_p;\n    end\n    answer_ds_held <= answer_ds;\n"),
+    # tile 13 given the drain delay of tiles 4, 9 and 14
+    "late_drain": ("rtl/tile/abe_tile.sv",
+                   "(tile_id == 4'd14);\n",
+                   "(tile_id == 4'd14) || (tile_id == 4'd13);\n"),
+    # a slice entry released one cycle before the P x dO products read it
+    "early_release": ("rtl/tile/abe_tile_lanes.sv",
+                      "assign release_valid = answer_p_run;\n",
+                      "assign release_valid = answer_wait[1];\n"),
+}
+
+# Proof setups: the change, the files, the wrapper that places the logic as
+# the engine does, its parameters and the modules cut out. Mutant 90 sits in
+# tile 13, so the whole tile is proved at that position. Mutant 99 sits in
+# tile 11's lanes, whose answer path from the top is modelled in front of
+# them; their other inputs stay free, so the proof covers every tile. The
+# self-tests must find a difference: two changes that a port shows, and
+# mutant 99 in lanes whose answer inputs are free.
+TILE_FILES = ["rtl/abe_pkg.sv", "tb/ICGx1_ASAP7_75t_R.sv", "rtl/lib/abe_clock_gate.sv",
+              "rtl/tile/abe_tile.sv", "rtl/tile/abe_tile_accumulator.sv", "rtl/tile/abe_tile_bank_update.sv",
+              "rtl/tile/abe_tile_chain_add.sv", "rtl/tile/abe_tile_fp32_add.sv", "rtl/tile/abe_tile_kv.sv",
+              "rtl/tile/abe_tile_lanes.sv", "rtl/tile/abe_tile_multiplier.sv", "rtl/tile/abe_tile_own_queue.sv",
+              "rtl/tile/abe_tile_promote.sv", "rtl/tile/abe_tile_slices.sv", "rtl/tile/abe_tile_window_sum.sv",
+              "tests/mutants/tile_fixed_id.sv"]
+LANES_FILES = ["rtl/abe_pkg.sv", "rtl/tile/abe_tile_lanes.sv", "rtl/tile/abe_tile_multiplier.sv"]
+MULTIPLIER = ["abe_tile_multiplier"]
+SETUPS = {
+    "90": ("90", TILE_FILES, "tile_fixed_id", ["TILE_ID=13"], []),
+    "99": ("99", LANES_FILES + ["tests/mutants/lanes_answer_hold.sv"], "lanes_answer_hold", [], MULTIPLIER),
+    "late_drain": ("late_drain", TILE_FILES, "tile_fixed_id", ["TILE_ID=13"], []),
+    "early_release": ("early_release", LANES_FILES + ["tests/mutants/lanes_answer_hold.sv"],
+                      "lanes_answer_hold", [], MULTIPLIER),
+    "99_free_answer": ("99", LANES_FILES, "abe_tile_lanes", [], MULTIPLIER),
+}
+
+
+def write_copy(change, out):
+    path, original, changed = CHANGES[change]
+    text = pathlib.Path(path).read_text()
+    if text.count(original) != 1:
+        sys.exit(f"FAIL mutant {change}: its text is found {text.count(original)} times in {path}, once expected")
+    out.mkdir(parents=True, exist_ok=True)
+    copy = out / pathlib.Path(path).name
+    copy.write_text(f"// Copy of {path} with change {change}, written by tests/mutants/mutants.py\n"
+                    + text.replace(original, changed))
+    return path, copy
+
+
+def copy_command(arguments):
+    out = pathlib.Path(arguments.out)
+    path, copy = write_copy(arguments.change, out)
+    files = pathlib.Path(arguments.files).read_text().split()
+    if path not in files:
+        sys.exit(f"FAIL mutant {arguments.change}: {path} is not in {arguments.files}")
+    (out / "files.f").write_text("\n".join(str(copy) if name == path else name for name in files) + "\n")
+
+
+def run(command, log):
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+
+
+def prove_command(arguments):
+    name = f"mutant proof {arguments.change}"
+    out = pathlib.Path(arguments.out).resolve()
+    change, files, top, parameters, cut = SETUPS[arguments.change]
+    path, copy = write_copy(change, out)
+    golden = [str(pathlib.Path(name).resolve()) for name in files]
+    changed = [str(copy) if name == str(pathlib.Path(path).resolve()) else name for name in golden]
+    reads = []
+    for design, files in (("golden", golden), ("changed", changed)):
+        options = " ".join(f"-G {parameter}" for parameter in parameters)
+        hierarchy = " --best-effort-hierarchy" if cut else ""
+        reads += [f"read_slang --ignore-assertions{hierarchy} --top {top} {options} {' '.join(files)}",
+                  f"hierarchy -top {top}",
+                  "proc"]
+        # A cut module leaves both designs: its inputs become outputs that
+        # the miter compares, and its outputs become inputs that both designs
+        # share. Equal inputs give a function equal outputs, so a proof with
+        # the cut also holds with the module in place.
+        for module in cut:
+            reads += [f"setattr -mod -set keep_hierarchy 1 {module}*"]
+        reads += ["flatten"]
+        for module in cut:
+            reads += [f"expose -evert {top}/t:{module}*"]
+        if cut:
+            reads += [f"hierarchy -top {top}"]
+        reads += ["opt_clean",
+                  f"rename {top} {design}",
+                  f"design -stash {design}"]
+
+    # Both designs start from zeros and see the same inputs in every step.
+    # Clocks and the clock gates' latches become logic of one global step.
+    aiger = out / "miter.aig"
+    script = reads + ["design -copy-from golden -as golden golden",
+                      "design -copy-from changed -as changed changed",
+                      "miter -equiv -flatten golden changed miter",
+                      "hierarchy -top miter",
+                      "clk2fflogic",
+                      "setundef -undriven -zero",
+                      "setundef -init -zero",
+                      "opt -fast",
+                      "techmap",
+                      "opt -fast",
+                      "abc -g AND",
+                      "opt_clean",
+                      f"write_aiger -zinit {aiger}"]
+    (out / "miter.ys").write_text("\n".join(script) + "\n")
+    status = run([arguments.yosys, "-q", "-l", str(out / "yosys.log"), str(out / "miter.ys")], out / "yosys.out")
+    if status != 0 or not aiger.exists():
+        sys.exit(f"FAIL {name}: the miter was not written (exit {status}, log {out / 'yosys.log'})")
+
+    # The proof runs dprove. The self-test merges the registers that match
+    # first, so that the bounded search does not have to tell apart the two
+    # copies of the multipliers.
+    if arguments.expect_difference:
+        commands = f"read_aiger {aiger}; print_stats; scorr; print_stats; bmc3 -F {arguments.frames} -v"
+    else:
+        commands = f"read_aiger {aiger}; print_stats; dprove -v"
+    log = out / "prover.log"
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run([arguments.abc, "-c", commands], stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout, cwd=out).returncode
+    except subprocess.TimeoutExpired:
+        sys.exit(f"FAIL {name}: no answer within {arguments.timeout} s (log {log})")
+    text = log.read_text()
+    proved = "Networks are equivalent" in text
+    frame = re.search(r"Output \d+ of miter .* was asserted in frame \d+", text)
+    differs = frame.group(0) if frame else ("not equivalent" if "Networks are NOT EQUIVALENT" in text else "")
+    if status != 0:
+        sys.exit(f"FAIL {name}: the prover ended with exit {status} (log {log})")
+    if arguments.expect_difference:
+        if differs and not proved:
+            print(f"PASS {name} selftest: the prover finds the change ({differs})")
+            return
+        sys.exit(f"FAIL {name} selftest: the prover found no difference (log {log})")
+    if proved and not differs:
+        print(f"PASS {name}: the copy equals the RTL at every port in every step (log {log})")
+        return
+    sys.exit(f"FAIL {name}: {differs or 'no answer'} (log {log})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    copy = commands.add_parser("copy", help="write a changed copy and its file list")
+    copy.add_argument("change", choices=sorted(CHANGES))
+    copy.add_argument("--files", required=True, help="list of RTL files, one a line")
+    copy.add_argument("--out", required=True)
+    copy.set_defaults(function=copy_command)
+    prove = commands.add_parser("prove", help="prove a changed tile equal to the RTL")
+    prove.add_argument("change", choices=sorted(SETUPS))
+    prove.add_argument("--out", required=True)
+    prove.add_argument("--expect-difference", action="store_true")
+    prove.add_argument("--frames", type=int, default=24)
+    prove.add_argument("--timeout", type=int, default=3600)
+    prove.add_argument("--yosys", default="yosys")
+    prove.add_argument("--abc", default="yosys-abc")
+    prove.set_defaults(function=prove_command)
+    arguments = parser.parse_args()
+    arguments.function(arguments)
+
+
+if __name__ == "__main__":
+    main()

@@ -6,6 +6,7 @@ include tools/sim_checks.mk
 include tools/timing.mk
 include tools/handoff.mk
 include tools/area.mk
+include tools/mutant_proofs.mk
 
 PYTHON ?= python3
 
@@ -120,6 +121,9 @@ include tests/promote_checks/promote_checks.mk
 
 # Entry checks of the block queue and the drain outbox, legal and forced to entry 3
 include tests/entry_checks/entry_checks.mk
+
+# Proofs that the surviving mutants change no port, and their self-test
+include tests/mutants/mutants.mk
 
 # Flat timing of the engine with all sixteen tiles, one corner a session
 # The tile's chain ports are first timed alone against its budgets, and the

@@ -16,3 +16,4 @@ route_engine_signoff,2026-12-20,abe_engine,routed,48573,158296,0.0473,0.000,0.01
 liberty_models,2026-12-20,abe_tile and abe_engine,hand-off,,,,,,,,"each Liberty model against its routed level at SS and FF on the layout run routed at 18:51 (tile) and 19:43 (engine): 112 checks within 0.96 ps (tolerance 2 ps or 1%); the engine models meet every port budget, tightest store outputs early +21.9 ps at FF; runs/liberty_models.rst"
 area_accounting,2026-12-20,abe_tile,routed,32993,5435.6,0.0137,0.000,0.0161,0,0,"scratch build of the netlist of synth_head_tile_kp2 with the scan chains relinked by clock leaf after the tree: 1798 cells and 154.7 um2 fewer than the committed flow from the same placement (34791 cells, 5590.3 um2), 137 hold buffers on scan links against 1866; router's own timer, no sign-off run; runs/area_accounting.rst"
 eco_tile,2026-12-20,abe_tile,eco,34694,5579.5,0.0294,0.000,0.0135,,0,"ECO stage on the layout of route_tile: 20 scan-enable pins over the slew limit and four chain-head hold ends under the 15 ps margin repaired in one round (seven cells resized, two buffers, 29 nets rerouted, no router marker); sign-off slack and electrical pass, 11 pins at 350.3 ps slew before, 268 ps worst after; runs/eco_stage.rst"
+mutants_survivors,2026-12-21,abe_engine,rtl,,,,,,,,"sign-off run verif_mut (lock, design, bench, coverage, mutants) on the RTL of commit 12896f7: bench 15 of 15, coverage pass, mutants 30 of 30 and control 17 of 20 (85%); survivors 90 and 99 proved to change no port by the open prover (618 s and 31 s, self-test 3 of 3 differences found), the equivalence checker found no answer on either; survivor 93 (a held beat written to the query FIFO SRAM during a core reset) stays open; runs/mutants_survivors.rst"

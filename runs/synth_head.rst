@@ -107,13 +107,10 @@ reads) and the drain buffer's outbox (``out_data``) read past the third entry
 of a three-entry array. Their two-bit pointers are reset and wrap at 2, so
 the fourth entry is never read, but under the rule that the netlist must
 match every value of an x the search finds no relation between the
-registers. With the P/dS unit boxed it pointed straight at that path:
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or behaviour
-   (88): u_psds.in_sq[5], u_psds.in_sq[4], u_psds.in_sq[3], u_psds.in_sq[2] and 84 more
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+registers. With the P/dS unit boxed it pointed straight at that path: it
+named 88 points that differ, all of them the P/dS unit's copies of the
+queue's words (``u_psds.in_sq``), and ended with no answer. The checker's own
+lines are kept in ``tools/equivalence_engine.txt``.
 
 In a trial copy of the RTL in which those five reads decode entries 0 to 2
 alone, the whole engine is equal in 15 s with no allowance for x and no reset

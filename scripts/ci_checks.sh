@@ -14,6 +14,8 @@ simulation=(
   xprop-selftest
   promote-checks-selftest
   ir-split-selftest
+  entry-checks-selftest
+  mutant-proofs-selftest
 )
 layout=(
   place-tile-ci

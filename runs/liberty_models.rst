@@ -13,6 +13,22 @@ trial hand-off checks both netlists against the checksums that the routing
 logs recorded. These are the databases from before the clock balance on
 global routes, so the figures below must be run again on the final build.
 
+Final build
+-----------
+
+``make handoff`` and ``make handoff-check`` ran again on the layouts of the
+``make signoff`` run from a clean checkout of commit 807ee4c (tile and engine
+routed between 00:03 and 00:17 UTC on 2026-12-21; the manifest matched each
+``final.v`` and ``final.def`` to the checksum that its stage's log recorded).
+All 112 checks pass. The largest difference is 2.33 ps, within 1% of the
+level's 627.5 ps, at the tile's ``up_in_data[0]`` setup at SS, whose path
+ends at another register than at FF; every other difference is under 1.1 ps.
+The engine's models meet every port budget at both corners; the tightest
+are the store outputs, early, at +25.8 ps at FF, and the load inputs' hold at
++16.9 ps at FF. As before the models read the outputs 34 to 68 ps tighter
+than the level, which credits the clock path shared with the reference
+register.
+
 How the models were compared
 ----------------------------
 

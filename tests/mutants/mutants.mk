@@ -24,3 +24,17 @@ mutant-proofs-selftest:
 	$(call mutant_proof,late_drain,--expect-difference)
 	$(call mutant_proof,early_release,--expect-difference)
 	$(call mutant_proof,99_free_answer,--expect-difference)
+
+# Surviving mutant 93 in the query FIFO
+# The miter holds the SRAM contents and takes about ten minutes and 17 GB to
+# build, so these targets stay out of mutant-proofs. MUTANT_93_BITS limits the
+# proof to some read data bits (comma separated); empty means all 512.
+MUTANT_93_BITS ?=
+MUTANT_93_JOBS ?= 3
+
+.PHONY: mutant-proof-93 mutant-proof-93-selftest
+mutant-proof-93:
+	$(call mutant_proof,93,--jobs $(MUTANT_93_JOBS) $(if $(MUTANT_93_BITS),--bits $(MUTANT_93_BITS)))
+
+mutant-proof-93-selftest:
+	$(call mutant_proof,93_free_reads,--expect-difference --frames 170 --bits 300 --jobs 1)

@@ -2,6 +2,7 @@
 """Copies of the RTL with one surviving mutant, and miter proofs against the RTL."""
 
 import argparse
+import concurrent.futures
 import pathlib
 import re
 import subprocess
@@ -50,6 +51,10 @@ TILE_FILES = ["rtl/abe_pkg.sv", "tb/ICGx1_ASAP7_75t_R.sv", "rtl/lib/abe_clock_ga
               "tests/mutants/tile_fixed_id.sv"]
 LANES_FILES = ["rtl/abe_pkg.sv", "rtl/tile/abe_tile_lanes.sv", "rtl/tile/abe_tile_multiplier.sv"]
 MULTIPLIER = ["abe_tile_multiplier"]
+FIFO_FILES = ["tb/ICGx1_ASAP7_75t_R.sv", "rtl/lib/abe_clock_gate.sv", "rtl/lib/abe_reset_sync.sv",
+              "rtl/lib/abe_sram_256x256.sv", "tb/macros/fakeram7_256x256.sv", "rtl/engine/abe_core_reset.sv",
+              "rtl/engine/abe_query_fifo.sv", "tests/mutants/query_fifo_rules.sv"]
+SRAM_MODELS = 4
 SETUPS = {
     "90": ("90", TILE_FILES, "tile_fixed_id", ["TILE_ID=13"], []),
     "99": ("99", LANES_FILES + ["tests/mutants/lanes_answer_hold.sv"], "lanes_answer_hold", [], MULTIPLIER),
@@ -57,7 +62,15 @@ SETUPS = {
     "early_release": ("early_release", LANES_FILES + ["tests/mutants/lanes_answer_hold.sv"],
                       "lanes_answer_hold", [], MULTIPLIER),
     "99_free_answer": ("99", LANES_FILES, "abe_tile_lanes", [], MULTIPLIER),
+    "93": ("93", FIFO_FILES, "query_fifo_rules", [], []),
+    "93_free_reads": ("93", FIFO_FILES, "query_fifo_rules", ["READ_RULE=0"], []),
 }
+
+# Setups with SRAM models, whose contents are registers of the proof. Their
+# miter has one output per read data bit, and each bit's cone is proved on its
+# own, because a bit's cone holds one column of two SRAMs and not all 1024.
+BIT_MITERS = {"93": ("tests/mutants/query_fifo_bits.sv", "query_fifo_bits", 512),
+              "93_free_reads": ("tests/mutants/query_fifo_bits.sv", "query_fifo_bits", 512)}
 
 
 def write_copy(change, out):
@@ -100,6 +113,15 @@ def prove_command(arguments):
         reads += [f"read_slang --ignore-assertions{hierarchy} --top {top} {options} {' '.join(files)}",
                   f"hierarchy -top {top}",
                   "proc"]
+        # The SRAM model spoils its array on an unknown enable or address,
+        # a test that is false in two-state logic. Its cells are removed so
+        # that the spoiling write ports fall away.
+        if arguments.change in BIT_MITERS:
+            reads += [f"select -assert-count {SRAM_MODELS} t:$eqx",
+                      "delete t:$eqx",
+                      "setundef -undriven -zero",
+                      "opt",
+                      "opt_mem"]
         # A cut module leaves both designs: its inputs become outputs that
         # the miter compares, and its outputs become inputs that both designs
         # share. Equal inputs give a function equal outputs, so a proof with
@@ -119,22 +141,42 @@ def prove_command(arguments):
     # Clocks and the clock gates' latches become logic of one global step.
     aiger = out / "miter.aig"
     script = reads + ["design -copy-from golden -as golden golden",
-                      "design -copy-from changed -as changed changed",
-                      "miter -equiv -flatten golden changed miter",
-                      "hierarchy -top miter",
-                      "clk2fflogic",
-                      "setundef -undriven -zero",
-                      "setundef -init -zero",
-                      "opt -fast",
-                      "techmap",
-                      "opt -fast",
-                      "abc -g AND",
-                      "opt_clean",
-                      f"write_aiger -zinit {aiger}"]
+                      "design -copy-from changed -as changed changed"]
+    if arguments.change in BIT_MITERS:
+        bits_file, bits_top, bits = BIT_MITERS[arguments.change]
+        script += [f"read_verilog -sv {pathlib.Path(bits_file).resolve()}",
+                   f"hierarchy -top {bits_top}",
+                   "flatten",
+                   "memory_map",
+                   "opt_clean",
+                   "clk2fflogic",
+                   "setundef -undriven -zero",
+                   "setundef -init -zero",
+                   "opt -fast",
+                   "techmap",
+                   "opt -fast",
+                   "aigmap",
+                   "opt_clean",
+                   f"write_aiger -zinit {aiger}"]
+    else:
+        script += ["miter -equiv -flatten golden changed miter",
+                   "hierarchy -top miter",
+                   "clk2fflogic",
+                   "setundef -undriven -zero",
+                   "setundef -init -zero",
+                   "opt -fast",
+                   "techmap",
+                   "opt -fast",
+                   "abc -g AND",
+                   "opt_clean",
+                   f"write_aiger -zinit {aiger}"]
     (out / "miter.ys").write_text("\n".join(script) + "\n")
     status = run([arguments.yosys, "-q", "-l", str(out / "yosys.log"), str(out / "miter.ys")], out / "yosys.out")
     if status != 0 or not aiger.exists():
         sys.exit(f"FAIL {name}: the miter was not written (exit {status}, log {out / 'yosys.log'})")
+    if arguments.change in BIT_MITERS:
+        prove_bits(arguments, name, out, aiger, BIT_MITERS[arguments.change][2])
+        return
 
     # The proof runs dprove. The self-test merges the registers that match
     # first, so that the bounded search does not have to tell apart the two
@@ -167,6 +209,50 @@ def prove_command(arguments):
     sys.exit(f"FAIL {name}: {differs or 'no answer'} (log {log})")
 
 
+def prove_bit(arguments, out, aiger, bit):
+    if arguments.expect_difference:
+        check = f"bmc3 -F {arguments.frames} -v"
+    else:
+        check = "dprove -v"
+    log = out / f"prover_bit{bit}.log"
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run([arguments.abc, "-c", f"&r {aiger}; &cone -O {bit}; &put; print_stats; {check}"],
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout,
+                                    cwd=out).returncode
+    except subprocess.TimeoutExpired:
+        return bit, "no answer", log
+    text = log.read_text()
+    frame = re.search(r"Output \d+ of miter .* was asserted in frame \d+", text)
+    if status != 0:
+        return bit, f"exit {status}", log
+    if frame or "Networks are NOT EQUIVALENT" in text:
+        return bit, frame.group(0) if frame else "not equivalent", log
+    if "Networks are equivalent" in text:
+        return bit, "equivalent", log
+    return bit, "no answer", log
+
+
+def prove_bits(arguments, name, out, aiger, width):
+    bits = range(width) if arguments.bits is None else [int(bit) for bit in arguments.bits.split(",")]
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        results = list(pool.map(lambda bit: prove_bit(arguments, out, aiger, bit), bits))
+    for bit, result, log in results:
+        print(f"  bit {bit}: {result} (log {log})")
+    equal = [bit for bit, result, _ in results if result == "equivalent"]
+    differ = [bit for bit, result, _ in results
+              if result.startswith("Output") or result == "not equivalent"]
+    if arguments.expect_difference:
+        if differ:
+            print(f"PASS {name} selftest: the prover finds the change in {len(differ)} of {len(results)} bits")
+            return
+        sys.exit(f"FAIL {name} selftest: the prover found no difference in {len(results)} bits")
+    if len(equal) == len(results):
+        print(f"PASS {name}: {len(results)} of {width} read data bits equal the RTL's in every step")
+        return
+    sys.exit(f"FAIL {name}: {len(equal)} of {len(results)} bits proved equal")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -183,6 +269,8 @@ def main():
     prove.add_argument("--timeout", type=int, default=3600)
     prove.add_argument("--yosys", default="yosys")
     prove.add_argument("--abc", default="yosys-abc")
+    prove.add_argument("--bits", help="read data bits to prove, comma separated (default all)")
+    prove.add_argument("--jobs", type=int, default=3)
     prove.set_defaults(function=prove_command)
     arguments = parser.parse_args()
     arguments.function(arguments)

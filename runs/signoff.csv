@@ -1,28 +1,28 @@
 name,figure,value
 abe_engine,bench_cycles_per_row,5
-abe_engine,cell_area_um2,5902.36
+abe_engine,cell_area_um2,4521.36
 abe_engine,core_area_um2,230193
 abe_engine,die_area_um2,244434
 abe_engine,excepted_endpoints,72
 abe_engine,exceptions,7
-abe_engine,hold_slack_ns,0.017472
+abe_engine,hold_slack_ns,0.011619
 abe_engine,max_delays_ns,11.1765
 abe_engine,period_ns,1.1765
-abe_engine,power_mw,222.419
-abe_engine,setup_slack_ns,0.04734
+abe_engine,power_mw,217.27
+abe_engine,setup_slack_ns,0.059187
 abe_engine,synth_cells,21364
 abe_engine,timed_endpoints,48294
-abe_engine,wire_length_um,945073
+abe_engine,wire_length_um,874439
 abe_tile,bench_cycles_per_row,5
-abe_tile,cell_area_um2,5579.12
+abe_tile,cell_area_um2,5465.55
 abe_tile,core_area_um2,8199.79
 abe_tile,die_area_um2,8398.08
 abe_tile,excepted_endpoints,0
 abe_tile,exceptions,2
-abe_tile,hold_slack_ns,0.013537
+abe_tile,hold_slack_ns,0.016324
 abe_tile,period_ns,1.1765
-abe_tile,power_mw,9.60356
-abe_tile,setup_slack_ns,0.029776
-abe_tile,synth_cells,27534
+abe_tile,power_mw,9.54411
+abe_tile,setup_slack_ns,0.02197
+abe_tile,synth_cells,27489
 abe_tile,timed_endpoints,32312
-abe_tile,wire_length_um,264098
+abe_tile,wire_length_um,257044

@@ -6,100 +6,136 @@ query sequence, from E4M3 inputs with power-of-two block scales to FP32
 results. Sixteen identical hardened tiles (`abe_tile`) form a chain under an
 engine top (`abe_engine`) that holds the load and store ports, the AXI4-Lite
 registers, the P/dS unit and eight SRAMs. It is built on ASAP7 for 850 MHz at
-SS, 0.63 V, 100 C.
+SS, 0.63 V, 100 C, and handed to chip integration as a hard macro.
 
-![Routed engine: the SRAM column and the engine logic on the west edge, tiles in rows of six, six and four, the short row beside the notch](doc/images/engine_routed.png)
-
-![Routed tile](doc/images/tile_routed.png)
+![Engine floorplan: the SRAM column and the engine's logic on the west edge, the tiles in rows of six, six and four, and the notch for the cluster's router](doc/images/engine_floorplan.png)
 
 The specification is `doc/plan.rst`, the ports, streams and registers are in
-`doc/interface.rst`, and the design review's findings with their tests are in
-`doc/design_review.rst`.
+`doc/interface.rst`, the design review's findings with their tests are in
+`doc/design_review.rst`, the notes for chip integration are in
+`doc/integration.rst`, and release 1.0 is recorded in `doc/release.rst`.
 
 ## Status
 
-The design is **not signed off**: no whole sign-off run of either level has
-given SIGNOFF PASS yet. Figures below come from the layout and sign-off runs
-of commits 5f84ed8 to 78a5748 (RTL of 755534b, whose synthesized logic is
-unchanged since), each recorded in `runs/`.
+Both levels were rebuilt from the RTL to GDS and signed off by one
+`make signoff` run from a clean checkout of commit 807ee4c, with an empty
+build folder: **SIGNOFF PASS at the tile** and **SIGNOFF PASS at the engine**,
+and every own check of the project passing (floorplan and scan targets, scan
+shift through all 38 chains, the four-state reset run, flat timing and clock
+skew at SS and FF, SLVT share, IR drop across the levels). The run's figures
+are recorded in `runs/signoff.csv` and excerpts of both reports in
+`runs/signoff_abe_tile.txt` and `runs/signoff_abe_engine.txt`. The figures
+below come from that run unless the table says otherwise. Commits after
+807ee4c change documents, run records, CI's list of self-tests and one
+layout script whose rerun on that run's routed files wrote the same files
+byte for byte (`flow/eco.tcl`, commit 179a56d).
 
-Closed:
+Closed in this round:
 
-- Specification, bit-exact reference model (`model/`), full RTL of both levels
-  at two keys per pass, and the self-checking testbench: eleven runs pass on
-  the RTL, the workload at 5.0 cycles per row, coverage 100% of lines and
-  branches, and mutants 30 of 30 and 17 of 20 caught.
-- Synthesis at one, two and three keys per pass; two keys per pass come
-  nearest the 27,000-cell tile (27,489) and stay.
-- Both levels placed, clock trees built, routed with no router marker, and
-  streamed to GDS, on their designed floorplans.
-- A whole sign-off run of the tile passed timing at every corner in both
-  modes, equivalence, RTL comparison, gate-level simulation, routing, DRC,
-  LVS, power and IR drop. Its three failures (lockup latches not allowed,
-  the shift-mode hold arrival on the down chain, and the scan enable's slew)
-  have fixes in the configuration and the flow that a new run must confirm.
-- A whole sign-off run of the engine (SIGNOFF FAIL, 25 checks passed) passed
-  timing (setup +47.3 ps, hold +17.5 ps), clocks, electrical, equivalence,
-  RTL comparison, routing, LVS, macros, power (222 mW) and IR drop (1.29%
-  against 1.5%). Its structure failure is fixed in the configuration.
-- CI (`make ci`) passed all 16 checks in a clean clone of commit 17027c0,
-  with an empty HOME, in about 20 minutes (mutants and coverage take 16).
-- RTL freeze is declared at commit aaa338e: `rtl/` stays as it is there, and
-  later changes go in as ECOs. The outline frozen with it is stated in
-  `doc/plan.rst` (section Floorplan): a tile die of 81.0 x 103.68 um and an
-  engine of 700.704 x 348.84 um less a 196.128 x 115.56 um notch.
+- The engine's supply grid now joins neighbouring layers only, with M7 straps
+  over the tiles, and its DRC passes (4,922 markers before, in the via stacks
+  of the old grid; `runs/engine_grid.rst`).
+- Clock skew: the tiles' clock pins are trimmed by threshold on extracted
+  wires after detailed routing; neighbouring tiles' chain registers lie
+  within 26.1 ps at SS and 15.6 ps at FF, every flop within 62.8 and 43.9 ps
+  (`runs/cts_engine.rst`).
+- Gate-level simulation passes on both netlists from every start, with the
+  tile's checks armed from the tile's own reset register
+  (`runs/gatesim_engine.rst`).
+- The tile outline is held at the frozen 81.0 x 103.68 um (the floorplan had
+  derived it from the cell area), and the floorplan check holds both levels to
+  their frozen outlines.
+- Area: scan chains are relinked by clock leaf after the tree, and the
+  engine's repair buffers for limits only; the tile fell from 34,692 to
+  33,258 cells and the engine's own cells from 48,573 to 32,849
+  (`runs/area_accounting.rst`).
+- A scripted ECO stage runs last at each level on the routed database
+  (`runs/eco_stage.rst`); in the final run it mended one hold end in the tile
+  and found nothing to repair in the engine.
+- Mutants 90 and 99 are proved to change no output, with the open tools
+  where the equivalence checker found no answer (`runs/mutants_survivors.rst`).
+- The engine's equivalence allowance at the unreachable fourth entries of two
+  three-entry arrays rests on assertions in every bench run, with a self-test.
+- Hand-off views: `make handoff` builds GDS, LEF (notched outline on
+  OVERLAP, pins on the west edge only), Liberty at SS and FF, netlists,
+  SPEF, SDC and pin orders with a manifest, and every Liberty model agrees
+  with its own level within 2.33 ps (`runs/liberty_models.rst`).
 
-Open (each listed in `signoff/pending` with its figure):
+Open:
 
-- Clock skew between neighbouring tiles' chain registers: 30.7 ps at SS
-  (tiles 13 and 12) against 30 ps. Balancing the engine's clock trunk on
-  global routes brought the spread over every flop from 156.8 ps to 58.2 ps
-  (limit 100) in a trial build of the committed stages (`runs/cts_engine.rst`);
-  FF was not yet timed flat on that layout.
-- Gate-level simulation of the engine's final netlist from one of the random
-  starts stops on a tile check before the reset has run down the chain.
-- The engine's DRC: 4,922 markers in the supply grid's via stacks (V6
-  spacing, M6 and M7 landing width) from `flow/engine/pdn.tcl`, not yet fixed.
-- Both levels must be run whole again on the latest layouts (`make signoff`);
-  the engine's levels check fails until the tile's run passes.
+- Survivor 93 of the engine's control mutants (the query FIFO's holding
+  register kept through a core reset) has neither a killing test nor a
+  proof: no run that the specification allows shows it at a port, and a
+  proof through the SRAM contents ended with no answer after 1,100 s on one
+  of 512 bits (`runs/mutants_survivors.rst`). The mutants check passes with
+  17 of 20 control mutants caught.
+- Release runs: `signoff run --release` of the tile was started on the
+  build of the run of record, and that of the engine (about 100 minutes) was
+  not run; `doc/release.rst` says what release 1.0 rests on.
+- Known weaknesses are listed in `doc/release.rst`: the SRAMs' typical-only
+  timing views and assumed power, DRC on a sample of 497 of 2,485 windows,
+  276 of the engine's 29,963 RTL compare points resting on random cycles,
+  and the mutant proofs' assumptions.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +29.8 ps, engine +47.3 ps | sign-off runs, `runs/route_tile.rst`, `runs/cts_engine.rst` |
-| hold at SS and FF | slack at least 0 | tile +13.5 ps, engine +17.5 ps | sign-off runs |
-| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +53.7 ps (SS), hold +80.5 ps (FF), no mismatch | `runs/flat_timing.rst` |
-| skew | 100 ps over all flops, 30 ps between neighbours | 58.2 ps and 30.7 ps at SS (neighbours missed by 0.7 ps) | `runs/cts_engine.rst`, first layout in `runs/flat_timing.rst` |
+| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +22.0 ps, engine +59.2 ps | sign-off runs of record |
+| hold, every corner and mode | slack at least 0 | tile +16.3 ps, engine +11.6 ps (FF) | sign-off runs of record |
+| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +62.8 ps (SS), hold +89.9 ps (FF), no mismatch | `make flat-checks` in the run of record |
+| skew | 100 ps over all flops, 30 ps between neighbours | SS 62.8 and 26.1 ps, FF 43.9 and 15.6 ps | `make flat-checks` in the run of record |
 | sustained throughput | at most 5.0 cycles per row | 5.000 | testbench run `workload` |
-| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 34,692 placed and routed | `runs/synth_head.rst`, `runs/route_tile.rst` |
-| engine's own size | limit 34,000 cells | 21,364 synthesized | `runs/synth_head.rst` |
-| tile utilization | 54% | 53.7% of the core by synthesized area, 68.5% after routing | `runs/place_first.rst`, tile sign-off |
+| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 33,258 routed | sign-off run of record, `runs/area_accounting.rst` |
+| engine's own size | limit 34,000 cells | 21,364 synthesized, 32,849 routed | sign-off run of record |
+| whole engine | about 450,000 cells | 460,129 logic cells with the 16 tiles | engine sign-off run of record |
+| outline | tile 81.0 x 103.68 um; engine 700.704 x 348.84 um less a 196.128 x 115.56 um notch | as frozen | `make floorplan-check`, sign-off goals |
+| tile utilization | 54% | 53.6% of the core by synthesized area; 66.7% routed, 67.1% with taps | `make floorplan-check`, `make area-account` |
 | plain channels | at most 10 um, no engine cells | 8.856 and 8.64 um, blocked and empty | `make floorplan-check` |
-| SLVT share | at most 35% per level | tile 8.5%, engine 10.8% | `make vt-share` |
-| static IR drop | 0.5% tile, 1.5% engine | tile 0.158%, engine 1.29% | sign-off runs |
-| tile power | | 9.60 mW on the workload | tile sign-off |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off command, coverage |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 | sign-off command, mutants |
+| SLVT share | at most 35% per level | tile 8.8%, engine 7.3% | `make vt-share` |
+| static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.154%, engine 1.303%; VDD 1.457%, VSS 1.332% | sign-off runs, `make ir-split` |
+| power on the workload | | tile 9.54 mW, engine 217.3 mW with its tiles (SRAMs estimated) | sign-off runs of record |
+| coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 99.5% | sign-off command, coverage |
+| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 93% and 80% | sign-off command, mutants |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off runs of record |
+
+The run of record is `make signoff` from a clean checkout of commit 807ee4c
+(`runs/signoff_all.txt`). The SRAMs are the kit's abstract models: paths into
+and out of them are timed on typical-only views, and their power is assumed,
+so those timing, power and IR figures are estimates.
 
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
-It runs the model's unit tests, the vector check, the testbench with mutants
-through the sign-off command, the tile through placement with its equivalence
-check, the early sign-off runs of both levels, the floorplan and scan target
-check, the scan shift simulation and the four-state reset run, and ends with a
-line `N passed, N failed`.
+It runs the model's unit tests, the vector check, the testbench with coverage
+and mutants through the sign-off command, the self-tests of the project's own
+checks, the tile through placement with its equivalence check, the early
+sign-off runs of both levels, the floorplan and scan target check, the scan
+shift simulation and the four-state reset run, and ends with a line
+`N passed, N failed`.
+
+`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
+command on the tile and then on the engine, and runs the project's own checks
+on the routed levels. It prints one line per step. `make handoff` then builds
+the views that chip integration takes (GDS, LEF, Liberty at SS and FF,
+netlists, SPEF, SDC by mode, pin orders and a manifest) in `build/handoff/`,
+and `make handoff-check` compares each Liberty model with its own level's
+timing.
 
 | command | what it does |
 | --- | --- |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the model |
 | `make synth`, `make synth-counts` | synthesizes both levels, and the tile at one to three keys per pass |
-| `make tile-place`, `make engine-place` | layout stages through placement |
-| `make tile-route tile-abstract` | the tile's clock tree, routing and views |
+| `make tile-route tile-abstract`, `make engine-gds` | layout stages of each level, to its views and GDS |
 | `make bench`, `make mutants` | the testbench on the RTL through the sign-off command |
 | `make early` | the sign-off command's early checks on the placed tile and the engine |
-| `make floorplan-check`, `make scan-shift`, `make xprop` | the project's own checks |
+| `make floorplan-check`, `make scan-shift`, `make xprop` | floorplan and scan targets, scan shift through every chain, four-state reset run |
+| `make flat-checks`, `make vt-share`, `make ir-split` | flat timing and clock skew across the levels at SS and FF, SLVT share, IR drop across the levels |
+| `make area-account` | every cell of each level by the stage and cause that added it |
+| `make signoff`, `make handoff` | the whole sign-off of both levels, and the hand-off views |
+
+Stages redo when an input's content changes, not its date, so a fresh
+checkout over a kept build folder rebuilds only what changed.
 
 The project needs the machine's `signoff` command, which is the sign-off of
 record, and the synthesis, layout, simulation and equivalence tools named in
@@ -114,11 +150,11 @@ outputs and is never committed.
 | `rtl/` | SystemVerilog: `abe_pkg.sv`, `tile/`, `engine/`, `lib/` (clock gate, reset synchronizer and SRAM wrappers) |
 | `tb/` | the testbench and the replace-on-write SRAM models |
 | `model/` | the reference model, the vector generator and the accuracy study |
-| `tests/cases/` | generated test vectors, with their generator's command |
+| `tests/` | generated test vectors, and the self-tests of the project's own checks |
 | `constraints/` | SDC of both levels, functional and scan shift |
-| `flow/` | layout stages of both levels |
+| `flow/` | layout stages of both levels and the hand-off sessions |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `scripts/` | the project's own checks and the CI driver |
-| `runs/` | the run table and a record of each run that decided something |
-| `doc/` | specification, interface, design review |
-| `tools/` | tool-specific make rules and scripts |
+| `runs/` | the run table, the sign-off figures and a record of each run that decided something |
+| `doc/` | specification, interface, design review, integration notes, release |
+| `tools/` | tool-specific make rules, hooks and scripts |

@@ -127,9 +127,12 @@ our own drives the sixteen tiles' clock pins from a buffer beside the
 ``clk`` port. The tree builder then makes the column's trees and balances
 the column's flops against the tiles' flops. Delay cells ahead of the short
 ``axi_clk`` tree bring its flops to the mean arrival of the core clock's
-flops at SS. The current flow measures the balance again on global routes
-and delays the tiles' trunk by the difference, because the trunk's long
-runs route faster than the placement estimate prices them.
+flops at SS. These delay cells are SLVT like the trunk, so the balance holds
+at FF too. The flow measures the balance again on global routes and delays
+the tiles' trunk by the difference, because the trunk's long runs route
+faster than the placement estimate prices them. After detailed routing the
+tiles' pins are timed on extracted wires and brought within a few ps of each
+other by changing the threshold of trunk cells, which moves no wire.
 
 The port budgets count from the mean clock arrival at the engine's
 registers, clock by clock and corner by corner. To the cluster's clock tree,
@@ -139,9 +142,8 @@ its clock edge at the time at which the mean register inside the engine
 sees it. Sign-off also requires the engine's registers on port paths to lie
 within 5% of the clock period of that mean. The insertion delays at SS, TT and FF,
 and the arrival spread over the tiles' and the column's flops, are listed in
-Sign-off figures. They differ by corner. At FF the ``axi_clk`` registers are
-clocked well ahead of the column's ``clk`` registers, so each clock must be
-balanced at each corner with the figure of that corner.
+Sign-off figures. They differ by corner, so each clock pin must be balanced
+at each corner with the figure of that corner.
 
 Resets
 ======
@@ -339,37 +341,23 @@ Sign-off figures. The chip's 48 engines draw 48 times that.
 What is signed off
 ==================
 
-Neither level is signed off: no whole sign-off run of the tile or the engine
-has given SIGNOFF PASS. The open items stand in the project's pending list
-with their figures, and ``make signoff`` rebuilds both levels and runs
-everything again.
+Both levels are signed off. One ``make signoff`` run from a clean checkout of
+commit 807ee4c rebuilt the tile and the engine from the RTL to GDS and gave
+SIGNOFF PASS at the tile (27 checks passed) and at the engine (29 checks
+passed, among them the levels check, which holds the engine to the tile's
+own passing run on the same GDS and RTL). Sign-off covers the testbench on
+the RTL and on both netlists from random starts, coverage and mutants,
+equivalence and the comparison with the RTL, crossings, timing at SS, TT and
+FF in the functional and shift modes with extracted parasitics and 5% OCV,
+port budgets and port-register skew, clocks, electrical rules, placement,
+routing, the power grid, static IR drop, DRC and LVS.
 
-The engine's last whole run passed timing at SS, TT and FF in both modes
-(the tiles by their Liberty views), clocks, electrical rules, equivalence,
-the comparison with the RTL, crossings, placement, routing, LVS, macros,
-power and IR drop. It failed four checks:
-
-* structure, on AXI inputs that the register file does not read and the
-  constant read response, which the configuration now allows
-* gate-level simulation, where the tile's assertions fired in runs from
-  random start states before the reset had run down the chain. The checks
-  now wait for the tile's reset register, which needs a new run.
-* DRC, with 4,922 markers in the supply grid's via stacks (V6 spacing, M6
-  and M7 width), on the old grid that stacked vias from M9 down to the
-  tiles' M6 and the column's M5. The grid described under Power replaces it
-  and has not been through DRC yet.
-* levels, because the tile's run had failed
-
-The tile's last whole run failed on its 32 lockup latches, which the
-configuration now allows, on the shift-mode input delay of its down-chain
-inputs, and on the slew at 11 scan-enable pins (350 ps against 320 ps). Each
-has a fix in the configuration or the flow that a new run must confirm.
-
-The project's checks add flat timing across the hierarchy and the clock
-skew over all flops of both levels, which sign-off does not judge. Flat
-timing passes on all tile-to-tile paths at SS and FF. The skew check still
-fails between neighbouring tiles' chain registers by less than 1 ps at SS,
-and FF has not been timed flat on the balanced clock tree.
+The project's own checks passed in the same run: the floorplan and scan
+targets, the scan shift through all 38 chains, the four-state reset run,
+flat timing of every tile-to-tile path and the clock skew over all flops at
+SS and FF, the SLVT share, and the IR drop of both levels added per rail.
+The hand-off views were built from that run's databases, and each Liberty
+model agrees with its own level's timing within 2.33 ps.
 
 These parts are not judged at all, or rest on estimates:
 
@@ -382,31 +370,23 @@ These parts are not judged at all, or rest on estimates:
   does not compare those views with the tile's layout or the two levels'
   budgets with each other. Flat timing covers that.
 * Current density (electromigration) in the grid is not judged.
-* The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF,
-  constraints and the pin-order table) must come from the same build as the
-  final run. Sign-off does not read the engine's own LEF and Liberty.
+* Sign-off does not read the engine's own LEF and Liberty. The hand-off views
+  come from the databases of the run of record, and their manifest names the
+  commit and the layout runs behind each file. The Liberty models' clock to
+  output arcs carry no on-chip derate, and the models cover the functional
+  mode only.
+* DRC ran on 497 of the engine's 2,485 windows (the sign-off command's draw),
+  and 276 of the engine's 29,963 compare points of the RTL comparison rest on
+  20,000 random cycles rather than a proof.
 
 Sign-off figures
 ================
 
-Every figure below comes from a run on a layout that predates the current
-flow, which balances the clock tree on global routes and builds the grid
-described under Power. All of them will be replaced from the final sign-off
-run. The runs are:
-
-* engine run: the engine's last whole sign-off run, on the layout recorded
-  up to commit 506b918 (run record Engine clock tree, section Sign-off run)
-* tile run: the tile's last whole sign-off run, on the layout recorded up to
-  commit be7ddfc (run record First routed tile)
-* flat run: flat timing of both routed levels, layout of commit 5f84ed8 (run
-  record Flat timing, clock skew and SLVT share)
-* balance trial: flat timing at SS after the balance on global routes, in a
-  trial build of the committed stages (run record Engine clock tree, section
-  Balance on global routes)
-
-The clock arrivals and the port-register figure of the engine run are read
-from that run's report, which its record does not quote. Figures marked (SRAM)
-rest on the SRAMs' typical-only views or assumed power and are estimates.
+Every figure below comes from the ``make signoff`` run of commit 807ee4c:
+the sign-off runs of the tile and the engine, the flat checks of the routed
+levels (``make flat-checks``) and the comparison of the hand-off models
+(``make handoff-check``). Figures marked (SRAM) rest on the SRAMs'
+typical-only views or assumed power and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -417,78 +397,62 @@ rest on the SRAMs' typical-only views or assumed power and are estimates.
      - limit
      - run
    * - setup slack, worst corner and mode
-     - engine +47.3 ps (SRAM), tile +29.8 ps
+     - engine +59.2 ps (SRAM), tile +22.0 ps
      - 0
-     - engine run, tile run
+     - sign-off runs
    * - hold slack, worst corner and mode
-     - engine +17.5 ps (SRAM), tile +13.5 ps
+     - engine +11.6 ps (SRAM), tile +16.3 ps, both at FF
      - 0
-     - engine run, tile run
+     - sign-off runs
    * - tile-to-tile paths, flat
-     - setup +53.7 ps at SS, hold +80.5 ps at FF, no mismatch with the tile's budgets
+     - setup +62.8 ps at SS, hold +89.9 ps at FF, no mismatch with the
+       tile's budgets
      - 0
-     - flat run
-   * - mean ``clk`` arrival at the engine's registers
-     - SS 664.1 ps, TT 513.4 ps, FF 430.6 ps
+     - flat checks
+   * - mean ``clk`` arrival at the engine's port registers
+     - SS 638.2 ps, TT 493.2 ps, FF 413.6 ps
      -
-     - engine run
-   * - mean ``axi_clk`` arrival at the engine's registers
-     - SS 663.8 ps, TT 463.3 ps, FF 349.1 ps
+     - engine sign-off, clocks
+   * - mean ``axi_clk`` arrival at the engine's port registers
+     - SS 653.3 ps, TT 499.8 ps, FF 413.9 ps
      -
-     - engine run
-   * - ``clk`` port registers from that mean
-     - 21.3 ps at SS
-     - 58.8 ps
-     - engine run
-   * - skew among the engine's registers
-     - 40.6 ps
-     -
-     - engine run
-   * - ``clk`` arrival at the tiles' flops
-     - SS 529.8 to 609.7 ps, FF 344.4 to 384.6 ps
-     -
-     - flat run
-   * - ``clk`` arrival at the column's flops
-     - SS 640.8 to 686.6 ps, FF 349.3 to 444.7 ps
-     -
-     - flat run
-   * - spread of arrival over all flops of both clocks
-     - SS 156.8 ps, FF 100.3 ps
+     - engine sign-off, clocks
+   * - port registers from that mean
+     - ``clk`` 11.7 ps, ``axi_clk`` 1.1 ps, at SS
+     - 58.8 and 117.7 ps
+     - engine sign-off, clocks
+   * - arrival over all flops of both clocks and levels
+     - SS 594.8 to 657.5 ps (spread 62.8 ps), FF 377.0 to 420.9 ps
+       (spread 43.9 ps)
      - 100 ps
-     - flat run
-   * -
-     - SS 58.2 ps, FF not timed
-     - 100 ps
-     - balance trial
+     - flat checks
    * - neighbouring tiles' chain registers
-     - SS 39.3 ps, FF 16.8 ps
+     - SS 26.1 ps, FF 15.6 ps
      - 30 ps
-     - flat run
-   * -
-     - SS 30.7 ps, FF not timed
-     - 30 ps
-     - balance trial
+     - flat checks
    * - power on the sustained workload, TT
-     - engine 222.4 mW (SRAM), tile 9.60 mW
+     - engine 217.3 mW with its sixteen tiles (SRAM), tile 9.54 mW
      -
-     - engine run, tile run
+     - sign-off runs
    * - static IR drop
-     - engine 1.29% (SRAM)
-     - 1.5%
-     - engine run
-   * -
-     - tile 0.158%
-     - 0.5%
-     - tile run
-   * - DRC markers
-     - engine 4,922, tile 0
-     - 0
-     - engine run, tile run
+     - engine 1.303% (SRAM), tile 0.154%; added per rail, VDD 1.457% and
+       VSS 1.332%
+     - 1.5%, 0.5%, 2%
+     - sign-off runs, IR split
+   * - DRC and LVS
+     - no class of error beyond a stock block's, at both levels
+     -
+     - sign-off runs
    * - throughput, sustained workload
      - 5.0 cycles per row
      - 5.0
-     - engine run
+     - sign-off runs, bench
+   * - Liberty models against their levels
+     - 112 checks within 2.33 ps; the engine's models meet every port
+       budget at SS and FF
+     - 2 ps or 1%
+     - handoff check
 
-The engine's power counts its sixteen tiles and its SRAMs at their assumed
-power. The arrivals are those of a clock edge at each register's clock pin,
-counted from the clock pin of the engine, midway between early and late.
+The engine's power counts its sixteen tiles at their own run's 9.544 mW and
+its SRAMs at their assumed power. The arrivals are those of a clock edge at
+each register's clock pin, counted from the clock pin of the engine.

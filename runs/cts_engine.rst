@@ -137,12 +137,12 @@ largest skew, neighbours' chain registers, SS         30.9 ps     21.5 ps
 largest skew, neighbours' chain registers, FF         17.4 ps     14.8 ps
 spread over all flops of clk and axi_clk, SS          64.8 ps     49.9 ps
 spread over all flops of clk and axi_clk, FF          44.8 ps     37.8 ps
-AXI flops against the core clock's range, FF          397 to 400 ps in 377 to 415 ps
 ====================================================  ==========  ==========
 
 With RVT delay cells ahead of its root, the AXI tree of the first layout was
 balanced at SS but came about 80 ps early at FF (349 ps against a mean of
 431 ps). Its delay cells are now SLVT, as the trunk is, and the AXI flops
-stay within the core clock's range at both corners. These figures come from
+stay within the core clock's range at both corners (397 to 400 ps within 377
+to 415 ps at FF after the trim). These figures come from
 a development build of the tile at 80.568 um (before the outline was frozen
 at 81.0 um) and are replaced by those of the whole ``make signoff`` run.

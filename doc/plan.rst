@@ -834,25 +834,24 @@ from, with its flops before the scan swap, and nothing that the layout adds:
 no taps, lockup latches, port buffers, repair or hold buffers, clock tree or
 fill. The core is the die less the 0.54 µm margin on each side, 79.92 ×
 102.6 µm or 8,199.79 µm² for the frozen outline, and the tile holds no macro,
-so nothing more is taken off. The floorplan sizes the outline from this
-figure, and the floorplan check holds it within one point of 54%.
+so nothing more is taken off. The outline was sized from this figure at RTL
+freeze and is now held as frozen, and the floorplan check holds the figure
+within one point of 54%.
 
 The densities of the layout count the standard cells of the database without
 taps and fill over the same core. The scan swap alone adds 555.5 µm² (6.8
 points), because every flop becomes its larger scan twin. Sign-off's
 utilization also counts the 1,333 taps (38.87 µm², half a point). The figures
-below are of the tile of the run ``route_tile``, whose netlist has 27,534
-cells, and ``runs/area_accounting.rst`` sorts the added cells by cause.
+below are of the tile of the ``make signoff`` run of commit 807ee4c, from its
+area account (``make area-account``), and ``runs/area_accounting.rst`` sorts
+the added cells by cause.
 
 =======================  ========  ==========  ===================================
 stage                    cells     area µm²    share of the core
 =======================  ========  ==========  ===================================
-synthesis                27,534    4,404.75    53.7%
-placement                31,117    5,248.44    64.0% (64.5% with taps), placement
-                                               log of ``route_tile``
-clock tree               32,850    5,425.80    66.2%, area account of
-                                               ``route_tile``
-routing                  34,692    5,579.12    68.0% (68.5% with taps, as sign-off
-                                               reads it), area account of
-                                               ``route_tile``
+synthesis                27,489    4,398.25    53.6%
+placement                31,235    5,250.68    64.0% (64.5% with taps)
+clock tree               32,238    5,378.71    65.6% (66.1% with taps)
+routing and ECO          33,258    5,465.55    66.7% (67.1% with taps, as sign-off
+                                               reads it)
 =======================  ========  ==========  ===================================

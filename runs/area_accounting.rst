@@ -218,3 +218,30 @@ first version of the relinking, which in the engine also took out 12 buffers
 without a load that had not fed scan inputs. The version that removes only
 the buffers that fed scan inputs was run through the clock tree stage on both
 levels (tile 32,113 cells, engine with the cures off 32,594 against 32,566).
+
+Final build
+-----------
+
+The flow change above (scan chains relinked by clock leaf after the tree) and
+the engine's repair for limits alone went into the flow, and ``make
+area-account`` read the levels of the ``make signoff`` run of commit 807ee4c.
+Every instance is classified, none left over.
+
+==================================  ===============  ===============
+cells without taps and fill         tile             engine (own)
+==================================  ===============  ===============
+synthesis                           27,489           21,364
+placement                           31,235           27,250
+clock tree                          32,238           30,701
+routing and ECO                     33,258           32,849
+area after routing                  5,465.55 µm²     4,521.36 µm²
+hold buffers on scan connections    213              111
+hold buffers on port budgets        1,374            3,026
+first sign-off run, routed          34,692           48,573
+==================================  ===============  ===============
+
+The tile's largest added class is still hold on its port budgets, mostly at
+``dn_in_data`` (766 cells) and ``up_in_data`` (425), and the engine's is hold
+at ``ld_data`` (2,248), whose minimum input delay of 0 the interface sets.
+Those follow from the budgets and stay. The tile's routed cells are 66.7% of
+its core (67.1% with taps) against 68.5% in the first sign-off run.

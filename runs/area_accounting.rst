@@ -236,7 +236,7 @@ clock tree                          32,238           30,701
 routing and ECO                     33,258           32,849
 area after routing                  5,465.55 µm²     4,521.36 µm²
 hold buffers on scan connections    213              111
-hold buffers on port budgets        1,374            3,026
+hold buffers on port budgets        1,372            3,026
 first sign-off run, routed          34,692           48,573
 ==================================  ===============  ===============
 

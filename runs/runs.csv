@@ -17,3 +17,9 @@ liberty_models,2026-12-20,abe_tile and abe_engine,hand-off,,,,,,,,"each Liberty 
 area_accounting,2026-12-20,abe_tile,routed,32993,5435.6,0.0137,0.000,0.0161,0,0,"scratch build of the netlist of synth_head_tile_kp2 with the scan chains relinked by clock leaf after the tree: 1798 cells and 154.7 um2 fewer than the committed flow from the same placement (34791 cells, 5590.3 um2), 137 hold buffers on scan links against 1866; router's own timer, no sign-off run; runs/area_accounting.rst"
 eco_tile,2026-12-20,abe_tile,eco,34694,5579.5,0.0294,0.000,0.0135,,0,"ECO stage on the layout of route_tile: 20 scan-enable pins over the slew limit and four chain-head hold ends under the 15 ps margin repaired in one round (seven cells resized, two buffers, 29 nets rerouted, no router marker); sign-off slack and electrical pass, 11 pins at 350.3 ps slew before, 268 ps worst after; runs/eco_stage.rst"
 mutants_survivors,2026-12-21,abe_engine,rtl,,,,,,,,"sign-off run verif_mut (lock, design, bench, coverage, mutants) on the RTL of commit 12896f7: bench 15 of 15, coverage pass, mutants 30 of 30 and control 17 of 20 (85%); survivors 90 and 99 proved to change no port by the open prover (618 s and 31 s, self-test 3 of 3 differences found), the equivalence checker found no answer on either; survivor 93 (a held beat written to the query FIFO SRAM during a core reset) stays open; runs/mutants_survivors.rst"
+engine_grid_drc,2026-12-20,abe_engine,pdn,,,,,,,0,"DRC-only run of the engine's floorplan and new supply grid (neighbouring layers M5 to M9, M7 straps over the tiles, V6 cut pitch 0.34 x 0.08, tile halo 1.08 um), tiles and SRAMs empty: no marker beyond a stock block's on 497 windows, against V6 spacing 3983, M6 width 548 and M7 width 391 before; runs/engine_grid.rst"
+gatesim_engine,2026-12-20,abe_engine,gatesim,,,,,,,,"gate-level-only run on the earlier final netlist with the tile's checks armed from its own reset register: 22 of 22 runs from three random starts and all ones on both netlists, against a stop at 17 ns from seed 2 before; runs/gatesim_engine.rst"
+clock_trim_dev,2026-12-20,abe_engine,routed,,,,,,0,0,"development build (tile at 80.568 um): trunk trimmed by threshold on extracted wires after detailed routing, tiles' pins 29.6 -> 9.7 ps apart at SS; flat timing neighbours' skew 30.9 -> 21.5 ps (SS), 17.4 -> 14.8 ps (FF); runs/cts_engine.rst"
+promote_checks,2026-12-20,abe_tile,rtl,,,,,,,,"promotion self-test: a header for the bank in its request cycle stopped no check until the pending-header assertion was added; 6 of 6 cases as expected, tile bench 3 of 3 and engine bench 15 of 15; runs/promote_checks.rst"
+signoff_tile,2026-12-21,abe_tile,signoff,33258,5465.5,0.0220,0.000,0.0163,0,0,"make signoff from a clean checkout of commit 807ee4c: SIGNOFF PASS, 27 passed; power 9.54 mW, IR 0.154%; ECO stage mended one hold end; runs/signoff_abe_tile.txt"
+signoff_engine,2026-12-21,abe_engine,signoff,32849,4521.4,0.0592,0.000,0.0116,0,0,"make signoff from a clean checkout of commit 807ee4c: SIGNOFF PASS, 29 passed with levels; power 217.3 mW, IR 1.303%; flat skew SS 26.1/62.8 ps, FF 15.6/43.9 ps; ECO stage found nothing to repair; runs/signoff_abe_engine.txt, runs/signoff_all.txt"

@@ -30,6 +30,10 @@ below come from that run unless the table says otherwise. Commits after
 layout script whose rerun on that run's routed files wrote the same files
 byte for byte (`flow/eco.tcl`, commit 179a56d).
 
+CI (`make ci`) passed all 20 checks in a clean clone of commit 8d14489 with
+an empty HOME, in 34 minutes; the commits after it change documents and run
+records only.
+
 Closed in this round:
 
 - The engine's supply grid now joins neighbouring layers only, with M7 straps

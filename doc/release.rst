@@ -8,10 +8,12 @@ views that chip integration takes. One ``make signoff`` run from a clean
 checkout of that commit, with an empty build folder, rebuilt both levels
 from the RTL to GDS and gave SIGNOFF PASS at each level, with every own check
 of the project passing. It was run with ``--record``, and its figures stand
-in ``runs/signoff.csv``. The commits after 807ee4c change documents, run
-records and CI's list of self-tests, and split the ECO stage's script into a
-shared part, which rewrote the same final files byte for byte when it ran
-again on that run's routed databases.
+in ``runs/signoff.csv``. The commits after 807ee4c add the mutant proofs
+and their make rules, two self-tests to CI's list, documents and run
+records, and split the ECO stage's script into a shared part, which rewrote
+the same final files byte for byte when it ran again on that run's routed
+databases. The RTL, the constraints and every other layout script are as in
+807ee4c.
 
 What is signed off
 ==================

@@ -26,9 +26,11 @@ skew at SS and FF, SLVT share, IR drop across the levels). The run's figures
 are recorded in `runs/signoff.csv` and excerpts of both reports in
 `runs/signoff_abe_tile.txt` and `runs/signoff_abe_engine.txt`. The figures
 below come from that run unless the table says otherwise. Commits after
-807ee4c change documents, run records, CI's list of self-tests and one
-layout script whose rerun on that run's routed files wrote the same files
-byte for byte (`flow/eco.tcl`, commit 179a56d).
+807ee4c add the mutant proofs and their make rules (`tests/mutants/`), two
+self-tests to CI's list, documents and run records, and split the ECO
+stage's script into a shared part (`flow/eco.tcl`, commit 179a56d), whose
+rerun on that run's routed files wrote the same files byte for byte. The RTL,
+the constraints and every other layout script are as in 807ee4c.
 
 CI (`make ci`) passed all 20 checks in a clean clone of commit 8d14489 with
 an empty HOME, in 34 minutes; the commits after it change documents and run

@@ -36,9 +36,10 @@ level within 2.33 ps, and the engine's models meet its port budgets at SS
 and FF (``runs/liberty_models.rst``).
 
 The release bars (``signoff run --release``) were applied to the tile on the
-same build, after the run of record. The engine's release run, which takes
-about 100 minutes on this machine, has not been made; it is the first step
-of the next round.
+same build, after the run of record: SIGNOFF PASS, 28 checks passed, with the
+figures compared to the record and equal (``runs/signoff_abe_tile_release.txt``).
+The engine's release run, which takes about 100 minutes on this machine, has
+not been made; it is the first step of the next round.
 
 Figures
 =======

@@ -75,9 +75,11 @@ Open:
   proof through the SRAM contents ended with no answer after 1,100 s on one
   of 512 bits (`runs/mutants_survivors.rst`). The mutants check passes with
   17 of 20 control mutants caught.
-- Release runs: `signoff run --release` of the tile was started on the
-  build of the run of record, and that of the engine (about 100 minutes) was
-  not run; `doc/release.rst` says what release 1.0 rests on.
+- Release runs: `signoff run --release` of the tile on the build of the run
+  of record gave SIGNOFF PASS (28 passed, its figures equal to the record;
+  `runs/signoff_abe_tile_release.txt`). That of the engine (about 100
+  minutes) has not been run; `doc/release.rst` says what release 1.0 rests
+  on.
 - Known weaknesses are listed in `doc/release.rst`: the SRAMs' typical-only
   timing views and assumed power, DRC on a sample of 497 of 2,485 windows,
   276 of the engine's 29,963 RTL compare points resting on random cycles,

@@ -69,7 +69,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=scales",
+      "+test=zero_sat",
+      "+test=store_stall",
+      "+test=descriptor_rewrite",
+      "+test=axi_reset",
+      "+test=core_reset",
+      "+test=registers",
+      "+test=short",
+      "+test=odd_keys"
     ],
     "defines": [
       "ABE_CHECKS_AFTER_RESET"

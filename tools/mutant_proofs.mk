@@ -3,12 +3,15 @@
 # reset, placed as the engine places it: the whole tile as tile 13 for mutant
 # 90, and for mutant 99 the lanes behind a copy of the top's answer path
 # (tests/mutants/lanes_answer_hold.sv). Both proofs have ended with no
-# answer, so the open prover of tests/mutants/mutants.mk stands in.
+# answer, so the open prover of tests/mutants/mutants.mk stands in. Mutant 93
+# is compared in the query FIFO alone.
 MUTANT_EQUIV_DIR ?= $(SYNTH_DIR)/mutants
 MUTANT_EQUIV_WALL_S ?= 900
 MUTANT_LANES_RTL = rtl/abe_pkg.sv rtl/tile/abe_tile_lanes.sv rtl/tile/abe_tile_multiplier.sv \
 	tests/mutants/lanes_answer_hold.sv
 MUTANT_90_CONSTANTS = {'dn_in_id[0]': 1, 'dn_in_id[1]': 0, 'dn_in_id[2]': 1, 'dn_in_id[3]': 1, scan_en_in: 0}
+MUTANT_93_RTL = rtl/lib/abe_clock_gate.sv rtl/lib/abe_sram_256x256.sv rtl/engine/abe_query_fifo.sv
+MUTANT_93_LIBS = $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
 
 $(MUTANT_EQUIV_DIR)/m90/files.f: $(TILE_RTL)
 	mkdir -p $(@D)
@@ -35,14 +38,29 @@ $(MUTANT_EQUIV_DIR)/m99/ref.v: $(MUTANT_LANES_RTL)
 	mkdir -p $(@D)
 	$(SYNTH) ref --top lanes_answer_hold $(addprefix --lib ,$(STD_LIBS)) -o $@ --findings $@.findings $(MUTANT_LANES_RTL)
 
-# $(call mutant_job,FOLDER,TOP,RESET,RESET CYCLES,CONSTANTS)
+# The query FIFO alone for mutant 93, with its SRAMs as black boxes
+$(MUTANT_EQUIV_DIR)/m93/files.f: $(MUTANT_93_RTL)
+	mkdir -p $(@D)
+	printf '%s\n' $(MUTANT_93_RTL) > $(@D)/rtl.f
+	$(PYTHON) tests/mutants/mutants.py copy 93 --files $(@D)/rtl.f --out $(@D)
+	echo 'create_clock -name clk -period 1176.5 [get_ports clk]' > $(@D)/clock.sdc
+
+$(MUTANT_EQUIV_DIR)/m93/abe_query_fifo.v: tools/synth.tcl $(MUTANT_EQUIV_DIR)/m93/files.f
+	$(call synthesize,$(@D),abe_query_fifo,$(@D)/clock.sdc,macros fakeram7_256x256)
+
+$(MUTANT_EQUIV_DIR)/m93/ref.v: $(MUTANT_93_RTL)
+	mkdir -p $(@D)
+	$(SYNTH) ref --top abe_query_fifo $(addprefix --lib ,$(STD_LIBS) $(MUTANT_93_LIBS)) -o $@ \
+		--findings $@.findings $(MUTANT_93_RTL)
+
+# $(call mutant_job,FOLDER,TOP,RESET,RESET CYCLES,CONSTANTS,MACRO LIBRARIES)
 mutant_job = printf '%s\n' \
 	"input_paths:" \
 	"  - ['$(1)/ref.v', '$(1)/ref.v.boxes']" \
 	"  - ['$(1)/$(2).v', '$(1)/ref.v.boxes']" \
 	"verilog_design1_top: '$(2)'" \
 	"verilog_design2_top: '$(2)'" \
-	"liberty_files: $(call quoted_list,$(STD_LIBS))" \
+	"liberty_files: $(call quoted_list,$(STD_LIBS) $(6))" \
 	"mode: reset" \
 	"reset: {$(3): 1}" \
 	"reset_cycles: $(4)" \
@@ -65,3 +83,12 @@ mutant-equivalence: $(MUTANT_EQUIV_INPUTS)
 	cd $(realpath $(MUTANT_EQUIV_DIR)) && { status=0; \
 		for mutant in m90 m99; do $(EQUIV) --config $$mutant.equivalence.yaml || status=1; done; \
 		exit $$status; }
+
+# The SRAMs are compared at their pins, where mutant 93 shows its write of
+# the held beat in a reset, so a difference here does not reach a port of the
+# engine. The proof by induction of tests/mutants/mutants.mk stands in.
+.PHONY: mutant-equivalence-93
+mutant-equivalence-93: MUTANT_EQUIV_WALL_S = 1200
+mutant-equivalence-93: $(addprefix $(MUTANT_EQUIV_DIR)/m93/,ref.v abe_query_fifo.v)
+	$(call mutant_job,m93,abe_query_fifo,rst,2,{scan_en: 0},$(MUTANT_93_LIBS)) > $(MUTANT_EQUIV_DIR)/m93.equivalence.yaml
+	cd $(realpath $(MUTANT_EQUIV_DIR)) && $(EQUIV) --config m93.equivalence.yaml

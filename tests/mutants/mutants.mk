@@ -16,11 +16,11 @@ mutant_proof = $(PYTHON) tests/mutants/mutants.py prove $(1) --out $(MUTANT_PROO
 	--timeout $(MUTANT_PROOF_TIMEOUT) $(2)
 
 .PHONY: mutant-proofs mutant-proofs-selftest
-mutant-proofs:
+mutant-proofs: mutant-proof-93-induction
 	$(call mutant_proof,90)
 	$(call mutant_proof,99)
 
-mutant-proofs-selftest:
+mutant-proofs-selftest: mutant-proof-93-induction-selftest
 	$(call mutant_proof,late_drain,--expect-difference)
 	$(call mutant_proof,early_release,--expect-difference)
 	$(call mutant_proof,99_free_answer,--expect-difference)
@@ -38,3 +38,17 @@ mutant-proof-93:
 
 mutant-proof-93-selftest:
 	$(call mutant_proof,93_free_reads,--expect-difference --frames 170 --bits 300 --jobs 1)
+
+# Mutant 93 by induction
+# The RTL's FIFO and the changed copy share one wrapper, whose invariant is
+# proved by two-frame induction for each read data bit on its own model of
+# one SRAM column (about 25 s a bit). The self-test drops the read rule, and
+# passes only when the induction step then fails.
+.PHONY: mutant-proof-93-induction mutant-proof-93-induction-selftest
+mutant-proof-93-induction:
+	$(PYTHON) tests/mutants/mutants.py induct 93 --out $(MUTANT_PROOF_DIR)/93_induction \
+		--jobs $(MUTANT_93_JOBS) $(if $(MUTANT_93_BITS),--bits $(MUTANT_93_BITS))
+
+mutant-proof-93-induction-selftest:
+	$(PYTHON) tests/mutants/mutants.py induct 93_free_reads --out $(MUTANT_PROOF_DIR)/93_free_reads_induction \
+		--expect-failure --bits 300 --jobs 1

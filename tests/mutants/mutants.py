@@ -72,6 +72,20 @@ SETUPS = {
 BIT_MITERS = {"93": ("tests/mutants/query_fifo_bits.sv", "query_fifo_bits", 512),
               "93_free_reads": ("tests/mutants/query_fifo_bits.sv", "query_fifo_bits", 512)}
 
+# Induction on the query FIFO: the RTL and a copy of the changed file, its
+# module renamed, side by side in one wrapper whose output rises when the
+# invariant fails. The SRAM model keeps the one column that a read data bit
+# reads, so each bit is built on its own. The self-test drops the read rule.
+INVARIANT_FILES = ["tb/ICGx1_ASAP7_75t_R.sv", "rtl/lib/abe_clock_gate.sv", "rtl/lib/abe_reset_sync.sv",
+                   "rtl/lib/abe_sram_256x256.sv", "tests/mutants/fakeram7_column.sv",
+                   "rtl/engine/abe_core_reset.sv", "rtl/engine/abe_query_fifo.sv"]
+INVARIANT_TOP = ("tests/mutants/query_fifo_invariant.sv", "query_fifo_invariant")
+INVARIANT_RENAME = ("module abe_query_fifo (", "module abe_query_fifo_changed (")
+INDUCTIONS = {"93": ("93", []), "93_free_reads": ("93", ["READ_RULE=0"])}
+INDUCTION_FRAMES = 2
+# Both SRAM columns of both FIFOs, one register a word
+INVARIANT_LEAST_REGISTERS = 1024
+
 
 def write_copy(change, out):
     path, original, changed = CHANGES[change]
@@ -253,6 +267,103 @@ def prove_bits(arguments, name, out, aiger, width):
     sys.exit(f"FAIL {name}: {len(equal)} of {len(results)} bits proved equal")
 
 
+def induct_bit(arguments, out, copy, parameters, bit):
+    folder = out / f"bit{bit}"
+    folder.mkdir(exist_ok=True)
+    aiger = folder / "invariant.aig"
+    files = [str(pathlib.Path(name).resolve()) for name in INVARIANT_FILES] + [
+        str(copy), str(pathlib.Path(INVARIANT_TOP[0]).resolve())]
+    options = " ".join(f"-G {parameter}" for parameter in parameters + [f"BIT={bit}"])
+    # Clocks and the clock gates' latches become logic of one global step,
+    # as in the miter proofs.
+    script = [f"read_slang --ignore-assertions --top {INVARIANT_TOP[1]} {options} "
+              f"-D QUERY_FIFO_COLUMN={bit % 256} {' '.join(files)}",
+              f"hierarchy -top {INVARIANT_TOP[1]}",
+              "proc",
+              "flatten",
+              "opt",
+              "memory_map",
+              "opt_clean",
+              "clk2fflogic",
+              "setundef -undriven -zero",
+              "setundef -init -zero",
+              "opt -fast",
+              "techmap",
+              "opt -fast",
+              "aigmap",
+              "opt_clean",
+              f"write_aiger -zinit {aiger}"]
+    (folder / "invariant.ys").write_text("\n".join(script) + "\n")
+    try:
+        status = subprocess.run([arguments.yosys, "-q", "-l", str(folder / "yosys.log"), str(folder / "invariant.ys")],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
+                                timeout=arguments.timeout).returncode
+    except subprocess.TimeoutExpired:
+        return bit, "no model", folder
+    if status != 0 or not aiger.exists():
+        return bit, f"no model (exit {status})", folder
+
+    # The base case checks the first frames from the zero state, the step
+    # that the invariant in any INDUCTION_FRAMES frames running implies it
+    # in the next.
+    load = f"read_aiger {aiger}; &get; &scl; &put; print_stats"
+    checks = {"base": f"{load}; bmc3 -F {2 * INDUCTION_FRAMES}", "step": f"{load}; ind -F {INDUCTION_FRAMES}"}
+    texts = {}
+    for check, commands in checks.items():
+        log = folder / f"{check}.log"
+        try:
+            with open(log, "w") as handle:
+                status = subprocess.run([arguments.abc, "-c", commands], stdout=handle, stderr=subprocess.STDOUT,
+                                        timeout=arguments.timeout, cwd=folder).returncode
+        except subprocess.TimeoutExpired:
+            return bit, f"no answer in the {check} case", folder
+        if status != 0:
+            return bit, f"exit {status} in the {check} case", folder
+        texts[check] = log.read_text()
+    registers = re.search(r"lat\s*=\s*(\d+)", texts["step"])
+    if not registers or int(registers.group(1)) < INVARIANT_LEAST_REGISTERS:
+        return bit, "model without the SRAM columns", folder
+    frame = re.search(r"Output \d+ of miter .* was asserted in frame \d+", texts["base"])
+    if frame:
+        return bit, frame.group(0), folder
+    if f"No output asserted in {2 * INDUCTION_FRAMES} frames" not in texts["base"]:
+        return bit, "no answer in the base case", folder
+    if "Networks are equivalent" in texts["step"]:
+        return bit, "proved", folder
+    if "Networks are UNDECIDED" in texts["step"]:
+        return bit, "not inductive", folder
+    return bit, "no answer in the step", folder
+
+
+def induct_command(arguments):
+    name = f"mutant proof {arguments.change} by induction"
+    out = pathlib.Path(arguments.out).resolve()
+    change, parameters = INDUCTIONS[arguments.change]
+    _, copy = write_copy(change, out)
+    text = copy.read_text()
+    if text.count(INVARIANT_RENAME[0]) != 1:
+        sys.exit(f"FAIL {name}: the module line is found {text.count(INVARIANT_RENAME[0])} times in {copy}")
+    copy.write_text(text.replace(*INVARIANT_RENAME))
+    bits = range(512) if arguments.bits is None else [int(bit) for bit in arguments.bits.split(",")]
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        results = list(pool.map(lambda bit: induct_bit(arguments, out, copy, parameters, bit), bits))
+    for bit, result, folder in results:
+        print(f"  bit {bit}: {result} ({folder})")
+    proved = [bit for bit, result, _ in results if result == "proved"]
+    if arguments.expect_failure:
+        # Only a finished check counts: a step that is not inductive or a
+        # difference in the base case.
+        failed = [bit for bit, result, _ in results if result == "not inductive" or result.startswith("Output")]
+        if len(failed) == len(results):
+            print(f"PASS {name} selftest: the proof fails in {len(failed)} of {len(results)} bits")
+            return
+        sys.exit(f"FAIL {name} selftest: {len(failed)} of {len(results)} bits failed as expected")
+    if len(proved) == len(results):
+        print(f"PASS {name}: {len(proved)} of 512 read data bits equal the RTL's in every step")
+        return
+    sys.exit(f"FAIL {name}: {len(proved)} of {len(results)} bits proved")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -272,6 +383,16 @@ def main():
     prove.add_argument("--bits", help="read data bits to prove, comma separated (default all)")
     prove.add_argument("--jobs", type=int, default=3)
     prove.set_defaults(function=prove_command)
+    induct = commands.add_parser("induct", help="prove the query FIFO's invariant for each read data bit")
+    induct.add_argument("change", choices=sorted(INDUCTIONS))
+    induct.add_argument("--out", required=True)
+    induct.add_argument("--expect-failure", action="store_true")
+    induct.add_argument("--timeout", type=int, default=600)
+    induct.add_argument("--yosys", default="yosys")
+    induct.add_argument("--abc", default="yosys-abc")
+    induct.add_argument("--bits", help="read data bits to prove, comma separated (default all)")
+    induct.add_argument("--jobs", type=int, default=3)
+    induct.set_defaults(function=induct_command)
     arguments = parser.parse_args()
     arguments.function(arguments)
 

@@ -25,6 +25,30 @@ mutant-proofs-selftest: mutant-proof-93-induction-selftest
 	$(call mutant_proof,early_release,--expect-difference)
 	$(call mutant_proof,99_free_answer,--expect-difference)
 
+# Surviving mutants of the tile's own configuration
+# The mutant sits in every tile. Each proof keeps the part of the tile, or of
+# the chain, that carries it, with the interface rule that hides it. Mutant
+# 100 takes two proofs, its accumulators and the promotion that ignores an
+# empty bank. Each self-test drops the rule of its proof or changes what the
+# top or the promotion must see, and must be found. The chain of 16 tiles
+# takes about 10 minutes to build for mutant 10 and for its self-test.
+.PHONY: tile-mutant-proofs tile-mutant-proofs-selftest
+tile-mutant-proofs:
+	$(call mutant_proof,tile_10)
+	$(call mutant_proof,tile_27)
+	$(call mutant_proof,tile_91)
+	$(call mutant_proof,tile_95,--pdr 1800)
+	$(call mutant_proof,tile_100)
+	$(call mutant_proof,tile_100_empty_banks)
+
+tile-mutant-proofs-selftest:
+	$(call mutant_proof,tile_10_own_slot,--expect-difference --frames 120)
+	$(call mutant_proof,tile_27_close_answers,--expect-difference)
+	$(call mutant_proof,tile_91_wide_slots,--expect-difference)
+	$(call mutant_proof,tile_95_free_drain,--expect-difference --frames 80)
+	$(call mutant_proof,tile_100_short_reset,--expect-difference)
+	$(call mutant_proof,tile_100_all_banks,--expect-difference)
+
 # Surviving mutant 93 in the query FIFO
 # The miter holds the SRAM contents and takes about ten minutes and 17 GB to
 # build, so these targets stay out of mutant-proofs. MUTANT_93_BITS limits the

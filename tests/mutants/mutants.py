@@ -34,6 +34,48 @@ CHANGES = {
     "early_release": ("rtl/tile/abe_tile_lanes.sv",
                       "assign release_valid = answer_p_run;\n",
                       "assign release_valid = answer_wait[1];\n"),
+    # Tile mutants, in every tile as the tile's own configuration places them
+    # slot bit 0 inverted into the up register outside the reset
+    "tile_10": ("rtl/tile/abe_tile.sv",
+                "      up_out_slot <= up_slot;\n",
+                "      up_out_slot <= up_slot ^ SLOT_WIDTH'(1);\n"),
+    # bit 10 of the held dS codes read inverted, so that it toggles while held
+    "tile_27": ("rtl/tile/abe_tile_lanes.sv",
+                "  always_ff @(posedge clk) begin\n    if (answer_valid) begin\n"
+                "      answer_slot_held <= answer_slot;\n      answer_p_held <= answer_p;\n"
+                "      answer_ds_held <= answer_ds;\n    end\n",
+                "  logic [ANSWER_WIDTH-1:0] answer_ds_stored;\n\n"
+                "  assign answer_ds_held = answer_ds_stored ^ ANSWER_WIDTH'(1 << 10);\n\n"
+                "  always_ff @(posedge clk) begin\n    if (answer_valid) begin\n"
+                "      answer_slot_held <= answer_slot;\n      answer_p_held <= answer_p;\n"
+                "      answer_ds_stored <= answer_ds;\n    end else begin\n"
+                "      answer_ds_stored <= answer_ds_held;\n    end\n"),
+    # entry 0 chosen for the group-last bit whatever the read slot, unless a
+    # later entry matches
+    "tile_91": ("rtl/tile/abe_tile_slices.sv",
+                "        {read_group_last, read_acc_bank, read_slice} = entry[index];\n      end\n",
+                "        {read_group_last, read_acc_bank, read_slice} = entry[index];\n      end\n"
+                "      if (index == 0) begin\n        read_group_last = entry[index][ENTRY_WIDTH-1];\n      end\n"),
+    # FP32 register 3 of a pair written by every promotion result of the pair
+    "tile_95": ("rtl/tile/abe_tile_accumulator.sv",
+                "      .enable      (result_valid && ({result_lane, result_kind} == 2'(index))),\n",
+                "      .enable      (result_valid && (({result_lane, result_kind} == 2'(index)) || (index == 3))),\n"),
+    # the bank write strobe kept through the reset
+    "tile_100": ("rtl/tile/abe_tile_accumulator.sv",
+                 "    if (rst) begin\n      write_valid <= 1'b0;\n",
+                 "    if (1'b0) begin\n      write_valid <= 1'b0;\n"),
+    # an empty bank's value zeroed before the promotion reads it
+    "empty_banks": ("tests/mutants/promote_empty_banks.sv",
+                    " = {window_quantum[pair], window_sign[pair], window_magnitude[pair]};\n",
+                    " = window_zero[pair] ? '0 : {window_quantum[pair], window_sign[pair], window_magnitude[pair]};\n"),
+    # the same with a full bank zeroed too, which the promotion must see
+    "all_banks": ("tests/mutants/promote_empty_banks.sv",
+                  " = {window_quantum[pair], window_sign[pair], window_magnitude[pair]};\n",
+                  " = '0;\n"),
+    # tile 15's own row words with slot bit 0 inverted
+    "tile_10_own_slot": ("rtl/tile/abe_tile.sv",
+                         "      up_slot = product_slot;\n",
+                         "      up_slot = product_slot ^ SLOT_WIDTH'(1);\n"),
 }
 
 # Proof setups: the change, the files, the wrapper that places the logic as
@@ -51,10 +93,32 @@ TILE_FILES = ["rtl/abe_pkg.sv", "tb/ICGx1_ASAP7_75t_R.sv", "rtl/lib/abe_clock_ga
               "tests/mutants/tile_fixed_id.sv"]
 LANES_FILES = ["rtl/abe_pkg.sv", "rtl/tile/abe_tile_lanes.sv", "rtl/tile/abe_tile_multiplier.sv"]
 MULTIPLIER = ["abe_tile_multiplier"]
+FP32_ADDER = ["abe_tile_fp32_add"]
 FIFO_FILES = ["tb/ICGx1_ASAP7_75t_R.sv", "rtl/lib/abe_clock_gate.sv", "rtl/lib/abe_reset_sync.sv",
               "rtl/lib/abe_sram_256x256.sv", "tb/macros/fakeram7_256x256.sv", "rtl/engine/abe_core_reset.sv",
               "rtl/engine/abe_query_fifo.sv", "tests/mutants/query_fifo_rules.sv"]
 SRAM_MODELS = 4
+TILE_RTL = TILE_FILES[:-1]
+ANSWER_FRAME_FILES = LANES_FILES + ["tests/mutants/lanes_answer_hold.sv", "tests/mutants/lanes_answer_frame.sv"]
+SLOTS_FILES = ["rtl/abe_pkg.sv", "tb/ICGx1_ASAP7_75t_R.sv", "rtl/lib/abe_clock_gate.sv",
+               "rtl/tile/abe_tile_lanes.sv", "rtl/tile/abe_tile_multiplier.sv", "rtl/tile/abe_tile_slices.sv",
+               "tests/mutants/lanes_slices_slots.sv"]
+PAIR_FILES = ["rtl/abe_pkg.sv", "tb/ICGx1_ASAP7_75t_R.sv", "rtl/lib/abe_clock_gate.sv",
+              "rtl/tile/abe_tile_accumulator.sv", "rtl/tile/abe_tile_bank_update.sv", "rtl/tile/abe_tile_fp32_add.sv",
+              "rtl/tile/abe_tile_promote.sv", "tests/mutants/pair_promote.sv"]
+ACCUMULATOR_FILES = PAIR_FILES[:5] + ["tests/mutants/accumulator_reset.sv"]
+PROMOTE_FILES = PAIR_FILES[:3] + ["rtl/tile/abe_tile_fp32_add.sv", "rtl/tile/abe_tile_promote.sv",
+                                  "tests/mutants/promote_empty_banks.sv"]
+CHAIN_FILES = TILE_RTL + ["rtl/engine/abe_window_unpack.sv", "rtl/engine/abe_fp32_normalize.sv",
+                          "rtl/engine/abe_fp32_mul.sv", "rtl/engine/abe_fp32_add.sv", "rtl/engine/abe_fp32_pack.sv",
+                          "rtl/engine/abe_exp2_approx.sv", "rtl/engine/abe_e4m3_quant.sv",
+                          "rtl/engine/abe_psds_lane.sv", "rtl/engine/abe_psds.sv", "rtl/engine/abe_row_return.sv",
+                          "tests/mutants/up_chain_return.sv"]
+# The chain proof keeps each tile's own logic, which holds the down and up
+# registers, and the top's return side. Everything behind the tile's
+# submodules and the P/dS lanes is cut.
+CHAIN_CUT = ["abe_tile_lanes", "abe_tile_slices", "abe_tile_kv", "abe_tile_own_queue", "abe_tile_window_sum",
+             "abe_tile_chain_add", "abe_tile_accumulator", "abe_tile_promote", "abe_psds_lane"]
 SETUPS = {
     "90": ("90", TILE_FILES, "tile_fixed_id", ["TILE_ID=13"], []),
     "99": ("99", LANES_FILES + ["tests/mutants/lanes_answer_hold.sv"], "lanes_answer_hold", [], MULTIPLIER),
@@ -64,6 +128,18 @@ SETUPS = {
     "99_free_answer": ("99", LANES_FILES, "abe_tile_lanes", [], MULTIPLIER),
     "93": ("93", FIFO_FILES, "query_fifo_rules", [], []),
     "93_free_reads": ("93", FIFO_FILES, "query_fifo_rules", ["READ_RULE=0"], []),
+    "tile_10": ("tile_10", CHAIN_FILES, "up_chain_return", [], CHAIN_CUT),
+    "tile_27": ("tile_27", ANSWER_FRAME_FILES, "lanes_answer_frame", [], MULTIPLIER),
+    "tile_91": ("tile_91", SLOTS_FILES, "lanes_slices_slots", [], MULTIPLIER),
+    "tile_95": ("tile_95", PAIR_FILES, "pair_promote", [], FP32_ADDER),
+    "tile_100": ("tile_100", ACCUMULATOR_FILES, "accumulator_reset", [], []),
+    "tile_100_empty_banks": ("empty_banks", PROMOTE_FILES, "promote_empty_banks", [], FP32_ADDER),
+    "tile_10_own_slot": ("tile_10_own_slot", CHAIN_FILES, "up_chain_return", [], CHAIN_CUT),
+    "tile_27_close_answers": ("tile_27", ANSWER_FRAME_FILES, "lanes_answer_frame", ["ANSWER_GAP=1"], MULTIPLIER),
+    "tile_91_wide_slots": ("tile_91", SLOTS_FILES, "lanes_slices_slots", ["SLOT_RULE=0"], MULTIPLIER),
+    "tile_95_free_drain": ("tile_95", PAIR_FILES, "pair_promote", ["PROMOTE_RULE=0"], FP32_ADDER),
+    "tile_100_short_reset": ("tile_100", ACCUMULATOR_FILES, "accumulator_reset", ["RESET_RULE=0"], []),
+    "tile_100_all_banks": ("all_banks", PROMOTE_FILES, "promote_empty_banks", [], FP32_ADDER),
 }
 
 # Setups with SRAM models, whose contents are registers of the proof. Their
@@ -127,6 +203,10 @@ def prove_command(arguments):
         reads += [f"read_slang --ignore-assertions{hierarchy} --top {top} {options} {' '.join(files)}",
                   f"hierarchy -top {top}",
                   "proc"]
+        # The P/dS unit's pipeline arrays are read as memories, which the
+        # AIGER writer does not take.
+        if arguments.change not in BIT_MITERS:
+            reads += ["memory_map"]
         # The SRAM model spoils its array on an unknown enable or address,
         # a test that is false in two-state logic. Its cells are removed so
         # that the spoiling write ports fall away.
@@ -192,11 +272,18 @@ def prove_command(arguments):
         prove_bits(arguments, name, out, aiger, BIT_MITERS[arguments.change][2])
         return
 
-    # The proof runs dprove. The self-test merges the registers that match
-    # first, so that the bounded search does not have to tell apart the two
-    # copies of the multipliers.
+    # The proof runs dprove, or with --pdr the register merge and property
+    # directed reachability alone, for a difference hidden behind a flag that
+    # dprove's own time for it does not reach. The self-test merges the
+    # registers that match first, so that the bounded search does not have to
+    # tell apart the two copies of the multipliers. The merge runs on ABC's
+    # newer network (&scorr), which takes the chain of 16 tiles in seconds
+    # where scorr had not finished after 25 minutes.
     if arguments.expect_difference:
-        commands = f"read_aiger {aiger}; print_stats; scorr; print_stats; bmc3 -F {arguments.frames} -v"
+        commands = (f"read_aiger {aiger}; print_stats; &get; &scorr; &put; print_stats; "
+                    f"bmc3 -F {arguments.frames} -v")
+    elif arguments.pdr:
+        commands = f"read_aiger {aiger}; print_stats; scorr; print_stats; pdr -v -T {arguments.pdr}"
     else:
         commands = f"read_aiger {aiger}; print_stats; dprove -v"
     log = out / "prover.log"
@@ -207,7 +294,7 @@ def prove_command(arguments):
     except subprocess.TimeoutExpired:
         sys.exit(f"FAIL {name}: no answer within {arguments.timeout} s (log {log})")
     text = log.read_text()
-    proved = "Networks are equivalent" in text
+    proved = "Networks are equivalent" in text or (arguments.pdr and "Property proved" in text)
     frame = re.search(r"Output \d+ of miter .* was asserted in frame \d+", text)
     differs = frame.group(0) if frame else ("not equivalent" if "Networks are NOT EQUIVALENT" in text else "")
     if status != 0:
@@ -377,6 +464,7 @@ def main():
     prove.add_argument("--out", required=True)
     prove.add_argument("--expect-difference", action="store_true")
     prove.add_argument("--frames", type=int, default=24)
+    prove.add_argument("--pdr", type=int, help="prove with pdr alone, for at most this many seconds")
     prove.add_argument("--timeout", type=int, default=3600)
     prove.add_argument("--yosys", default="yosys")
     prove.add_argument("--abc", default="yosys-abc")

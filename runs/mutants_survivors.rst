@@ -15,8 +15,8 @@ three survivors as the run before it:
    note: survivor 99 (control): rtl/tile/abe_tile_lanes.sv:163: u_tile_11.u_lanes.answer_valid stuck at 1 as the condition of 'if (answer_valid) begin', in the logic of u_tile_11.u_lanes.answer_ds_held
 
 None of the three changes a port of the engine in any run that the
-specification allows, so no testbench run was added. Two of them are proved
-equal to the RTL, and the third stays open.
+specification allows, so no testbench run was added. All three are proved
+equal to the RTL, each under the conditions that its section gives.
 
 ========  =====================================  ===============================  ==========
 mutant    what it changes                        answer                           result
@@ -24,9 +24,10 @@ mutant    what it changes                        answer                         
 90        tile 13 loads its late drain index     proof, whole tile at id 13       equal
           in every cycle without a drain
           request, instead of at the request
-93        the query FIFO's holding register      proof attempt, FIFO behind the   open
-          keeps its beat through a core reset    core reset with its interface
-          and writes it to the SRAM              rules, one read data bit
+93        the query FIFO's holding register      proof by induction, FIFO behind  equal
+          keeps its beat through a core reset    the core reset with its
+          and writes it to the SRAM              interface rules, all 512 read
+                                                 data bits
 99        tile 11's lanes reload the held dS     proof, lanes behind the top's    equal
           code in every cycle, not only at an    answer path
           answer
@@ -84,36 +85,97 @@ rules is dropped before it reaches the FIFO:
 * a beat is read only from the third cycle after a write of it that came
   after the last reset cycle.
 
-Scan enable is held low. The miter (``tests/mutants/query_fifo_bits.sv``) has
-one difference output per read data bit. The whole miter has 1,058,467
-registers and 4.75 million AND nodes after the clock step, while one bit's
-cone has 4,269 registers and 24,663 AND nodes (one column of two SRAMs), so
-``mutants.py`` proves each bit's cone on its own. Building the miter took
-577 s and 17 GB in Yosys.
+Scan enable is held low. The first attempt compared both FIFOs through a miter
+with one difference output per read data bit
+(``tests/mutants/query_fifo_bits.sv``) and left the invariant to the prover.
+The whole miter had 1,058,467 registers and took 577 s and 17 GB to build in
+Yosys, and one bit's cone had 4,269 registers. Neither prover gave an answer
+on read data bit 300. ``dprove`` ended with "Networks are UNDECIDED" after
+811 s, and its bounded search of 20 steps stops long before the reset ends
+(about 130 steps at two steps a clock). ``pdr`` reached frame 123 and ended
+with "Property UNDECIDED" at its limit of 1100 s, with thousands of clauses in
+its frames. The invariant it had to find relates every word of both SRAM
+columns to the rule's written flags. ``make mutant-proof-93`` and ``make
+mutant-proof-93-selftest`` still run that miter, outside ``make
+mutant-proofs`` because of its build time.
 
-Neither prover gave an answer on read data bit 300, so the mutant stays a
-survivor. ``dprove`` ended with "Networks are UNDECIDED" after 811 s. Its
-bounded search covers only 20 steps, fewer than the reset holds (about 130
-steps at two steps a clock), so it says nothing about the state after the
-reset. ``pdr`` alone reached frame 123 and ended with "Property UNDECIDED" at
-its limit of 1100 s. The invariant it needs relates every word of both SRAM
-columns to the rule's written flags, and its frames held thousands of clauses
-when it stopped. The other 511 bits were not run.
+The proof of record gives the prover that invariant.
+``tests/mutants/query_fifo_invariant.sv`` places the RTL's FIFO and the
+changed copy (its module renamed by ``mutants.py``) behind one core reset
+block and one copy of the rules, so both see the same requests. It keeps one
+flag per beat, which is set when the RTL's FIFO writes that beat's SRAM word
+after the last reset cycle and cleared by the reset. Its output rises in any
+step in which one of these fails:
 
-The self-test drops the read rule (``READ_RULE = 0``) and searches bit 300 of
-the mutant with ``bmc3``. It finds a difference at the read data port in
-frame 135, about 67 clock cycles, which is as long as the power-up reset and
-one read take (the trace was not examined). So the miter and the flow see the
-mutant once the rule is gone. The self-test's miter was built by
-``mutants.py`` and the proof's by the same Yosys script run by hand. The
-``dprove`` and ``bmc3`` runs were made by hand with the commands that
-``mutants.py`` uses, and ``pdr -T 1100`` by hand on the same cone.
+* Read data bit ``BIT`` is equal in both FIFOs, and so are the read data
+  register's pending flag and pair. While a read is pending, the SRAMs of
+  that pair give the same bit in both FIFOs.
+* The holding registers hold the same beat, row and data bit. The copy's
+  valid flag is set whenever the RTL's is, and it is set alone only in a
+  reset cycle after the first, where no request reaches the FIFO.
+* Outside the reset the core reset block's counter is 0, and in the first
+  reset cycle it is 63, so the reset goes on after that cycle.
+* Every flagged beat holds the same bit in both FIFOs' SRAMs, and every beat
+  that the read rule lets through is flagged.
+* A beat taken in the last cycle is flagged or waits in the RTL's holding
+  register, and the next write goes to the other pair. A beat taken two
+  cycles ago is flagged, or it waits there because a read took its pair in
+  the last cycle, so it is written in this one.
 
-``make mutant-proof-93-selftest`` repeats the self-test. ``make
-mutant-proof-93`` runs ``dprove`` on every bit unless ``MUTANT_93_BITS`` names
-some, and it fails on any bit without an answer. At about 800 s a bit, all 512
-bits take well over a day on three threads. Both targets stay out of
-``mutant-proofs`` because of the miter's build time.
+Every register starts from zero, where the invariant holds. For each read
+data bit, ``mutants.py induct`` checks with ABC that the output stays low in
+the first four steps (``bmc3 -F 4``, the base case) and that the invariant in
+one step implies it in the next (``ind -F 2``, which unrolls two frames and
+checks the second). Together they prove that the output never rises, so the
+read data bit is equal in every step. The clock and the clock gates' latches
+become logic of one global step as in the miter proofs, and the clock input
+is free.
+
+Each bit is built on its own. ``tests/mutants/fakeram7_column.sv`` stands in
+for the testbench's SRAM model and keeps only the column that the bit reads,
+with the same replace-on-write and registered read. That is exact for the
+bit, because the FIFO joins the SRAM data pins to its own data bits one by
+one and no enable or address depends on data. One bit's model has 4,219
+registers and about 31,700 AND nodes after the clock step, and Yosys builds
+it in about 12 s and 255 MB.
+
+==================================================  =========================================  ========
+run (bit 300 unless named)                          result                                     time
+==================================================  =========================================  ========
+first attempt, miter (``dprove``)                   Networks are UNDECIDED                     811 s
+first attempt, miter (``pdr``)                      Property UNDECIDED at frame 123            1100 s
+first attempt, self-test without read rule          difference in frame 135                    406 s
+induction, all 512 bits                             512 of 512 proved                          4525 s
+induction self-test, read rule dropped              base case holds, step UNDECIDED            19 s
+by hand: no equality of flagged words               step UNDECIDED at 2 and at 6 frames        3 s
+by hand: read rule dropped, valid flags equal       ``bmc3`` finds them apart in frame 3       2 s
+by hand: ``dprove`` on the invariant                Networks are UNDECIDED                     249 s
+by hand: Yosys ``sat -tempinduct``                  induction of length 1 proven               330 s
+==================================================  =========================================  ========
+
+``make mutant-proof-93-induction`` ran all 512 bits on three threads in 75
+minutes, on the files of commit 2407457. Every bit's model had the same size,
+and its induction step took 7.5 to 16.8 s. ``make
+mutant-proof-93-induction-selftest`` drops the read rule, as the miter's
+self-test did, and passes only when the step then fails. The invariant is
+then false after a reset, and the step fails on bit 300.
+
+Four more runs were made by hand on bit 300, two of them with a changed copy
+of the wrapper. Without the equality of the flagged words the step fails
+too, so the proof rests on that part of the invariant. With the read rule
+dropped and the two valid flags required to be equal, a bounded search finds
+them apart in frame 3, so the wrapper does reach into both FIFOs and the copy
+does differ. As a check on ABC's ``ind``, the SAT solver of Yosys proved bit
+300's invariant by induction of length 1 (``sat -tempinduct``, 1.5 GB) on the
+same netlist before it was written to AIGER. ``dprove`` finds no answer on
+that invariant, so ``mutants.py`` calls ``ind`` directly.
+
+So mutant 93 changes no read data bit of the query FIFO in any step from
+zeros, as long as the requests keep the three rules above. The rules are not
+proved here from the load port and the chain head. They rest on the first
+paragraph of this section, so a change to the load port's write order, the
+chain head's read timing or the core reset block needs them checked again.
+The proof also rests on the testbench's SRAM model.
 
 Equivalence checker
 -------------------
@@ -124,8 +186,17 @@ its budget: the whole tile at id 13 (1114 s), the tile with its eight units as
 black boxes (669 s, and again with the first cycles left unseen), and the
 lanes behind the answer path (839 s, and again with unreset registers free
 after the reset). The checker pairs registers by name, and each mutant's
-register differs from its twin in states that no port shows. The checker's
-own lines are kept in ``tools/mutant_equivalence.txt``.
+register differs from its twin in states that no port shows.
+
+``make mutant-equivalence-93`` compares the query FIFO alone, with its four
+SRAMs as black boxes, after two reset cycles and with scan enable low. The
+checker found a difference at the write enable of ``u_sram_a_low`` in frame 2
+after 4 s (exit 1) and named the data input of ``hold_valid`` as the suspect.
+Comparing at the SRAM pins claims more than we need, because the changed copy
+does write its SRAM in the second reset cycle and only a later read could
+show that. The checker sees neither the SRAM contents nor the interface
+rules, so this difference was expected and kills nothing. The checker's own
+lines are kept in ``tools/mutant_equivalence.txt``.
 
 Open prover
 -----------
@@ -135,10 +206,10 @@ miter of the RTL and the changed copy with Yosys, with clocks and the clock
 gates' latches as logic of one global step, and proves with ``dprove`` of
 ABC that its output never rises. Both designs start from zeros and then take
 any inputs, resets included. The times below are the prover's, from one
-``make mutant-proofs`` run, except those of mutant 93, which were run by hand
-as told above. ``make mutant-proofs-selftest`` runs the same flow on three
-copies that a port must show, and passes only when a bounded search finds the
-difference.
+``make mutant-proofs`` run. ``make mutant-proofs-selftest`` runs the same
+flow on three copies that a port must show, and passes only when a bounded
+search finds the difference. The two targets also run mutant 93's proof by
+induction and its self-test, whose runs are listed in that mutant's section.
 
 ==================================================  ====================================  ========
 run                                                 result                                time
@@ -148,9 +219,6 @@ mutant 99, lanes behind the answer path             Networks are equivalent     
 self-test: tile 13 given the drain delay            difference in frame 3
 self-test: slice released a cycle early             difference in frame 7
 self-test: mutant 99 with free answer inputs        difference in frame 7
-mutant 93, read data bit 300 (``dprove``)           Networks are UNDECIDED                811 s
-mutant 93, read data bit 300 (``pdr``)              Property UNDECIDED at frame 123       1100 s
-self-test: mutant 93 without read rule, bit 300     difference in frame 135               406 s
 ==================================================  ====================================  ========
 
 The proofs start from zeros only, as the sign-off command's own proofs do.

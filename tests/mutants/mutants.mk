@@ -65,9 +65,9 @@ mutant-proof-93-selftest:
 
 # Mutant 93 by induction
 # The RTL's FIFO and the changed copy share one wrapper, whose invariant is
-# proved by two-frame induction for each read data bit on its own model of
-# one SRAM column (about 25 s a bit). The self-test drops the read rule, and
-# passes only when the induction step then fails.
+# proved by induction over one step for each read data bit, on its own model
+# of one SRAM column. All 512 bits take about 75 minutes on three threads.
+# The self-test drops the read rule, and passes only when the step then fails.
 .PHONY: mutant-proof-93-induction mutant-proof-93-induction-selftest
 mutant-proof-93-induction:
 	$(PYTHON) tests/mutants/mutants.py induct 93 --out $(MUTANT_PROOF_DIR)/93_induction \

@@ -390,9 +390,9 @@ def induct_bit(arguments, out, copy, parameters, bit):
     if status != 0 or not aiger.exists():
         return bit, f"no model (exit {status})", folder
 
-    # The base case checks the first frames from the zero state, the step
-    # that the invariant in any INDUCTION_FRAMES frames running implies it
-    # in the next.
+    # The base case checks the first frames from the zero state. The step
+    # unrolls INDUCTION_FRAMES frames and checks the last, so with two it
+    # proves that the invariant in one step implies it in the next.
     load = f"read_aiger {aiger}; &get; &scl; &put; print_stats"
     checks = {"base": f"{load}; bmc3 -F {2 * INDUCTION_FRAMES}", "step": f"{load}; ind -F {INDUCTION_FRAMES}"}
     texts = {}

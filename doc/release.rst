@@ -103,8 +103,12 @@ Known weaknesses
 * The ECO stage's fallback for a pin without an access point has never run.
 * Margins are narrow in places: the neighbours' skew at SS is 3.9 ps under
   its limit and the engine's hold at FF 11.6 ps over.
-* The tile's mutants leave four control survivors (80%, above the 70% bar),
-  which were not analysed.
+* The tile's mutants, run on all eleven bench runs, leave two survivors of
+  all (28 of 30) and three control survivors (17 of 20). No run that the
+  interface allows shows them, and the open prover shows that none changes
+  an engine port, under interface rules that each proof states
+  (``runs/mutants_survivors.rst``). The sign-off command does not count these
+  proofs.
 
 Building the release
 ====================

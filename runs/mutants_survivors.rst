@@ -223,5 +223,159 @@ self-test: mutant 99 with free answer inputs        difference in frame 7
 
 The proofs start from zeros only, as the sign-off command's own proofs do.
 The sign-off command knows nothing of them, so its control figure stays at
-17 of 20. The tile's own configuration draws its own mutants, and its mutants
-check was not run here.
+17 of 20. The tile's own configuration draws its own mutants, which the next
+section answers.
+
+Tile mutants
+------------
+
+The tile's own configuration draws its mutants in the tile RTL and runs them
+on the engine's testbench. The tile's module stands there 16 times, and every
+tile carries the mutant, so a mutant that changes a tile's own port can still
+leave the engine's ports as they are. The configuration's bench ran the
+workload alone. It now runs all eleven runs of the engine's bench, 26.8 s of
+simulation together against the limit of 40 s. Both runs below are sign-off
+runs with ``--only lock,design,bench,coverage,mutants`` on the RTL of commit
+c950816, the second with the configuration of commit f18e87a. In both, the
+sign-off command proved two further mutants of all equivalent.
+
+==============  ==============  ============  ==============  ================
+run             bench runs      all           control         lines, branches
+==============  ==============  ============  ==============  ================
+``tmut_base``   workload        28 of 30      16 of 20 (80%)  100%, 99.5%
+``tmut_runs``   all eleven      28 of 30      17 of 20 (85%)  100%, 100%
+==============  ==============  ============  ==============  ================
+
+The scales run catches control mutant 99, which loads pair 4's side register
+in every cycle except its own step, so that the second lane's P x dO product
+takes the nonzero flag of a dS x Q product. Five survivors remain. None of
+them changes an engine port in a run that the interface document allows, so
+no run was added and the testbench is unchanged. Each is answered by a proof
+with the open prover on the part of the design that carries it, held to the
+interface rule that hides it.
+
+=======  ===================================  ==================================  ====================  ======
+mutant   what it changes                      why no run shows it                 answer                result
+=======  ===================================  ==================================  ====================  ======
+10       every tile inverts bit 0 of the      a row word starts at tile 15 and    proof, 16 tiles with  equal
+(all)    slot that it puts into its up        passes all 16 tiles, so its slot    the row return and
+         register outside the reset           reaches the top inverted 16 times,  the P/dS unit
+                                              and the top reads no other slot
+27       bit 10 of the held dS codes (bit 2   the dS x Q products read the code   proof, lanes behind   equal
+(all)    of key 1's code) reads inverted and  4 cycles after its answer, when it  the answer path,
+         is written back, so it reads wrong   reads right, and answers come 5     answers 5 cycles
+         1 and 3 cycles after an answer       cycles apart                        apart
+91       a read of slots 12 to 15 gives       slots run from 0 to 11              proof, lanes and      equal
+(ctrl)   entry 0's group-last bit instead                                         slice buffer, slots
+         of 0                                                                     below 12
+95       FP32 register 3 of pair 6 (dK of     the walk reads it before the        proof, pair 6 with    equal
+(ctrl)   key 1, dimension 6) takes each of    pair's first result, the last       the promotion and
+         its pair's results in a walk, its    result rewrites it, and no drain    the drain read,
+         own last                             meets a promotion                   chain head's rules
+100      pair 4's bank write strobe survives  a reset lasts 64 cycles and more,   proofs, pair 4 with   equal
+(ctrl)   a reset, so a write due in the       so the bank's empty flag is set in  resets of two cycles
+         first reset cycle lands in the       that cycle too, and the promotion   or more, and the
+         second                               never uses an empty bank's value    promotion alone
+=======  ===================================  ==================================  ====================  ======
+
+The mutant in each proof sits in the changed copy's module, so it is in every
+tile, as the configuration places it. The proofs of mutants 95 and 100 hold
+the accumulators of one pair, the pair that carries the mutant in each tile.
+Modules that are cut out of a proof leave both designs: their inputs are
+compared in every step and their outputs are inputs that both designs share,
+so a proof with the cut also holds with the module in place. Each proof starts from zeros, as the sign-off command's
+own proofs do.
+
+Mutant 10 (``tests/mutants/up_chain_return.sv``). The 16 tiles are joined as
+the engine joins them, tile 0 takes id 0 and tile 15's up input is tied to
+zero. The row return and the P/dS unit take tile 0's up port. The chain
+head's outputs, the reset and every other input of the return side are free,
+and scan enable is low. Each tile's units and the P/dS lanes are cut out,
+which leaves each tile's own logic with its down and up registers. A row word
+can start only at the tile whose id register holds 15, which the id chain
+gives to tile 15 alone. The proof holds for any behaviour of the cut units,
+so it does not rest on when they put a word up.
+
+Mutant 27 (``tests/mutants/lanes_answer_frame.sv``). The lanes sit behind the
+copy of the top's answer path that the proof of the engine's mutant 99 uses,
+and an answer that comes less than 5 cycles after the last one is dropped.
+The P/dS unit answers only in the frame's fifth slot (Venosa-ABE plan,
+section Frame and down chain). The 16 multipliers are cut out. Every other
+input is free, so the proof covers the lanes of every tile.
+
+Mutant 91 (``tests/mutants/lanes_slices_slots.sv``). The lanes and the slice
+buffer are connected as in the tile, and a row beat or an answer with a slot
+of 12 or more is dropped. A row's slot is its index in the job modulo 12
+(Venosa-ABE interface, section Down chain). The multipliers are cut out and
+every other input, scan enable included, is free.
+
+Mutant 95 (``tests/mutants/pair_promote.sv`` with ``PROMOTE_RULE``). Pair 6
+is connected to the promotion as in the tile, the other pairs' banks and FP32
+registers are free inputs, and a drain read of the pair's registers is an
+output. The shared FP32 adder is cut out. The inputs keep the rules of the
+chain head that the tile's assertions check (Venosa-ABE interface, section Up
+chain, and Venosa-ABE plan, section Rules of the chain head):
+
+* no drain request and no promotion request while a promotion runs;
+* no header for the bank that is being promoted;
+* a bank is promoted only after a header for it, and gets its next header
+  only after that promotion was requested;
+* after a reset, the first promotion is of a group that starts its pass, and
+  no drain request comes before that promotion has ended.
+
+The last rule holds because a core reset abandons the job, and the next job
+starts with the first group of pass 0 and drains a pass only after its last
+promotion.
+
+Mutant 100 takes two proofs. The first
+(``tests/mutants/accumulator_reset.sv``) has the pair's accumulators with
+every input free, except that a reset lasts at least two cycles and no update
+step comes in the cycle after a reset cycle. The top holds the core reset for 64 cycles after its synchronizer
+releases (Venosa-ABE plan, section Resets), and the lanes' update steps come
+from registers that the reset clears. The bank read is compared only while
+the bank is not empty. The second (``tests/mutants/promote_empty_banks.sv``)
+shows that the promotion never uses an empty bank's value: a copy that zeroes
+the value of every empty bank before the promotion reads it equals the
+promotion as written, with every input free and the FP32 adder cut out. A
+proof of pair 4 and the promotion in one piece, as for mutant 95, was
+stopped undecided after 1,069 s of ``pdr``, at frame 30.
+
+``make tile-mutant-proofs`` runs the six proofs and ``make
+tile-mutant-proofs-selftest`` their self-tests. Each self-test drops the rule
+of its proof, except two. That of mutant 10 inverts the slot of tile 15's own
+row words, which the top must see, and that of the promotion alone zeroes
+every bank's value, full or empty. A self-test merges the registers that
+match with ABC's ``&scorr`` before its bounded search, and so do the engine's
+three self-tests above since this change, because ``scorr`` had not finished
+on the chain of 16 tiles after 25 minutes. The engine's self-tests still find
+their differences in frames 3, 7 and 7. The times below are the prover's, from
+one run of each target.
+
+==================================================  ==================================  ========
+run                                                 result                              time
+==================================================  ==================================  ========
+mutant 10, 16 tiles with the return side            Networks are equivalent             105 s
+mutant 27, lanes with answers 5 cycles apart        Networks are equivalent             3 s
+mutant 91, lanes and slice buffer, slots below 12   Networks are equivalent             8 s
+mutant 95, pair 6 with the chain head's rules       Property proved (``pdr``)           159 s
+mutant 100, accumulators with resets of two cycles  Networks are equivalent             44 s
+mutant 100, promotion with empty banks zeroed       Networks are equivalent             5 s
+self-test: tile 15's own slot inverted              difference in frame 81
+self-test: mutant 27 with answers in any cycle      difference in frame 11
+self-test: mutant 91 with slots 12 to 15            difference in frame 5
+self-test: mutant 95 without its rules              difference in frame 57
+self-test: mutant 100 with one-cycle resets         difference in frame 3
+self-test: promotion with every bank zeroed         difference in frame 3
+==================================================  ==================================  ========
+
+The proofs' run took 15 min 36 s on one thread and the self-tests' 18 min.
+Building the miter of the chain of 16 tiles took 539 s and 1.6 GB in Yosys,
+the others less than 20 s each. We made no attempt with the equivalence checker on these
+survivors. Each proof rests on a rule over input sequences (answer spacing,
+slot range, reset length or the chain head's order), while the checker's job
+states only constants and a reset, and its attempts on mutants 90 and 99
+found no answer for the same kind of register that differs from its twin in
+states that no port shows.
+
+The sign-off command knows nothing of these proofs, so the tile's figures
+stay at 28 of 30 and 17 of 20.

@@ -23,3 +23,5 @@ clock_trim_dev,2026-12-20,abe_engine,routed,,,,,,0,0,"development build (tile at
 promote_checks,2026-12-20,abe_tile,rtl,,,,,,,,"promotion self-test: a header for the bank in its request cycle stopped no check until the pending-header assertion was added; 6 of 6 cases as expected, tile bench 3 of 3 and engine bench 15 of 15; runs/promote_checks.rst"
 signoff_tile,2026-12-21,abe_tile,signoff,33258,5465.5,0.0220,0.000,0.0163,0,0,"make signoff from a clean checkout of commit 807ee4c: SIGNOFF PASS, 27 passed; power 9.54 mW, IR 0.154%; ECO stage mended one hold end; runs/signoff_abe_tile.txt"
 signoff_engine,2026-12-21,abe_engine,signoff,32849,4521.4,0.0592,0.000,0.0116,0,0,"make signoff from a clean checkout of commit 807ee4c: SIGNOFF PASS, 29 passed with levels; power 217.3 mW, IR 1.303%; flat skew SS 26.1/62.8 ps, FF 15.6/43.9 ps; ECO stage found nothing to repair; runs/signoff_abe_engine.txt, runs/signoff_all.txt"
+tmut_base,2026-12-21,abe_tile,rtl,,,,,,,,"sign-off run (lock, design, bench, coverage, mutants) on the RTL of commit c950816, tile bench with the workload run alone: bench 3 of 3, lines 100% and branches 99.5%, mutants 28 of 30 (2 more proved equivalent) and control 16 of 20 (80%), survivors 10, 27, 91, 95, 99 and 100; 8 min 28 s at -j 4; runs/mutants_survivors.rst"
+tmut_runs,2026-12-21,abe_tile,rtl,,,,,,,,"sign-off run (lock, design, bench, coverage, mutants) with all eleven runs of the engine's bench (configuration of commit f18e87a, same RTL): bench 13 of 13, 26.8 s of simulation, lines and branches 100%, mutants 28 of 30 and control 17 of 20 (85%), mutant 99 caught by the scales run; survivors 10, 27, 91, 95 and 100 proved by the open prover to change no engine port (six proofs, six self-tests found); 10 min 31 s at -j 4; runs/mutants_survivors.rst"

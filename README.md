@@ -104,7 +104,7 @@ Open:
 | static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.154%, engine 1.303%; VDD 1.457%, VSS 1.332% | sign-off runs, `make ir-split` |
 | power on the workload | | tile 9.54 mW, engine 217.3 mW with its tiles (SRAMs estimated) | sign-off runs of record |
 | coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 99.5% | sign-off command, coverage |
-| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 93% and 80% | sign-off command, mutants |
+| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20 with all eleven bench runs, its five survivors proved to change no engine port | sign-off command, mutants; `runs/mutants_survivors.rst` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off runs of record |
 
 The run of record is `make signoff` from a clean checkout of commit 807ee4c

@@ -8,12 +8,17 @@ views that chip integration takes. One ``make signoff`` run from a clean
 checkout of that commit, with an empty build folder, rebuilt both levels
 from the RTL to GDS and gave SIGNOFF PASS at each level, with every own check
 of the project passing. It was run with ``--record``, and its figures stand
-in ``runs/signoff.csv``. The commits after 807ee4c add the mutant proofs
-and their make rules, two self-tests to CI's list, documents and run
-records, and split the ECO stage's script into a shared part, which rewrote
-the same final files byte for byte when it ran again on that run's routed
-databases. The RTL, the constraints and every other layout script are as in
-807ee4c.
+in ``runs/signoff.csv``. The release bars (``signoff run --release``) then
+passed at both levels on the same build.
+
+The commits after 807ee4c add the mutant proofs and their make rules, two
+self-tests to CI's list, documents and run records, and split the ECO
+stage's script into a shared part, which rewrote the same final files byte
+for byte when it ran again on that run's routed databases. The tile's
+sign-off configuration now runs all eleven bench runs instead of the
+workload alone. With that list, its gate-level check passed 22 of 22 on the
+netlists of the run of record (run ``head_tile_gatesim``). The RTL, the
+constraints and every other layout script are as in 807ee4c.
 
 What is signed off
 ==================
@@ -35,11 +40,20 @@ and ``make handoff-check`` passed: each Liberty model agrees with its own
 level within 2.33 ps, and the engine's models meet its port budgets at SS
 and FF (``runs/liberty_models.rst``).
 
-The release bars (``signoff run --release``) were applied to the tile on the
-same build, after the run of record: SIGNOFF PASS, 28 checks passed, with the
-figures compared to the record and equal (``runs/signoff_abe_tile_release.txt``).
-The engine's release run, which takes about 100 minutes on this machine, has
-not been made; it is the first step of the next round.
+The release bars (``signoff run --release``), which allow nothing open, were
+applied to each level on the same build after the run of record. Both gave
+SIGNOFF PASS with their figures compared to the record and equal.
+
+=========  ===============================  ======================================
+level      release run                      verdict
+=========  ===============================  ======================================
+tile       ``signoff run --release``        SIGNOFF PASS, 28 checks passed
+engine     ``signoff run --release``,       SIGNOFF PASS, 30 checks passed,
+           96 minutes at 8 threads          levels included
+=========  ===============================  ======================================
+
+The excerpts are in ``runs/signoff_abe_tile_release.txt`` and
+``runs/signoff_abe_engine_release.txt``.
 
 Figures
 =======
@@ -67,20 +81,22 @@ cells                                          tile 33,258 routed           abou
                                                460,129 with the tiles
 coverage, lines and branches                   engine 100% and 100%,        90%
                                                tile 100% and 99.5%
+                                               (100% and 100% with the
+                                               eleven runs, ``tmut_runs``)
 mutants, all and control                       engine 30 of 30 and          26 and 14
-                                               17 of 20
+                                               17 of 20; tile 28 of 30
+                                               and 17 of 20 with the
+                                               eleven runs (``tmut_runs``)
 =============================================  ===========================  ==============
 
 Open items
 ==========
 
-* The engine's release run (``signoff run --release``) has not been made.
-* Control mutant 93 of the engine (the query FIFO's holding register kept
-  through a core reset) has neither a killing test nor a proof. No run that
-  the interface allows shows it at a port, and a proof through the SRAM
-  contents ended with no answer after 1,100 s on one of 512 read data bits.
-  Mutants 90 and 99 are proved to change no output, with the open tools where
-  the equivalence checker found no answer (``runs/mutants_survivors.rst``).
+No sign-off item is open at either level. The sign-off command counts 17
+of 20 control mutants caught at the engine and at the tile. The survivors
+are proved with the open tools to change no output, under interface rules
+that each proof states (``runs/mutants_survivors.rst``). The command does
+not count these proofs.
 
 Known weaknesses
 ================
@@ -92,6 +108,11 @@ Known weaknesses
 * DRC ran on 497 of the engine's 2,485 windows, the sign-off command's draw.
 * In the engine's RTL comparison, 276 of 29,963 compare points rest on 20,000
   random cycles rather than a proof.
+* The proof of mutant 93 rests on three interface rules of the query FIFO,
+  argued from the load port and the chain head and not proved, on the
+  testbench's SRAM model, and on a one-column SRAM model per read data bit,
+  which is exact because no enable or address of the FIFO depends on data.
+  That last point is argued from the RTL, not checked by a tool.
 * The proofs of mutants 90 and 99 start from all zeros; that of 90 holds the
   tile's id at 13, and that of 99 rests on a model of the P/dS unit's answer
   path, which must be redone if that path changes.

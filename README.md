@@ -25,12 +25,18 @@ shift through all 38 chains, the four-state reset run, flat timing and clock
 skew at SS and FF, SLVT share, IR drop across the levels). The run's figures
 are recorded in `runs/signoff.csv` and excerpts of both reports in
 `runs/signoff_abe_tile.txt` and `runs/signoff_abe_engine.txt`. The figures
-below come from that run unless the table says otherwise. Commits after
-807ee4c add the mutant proofs and their make rules (`tests/mutants/`), two
-self-tests to CI's list, documents and run records, and split the ECO
-stage's script into a shared part (`flow/eco.tcl`, commit 179a56d), whose
-rerun on that run's routed files wrote the same files byte for byte. The RTL,
-the constraints and every other layout script are as in 807ee4c.
+below come from that run unless the table says otherwise. The release
+bars (`signoff run --release`) then passed at both levels on the same build,
+and release 1.0 is recorded in `doc/release.rst`.
+
+Commits after 807ee4c add the mutant proofs and their make rules
+(`tests/mutants/`), two self-tests to CI's list, documents and run records,
+and split the ECO stage's script into a shared part (`flow/eco.tcl`, commit
+179a56d), whose rerun on that run's routed files wrote the same files byte
+for byte. The tile's sign-off configuration now runs all eleven bench runs
+(`designs/abe_tile.json`, commit f18e87a); with that list, the tile's
+gate-level check passed 22 of 22 on the netlists of the run of record. The
+RTL, the constraints and every other layout script are as in 807ee4c.
 
 CI (`make ci`) passed all 20 checks in a clean clone of commit 8d14489 with
 an empty HOME, in 34 minutes; the commits after it change documents and run
@@ -58,8 +64,19 @@ Closed in this round:
 - A scripted ECO stage runs last at each level on the routed database
   (`runs/eco_stage.rst`); in the final run it mended one hold end in the tile
   and found nothing to repair in the engine.
-- Mutants 90 and 99 are proved to change no output, with the open tools
-  where the equivalence checker found no answer (`runs/mutants_survivors.rst`).
+- Release runs: `signoff run --release` on the build of the run of record
+  gave SIGNOFF PASS at the tile (28 passed) and at the engine (30 passed,
+  levels included), each with its figures equal to the record
+  (`runs/signoff_abe_tile_release.txt`, `runs/signoff_abe_engine_release.txt`).
+- The engine's three surviving control mutants are proved to change no
+  output with the open tools, where the equivalence checker found no answer:
+  90 and 99 from a start of zeros, and 93 (the query FIFO's holding register
+  kept through a core reset) by induction on all 512 read data bits, under
+  the FIFO's interface rules (`runs/mutants_survivors.rst`).
+- The tile's bench now runs all eleven runs of the engine's bench. That
+  catches one more control mutant, and the five survivors left are proved to
+  change no engine port (`runs/mutants_survivors.rst`). The sign-off
+  command does not count these proofs.
 - The engine's equivalence allowance at the unreachable fourth entries of two
   three-entry arrays rests on assertions in every bench run, with a self-test.
 - Hand-off views: `make handoff` builds GDS, LEF (notched outline on
@@ -69,21 +86,11 @@ Closed in this round:
 
 Open:
 
-- Survivor 93 of the engine's control mutants (the query FIFO's holding
-  register kept through a core reset) has neither a killing test nor a
-  proof: no run that the specification allows shows it at a port, and a
-  proof through the SRAM contents ended with no answer after 1,100 s on one
-  of 512 bits (`runs/mutants_survivors.rst`). The mutants check passes with
-  17 of 20 control mutants caught.
-- Release runs: `signoff run --release` of the tile on the build of the run
-  of record gave SIGNOFF PASS (28 passed, its figures equal to the record;
-  `runs/signoff_abe_tile_release.txt`). That of the engine (about 100
-  minutes) has not been run; `doc/release.rst` says what release 1.0 rests
-  on.
+- No sign-off item is open at either level.
 - Known weaknesses are listed in `doc/release.rst`: the SRAMs' typical-only
   timing views and assumed power, DRC on a sample of 497 of 2,485 windows,
   276 of the engine's 29,963 RTL compare points resting on random cycles,
-  and the mutant proofs' assumptions.
+  and the interface rules and models that the mutant proofs assume.
 
 ## Targets and results
 
@@ -103,7 +110,7 @@ Open:
 | SLVT share | at most 35% per level | tile 8.8%, engine 7.3% | `make vt-share` |
 | static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.154%, engine 1.303%; VDD 1.457%, VSS 1.332% | sign-off runs, `make ir-split` |
 | power on the workload | | tile 9.54 mW, engine 217.3 mW with its tiles (SRAMs estimated) | sign-off runs of record |
-| coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 99.5% | sign-off command, coverage |
+| coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 99.5% (100% and 100% with all eleven bench runs, run `tmut_runs`) | sign-off command, coverage |
 | mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20 with all eleven bench runs, its five survivors proved to change no engine port | sign-off command, mutants; `runs/mutants_survivors.rst` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off runs of record |
 

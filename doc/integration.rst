@@ -357,7 +357,9 @@ targets, the scan shift through all 38 chains, the four-state reset run,
 flat timing of every tile-to-tile path and the clock skew over all flops at
 SS and FF, the SLVT share, and the IR drop of both levels added per rail.
 The hand-off views were built from that run's databases, and each Liberty
-model agrees with its own level's timing within 2.33 ps.
+model agrees with its own level's timing within 2.33 ps. The release bars,
+which allow nothing open, then passed at both levels on the same build
+(tile 28 checks, engine 30).
 
 These parts are not judged at all, or rest on estimates:
 

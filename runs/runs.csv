@@ -25,7 +25,7 @@ signoff_tile,2026-12-21,abe_tile,signoff,33258,5465.5,0.0220,0.000,0.0163,0,0,"m
 signoff_engine,2026-12-21,abe_engine,signoff,32849,4521.4,0.0592,0.000,0.0116,0,0,"make signoff from a clean checkout of commit 807ee4c: SIGNOFF PASS, 29 passed with levels; power 217.3 mW, IR 1.303%; flat skew SS 26.1/62.8 ps, FF 15.6/43.9 ps; ECO stage found nothing to repair; runs/signoff_abe_engine.txt, runs/signoff_all.txt"
 tmut_base,2026-12-21,abe_tile,rtl,,,,,,,,"sign-off run (lock, design, bench, coverage, mutants) on the RTL of commit c950816, tile bench with the workload run alone: bench 3 of 3, lines 100% and branches 99.5%, mutants 28 of 30 (2 more proved equivalent) and control 16 of 20 (80%), survivors 10, 27, 91, 95, 99 and 100; 8 min 28 s at -j 4; runs/mutants_survivors.rst"
 tmut_runs,2026-12-21,abe_tile,rtl,,,,,,,,"sign-off run (lock, design, bench, coverage, mutants) with all eleven runs of the engine's bench (configuration of commit f18e87a, same RTL): bench 13 of 13, 26.8 s of simulation, lines and branches 100%, mutants 28 of 30 and control 17 of 20 (85%), mutant 99 caught by the scales run; survivors 10, 27, 91, 95 and 100 proved by the open prover to change no engine port (six proofs, six self-tests found); 10 min 31 s at -j 4; runs/mutants_survivors.rst"
-signoff_tile_release,2026-12-20,abe_tile,signoff,33258,5465.5,0.0220,0.000,0.0163,0,0,"signoff run --release on the build of the make signoff run of commit 807ee4c: SIGNOFF PASS, 28 passed, figures equal to the record; runs/signoff_abe_tile_release.txt"
+signoff_tile_release,2026-12-21,abe_tile,signoff,33258,5465.5,0.0220,0.000,0.0163,0,0,"signoff run --release on the build of the make signoff run of commit 807ee4c: SIGNOFF PASS, 28 passed, figures equal to the record; runs/signoff_abe_tile_release.txt"
 signoff_engine_release,2026-12-21,abe_engine,signoff,32849,4521.4,0.0592,0.000,0.0116,0,0,"signoff run --release on the build of the make signoff run of commit 807ee4c: SIGNOFF PASS, 30 passed with levels, figures equal to the record; 96 min at -j 8; runs/signoff_abe_engine_release.txt"
 head_tile_gatesim,2026-12-21,abe_tile,gatesim,,,,,,,,"sign-off run (gatesim only) with the tile configuration of commit 82c7fe8 (all eleven bench runs) on the netlists of the run of record of commit 807ee4c: 22 of 22 passed, 44 runs on each netlist; 27 min at -j 6"
 m93_induction,2026-12-21,abe_engine,rtl,,,,,,,,"make mutant-proof-93-induction (commit 2407457): all 512 read data bits of the query FIFO proved equal by one-step induction under the FIFO's interface rules, 75 min on three threads; self-test with the read rule dropped fails the step; runs/mutants_survivors.rst"

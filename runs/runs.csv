@@ -29,3 +29,4 @@ signoff_tile_release,2026-12-21,abe_tile,signoff,33258,5465.5,0.0220,0.000,0.016
 signoff_engine_release,2026-12-21,abe_engine,signoff,32849,4521.4,0.0592,0.000,0.0116,0,0,"signoff run --release on the build of the make signoff run of commit 807ee4c: SIGNOFF PASS, 30 passed with levels, figures equal to the record; 96 min at -j 8; runs/signoff_abe_engine_release.txt"
 head_tile_gatesim,2026-12-21,abe_tile,gatesim,,,,,,,,"sign-off run (gatesim only) with the tile configuration of commit 82c7fe8 (all eleven bench runs) on the netlists of the run of record of commit 807ee4c: 22 of 22 passed, 44 runs on each netlist; 27 min at -j 6"
 m93_induction,2026-12-21,abe_engine,rtl,,,,,,,,"make mutant-proof-93-induction (commit 2407457): all 512 read data bits of the query FIFO proved equal by one-step induction under the FIFO's interface rules, 75 min on three threads; self-test with the read rule dropped fails the step; runs/mutants_survivors.rst"
+ci_159198e,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 159198e with an empty HOME: 20 passed, 0 failed, 21 min"

@@ -38,9 +38,8 @@ for byte. The tile's sign-off configuration now runs all eleven bench runs
 gate-level check passed 22 of 22 on the netlists of the run of record. The
 RTL, the constraints and every other layout script are as in 807ee4c.
 
-CI (`make ci`) passed all 20 checks in a clean clone of commit 8d14489 with
-an empty HOME, in 34 minutes; the commits after it change documents and run
-records only.
+CI (`make ci`) passed all 20 checks in a clean clone of commit 159198e with
+an empty HOME, in 21 minutes; the commits after it change the README only.
 
 Closed in this round:
 

@@ -28,6 +28,7 @@ layout=(
   floorplan-check-selftest
   scan-shift
   scan-shift-selftest
+  tile-mutant-proofs-selftest
 )
 
 mkdir -p build/ci

@@ -39,7 +39,7 @@ gate-level check passed 22 of 22 on the netlists of the run of record. The
 RTL, the constraints and every other layout script are as in 807ee4c.
 
 CI (`make ci`) passed all 20 checks in a clean clone of commit 159198e with
-an empty HOME, in 21 minutes; the commits after it change the README only.
+an empty HOME, in 21 minutes; the commits after it change documents and run records only.
 
 Closed in this round:
 
@@ -146,7 +146,7 @@ timing.
 | `make floorplan-check`, `make scan-shift`, `make xprop` | floorplan and scan targets, scan shift through every chain, four-state reset run |
 | `make flat-checks`, `make vt-share`, `make ir-split` | flat timing and clock skew across the levels at SS and FF, SLVT share, IR drop across the levels |
 | `make area-account` | every cell of each level by the stage and cause that added it |
-| `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs `mutant-proofs-selftest`) |
+| `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs both self-tests) |
 | `make signoff`, `make handoff` | the whole sign-off of both levels, and the hand-off views |
 
 Stages redo when an input's content changes, not its date, so a fresh

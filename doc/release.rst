@@ -93,7 +93,8 @@ Open items
 ==========
 
 No sign-off item is open at either level. The sign-off command counts 17
-of 20 control mutants caught at the engine and at the tile. The survivors
+of 20 control mutants caught at the engine, and at the tile 16 of 20 in the
+run of record and 17 of 20 with the eleven bench runs. The survivors
 are proved with the open tools to change no output, under interface rules
 that each proof states (``runs/mutants_survivors.rst``). The command does
 not count these proofs.

@@ -18,6 +18,13 @@ None of the three changes a port of the engine in any run that the
 specification allows, so no testbench run was added. All three are proved
 equal to the RTL, each under the conditions that its section gives.
 
+The release run of commit 99dcb6b (``make signoff SIGNOFF_RELEASE=1``)
+reports the same survivors at both levels: 90, 93 and 99 at the engine, and
+10, 27, 91, 95 and 100 at the tile. On the same commit, ``make
+mutant-proofs`` proved 93 on all 512 read data bits, 90 and 99 in 79
+minutes, and ``make tile-mutant-proofs`` passed its six proofs in 15
+minutes, each on three threads.
+
 ========  =====================================  ===============================  ==========
 mutant    what it changes                        answer                           result
 ========  =====================================  ===============================  ==========

@@ -30,3 +30,8 @@ signoff_engine_release,2026-12-21,abe_engine,signoff,32849,4521.4,0.0592,0.000,0
 head_tile_gatesim,2026-12-21,abe_tile,gatesim,,,,,,,,"sign-off run (gatesim only) with the tile configuration of commit 82c7fe8 (all eleven bench runs) on the netlists of the run of record of commit 807ee4c: 22 of 22 passed, 44 runs on each netlist; 27 min at -j 6"
 m93_induction,2026-12-21,abe_engine,rtl,,,,,,,,"make mutant-proof-93-induction (commit 2407457): all 512 read data bits of the query FIFO proved equal by one-step induction under the FIFO's interface rules, 75 min on three threads; self-test with the read rule dropped fails the step; runs/mutants_survivors.rst"
 ci_159198e,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 159198e with an empty HOME: 20 passed, 0 failed, 21 min"
+release_tile,2026-12-21,abe_tile,signoff,33258,5465.5,0.0220,0.000,0.0163,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit 99dcb6b, empty build folder: signoff --release SIGNOFF PASS, 28 passed, record 15 of 15 equal to the run of record; bench 13 of 13 (all eleven runs), lines and branches 100%, mutants 28 of 30 and control 17 of 20, gatesim 22 of 22; layout 150 s, sign-off 2,228 s at -j 8; runs/signoff_abe_tile_release.txt"
+release_engine,2026-12-21,abe_engine,signoff,32849,4521.4,0.0592,0.000,0.0116,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit 99dcb6b, empty build folder: signoff --release SIGNOFF PASS, 30 passed with levels, record 16 of 16 equal to the run of record; own checks passed with the record's lines (flat skew SS 26.1/62.8 ps, FF 15.6/43.9 ps; IR VDD 1.457%, VSS 1.332%); layout 279 s, sign-off 5,410 s at -j 8, whole run 130 min; runs/signoff_abe_engine_release.txt, runs/signoff_release.txt"
+release_handoff,2026-12-21,both,handoff,,,,,,,,"make handoff, handoff-check and handoff-selftest on the layouts of the release run of commit 99dcb6b: views and manifest in 81 s, 112 model checks within 2.33 ps, port budgets met at SS and FF (tightest: hold +16.8 ps at FF), each self-test failed as it must; runs/liberty_models.rst"
+ci_99dcb6b,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 99dcb6b with an empty HOME: 21 passed, 0 failed, 29 min"
+proofs_99dcb6b,2026-12-21,both,rtl,,,,,,,,"make mutant-proofs and make tile-mutant-proofs in a clean clone of commit 99dcb6b: mutant 93 by induction on 512 of 512 read data bits, 90 and 99 proved (79 min); tile survivors 10, 27, 91, 95 and 100 proved in six proofs (15 min); three threads each; runs/mutants_survivors.rst"

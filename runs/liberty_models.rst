@@ -4,30 +4,44 @@ Liberty models against their routed levels
 Each level's Liberty model at SS and at FF was timed against the routed level
 it stands for, at the same corner, one corner a session. The tile's models are
 the ones that the tile's layout flow writes and that every engine run reads.
-The engine's models were written by ``make handoff``. Both levels come from
-the last complete layout run, kept as copies of its routed databases: the tile
-routed at 18:51 UTC on 2026-12-20 (``final.v`` with SHA-256 ``9c08a943...``,
-its models written at 18:51 and 18:52) and the engine routed at 19:43 UTC on
-the same tile (``final.v`` with SHA-256 ``f0f07bd6...``). The manifest of the
-trial hand-off checks both netlists against the checksums that the routing
-logs recorded. These are the databases from before the clock balance on
-global routes, so the figures below must be run again on the final build.
+The engine's models are written by ``make handoff``.
 
-Final build
------------
+Release build
+-------------
 
-``make handoff`` and ``make handoff-check`` ran again on the layouts of the
-``make signoff`` run from a clean checkout of commit 807ee4c (tile and engine
-routed between 00:03 and 00:17 UTC on 2026-12-21; the manifest matched each
+The figures below come from ``make handoff`` and ``make handoff-check`` on the
+layouts of the release run, ``make signoff`` with ``SIGNOFF_RELEASE=1`` from a
+clean checkout of commit 99dcb6b with an empty build folder (tile routed at
+07:38 and engine at 07:42 UTC on 2026-12-21; the manifest matched each
 ``final.v`` and ``final.def`` to the checksum that its stage's log recorded).
+``scripts/liberty_tables.py`` wrote the tables from the check's report.
+
 All 112 checks pass. The largest difference is 2.33 ps, within 1% of the
 level's 627.5 ps, at the tile's ``up_in_data[0]`` setup at SS, whose path
-ends at another register than at FF; every other difference is under 1.1 ps.
+ends at another register than at FF; every other difference is 1.10 ps or less.
 The engine's models meet every port budget at both corners; the tightest
-are the store outputs, early, at +25.8 ps at FF, and the load inputs' hold at
-+16.9 ps at FF. As before the models read the outputs 34 to 68 ps tighter
-than the level, which credits the clock path shared with the reference
-register.
+are the store inputs' and the load inputs' hold at FF (+16.8 and +16.9 ps)
+and the store outputs, early, at FF (+25.8 ps). As before the models read
+the outputs 33 to 68 ps tighter than the level, which credits the clock
+path shared with the reference register.
+
+The same check on the layouts of the ``make signoff`` run of commit
+807ee4c, the run of record, also passed all 112 checks, and every figure
+that was kept of it (the largest difference, 2.33 ps at the same arc; the
+tightest budgets, +25.8 and +16.9 ps at FF; the outputs 34 to 68 ps
+tighter) agrees with the release build. Its full tables were not kept.
+The release run rebuilt the same layout: its sign-off figures equal the
+record. Earlier runs of the check on development layouts of 2026-12-20
+passed too, within 0.99 ps.
+
+::
+
+    PASS liberty models: abe_tile SS: 20 checks within tolerance
+    PASS liberty models: abe_tile FF: 20 checks within tolerance
+    PASS liberty models: abe_engine SS: 36 checks within tolerance
+    PASS liberty models: abe_engine FF: 36 checks within tolerance
+    PASS port budgets: abe_engine SS: 12 groups and checks met
+    PASS port budgets: abe_engine FF: 12 groups and checks met
 
 How the models were compared
 ----------------------------
@@ -45,88 +59,80 @@ the late and early time from the launching clock edge to an output. The
 check fails where the model and the level differ by more than 2 ps or 1% of
 the level's value, whichever is larger.
 
-All 112 checks pass. The largest difference is 0.96 ps (``s_axi_rdata[0]``,
-early, SS). The tile's models of the current rebuild (routed at 22:15 UTC,
-``final.v`` ``37f92c20...``) were compared the same way and also pass, within
-0.99 ps.
-
-::
-
-    PASS liberty models: abe_tile SS: 20 checks within tolerance
-    PASS liberty models: abe_tile FF: 20 checks within tolerance
-    PASS liberty models: abe_engine SS: 36 checks within tolerance
-    PASS liberty models: abe_engine FF: 36 checks within tolerance
-
 In the tables, "level" is the routed level's value in ps and "diff" is the
 model's value less the level's. Negative setup means that the data may
 arrive after the clock edge at the pin, because the clock reaches the
 registers later through the level's own tree.
 
-======================  ======  =========  =======  =========  =======
-port                    check    SS level  SS diff   FF level  FF diff
-======================  ======  =========  =======  =========  =======
-``dn_in_data[0]``       setup      -14.54    +0.04     -27.84    +0.02
-``dn_in_data[0]``       hold       102.39    -0.02      78.20    -0.02
-``dn_in_ans_valid``     setup       -6.78    +0.03     -30.98    +0.02
-``dn_in_ans_valid``     hold        75.38    -0.02      73.24    -0.02
-``up_in_data[0]``       setup      625.95    +0.46     325.10    +0.23
-``up_in_data[0]``       hold        -1.34    -0.02      23.72    -0.01
-``up_in_valid``         setup      188.52    +0.06      89.77    +0.04
-``up_in_valid``         hold       -10.99    -0.03      21.00    -0.02
-``dn_out_data[0]``      late       455.38    +0.40     246.15    +0.22
-``dn_out_data[0]``      early      384.80    -0.00     209.83    -0.13
-``dn_out_ans_valid``    late       620.54    +0.66     339.02    +0.40
-``dn_out_ans_valid``    early      513.53    -0.05     285.79    -0.04
-``up_out_data[0]``      late       308.92    -0.00     173.91    +0.24
-``up_out_data[0]``      early      263.06    -0.15     150.73    -0.05
-``up_out_valid``        late       318.81    +0.01     181.84    +0.29
-``up_out_valid``        early      264.88    -0.06     155.98    -0.15
-``scan_in[0]``          setup        2.29    +0.04     -20.27    +0.03
-``scan_in[0]``          hold        70.83    -0.03      62.59    -0.02
-``scan_out[0]``         late       302.57    +0.12     177.74    +0.23
-``scan_out[0]``         early      240.30    -0.33     145.00    -0.01
-======================  ======  =========  =======  =========  =======
+The tile:
 
-======================  ======  =========  =======  =========  =======
-port                    check    SS level  SS diff   FF level  FF diff
-======================  ======  =========  =======  =========  =======
-``ld_valid``            setup     -234.34    -0.39    -203.89    -0.48
-``ld_valid``            hold       485.25    +0.29     352.97    +0.42
-``ld_data[0]``          setup     -336.60    -0.02    -271.77    -0.16
-``ld_data[0]``          hold       479.37    -0.08     353.77    +0.09
-``ld_data[511]``        setup     -322.95    +0.21    -265.17    -0.08
-``ld_data[511]``        hold       463.20    -0.20     349.62    -0.07
-``ld_ready``            late       899.05    +0.43     553.57    +0.52
-``ld_ready``            early      781.79    -0.63     488.99    -0.39
-``st_ready``            setup     -175.37    -0.06    -180.57    -0.04
-``st_ready``            hold       498.00    +0.07     361.54    +0.04
-``st_valid``            late       922.35    +0.28     562.27    +0.57
-``st_valid``            early      805.58    -0.75     496.62    -0.36
-``st_data[0]``          late       888.99    +0.39     542.76    +0.51
-``st_data[0]``          early      783.59    -0.08     481.61    -0.34
-``st_data[63]``         late       918.10    +0.23     553.77    +0.57
-``st_data[63]``         early      804.18    -0.79     491.08    -0.32
-``st_last``             late       921.01    +0.24     560.92    +0.57
-``st_last``             early      804.84    -0.89     495.83    -0.30
-``s_axi_awvalid``       setup     -196.59    +0.17    -125.21    +0.13
-``s_axi_awvalid``       hold       488.15    -0.12     269.18    -0.07
-``s_axi_awaddr[11]``    setup     -392.30    -0.30    -216.16    -0.41
-``s_axi_awaddr[11]``    hold       536.68    +0.16     292.04    +0.19
-``s_axi_wdata[0]``      setup     -368.58    +0.25    -206.16    +0.17
-``s_axi_wdata[0]``      hold       509.16    -0.22     280.65    -0.19
-``s_axi_arvalid``       setup     -241.32    -0.41    -143.17    -0.20
-``s_axi_arvalid``       hold       533.91    +0.34     287.74    +0.20
-``s_axi_rready``        setup     -335.89    -0.26    -195.76    +0.06
-``s_axi_rready``        hold       509.17    +0.17     280.54    +0.19
-``s_axi_awready``       late      1013.69    +0.06     514.74    +0.15
-``s_axi_awready``       early      881.60    -0.70     455.54    -0.19
-``s_axi_rdata[0]``      late       937.56    +0.06     486.28    +0.17
-``s_axi_rdata[0]``      early      822.74    -0.96     431.45    -0.34
-``s_axi_rvalid``        late       955.07    +0.31     494.06    +0.15
-``s_axi_rvalid``        early      833.50    -0.59     437.99    -0.20
-``irq``                 late      1034.08    +0.11     528.12    +0.18
-``irq``                 early      906.89    -0.89     469.18    -0.33
-======================  ======  =========  =======  =========  =======
+====================  =====  ========  =======  ========  =======
+port                  check  SS level  SS diff  FF level  FF diff
+====================  =====  ========  =======  ========  =======
+``dn_in_data[0]``     setup     38.92    +0.04     -5.34    +0.03
+``dn_in_data[0]``     hold      89.85    -0.02     71.07    -0.02
+``dn_in_ans_valid``   setup      2.31    +0.03    -24.12    +0.02
+``dn_in_ans_valid``   hold      68.59    -0.02     67.94    -0.01
+``up_in_data[0]``     setup    627.53    -2.33    325.58    -0.51
+``up_in_data[0]``     hold       7.82    -0.01     31.40    -0.01
+``up_in_valid``       setup    159.61    +0.05     57.51    +0.03
+``up_in_valid``       hold      -9.45    -0.02     28.34    -0.03
+``dn_out_data[0]``    late     574.89    +0.13    299.46    +0.21
+``dn_out_data[0]``    early    477.44    -0.00    258.55    -0.00
+``dn_out_ans_valid``  late     640.35    +1.10    340.08    +0.45
+``dn_out_ans_valid``  early    522.81    -0.44    283.67    -0.04
+``up_out_data[0]``    late     340.02    +0.27    196.26    +0.32
+``up_out_data[0]``    early    290.50    -0.03    170.78    -0.02
+``up_out_valid``      late     329.94    +0.11    191.21    +0.18
+``up_out_valid``      early    275.98    -0.09    163.82    -0.09
+``scan_in[0]``        setup      9.02    +0.04    -21.64    +0.03
+``scan_in[0]``        hold      60.69    -0.02     63.48    -0.02
+``scan_out[0]``       late     303.11    +0.37    175.86    +0.15
+``scan_out[0]``       early    237.61    -0.28    142.01    -0.01
+====================  =====  ========  =======  ========  =======
+
+The engine:
+
+====================  =====  ========  =======  ========  =======
+port                  check  SS level  SS diff  FF level  FF diff
+====================  =====  ========  =======  ========  =======
+``ld_valid``          setup   -214.02    -0.01   -189.52    -0.27
+``ld_valid``          hold     496.48    +0.21    347.87    +0.23
+``ld_data[0]``        setup   -345.31    +0.28   -270.68    -0.06
+``ld_data[0]``        hold     475.03    -0.17    347.34    -0.08
+``ld_data[511]``      setup   -341.81    +0.26   -264.94    +0.07
+``ld_data[511]``      hold     469.10    -0.35    343.91    -0.17
+``ld_ready``          late     949.85    +0.47    560.43    +0.55
+``ld_ready``          early    815.44    -0.68    493.86    -0.04
+``st_ready``          setup   -183.91    +0.34   -178.60    +0.12
+``st_ready``          hold     507.43    -0.23    359.34    -0.03
+``st_valid``          late     930.80    +0.38    552.38    +0.49
+``st_valid``          early    797.56    -0.54    486.55    -0.38
+``st_data[0]``        late     908.11    +0.45    539.00    +0.66
+``st_data[0]``        early    778.28    -0.15    476.21    -0.13
+``st_data[63]``       late     889.75    +0.47    534.39    +0.41
+``st_data[63]``       early    765.99    -0.56    471.19    -0.27
+``st_last``           late     911.32    +0.37    546.13    +0.49
+``st_last``           early    779.95    -0.53    481.86    -0.38
+``s_axi_awvalid``     setup   -240.26    +0.13   -210.88    +0.09
+``s_axi_awvalid``     hold     508.03    -0.19    351.20    -0.06
+``s_axi_awaddr[11]``  setup   -361.56    +0.05   -270.13    -0.12
+``s_axi_awaddr[11]``  hold     503.69    -0.14    352.39    -0.04
+``s_axi_wdata[0]``    setup   -368.50    +0.03   -274.70    -0.14
+``s_axi_wdata[0]``    hold     513.54    +0.00    357.13    +0.04
+``s_axi_arvalid``     setup   -214.84    +0.27   -196.07    +0.13
+``s_axi_arvalid``     hold     502.02    -0.31    347.48    +0.12
+``s_axi_rready``      setup   -303.19    +0.09   -248.99    -0.15
+``s_axi_rready``      hold     485.33    -0.15    344.17    +0.13
+``s_axi_awready``     late     960.85    +0.67    559.57    +0.44
+``s_axi_awready``     early    822.97    -0.66    495.62    -0.49
+``s_axi_rdata[0]``    late     908.03    +0.71    539.90    +0.37
+``s_axi_rdata[0]``    early    786.72    -0.36    478.57    -0.31
+``s_axi_rvalid``      late     965.00    +0.67    562.36    +0.44
+``s_axi_rvalid``      early    826.15    -0.66    498.07    -0.49
+``irq``               late     986.03    +0.68    571.18    +0.42
+``irq``               early    860.29    -0.54    507.98    -0.41
+====================  =====  ========  =======  ========  =======
 
 What the models hold
 --------------------
@@ -150,30 +156,28 @@ and adds it to the port delays. Every group meets its budgets at both
 corners. The figures beside them are the routed level's own slack under the
 same constraints.
 
-================  ======  =========  =========  =========  =========
-group             check    SS model   SS level   FF model   FF level
-================  ======  =========  =========  =========  =========
-load_inputs       setup      118.47     119.27     332.05     332.74
-load_inputs       hold        91.60      90.00      24.42      23.04
-load_outputs      late       372.52     427.07     512.88     548.70
-load_outputs      early       93.33     148.08      34.68      70.38
-store_inputs      setup       59.33      61.06     307.94     309.71
-store_inputs      hold       110.30     108.80      33.26      31.71
-store_outputs     late       321.02     381.35     496.64     535.88
-store_outputs     early       82.13     142.44      21.94      60.96
-control_inputs    setup      722.19     724.08     973.29     975.70
-control_inputs    hold        65.86      64.75      23.83      22.83
-control_outputs   late       778.67     849.27    1008.19    1044.33
-control_outputs   early      104.96     175.28      50.58      86.87
-================  ======  =========  =========  =========  =========
+===============  =====  ========  ========  ========  ========
+group            check  SS model  SS level  FF model  FF level
+===============  =====  ========  ========  ========  ========
+load_inputs      setup    130.31    130.82    338.33    338.59
+load_inputs      hold      75.28     74.47     16.94     16.28
+load_outputs     late     297.26    348.90    489.32    523.04
+load_outputs     early    154.39    206.24     59.01     92.21
+store_inputs     setup    100.07    100.99    327.37    328.13
+store_inputs     hold      72.90     72.15     16.83     16.27
+store_outputs    late     316.30    367.92    496.31    529.95
+store_outputs    early     85.79    137.48     25.82     59.41
+control_inputs   setup    741.07    742.30    976.36    977.46
+control_inputs   hold      72.55     71.68     18.27     17.61
+control_outputs  late     820.47    888.65   1025.07   1068.26
+control_outputs  early    115.92    183.78     43.37     85.65
+===============  =====  ========  ========  ========  ========
 
-The inputs agree within 2.5 ps. At the outputs the model reads 36 to 71 ps
+The inputs agree within 1.3 ps. At the outputs the model reads 33 to 68 ps
 less slack than the level, because the level's check credits the clock path
 that the launching register shares with the reference register (clock
-reconvergence pessimism, 54.1 ps at ``ld_ready`` at SS). A receiver in the
-cluster shares none of the engine's own tree, so the model's figure is the one
-that the cluster sees. The tightest are ``store_outputs`` early at FF (+21.9
-ps) and ``control_inputs`` hold at FF (+23.8 ps).
+reconvergence pessimism). A receiver in the cluster shares none of the
+engine's own tree, so the model's figure is the one that the cluster sees.
 
 Self-tests
 ----------
@@ -182,8 +186,8 @@ Self-tests
 model with 10 ps added to the setup tables of ``ld_data[0]``, and the same
 model with 400 ps added to the clock-to-output tables of ``ld_ready``, fail::
 
-    FAIL liberty models: abe_engine SS, doctored: 1 of 36 checks, such as ld_data[0] setup +9.98 ps against 3.37
-    FAIL port budgets: abe_engine SS, doctored: 1 of 12, such as load_outputs late -47.48 ps
+    FAIL liberty models: abe_engine SS, doctored: 1 of 36 checks, such as ld_data[0] setup +10.28 ps against 3.45
+    FAIL port budgets: abe_engine SS, doctored: 1 of 12, such as load_outputs late -122.74 ps
 
 Not checked
 -----------

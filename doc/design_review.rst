@@ -19,9 +19,9 @@ or of the project's scripts. The status of a row is one of these:
 All eleven testbench runs (workload, backpressure, scales, zero_sat,
 store_stall, descriptor_rewrite, axi_reset, core_reset, registers, short and
 odd_keys) pass on the RTL, with the tile assertions on, in the sign-off runs
-of both levels of ``make signoff`` from a clean checkout of commit 807ee4c,
-and on the synthesized and final netlists from three random starts and from
-all ones. The record of first synthesis is ``runs/synth_first.rst``. The
+of both levels of the release run (``make signoff SIGNOFF_RELEASE=1`` from a
+clean checkout of commit 99dcb6b), and on the synthesized and final
+netlists from three random starts and from all ones. The record of first synthesis is ``runs/synth_first.rst``. The
 floorplan and scan check (``scripts/check_floorplan.tcl``) passes on the
 routed tile and engine of the same run.
 
@@ -134,7 +134,7 @@ routed tile and engine of the same run.
        register puts a tile's width of wire into every crossing.
      - flat timing (hold at FF on every tile-to-tile path), skew script,
        floorplan and scan check (neighbors' chain tracks, channels)
-     - passing (``make signoff`` of commit 807ee4c: floorplan check; flat
+     - passing (release run of commit 99dcb6b: floorplan check; flat
        timing, hold at FF +89.9 ps and setup at SS +62.8 ps on the worst
        crossings; skew script, neighbours' chain registers within 26.1 ps at
        SS and 15.6 ps at FF, every flop within 62.8 and 43.9 ps)

@@ -341,11 +341,14 @@ Sign-off figures. The chip's 48 engines draw 48 times that.
 What is signed off
 ==================
 
-Both levels are signed off. One ``make signoff`` run from a clean checkout of
-commit 807ee4c rebuilt the tile and the engine from the RTL to GDS and gave
-SIGNOFF PASS at the tile (27 checks passed) and at the engine (29 checks
-passed, among them the levels check, which holds the engine to the tile's
-own passing run on the same GDS and RTL). Sign-off covers the testbench on
+Both levels are signed off. Release 1.0 is commit 99dcb6b: one ``make
+signoff`` run with the release bars from a clean checkout of that commit,
+with an empty build folder, rebuilt the tile and the engine from the RTL to
+GDS and gave SIGNOFF PASS at the tile (28 checks passed) and at the engine
+(30 checks passed, among them the levels check, which holds the engine
+to the tile's own passing run on the same GDS and RTL, and the record,
+which compares the figures with those of the run of record of commit
+807ee4c; all came out equal). Sign-off covers the testbench on
 the RTL and on both netlists from random starts, coverage and mutants,
 equivalence and the comparison with the RTL, crossings, timing at SS, TT and
 FF in the functional and shift modes with extracted parasitics and 5% OCV,
@@ -357,9 +360,7 @@ targets, the scan shift through all 38 chains, the four-state reset run,
 flat timing of every tile-to-tile path and the clock skew over all flops at
 SS and FF, the SLVT share, and the IR drop of both levels added per rail.
 The hand-off views were built from that run's databases, and each Liberty
-model agrees with its own level's timing within 2.33 ps. The release bars,
-which allow nothing open, then passed at both levels on the same build
-(tile 28 checks, engine 30).
+model agrees with its own level's timing within 2.33 ps.
 
 These parts are not judged at all, or rest on estimates:
 
@@ -373,7 +374,7 @@ These parts are not judged at all, or rest on estimates:
   budgets with each other. Flat timing covers that.
 * Current density (electromigration) in the grid is not judged.
 * Sign-off does not read the engine's own LEF and Liberty. The hand-off views
-  come from the databases of the run of record, and their manifest names the
+  come from the databases of the release run, and their manifest names the
   commit and the layout runs behind each file. The Liberty models' clock to
   output arcs carry no on-chip derate, and the models cover the functional
   mode only.
@@ -384,7 +385,7 @@ These parts are not judged at all, or rest on estimates:
 Sign-off figures
 ================
 
-Every figure below comes from the ``make signoff`` run of commit 807ee4c:
+Every figure below comes from the release run of commit 99dcb6b:
 the sign-off runs of the tile and the engine, the flat checks of the routed
 levels (``make flat-checks``) and the comparison of the hand-off models
 (``make handoff-check``). Figures marked (SRAM) rest on the SRAMs'

@@ -2,61 +2,76 @@
 Venosa-ABE release 1.0
 =======================
 
-Release 1.0 is the engine of commit 807ee4c: the RTL of both levels at two
+Release 1.0 is the engine of commit 99dcb6b: the RTL of both levels at two
 keys per pass, the tile and the engine routed on ASAP7 at 850 MHz, and the
-views that chip integration takes. One ``make signoff`` run from a clean
-checkout of that commit, with an empty build folder, rebuilt both levels
-from the RTL to GDS and gave SIGNOFF PASS at each level, with every own check
-of the project passing. It was run with ``--record``, and its figures stand
-in ``runs/signoff.csv``. The release bars (``signoff run --release``) then
-passed at both levels on the same build.
+views that chip integration takes.
 
-The commits after 807ee4c add the mutant proofs and their make rules, two
-self-tests to CI's list, documents and run records, and split the ECO
-stage's script into a shared part, which rewrote the same final files byte
-for byte when it ran again on that run's routed databases. The tile's
-sign-off configuration now runs all eleven bench runs instead of the
-workload alone. With that list, its gate-level check passed 22 of 22 on the
-netlists of the run of record (run ``head_tile_gatesim``). The RTL, the
-constraints and every other layout script are as in 807ee4c.
-
-What is signed off
-==================
-
-=========  ===============================  ======================================
-level      sign-off run of record           verdict
-=========  ===============================  ======================================
-tile       ``signoff run``, 3,435 s         SIGNOFF PASS, 27 checks passed
-engine     ``signoff run``, 5,873 s         SIGNOFF PASS, 29 checks passed,
-                                            levels included
-=========  ===============================  ======================================
-
-The own checks of the same run passed: floorplan and scan targets, scan
-shift through all 38 chains, the four-state reset run, flat timing of every
-tile-to-tile path and the clock skew at SS and FF, the SLVT share and the
-IR drop of both levels added per rail (``runs/signoff_all.txt``). The
-hand-off views were built from that run's databases by ``make handoff``,
-and ``make handoff-check`` passed: each Liberty model agrees with its own
-level within 2.33 ps, and the engine's models meet its port budgets at SS
-and FF (``runs/liberty_models.rst``).
-
-The release bars (``signoff run --release``), which allow nothing open, were
-applied to each level on the same build after the run of record. Both gave
-SIGNOFF PASS with their figures compared to the record and equal.
+The release run is one ``make signoff`` with ``SIGNOFF_RELEASE=1`` from a
+clean checkout of that commit, with an empty build folder, on a machine that
+held no earlier build. It rebuilt both levels from the RTL to GDS and ran the
+sign-off command at each level with the release bars (``signoff run
+--release``), which allow nothing open and compare the run's figures with
+the record in ``runs/signoff.csv``. Both levels gave SIGNOFF PASS, and every
+own check of the project passed (``runs/signoff_release.txt``).
 
 =========  ===============================  ======================================
 level      release run                      verdict
 =========  ===============================  ======================================
-tile       ``signoff run --release``        SIGNOFF PASS, 28 checks passed
+tile       ``signoff run --release``,       SIGNOFF PASS, 28 checks passed
+           2,228 s at 8 threads
 engine     ``signoff run --release``,       SIGNOFF PASS, 30 checks passed,
-           96 minutes at 8 threads          levels included
+           5,410 s at 8 threads             levels and record included
 =========  ===============================  ======================================
 
 The excerpts are in ``runs/signoff_abe_tile_release.txt`` and
-``runs/signoff_abe_engine_release.txt``.
+``runs/signoff_abe_engine_release.txt``. The layout stages took 150 s for
+the tile and 279 s for the engine, and the whole run 130 minutes.
+
+The record comes from the run of record, ``make signoff`` with ``--record``
+from a clean checkout of commit 807ee4c (``runs/signoff_all.txt``,
+``runs/signoff_abe_tile.txt``, ``runs/signoff_abe_engine.txt``). The commits
+between the two change no RTL, constraint or layout setting. They add the
+mutant proofs and their make rules, three self-tests to CI's list,
+documents and run records; they split the ECO stage's script of both levels
+into a shared part, which wrote the same final files byte for byte when it
+ran on the routed databases of the run of record; and they let the tile's
+sign-off run all eleven bench runs instead of the workload alone. The release run rebuilt the same layout: each figure of
+both levels that the record holds came out equal to its last digit, and the
+own checks printed the same lines, skew and flat slack included.
+
+The hand-off views were built from the release run's layouts by ``make
+handoff``; ``make handoff-check`` passed, each Liberty model agreeing with its
+own level within 2.33 ps and the engine's models meeting its port budgets
+at SS and FF, and ``make handoff-selftest`` saw each of those checks fail on
+a doctored input (``runs/liberty_models.rst``).
+
+CI (``.ci/run``) passed all 21 checks in a clean clone of commit 99dcb6b
+with an empty HOME, in 29 minutes. The commits after 99dcb6b change
+documents and run records only.
+
+What is signed off
+==================
+
+Both levels, by the release run above: the testbench on the RTL and on both
+netlists from random starts, coverage and mutants, equivalence and the
+comparison with the RTL, crossings, timing at SS, TT and FF in the
+functional and shift modes with extracted parasitics, port budgets, clocks,
+electrical rules, placement, routing, the power grid, static IR drop, DRC,
+LVS, the levels check (the engine held to the tile's own passing run on the
+same GDS and RTL) and the record. The own checks of the same run passed:
+floorplan and scan targets, scan shift through all 38 chains, the
+four-state reset run, flat timing of every tile-to-tile path and the clock
+skew at SS and FF, the SLVT share and the IR drop of both levels added per
+rail.
 
 Figures
 =======
+
+The figures are the release run's. Its timing, size, power, IR and skew
+figures equal those of the run of record; the tile's coverage and mutant
+figures are higher, because its sign-off now runs all eleven bench runs in
+place of the workload alone. Flat timing and skew come from the run's own checks (``make
+flat-checks``).
 
 =============================================  ===========================  ==============
 figure                                         measured                     limit
@@ -80,24 +95,24 @@ cells                                          tile 33,258 routed           abou
                                                (21,364 synthesized),
                                                460,129 with the tiles
 coverage, lines and branches                   engine 100% and 100%,        90%
-                                               tile 100% and 99.5%
-                                               (100% and 100% with the
-                                               eleven runs, ``tmut_runs``)
+                                               tile 100% and 100%
 mutants, all and control                       engine 30 of 30 and          26 and 14
                                                17 of 20; tile 28 of 30
-                                               and 17 of 20 with the
-                                               eleven runs (``tmut_runs``)
+                                               and 17 of 20
 =============================================  ===========================  ==============
 
 Open items
 ==========
 
-No sign-off item is open at either level. The sign-off command counts 17
-of 20 control mutants caught at the engine, and at the tile 16 of 20 in the
-run of record and 17 of 20 with the eleven bench runs. The survivors
-are proved with the open tools to change no output, under interface rules
-that each proof states (``runs/mutants_survivors.rst``). The command does
-not count these proofs.
+No sign-off item is open at either level, and neither configuration has
+a pending row. In the release run the sign-off command counts 17 of 20
+control mutants caught at each level (the tile's run of record, with the
+workload run alone, counted 16 of 20). The survivors are proved with the
+open tools to change no output, under interface rules that each proof
+states (``runs/mutants_survivors.rst``); ``make mutant-proofs`` and ``make
+tile-mutant-proofs`` ran again on commit 99dcb6b and proved every one
+(the engine's three in 79 minutes, the tile's five in six proofs in 15, on
+three threads). The command does not count these proofs.
 
 Known weaknesses
 ================
@@ -131,11 +146,19 @@ Known weaknesses
   an engine port, under interface rules that each proof states
   (``runs/mutants_survivors.rst``). The sign-off command does not count these
   proofs.
+* Some code repeats itself: the proof wrappers in ``tests/mutants/`` repeat
+  the port lists and parts of the RTL modules that they feed, the
+  testbench's three SRAM models share one body, and the route stages of the
+  two levels share about 30 lines. The layout scripts were left as the
+  release run built them.
 
 Building the release
 ====================
 
-From a clean checkout, ``make signoff`` rebuilds both levels and runs the
-sign-off command and the project's own checks, and ``make handoff`` builds
-the views in ``build/handoff/`` with a manifest that names the commit and
-the layout runs behind each file. None of the views is committed.
+From a clean checkout, ``make signoff SIGNOFF_RELEASE=1`` rebuilds both
+levels and runs the sign-off command with the release bars and the
+project's own checks (``SIGNOFF_RECORD=1`` in its place writes a new
+record), ``make handoff`` builds the views in ``build/handoff/`` with a
+manifest that names the commit and the layout runs behind each file, and
+``make handoff-check`` compares the Liberty models with their levels. None
+of the views is committed.

@@ -17,29 +17,27 @@ The specification is `doc/plan.rst`, the ports, streams and registers are in
 
 ## Status
 
-Both levels were rebuilt from the RTL to GDS and signed off by one
-`make signoff` run from a clean checkout of commit 807ee4c, with an empty
-build folder: **SIGNOFF PASS at the tile** and **SIGNOFF PASS at the engine**,
+Release 1.0 is commit 99dcb6b. One `make signoff` run with the release bars
+(`SIGNOFF_RELEASE=1`) from a clean checkout of that commit, with an empty
+build folder on a machine that held no earlier build, rebuilt both levels
+from the RTL to GDS: **SIGNOFF PASS at the tile** (28 checks) and
+**SIGNOFF PASS at the engine** (30 checks, levels and record included),
 and every own check of the project passing (floorplan and scan targets, scan
 shift through all 38 chains, the four-state reset run, flat timing and clock
-skew at SS and FF, SLVT share, IR drop across the levels). The run's figures
-are recorded in `runs/signoff.csv` and excerpts of both reports in
-`runs/signoff_abe_tile.txt` and `runs/signoff_abe_engine.txt`. The figures
-below come from that run unless the table says otherwise. The release
-bars (`signoff run --release`) then passed at both levels on the same build,
-and release 1.0 is recorded in `doc/release.rst`.
+skew at SS and FF, SLVT share, IR drop across the levels). Its summary is in
+`runs/signoff_release.txt` and excerpts of both reports in
+`runs/signoff_abe_tile_release.txt` and `runs/signoff_abe_engine_release.txt`.
+Every figure that the record holds came out equal to that of the run of
+record, `make signoff` with `--record` from a clean checkout of commit
+807ee4c (`runs/signoff.csv`, `runs/signoff_all.txt`); the commits between
+the two change no RTL, constraint or layout setting. The figures below come from the release run.
+`make handoff` built the views from its layouts, and `make handoff-check`
+and `make handoff-selftest` passed (`runs/liberty_models.rst`). Release 1.0
+is recorded in `doc/release.rst`.
 
-Commits after 807ee4c add the mutant proofs and their make rules
-(`tests/mutants/`), two self-tests to CI's list, documents and run records,
-and split the ECO stage's script into a shared part (`flow/eco.tcl`, commit
-179a56d), whose rerun on that run's routed files wrote the same files byte
-for byte. The tile's sign-off configuration now runs all eleven bench runs
-(`designs/abe_tile.json`, commit f18e87a); with that list, the tile's
-gate-level check passed 22 of 22 on the netlists of the run of record. The
-RTL, the constraints and every other layout script are as in 807ee4c.
-
-CI (`make ci`) passed all 20 checks in a clean clone of commit 159198e with
-an empty HOME, in 21 minutes; the commits after it change documents and run records only.
+CI (`make ci`) passed all 21 checks in a clean clone of commit 99dcb6b with
+an empty HOME, in 29 minutes; the commits after it change documents and run
+records only.
 
 Closed in this round:
 
@@ -63,10 +61,12 @@ Closed in this round:
 - A scripted ECO stage runs last at each level on the routed database
   (`runs/eco_stage.rst`); in the final run it mended one hold end in the tile
   and found nothing to repair in the engine.
-- Release runs: `signoff run --release` on the build of the run of record
-  gave SIGNOFF PASS at the tile (28 passed) and at the engine (30 passed,
-  levels included), each with its figures equal to the record
-  (`runs/signoff_abe_tile_release.txt`, `runs/signoff_abe_engine_release.txt`).
+- Release run: `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
+  commit 99dcb6b, on a machine with no earlier build, gave SIGNOFF PASS at
+  the tile (28 passed) and at the engine (30 passed, levels and record
+  included) under the release bars, with every figure equal to the record
+  (`runs/signoff_release.txt`, `runs/signoff_abe_tile_release.txt`,
+  `runs/signoff_abe_engine_release.txt`).
 - The engine's three surviving control mutants are proved to change no
   output with the open tools, where the equivalence checker found no answer:
   90 and 99 from a start of zeros, and 93 (the query FIFO's holding register
@@ -89,32 +89,38 @@ Open:
 - Known weaknesses are listed in `doc/release.rst`: the SRAMs' typical-only
   timing views and assumed power, DRC on a sample of 497 of 2,485 windows,
   276 of the engine's 29,963 RTL compare points resting on random cycles,
-  and the interface rules and models that the mutant proofs assume.
+  the interface rules and models that the mutant proofs assume, narrow
+  margins (neighbours' skew at SS, the engine's hold at FF) and some repeated
+  code.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +22.0 ps, engine +59.2 ps | sign-off runs of record |
-| hold, every corner and mode | slack at least 0 | tile +16.3 ps, engine +11.6 ps (FF) | sign-off runs of record |
-| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +62.8 ps (SS), hold +89.9 ps (FF), no mismatch | `make flat-checks` in the run of record |
-| skew | 100 ps over all flops, 30 ps between neighbours | SS 62.8 and 26.1 ps, FF 43.9 and 15.6 ps | `make flat-checks` in the run of record |
+| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +22.0 ps, engine +59.2 ps | release run |
+| hold, every corner and mode | slack at least 0 | tile +16.3 ps, engine +11.6 ps (FF) | release run |
+| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +62.8 ps (SS), hold +89.9 ps (FF), no mismatch | `make flat-checks` in the release run |
+| skew | 100 ps over all flops, 30 ps between neighbours | SS 62.8 and 26.1 ps, FF 43.9 and 15.6 ps | `make flat-checks` in the release run |
 | sustained throughput | at most 5.0 cycles per row | 5.000 | testbench run `workload` |
-| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 33,258 routed | sign-off run of record, `runs/area_accounting.rst` |
-| engine's own size | limit 34,000 cells | 21,364 synthesized, 32,849 routed | sign-off run of record |
-| whole engine | about 450,000 cells | 460,129 logic cells with the 16 tiles | engine sign-off run of record |
+| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 33,258 routed | release run, `runs/area_accounting.rst` |
+| engine's own size | limit 34,000 cells | 21,364 synthesized, 32,849 routed | release run |
+| whole engine | about 450,000 cells | 460,129 logic cells with the 16 tiles | release run, engine |
 | outline | tile 81.0 x 103.68 um; engine 700.704 x 348.84 um less a 196.128 x 115.56 um notch | as frozen | `make floorplan-check`, sign-off goals |
 | tile utilization | 54% | 53.6% of the core by synthesized area; 66.7% routed, 67.1% with taps | `make floorplan-check`, `make area-account` |
 | plain channels | at most 10 um, no engine cells | 8.856 and 8.64 um, blocked and empty | `make floorplan-check` |
 | SLVT share | at most 35% per level | tile 8.8%, engine 7.3% | `make vt-share` |
-| static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.154%, engine 1.303%; VDD 1.457%, VSS 1.332% | sign-off runs, `make ir-split` |
-| power on the workload | | tile 9.54 mW, engine 217.3 mW with its tiles (SRAMs estimated) | sign-off runs of record |
-| coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 99.5% (100% and 100% with all eleven bench runs, run `tmut_runs`) | sign-off command, coverage |
-| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20 with all eleven bench runs, its five survivors proved to change no engine port | sign-off command, mutants; `runs/mutants_survivors.rst` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off runs of record |
+| static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.154%, engine 1.303%; VDD 1.457%, VSS 1.332% | release run, `make ir-split` |
+| power on the workload | | tile 9.54 mW, engine 217.3 mW with its tiles (SRAMs estimated) | release run |
+| coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 100% | release run, coverage |
+| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20; the survivors proved to change no output | release run, mutants; `runs/mutants_survivors.rst` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | release run |
 
-The run of record is `make signoff` from a clean checkout of commit 807ee4c
-(`runs/signoff_all.txt`). The SRAMs are the kit's abstract models: paths into
+The release run is `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
+commit 99dcb6b (`runs/signoff_release.txt`). Its timing, size, power, IR
+and skew figures equal those of the run of record, `make signoff` with `--record` from a clean checkout of
+commit 807ee4c (`runs/signoff_all.txt`); the tile's coverage and mutant
+figures are higher, because its sign-off now runs all eleven bench runs in
+place of the workload alone. The SRAMs are the kit's abstract models: paths into
 and out of them are timed on typical-only views, and their power is assumed,
 so those timing, power and IR figures are estimates.
 
@@ -130,11 +136,16 @@ shift simulation and the four-state reset run, and ends with a line
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
 command on the tile and then on the engine, and runs the project's own checks
-on the routed levels. It prints one line per step. `make handoff` then builds
+on the routed levels. It prints one line per step. With `SIGNOFF_RELEASE=1`
+the sign-off runs apply the release bars and compare their figures with the
+record in `runs/signoff.csv`; with `SIGNOFF_RECORD=1` in its place they write
+a new record. `SIGNOFF_JOBS` sets the threads of each sign-off run (8 by
+default, as in the release run, which took 130 minutes). `make handoff` then builds
 the views that chip integration takes (GDS, LEF, Liberty at SS and FF,
 netlists, SPEF, SDC by mode, pin orders and a manifest) in `build/handoff/`,
 and `make handoff-check` compares each Liberty model with its own level's
-timing.
+timing (`make handoff-selftest` shows each of its checks failing on a
+doctored input).
 
 | command | what it does |
 | --- | --- |

@@ -47,7 +47,8 @@ a doctored input (``runs/liberty_models.rst``).
 
 CI (``.ci/run``) passed all 21 checks in a clean clone of commit 99dcb6b
 with an empty HOME, in 29 minutes. The commits after 99dcb6b change
-documents and run records only.
+documents and run records only, and add the script that writes the tables
+of ``runs/liberty_models.rst``, which no build or check calls.
 
 What is signed off
 ==================

@@ -37,7 +37,8 @@ is recorded in `doc/release.rst`.
 
 CI (`make ci`) passed all 21 checks in a clean clone of commit 99dcb6b with
 an empty HOME, in 29 minutes; the commits after it change documents and run
-records only.
+records only, and add the script that writes the tables of
+`runs/liberty_models.rst`, which no build or check calls.
 
 Closed in this round:
 

@@ -378,7 +378,8 @@ These parts are not judged at all, or rest on estimates:
   commit and the layout runs behind each file. The Liberty models' clock to
   output arcs carry no on-chip derate, and the models cover the functional
   mode only.
-* DRC ran on 497 of the engine's 2,485 windows (the sign-off command's draw),
+* DRC ran on 497 of the engine's 2,485 windows (the sign-off command's draw;
+  three further draws passed too, at most 1,988 windows in all),
   and 276 of the engine's 29,963 compare points of the RTL comparison rest on
   20,000 random cycles rather than a proof.
 

@@ -122,7 +122,12 @@ Known weaknesses
   timed on typical-only views with a 10% derate, their power is assumed
   (4 mW and 1 mW), and their GDS cells are empty, so DRC and LVS stop at
   their edges.
-* DRC ran on 497 of the engine's 2,485 windows, the sign-off command's draw.
+* The sign-off command's DRC runs on a draw of windows: 497 of the engine's
+  2,485 and 36 of the tile's 99 in the release run. Three further draws at
+  each level (``--only drc --seed 2`` to ``4`` on the release build) passed
+  too (``runs/drc_draws.txt``). Windows may repeat between draws, so the
+  four draws cover at most 1,988 of the engine's windows, and no draw
+  covered the whole die at either level.
 * In the engine's RTL comparison, 276 of 29,963 compare points rest on 20,000
   random cycles rather than a proof.
 * The proof of mutant 93 rests on three interface rules of the query FIFO,

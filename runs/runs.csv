@@ -35,3 +35,4 @@ release_engine,2026-12-21,abe_engine,signoff,32849,4521.4,0.0592,0.000,0.0116,0,
 release_handoff,2026-12-21,both,handoff,,,,,,,,"make handoff, handoff-check and handoff-selftest on the layouts of the release run of commit 99dcb6b: views and manifest in 81 s, 112 model checks within 2.33 ps, port budgets met at SS and FF (tightest: hold +16.8 ps at FF), each self-test failed as it must; runs/liberty_models.rst"
 ci_99dcb6b,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 99dcb6b with an empty HOME: 21 passed, 0 failed, 29 min"
 proofs_99dcb6b,2026-12-21,both,rtl,,,,,,,,"make mutant-proofs and make tile-mutant-proofs in a clean clone of commit 99dcb6b: mutant 93 by induction on 512 of 512 read data bits, 90 and 99 proved (79 min); tile survivors 10, 27, 91, 95 and 100 proved in six proofs (15 min); three threads each; runs/mutants_survivors.rst"
+drc_draws,2026-12-21,both,drc,,,,,,,0,"further DRC draws on the layouts of the release run of commit 99dcb6b (signoff --only drc --seed 2 to 4): tile 3 of 3 passed (36 of 99 windows each, 13 to 14 min at -j 4), engine 3 of 3 passed (497 of 2,485 windows each, 71 to 88 min at -j 8 and -j 6); windows may repeat between draws; runs/drc_draws.txt"

@@ -88,7 +88,8 @@ Open:
 
 - No sign-off item is open at either level.
 - Known weaknesses are listed in `doc/release.rst`: the SRAMs' typical-only
-  timing views and assumed power, DRC on a sample of 497 of 2,485 windows,
+  timing views and assumed power, DRC on draws of windows (four draws of the
+  engine's 497 of 2,485, all passing, `runs/drc_draws.txt`),
   276 of the engine's 29,963 RTL compare points resting on random cycles,
   the interface rules and models that the mutant proofs assume, narrow
   margins (neighbours' skew at SS, the engine's hold at FF) and some repeated

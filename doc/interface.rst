@@ -163,9 +163,11 @@ ignored.
 =====  ==============  ===========  ===========  ===========================================
 addr   name            access       reset        fields
 =====  ==============  ===========  ===========  ===========================================
-0x00   ID              RO           constant     [31:8] 0xABE001, [7:4] 0, [3:0] KEYS_PER_PASS
+0x00   ID              RO           constant     [31:8] 0xABE001, [7:4] REVISION,
+                                                 [3:0] KEYS_PER_PASS
 0x04   CTRL            RW           0            [0] START, [1] IRQ_EN
-0x08   STATUS          RO, [1] W1C  core state   [0] BUSY, [1] DONE, [2] CORE_RESET
+0x08   STATUS          RO, [1] W1C  core state   [0] BUSY, [1] DONE, [2] CORE_RESET,
+                                                 [3] DS_SAT, [4] P_SAT (revision 1)
 0x0C   NUM_KEYS        RW           0            [6:0] keys, 1 to 64
 0x10   NUM_BLOCKS      RW           0            [7:0] blocks of 128 rows, 1 to 255
 0x14   SCALE_KV        RW           0            [5:0] sK, [13:8] sV, signed
@@ -177,14 +179,17 @@ addr   name            access       reset        fields
                                                  whose results have all left
 =====  ==============  ===========  ===========  ===========================================
 
-At KP = 2, ID reads 0xABE00102. STATUS and PASSES_DONE show core state, which
-only the core reset clears.
+REVISION is 0 in release 1.0 and 1 in release 1.1, which adds the saturation
+flags DS_SAT and P_SAT. In revision 0 STATUS[4:3] read 0. At KP = 2, ID reads
+0xABE00102 in revision 0 and 0xABE00112 in revision 1. STATUS and
+PASSES_DONE show core state, which only the core reset and an accepted START
+clear.
 
 A write of 1 to CTRL[0] with ``s_axi_wstrb[0]`` set is a START. START reads 0.
 An accepted START copies ``NUM_KEYS``, ``NUM_BLOCKS``, ``SCALE_KV``,
 ``DS_SCALE_INIT``, ``SM_SCALE`` and ``SM_SCALE_LOG2`` into the core, and the
-job uses only that copy. It also clears DONE and PASSES_DONE and sets BUSY, and
-the load port then waits for the key block.
+job uses only that copy. It also clears DONE, DS_SAT, P_SAT and PASSES_DONE and
+sets BUSY, and the load port then waits for the key block.
 
 BUSY reads 1 in every read accepted after the write response of an accepted
 START, until the last store beat of the job. That beat clears BUSY, sets DONE
@@ -196,6 +201,48 @@ values. DONE stays set until the next START or a write of 1 to STATUS[1].
 rises at most 5 ``axi_clk`` cycles after the job's last store beat if IRQ_EN is
 set, and falls at most 2 ``axi_clk`` cycles after the write response of a START, of
 a W1C of DONE, or of a CTRL write that clears IRQ_EN.
+
+Saturation flags
+----------------
+
+In revision 1, DS_SAT and P_SAT tell software that the job's requantization
+clipped at least one value. The P/dS unit quantizes every row's dS of key k to
+dS8 with the scale 2\ :sup:`−sdS_k` and its P to P8 with the fixed scale
+2\ :sup:`8` (the Venosa-ABE plan, section P and dS). A value clips when its
+scaled magnitude is 448 or more, which is the quantizer's saturating case:
+|ds| · 2\ :sup:`−sdS_k` ≥ 448 for dS and P · 2\ :sup:`8` ≥ 448 (P ≥ 1.75) for
+P. A value of exactly 448 therefore clips, although E4M3 holds it exactly, and
+one that rounds to 448 from below (440, say) does not. DS_SAT is set when at
+least one dS8 of the job clipped, and P_SAT when at least one P8 did.
+
+Every row of every block of every pass counts, masked rows (dO = 0) included,
+for each key slot below ``NUM_KEYS``. The key slots past ``NUM_KEYS`` in the last
+pass, whose P8 and dS8 are 0, never count. dS clips in practice where a block's
+dS grows beyond the previous block's amax by a factor of 1.75 to 3.5 (the scale
+puts that amax at 128 to 256), or where ``DS_SCALE_INIT`` is too small for a
+pass's first block. P clips where a rounded L leaves x at 0.8125 or more.
+
+Both flags are read-only. They are cleared by an accepted START and by the core
+reset, and nothing else changes them. A START that answers SLVERR leaves them
+as they are, and they keep their value after the job has ended and through an
+AXI reset. ``irq`` does not depend on them.
+
+Take the first row, in load order, whose value clipped. Its pass is the pass
+that holds it, and its first beat is beat 0 of that row in that pass's part of
+the load stream. A flag reads 0 in every read of the job accepted before that
+beat moves. Every read accepted 4 or more ``axi_clk`` cycles after the first
+store beat of that pass reads 1, and so does every later read until the flag
+is cleared. In between a read may return either value, but once a read has
+returned 1, every later read of the job returns 1 too. For example, in a job
+of 2 blocks whose dS clips in row 130 of pass 0, DS_SAT reads 0 until beat 0 of
+row 130 is loaded and 1 from 4 ``axi_clk`` cycles after the job's first store
+beat.
+
+Every read accepted after the write response of an accepted START returns both
+flags as 0, until the new job clips. A core reset clears both flags one ``clk``
+cycle after CORE_RESET rises, so a read that shows CORE_RESET = 1 may still
+return the old flags, and every later read returns them as 0 until a job
+started after the reset clips.
 
 The port takes AW and W in either order or together. The write is done, and
 ``s_axi_bvalid`` rises, at the edge after the one that completes the pair, so
@@ -236,7 +283,8 @@ AXI port               answers, CTRL and STATUS        ready and valid outputs l
                        writes get SLVERR               a transfer in progress is
                                                        abandoned
 registers              kept                            fields cleared to 0
-STATUS                 BUSY 0, DONE 0, CORE_RESET 1    core state, unchanged
+STATUS                 BUSY 0, DONE 0, CORE_RESET 1,   core state, unchanged
+                       DS_SAT 0, P_SAT 0
 PASSES_DONE            0                               core state, unchanged
 ``irq``                low (DONE is 0)                 low (IRQ_EN is 0)
 =====================  ==============================  ==============================
@@ -273,9 +321,13 @@ descriptor write (0x0C to 0x20)         OKAY. The register takes the value and r
 while BUSY                              The running job keeps its copy, and the next START
                                         uses the new value.
 START while BUSY                        SLVERR, no effect (an IRQ_EN bit in the same write is
-                                        not taken). The job continues.
+                                        not taken). The job continues, and DS_SAT and P_SAT
+                                        keep their values.
 START in the cycle of the job's         Order free. The START either gets SLVERR and has no
-last store beat                         effect, or gets OKAY and starts the next job.
+last store beat                         effect, or gets OKAY and starts the next job. The
+                                        answer decides the flags: after OKAY, DS_SAT and
+                                        P_SAT read 0 until the new job clips, and after
+                                        SLVERR they keep the finished job's values.
 CTRL or STATUS write while              SLVERR, no effect.
 CORE_RESET is 1
 descriptor write while CORE_RESET       OKAY, the value is stored.

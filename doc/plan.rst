@@ -416,6 +416,34 @@ Cycle 0 is the cycle of the sums in the top's input register. The job's scales,
 *a* and *c* are copied at START and stay unchanged during the job, so they need
 no pipeline registers.
 
+Saturation flags
+----------------
+
+Revision 1 (release 1.1) adds the flags DS_SAT and P_SAT of the Venosa-ABE
+interface, section Saturation flags. Each lane's quantizers report their
+saturating case, a magnitude of 448 or more. A dS clip is that case of the dS
+quantizer in cycle 8 for a row in the stage (``quant_valid``) and a key slot
+that the row's key mask enables. P8 is formed in cycle 6 and carried two
+cycles to the answer register, so a P clip is the P quantizer's case in cycle
+6, with that cycle's valid and key mask bits, which belong to the same row and
+slot. The unit ORs its lanes into one dS and one P clip signal.
+
+Two flops in the job control, on ``clk``, hold the flags. A clip sets its flag,
+and the core reset and the core's START request (the cycle in which the core
+takes a START) clear both. The register file reads them on the timed path from
+``clk`` to ``axi_clk``, as it reads BUSY and DONE. A clip comes at least 48
+cycles before the first store beat of its pass, which the drain waits for, so a
+read 4 ``axi_clk`` cycles after that beat always finds the flag set.
+
+The read data register takes the new bits through an OR at its input. Bit 3
+takes DS_SAT in a STATUS read, and bit 4 takes P_SAT in a STATUS read and the
+1 of REVISION in an ID read. Both terms are gated by the read's load enable, so
+that the read data stays unchanged while R waits for ``s_axi_rready``. In
+revision 0 both terms are 0, and the STATUS bits and ID[7:4] read 0.
+
+Revision 1 is built as a functional ECO on the routed engine of release 1.0,
+described under Release 1.1 below.
+
 Up chain and drain
 ------------------
 
@@ -855,3 +883,43 @@ clock tree               32,238    5,378.71    65.6% (66.1% with taps)
 routing and ECO          33,258    5,465.55    66.7% (67.1% with taps, as sign-off
                                                reads it)
 =======================  ========  ==========  ===================================
+
+Release 1.1
+===========
+
+Release 1.1 changes only the engine's own logic, by the saturation flags of
+revision 1 (section P/dS unit, Saturation flags). It is made as a functional
+ECO on the routed engine of release 1.0, not as a new layout. The RTL,
+constraints and layout scripts of 1.0 stay as they are, so that make still
+rebuilds the 1.0 databases from them. These are the base. The tile is used as
+1.0 built it.
+
+The RTL and testbench changes are kept as a patch in ``eco/``, which make
+applies to a copy of the sources. Synthesis of that copy is the reference of
+the ECO. The patch adds logic and replaces none: the new flops, the clip
+detection, the flags' next-state logic and the read terms are new, and only
+the read data flops of bits 3 and 4 change their function, through new gates
+at their data inputs. The read terms are written as one kept signal, so that
+they keep their own cells in the reference.
+
+A script derives the new logic from the reference. It takes the fan-in cone of
+every register that the base lacks, and of the kept read terms, back to
+registers of the base, and writes them as a list of new cells whose inputs are
+the outputs of named base registers. The ECO stage then works on the routed
+base:
+
+1. It adds the new cells and nets, and at each of the two read data flops an
+   AND of the term with the read's load enable and an OR with the existing
+   data net.
+2. It places the new cells in free rows of the column, each near the
+   registers that it reads, with every base cell fixed.
+3. It makes the two new flops scan flops and links them into the engine's
+   chain that passes nearest to them, on ``clk`` like the flops.
+4. It repairs setup, hold, slew and capacitance on the nets of the new cells
+   only, with every base cell held at its place and size, and routes the
+   changed nets incrementally.
+
+No pin, outline or base cell moves, and no base cell is removed or resized.
+The sign-off configuration of the ECO checks this with a frozen table that
+compares the final layout with the base's DEF, and holds the number of added
+cells and rerouted nets to bounds taken from the patch.

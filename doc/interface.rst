@@ -182,8 +182,8 @@ addr   name            access       reset        fields
 REVISION is 0 in release 1.0 and 1 in release 1.1, which adds the saturation
 flags DS_SAT and P_SAT. In revision 0 STATUS[4:3] read 0. At KP = 2, ID reads
 0xABE00102 in revision 0 and 0xABE00112 in revision 1. STATUS and
-PASSES_DONE show core state, which only the core reset and an accepted START
-clear.
+PASSES_DONE show core state, which only the core reset, an accepted START and
+the W1C of DONE clear.
 
 A write of 1 to CTRL[0] with ``s_axi_wstrb[0]`` set is a START. START reads 0.
 An accepted START copies ``NUM_KEYS``, ``NUM_BLOCKS``, ``SCALE_KV``,
@@ -227,22 +227,21 @@ reset, and nothing else changes them. A START that answers SLVERR leaves them
 as they are, and they keep their value after the job has ended and through an
 AXI reset. ``irq`` does not depend on them.
 
-Take the first row, in load order, whose value clipped. Its pass is the pass
-that holds it, and its first beat is beat 0 of that row in that pass's part of
-the load stream. A flag reads 0 in every read of the job accepted before that
-beat moves. Every read accepted 4 or more ``axi_clk`` cycles after the first
-store beat of that pass reads 1, and so does every later read until the flag
-is cleared. In between a read may return either value, but once a read has
-returned 1, every later read of the job returns 1 too. For example, in a job
+The reads of a job are those accepted after the write response of its START.
+For each flag, take the job's first row, in load order, whose value of that
+kind clipped. Its pass is the pass that holds it, and its first beat is beat 0
+of that row in that pass's part of the load stream. The flag reads 0 in every
+read of the job accepted before that beat moves. Every read accepted 4 or more
+``axi_clk`` cycles after the first store beat of that pass reads 1, and so
+does every later read until the flag is cleared. In between a read may return
+either value, but once a read has returned 1, every later read of the job
+returns 1 too. For example, in a job
 of 2 blocks whose dS clips in row 130 of pass 0, DS_SAT reads 0 until beat 0 of
 row 130 is loaded and 1 from 4 ``axi_clk`` cycles after the job's first store
 beat.
 
 Every read accepted after the write response of an accepted START returns both
-flags as 0, until the new job clips. A core reset clears both flags one ``clk``
-cycle after CORE_RESET rises, so a read that shows CORE_RESET = 1 may still
-return the old flags, and every later read returns them as 0 until a job
-started after the reset clips.
+flags as 0, until the new job clips.
 
 The port takes AW and W in either order or together. The write is done, and
 ``s_axi_bvalid`` rises, at the edge after the one that completes the pair, so
@@ -288,6 +287,12 @@ STATUS                 BUSY 0, DONE 0, CORE_RESET 1,   core state, unchanged
 PASSES_DONE            0                               core state, unchanged
 ``irq``                low (DONE is 0)                 low (IRQ_EN is 0)
 =====================  ==============================  ==============================
+
+The core state in STATUS and PASSES_DONE takes its reset values one ``clk``
+cycle after CORE_RESET rises. A read that shows CORE_RESET = 1 can therefore
+still return the old BUSY, DONE, DS_SAT, P_SAT and PASSES_DONE, and every later
+read returns the reset values until a job started after the reset changes
+them.
 
 The load and store handshakes drop at the same edge at which the core enters
 reset, the third ``clk`` edge after ``rst_n`` falls. A beat can still move on
@@ -367,6 +372,12 @@ store port stalled during a drain       ``st_valid``, ``st_data`` and ``st_last`
 ``rst_n`` during an AXI transfer        The transfer completes. A CTRL or STATUS write gets
                                         SLVERR.
 ``axi_rst_n`` during a store stall      The stall and the job continue.
+START or W1C of DONE whose write is     Erratum of revisions 0 and 1. The write can answer
+done at the edge at which the AXI       OKAY and still be lost, because the core ignores
+reset takes effect                      the request in the cycle in which the AXI reset
+                                        begins. Software that resets the AXI port must read
+                                        STATUS after the reset and repeat the request if
+                                        BUSY (or DONE) shows that it was not taken.
 ======================================  =====================================================
 
 Tile ports and chain words

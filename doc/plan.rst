@@ -920,6 +920,7 @@ base:
    changed nets incrementally.
 
 No pin, outline or base cell moves, and no base cell is removed or resized.
+Only the fill is taken out and placed again around the new cells.
 The sign-off configuration of the ECO checks this with a frozen table that
 compares the final layout with the base's DEF, and holds the number of added
 cells and rerouted nets to bounds taken from the patch.

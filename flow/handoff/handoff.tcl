@@ -1,6 +1,9 @@
 # Procedures shared by the hand-off sessions
 
 set handoff_source $::env(HANDOFF_SOURCE)
+set handoff_mode func
+if {[info exists ::env(HANDOFF_MODE)]} { set handoff_mode $::env(HANDOFF_MODE) }
+if {$handoff_mode ni {func shift}} { error "no constraints of the mode $handoff_mode" }
 set handoff_srams {fakeram7_256x256 fakeram7_128x64 fakeram_256x64}
 
 proc level_file {level name} {
@@ -33,19 +36,19 @@ proc read_sram_libraries {} {
     }
 }
 
-# Functional constraints without a driver on the clock ports
+# Constraints of the session's mode without a driver on the clock ports
 # A level's clocks come from the tree of the level above, so its model must
 # not count the SDC's port driver into every arc. The SDC is read with
 # set_driving_cell kept off the clock ports. Around a model alone, the
 # constraints that name the level's inner pins match nothing, and only those
 # warnings are let pass.
-proc read_functional_constraints {level log {inner_pins_missing 0}} {
+proc read_mode_constraints {level log {inner_pins_missing 0}} {
     rename ::set_driving_cell ::set_driving_cell_on_ports
     proc ::set_driving_cell {args} [string map [list CLOCKS [clock_ports $level]] {
         set ports [delete_from_list [lindex $args end] [get_ports {CLOCKS}]]
         set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
     }]
-    set sdc constraints/[design_name $level].func.sdc
+    set sdc constraints/[design_name $level].$::handoff_mode.sdc
     if {!$inner_pins_missing} {
         set status [catch { read_constraints $sdc $log } message]
     } else {
@@ -75,7 +78,7 @@ proc load_level {level corner log} {
     read_db [level_file $level final.odb]
     read_spef [level_file $level final.spef]
     set ::clock_tree_built 1
-    read_functional_constraints $level $log
+    read_mode_constraints $level $log
     set_propagated_clock [all_clocks]
 }
 
@@ -140,7 +143,7 @@ proc read_shifted_constraints {level arrivals log} {
         rename ::$command ::${command}_unshifted
         proc ::$command {args} "shifted_port_delay $command \$args"
     }
-    set status [catch { read_functional_constraints $level $log 1 } message]
+    set status [catch { read_mode_constraints $level $log 1 } message]
     foreach command {set_input_delay set_output_delay} {
         rename ::$command {}
         rename ::${command}_unshifted ::$command
@@ -156,6 +159,12 @@ set budget_groups {
     store_outputs output {st_valid st_data* st_last}
     control_inputs input s_axi_*
     control_outputs output {s_axi_* irq}
+}
+
+# In the shift mode every port but the clocks and resets has a budget, the
+# scan ports included.
+if {$handoff_mode eq "shift"} {
+    lappend budget_groups scan_inputs input scan_in* scan_outputs output scan_out*
 }
 
 # Worst slack of each group under the SDC's budgets: group, check, slack in
@@ -183,17 +192,20 @@ proc report_budget_groups {out} {
     close $file
 }
 
-# Ports listed for the model comparison: {port clock} of one level
+# Ports listed for the model comparison in the session's mode: {port clock}
+# of one level
 proc listed_ports {level} {
     set ports {}
-    set file [open flow/handoff/liberty_ports.txt]
+    set list flow/handoff/liberty_ports.txt
+    if {$::handoff_mode eq "shift"} { set list flow/handoff/liberty_ports.shift.txt }
+    set file [open $list]
     foreach line [split [read $file] \n] {
         if {[regexp {^\s*(#|$)} $line]} continue
         lassign $line name port clock
         if {$name eq [design_name $level]} { lappend ports $port $clock }
     }
     close $file
-    if {![llength $ports]} { error "flow/handoff/liberty_ports.txt lists no port of [design_name $level]" }
+    if {![llength $ports]} { error "$list lists no port of [design_name $level]" }
     return $ports
 }
 

@@ -22,7 +22,7 @@ if {[info exists ::env(HANDOFF_ARRIVALS)]} {
     set_propagated_clock [all_clocks]
     report_budget_groups $out
 } else {
-    read_functional_constraints $level $out.sdc.log 1
+    read_mode_constraints $level $out.sdc.log 1
     set_propagated_clock [all_clocks]
     report_listed_ports $level $out
 }

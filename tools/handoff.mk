@@ -76,6 +76,14 @@ $(HANDOFF_DIR)/abe_engine/abe_engine_%.lib $(HANDOFF_WORK)/abe_engine.%.arrivals
 		$(HANDOFF_TILE)/abe_tile_%.lib constraints/abe_engine.func.sdc $(HANDOFF_WORK)/source
 	$(call handoff_session,$<,$(HANDOFF_WORK)/engine_model.$*.log,HANDOFF_CORNER=$*)
 
+# The engine's model of the scan shift mode, one corner a session
+# The shift rules match their files with a shorter stem than the functional
+# rules do, and make takes the rule with the shorter stem.
+$(HANDOFF_DIR)/abe_engine/abe_engine_shift_%.lib $(HANDOFF_WORK)/abe_engine.shift.%.arrivals: \
+		flow/handoff/engine_model.tcl $(HANDOFF_FLOW) $(HANDOFF_ENGINE)/final.odb $(HANDOFF_ENGINE)/final.spef \
+		$(HANDOFF_TILE)/abe_tile_%.lib constraints/abe_engine.shift.sdc $(HANDOFF_WORK)/source
+	$(call handoff_session,$<,$(HANDOFF_WORK)/engine_model.shift.$*.log,HANDOFF_CORNER=$* HANDOFF_MODE=shift)
+
 # A top that holds one instance of a model, for timing the model alone
 $(HANDOFF_WORK)/abe_engine_%.wrapper.v: $(HANDOFF_DIR)/abe_engine/abe_engine_%.lib scripts/liberty_check.py
 	$(PYTHON) scripts/liberty_check.py wrapper $< $@
@@ -84,9 +92,10 @@ $(HANDOFF_WORK)/abe_tile_%.wrapper.v: $(HANDOFF_DIR)/abe_tile/abe_tile_%.lib scr
 	$(PYTHON) scripts/liberty_check.py wrapper $< $@
 
 # $(call model_session,LEVEL,CORNER,MODEL,OUT,MORE VARIABLES)
+# The wrapper is the one made from the hand-off model of the same file name.
 model_session = $(call handoff_session,flow/handoff/model_timing.tcl,$(strip $(4)).log,HANDOFF_LEVEL=$(1) \
-	HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(strip $(3)) HANDOFF_WRAPPER=$(HANDOFF_WORK)/abe_$(1)_$(2).wrapper.v \
-	HANDOFF_OUT=$(strip $(4)) $(5))
+	HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(strip $(3)) \
+	HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(basename $(notdir $(strip $(3)))).wrapper.v HANDOFF_OUT=$(strip $(4)) $(5))
 
 # Checks of the views
 # The engine's abstract keeps its pins on the west edge and the notch free;
@@ -127,12 +136,25 @@ $(HANDOFF_WORK)/abe_engine_%.budgets.check: $(HANDOFF_WORK)/abe_engine_%.budgets
 		--name "abe_engine $(call corner_name,$*)" --model $<)
 	mv $@.run $@
 
+$(HANDOFF_WORK)/abe_engine_shift_%.budgets: flow/handoff/model_timing.tcl $(HANDOFF_FLOW) \
+		$(HANDOFF_DIR)/abe_engine/abe_engine_shift_%.lib $(HANDOFF_WORK)/abe_engine.shift.%.arrivals \
+		$(HANDOFF_WORK)/abe_engine_shift_%.wrapper.v constraints/abe_engine.shift.sdc
+	$(call model_session,engine,$*,$(HANDOFF_DIR)/abe_engine/abe_engine_shift_$*.lib,$@,\
+		HANDOFF_MODE=shift HANDOFF_ARRIVALS=$(HANDOFF_WORK)/abe_engine.shift.$*.arrivals)
+
+$(HANDOFF_WORK)/abe_engine_shift_%.budgets.check: $(HANDOFF_WORK)/abe_engine_shift_%.budgets scripts/liberty_check.py
+	$(call handoff_check,port budgets,$@.run,$(PYTHON) scripts/liberty_check.py budgets \
+		--name "abe_engine shift $(call corner_name,$*)" --model $<)
+	mv $@.run $@
+
 HANDOFF_VIEWS = $(HANDOFF_COPIES) \
 	$(foreach level,tile engine,$(addprefix $(HANDOFF_DIR)/abe_$(level)/abe_$(level),.pin_order.txt .pg.v)) \
 	$(HANDOFF_DIR)/abe_engine/abe_engine.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/abe_engine/abe_engine_$(corner).lib)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/abe_engine/abe_engine_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/abe_engine/abe_engine_shift_$(corner).lib)
 HANDOFF_CHECKS = $(HANDOFF_WORK)/abe_engine.lef.check $(HANDOFF_WORK)/abe_tile.lef.check \
-	$(HANDOFF_WORK)/gds.check $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/abe_engine_$(corner).budgets.check)
+	$(HANDOFF_WORK)/gds.check $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/abe_engine_$(corner).budgets.check) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/abe_engine_shift_$(corner).budgets.check)
 
 # The sessions' own outputs stay for the manifest, the checks and their
 # self-tests.
@@ -140,7 +162,10 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/abe_engine.lef.check $(HANDOFF_WORK)/abe_tile.l
 	$(HANDOFF_WORK)/abe_engine.$(corner).arrivals $(HANDOFF_WORK)/abe_engine_$(corner).budgets \
 	$(HANDOFF_WORK)/abe_engine_$(corner).wrapper.v $(HANDOFF_WORK)/abe_tile_$(corner).wrapper.v \
 	$(foreach level,tile engine,$(HANDOFF_WORK)/check/$(level)_$(corner).level \
-		$(HANDOFF_WORK)/check/$(level)_$(corner).model))
+		$(HANDOFF_WORK)/check/$(level)_$(corner).model) \
+	$(HANDOFF_WORK)/abe_engine.shift.$(corner).arrivals $(HANDOFF_WORK)/abe_engine_shift_$(corner).budgets \
+	$(HANDOFF_WORK)/abe_engine_shift_$(corner).wrapper.v \
+	$(HANDOFF_WORK)/check/engine_shift_$(corner).level $(HANDOFF_WORK)/check/engine_shift_$(corner).model)
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) tools/handoff_manifest.py
 	$(PYTHON) tools/handoff_manifest.py --source $(HANDOFF_SOURCE) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
@@ -172,6 +197,18 @@ $(HANDOFF_CHECK)/engine_%.model: flow/handoff/model_timing.tcl $(HANDOFF_FLOW) f
 		$(HANDOFF_DIR)/abe_engine/abe_engine_%.lib $(HANDOFF_WORK)/abe_engine_%.wrapper.v constraints/abe_engine.func.sdc
 	$(call model_session,engine,$*,$(HANDOFF_DIR)/abe_engine/abe_engine_$*.lib,$@)
 
+# The engine's shift models against the routed engine in the shift mode, at
+# the ports that flow/handoff/liberty_ports.shift.txt lists
+$(HANDOFF_CHECK)/engine_shift_%.level: flow/handoff/level_timing.tcl $(HANDOFF_FLOW) flow/handoff/liberty_ports.shift.txt \
+		$(HANDOFF_ENGINE)/final.odb $(HANDOFF_ENGINE)/final.spef $(HANDOFF_TILE)/abe_tile_%.lib \
+		constraints/abe_engine.shift.sdc $(HANDOFF_WORK)/source
+	$(call handoff_session,$<,$@.log,HANDOFF_LEVEL=engine HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_OUT=$@)
+
+$(HANDOFF_CHECK)/engine_shift_%.model: flow/handoff/model_timing.tcl $(HANDOFF_FLOW) flow/handoff/liberty_ports.shift.txt \
+		$(HANDOFF_DIR)/abe_engine/abe_engine_shift_%.lib $(HANDOFF_WORK)/abe_engine_shift_%.wrapper.v \
+		constraints/abe_engine.shift.sdc
+	$(call model_session,engine,$*,$(HANDOFF_DIR)/abe_engine/abe_engine_shift_$*.lib,$@,HANDOFF_MODE=shift)
+
 # Every table is written, passing or not; handoff-check then fails on any
 # that did not pass.
 $(HANDOFF_CHECK)/%.table: $(HANDOFF_CHECK)/%.level $(HANDOFF_CHECK)/%.model scripts/liberty_check.py
@@ -183,9 +220,16 @@ $(HANDOFF_CHECK)/engine_%.budgets.table: $(HANDOFF_WORK)/abe_engine_%.budgets $(
 	$(PYTHON) scripts/liberty_check.py budgets --name "abe_engine $(call corner_name,$*)" --model $< \
 		--level $(HANDOFF_CHECK)/engine_$*.level.budgets > $@ 2>&1 || true
 
+$(HANDOFF_CHECK)/engine_shift_%.budgets.table: $(HANDOFF_WORK)/abe_engine_shift_%.budgets \
+		$(HANDOFF_CHECK)/engine_shift_%.level scripts/liberty_check.py
+	$(PYTHON) scripts/liberty_check.py budgets --name "abe_engine shift $(call corner_name,$*)" --model $< \
+		--level $(HANDOFF_CHECK)/engine_shift_$*.level.budgets > $@ 2>&1 || true
+
 HANDOFF_TABLES = $(foreach level,tile engine,\
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(level)_$(corner).table)) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/engine_$(corner).budgets.table)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/engine_$(corner).budgets.table) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/engine_shift_$(corner).table) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/engine_shift_$(corner).budgets.table)
 
 $(HANDOFF_CHECK)/liberty_models.txt: $(HANDOFF_TABLES)
 	cat $^ > $@.run
@@ -198,7 +242,9 @@ $(HANDOFF_CHECK)/liberty_models.txt: $(HANDOFF_TABLES)
 # the notch's edge and without its OVERLAP outline; the tile's GDS given as
 # the engine's; the engine's SS model with 10 ps more setup at ld_data[0]
 # against the routed level; and that model with 400 ps more clock to output
-# at ld_ready against the port budgets.
+# at ld_ready against the port budgets. The SS shift model with 50 ps less
+# clock to output at scan_out[0] against the routed level in the shift mode,
+# and with 100 ps less there against the shift mode's hold budget.
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 expect_failure = $(PYTHON) scripts/sim_check.py "$(1)" --log $(HANDOFF_SELFTEST)/$(2).log \
 	--expect-failure "FAIL $(1)" --
@@ -206,7 +252,9 @@ expect_failure = $(PYTHON) scripts/sim_check.py "$(1)" --log $(HANDOFF_SELFTEST)
 .PHONY: handoff-selftest
 handoff-selftest: $(HANDOFF_DIR)/abe_engine/abe_engine.lef $(HANDOFF_WORK)/abe_engine.outline \
 		$(HANDOFF_DIR)/abe_tile/abe_tile.gds $(HANDOFF_WORK)/abe_tile.outline $(HANDOFF_DIR)/abe_engine/abe_engine_ss.lib \
-		$(HANDOFF_WORK)/abe_engine_ss.wrapper.v $(HANDOFF_WORK)/abe_engine.ss.arrivals $(HANDOFF_CHECK)/engine_ss.level
+		$(HANDOFF_WORK)/abe_engine_ss.wrapper.v $(HANDOFF_WORK)/abe_engine.ss.arrivals $(HANDOFF_CHECK)/engine_ss.level \
+		$(HANDOFF_DIR)/abe_engine/abe_engine_shift_ss.lib $(HANDOFF_WORK)/abe_engine_shift_ss.wrapper.v \
+		$(HANDOFF_WORK)/abe_engine.shift.ss.arrivals $(HANDOFF_CHECK)/engine_shift_ss.level
 	mkdir -p $(HANDOFF_SELFTEST)
 	for fault in box-obstruction notch-pin no-overlap; do \
 		$(PYTHON) tests/handoff/doctor_lef.py $$fault $(HANDOFF_DIR)/abe_engine/abe_engine.lef \
@@ -229,3 +277,17 @@ handoff-selftest: $(HANDOFF_DIR)/abe_engine/abe_engine.lef $(HANDOFF_WORK)/abe_e
 		$(HANDOFF_SELFTEST)/output/engine_ss.budgets,HANDOFF_ARRIVALS=$(HANDOFF_WORK)/abe_engine.ss.arrivals)
 	$(call expect_failure,port budgets,output) $(PYTHON) scripts/liberty_check.py budgets \
 		--name "abe_engine SS, doctored" --model $(HANDOFF_SELFTEST)/output/engine_ss.budgets
+	$(PYTHON) tests/handoff/doctor_liberty.py $(HANDOFF_DIR)/abe_engine/abe_engine_shift_ss.lib \
+		$(HANDOFF_SELFTEST)/shift_arc/abe_engine_shift_ss.lib --pin 'scan_out[0]' --timing-type rising_edge --add=-50
+	$(call model_session,engine,ss,$(HANDOFF_SELFTEST)/shift_arc/abe_engine_shift_ss.lib,\
+		$(HANDOFF_SELFTEST)/shift_arc/engine_shift_ss.model,HANDOFF_MODE=shift)
+	$(call expect_failure,liberty models,shift_arc) $(PYTHON) scripts/liberty_check.py compare \
+		--name "abe_engine shift SS, doctored" --level $(HANDOFF_CHECK)/engine_shift_ss.level \
+		--model $(HANDOFF_SELFTEST)/shift_arc/engine_shift_ss.model
+	$(PYTHON) tests/handoff/doctor_liberty.py $(HANDOFF_DIR)/abe_engine/abe_engine_shift_ss.lib \
+		$(HANDOFF_SELFTEST)/shift_hold/abe_engine_shift_ss.lib --pin 'scan_out[0]' --timing-type rising_edge --add=-100
+	$(call model_session,engine,ss,$(HANDOFF_SELFTEST)/shift_hold/abe_engine_shift_ss.lib,\
+		$(HANDOFF_SELFTEST)/shift_hold/engine_shift_ss.budgets,\
+		HANDOFF_MODE=shift HANDOFF_ARRIVALS=$(HANDOFF_WORK)/abe_engine.shift.ss.arrivals)
+	$(call expect_failure,port budgets,shift_hold) $(PYTHON) scripts/liberty_check.py budgets \
+		--name "abe_engine shift SS, doctored" --model $(HANDOFF_SELFTEST)/shift_hold/engine_shift_ss.budgets

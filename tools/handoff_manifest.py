@@ -26,6 +26,8 @@ VIEWS = [
     ("abe_engine/abe_engine.lef", None, "physical.engine.log"),
     ("abe_engine/abe_engine_ss.lib", None, "engine_model.ss.log"),
     ("abe_engine/abe_engine_ff.lib", None, "engine_model.ff.log"),
+    ("abe_engine/abe_engine_shift_ss.lib", None, "engine_model.shift.ss.log"),
+    ("abe_engine/abe_engine_shift_ff.lib", None, "engine_model.shift.ff.log"),
     ("abe_engine/abe_engine.v", "engine/final.v", "engine/eco.log"),
     ("abe_engine/abe_engine.spef", "engine/final.spef", "engine/eco.log"),
     ("abe_engine/abe_engine.pg.v", None, "physical.engine.log"),
@@ -41,6 +43,8 @@ SESSION_INPUTS = {
     "physical.engine.log": ["engine/final.odb"],
     "engine_model.ss.log": ["engine/final.odb", "engine/final.spef", "tile/abe_tile_ss.lib"],
     "engine_model.ff.log": ["engine/final.odb", "engine/final.spef", "tile/abe_tile_ff.lib"],
+    "engine_model.shift.ss.log": ["engine/final.odb", "engine/final.spef", "tile/abe_tile_ss.lib"],
+    "engine_model.shift.ff.log": ["engine/final.odb", "engine/final.spef", "tile/abe_tile_ff.lib"],
 }
 
 # Stage logs of each level's layout run, in the order of the flow

@@ -199,3 +199,140 @@ were not compared. The models describe the functional mode only. The
 engine's paths into and out of its SRAMs rest on the SRAMs' typical view, so
 any arc of the engine's models that ends at an SRAM is an estimate. The worst
 paths at the listed ports all start or end at flops.
+
+Scan shift models
+-----------------
+
+The engine now also has a model of the scan shift mode at SS and at FF,
+written from the shift constraints in a session of its own for each corner.
+The figures below come from ``make handoff``, ``make handoff-check`` and
+``make handoff-selftest`` at commit d22b1d0 with a clean tree, run from an
+empty hand-off folder on a routed build of release 1.0 (tile routed at 15:28
+and engine at 15:33 UTC on 2026-12-21). In that run the functional tables
+equal those of the release build above to the last digit. The functional
+models came out byte for byte as the hand-off wrote them from the same build
+before the shift models were added (SHA-256 ``68a85627...`` at SS and
+``1e543352...`` at FF). The three targets took 83 s, 57 s and 15 s on four
+threads.
+
+::
+
+    PASS liberty models: abe_engine shift SS: 32 checks within tolerance
+    PASS liberty models: abe_engine shift FF: 32 checks within tolerance
+    PASS port budgets: abe_engine shift SS: 16 groups and checks met
+    PASS port budgets: abe_engine shift FF: 16 groups and checks met
+    PASS handoff check: 10 tables (build/handoff_work/views/check/liberty_models.txt)
+
+The shift models are compared with the routed engine under the shift
+constraints at the 16 ports of ``flow/handoff/liberty_ports.shift.txt``:
+both ends of chains 0 and 31 (through the tiles), 32 and 36 (the column's
+``clk`` chains) and 37 (the ``axi_clk`` chain), and one input and one output
+of the load, store and AXI ports. The largest difference is 0.76 ps at SS
+(``scan_out[37]``, late) and 0.66 ps at FF (``st_data[0]``, late). At the
+inputs it is 0.49 ps and 0.30 ps, both at the setup of ``scan_in[37]``.
+
+==================  =====  ========  =======  ========  =======
+port                check  SS level  SS diff  FF level  FF diff
+==================  =====  ========  =======  ========  =======
+``scan_in[0]``      setup   -220.07    +0.21   -198.67    +0.08
+``scan_in[0]``      hold     368.18    -0.20    283.83    -0.13
+``scan_in[31]``     setup   -215.39    +0.06   -193.53    -0.00
+``scan_in[31]``     hold     358.91    -0.12    276.61    -0.01
+``scan_in[32]``     setup   -344.56    +0.29   -267.28    +0.16
+``scan_in[32]``     hold     492.16    -0.21    348.37    -0.18
+``scan_in[36]``     setup   -351.05    +0.24   -273.50    +0.11
+``scan_in[36]``     hold     480.31    -0.24    352.08    -0.14
+``scan_in[37]``     setup   -369.08    +0.49   -275.90    +0.30
+``scan_in[37]``     hold     497.85    -0.40    354.19    -0.25
+``scan_out[0]``     late     806.27    +0.39    503.79    +0.23
+``scan_out[0]``     early    709.54    -0.26    448.57    -0.21
+``scan_out[31]``    late     991.72    +0.45    583.98    +0.43
+``scan_out[31]``    early    849.02    -0.44    517.50    -0.41
+``scan_out[32]``    late     860.54    +0.43    525.20    +0.18
+``scan_out[32]``    early    753.99    -0.60    465.37    -0.45
+``scan_out[36]``    late     851.41    +0.42    521.00    +0.20
+``scan_out[36]``    early    745.31    -0.52    462.02    -0.10
+``scan_out[37]``    late     835.58    +0.76    507.03    +0.47
+``scan_out[37]``    early    733.29    -0.56    451.81    -0.03
+``ld_data[0]``      setup   -345.31    +0.28   -270.68    -0.06
+``ld_data[0]``      hold     475.03    -0.17    347.34    -0.08
+``ld_ready``        late     949.85    +0.47    560.43    +0.55
+``ld_ready``        early    815.44    -0.68    493.86    -0.04
+``st_ready``        setup   -183.91    +0.34   -178.60    +0.12
+``st_ready``        hold     507.43    -0.23    359.34    -0.03
+``st_data[0]``      late     908.11    +0.45    539.00    +0.66
+``st_data[0]``      early    778.28    -0.15    476.21    -0.13
+``s_axi_wdata[0]``  setup   -368.50    +0.03   -274.70    -0.14
+``s_axi_wdata[0]``  hold     513.54    +0.00    357.13    +0.04
+``s_axi_rdata[0]``  late     908.03    +0.71    539.90    +0.37
+``s_axi_rdata[0]``  early    786.72    -0.36    478.57    -0.31
+==================  =====  ========  =======  ========  =======
+
+Under the shift budgets (4,000 ps and 0 at every port) the late checks have
+more than 5 ns to spare. The tightest figure is the early check of the scan
+outputs at FF, +13.56 ps at ``scan_out[0]`` in the model against +46.92 ps in
+the level, which credits the shared clock path as in the functional mode.
+The functional budget check has no scan groups, but the functional
+constraints give the scan outputs the same minimum delay of 0, so this
+figure holds there as well.
+
+===============  =====  ========  ========  ========  ========
+group            check  SS model  SS level  FF model  FF level
+===============  =====  ========  ========  ========  ========
+load_inputs      setup   5513.82   5514.32   5721.83   5722.09
+load_inputs      hold      75.28     74.47     16.94     16.28
+load_outputs     late    5590.76   5642.40   5782.82   5816.54
+load_outputs     early    154.39    206.24     59.01     92.21
+store_inputs     setup   5483.57   5484.49   5710.87   5711.63
+store_inputs     hold      72.90     72.15     16.83     16.27
+store_outputs    late    5609.80   5661.42   5789.81   5823.44
+store_outputs    early     85.79    137.48     25.82     59.41
+control_inputs   setup   5488.07   5489.30   5723.36   5724.46
+control_inputs   hold      72.55     71.68     18.27     17.61
+control_outputs  late    5567.47   5635.65   5772.07   5815.26
+control_outputs  early    115.92    183.78     43.37     85.65
+scan_inputs      setup   5460.44   5461.33   5700.08   5700.67
+scan_inputs      hold      70.93     70.07     15.51     14.70
+scan_outputs     late    5548.90   5600.52   5759.40   5792.99
+scan_outputs     early     48.91    100.34     13.56     46.92
+===============  =====  ========  ========  ========  ========
+
+The shift and functional models hold the same arcs at every port, value for
+value, at both corners. They differ in the minimum period of ``clk``
+(1,135.01 ps against 5,218.11 ps at SS and 651.99 ps against 2,691.82 ps at
+FF), in the minimum period of ``axi_clk`` by less than 0.01 ps, and in the
+late clock tree path at SS by 0.33 ps. In the routed engine the shift mode's
+worst ``clk`` path is the half-cycle path from a tile 15 lockup latch through
+the scan return to ``u_scan_return.tile_chains[18]_reg``, with 2,414.29 ps
+of slack at SS and 3,679.02 ps at FF, which the functional constraints bound
+by the shift period instead.
+
+A one-off session of the open timer, outside the Makefile, read both SS
+models into one session, linked one instance of ``abe_engine`` and gave a
+functional and a shift scenario one library each. The instance's minimum
+period check read 1,135.01 ps in the functional scenario and 5,218.11 ps in
+the shift one, so each scenario bound the instance to its own library.
+
+For the tile, a one-off session with the hand-off procedures wrote models
+from the tile's shift constraints at SS and FF, and functional ones for
+reference, which matched the layout flow's models but for the library name.
+The shift models differ from the functional ones in seven setup arcs of
+``up_in_data`` (bits 59, 60, 93 to 96 and 104), by at most 9.08 ps at SS and
+3.77 ps at FF, where the functional model asks for more time. The late clock
+tree path is 0.35 ps (SS) and 0.20 ps (FF) shorter, and ``scan_en_out`` is
+recorded as the constant 1 instead of 0. Hold and clock-to-output arcs
+agree within 0.01 ps. We therefore hand off no shift model of the tile.
+
+``make handoff-selftest`` runs two more doctored models. The SS shift model
+with 50 ps taken from the clock-to-output tables of ``scan_out[0]`` fails the
+comparison, and with 100 ps taken from them it fails the shift mode's hold
+budget::
+
+    FAIL liberty models: abe_engine shift SS, doctored: 2 of 32 checks, such as scan_out[0] late -52.11 ps against 8.06
+    FAIL port budgets: abe_engine shift SS, doctored: 1 of 16, such as scan_outputs early -46.09 ps
+
+The check does not compare the minimum period arcs with the level, and the
+tile's shift models were written only in the one-off session above. The
+tables of this section were copied from the check's report, because
+``scripts/liberty_tables.py`` reads only the functional tables and stops at
+the first shift table.

@@ -7,6 +7,7 @@ include tools/timing.mk
 include tools/handoff.mk
 include tools/area.mk
 include tools/mutant_proofs.mk
+include flow/engine_eco/rules.mk
 
 PYTHON ?= python3
 

@@ -206,7 +206,7 @@ Scan shift models
 The engine now also has a model of the scan shift mode at SS and at FF,
 written from the shift constraints in a session of its own for each corner.
 The figures below come from ``make handoff``, ``make handoff-check`` and
-``make handoff-selftest`` at commit d22b1d0 with a clean tree, run from an
+``make handoff-selftest`` at commit 775a9d3 with a clean tree, run from an
 empty hand-off folder on a routed build of release 1.0 (tile routed at 15:28
 and engine at 15:33 UTC on 2026-12-21). In that run the functional tables
 equal those of the release build above to the last digit. The functional

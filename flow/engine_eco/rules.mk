@@ -1,0 +1,93 @@
+# Release 1.1: the saturation flags as a functional ECO on the routed engine
+# of release 1.0. Included by the Makefile after the layout and view rules.
+
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/saturation_flags.patch
+ECO_JOINS = eco/joins.txt
+ECO_ENGINE_DIR = build/phys/engine_eco
+ECO_COPIED = rtl tb model tests design.json
+ECO_COPIED_FILES = $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/macros/*.sv model/*.py) design.json
+
+# Patched copy of the frozen sources, with its vectors written anew
+$(ECO_SRC)/patched: $(ECO_PATCH) $(ECO_COPIED_FILES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py
+	touch $@
+
+$(ECO_DIR)/design.json: $(ECO_SRC)/patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --copy $(ECO_SRC) --out $@
+
+# Reference: synthesis of the patched engine, as for the base
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(ENGINE_RTL))
+
+$(ECO_DIR)/synth/abe_engine.v: $(ECO_SRC)/patched tools/synth.tcl constraints/abe_engine.func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_RTL) > $(@D)/files.f
+	$(call synthesize,$(@D),abe_engine,constraints/abe_engine.func.sdc,blackboxes abe_tile macros "$(SRAMS)")
+
+# New logic, derived from the reference against the base's synthesis
+$(ECO_DIR)/patch/patch.tcl: scripts/eco_derive.py $(ECO_JOINS) $(ECO_DIR)/synth/abe_engine.v $(ENGINE_DIR)/synth.v
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_derive.py --base $(ENGINE_DIR)/synth.v --reference $(ECO_DIR)/synth/abe_engine.v \
+		--joins $(ECO_JOINS) $(addprefix --lef ,$(filter %_1x_220121a.lef,$(ASAP7_LEFS))) \
+		--clock clk --clock axi_clk --out $@ --summary $(@D)/summary.txt
+
+# ECO stage on the routed base
+ECO_FINAL = $(addprefix $(ECO_ENGINE_DIR)/final.,odb def v spef)
+
+$(ECO_FINAL) &: flow/engine_eco/apply.tcl $(ECO_DIR)/patch/patch.tcl constraints/abe_engine.func.sdc \
+		$(ENGINE_ROUTE) $(ENGINE_FLOW) | $(ENGINE_FINAL)
+	mkdir -p $(ECO_ENGINE_DIR)
+	$(call layout,$<,$(ECO_ENGINE_DIR)/apply.log)
+
+$(ECO_ENGINE_DIR)/final.gds: $(ECO_ENGINE_DIR)/final.def $(TILE_DIR)/final.gds scripts/gds_unique_shapes.py
+	$(call technology,$(@D),$(ENGINE_LEFS))
+	GDS_ALLOW_EMPTY='fakeram.*' $(call merge,abe_engine,$(@D),$(ASAP7_GDS) $(TILE_DIR)/final.gds)
+	$(KLAYOUT) -zz -r scripts/gds_unique_shapes.py -rd in_gds=$@ -rd out_gds=$@ >> $(@D)/gds.log 2>&1 \
+		|| (tail $(@D)/gds.log; false)
+	tail -n 1 $(@D)/gds.log
+
+$(ECO_ENGINE_DIR)/final.png: $(ECO_ENGINE_DIR)/final.def flow/picture.tcl
+	$(call picture,$<,$@,$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_DIR)/abe_tile.lef)
+
+.PHONY: eco-source eco-engine
+eco-source: $(ECO_DIR)/design.json
+eco-engine: $(ECO_ENGINE_DIR)/final.gds $(ECO_ENGINE_DIR)/final.png
+
+# Base views against release 1.0
+# The tile and the routed base engine must equal those of a clean build of
+# the release 1.0 commit, GDS without its dates.
+BASE_CHECKSUMS = runs/release_1.0_views.sha256
+BASE_VIEWS = tile_def=$(TILE_DIR)/final.def tile_netlist=$(TILE_DIR)/final.v \
+	tile_spef=$(TILE_DIR)/final.spef tile_gds=$(TILE_DIR)/final.gds tile_lef=$(TILE_DIR)/abe_tile.lef \
+	tile_lib_ss=$(TILE_DIR)/abe_tile_ss.lib tile_lib_tt=$(TILE_DIR)/abe_tile_tt.lib \
+	tile_lib_ff=$(TILE_DIR)/abe_tile_ff.lib engine_synth=$(ENGINE_DIR)/synth.v \
+	engine_def=$(ENGINE_DIR)/final.def engine_netlist=$(ENGINE_DIR)/final.v \
+	engine_spef=$(ENGINE_DIR)/final.spef engine_gds=$(ENGINE_DIR)/final.gds
+
+.PHONY: base-check base-check-selftest
+base-check:
+	$(PYTHON) scripts/view_checksums.py --check $(BASE_CHECKSUMS) $(BASE_VIEWS)
+
+# A DEF with its design name changed and a GDS with one point moved must
+# fail, and a GDS whose dates alone differ must pass.
+base-check-selftest:
+	mkdir -p $(ECO_DIR)/selftest
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN abe_enginf ;/' $(ENGINE_DIR)/final.def > $(ECO_DIR)/selftest/final.def
+	$(PYTHON) scripts/sim_check.py "view checksums" --log $(ECO_DIR)/selftest/changed_def.log \
+		--expect-failure "FAIL view checksums: engine_def differs" -- \
+		$(PYTHON) scripts/view_checksums.py --check $(BASE_CHECKSUMS) \
+		$(subst engine_def=$(ENGINE_DIR)/final.def,engine_def=$(ECO_DIR)/selftest/final.def,$(BASE_VIEWS))
+	$(PYTHON) tests/eco/redate_gds.py $(TILE_DIR)/final.gds $(ECO_DIR)/selftest/tile.gds
+	$(PYTHON) scripts/sim_check.py "view checksums" --log $(ECO_DIR)/selftest/redated_gds.log -- \
+		$(PYTHON) scripts/view_checksums.py --check $(BASE_CHECKSUMS) \
+		$(subst tile_gds=$(TILE_DIR)/final.gds,tile_gds=$(ECO_DIR)/selftest/tile.gds,$(BASE_VIEWS))
+	$(PYTHON) tests/eco/redate_gds.py --move $(TILE_DIR)/final.gds $(ECO_DIR)/selftest/tile_moved.gds
+	$(PYTHON) scripts/sim_check.py "view checksums" --log $(ECO_DIR)/selftest/moved_gds.log \
+		--expect-failure "FAIL view checksums: tile_gds differs" -- \
+		$(PYTHON) scripts/view_checksums.py --check $(BASE_CHECKSUMS) \
+		$(subst tile_gds=$(TILE_DIR)/final.gds,tile_gds=$(ECO_DIR)/selftest/tile_moved.gds,$(BASE_VIEWS))

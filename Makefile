@@ -18,7 +18,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = abe_tile abe_engine
 
-.PHONY: all cases cases-check model-test bench mutants early check ci signoff clean
+.PHONY: all cases cases-check model-test bench mutants early check ci signoff signoff-1.0 clean
 
 all: ci
 
@@ -240,9 +240,13 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 # Each Liberty model against its own routed level at each corner
 handoff-check: $(HANDOFF_CHECK)/liberty_models.txt
 
-# Both levels from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks
+# Release 1.1 from a clean checkout: both levels to GDS, the ECO on the
+# routed engine, the sign-off command on the tile and the ECO'd engine, and
+# the project's own checks. signoff-1.0 builds and signs off release 1.0.
 signoff:
+	bash scripts/signoff_release11.sh
+
+signoff-1.0:
 	bash scripts/signoff_all.sh
 
 # Everything that CI runs, with a closing count

@@ -91,3 +91,50 @@ base-check-selftest:
 		--expect-failure "FAIL view checksums: tile_gds differs" -- \
 		$(PYTHON) scripts/view_checksums.py --check $(BASE_CHECKSUMS) \
 		$(subst tile_gds=$(TILE_DIR)/final.gds,tile_gds=$(ECO_DIR)/selftest/tile_moved.gds,$(BASE_VIEWS))
+
+# Own checks of release 1.1
+# The same checks as for release 1.0, on the tile and the ECO'd engine, and
+# the four-state reset run on the patched RTL.
+ECO_CHECKS = $(ECO_DIR)/checks
+
+.PHONY: eco-floorplan-check eco-scan-shift eco-xprop eco-flat-checks eco-vt-share eco-ir-split
+eco-floorplan-check:
+	status=0; \
+	FLOORPLAN_LEVEL=tile FLOORPLAN_STAGE=final $(floorplan_check) $(OPENROAD) -exit -no_splash -no_init \
+		scripts/check_floorplan.tcl || status=1; \
+	FLOORPLAN_LEVEL=engine FLOORPLAN_DEF=$(ECO_ENGINE_DIR)/final.def $(floorplan_check) $(OPENROAD) -exit -no_splash \
+		-no_init scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+eco-scan-shift:
+	$(call scan_shift,$(TILE_DIR)/final.v,$(ECO_ENGINE_DIR)/final.v,$(ECO_CHECKS)/shift)
+
+$(ECO_CHECKS)/xprop/files.f: $(ECO_DIR)/design.json tests/xprop/xprop_tb.sv
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $@
+	printf '%s\n' $(wildcard $(ECO_SRC)/tb/macros/*.sv) $(ASAP7_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		tests/xprop/xprop_tb.sv >> $@
+
+eco-xprop: $(ECO_CHECKS)/xprop/files.f
+	$(PYTHON) scripts/sim_check.py xprop --log $(ECO_CHECKS)/xprop/xprop.log -- $(call xprop_simulation,$<)
+
+eco-flat-checks:
+	$(MAKE) --no-print-directory flat-checks FLAT_DIR=$(ECO_CHECKS)/flat \
+		FLAT_ENGINE_NETLIST=$(ECO_ENGINE_DIR)/final.v FLAT_ENGINE_SPEF=$(ECO_ENGINE_DIR)/final.spef
+
+eco-vt-share:
+	$(PYTHON) scripts/vt_share.py abe_tile=$(TILE_DIR)/final.v abe_engine=$(ECO_ENGINE_DIR)/final.v
+
+eco-ir-split:
+	$(PYTHON) scripts/ir_split.py --tile build/signoff/abe_tile/report.json \
+		--engine build/signoff/abe_engine-eco/report.json
+
+# Hand-off views of release 1.1: the tile as built and the ECO'd engine, as
+# one source folder for the hand-off rules
+RELEASE11_SOURCE = build/release11
+
+.PHONY: release11-source
+release11-source:
+	mkdir -p $(RELEASE11_SOURCE)
+	ln -sfn ../phys/tile $(RELEASE11_SOURCE)/tile
+	ln -sfn ../phys/engine_eco $(RELEASE11_SOURCE)/engine

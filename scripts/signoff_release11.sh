@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Release 1.1 from a clean checkout: the tile and the base engine from the
+# frozen sources, the base held to the release 1.0 checksums, the ECO on the
+# routed base, the sign-off command on the tile and on the ECO'd engine, and
+# the project's own checks on both. One line per step and a count, as in
+# signoff_all.sh, which still builds and signs off release 1.0.
+#
+# SIGNOFF_JOBS, SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 act as there.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+options=
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then options=--record; fi
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then options="$options --release"; fi
+mkdir -p build/signoff_all
+: > build/signoff_all/results.txt
+
+# $1 name, $2 command; appends one line to results.txt
+step() {
+  local name=$1 command=$2 log start result
+  log="build/signoff_all/$(echo "$name" | tr ' ' '_').log"
+  start=$(date +%s)
+  if bash -c "$command" > "$log" 2>&1; then result=PASS; else result=FAIL; fi
+  printf '%-4s %-28s %6ss  %s\n' "$result" "$name" "$(( $(date +%s) - start ))" \
+    "$(grep -h '^SIGNOFF' "$log" | tail -n 1)" | tee -a build/signoff_all/results.txt
+}
+
+step "tile layout" "make --no-print-directory tile-gds tile-abstract"
+
+step "tile sign-off" "signoff run signoff/abe_tile.toml -j $jobs $options --out build/signoff/abe_tile" &
+tile_signoff=$!
+step "base engine layout" "make --no-print-directory engine-gds"
+step "base equal to 1.0" "make --no-print-directory base-check"
+step "ECO of the engine" "make --no-print-directory eco-source eco-engine"
+wait $tile_signoff
+
+step "ECO'd engine sign-off" "signoff run signoff/abe_engine_eco.toml -j $jobs $options --out build/signoff/abe_engine-eco" &
+engine_signoff=$!
+step "floorplan and scan targets" "make --no-print-directory eco-floorplan-check"
+step "scan shift" "make --no-print-directory eco-scan-shift"
+step "four-state reset" "make --no-print-directory eco-xprop"
+step "flat timing and skew" "make --no-print-directory eco-flat-checks"
+step "SLVT share" "make --no-print-directory eco-vt-share"
+wait $engine_signoff
+
+step "IR split" "make --no-print-directory eco-ir-split"
+
+passed=$(grep -c '^PASS' build/signoff_all/results.txt)
+failed=$(grep -c '^FAIL' build/signoff_all/results.txt)
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

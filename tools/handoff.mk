@@ -1,8 +1,10 @@
 # Hand-off views of both levels, timed and written by laypnr from the
 # scripts of flow/handoff/. Included by the Makefile after layout.mk.
 
-# Routed databases to take the views from, and where they go
-HANDOFF_SOURCE ?= build/phys
+# Routed databases to take the views from, and where they go. Release 1.1
+# takes the tile and the ECO'd engine (make eco-engine links them there);
+# HANDOFF_SOURCE=build/phys gives the views of release 1.0.
+HANDOFF_SOURCE ?= build/release11
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work/views
 HANDOFF_THREADS ?= 4

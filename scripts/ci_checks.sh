@@ -16,6 +16,8 @@ simulation=(
   ir-split-selftest
   entry-checks-selftest
   mutant-proofs-selftest
+  eco-model-test
+  eco-mutants
 )
 layout=(
   place-tile-ci
@@ -29,6 +31,7 @@ layout=(
   scan-shift
   scan-shift-selftest
   tile-mutant-proofs-selftest
+  eco-patch
 )
 
 mkdir -p build/ci

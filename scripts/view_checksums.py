@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--write", metavar="FILE", help="write the list of checksums")
     parser.add_argument("--check", metavar="FILE", help="compare with this list")
     parser.add_argument("--header", default="", help="comment lines for --write")
+    parser.add_argument("--subset", action="store_true",
+                        help="with --check, compare the given views only, not every view of the list")
     parser.add_argument("views", nargs="+", metavar="NAME=PATH")
     arguments = parser.parse_args()
     if bool(arguments.write) == bool(arguments.check):
@@ -135,7 +137,7 @@ def main():
         else:
             print(f"equal {name} {digest[:16]}")
     checked = {name for name, _ in views}
-    for name in sorted(set(expected) - checked):
+    for name in sorted(set(expected) - checked if not arguments.subset else ()):
         print(f"FAIL view checksums: {name} of {arguments.check} was not checked")
         failed = True
     if failed:

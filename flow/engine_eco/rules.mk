@@ -56,7 +56,7 @@ $(ECO_ENGINE_DIR)/final.png: $(ECO_ENGINE_DIR)/final.def flow/picture.tcl
 
 .PHONY: eco-source eco-engine
 eco-source: $(ECO_DIR)/design.json
-eco-engine: $(ECO_ENGINE_DIR)/final.gds $(ECO_ENGINE_DIR)/final.png
+eco-engine: $(ECO_ENGINE_DIR)/final.gds $(ECO_ENGINE_DIR)/final.png release11-source
 
 # Base views against release 1.0
 # The tile and the routed base engine must equal those of a clean build of
@@ -138,3 +138,33 @@ release11-source:
 	mkdir -p $(RELEASE11_SOURCE)
 	ln -sfn ../phys/tile $(RELEASE11_SOURCE)/tile
 	ln -sfn ../phys/engine_eco $(RELEASE11_SOURCE)/engine
+
+# Checks of the patched copy that CI runs
+.PHONY: eco-model-test eco-mutants eco-patch
+eco-model-test: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q model
+
+eco-mutants: $(ECO_DIR)/design.json
+	$(SIGNOFF) run signoff/abe_engine_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/abe_engine-eco.mutants
+
+eco-patch: $(ECO_DIR)/patch/patch.tcl
+
+# The ECO'd engine's LEF and pin order against release 1.0's: outline, pins
+# and obstructions must not change, and equal bytes show it. A LEF with its
+# size changed must fail.
+HANDOFF_ENGINE_VIEWS = abe_engine/abe_engine.lef=$(HANDOFF_DIR)/abe_engine/abe_engine.lef \
+	abe_engine/abe_engine.pin_order.txt=$(HANDOFF_DIR)/abe_engine/abe_engine.pin_order.txt
+
+.PHONY: handoff-lef-check handoff-lef-check-selftest
+handoff-lef-check:
+	$(PYTHON) scripts/view_checksums.py --check runs/release_1.0_handoff.sha256 --subset $(HANDOFF_ENGINE_VIEWS)
+
+handoff-lef-check-selftest:
+	mkdir -p $(ECO_DIR)/selftest
+	sed '0,/^  SIZE /s/^  SIZE \([0-9]*\)/  SIZE 1\1/' $(HANDOFF_DIR)/abe_engine/abe_engine.lef \
+		> $(ECO_DIR)/selftest/abe_engine.lef
+	$(PYTHON) scripts/sim_check.py "view checksums" --log $(ECO_DIR)/selftest/lef.log \
+		--expect-failure "FAIL view checksums: abe_engine/abe_engine.lef differs" -- \
+		$(PYTHON) scripts/view_checksums.py --check runs/release_1.0_handoff.sha256 --subset \
+		abe_engine/abe_engine.lef=$(ECO_DIR)/selftest/abe_engine.lef

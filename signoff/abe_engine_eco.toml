@@ -5,9 +5,10 @@ name = "abe_engine-eco"
 design = "build/eco/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# The reference is the synthesis of the patched copy of the RTL.
+# The reference is the synthesis of the patched copy of the RTL, with its
+# automatic net names set apart from the base's.
 [files]
-synth = "build/eco/synth/abe_engine.v"
+synth = "build/eco/reference.v"
 def = "build/phys/engine_eco/final.def"
 gds = "build/phys/engine_eco/final.gds"
 

@@ -5,10 +5,13 @@ name = "abe_engine-eco"
 design = "build/eco/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# The reference is the synthesis of the patched copy of the RTL, with its
-# automatic net names set apart from the base's.
+# The synthesized netlist is the base's synthesis with the cells that the
+# ECO derives from the synthesis of the patched copy. Against that whole
+# synthesis, the comparison leaves 22 registers undecided (a multiplier and
+# some control that the two syntheses built differently). The rtl check
+# compares the ECO'd engine with the patched RTL itself.
 [files]
-synth = "build/eco/reference.v"
+synth = "build/eco/synth_eco.v"
 def = "build/phys/engine_eco/final.def"
 gds = "build/phys/engine_eco/final.gds"
 

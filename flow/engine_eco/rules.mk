@@ -29,13 +29,20 @@ $(ECO_DIR)/synth/abe_engine.v: $(ECO_SRC)/patched tools/synth.tcl constraints/ab
 	printf '%s\n' $(ECO_RTL) > $(@D)/files.f
 	$(call synthesize,$(@D),abe_engine,constraints/abe_engine.func.sdc,blackboxes abe_tile macros "$(SRAMS)")
 
-# The reference as sign-off reads it, with its automatic net and cell names
-# set apart from the base's. Sign-off pairs registers by instance or output
-# net name, and the two syntheses give nets of the same automatic names
-# (such as _05207_) different signals, which paired thousands of registers
-# wrongly.
+# The reference with its automatic net and cell names set apart from the
+# base's. Sign-off pairs registers by instance or output net name, and the
+# two syntheses give nets of the same automatic names (such as _05207_)
+# other signals, which paired thousands of registers wrongly. Even so, its
+# comparison with the ECO'd engine left 22 registers undecided, where the
+# two syntheses built a multiplier and some control differently.
 $(ECO_DIR)/reference.v: $(ECO_DIR)/synth/abe_engine.v
 	sed -E 's/\b_([0-9]+)_\b/_ref\1_/g' $< > $@
+
+# Synthesized netlist of release 1.1 as the ECO builds it: the base's
+# synthesis with the derived cells and joins added, which sign-off's
+# equivalence compares with the ECO'd engine
+$(ECO_DIR)/synth_eco.v: scripts/eco_netlist.py $(ECO_DIR)/patch/patch.tcl $(ENGINE_DIR)/synth.v
+	$(PYTHON) scripts/eco_netlist.py --base $(ENGINE_DIR)/synth.v --patch $(ECO_DIR)/patch/patch.tcl --out $@
 
 # New logic, derived from the reference against the base's synthesis
 $(ECO_DIR)/patch/patch.tcl: scripts/eco_derive.py $(ECO_JOINS) $(ECO_DIR)/synth/abe_engine.v $(ENGINE_DIR)/synth.v
@@ -63,7 +70,7 @@ $(ECO_ENGINE_DIR)/final.png: $(ECO_ENGINE_DIR)/final.def flow/picture.tcl
 	$(call picture,$<,$@,$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_DIR)/abe_tile.lef)
 
 .PHONY: eco-source eco-engine
-eco-source: $(ECO_DIR)/design.json $(ECO_DIR)/reference.v
+eco-source: $(ECO_DIR)/design.json $(ECO_DIR)/reference.v $(ECO_DIR)/synth_eco.v
 eco-engine: $(ECO_ENGINE_DIR)/final.gds $(ECO_ENGINE_DIR)/final.png release11-source
 
 # Base views against release 1.0

@@ -99,3 +99,18 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The patch derives 172 cells (169 of the reference's cones and 3 at the
+# joins); up to a tenth more is left for repair buffers.
+[[goal]]
+figure = "cells_added"
+max = 190
+
+# The patch changes the pins of 259 nets: 177 new ones, and 82 of the base
+# (the 73 register outputs that the new cells read, the read's load enable,
+# the two joined data inputs, and for each new flop the chain link, clock
+# leaf and scan enable that it joins). About a quarter more is left for
+# neighbours that the router lays again.
+[[goal]]
+figure = "nets_rerouted"
+max = 330

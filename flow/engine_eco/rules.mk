@@ -183,3 +183,12 @@ handoff-lef-check-selftest:
 		--expect-failure "FAIL view checksums: abe_engine/abe_engine.lef differs" -- \
 		$(PYTHON) scripts/view_checksums.py --check runs/release_1.0_handoff.sha256 --subset \
 		abe_engine/abe_engine.lef=$(ECO_DIR)/selftest/abe_engine.lef
+
+# Picture of the ECO'd engine for the documents, the new cells in red
+doc/images/engine_eco_cells.png: scripts/eco_picture.py $(ECO_ENGINE_DIR)/final.def
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_ENGINE_DIR)/final.def \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(ENGINE_LEFS))) \
+		--eco 'eco_*' --eco 'u_job_control.core_*_saturated_reg' --scale 1.5 --out $@
+
+.PHONY: picture-eco
+picture-eco: doc/images/engine_eco_cells.png

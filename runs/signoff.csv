@@ -13,6 +13,20 @@ abe_engine,setup_slack_ns,0.059187
 abe_engine,synth_cells,21364
 abe_engine,timed_endpoints,48294
 abe_engine,wire_length_um,874439
+abe_engine-eco,bench_cycles_per_row,5
+abe_engine-eco,cell_area_um2,4535.63
+abe_engine-eco,core_area_um2,230193
+abe_engine-eco,die_area_um2,244434
+abe_engine-eco,excepted_endpoints,72
+abe_engine-eco,exceptions,7
+abe_engine-eco,hold_slack_ns,0.011584
+abe_engine-eco,max_delays_ns,11.1765
+abe_engine-eco,period_ns,1.1765
+abe_engine-eco,power_mw,217.304
+abe_engine-eco,setup_slack_ns,0.056834
+abe_engine-eco,synth_cells,21537
+abe_engine-eco,timed_endpoints,48302
+abe_engine-eco,wire_length_um,875311
 abe_tile,bench_cycles_per_row,5
 abe_tile,cell_area_um2,5465.55
 abe_tile,core_area_um2,8199.79

@@ -206,3 +206,158 @@ routed tile and engine of the same run.
      - passing (scales, every run; the self-test, whose header in the
        request cycle no check caught until the pending-header assertion was
        added)
+
+Release 1.1
+===========
+
+Release 1.1 adds the saturation flags as a functional ECO on the engine of
+release 1.0 (the Venosa-ABE plan, section Release 1.1). The first reading of
+the change found five faults (E1 to E5), whose fixes went into the change
+before any design work. One reviewer who had no part in it then read the
+requirements, the specification's change and the patch design, and worked
+cases through them in operation, at resets and mode changes, and in the
+ECO's timing and scan (V1 to V9). V1 is a fault of release 1.0 that the ECO
+does not mend. The statuses come from the sign-off runs of the ECO'd engine
+that ``runs/eco_release11.rst`` lists, whose testbench runs (the twelve of
+the patched copy, ``flags`` among them) passed on the patched RTL and on
+both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The GDS writer stamps the date of writing into the library and every
+       structure, so two builds of the same layout never have equal GDS
+       checksums, and "the base equals 1.0" could not be shown for GDS.
+     - serious
+     - GDS is hashed with the dates of its library and structure records
+       zeroed. Every other view is hashed byte for byte.
+     - ``make base-check-selftest`` (a copy with other dates passes, one
+       with a point moved fails), ``make base-check``
+     - passing
+   * - E2
+     - No checksum of a 1.0 build was committed, so nothing defined the base
+       that later builds must equal.
+     - serious
+     - ``runs/release_1.0_views.sha256`` holds the checksums of the tile,
+       the routed engine and its synthesis from a clean build of commit
+       99dcb6b, and ``runs/release_1.0_handoff.sha256`` those of its hand-off
+       views. ``make signoff`` compares the base with the first.
+     - ``make base-check`` in ``make signoff``
+     - passing
+   * - E3
+     - A patch that replaces the fan-in cones of changed registers removes
+       or moves base cells, which a released layout must keep.
+     - serious
+     - The patch adds logic only. The two read data flops that change take
+       their new terms through new AND and OR gates at their data inputs,
+       and every base cell is held at its place and size in the ECO stage.
+     - frozen check and its goals (no cell removed, moved or resized) in
+       the ECO's sign-off
+     - passing (172 cells added, none removed, moved or resized)
+   * - E4
+     - A test that clears the flags with a START during a job gets SLVERR,
+       because a busy engine refuses START, so the clear was never tested.
+     - medium
+     - The clear is tested with a START after the job, and a START during
+       the job is the refused case that must leave the flags.
+     - flags run
+     - passing
+   * - E5
+     - The rule for a later block's dS was missing. The scale of each block
+       comes from the previous block's amax, so dS clips there only when it
+       grows by 1.75 to 3.5 times.
+     - medium
+     - The interface states the rule, and the case ``ds_growing`` clips only
+       in its second block, which the generator checks in the model.
+     - the generator's check in the copy, flags run
+     - passing
+   * - E6
+     - No window was given for reading a flag, so a poll during a job could
+       not be judged.
+     - medium
+     - The interface gives, for each flag, the read before which it reads 0
+       and the read from which it reads 1.
+     - every STATUS read of every run, and the flags run's reads back to
+       back around each window
+     - passing
+   * - V1
+     - A START (or W1C of DONE) whose write is done at the edge at which the
+       AXI reset takes effect answers OKAY, but the core ignores the request
+       in that cycle, so the job never starts and the flags are not cleared.
+     - medium
+     - Not mended in 1.1, because the fix changes the core's request logic,
+       which the ECO keeps. The interface lists it as an erratum of both
+       revisions, with what software must do.
+     - none in the testbench; shown by the reviewer's simulation of the
+       register file and job control
+     - open (erratum)
+   * - V2
+     - The new flags could take a gated clock leaf (the descriptor copy's,
+       which opens only at a START), and would then never set.
+     - medium
+     - The ECO stage takes the leaf of a chain flop whose clock reaches the
+       ``clk`` port through buffers only, and refuses any other.
+     - equivalence, rtl and gate-level simulation of the ECO'd netlist,
+       scan shift
+     - passing
+   * - V3
+     - Fill covers every free site of the routed base, so new cells have no
+       room unless fill is removed, which removes base cells.
+     - medium
+     - Fill is taken out and placed again around the new cells. The frozen
+       check's placement item does not count fill (a removed filler gave no
+       change in a probe).
+     - frozen check
+     - passing
+   * - V4
+     - Repair buffers cannot be foreseen from the patch, so a bound on the
+       cells added taken from the patch alone may fail.
+     - low
+     - The bound on cells added is the patch's cells with room for repair
+       buffers, and the ECO stage reports them apart.
+     - goals of the ECO's sign-off (at most 190 cells added and 330 nets
+       rerouted)
+     - passing (172 and 273)
+   * - V5
+     - The patch design linked the new flops' scan inputs but not their
+       scan enables.
+     - low
+     - Each new flop takes the scan enable net of the chain flop before it.
+     - scan shift of the ECO'd netlist
+     - passing
+   * - V6
+     - "The first row whose value clipped" was not taken per flag, and "a
+       read of the job" was not defined.
+     - low
+     - Both are stated in the interface.
+     - flags run
+     - passing
+   * - V7
+     - The interface said that only the core reset and a START clear core
+       state, forgetting the W1C of DONE.
+     - low
+     - Stated.
+     - registers run
+     - passing
+   * - V8
+     - Only the flags were said to be old in a read that first shows
+       CORE_RESET, while BUSY and DONE are too.
+     - low
+     - Stated once for all of STATUS and PASSES_DONE.
+     - flags run (a core reset after a clip)
+     - passing
+   * - V9
+     - The integration notes give the column's chain lengths of 1.0, which
+       the ECO changes.
+     - low
+     - The notes give the lengths of the ECO'd engine.
+     - scan shift of the ECO'd netlist (chains 33 and 34 at 1,004 flops)
+     - passing

@@ -22,6 +22,33 @@ run that made it, and the text refers to them there.
    of the tile's origin, so the mirrored tiles of the middle row carry it at
    the south-east. Ticks on the west edge are the ports.
 
+Release 1.1
+===========
+
+Release 1.1 is the engine of release 1.0 with two saturation flags added by
+a functional ECO on its routed layout. For the chip team it changes this:
+
+==================  ===========================================================
+item                change
+==================  ===========================================================
+STATUS              bit 3 DS_SAT and bit 4 P_SAT, read-only, set when the job's
+                    requantization clipped a dS or a P value (Venosa-ABE
+                    interface, section Saturation flags)
+ID                  bits [7:4] give the revision, 1 (ID reads 0xABE00112 at
+                    KP = 2), so that software can tell whether the flags exist
+netlist, SPEF, GDS  the ECO'd engine's, with the new cells
+Liberty             the ECO'd engine's models, functional as before, and new
+                    models of the scan shift mode at SS and FF
+scan chains 33, 34  one flop more each (the two flags), 1,004 flops each
+==================  ===========================================================
+
+Nothing else changes. The outline, the notch, every pin and its place, the
+pin order and the LEF are those of release 1.0, and the LEF and pin order are
+equal byte for byte (``make handoff-lef-check``). The tile is the tile of
+release 1.0, equal by checksum, and the supply pins, the power grid, the port
+budgets, the clocks and ``irq`` are unchanged. The interface's erratum of a
+START lost at an AXI reset holds for both revisions.
+
 Outline and keep-outs
 =====================
 
@@ -257,6 +284,31 @@ Every engine output comes from a flop. The load and store ports take the
 same budgets in both directions, because the cluster's fabric lies across
 the engine from both of them.
 
+Timing models
+-------------
+
+The engine comes with Liberty models at SS and FF for each mode:
+``abe_engine_ss.lib`` and ``abe_engine_ff.lib`` for the functional mode, and
+``abe_engine_shift_ss.lib`` and ``abe_engine_shift_ff.lib`` (libraries
+``abe_engine_shift_ss`` and ``abe_engine_shift_ff``) for scan shift. All four
+hold the cell ``abe_engine``, so the chip's timer binds the instance to the
+functional models in its functional scenarios and to the shift models in its
+shift scenario. Their port arcs are the same, because the kit's scan flop
+keeps its data setup and hold whatever ``scan_en`` is. They differ in the
+clocks' minimum period, which in shift mode follows from the half-cycle path
+of the scan return and is 5,218 ps at SS.
+
+Each model was written in a session that carried the 5% on-chip derate of
+sign-off. Its clock-to-output arcs are stored without that derate, and its
+setup and hold checks include the engine's own. A chip that derates the
+engine's instance as it derates its own cells, by a cell-delay derate, thus
+counts the 5% on those arcs exactly once, which is what the hand-off check
+does when it compares the models with the routed engine. That is the
+intended use and not a weakness. The chip must not also derate the engine's
+check arcs. A chip that exempts hard macros from its derate, or gives them a
+derate of 1, would read the clock-to-output times 5% short (about 45 ps at SS
+on the slowest output) and would hide about 23 ps of hold margin at FF.
+
 Scan
 ====
 
@@ -273,7 +325,8 @@ chains     clock     path and length
                      feed-throughs into one flop in the column, then
                      ``scan_out[i]``: 3,809 or 3,825 flops
 32 to 36   clk       the column's ``clk`` flops, in five bands by height, about
-                     1,000 flops each (1,003 or 1,004 in the last layout)
+                     1,000 flops each (1,003 or 1,004 in release 1.1, chains
+                     33 and 34 one more than in 1.0)
 37         axi_clk   the column's ``axi_clk`` flops (203 in the last layout)
 =========  ========  =========================================================
 

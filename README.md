@@ -13,9 +13,24 @@ SS, 0.63 V, 100 C, and handed to chip integration as a hard macro.
 The specification is `doc/plan.rst`, the ports, streams and registers are in
 `doc/interface.rst`, the design review's findings with their tests are in
 `doc/design_review.rst`, the notes for chip integration are in
-`doc/integration.rst`, and release 1.0 is recorded in `doc/release.rst`.
+`doc/integration.rst`, and releases 1.0 and 1.1 are recorded in
+`doc/release.rst`.
 
 ## Status
+
+Release 1.1 adds two saturation flags (STATUS[3] DS_SAT and STATUS[4]
+P_SAT) and the revision in ID[7:4] to the engine, made as a functional ECO on
+the routed engine of release 1.0. The tile, the outline, every pin, the LEF
+and every cell of 1.0 stay as they were, and 172 cells were added to the
+engine's column (`doc/images/engine_eco_cells.png` shows them in red). The RTL and test changes are a patch in
+`eco/` that make applies to a copy of the sources. The make rules and the ECO
+stage are in `flow/engine_eco/`, the sign-off configuration of the ECO'd
+engine is `signoff/abe_engine_eco.toml`, and its record is
+`runs/eco_release11.rst`.
+
+RELEASE11_RESULT
+
+### Release 1.0
 
 Release 1.0 is commit 99dcb6b. One `make signoff` run with the release bars
 (`SIGNOFF_RELEASE=1`) from a clean checkout of that commit, with an empty
@@ -30,7 +45,7 @@ skew at SS and FF, SLVT share, IR drop across the levels). Its summary is in
 Every figure that the record holds came out equal to that of the run of
 record, `make signoff` with `--record` from a clean checkout of commit
 807ee4c (`runs/signoff.csv`, `runs/signoff_all.txt`); the commits between
-the two change no RTL, constraint or layout setting. The figures below come from the release run.
+the two change no RTL, constraint or layout setting.
 `make handoff` built the views from its layouts, and `make handoff-check`
 and `make handoff-selftest` passed (`runs/liberty_models.rst`). Release 1.0
 is recorded in `doc/release.rst`.
@@ -40,60 +55,8 @@ an empty HOME, in 29 minutes; the commits after it change documents and run
 records only, and add the script that writes the tables of
 `runs/liberty_models.rst`, which no build or check calls.
 
-Closed in this round:
-
-- The engine's supply grid now joins neighbouring layers only, with M7 straps
-  over the tiles, and its DRC passes (4,922 markers before, in the via stacks
-  of the old grid; `runs/engine_grid.rst`).
-- Clock skew: the tiles' clock pins are trimmed by threshold on extracted
-  wires after detailed routing; neighbouring tiles' chain registers lie
-  within 26.1 ps at SS and 15.6 ps at FF, every flop within 62.8 and 43.9 ps
-  (`runs/cts_engine.rst`).
-- Gate-level simulation passes on both netlists from every start, with the
-  tile's checks armed from the tile's own reset register
-  (`runs/gatesim_engine.rst`).
-- The tile outline is held at the frozen 81.0 x 103.68 um (the floorplan had
-  derived it from the cell area), and the floorplan check holds both levels to
-  their frozen outlines.
-- Area: scan chains are relinked by clock leaf after the tree, and the
-  engine's repair buffers for limits only; the tile fell from 34,692 to
-  33,258 cells and the engine's own cells from 48,573 to 32,849
-  (`runs/area_accounting.rst`).
-- A scripted ECO stage runs last at each level on the routed database
-  (`runs/eco_stage.rst`); in the final run it mended one hold end in the tile
-  and found nothing to repair in the engine.
-- Release run: `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
-  commit 99dcb6b, on a machine with no earlier build, gave SIGNOFF PASS at
-  the tile (28 passed) and at the engine (30 passed, levels and record
-  included) under the release bars, with every figure equal to the record
-  (`runs/signoff_release.txt`, `runs/signoff_abe_tile_release.txt`,
-  `runs/signoff_abe_engine_release.txt`).
-- The engine's three surviving control mutants are proved to change no
-  output with the open tools, where the equivalence checker found no answer:
-  90 and 99 from a start of zeros, and 93 (the query FIFO's holding register
-  kept through a core reset) by induction on all 512 read data bits, under
-  the FIFO's interface rules (`runs/mutants_survivors.rst`).
-- The tile's bench now runs all eleven runs of the engine's bench. That
-  catches one more control mutant, and the five survivors left are proved to
-  change no engine port (`runs/mutants_survivors.rst`). The sign-off
-  command does not count these proofs.
-- The engine's equivalence allowance at the unreachable fourth entries of two
-  three-entry arrays rests on assertions in every bench run, with a self-test.
-- Hand-off views: `make handoff` builds GDS, LEF (notched outline on
-  OVERLAP, pins on the west edge only), Liberty at SS and FF, netlists,
-  SPEF, SDC and pin orders with a manifest, and every Liberty model agrees
-  with its own level within 2.33 ps (`runs/liberty_models.rst`).
-
-Open:
-
-- No sign-off item is open at either level.
-- Known weaknesses are listed in `doc/release.rst`: the SRAMs' typical-only
-  timing views and assumed power, DRC on draws of windows (four draws of the
-  engine's 497 of 2,485, all passing, `runs/drc_draws.txt`),
-  276 of the engine's 29,963 RTL compare points resting on random cycles,
-  the interface rules and models that the mutant proofs assume, narrow
-  margins (neighbours' skew at SS, the engine's hold at FF) and some repeated
-  code.
+What release 1.0 closed and its known weaknesses are listed in
+`doc/release.rst`.
 
 ## Targets and results
 
@@ -130,24 +93,33 @@ so those timing, power and IR figures are estimates.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the model's unit tests, the vector check, the testbench with coverage
-and mutants through the sign-off command, the self-tests of the project's own
-checks, the tile through placement with its equivalence check, the early
-sign-off runs of both levels, the floorplan and scan target check, the scan
-shift simulation and the four-state reset run, and ends with a line
-`N passed, N failed`.
+and mutants through the sign-off command (for release 1.0's engine and for
+the patched copy of release 1.1, with the copy's model tests and the ECO's
+patch derivation), the self-tests of the project's own checks, the tile
+through placement with its equivalence check, the early sign-off runs of
+both levels, the floorplan and scan target check, the scan shift simulation
+and the four-state reset run, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
-command on the tile and then on the engine, and runs the project's own checks
-on the routed levels. It prints one line per step. With `SIGNOFF_RELEASE=1`
-the sign-off runs apply the release bars and compare their figures with the
-record in `runs/signoff.csv`; with `SIGNOFF_RECORD=1` in its place they write
-a new record. `SIGNOFF_JOBS` sets the threads of each sign-off run (8 by
-default, as in the release run, which took 130 minutes). `make handoff` then builds
-the views that chip integration takes (GDS, LEF, Liberty at SS and FF,
-netlists, SPEF, SDC by mode, pin orders and a manifest) in `build/handoff/`,
-and `make handoff-check` compares each Liberty model with its own level's
-timing (`make handoff-selftest` shows each of its checks failing on a
-doctored input).
+`make signoff` builds release 1.1 from a clean checkout. It rebuilds both
+levels from the RTL to GDS, holds the tile and the base engine to the
+checksums of release 1.0 (`runs/release_1.0_views.sha256`, GDS without its
+dates), applies the patch in `eco/` to a copy of the sources, synthesizes
+the copy, derives the new cells and adds them to the routed engine by the
+ECO stage, runs the sign-off command on the tile and on the ECO'd engine,
+and runs the project's own checks on the tile and the ECO'd engine. It prints
+one line per step. `make signoff-1.0` builds and signs off release 1.0 from
+the same frozen sources. With `SIGNOFF_RELEASE=1` the sign-off runs apply the
+release bars and compare their figures with the record in
+`runs/signoff.csv`; with `SIGNOFF_RECORD=1` in its place they write a new
+record. `SIGNOFF_JOBS` sets the threads of each sign-off run (8 by default).
+`make handoff` then builds the views of release 1.1 that chip integration
+takes (GDS, LEF, Liberty at SS and FF for the functional and the scan shift
+mode, netlists, SPEF, SDC by mode, pin orders and a manifest) in
+`build/handoff/`, `make handoff-check` compares each Liberty model with its
+own level's timing (`make handoff-selftest` shows each of its checks failing
+on a doctored input), and `make handoff-lef-check` compares the engine's LEF
+and pin order with those of release 1.0. `HANDOFF_SOURCE=build/phys` gives
+the views of release 1.0.
 
 | command | what it does |
 | --- | --- |
@@ -160,7 +132,8 @@ doctored input).
 | `make flat-checks`, `make vt-share`, `make ir-split` | flat timing and clock skew across the levels at SS and FF, SLVT share, IR drop across the levels |
 | `make area-account` | every cell of each level by the stage and cause that added it |
 | `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs both self-tests) |
-| `make signoff`, `make handoff` | the whole sign-off of both levels, and the hand-off views |
+| `make signoff`, `make signoff-1.0`, `make handoff` | the whole sign-off of release 1.1 (or 1.0), and the hand-off views |
+| `make eco-source`, `make eco-engine`, `make base-check` | the patched copy, its synthesis and the derived cells; the ECO'd engine to GDS; the base against release 1.0 |
 
 Stages redo when an input's content changes, not its date, so a fresh
 checkout over a kept build folder rebuilds only what changed.
@@ -177,6 +150,7 @@ outputs and is never committed.
 | --- | --- |
 | `rtl/` | SystemVerilog: `abe_pkg.sv`, `tile/`, `engine/`, `lib/` (clock gate, reset synchronizer and SRAM wrappers) |
 | `tb/` | the testbench and the replace-on-write SRAM models |
+| `eco/` | the RTL and test patch of release 1.1 and the registers that its terms join |
 | `model/` | the reference model, the vector generator and the accuracy study |
 | `tests/` | generated test vectors, and the self-tests of the project's own checks |
 | `constraints/` | SDC of both levels, functional and scan shift |

@@ -28,7 +28,10 @@ stage are in `flow/engine_eco/`, the sign-off configuration of the ECO'd
 engine is `signoff/abe_engine_eco.toml`, and its record is
 `runs/eco_release11.rst`.
 
-RELEASE11_RESULT
+The ECO'd engine passed the sign-off command's checks in runs on the
+layouts of commit 6fe6c45 (`runs/eco_release11.rst`), and its record is in
+`runs/signoff.csv`. The release run of release 1.1 from a clean checkout has
+not finished yet, so release 1.1 is not signed off.
 
 ### Release 1.0
 

@@ -127,17 +127,24 @@ def main():
                 stages.append(f"{stage} {date(log)}")
         route = os.path.join(folder, "route.log")
         eco = os.path.join(folder, "eco.log")
-        missing = [os.path.basename(log) for log in (route, eco) if not os.path.exists(log)]
-        if missing:
-            faults.append(f"{level}: no {' or '.join(missing)} in {folder}")
-            continue
-        lines.append(f"  abe_{level}: {tool_line(route)}")
-        lines += [f"    {stage}" for stage in stages]
+        apply = os.path.join(folder, "apply.log")
+        if not os.path.exists(route) and os.path.exists(apply):
+            # A functional ECO on a routed base writes eco.* and renames them final.*.
+            lines.append(f"  abe_{level}: {tool_line(apply)}, functional ECO on the routed base")
+            lines.append(f"    apply {date(apply)}")
+            written = written_checksums(apply)
+        else:
+            missing = [os.path.basename(log) for log in (route, eco) if not os.path.exists(log)]
+            if missing:
+                faults.append(f"{level}: no {' or '.join(missing)} in {folder}")
+                continue
+            lines.append(f"  abe_{level}: {tool_line(route)}")
+            lines += [f"    {stage}" for stage in stages]
 
-        # The ECO stage writes final.* anew after a repair, and otherwise
-        # passes the routing stage's files on unchanged.
-        written = written_checksums(route)
-        written.update(written_checksums(eco))
+            # The ECO stage writes final.* anew after a repair, and otherwise
+            # passes the routing stage's files on unchanged.
+            written = written_checksums(route)
+            written.update(written_checksums(eco))
         for suffix in ("v", "def"):
             name = f"final.{suffix}"
             path = os.path.join(folder, name)
@@ -192,6 +199,9 @@ def main():
                     faults.append(f"{view} is older than {name}")
         elif log:
             run_log = os.path.join(arguments.source, log)
+            functional_eco = os.path.join(os.path.dirname(run_log), "apply.log")
+            if not os.path.exists(run_log) and log.endswith("/eco.log") and os.path.exists(functional_eco):
+                run_log = functional_eco
             made = f"copy of {os.path.join(arguments.source, source)}; {run_log}"
             if os.path.exists(run_log):
                 made += f", {date(run_log)}"

@@ -26,7 +26,8 @@ def rail_drops(path):
         drops[match.group(1)] = float(value.group(1))
     if set(drops) != {"VDD", "VSS"}:
         raise ValueError(f"{path}: rails {sorted(drops)}, not VDD and VSS")
-    return report.get("name"), drops
+    # A configuration's variant (abe_engine-eco) is the level it varies.
+    return report.get("name", "").split("-", 1)[0], drops
 
 
 def main():

@@ -394,7 +394,21 @@ Sign-off figures. The chip's 48 engines draw 48 times that.
 What is signed off
 ==================
 
-Both levels are signed off. Release 1.0 is commit 99dcb6b: one ``make
+Release 1.1 is commit 8eb7358. One ``make signoff`` run with the release
+bars from a clean checkout of that commit, with an empty build folder,
+rebuilt the tile and the base engine, held both to the checksums of release
+1.0, applied the ECO and gave SIGNOFF PASS at the tile (28 checks passed) and
+at the ECO'd engine (31 checks passed, among them the frozen check against
+the base's DEF, the levels check and the record). The project's own checks
+passed on the tile and the ECO'd engine in the same run, but for the IR
+split, whose script failed on the ECO'd engine's report name and passed,
+once fixed, on the same reports. The ECO'd engine's figures are those of
+release 1.0 but for the setup slack at SS (+56.8 ps against +59.2 ps) and its
+172 added cells; its power and IR drop moved by less than 0.1%. The hand-off
+views of release 1.1 come from that run's layouts. The figures below are
+those of release 1.0, which the text above amends for 1.1.
+
+Release 1.0 is commit 99dcb6b: one ``make
 signoff`` run with the release bars from a clean checkout of that commit,
 with an empty build folder, rebuilt the tile and the engine from the RTL to
 GDS and gave SIGNOFF PASS at the tile (28 checks passed) and at the engine
@@ -429,8 +443,13 @@ These parts are not judged at all, or rest on estimates:
 * Sign-off does not read the engine's own LEF and Liberty. The hand-off views
   come from the databases of the release run, and their manifest names the
   commit and the layout runs behind each file. The Liberty models' clock to
-  output arcs carry no on-chip derate, and the models cover the functional
-  mode only.
+  output arcs carry no on-chip derate (see Timing models). Release 1.0 has
+  models of the functional mode only, and release 1.1 adds the scan shift
+  mode.
+* In release 1.1, sign-off's equivalence compares the ECO'd engine with the
+  base's synthesis plus the ECO's cells, and the comparison with the patched
+  RTL covers the rest. Against a whole new synthesis of the patched RTL, 22
+  registers stayed undecided.
 * DRC ran on 497 of the engine's 2,485 windows (the sign-off command's draw;
   three further draws passed too, at most 1,988 windows in all),
   and 276 of the engine's 29,963 compare points of the RTL comparison rest on

@@ -1,6 +1,125 @@
-=======================
-Venosa-ABE release 1.0
-=======================
+===================
+Venosa-ABE releases
+===================
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with the saturation flags DS_SAT and P_SAT in
+STATUS and the revision in ID (Venosa-ABE interface, sections Registers and
+Saturation flags). It was made as a functional ECO on the routed engine of
+release 1.0 (Venosa-ABE plan, section Release 1.1), so the tile, the
+outline, the pins, the LEF and every cell of 1.0 are unchanged, and 172
+cells were added to the engine's column.
+
+.. figure:: images/engine_eco_cells.png
+   :width: 100%
+
+   The engine of release 1.1 drawn from its DEF by ``make picture-eco``:
+   tiles and SRAMs in grey, the column's cells in light grey and the 172
+   cells of the ECO in red, beside the P/dS unit and the register file.
+
+Release 1.1 is commit 8eb7358. Its release run is one ``make signoff`` with
+``SIGNOFF_RELEASE=1`` from a clean checkout of that commit, with an empty
+build folder, in 139 minutes (``runs/signoff_release11.txt``). It rebuilt the
+tile and the base engine from the frozen sources, found both equal to the
+checksums of release 1.0, applied the patch to a copy, derived the new cells
+from its synthesis and added them to the routed base, and ran the sign-off
+command with the release bars on the tile and on the ECO'd engine:
+
+=====================  ================================  ======================================
+level                  release run                       verdict
+=====================  ================================  ======================================
+tile                   ``signoff run --release``,        SIGNOFF PASS, 28 checks passed
+                       2,577 s at 8 threads
+ECO'd engine           ``signoff run --release`` of      SIGNOFF PASS, 31 checks passed,
+                       ``abe_engine_eco.toml``,          frozen, levels and record included
+                       5,573 s at 8 threads
+=====================  ================================  ======================================
+
+The own checks passed on the tile and the ECO'd engine (floorplan and scan
+targets, scan shift through 38 chains, four-state reset on the patched RTL,
+flat timing and skew at SS and FF, SLVT share), but for the IR split. Its
+script took only a report named ``abe_engine`` and failed on the variant
+``abe_engine-eco`` before reading a figure. Fixed, it passed on the same two
+reports (VDD 1.4569%, VSS 1.3316% of 2%). No whole run has passed with the
+fix yet, so release 1.1 is not signed off by one run. The record of the
+ECO'd engine was taken with ``--record`` on the layouts of commit 6fe6c45,
+which the release run rebuilt to the same bytes, and every recorded figure
+came out equal. ``make handoff``, ``make handoff-check``, ``make
+handoff-selftest`` and ``make handoff-lef-check`` passed on the release
+run's layouts (``runs/liberty_models.rst``). CI passed 24 of 24 checks in a
+clean clone of commit 6fe6c45.
+
+What changed
+------------
+
+=====================  =====================================================
+part                   change
+=====================  =====================================================
+engine RTL             a patch in ``eco/`` that make applies to a copy: the
+                       quantizers report saturation, the P/dS unit forms the
+                       clips of enabled key slots, job control holds the
+                       flags, the register file reads them and the revision
+testbench and model    the flags judged in every STATUS read of every run,
+                       a twelfth run (``flags``) for the new cases and the
+                       resets, starts and reads around the window, and six
+                       new cases with their flags files
+engine layout          172 new cells (two flags, their clip and clear logic,
+                       the read terms and the joins), 273 nets routed again,
+                       no base cell removed, moved or resized
+hand-off               views of the ECO'd engine, and Liberty models of the
+                       scan shift mode at SS and FF beside the functional
+                       ones
+=====================  =====================================================
+
+ECO figures
+-----------
+
+=============================  ================  ================
+figure                         release 1.0       release 1.1
+=============================  ================  ================
+engine's own cells             32,849            33,021
+cells added, removed           (base)            172, 0
+cells moved, resized           (base)            0, 0
+nets rerouted                  (base)            273 (limit 330)
+setup slack at SS              +59.2 ps          +56.8 ps
+hold slack at FF               +11.6 ps          +11.6 ps
+engine power on the workload   217.3 mW          217.3 mW
+engine IR drop                 1.303%            1.303%
+frozen check                   (none)            placement, pins, pin order and
+                                                 outline unchanged
+=============================  ================  ================
+
+The record of the ECO's builds and of the runs that decided how it is
+checked is ``runs/eco_release11.rst``.
+
+Open items and weaknesses of 1.1
+--------------------------------
+
+* A whole release run with the fixed IR split script has not been made.
+* Sign-off's equivalence compares the ECO'd engine with the base's synthesis
+  plus the derived cells. Against the whole synthesis of the patched copy it
+  left 22 registers undecided (18 bits of a multiplier and some control,
+  which the two syntheses built differently), at patience 1 and 4. The rtl
+  check compares the ECO'd engine with the patched RTL and passes.
+* The interface's erratum holds in both revisions: a START or W1C of DONE
+  done at the edge at which an AXI reset takes effect can answer OKAY and
+  be lost. The testbench has no run for it.
+* The twelve bench runs take about 38 s together, close to the sign-off
+  command's 40 s for all runs.
+* The shift models' port arcs equal the functional models', so the
+  hand-off check cannot tell one from the other; only the minimum period
+  differs, which no check compares.
+* Some code repeats: the driver of ``make signoff`` repeats the step
+  function of the 1.0 driver, which stays as the release run built it, and
+  the ECO'd engine's GDS rule repeats the engine's.
+* CI took 50 minutes in a clean clone on a loaded machine, against an aim of
+  20; the checks of the patched copy added about 20 minutes of it.
+* The weaknesses of release 1.0 below hold for 1.1 too.
+
+Release 1.0
+===========
 
 Release 1.0 is the engine of commit 99dcb6b: the RTL of both levels at two
 keys per pass, the tile and the engine routed on ASAP7 at 850 MHz, and the
@@ -51,7 +170,7 @@ documents and run records only, and add the script that writes the tables
 of ``runs/liberty_models.rst``, which no build or check calls.
 
 What is signed off
-==================
+------------------
 
 Both levels, by the release run above: the testbench on the RTL and on both
 netlists from random starts, coverage and mutants, equivalence and the
@@ -66,7 +185,7 @@ skew at SS and FF, the SLVT share and the IR drop of both levels added per
 rail.
 
 Figures
-=======
+-------
 
 The figures are the release run's. Its timing, size, power, IR and skew
 figures equal those of the run of record; the tile's coverage and mutant
@@ -103,7 +222,7 @@ mutants, all and control                       engine 30 of 30 and          26 a
 =============================================  ===========================  ==============
 
 Open items
-==========
+----------
 
 No sign-off item is open at either level, and neither configuration has
 a pending row. In the release run the sign-off command counts 17 of 20
@@ -116,7 +235,7 @@ tile-mutant-proofs`` ran again on commit 99dcb6b and proved every one
 three threads). The command does not count these proofs.
 
 Known weaknesses
-================
+----------------
 
 * The SRAMs are the kit's abstract models. Paths into and out of them are
   timed on typical-only views with a 10% derate, their power is assumed
@@ -141,8 +260,11 @@ Known weaknesses
 * The engine's equivalence lets the reference's x at the unreachable fourth
   entries of two three-entry arrays take any value. That rests on assertions
   that every bench run arms, and their self-test, not on a proof.
-* The Liberty models' clock-to-output arcs carry no on-chip derate, and the
-  models cover the functional mode only.
+* The Liberty models cover the functional mode only (release 1.1 adds
+  models of the scan shift mode). Their clock-to-output arcs carry no
+  on-chip derate, which is right for a chip that derates the engine as its
+  own cells and a weakness only for one that does not derate hard macros
+  (Venosa-ABE integration notes, section Timing models).
 * The ECO stage's fallback for a pin without an access point has never run.
 * Margins are narrow in places: the neighbours' skew at SS is 3.9 ps under
   its limit and the engine's hold at FF 11.6 ps over.
@@ -159,12 +281,15 @@ Known weaknesses
   release run built them.
 
 Building the release
-====================
+--------------------
 
-From a clean checkout, ``make signoff SIGNOFF_RELEASE=1`` rebuilds both
-levels and runs the sign-off command with the release bars and the
-project's own checks (``SIGNOFF_RECORD=1`` in its place writes a new
-record), ``make handoff`` builds the views in ``build/handoff/`` with a
-manifest that names the commit and the layout runs behind each file, and
-``make handoff-check`` compares the Liberty models with their levels. None
-of the views is committed.
+Release 1.0 is still built from the frozen sources of the checkout. From
+a clean checkout, ``make signoff-1.0 SIGNOFF_RELEASE=1`` rebuilds both
+levels and runs the sign-off command on the tile and the 1.0 engine with
+the release bars and the project's own checks (``SIGNOFF_RECORD=1`` in its
+place writes a new record), ``make handoff HANDOFF_SOURCE=build/phys``
+builds the 1.0 views in ``build/handoff/`` with a manifest that names the
+commit and the layout runs behind each file, and ``make handoff-check``
+compares the Liberty models with their levels. ``make signoff`` and ``make
+handoff`` without these settings build release 1.1. None of the views is
+committed.

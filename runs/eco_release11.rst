@@ -117,3 +117,16 @@ a LEF and pin order equal byte for byte to those of 1.0.
 
 Not run here: the bench groups and gate-level simulation with the patch's
 testbench, which later runs of the sign-off command cover.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit 8eb7358
+rebuilt the same layouts (the ECO'd engine's DEF and netlist hashed as in
+the development build) and gave SIGNOFF PASS at the tile (28) and at the
+ECO'd engine (31, frozen, levels and record included), with the bench of
+the patched copy passing on the RTL and both netlists (24 of 24 gate-level
+runs), coverage 100% of lines and branches, and mutants 30 of 30 and 17 of
+20. The IR split failed on the report name ``abe_engine-eco``, which its
+script did not take as the engine; with the script fixed it passed on the
+same reports (``runs/signoff_release11.txt``).

@@ -336,3 +336,37 @@ tile's shift models were written only in the one-off session above. The
 tables of this section were copied from the check's report, because
 ``scripts/liberty_tables.py`` reads only the functional tables and stops at
 the first shift table.
+
+Release 1.1
+-----------
+
+The views of release 1.1 were built from the layouts of its release run
+(``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit
+8eb7358): ``make handoff``, ``make handoff-check``, ``make
+handoff-selftest``, ``make handoff-lef-check`` and its self-test, run from
+commit 75d1b88 with ``HANDOFF_SOURCE`` on that build's tile and ECO'd engine.
+Every check passed, and the check's report is the same, line for line, as
+that of the same rules on a development build of the same layouts::
+
+    PASS liberty models: abe_tile SS: 20 checks within tolerance
+    PASS liberty models: abe_engine SS: 36 checks within tolerance
+    PASS liberty models: abe_engine FF: 36 checks within tolerance
+    PASS port budgets: abe_engine FF: 12 groups and checks met
+    PASS liberty models: abe_engine shift SS: 32 checks within tolerance
+    PASS liberty models: abe_engine shift FF: 32 checks within tolerance
+    PASS port budgets: abe_engine shift FF: 16 groups and checks met
+    PASS view checksums: 2 views equal to runs/release_1.0_handoff.sha256
+
+The largest differences between a model and its level are those of 1.0:
+2.33 ps at the tile's ``up_in_data[0]`` setup (SS), 0.71 ps at the engine's
+``s_axi_rdata[0]`` late (SS), 0.66 ps at ``st_data[0]`` late (FF), and in the
+shift models 0.76 ps at ``scan_out[37]`` late (SS). The tightest port budget
+of the engine's functional models is still the hold of the load and store
+inputs at FF (+16.8 ps). The ECO'd engine's LEF and pin order are equal byte
+for byte to those of release 1.0, so its outline, pins and obstructions are
+unchanged, and a LEF with its size changed fails that comparison. The
+functional models are not equal to 1.0's: their area grew by 14.3 µm², the
+minimum period of ``clk`` at SS by 7.7 ps (1,142.75 ps), and the other values
+moved by at most a few tenths of a ps, as the two new flops load two leaves
+of the clock tree. The self-tests failed on each doctored input as they must
+(9 of 9).

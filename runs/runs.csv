@@ -36,3 +36,12 @@ release_handoff,2026-12-21,both,handoff,,,,,,,,"make handoff, handoff-check and 
 ci_99dcb6b,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 99dcb6b with an empty HOME: 21 passed, 0 failed, 29 min"
 proofs_99dcb6b,2026-12-21,both,rtl,,,,,,,,"make mutant-proofs and make tile-mutant-proofs in a clean clone of commit 99dcb6b: mutant 93 by induction on 512 of 512 read data bits, 90 and 99 proved (79 min); tile survivors 10, 27, 91, 95 and 100 proved in six proofs (15 min); three threads each; runs/mutants_survivors.rst"
 drc_draws,2026-12-21,both,drc,,,,,,,0,"further DRC draws on the layouts of the release run of commit 99dcb6b (signoff --only drc --seed 2 to 4): tile 3 of 3 passed (36 of 99 windows each, 13 to 14 min at -j 4), engine 3 of 3 passed (497 of 2,485 windows each, 71 to 88 min at -j 8 and -j 6); windows may repeat between draws; runs/drc_draws.txt"
+base_views_99dcb6b,2026-12-21,both,views,,,,,,,,"make tile-gds tile-abstract engine-gds and make handoff in a clean clone of commit 99dcb6b on an empty build folder: 13 base views and 20 hand-off views hashed (GDS without its dates) into runs/release_1.0_views.sha256 and runs/release_1.0_handoff.sha256; the main checkout's build of the same sources gave the same 13; runs/eco_release11.rst"
+eco_stage_6645d47,2026-12-21,abe_engine,eco,33021,4535.6,,,,0,0,"ECO stage of release 1.1 on the routed 1.0 engine: 172 cells added (169 derived, 3 at the joins), 259 nets routed, no violation on extracted wires at setup 0 and hold 10 ps; a first version with estimates of the whole layout put 238 hold buffers on base paths; runs/eco_release11.rst"
+eco_signoff_layout,2026-12-21,abe_engine-eco,signoff,33021,4535.6,0.0568,0.000,0.0116,0,0,"signoff without the bench groups on the ECO'd engine: 21 passed (frozen: 172 added, 0 removed, moved or resized, 273 nets rerouted; drc, lvs, rtl, slack); power and ir failed on the 1.0 bench, equiv paired registers by reused net names (3,665 differ), then 22 undecided against the whole resynthesis at patience 1 and 4; runs/eco_release11.rst"
+eco_equiv_synth_eco,2026-12-21,abe_engine-eco,equiv,,,,,,,,"signoff --only equiv,size,structure with the base's synthesis plus the derived cells as files.synth: equiv 6 of 6 passed in 115 s; runs/eco_release11.rst"
+eco_bench_mutants,2026-12-21,abe_engine-eco,rtl,,,,,,,,"signoff --only lock,design,bench,coverage,mutants on the patched copy (before masked_clip): bench 16 of 16, lines and branches 100%, mutants 30 of 30 and 17 of 20; gatesim with the final bench 24 of 24"
+eco_record_6fe6c45,2026-12-21,abe_engine-eco,signoff,33021,4535.6,0.0568,0.000,0.0116,0,,"signoff --record on the layouts of commit 6fe6c45 (bench, size, placement, routing, slack, power, ir, sdc, constrained, exceptions, levels, frozen, goals, clocks): 16 passed, goals 7 of 7 (cells added 172 of 190, nets rerouted 273 of 330), 14 figures recorded, power 217.3 mW, IR 1.303%"
+ci_6fe6c45,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 6fe6c45 with an empty HOME and SIGNOFF_JOBS=4, beside a release run: 24 passed, 0 failed, 50 min (the copy's model tests, the ECO'd engine's bench, coverage and mutants, and the patch derivation added)"
+release11_handoff,2026-12-21,both,handoff,,,,,,,,"make handoff, handoff-check, handoff-selftest, handoff-lef-check and its self-test from commit 75d1b88 on the layouts of the release run of 1.1: every check passed (models within 2.33 ps, shift models within 0.76 ps, budgets met), LEF and pin order equal to 1.0 byte for byte, 9 of 9 self-tests failed as they must; runs/liberty_models.rst"
+release11_8eb7358,2026-12-21,both,signoff,33021,4535.6,0.0568,0.000,0.0116,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit 8eb7358, empty build folder: base equal to 1.0 (13 views), ECO 214 s, tile SIGNOFF PASS 28, ECO'd engine SIGNOFF PASS 31 (frozen, levels, record 16 of 16 equal), own checks passed but the IR split, whose script refused the report name abe_engine-eco (fixed after: VDD 1.4569%, VSS 1.3316%); 139 min; runs/signoff_release11.txt"

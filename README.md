@@ -28,10 +28,35 @@ stage are in `flow/engine_eco/`, the sign-off configuration of the ECO'd
 engine is `signoff/abe_engine_eco.toml`, and its record is
 `runs/eco_release11.rst`.
 
-The ECO'd engine passed the sign-off command's checks in runs on the
-layouts of commit 6fe6c45 (`runs/eco_release11.rst`), and its record is in
-`runs/signoff.csv`. The release run of release 1.1 from a clean checkout has
-not finished yet, so release 1.1 is not signed off.
+The release run of 1.1 is one `make signoff` with the release bars
+(`SIGNOFF_RELEASE=1`) from a clean checkout of commit 8eb7358, with an empty
+build folder, in 139 minutes. It rebuilt the tile and the base engine, found
+both equal to release 1.0 by checksum, applied the ECO and gave **SIGNOFF
+PASS at the tile** (28 checks) and **SIGNOFF PASS at the ECO'd engine** (31
+checks, among them the frozen check with no base cell removed, moved or
+resized, the levels check and the record). Every own check passed but the IR
+split, whose script took only a report named `abe_engine` and failed on the
+variant `abe_engine-eco`. With the script fixed, it passed on the same two
+reports (VDD 1.4569%, VSS 1.3316% of 2%), but no whole run has yet passed
+with the fix, so release 1.1 is not fully signed off by one run
+(`runs/signoff_release11.txt`, `runs/signoff_abe_engine_eco_release.txt`,
+`runs/signoff_abe_tile_release11.txt`). `make handoff`, `make
+handoff-check`, `make handoff-selftest` and `make handoff-lef-check` passed
+on that build: the engine's LEF and pin order equal release 1.0's byte for
+byte (`runs/liberty_models.rst`). CI passed 24 of 24 checks in a clean clone
+of commit 6fe6c45 in 50 minutes.
+
+Open in release 1.1:
+
+- Sign-off's equivalence compares the ECO'd engine with the base's synthesis
+  plus the ECO's cells. Against the whole synthesis of the patched copy, 22
+  registers stayed undecided (`runs/eco_release11.rst`); the rtl check
+  compares the ECO'd engine with the patched RTL and passes.
+- A whole release run with the fixed IR split script.
+- The interface's erratum of a START lost at an AXI reset, and the weaknesses
+  that `doc/release.rst` lists.
+
+The figures below are those of the release run of 1.1.
 
 ### Release 1.0
 
@@ -65,32 +90,30 @@ What release 1.0 closed and its known weaknesses are listed in
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +22.0 ps, engine +59.2 ps | release run |
-| hold, every corner and mode | slack at least 0 | tile +16.3 ps, engine +11.6 ps (FF) | release run |
-| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +62.8 ps (SS), hold +89.9 ps (FF), no mismatch | `make flat-checks` in the release run |
-| skew | 100 ps over all flops, 30 ps between neighbours | SS 62.8 and 26.1 ps, FF 43.9 and 15.6 ps | `make flat-checks` in the release run |
-| sustained throughput | at most 5.0 cycles per row | 5.000 | testbench run `workload` |
-| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 33,258 routed | release run, `runs/area_accounting.rst` |
-| engine's own size | limit 34,000 cells | 21,364 synthesized, 32,849 routed | release run |
-| whole engine | about 450,000 cells | 460,129 logic cells with the 16 tiles | release run, engine |
+| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +22.0 ps, engine +56.8 ps (1.0: +59.2 ps) | release run of 1.1 |
+| hold, every corner and mode | slack at least 0 | tile +16.3 ps, engine +11.6 ps (FF) | release run of 1.1 |
+| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +62.8 ps (SS), hold +89.9 ps (FF), no mismatch | flat checks in the release run of 1.1 |
+| skew | 100 ps over all flops, 30 ps between neighbours | SS 62.8 and 26.1 ps, FF 43.9 and 15.6 ps | flat checks in the release run of 1.1 |
+| sustained throughput | at most 5.0 cycles per row | 5.000 | testbench run `workload` in the release run of 1.1 |
+| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 33,258 routed | release run of 1.1, `runs/area_accounting.rst` |
+| engine's own size | limit 34,000 cells | 21,537 in the ECO's synthesized netlist (1.0: 21,364), 33,021 routed (1.0: 32,849) | release run of 1.1 |
+| whole engine | about 450,000 cells | 460,301 logic cells with the 16 tiles (1.0: 460,129) | release run of 1.1, engine |
 | outline | tile 81.0 x 103.68 um; engine 700.704 x 348.84 um less a 196.128 x 115.56 um notch | as frozen | `make floorplan-check`, sign-off goals |
 | tile utilization | 54% | 53.6% of the core by synthesized area; 66.7% routed, 67.1% with taps | `make floorplan-check`, `make area-account` |
 | plain channels | at most 10 um, no engine cells | 8.856 and 8.64 um, blocked and empty | `make floorplan-check` |
-| SLVT share | at most 35% per level | tile 8.8%, engine 7.3% | `make vt-share` |
-| static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.154%, engine 1.303%; VDD 1.457%, VSS 1.332% | release run, `make ir-split` |
-| power on the workload | | tile 9.54 mW, engine 217.3 mW with its tiles (SRAMs estimated) | release run |
-| coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 100% | release run, coverage |
-| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20; the survivors proved to change no output | release run, mutants; `runs/mutants_survivors.rst` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | release run |
+| SLVT share | at most 35% per level | tile 8.8%, engine 7.3% | SLVT share in the release run of 1.1 |
+| static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.154%, engine 1.303%; VDD 1.457%, VSS 1.332% | release run of 1.1, IR split |
+| power on the workload | | tile 9.54 mW, engine 217.3 mW with its tiles (SRAMs estimated) | release run of 1.1 |
+| coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 100% | release run of 1.1, coverage |
+| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20; the survivors of 1.0 proved to change no output | release run of 1.1, mutants; `runs/mutants_survivors.rst` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | release run of 1.1 |
 
-The release run is `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
-commit 99dcb6b (`runs/signoff_release.txt`). Its timing, size, power, IR
-and skew figures equal those of the run of record, `make signoff` with `--record` from a clean checkout of
-commit 807ee4c (`runs/signoff_all.txt`); the tile's coverage and mutant
-figures are higher, because its sign-off now runs all eleven bench runs in
-place of the workload alone. The SRAMs are the kit's abstract models: paths into
-and out of them are timed on typical-only views, and their power is assumed,
-so those timing, power and IR figures are estimates.
+The release run of 1.1 is `make signoff SIGNOFF_RELEASE=1` from a clean
+checkout of commit 8eb7358 (`runs/signoff_release11.txt`); its figures equal
+the record taken on the layouts of commit 6fe6c45, and the tile's equal those
+of release 1.0. The SRAMs are the kit's abstract models: paths into and out
+of them are timed on typical-only views, and their power is assumed, so those
+timing, power and IR figures are estimates.
 
 ## Building and testing
 

@@ -1,17 +1,23 @@
 # Engine of release 1.1: the saturation flags as a functional ECO on the
 # routed engine of release 1.0, under the engine's own limits
 include = "signoff/abe_engine.limits.toml"
-name = "abe_engine-eco"
+name = "abe_engine-$variant"
 design = "build/eco/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# The synthesized netlist is the base's synthesis with the cells that the
-# ECO derives from the synthesis of the patched copy. Against that whole
-# synthesis, the comparison leaves 22 registers undecided (a multiplier and
-# some control that the two syntheses built differently). The rtl check
-# compares the ECO'd engine with the patched RTL itself.
-[files]
+# Variants
+# eco: the synthesized netlist is the base's synthesis with the cells that
+# the ECO derives from the synthesis of the patched copy.
+# eco-resynth (-D variant=eco-resynth -D synth=build/eco/reference.v, run
+# for equiv alone): the whole synthesis of the patched copy, with its
+# automatic names set apart from the base's. The rtl check compares the
+# ECO'd engine with the patched RTL itself in both.
+[vars]
+variant = "eco"
 synth = "build/eco/synth_eco.v"
+
+[files]
+synth = "$synth"
 def = "build/phys/engine_eco/final.def"
 gds = "build/phys/engine_eco/final.gds"
 

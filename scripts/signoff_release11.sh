@@ -26,6 +26,28 @@ step() {
     "$(grep -h '^SIGNOFF' "$log" | tail -n 1)" | tee -a build/signoff_all/results.txt
 }
 
+# Equivalence with the whole synthesis of the patched copy
+# The check is an open item of the sign-off (signoff/pending), so its line
+# reads OPEN while the row stands, PASS once it passes and FAIL otherwise.
+resynth_equiv() {
+  local log=build/signoff_all/equiv_whole_resynthesis.log start line verdict result
+  start=$(date +%s)
+  signoff run signoff/abe_engine_eco.toml -D variant=eco-resynth -D synth=build/eco/reference.v \
+    --only equiv -j 2 --out build/signoff/abe_engine-eco-resynth > "$log" 2>&1
+  line=$(grep -E '^[A-Z]+ +equiv ' "$log" | tail -n 1)
+  verdict=$(grep -h '^SIGNOFF' "$log" | tail -n 1)
+  case $line in
+    PASS*) result=PASS ;;
+    "") result=FAIL ;;
+    *) case $verdict in
+         "SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) result=OPEN ;;
+         *) result=FAIL ;;
+       esac ;;
+  esac
+  printf '%-4s %-28s %6ss  %s\n' "$result" "equiv, whole resynthesis" "$(( $(date +%s) - start ))" \
+    "$line" | tee -a build/signoff_all/results.txt
+}
+
 step "tile layout" "make --no-print-directory tile-gds tile-abstract"
 
 step "tile sign-off" "signoff run signoff/abe_tile.toml -j $jobs $options --out build/signoff/abe_tile" &
@@ -37,16 +59,20 @@ wait $tile_signoff
 
 step "ECO'd engine sign-off" "signoff run signoff/abe_engine_eco.toml -j $jobs $options --out build/signoff/abe_engine-eco" &
 engine_signoff=$!
+resynth_equiv &
+resynth=$!
 step "floorplan and scan targets" "make --no-print-directory eco-floorplan-check"
 step "scan shift" "make --no-print-directory eco-scan-shift"
 step "four-state reset" "make --no-print-directory eco-xprop"
 step "flat timing and skew" "make --no-print-directory eco-flat-checks"
 step "SLVT share" "make --no-print-directory eco-vt-share"
 wait $engine_signoff
+wait $resynth
 
 step "IR split" "make --no-print-directory eco-ir-split"
 
 passed=$(grep -c '^PASS' build/signoff_all/results.txt)
 failed=$(grep -c '^FAIL' build/signoff_all/results.txt)
-echo "$passed passed, $failed failed"
+open=$(grep -c '^OPEN' build/signoff_all/results.txt)
+echo "$passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]

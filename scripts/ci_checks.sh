@@ -1,23 +1,36 @@
 #!/usr/bin/env bash
 # Runs every check that CI holds the project to and prints one line per check
-# and a closing count. The simulation checks and the layout checks run side by
-# side, each group in order. A check that cannot run counts as failed.
+# and a closing count. The groups run side by side, each in order, the two
+# mutant runs and the mutant proofs in groups of their own. A check that
+# cannot run counts as failed.
 set -u
 cd "$(dirname "$0")/.."
 
+# The patched copy of release 1.1 is made first, since checks of several
+# groups read it.
+prepare=(
+  eco-copy
+)
 simulation=(
   model-test
   cases-check
-  mutants-abe_engine
   bench-abe_tile
   xprop
   xprop-selftest
   promote-checks-selftest
   ir-split-selftest
   entry-checks-selftest
-  mutant-proofs-selftest
   eco-model-test
+)
+mutants=(
+  mutants-abe_engine
+)
+eco_mutants=(
   eco-mutants
+)
+proofs=(
+  mutant-proofs-selftest
+  tile-mutant-proofs-selftest
 )
 layout=(
   place-tile-ci
@@ -30,7 +43,6 @@ layout=(
   floorplan-check-selftest
   scan-shift
   scan-shift-selftest
-  tile-mutant-proofs-selftest
   eco-patch
 )
 
@@ -50,13 +62,17 @@ run_group() {
   done
 }
 
+run_group "${prepare[@]}"
 run_group "${simulation[@]}" &
+run_group "${mutants[@]}" &
+run_group "${eco_mutants[@]}" &
+run_group "${proofs[@]}" &
 run_group "${layout[@]}" &
 wait
 
 passed=0
 failed=0
-for check in "${simulation[@]}" "${layout[@]}"; do
+for check in "${prepare[@]}" "${simulation[@]}" "${mutants[@]}" "${eco_mutants[@]}" "${proofs[@]}" "${layout[@]}"; do
   if [ -f "build/ci/$check.result" ]; then
     read -r result name seconds < "build/ci/$check.result"
   else

@@ -155,7 +155,9 @@ release11-source:
 	ln -sfn ../phys/engine_eco $(RELEASE11_SOURCE)/engine
 
 # Checks of the patched copy that CI runs
-.PHONY: eco-model-test eco-mutants eco-patch
+.PHONY: eco-copy eco-model-test eco-mutants eco-patch
+eco-copy: $(ECO_DIR)/design.json
+
 eco-model-test: $(ECO_SRC)/patched
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q model
 

@@ -10,6 +10,8 @@ SWAPS = [
     (r"AND2x", "OR2x"), (r"OR2x", "AND2x"),
     (r"AND3x", "OR3x"), (r"OR3x", "AND3x"),
     (r"NAND2x", "NOR2x"), (r"NOR2x", "NAND2x"),
+    (r"AOI21x", "OAI21x"), (r"OAI21x", "AOI21x"),
+    (r"XNOR2x", "XOR2x"), (r"XOR2x", "XNOR2x"),
 ]
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")

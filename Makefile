@@ -8,6 +8,7 @@ include tools/handoff.mk
 include tools/area.mk
 include tools/mutant_proofs.mk
 include flow/engine_eco/rules.mk
+include tools/eco_equivalence.mk
 
 PYTHON ?= python3
 

@@ -66,6 +66,7 @@ step "scan shift" "make --no-print-directory eco-scan-shift"
 step "four-state reset" "make --no-print-directory eco-xprop"
 step "flat timing and skew" "make --no-print-directory eco-flat-checks"
 step "SLVT share" "make --no-print-directory eco-vt-share"
+step "whole resynthesis, own proof" "make --no-print-directory eco-equivalence eco-equivalence-selftest"
 wait $engine_signoff
 wait $resynth
 

@@ -54,8 +54,12 @@ $(TILE_ROUTE) &: flow/tile/route.tcl constraints/abe_tile.func.sdc $(TILE_DIR)/c
 # routed files on unchanged.
 TILE_FINAL = $(addprefix $(TILE_DIR)/final.,odb def v spef)
 
+# With nothing to repair the stage copies route.* to final.*, and the copies
+# keep their sources' dates to the second, a fraction older than the sources,
+# so the stage is dated anew to stay up to date.
 $(TILE_FINAL) &: flow/tile/eco.tcl flow/eco.tcl constraints/abe_tile.func.sdc $(TILE_ROUTE) $(TILE_FLOW)
 	$(call layout,$<,$(@D)/eco.log)
+	touch $(TILE_FINAL)
 
 # Views of the routed tile, one corner a session
 $(TILE_DIR)/abe_tile_ss.lib $(TILE_DIR)/abe_tile.lef &: flow/tile/abstract.tcl $(TILE_FINAL)
@@ -108,6 +112,7 @@ ENGINE_FINAL = $(addprefix $(ENGINE_DIR)/final.,odb def v spef)
 
 $(ENGINE_FINAL) &: flow/engine/eco.tcl flow/eco.tcl constraints/abe_engine.func.sdc $(ENGINE_ROUTE) $(ENGINE_FLOW)
 	$(call layout,$<,$(@D)/eco.log)
+	touch $(ENGINE_FINAL)
 
 .PHONY: engine-floorplan engine-place engine-cts engine-route
 engine-floorplan: $(ENGINE_DIR)/pdn.odb

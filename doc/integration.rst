@@ -394,15 +394,17 @@ Sign-off figures. The chip's 48 engines draw 48 times that.
 What is signed off
 ==================
 
-Release 1.1 is commit 8eb7358. One ``make signoff`` run with the release
+Release 1.1 is commit 068781e. One ``make signoff`` run with the release
 bars from a clean checkout of that commit, with an empty build folder,
 rebuilt the tile and the base engine, held both to the checksums of release
 1.0, applied the ECO and gave SIGNOFF PASS at the tile (28 checks passed) and
 at the ECO'd engine (31 checks passed, among them the frozen check against
 the base's DEF, the levels check and the record). The project's own checks
-passed on the tile and the ECO'd engine in the same run, but for the IR
-split, whose script failed on the ECO'd engine's report name and passed,
-once fixed, on the same reports. The ECO'd engine's figures are those of
+passed on the tile and the ECO'd engine in the same run. The sign-off
+command's comparison of the ECO'd engine with the whole synthesis of the
+patched RTL leaves 22 registers undecided and stays open, so release 1.1 is
+not signed off in full; the project's own proof finds the two netlists
+equal and stands in for it. The ECO'd engine's figures are those of
 release 1.0 but for the setup slack at SS (+56.8 ps against +59.2 ps) and its
 172 added cells; its power and IR drop moved by less than 0.1%. The hand-off
 views of release 1.1 come from that run's layouts. The figures below are
@@ -448,8 +450,9 @@ These parts are not judged at all, or rest on estimates:
   mode.
 * In release 1.1, sign-off's equivalence compares the ECO'd engine with the
   base's synthesis plus the ECO's cells, and the comparison with the patched
-  RTL covers the rest. Against a whole new synthesis of the patched RTL, 22
-  registers stayed undecided.
+  RTL covers the rest. Against the whole synthesis of the patched RTL, 22
+  registers stay undecided, and the project's own proof, which finds the two
+  netlists equal, stands in.
 * DRC ran on 497 of the engine's 2,485 windows (the sign-off command's draw;
   three further draws passed too, at most 1,988 windows in all),
   and 276 of the engine's 29,963 compare points of the RTL comparison rest on

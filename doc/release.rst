@@ -19,10 +19,10 @@ cells were added to the engine's column.
    tiles and SRAMs in grey, the column's cells in light grey and the 172
    cells of the ECO in red, beside the P/dS unit and the register file.
 
-Release 1.1 is commit 8eb7358. Its release run is one ``make signoff`` with
+Release 1.1 is commit 068781e. Its release run is one ``make signoff`` with
 ``SIGNOFF_RELEASE=1`` from a clean checkout of that commit, with an empty
-build folder, in 139 minutes (``runs/signoff_release11.txt``). It rebuilt the
-tile and the base engine from the frozen sources, found both equal to the
+build folder, in 130 minutes (``runs/signoff_release11.txt``). It rebuilt
+the tile and the base engine from the frozen sources, found both equal to the
 checksums of release 1.0, applied the patch to a copy, derived the new cells
 from its synthesis and added them to the routed base, and ran the sign-off
 command with the release bars on the tile and on the ECO'd engine:
@@ -31,25 +31,32 @@ command with the release bars on the tile and on the ECO'd engine:
 level                  release run                       verdict
 =====================  ================================  ======================================
 tile                   ``signoff run --release``,        SIGNOFF PASS, 28 checks passed
-                       2,577 s at 8 threads
+                       2,598 s at 8 threads
 ECO'd engine           ``signoff run --release`` of      SIGNOFF PASS, 31 checks passed,
                        ``abe_engine_eco.toml``,          frozen, levels and record included
-                       5,573 s at 8 threads
+                       4,991 s at 8 threads
+ECO'd engine against   ``signoff run --only equiv`` of   open (``tool:``), 22 of 5,339
+the copy's synthesis   the variant ``eco-resynth``,      registers undecided
+                       744 s
 =====================  ================================  ======================================
 
-The own checks passed on the tile and the ECO'd engine (floorplan and scan
-targets, scan shift through 38 chains, four-state reset on the patched RTL,
-flat timing and skew at SS and FF, SLVT share), but for the IR split. Its
-script took only a report named ``abe_engine`` and failed on the variant
-``abe_engine-eco`` before reading a figure. Fixed, it passed on the same two
-reports (VDD 1.4569%, VSS 1.3316% of 2%). No whole run has passed with the
-fix yet, so release 1.1 is not signed off by one run. The record of the
-ECO'd engine was taken with ``--record`` on the layouts of commit 6fe6c45,
-which the release run rebuilt to the same bytes, and every recorded figure
-came out equal. ``make handoff``, ``make handoff-check``, ``make
-handoff-selftest`` and ``make handoff-lef-check`` passed on the release
-run's layouts (``runs/liberty_models.rst``). CI passed 24 of 24 checks in a
-clean clone of commit 6fe6c45.
+The own checks passed on the tile and the ECO'd engine in the same run:
+floorplan and scan targets, scan shift through 38 chains, four-state reset on
+the patched RTL, flat timing and skew at SS and FF, SLVT share, the IR split
+and the own proof of the ECO'd engine against the whole synthesis of the
+patched copy with its self-test. The record of the ECO'd engine was taken
+with ``--record`` on the layouts of commit 6fe6c45, which the release run
+rebuilt to the same bytes, and every recorded figure came out equal. ``make
+handoff``, ``make handoff-check``, ``make handoff-selftest`` and ``make
+handoff-lef-check`` passed on the release run's layouts
+(``runs/liberty_models.rst``). CI passed 25 of 25 checks in a clean clone of
+commit 068781e.
+
+Release 1.1 is not signed off in full, because the sign-off command's
+comparison of the ECO'd engine with the whole synthesis of the patched copy
+stays open. The project's own proof of the same two netlists
+(``make eco-equivalence``) finds them equal, register by register, and
+stands in for it.
 
 What changed
 ------------
@@ -97,25 +104,34 @@ checked is ``runs/eco_release11.rst``.
 Open items and weaknesses of 1.1
 --------------------------------
 
-* A whole release run with the fixed IR split script has not been made.
-* Sign-off's equivalence compares the ECO'd engine with the base's synthesis
-  plus the derived cells. Against the whole synthesis of the patched copy it
-  left 22 registers undecided (18 bits of a multiplier and some control,
-  which the two syntheses built differently), at patience 1 and 4. The rtl
-  check compares the ECO'd engine with the patched RTL and passes.
+* Sign-off's equivalence with the whole synthesis of the patched copy
+  leaves 22 registers undecided (18 bits of the second lane's dS multiplier
+  and four control bits, which the two syntheses built differently), at
+  patience 1 and 4 and in the release run. It stands open with a ``tool:``
+  reason, and the own proof stands in. The configuration that gave SIGNOFF
+  PASS compares the ECO'd engine with the base's synthesis plus the derived
+  cells, and its rtl check compares it with the patched RTL.
 * The interface's erratum holds in both revisions: a START or W1C of DONE
   done at the edge at which an AXI reset takes effect can answer OKAY and
   be lost. The testbench has no run for it.
-* The twelve bench runs take about 38 s together, close to the sign-off
-  command's 40 s for all runs.
+* The twelve bench runs took 33.0 s together in the release run (about
+  38 s on a loaded machine), against the sign-off command's 40 s for all
+  runs.
 * The shift models' port arcs equal the functional models', so the
   hand-off check cannot tell one from the other; only the minimum period
   differs, which no check compares.
 * Some code repeats: the driver of ``make signoff`` repeats the step
   function of the 1.0 driver, which stays as the release run built it, and
   the ECO'd engine's GDS rule repeats the engine's.
-* CI took 50 minutes in a clean clone on a loaded machine, against an aim of
-  20; the checks of the patched copy added about 20 minutes of it.
+* CI took 30 minutes in a clean clone with three threads for each sign-off
+  run, beside a release run, against an aim of 20. Its two mutant runs, of
+  release 1.0's engine and of the patched copy, take about 20 minutes each
+  and now run side by side.
+* Every make call ran the base's final stage again (about 40 s), since the
+  stage's copies of route.* kept older dates, and the release run rewrote
+  the base's views with the same bytes while the ECO'd engine's sign-off
+  read them. The rule dates the stage anew since commit f8a2ce4, after the
+  release run.
 * The weaknesses of release 1.0 below hold for 1.1 too.
 
 Release 1.0

@@ -97,12 +97,35 @@ and ``u_kv_prefetch.load_piece[2]`` and ``request_piece[2]``. The two
 syntheses built these differently. The same 22 stayed undecided with
 ``patience = 4``.
 
-Sign-off's equivalence now compares the ECO'd engine with the base's
+Sign-off's equivalence therefore compares the ECO'd engine with the base's
 synthesis plus the derived cells and joins (``build/eco/synth_eco.v``, by
 ``scripts/eco_netlist.py``), which passed in 115 s. The rtl check compares
-the ECO'd engine with the patched RTL itself and passed. The comparison with
-the whole synthesis of the patched copy, which the plan of the release asked
-for, is therefore not part of the sign-off; it is listed as a weakness.
+the ECO'd engine with the patched RTL itself and passed.
+
+The comparison with the whole synthesis of the patched copy, which the plan
+of the release asks for, is the configuration's second variant
+(``-D variant=eco-resynth -D synth=build/eco/reference.v``, run for equiv
+alone). In the release run of commit 068781e it left the same 22 registers
+undecided in 744 s::
+
+    OPEN  equiv        5 of 6 items passed, 744 s
+            error registers: 22 of 5339 registers' next states are undecided:
+            u_chain_head.first_track_slot[0]_reg, u_chain_head.first_track_slot[1]_reg,
+            u_kv_prefetch.load_piece[2]_reg, u_kv_prefetch.request_piece[2]_reg,
+            u_psds.g_lane[1].u_lane.u_ds_multiplier.mid_low[10] and 17 more
+
+The third attempt compared the same two netlists with the project's own
+equivalence proof (``make eco-equivalence``): register by register, with the
+tiles and SRAMs as boxes compared at their pins, ``scan_en`` held at 0 and
+the flops of the routed netlist given back the names of the synthesized
+ones. It found the two equal in 4.5 s on the development build and in 4.05 s
+in the release run, all 24,890 compare points, the 22
+registers among them, and its self-test found a difference in each of two
+changed copies (a gate at the P_SAT flag's data input, and the gate at
+``mid_low[23]`` of the second lane's dS multiplier). Since the two netlists
+are equal and the sign-off command's comparison cannot decide 22 of their
+registers, the item stands open in ``signoff/pending`` with a reason that
+begins with ``tool:``, and the own proof stands in for it.
 
 Own checks
 ----------
@@ -121,12 +144,31 @@ testbench, which later runs of the sign-off command cover.
 Release run
 -----------
 
-``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit 8eb7358
-rebuilt the same layouts (the ECO'd engine's DEF and netlist hashed as in
-the development build) and gave SIGNOFF PASS at the tile (28) and at the
-ECO'd engine (31, frozen, levels and record included), with the bench of
-the patched copy passing on the RTL and both netlists (24 of 24 gate-level
-runs), coverage 100% of lines and branches, and mutants 30 of 30 and 17 of
-20. The IR split failed on the report name ``abe_engine-eco``, which its
-script did not take as the engine; with the script fixed it passed on the
-same reports (``runs/signoff_release11.txt``).
+The first release run, ``make signoff SIGNOFF_RELEASE=1`` from a clean
+checkout of commit 8eb7358, rebuilt the same layouts and gave SIGNOFF PASS
+at the tile (28) and at the ECO'd engine (31), but its IR split failed on
+the report name ``abe_engine-eco``, which its script did not take as the
+engine. With the script fixed it passed on the same reports.
+
+The second, from a clean checkout of commit 068781e with an empty build
+folder, passed every step in 130 minutes (``runs/signoff_release11.txt``):
+the base equal to 1.0 in all 13 views, SIGNOFF PASS at the tile (28) and at
+the ECO'd engine (31, frozen, levels and record included, the record's 16
+figures equal), the bench of the patched copy passing on the RTL and both
+netlists (24 of 24 gate-level runs), coverage 100% of lines and branches,
+mutants 30 of 30 and 17 of 20, every own check, the IR split included (VDD
+1.4569%, VSS 1.3316% of 2%), and the own proof against the whole synthesis
+of the copy with its self-test. The sign-off command's comparison with that
+synthesis read OPEN, as listed.
+
+=====================  ==============  ==============
+figure                 release 1.0     release 1.1
+=====================  ==============  ==============
+setup slack at SS      +59.2 ps        +56.8 ps
+hold slack at FF       +11.6 ps        +11.6 ps
+cells added            (base)          172
+nets rerouted          (base)          273
+engine power           217.3 mW        217.3 mW
+engine IR drop         1.303%          1.303%
+bench on the RTL       (1.0 bench)     33.0 s
+=====================  ==============  ==============

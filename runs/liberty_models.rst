@@ -342,11 +342,12 @@ Release 1.1
 
 The views of release 1.1 were built from the layouts of its release run
 (``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit
-8eb7358): ``make handoff``, ``make handoff-check``, ``make
-handoff-selftest``, ``make handoff-lef-check`` and its self-test, run from
-commit 75d1b88 with ``HANDOFF_SOURCE`` on that build's tile and ECO'd engine.
-Every check passed, and the check's report is the same, line for line, as
-that of the same rules on a development build of the same layouts::
+068781e), in the same checkout: ``make handoff``, ``make handoff-check``,
+``make handoff-selftest`` (9 of 9 self-tests failed as they must), ``make
+handoff-lef-check`` and its self-test, in 2 min 24 s. Every check passed,
+and the check's report is the same, line for line, as that of the first
+release run of 1.1 (commit 8eb7358, views built from commit 75d1b88) and of
+the same rules on a development build of the same layouts::
 
     PASS liberty models: abe_tile SS: 20 checks within tolerance
     PASS liberty models: abe_engine SS: 36 checks within tolerance

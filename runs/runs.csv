@@ -45,3 +45,8 @@ eco_record_6fe6c45,2026-12-21,abe_engine-eco,signoff,33021,4535.6,0.0568,0.000,0
 ci_6fe6c45,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 6fe6c45 with an empty HOME and SIGNOFF_JOBS=4, beside a release run: 24 passed, 0 failed, 50 min (the copy's model tests, the ECO'd engine's bench, coverage and mutants, and the patch derivation added)"
 release11_handoff,2026-12-21,both,handoff,,,,,,,,"make handoff, handoff-check, handoff-selftest, handoff-lef-check and its self-test from commit 75d1b88 on the layouts of the release run of 1.1: every check passed (models within 2.33 ps, shift models within 0.76 ps, budgets met), LEF and pin order equal to 1.0 byte for byte, 9 of 9 self-tests failed as they must; runs/liberty_models.rst"
 release11_8eb7358,2026-12-21,both,signoff,33021,4535.6,0.0568,0.000,0.0116,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit 8eb7358, empty build folder: base equal to 1.0 (13 views), ECO 214 s, tile SIGNOFF PASS 28, ECO'd engine SIGNOFF PASS 31 (frozen, levels, record 16 of 16 equal), own checks passed but the IR split, whose script refused the report name abe_engine-eco (fixed after: VDD 1.4569%, VSS 1.3316%); 139 min; runs/signoff_release11.txt"
+resynth_equiv_453c3c2,2026-12-21,abe_engine-eco-resynth,signoff,,,,,,,,"signoff run --only equiv of the variant eco-resynth (the ECO'd engine against the whole synthesis of the patched copy) on the development build, -j 2: 22 of 5339 registers undecided in 731 s, OPEN under its tool: row in signoff/pending (a first run that read the list before the row stood gave FAIL); runs/eco_release11.rst"
+eco_equivalence_dev,2026-12-21,abe_engine-eco,equivalence,,,,,,,,"make eco-equivalence and its self-test on the development build: the own proof finds the ECO'd engine equal to the whole synthesis of the patched copy register by register, 24,890 points in 4.5 s on 4 threads; both changed copies differ (exit 1); tools/eco_equivalence.txt"
+ci_068781e,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 068781e with an empty HOME and SIGNOFF_JOBS=3, beside the release run: 25 passed, 0 failed, 30 min (the patched copy made first, the two mutant runs and the mutant proofs in groups of their own)"
+release11_068781e,2026-12-22,both,signoff,33021,4535.6,0.0568,0.000,0.0116,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit 068781e, empty build folder: 13 passed, 0 failed, 1 open in 130 min; base equal to 1.0 (13 views), tile SIGNOFF PASS 28, ECO'd engine SIGNOFF PASS 31 (frozen, levels, record 16 of 16), every own check passed (IR split VDD 1.4569%, VSS 1.3316%; own proof against the whole resynthesis equal in 4.05 s, self-test 2 of 2), sign-off's equiv against the whole resynthesis OPEN (tool:, 22 undecided, 744 s); runs/signoff_release11.txt"
+release11_handoff_068781e,2026-12-22,both,handoff,,,,,,,,"make handoff, handoff-check, handoff-selftest, handoff-lef-check and its self-test in the checkout of the release run of commit 068781e: every check passed, report equal line for line to the first release run's, LEF and pin order equal to 1.0 byte for byte, 9 of 9 self-tests failed as they must; 2 min 24 s; runs/liberty_models.rst"

@@ -29,30 +29,37 @@ engine is `signoff/abe_engine_eco.toml`, and its record is
 `runs/eco_release11.rst`.
 
 The release run of 1.1 is one `make signoff` with the release bars
-(`SIGNOFF_RELEASE=1`) from a clean checkout of commit 8eb7358, with an empty
-build folder, in 139 minutes. It rebuilt the tile and the base engine, found
-both equal to release 1.0 by checksum, applied the ECO and gave **SIGNOFF
-PASS at the tile** (28 checks) and **SIGNOFF PASS at the ECO'd engine** (31
-checks, among them the frozen check with no base cell removed, moved or
-resized, the levels check and the record). Every own check passed but the IR
-split, whose script took only a report named `abe_engine` and failed on the
-variant `abe_engine-eco`. With the script fixed, it passed on the same two
-reports (VDD 1.4569%, VSS 1.3316% of 2%), but no whole run has yet passed
-with the fix, so release 1.1 is not fully signed off by one run
-(`runs/signoff_release11.txt`, `runs/signoff_abe_engine_eco_release.txt`,
+(`SIGNOFF_RELEASE=1`) from a clean checkout of commit 068781e, with an empty
+build folder, in 130 minutes. It rebuilt the tile and the base engine,
+found both equal to release 1.0 by checksum, applied the ECO and gave
+**SIGNOFF PASS at the tile** (28 checks) and **SIGNOFF PASS at the ECO'd
+engine** (31 checks, among them the frozen check with no base cell removed,
+moved or resized, the levels check and the record). Every own check passed
+in the same run, the IR split and the own equivalence proof below included
+(`runs/signoff_release11.txt`,
+`runs/signoff_abe_engine_eco_release.txt`,
 `runs/signoff_abe_tile_release11.txt`). `make handoff`, `make
 handoff-check`, `make handoff-selftest` and `make handoff-lef-check` passed
-on that build: the engine's LEF and pin order equal release 1.0's byte for
-byte (`runs/liberty_models.rst`). CI passed 24 of 24 checks in a clean clone
-of commit 6fe6c45 in 50 minutes.
+on that build, and the engine's LEF and pin order equal release 1.0's byte
+for byte (`runs/liberty_models.rst`). CI passed 25 of 25 checks in a clean
+clone of commit 068781e with an empty HOME in 30 minutes, beside the release
+run and with three threads for each sign-off run.
+
+**Release 1.1 is not signed off in full.** The sign-off command's
+equivalence of the ECO'd engine with the whole synthesis of the patched copy
+(the configuration's variant `eco-resynth`) leaves 22 of 5,339 registers
+undecided, 18 bits of one lane's dS multiplier and four control bits, which
+the two syntheses built differently. It stays open in `signoff/pending` with
+a reason that begins with `tool:`. The project's own proof of the same two
+netlists, `make eco-equivalence`, finds them equal register by register in
+about 4 s and stands in for it (`tools/README.rst`, `runs/eco_release11.rst`).
+The ECO'd engine's own configuration compares the layout with the base's
+synthesis plus the ECO's cells, which passes, and the rtl check compares it
+with the patched RTL, which passes too.
 
 Open in release 1.1:
 
-- Sign-off's equivalence compares the ECO'd engine with the base's synthesis
-  plus the ECO's cells. Against the whole synthesis of the patched copy, 22
-  registers stayed undecided (`runs/eco_release11.rst`); the rtl check
-  compares the ECO'd engine with the patched RTL and passes.
-- A whole release run with the fixed IR split script.
+- Sign-off's equivalence with the whole synthesis of the patched copy, above.
 - The interface's erratum of a START lost at an AXI reset, and the weaknesses
   that `doc/release.rst` lists.
 
@@ -109,7 +116,7 @@ What release 1.0 closed and its known weaknesses are listed in
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | release run of 1.1 |
 
 The release run of 1.1 is `make signoff SIGNOFF_RELEASE=1` from a clean
-checkout of commit 8eb7358 (`runs/signoff_release11.txt`); its figures equal
+checkout of commit 068781e (`runs/signoff_release11.txt`); its figures equal
 the record taken on the layouts of commit 6fe6c45, and the tile's equal those
 of release 1.0. The SRAMs are the kit's abstract models: paths into and out
 of them are timed on typical-only views, and their power is assumed, so those
@@ -132,8 +139,11 @@ checksums of release 1.0 (`runs/release_1.0_views.sha256`, GDS without its
 dates), applies the patch in `eco/` to a copy of the sources, synthesizes
 the copy, derives the new cells and adds them to the routed engine by the
 ECO stage, runs the sign-off command on the tile and on the ECO'd engine,
-and runs the project's own checks on the tile and the ECO'd engine. It prints
-one line per step. `make signoff-1.0` builds and signs off release 1.0 from
+and runs the project's own checks on the tile and the ECO'd engine. It also
+runs the sign-off command's equivalence of the ECO'd engine with the whole
+synthesis of the copy, whose line reads OPEN while its row stands in
+`signoff/pending`, and the own proof that stands in for it. It prints one
+line per step. `make signoff-1.0` builds and signs off release 1.0 from
 the same frozen sources. With `SIGNOFF_RELEASE=1` the sign-off runs apply the
 release bars and compare their figures with the record in
 `runs/signoff.csv`; with `SIGNOFF_RECORD=1` in its place they write a new
@@ -160,6 +170,7 @@ the views of release 1.0.
 | `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs both self-tests) |
 | `make signoff`, `make signoff-1.0`, `make handoff` | the whole sign-off of release 1.1 (or 1.0), and the hand-off views |
 | `make eco-source`, `make eco-engine`, `make base-check` | the patched copy, its synthesis and the derived cells; the ECO'd engine to GDS; the base against release 1.0 |
+| `make eco-equivalence`, `make eco-equivalence-selftest` | the own proof of the ECO'd engine against the whole synthesis of the patched copy, and its self-test |
 
 Stages redo when an input's content changes, not its date, so a fresh
 checkout over a kept build folder rebuilds only what changed.

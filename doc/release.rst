@@ -50,7 +50,7 @@ rebuilt to the same bytes, and every recorded figure came out equal. ``make
 handoff``, ``make handoff-check``, ``make handoff-selftest`` and ``make
 handoff-lef-check`` passed on the release run's layouts
 (``runs/liberty_models.rst``). CI passed 25 of 25 checks in a clean clone of
-commit 068781e.
+commit 1130e80, which adds the records of the release run, in 18 minutes.
 
 Release 1.1 is not signed off in full, because the sign-off command's
 comparison of the ECO'd engine with the whole synthesis of the patched copy
@@ -123,10 +123,9 @@ Open items and weaknesses of 1.1
 * Some code repeats: the driver of ``make signoff`` repeats the step
   function of the 1.0 driver, which stays as the release run built it, and
   the ECO'd engine's GDS rule repeats the engine's.
-* CI took 30 minutes in a clean clone with three threads for each sign-off
-  run, beside a release run, against an aim of 20. Its two mutant runs, of
-  release 1.0's engine and of the patched copy, take about 20 minutes each
-  and now run side by side.
+* CI takes 18 minutes in a clean clone, within its aim of 20, but 30 when
+  the machine also runs a release run. Its two mutant runs, of release 1.0's
+  engine and of the patched copy, take about 15 minutes each side by side.
 * Every make call ran the base's final stage again (about 40 s), since the
   stage's copies of route.* kept older dates, and the release run rewrote
   the base's views with the same bytes while the ECO'd engine's sign-off

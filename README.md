@@ -42,8 +42,7 @@ in the same run, the IR split and the own equivalence proof below included
 handoff-check`, `make handoff-selftest` and `make handoff-lef-check` passed
 on that build, and the engine's LEF and pin order equal release 1.0's byte
 for byte (`runs/liberty_models.rst`). CI passed 25 of 25 checks in a clean
-clone of commit 068781e with an empty HOME in 30 minutes, beside the release
-run and with three threads for each sign-off run.
+clone of commit 1130e80 with an empty HOME in 18 minutes.
 
 **Release 1.1 is not signed off in full.** The sign-off command's
 equivalence of the ECO'd engine with the whole synthesis of the patched copy

@@ -35,22 +35,22 @@ synthesize = $(SYNTH) --run-record $(1)/run.json tools/synth.tcl \
 	top $(2) files $(1)/files.f sdc $(3) out $(1) libdir $(ASAP7_LIB_DIR) \
 	threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT) $(4)
 
-$(SYNTH_DIR)/abe_tile/abe_tile.v: tools/synth.tcl constraints/abe_tile.func.sdc $(TILE_RTL)
+$(SYNTH_DIR)/abe_tile/abe_tile.v: tools/synth.tcl $(TILE_FUNC_SDC) $(TILE_RTL)
 	mkdir -p $(@D)
 	printf '%s\n' $(TILE_RTL) > $(@D)/files.f
-	$(call synthesize,$(@D),abe_tile,constraints/abe_tile.func.sdc)
+	$(call synthesize,$(@D),abe_tile,$(TILE_FUNC_SDC))
 
 # Tile at another number of keys per pass, for cell counts only
-$(SYNTH_DIR)/abe_tile_kp%/abe_tile.v: tools/synth.tcl constraints/abe_tile.func.sdc $(TILE_RTL)
+$(SYNTH_DIR)/abe_tile_kp%/abe_tile.v: tools/synth.tcl $(TILE_FUNC_SDC) $(TILE_RTL)
 	mkdir -p $(@D)
 	printf '%s\n' $(TILE_RTL) > $(@D)/files.f
-	$(call synthesize,$(@D),abe_tile,constraints/abe_tile.func.sdc,defines ABE_KEYS_PER_PASS=$*)
+	$(call synthesize,$(@D),abe_tile,$(TILE_FUNC_SDC),defines ABE_KEYS_PER_PASS=$*)
 
 # Engine with the tiles as black boxes
-$(SYNTH_DIR)/abe_engine/abe_engine.v: tools/synth.tcl constraints/abe_engine.func.sdc $(ENGINE_RTL)
+$(SYNTH_DIR)/abe_engine/abe_engine.v: tools/synth.tcl $(ENGINE_FUNC_SDC) $(ENGINE_RTL)
 	mkdir -p $(@D)
 	printf '%s\n' $(ENGINE_RTL) > $(@D)/files.f
-	$(call synthesize,$(@D),abe_engine,constraints/abe_engine.func.sdc,blackboxes abe_tile macros "$(SRAMS)")
+	$(call synthesize,$(@D),abe_engine,$(ENGINE_FUNC_SDC),blackboxes abe_tile macros "$(SRAMS)")
 
 .PHONY: synth synth-counts
 synth: $(SYNTH_DIR)/abe_tile/abe_tile.v $(SYNTH_DIR)/abe_engine/abe_engine.v
@@ -62,10 +62,10 @@ synth-counts: $(foreach kp,1 2 3,$(SYNTH_DIR)/abe_tile_kp$(kp)/abe_tile.v) $(SYN
 ENGINE_SHELL_DIR = $(SYNTH_DIR)/abe_engine_shell
 PSDS_DIR = $(SYNTH_DIR)/abe_psds
 
-$(ENGINE_SHELL_DIR)/abe_engine.v: tools/synth.tcl constraints/abe_engine.func.sdc $(ENGINE_RTL)
+$(ENGINE_SHELL_DIR)/abe_engine.v: tools/synth.tcl $(ENGINE_FUNC_SDC) $(ENGINE_RTL)
 	mkdir -p $(@D)
 	printf '%s\n' $(ENGINE_RTL) > $(@D)/files.f
-	$(call synthesize,$(@D),abe_engine,constraints/abe_engine.func.sdc,blackboxes "abe_tile abe_psds" macros "$(SRAMS)")
+	$(call synthesize,$(@D),abe_engine,$(ENGINE_FUNC_SDC),blackboxes "abe_tile abe_psds" macros "$(SRAMS)")
 
 # The unit's ports are all on clk, so a clock alone constrains it.
 $(PSDS_DIR)/abe_psds.v: tools/synth.tcl $(ENGINE_RTL)
@@ -122,8 +122,8 @@ equivalence-tile: $(SYNTH_DIR)/abe_tile/ref.v
 # Scan enable is held low, and scan_out leaves both sides: the RTL passes
 # scan_in straight to it, the placed tile drives it from the chains' lockup
 # latches. The copy of the netlist keeps scan_out as an inner wire.
-PLACED_TILE ?= build/phys/tile/place.v
-PLACED_TILE_SOURCE ?= build/phys/tile/synth.v
+PLACED_TILE ?= $(PHYS_DIR)/tile/place.v
+PLACED_TILE_SOURCE ?= $(PHYS_DIR)/tile/synth.v
 PLACED_TILE_DIR = $(SYNTH_DIR)/abe_tile_placed
 
 $(PLACED_TILE_DIR)/ref.v: $(TILE_RTL)

@@ -1,5 +1,18 @@
 # Venosa-ABE build and checks. Tool commands live in tools/tools.mk.
 
+# Build folder and constraints of the layout
+# Release 2.0 builds with its own (flow/rel20/rules.mk), and these defaults
+# build releases 1.0 and 1.1.
+PHYS_DIR ?= build/phys
+TILE_FUNC_SDC ?= constraints/abe_tile.func.sdc
+TILE_SHIFT_SDC ?= constraints/abe_tile.shift.sdc
+ENGINE_FUNC_SDC ?= constraints/abe_engine.func.sdc
+ENGINE_SHIFT_SDC ?= constraints/abe_engine.shift.sdc
+SDC_tile_func = $(TILE_FUNC_SDC)
+SDC_tile_shift = $(TILE_SHIFT_SDC)
+SDC_engine_func = $(ENGINE_FUNC_SDC)
+SDC_engine_shift = $(ENGINE_SHIFT_SDC)
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/sim_checks.mk
@@ -47,7 +60,7 @@ mutants-%:
 # Constraints against the placed tile and the synthesized engine
 early: early-abe_tile early-abe_engine
 
-early-abe_tile: build/phys/tile/place.def
+early-abe_tile: $(PHYS_DIR)/tile/place.def
 	$(SIGNOFF) run signoff/abe_tile.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/abe_tile.early
 
 early-abe_engine: $(SYNTH_DIR)/abe_engine/abe_engine.v
@@ -55,7 +68,7 @@ early-abe_engine: $(SYNTH_DIR)/abe_engine/abe_engine.v
 
 # Floorplan and scan targets of the placed tile and engine
 OPENROAD ?= openroad
-floorplan_check = PLATFORM_DIR=$(PLATFORM_DIR) TILE_NETLIST=$(TILE_NETLIST) OPENROAD=$(OPENROAD)
+floorplan_check = PLATFORM_DIR=$(PLATFORM_DIR) PHYS_DIR=$(PHYS_DIR) TILE_NETLIST=$(TILE_NETLIST) OPENROAD=$(OPENROAD)
 
 .PHONY: floorplan-check floorplan-check-selftest
 floorplan-check:
@@ -71,8 +84,8 @@ floorplan-check-selftest:
 # Scan shift through every chain of the placed netlists (make signoff gives
 # the routed ones, whose chains the clock tree stage relinks by leaf)
 SCAN_DIR = build/scan
-TILE_PLACED ?= build/phys/tile/place.v
-ENGINE_PLACED ?= build/phys/engine/place.v
+TILE_PLACED ?= $(PHYS_DIR)/tile/place.v
+ENGINE_PLACED ?= $(PHYS_DIR)/engine/place.v
 ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # $(call scan_shift,TILE NETLIST,ENGINE NETLIST,FOLDER)
@@ -135,16 +148,17 @@ include tests/mutants/mutants.mk
 FLAT_DIR = build/flat
 FLAT_THREADS ?= 2
 FLAT_CLOCKS ?= propagated
-FLAT_TILE_NETLIST ?= build/phys/tile/final.v
-FLAT_TILE_SPEF ?= build/phys/tile/final.spef
-FLAT_ENGINE_NETLIST ?= build/phys/engine/final.v
-FLAT_ENGINE_SPEF ?= build/phys/engine/final.spef
+FLAT_TILE_NETLIST ?= $(PHYS_DIR)/tile/final.v
+FLAT_TILE_SPEF ?= $(PHYS_DIR)/tile/final.spef
+FLAT_ENGINE_NETLIST ?= $(PHYS_DIR)/engine/final.v
+FLAT_ENGINE_SPEF ?= $(PHYS_DIR)/engine/final.spef
 
 # $(call flat_session,SCRIPT,FOLDER,CORNER,CHECKS,MORE VARIABLES)
 flat_session = env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(3) FLAT_OUT=$(2) FLAT_CHECKS="$(4)" \
 	FLAT_THREADS=$(FLAT_THREADS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
-	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) $(5) \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
+	FLAT_TILE_SDC=$(TILE_FUNC_SDC) FLAT_ENGINE_SDC=$(ENGINE_FUNC_SDC) $(5) \
 	$(FLAT_TIMER) $(1)
 
 # $(call tile_budgets,FOLDER,CORNER,MORE VARIABLES)
@@ -174,8 +188,8 @@ flat-checks-%:
 	$(call flat_check,flat checks,flat_checks,$(FLAT_DIR)/$*,$*,crossings skew)
 
 # SLVT share of each level's routed netlist
-VT_TILE_NETLIST ?= build/phys/tile/final.v
-VT_ENGINE_NETLIST ?= build/phys/engine/final.v
+VT_TILE_NETLIST ?= $(PHYS_DIR)/tile/final.v
+VT_ENGINE_NETLIST ?= $(PHYS_DIR)/engine/final.v
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py abe_tile=$(VT_TILE_NETLIST) abe_engine=$(VT_ENGINE_NETLIST)
@@ -197,10 +211,10 @@ FLAT_SELFTEST = $(FLAT_DIR)/selftest
 .PHONY: flat-timing-selftest clock-skew-selftest vt-share-selftest
 flat-timing-selftest:
 	mkdir -p $(FLAT_SELFTEST)
-	$(PYTHON) tests/timing/bad_inputs.py tight-budget constraints/abe_tile.func.sdc $(FLAT_SELFTEST)/abe_tile.tight.sdc
+	$(PYTHON) tests/timing/bad_inputs.py tight-budget $(TILE_FUNC_SDC) $(FLAT_SELFTEST)/abe_tile.tight.sdc
 	$(call tile_budgets,$(FLAT_SELFTEST)/tight,SS,FLAT_TILE_SDC=$(FLAT_SELFTEST)/abe_tile.tight.sdc)
 	$(call flat_check,flat timing,flat_timing,$(FLAT_SELFTEST)/tight,SS,crossings,,FAIL flat timing: budgets disagree at SS)
-	$(PYTHON) tests/timing/bad_inputs.py fast-clock constraints/abe_engine.func.sdc $(FLAT_SELFTEST)/abe_engine.fast.sdc
+	$(PYTHON) tests/timing/bad_inputs.py fast-clock $(ENGINE_FUNC_SDC) $(FLAT_SELFTEST)/abe_engine.fast.sdc
 	$(call tile_budgets,$(FLAT_SELFTEST)/fast,SS)
 	$(call flat_check,flat timing,flat_timing,$(FLAT_SELFTEST)/fast,SS,crossings,FLAT_ENGINE_SDC=$(FLAT_SELFTEST)/abe_engine.fast.sdc,FAIL flat timing: paths fail at SS)
 	$(call tile_budgets,$(FLAT_SELFTEST)/missing,SS)
@@ -226,7 +240,7 @@ area-account:
 	for level in tile engine; do \
 		earlier=""; \
 		for stage in place cts final; do \
-			$(call area_check,$(AREA_DIR)/$$level.$$stage.log,,$$level,$$stage,build/phys/$$level/$$stage.odb,build/phys/$$level/synth.v,$$earlier,$(AREA_DIR)) \
+			$(call area_check,$(AREA_DIR)/$$level.$$stage.log,,$$level,$$stage,$(PHYS_DIR)/$$level/$$stage.odb,$(PHYS_DIR)/$$level/synth.v,$$earlier,$(AREA_DIR)) \
 				|| exit 1; \
 			earlier="$$earlier $(AREA_DIR)/$$level.$$stage.instances.tsv"; \
 		done; \

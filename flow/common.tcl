@@ -7,6 +7,40 @@ if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 set library_dir $platform_dir/lib/NLDM
 set thresholds {LVT RVT SLVT}
 
+# Build folder and constraints
+# A later release lays both levels out again, from constraints of its own
+# into a folder of its own, so make may point these elsewhere. The defaults
+# are those of release 1.0.
+proc from_setting {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+set phys_dir [from_setting PHYS_DIR build/phys]
+foreach level {tile engine} {
+    foreach mode {func shift} {
+        set ${level}_${mode}_sdc [from_setting [string toupper ${level}_${mode}_SDC] constraints/abe_$level.$mode.sdc]
+    }
+}
+
+# Steps of a later release
+# A release that adds steps names its own file of procs in RELEASE_STEPS,
+# and each stage calls them at fixed points. Without one every call does
+# nothing, and stages that a release replaces run as before.
+namespace eval release {}
+proc release_step {name args} {
+    if {[llength [info procs ::release::$name]] == 0} { return 0 }
+    ::release::$name {*}$args
+    return 1
+}
+
+# Cells that the netlists leave out besides taps and fillers, and the name
+# prefix of spare cells, which the chains, the netlist and the checks skip
+set decap_cells {}
+set spare_prefix spare_
+proc is_spare {inst} {
+    string match $::spare_prefix* [$inst getName]
+}
+
 proc read_technology {} {
     read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
     foreach suffix {R L SL} {
@@ -60,14 +94,14 @@ proc microns {value} {
 }
 
 proc stage_file {level stage {suffix odb}} {
-    return build/phys/$level/$stage.$suffix
+    return $::phys_dir/$level/$stage.$suffix
 }
 
 # Database and DEF of a finished stage
 # OpenROAD reads only the DEF, so every stage leaves both for pictures and
 # for the sign-off command's early run.
 proc save_stage {level stage} {
-    file mkdir build/phys/$level
+    file mkdir $::phys_dir/$level
     write_db [stage_file $level $stage]
     write_def [stage_file $level $stage def]
 }
@@ -270,7 +304,7 @@ proc check_supplies {level stage {placed 1}} {
     set options {}
     if {!$placed} { lappend options -floorplanning }
     foreach net {VDD VSS} {
-        check_power_grid -net $net {*}$options -error_file build/phys/$level/$stage.$net.grid.rpt
+        check_power_grid -net $net {*}$options -error_file $::phys_dir/$level/$stage.$net.grid.rpt
     }
 }
 
@@ -517,3 +551,6 @@ proc unplaced_cells {} {
     }
     return $unplaced
 }
+
+# A later release's own steps, which may use every proc above
+if {[info exists ::env(RELEASE_STEPS)]} { source $::env(RELEASE_STEPS) }

@@ -4,7 +4,7 @@
 
 read_db [stage_file $level route]
 set ::clock_tree_built 1
-read_constraints constraints/abe_$level.func.sdc build/phys/$level/eco.sdc.log
+read_constraints [set ::${level}_func_sdc] $::phys_dir/$level/eco.sdc.log
 set_propagated_clock [all_clocks]
 
 # ASAP7 has one set of extraction rules, so both corners take the same SPEF.
@@ -36,14 +36,14 @@ set round 0
 while 1 {
     set violations [timing_violations $scan_enable $setup_margin $hold_margin]
     puts "eco after $round rounds: $violations"
-    report_violations $scan_enable $setup_margin $hold_margin build/phys/$level/eco.violations.$round.rpt
+    report_violations $scan_enable $setup_margin $hold_margin $::phys_dir/$level/eco.violations.$round.rpt
     if {[tcl::mathop::+ {*}[dict values $violations]] == 0} break
     if {$round == $rounds} {
         error "violations remain after $rounds ECO rounds: $violations"
     }
     incr round
 
-    remove_fillers
+    if {![release_step remove_spacers]} { remove_fillers }
     global_route -start_incremental
     set snapshot [layout_snapshot]
 
@@ -79,17 +79,17 @@ while 1 {
     # A pin without an access point (DRT-1231) has stopped such a route on
     # nets that were not touched. The route is then run again from the
     # guides with every signal wire removed, which costs a full route.
-    if {[catch {detailed_route -output_drc build/phys/$level/eco.drc.rpt -verbose 1} message]} {
+    if {[catch {detailed_route -output_drc $::phys_dir/$level/eco.drc.rpt -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} { error $message }
         puts "eco round $round: $message; routing every signal net again"
         foreach net [[ord::get_db_block] getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        detailed_route -output_drc build/phys/$level/eco.drc.rpt -verbose 1
+        detailed_route -output_drc $::phys_dir/$level/eco.drc.rpt -verbose 1
     }
-    set markers [router_markers build/phys/$level/eco.check.rpt]
+    set markers [router_markers $::phys_dir/$level/eco.check.rpt]
     if {$markers} {
-        error "$markers router markers after ECO round $round (build/phys/$level/eco.check.rpt)"
+        error "$markers router markers after ECO round $round ($::phys_dir/$level/eco.check.rpt)"
     }
 
     # Fill
@@ -104,7 +104,7 @@ while 1 {
 
     # Database, DEF and netlist of the round, written ahead of extraction
     save_stage $level eco
-    write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] [stage_file $level eco v]
+    write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers $decap_cells] [stage_file $level eco v]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef [stage_file $level eco spef]
     foreach corner {ss ff} {
@@ -116,7 +116,7 @@ while 1 {
 # The routed level is passed on as it is, once it has shown no router marker
 # and no cell without a place.
 if {$round == 0} {
-    set markers [router_markers build/phys/$level/eco.check.rpt]
+    set markers [router_markers $::phys_dir/$level/eco.check.rpt]
     set unplaced [unplaced_cells]
     if {$markers || [llength $unplaced]} {
         error "the routed $level has $markers router markers and [llength $unplaced] cells without a place"
@@ -124,7 +124,7 @@ if {$round == 0} {
 }
 
 # Reports
-set reports build/phys/$level/eco
+set reports $::phys_dir/$level/eco
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.rpt

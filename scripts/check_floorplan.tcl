@@ -9,10 +9,11 @@ proc from_environment {name default} {
     return $default
 }
 set level [from_environment FLOORPLAN_LEVEL tile]
-set def [from_environment FLOORPLAN_DEF build/phys/$level/[from_environment FLOORPLAN_STAGE place].def]
+set phys_dir [from_environment PHYS_DIR build/phys]
+set def [from_environment FLOORPLAN_DEF $phys_dir/$level/[from_environment FLOORPLAN_STAGE place].def]
 set settings [from_environment FLOORPLAN_SETTINGS flow/$level/settings.tcl]
 set tile_netlist [from_environment TILE_NETLIST build/synth/abe_tile/abe_tile.v]
-set tile_lef build/phys/tile/abe_tile.lef
+set tile_lef $phys_dir/tile/abe_tile.lef
 set pin_order_file flow/tile/pin_order.txt
 if {[info exists ::env(FLOW_HOME)]} {
     set ::env(PLATFORM_DIR) [from_environment PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]

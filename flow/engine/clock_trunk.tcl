@@ -127,7 +127,7 @@ proc insert_delay {inst count master} {
 
 # Insertion delay of the tile from its slow model, at a clock slew of 20 ps
 proc tile_insertion {} {
-    set file [open build/phys/tile/abe_tile_ss.lib]
+    set file [open $::phys_dir/tile/abe_tile_ss.lib]
     set text [read $file]
     close $file
     if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> values]} {

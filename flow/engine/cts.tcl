@@ -5,7 +5,7 @@ source flow/engine/settings.tcl
 
 read_engine_corners
 read_db [stage_file engine place]
-read_constraints constraints/abe_engine.func.sdc build/phys/engine/cts.sdc.log
+read_constraints $::engine_func_sdc $::phys_dir/engine/cts.sdc.log
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -66,7 +66,7 @@ foreach clock {clk axi_clk} chain_set {{32 33 34 35 36} {37}} {
     set flops {}
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
         set inst [$block findInst [get_full_name $cell]]
-        if {[[$inst getMaster] isBlock] || $inst in $end_flops} continue
+        if {[[$inst getMaster] isBlock] || $inst in $end_flops || [is_spare $inst]} continue
         lappend flops $inst
     }
     set ordered_chains [lsort -integer -index 1 [lmap chain $chain_set {
@@ -176,11 +176,11 @@ puts [format "clock arrivals at SS: tiles' flops %.1f to %.1f, core flops %.1f t
     [tcl::mathfunc::min {*}$tile_arrivals] [tcl::mathfunc::max {*}$tile_arrivals] \
     [tcl::mathfunc::min {*}$core] [tcl::mathfunc::max {*}$core] [mean $core] \
     [tcl::mathfunc::min {*}$axi] [tcl::mathfunc::max {*}$axi] [mean $axi]]
-report_clock_skew > build/phys/engine/cts.skew.rpt
+report_clock_skew > $::phys_dir/engine/cts.skew.rpt
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-read_constraints constraints/abe_engine.func.sdc build/phys/engine/cts.sdc.log
+read_constraints $::engine_func_sdc $::phys_dir/engine/cts.sdc.log
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -191,7 +191,7 @@ repair_timing -setup -setup_margin 10
 # Hold at both corners, shift paths included
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 20
-read_constraints constraints/abe_engine.func.sdc build/phys/engine/cts.sdc.log
+read_constraints $::engine_func_sdc $::phys_dir/engine/cts.sdc.log
 set_propagated_clock [all_clocks]
 
 detailed_placement
@@ -199,11 +199,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Checks
-check_constraints build/phys/engine/cts.check_setup.rpt
+check_constraints $::phys_dir/engine/cts.check_setup.rpt
 check_supplies engine cts
 
 # Reports
-set reports build/phys/engine/cts
+set reports $::phys_dir/engine/cts
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports.hold.rpt
 report_checks -path_delay max -group_path_count 50 -format end > $reports.endpoints.rpt

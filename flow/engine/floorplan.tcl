@@ -10,7 +10,7 @@ read_technology
 foreach sram $srams {
     read_lef $platform_dir/lef/$sram.lef
 }
-read_lef build/phys/tile/abe_tile.lef
+read_lef $::phys_dir/tile/abe_tile.lef
 read_corner SS
 read_macro_views SS
 read_verilog $netlist
@@ -219,7 +219,9 @@ foreach row [$block getRows] {
 
 # Ports
 # Every port is on the west edge, on the M4 and M6 tracks.
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -exclude top:* -exclude bottom:* -exclude right:*
+if {![release_step place_pins]} {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5} -exclude top:* -exclude bottom:* -exclude right:*
+}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
     set box [$bterm getBBox]

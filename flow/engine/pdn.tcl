@@ -50,7 +50,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells {abe_tile} -halo 1.08
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
-pdngen -failed_via_report build/phys/engine/pdn.failed_vias.rpt
+pdngen -failed_via_report $::phys_dir/engine/pdn.failed_vias.rpt
 
 check_supplies engine pdn 0
 save_stage engine pdn

@@ -6,7 +6,7 @@ source flow/engine/settings.tcl
 read_corner SS
 read_macro_views SS
 read_db [stage_file engine scan_swap]
-read_constraints constraints/abe_engine.func.sdc build/phys/engine/place.sdc.log
+read_constraints $::engine_func_sdc $::phys_dir/engine/place.sdc.log
 
 # Repairs buffer for the limits alone. Cures of nets that neighbours may
 # disturb (resets, inputs of the tiles, wires over them) answer no limit of
@@ -30,7 +30,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # are checked only after that.
 global_placement -timing_driven -density 0.60
 source flow/engine/stitch.tcl
-check_constraints build/phys/engine/place.check_setup.rpt
+release_step after_global_placement
+check_constraints $::phys_dir/engine/place.check_setup.rpt
 
 # Legal placement and repair
 buffer_ports -inputs -outputs
@@ -43,7 +44,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Checks
-check_constraints build/phys/engine/place.check_setup.rpt
+check_constraints $::phys_dir/engine/place.check_setup.rpt
 check_supplies engine place
 
 set block [ord::get_db_block]
@@ -66,7 +67,7 @@ foreach inst [$block getInsts] {
 }
 
 # Reports
-set reports build/phys/engine/place
+set reports $::phys_dir/engine/place
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay max -group_path_count 50 -format end > $reports.endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.rpt
@@ -87,4 +88,4 @@ puts [format "cells %d, SLVT %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
 save_stage engine place
 
 # Netlist for the equivalence check, without the physical-only taps
-write_verilog -remove_cells TAPCELL_ASAP7_75t_R build/phys/engine/place.v
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $::phys_dir/engine/place.v

@@ -6,7 +6,7 @@ source flow/engine/settings.tcl
 read_engine_corners
 read_db [stage_file engine cts]
 set ::clock_tree_built 1
-read_constraints constraints/abe_engine.func.sdc build/phys/engine/route.sdc.log
+read_constraints $::engine_func_sdc $::phys_dir/engine/route.sdc.log
 set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
@@ -21,7 +21,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Global route
-global_route -congestion_report_file build/phys/engine/route.congestion.rpt
+global_route -congestion_report_file $::phys_dir/engine/route.congestion.rpt
 estimate_parasitics -global_routing
 puts "global route"
 report_corners
@@ -32,7 +32,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 20
-read_constraints constraints/abe_engine.func.sdc build/phys/engine/route.sdc.log
+read_constraints $::engine_func_sdc $::phys_dir/engine/route.sdc.log
 set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
@@ -41,18 +41,20 @@ estimate_parasitics -global_routing
 puts "global route, repaired"
 report_corners
 
+release_step before_detailed_route
+
 # Detailed route
 # The last repairs run on extracted wires, where sign-off's hold margins and
 # the few scan inputs that hold buffers pushed past setup are settled.
-detailed_route -output_drc build/phys/engine/route.drc.rpt -verbose 1
+detailed_route -output_drc $::phys_dir/engine/route.drc.rpt -verbose 1
 
 # Tiles' clock pins on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/phys/engine/route.trim.spef
-read_spef build/phys/engine/route.trim.spef
+write_spef $::phys_dir/engine/route.trim.spef
+read_spef $::phys_dir/engine/route.trim.spef
 source flow/engine/clock_trim.tcl
 
-repair_on_extracted_wires 10 build/phys/engine/route.drc.rpt
+repair_on_extracted_wires 10 $::phys_dir/engine/route.drc.rpt
 # Any marker that the repairs' reroutes left is mended here, and the count
 # that remains is reported.
 set violations [mend_routes]
@@ -65,13 +67,13 @@ check_placement -verbose
 
 # Routed database, DEF and netlist
 save_stage engine route
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] build/phys/engine/route.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers $decap_cells] $::phys_dir/engine/route.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/phys/engine/route.spef
-read_spef build/phys/engine/route.spef
-set reports build/phys/engine/route
+write_spef $::phys_dir/engine/route.spef
+read_spef $::phys_dir/engine/route.spef
+set reports $::phys_dir/engine/route
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports.hold.rpt
 report_checks -path_delay max -group_path_count 50 -format end > $reports.endpoints.rpt

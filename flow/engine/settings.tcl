@@ -28,7 +28,7 @@ proc read_macro_views {corner} {
     foreach sram $::srams {
         read_liberty $::library_dir/$sram.lib
     }
-    read_liberty build/phys/tile/abe_tile_[string tolower $corner].lib
+    read_liberty $::phys_dir/tile/abe_tile_[string tolower $corner].lib
 }
 
 # Both corners in one session, the cells' and the tile's own views at each
@@ -42,7 +42,7 @@ proc read_engine_corners {} {
         foreach sram $::srams {
             read_liberty -corner $name $::library_dir/$sram.lib
         }
-        read_liberty -corner $name build/phys/tile/abe_tile_$name.lib
+        read_liberty -corner $name $::phys_dir/tile/abe_tile_$name.lib
     }
 }
 

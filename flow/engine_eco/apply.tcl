@@ -6,8 +6,8 @@
 source flow/common.tcl
 source flow/engine/settings.tcl
 
-set base_dir build/phys/engine
-set out_dir build/phys/engine_eco
+set base_dir $::phys_dir/engine
+set out_dir $::phys_dir/engine_eco
 set patch_file build/eco/patch/patch.tcl
 file mkdir $out_dir
 foreach suffix {odb def v spef} {
@@ -17,7 +17,7 @@ foreach suffix {odb def v spef} {
 read_engine_corners
 read_db $base_dir/final.odb
 set ::clock_tree_built 1
-read_constraints constraints/abe_engine.func.sdc $out_dir/apply.sdc.log
+read_constraints $::engine_func_sdc $out_dir/apply.sdc.log
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
     read_spef -corner $corner $base_dir/final.spef

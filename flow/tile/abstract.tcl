@@ -22,7 +22,7 @@ proc set_driving_cell {args} {
     set ports [delete_from_list [lindex $args end] [get_ports clk]]
     set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
 }
-read_constraints constraints/abe_tile.func.sdc build/phys/tile/abstract.[string tolower $corner].sdc.log
+read_constraints $::tile_func_sdc $::phys_dir/tile/abstract.[string tolower $corner].sdc.log
 rename set_driving_cell {}
 rename set_driving_cell_on_ports set_driving_cell
 
@@ -39,7 +39,7 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
 }
 write_timing_model -library_name abe_tile_[string tolower $corner] -cell_name abe_tile \
-    build/phys/tile/abe_tile_[string tolower $corner].lib
+    $::phys_dir/tile/abe_tile_[string tolower $corner].lib
 
 # LEF abstract
 # The abstract closes M1 to M6 over the whole tile but for the edge strips
@@ -69,5 +69,5 @@ if {$corner eq "SS"} {
             }
         }
     }
-    write_abstract_lef build/phys/tile/abe_tile.lef
+    write_abstract_lef $::phys_dir/tile/abe_tile.lef
 }

@@ -5,7 +5,7 @@ source flow/tile/settings.tcl
 
 read_corners
 read_db [stage_file tile place]
-read_constraints constraints/abe_tile.func.sdc build/phys/tile/cts.sdc.log
+read_constraints $::tile_func_sdc $::phys_dir/tile/cts.sdc.log
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -29,13 +29,17 @@ clock_tree_synthesis \
     -buf_list BUFx12_ASAP7_75t_SL \
     -max_skew 30 \
     -max_slew 70
-report_clock_skew > build/phys/tile/cts.skew.rpt
+report_clock_skew > $::phys_dir/tile/cts.skew.rpt
 
 # Scan chains by leaf
 # Each chain still runs from its scan_in, behind the port's buffer, to its
 # lockup latch.
 set block [ord::get_db_block]
-set flops [lmap cell [all_registers -edge_triggered -cells] { $block findInst [get_full_name $cell] }]
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {![is_spare $inst]} { lappend flops $inst }
+}
 set count [llength $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -49,7 +53,7 @@ relink_chains_by_leaf $chains $flops
 # at_mean_arrival gives a reference pin only once the tree is built, so the
 # constraints are read again.
 set ::clock_tree_built 1
-read_constraints constraints/abe_tile.func.sdc build/phys/tile/cts.sdc.log
+read_constraints $::tile_func_sdc $::phys_dir/tile/cts.sdc.log
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -63,7 +67,7 @@ repair_timing -setup -setup_margin 10
 # analysis comes back with the constraints.
 unset_case_analysis [get_ports scan_en_in]
 repair_timing -hold -hold_margin 10
-read_constraints constraints/abe_tile.func.sdc build/phys/tile/cts.sdc.log
+read_constraints $::tile_func_sdc $::phys_dir/tile/cts.sdc.log
 set_propagated_clock [all_clocks]
 
 detailed_placement
@@ -71,11 +75,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Checks
-check_constraints build/phys/tile/cts.check_setup.rpt
+check_constraints $::phys_dir/tile/cts.check_setup.rpt
 check_supplies tile cts
 
 # Reports
-set reports build/phys/tile/cts
+set reports $::phys_dir/tile/cts
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports.hold.rpt
 report_checks -path_delay max -group_path_count 50 -format end > $reports.endpoints.rpt

@@ -178,8 +178,8 @@ place_pin -pin_name clk -layer M5 -pin_size [list [microns [[[ord::get_db_tech] 
 # The stage writes the order it placed, read back from the pins, and stops
 # if it differs from the committed one, which the engine and its checks
 # rely on.
-file mkdir build/phys/tile
-set order_file build/phys/tile/pin_order.txt
+file mkdir $::phys_dir/tile
+set order_file $::phys_dir/tile/pin_order.txt
 set file [open $order_file w]
 puts $file "# slot layer west_port east_port"
 set slot 0

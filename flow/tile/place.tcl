@@ -5,7 +5,7 @@ source flow/tile/settings.tcl
 
 read_corner SS
 read_db [stage_file tile scan_swap]
-read_constraints constraints/abe_tile.func.sdc build/phys/tile/place.sdc.log
+read_constraints $::tile_func_sdc $::phys_dir/tile/place.sdc.log
 
 # Wires and cells
 # Clock wires are estimated on M5, where the tree will run, rather than at
@@ -20,7 +20,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFF*}
 # are checked only after that.
 global_placement -timing_driven -density 0.70
 source flow/tile/stitch.tcl
-check_constraints build/phys/tile/place.check_setup.rpt
+release_step after_global_placement
+check_constraints $::phys_dir/tile/place.check_setup.rpt
 
 # Ports
 # Each port gets its own buffer, so that the wire in the channel never
@@ -37,7 +38,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Checks
-check_constraints build/phys/tile/place.check_setup.rpt
+check_constraints $::phys_dir/tile/place.check_setup.rpt
 check_supplies tile place
 
 # The scan enable reaches every flop, so it must have become a tree.
@@ -45,7 +46,7 @@ set enable_loads [llength [[[[ord::get_db_block] findBTerm scan_en_in] getNet] g
 if {$enable_loads > 64} { error "scan_en_in drives $enable_loads pins without a buffer tree" }
 
 # Reports
-set reports build/phys/tile/place
+set reports $::phys_dir/tile/place
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay max -group_path_count 50 -format end > $reports.endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.rpt
@@ -66,4 +67,4 @@ puts [format "cells %d, SLVT %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
 save_stage tile place
 
 # Netlist for the equivalence check, without the physical-only taps
-write_verilog -remove_cells TAPCELL_ASAP7_75t_R build/phys/tile/place.v
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $::phys_dir/tile/place.v

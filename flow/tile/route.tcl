@@ -6,7 +6,7 @@ source flow/tile/settings.tcl
 read_corners
 read_db [stage_file tile cts]
 set ::clock_tree_built 1
-read_constraints constraints/abe_tile.func.sdc build/phys/tile/route.sdc.log
+read_constraints $::tile_func_sdc $::phys_dir/tile/route.sdc.log
 set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
@@ -24,7 +24,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 
 # Global route
 # The route must end without overflow, so congestion is not allowed.
-global_route -congestion_report_file build/phys/tile/route.congestion.rpt
+global_route -congestion_report_file $::phys_dir/tile/route.congestion.rpt
 estimate_parasitics -global_routing
 puts "global route"
 report_corners
@@ -38,7 +38,7 @@ unset_case_analysis [get_ports scan_en_in]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
-read_constraints constraints/abe_tile.func.sdc build/phys/tile/route.sdc.log
+read_constraints $::tile_func_sdc $::phys_dir/tile/route.sdc.log
 set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
@@ -47,13 +47,15 @@ estimate_parasitics -global_routing
 puts "global route, repaired"
 report_corners
 
+release_step before_detailed_route
+
 # Detailed route
 # The last repairs run on extracted wires, where the few scan inputs that
 # hold buffers pushed past setup are settled. Sign-off reads hold at the
 # ports about 14 ps worse than our timer, whose port delays count from a
 # derated clock, so hold keeps 15 ps in hand.
-detailed_route -output_drc build/phys/tile/route.drc.rpt -verbose 1
-repair_on_extracted_wires 15 build/phys/tile/route.drc.rpt
+detailed_route -output_drc $::phys_dir/tile/route.drc.rpt -verbose 1
+repair_on_extracted_wires 15 $::phys_dir/tile/route.drc.rpt
 # Any marker that the repairs' reroutes left is mended here, and the count
 # that remains is reported.
 set violations [mend_routes]
@@ -69,13 +71,13 @@ check_placement -verbose
 # Routed database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
 save_stage tile route
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] build/phys/tile/route.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers $decap_cells] $::phys_dir/tile/route.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/phys/tile/route.spef
-read_spef build/phys/tile/route.spef
-set reports build/phys/tile/route
+write_spef $::phys_dir/tile/route.spef
+read_spef $::phys_dir/tile/route.spef
+set reports $::phys_dir/tile/route
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports.hold.rpt
 report_checks -path_delay max -group_path_count 50 -format end > $reports.endpoints.rpt

@@ -22,6 +22,7 @@ include tools/area.mk
 include tools/mutant_proofs.mk
 include flow/engine_eco/rules.mk
 include tools/eco_equivalence.mk
+include flow/rel20/rules.mk
 
 PYTHON ?= python3
 

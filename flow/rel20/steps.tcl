@@ -1,0 +1,5 @@
+# Release 2.0 steps, which the stages call through release_step
+
+source flow/rel20/pins.tcl
+source flow/rel20/spares.tcl
+source flow/rel20/decaps.tcl

@@ -924,3 +924,98 @@ Only the fill is taken out and placed again around the new cells.
 The sign-off configuration of the ECO checks this with a frozen table that
 compares the final layout with the base's DEF, and holds the number of added
 cells and rerouted nets to bounds taken from the patch.
+
+Release 2.0
+===========
+
+Release 2.0 is the next layout of both levels, made afresh from the function
+of release 1.1: the RTL with the saturation-flag patch applied to a copy, by
+the synthesis script of 1.0. It adds what a production block carries for its
+later life, spare cells and decoupling cells, and it changes the tile's chain
+budgets so that each crossing pads hold once. The chip sees a drop-in
+replacement. Function, ID, outline, pins, the engine's LEF and port budgets,
+supply pins and limits stay those of 1.1.
+
+Builds
+------
+
+Releases 1.0 and 1.1 stay buildable from the same checkout, and their views
+stay equal to the committed checksums. Release 2.0 therefore builds into
+``build/rel20`` from files of its own: the tile's constraints in
+``constraints/rel20``, the steps in ``flow/rel20``, and the sign-off
+configurations ``abe_tile-2.0`` and ``abe_engine-2.0``. The shared stages take
+the build folder and the constraint files from variables whose defaults are
+1.x's, and call the release's steps at four fixed points: the engine's pin
+placement, the end of global placement, the start of detailed routing and the
+spacer removal of the ECO rounds. Without a step file each call does nothing.
+The engine keeps its constraints, since its port budgets do not change.
+
+Pins and outline
+----------------
+
+Both outlines are 1.0's. The tile places its pins from its pin order as
+before. The engine's 775 pins came from the pin placer in 1.0, which need not
+give the same answer for another netlist, so 2.0 places each one with
+``place_pin`` from a table written from the 1.0 layout. The engine's LEF and
+both pin orders must equal 1.0's byte for byte. The tile's abstract merges its
+routed wires into the obstructions of the open strips at the pin edges and
+around ``clk``, so its LEF equals 1.0's outside the obstructions, and the
+integration notes list how those differ.
+
+Chain budgets
+-------------
+
+In 1.0 both sides of every chain crossing padded hold. The sender held
+``dn_out`` to a minimum of 40 ps after the mean clock arrival, and the
+receiver assumed only 10 ps at ``dn_in`` (the same 40 ps less 30 ps of
+neighbour skew); the up chain had 0 and −30 ps. The release run of 1.0 spent
+1,372 hold buffers a tile on port budgets, while flat crossing hold had
++89.9 ps at FF.
+
+In 2.0 each budget follows from what the sending tile guarantees by its own
+structure. The guarantee is the sender's minimum output time, measured at FF
+and SS on a tile whose repairs did not pad the chain outputs, less a margin
+for routed wires and for the difference between block and flat timing. The
+receiver's minimum input delay is that guarantee less the 30 ps of neighbour
+skew. Where the sender's own delay covers the receiver's hold, neither side
+pads. Where it does not, the receiver pads, and the sender's budget stays at
+what it guarantees without padding. The shift constraints and the shift
+entries of the tile's configuration take the same hold figures, because the
+scan flops' data pins keep their hold arc with scan enable high. The engine's
+chain head, its ports to tile 0 and back, is held to the same rule, and the
+flat session times it with the tile-to-tile crossings.
+
+Spare cells
+-----------
+
+Each level gets spare cells for metal-only ECOs: groups of gates and scan
+flops on a grid, placed and fixed after global placement, with outputs open
+and every name starting with ``spare_``. The gates' inputs are tied through
+tie cells. The flops are scan flops with data, scan input and scan enable
+tied, and their clock pins hang on leaves of their own domain's tree, since a
+tied clock pin is an unclocked register to the timer. Their clock pins count
+in skew, clock slew and power. The mix is taken from the changes that the
+block has needed or can foresee: the two flags of 1.1, which took 2 flops and
+172 cells in the register file and the P/dS unit, and the fix of erratum V1
+(a START lost at an AXI reset) that release 2.1 is meant to make on these
+cells, which needs ``axi_clk`` flops near the register file. The project's
+own checks that match placed flops to synthesized ones skip the prefix.
+
+Decoupling cells
+----------------
+
+The kit's decap cells carry M1 shapes, so they go in before detailed routing,
+after the tree and its repair, and a share of the free sites stays empty for
+the later repairs and the ECO stage. Filler follows routing as before. The
+ECO stage removes filler by name, so that decaps stay. The netlists leave
+decaps out, as they leave out filler and taps. No Liberty file of the kit has
+a decap cell, so their leakage is not modelled, and dynamic drop is not
+analysed, since sign-off checks static IR only.
+
+Targets
+-------
+
+Every target of the specification holds at both levels, as in 1.x. In
+addition, power on the workload must not exceed 1.1's at either level (tile
+9.544 mW, engine 217.3 mW with its tiles), spares included, and the tile
+must spend at most 343 hold buffers on its port budgets, a quarter of 1.0's.

@@ -13,6 +13,11 @@ SDC_tile_shift = $(TILE_SHIFT_SDC)
 SDC_engine_func = $(ENGINE_FUNC_SDC)
 SDC_engine_shift = $(ENGINE_SHIFT_SDC)
 
+# Sign-off configuration of each level, signoff/LEVEL$(CONFIG_SUFFIX).toml,
+# and the name that its reports go under
+CONFIG_SUFFIX ?=
+RUN_SUFFIX ?=
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/sim_checks.mk
@@ -51,21 +56,21 @@ model-test:
 bench: $(addprefix bench-,$(LEVELS))
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$*$(RUN_SUFFIX).bench
 
 mutants: $(addprefix mutants-,$(LEVELS))
 
 mutants-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.mutants
+	$(SIGNOFF) run signoff/$*$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*$(RUN_SUFFIX).mutants
 
 # Constraints against the placed tile and the synthesized engine
 early: early-abe_tile early-abe_engine
 
 early-abe_tile: $(PHYS_DIR)/tile/place.def
-	$(SIGNOFF) run signoff/abe_tile.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/abe_tile.early
+	$(SIGNOFF) run signoff/abe_tile$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/abe_tile$(RUN_SUFFIX).early
 
-early-abe_engine: $(SYNTH_DIR)/abe_engine/abe_engine.v
-	$(SIGNOFF) run signoff/abe_engine.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/abe_engine.early
+early-abe_engine: $(ENGINE_NETLIST)
+	$(SIGNOFF) run signoff/abe_engine$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/abe_engine$(RUN_SUFFIX).early
 
 # Floorplan and scan targets of the placed tile and engine
 OPENROAD ?= openroad
@@ -198,7 +203,7 @@ vt-share:
 # Static IR drop across the levels, from each level's sign-off report
 .PHONY: ir-split ir-split-selftest
 ir-split:
-	$(PYTHON) scripts/ir_split.py --tile build/signoff/abe_tile/report.json --engine build/signoff/abe_engine/report.json
+	$(PYTHON) scripts/ir_split.py --tile build/signoff/abe_tile$(RUN_SUFFIX)/report.json --engine build/signoff/abe_engine$(RUN_SUFFIX)/report.json
 
 ir-split-selftest:
 	$(PYTHON) tests/ir/broken_reports.py

@@ -15,7 +15,8 @@ REL20_TILE_SHIFT_SDC = constraints/rel20/abe_tile.shift.sdc
 rel20_make = $(MAKE) --no-print-directory PHYS_DIR=$(REL20_PHYS) SYNTH_DIR=$(REL20_DIR)/synth \
 	TILE_FUNC_SDC=$(REL20_TILE_FUNC_SDC) TILE_SHIFT_SDC=$(REL20_TILE_SHIFT_SDC) \
 	ENGINE_NETLIST=$(ECO_DIR)/synth/abe_engine.v RELEASE_STEPS=flow/rel20/steps.tcl \
-	CONFIG_SUFFIX=_rel20 RUN_SUFFIX=-2.0
+	CONFIG_SUFFIX=_rel20 RUN_SUFFIX=-2.0 \
+	HANDOFF_SOURCE=$(REL20_PHYS) HANDOFF_DIR=$(REL20_DIR)/handoff HANDOFF_WORK=$(REL20_DIR)/handoff_work/views
 
 rel20-%:
 	$(rel20_make) $*

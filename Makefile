@@ -38,7 +38,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = abe_tile abe_engine
 
-.PHONY: all cases cases-check model-test bench mutants early check ci signoff signoff-1.0 clean
+.PHONY: all cases cases-check model-test bench mutants early check ci signoff signoff-1.1 signoff-1.0 clean
 
 all: ci
 
@@ -261,10 +261,12 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 # Each Liberty model against its own routed level at each corner
 handoff-check: $(HANDOFF_CHECK)/liberty_models.txt
 
-# Release 1.1 from a clean checkout: both levels to GDS, the ECO on the
-# routed engine, the sign-off command on the tile and the ECO'd engine, and
-# the project's own checks. signoff-1.0 builds and signs off release 1.0.
+# Release 2.0 from a clean checkout, with 1.0 and 1.1 rebuilt beside it;
+# signoff-1.1 and signoff-1.0 build and sign off the earlier releases.
 signoff:
+	bash scripts/signoff_release20.sh
+
+signoff-1.1:
 	bash scripts/signoff_release11.sh
 
 signoff-1.0:

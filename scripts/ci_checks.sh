@@ -32,17 +32,19 @@ proofs=(
   mutant-proofs-selftest
   tile-mutant-proofs-selftest
 )
+# The layout of release 2.0 through global placement, with the tile routed
+# for its views
 layout=(
-  place-tile-ci
-  equivalence-tile-placed
-  equivalence-tile-placed-selftest
-  early-abe_tile
-  engine-place
-  early-abe_engine
-  floorplan-check
-  floorplan-check-selftest
-  scan-shift
-  scan-shift-selftest
+  rel20-place-tile-ci
+  rel20-equivalence-tile-placed
+  rel20-equivalence-tile-placed-selftest
+  rel20-early-abe_tile
+  rel20-engine-place
+  rel20-early-abe_engine
+  rel20-floorplan-check
+  rel20-floorplan-check-selftest
+  rel20-scan-shift
+  rel20-scan-shift-selftest
   eco-patch
 )
 

@@ -4,30 +4,13 @@
 # Steps go on after a failure, so that one run shows every miss. The tile's
 # sign-off runs beside the engine's layout, and the own checks of the routed
 # levels beside the engine's sign-off; the engine's sign-off waits for the
-# tile's, whose report its levels check reads.
-#
-# SIGNOFF_JOBS sets the cores of each sign-off run, SIGNOFF_RECORD=1 adds
-# --record, which writes the run's figures to runs/signoff.csv, and
-# SIGNOFF_RELEASE=1 adds --release, which applies the release bars.
+# tile's, whose report its levels check reads. Options as in
+# scripts/signoff_steps.sh.
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
-options=
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then options=--record; fi
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then options="$options --release"; fi
-mkdir -p build/signoff_all
-: > build/signoff_all/results.txt
-
-# $1 name, $2 command; appends one line to results.txt
-step() {
-  local name=$1 command=$2 log start result
-  log="build/signoff_all/$(echo "$name" | tr ' ' '_').log"
-  start=$(date +%s)
-  if bash -c "$command" > "$log" 2>&1; then result=PASS; else result=FAIL; fi
-  printf '%-4s %-28s %6ss  %s\n' "$result" "$name" "$(( $(date +%s) - start ))" \
-    "$(grep -h '^SIGNOFF' "$log" | tail -n 1)" | tee -a build/signoff_all/results.txt
-}
+results_dir=build/signoff_all
+source scripts/signoff_steps.sh
 
 step "tile layout" "make --no-print-directory tile-gds tile-abstract"
 
@@ -47,7 +30,4 @@ wait $engine_signoff
 
 step "IR split" "make --no-print-directory ir-split"
 
-passed=$(grep -c '^PASS' build/signoff_all/results.txt)
-failed=$(grep -c '^FAIL' build/signoff_all/results.txt)
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+count_steps

@@ -2,35 +2,19 @@
 # Release 1.1 from a clean checkout: the tile and the base engine from the
 # frozen sources, the base held to the release 1.0 checksums, the ECO on the
 # routed base, the sign-off command on the tile and on the ECO'd engine, and
-# the project's own checks on both. One line per step and a count, as in
-# signoff_all.sh, which still builds and signs off release 1.0.
-#
-# SIGNOFF_JOBS, SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 act as there.
+# the project's own checks on both. One line per step and a count, with the
+# options of scripts/signoff_steps.sh.
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
-options=
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then options=--record; fi
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then options="$options --release"; fi
-mkdir -p build/signoff_all
-: > build/signoff_all/results.txt
-
-# $1 name, $2 command; appends one line to results.txt
-step() {
-  local name=$1 command=$2 log start result
-  log="build/signoff_all/$(echo "$name" | tr ' ' '_').log"
-  start=$(date +%s)
-  if bash -c "$command" > "$log" 2>&1; then result=PASS; else result=FAIL; fi
-  printf '%-4s %-28s %6ss  %s\n' "$result" "$name" "$(( $(date +%s) - start ))" \
-    "$(grep -h '^SIGNOFF' "$log" | tail -n 1)" | tee -a build/signoff_all/results.txt
-}
+results_dir=build/signoff_release11
+source scripts/signoff_steps.sh
 
 # Equivalence with the whole synthesis of the patched copy
 # The check is an open item of the sign-off (signoff/pending), so its line
 # reads OPEN while the row stands, PASS once it passes and FAIL otherwise.
 resynth_equiv() {
-  local log=build/signoff_all/equiv_whole_resynthesis.log start line verdict result
+  local log=$results_dir/equiv_whole_resynthesis.log start line verdict result
   start=$(date +%s)
   signoff run signoff/abe_engine_eco.toml -D variant=eco-resynth -D synth=build/eco/reference.v \
     --only equiv -j 2 --out build/signoff/abe_engine-eco-resynth > "$log" 2>&1
@@ -45,7 +29,7 @@ resynth_equiv() {
        esac ;;
   esac
   printf '%-4s %-28s %6ss  %s\n' "$result" "equiv, whole resynthesis" "$(( $(date +%s) - start ))" \
-    "$line" | tee -a build/signoff_all/results.txt
+    "$line" | tee -a "$results_dir/results.txt"
 }
 
 step "tile layout" "make --no-print-directory tile-gds tile-abstract"
@@ -72,8 +56,4 @@ wait $resynth
 
 step "IR split" "make --no-print-directory eco-ir-split"
 
-passed=$(grep -c '^PASS' build/signoff_all/results.txt)
-failed=$(grep -c '^FAIL' build/signoff_all/results.txt)
-open=$(grep -c '^OPEN' build/signoff_all/results.txt)
-echo "$passed passed, $failed failed, $open open"
-[ "$failed" -eq 0 ]
+count_steps

@@ -107,6 +107,20 @@ base-check-selftest:
 		$(PYTHON) scripts/view_checksums.py --check $(BASE_CHECKSUMS) \
 		$(subst tile_gds=$(TILE_DIR)/final.gds,tile_gds=$(ECO_DIR)/selftest/tile_moved.gds,$(BASE_VIEWS))
 
+# Views of release 1.1 against a clean build of its record
+# The ECO'd engine's layout views and its hand-off models must equal those
+# of a clean build of commit 1130e80, GDS without its dates.
+RELEASE11_CHECKSUMS = runs/release_1.1_views.sha256
+RELEASE11_VIEWS = eco_def=$(ECO_ENGINE_DIR)/final.def eco_synth=$(ECO_DIR)/synth_eco.v \
+	eco_netlist=$(ECO_ENGINE_DIR)/final.v eco_spef=$(ECO_ENGINE_DIR)/final.spef \
+	eco_gds=$(ECO_ENGINE_DIR)/final.gds eco_lef=$(HANDOFF_DIR)/abe_engine/abe_engine.lef \
+	$(foreach corner,ss ff,eco_lib_$(corner)=$(HANDOFF_DIR)/abe_engine/abe_engine_$(corner).lib \
+		eco_lib_shift_$(corner)=$(HANDOFF_DIR)/abe_engine/abe_engine_shift_$(corner).lib)
+
+.PHONY: release11-check
+release11-check:
+	$(PYTHON) scripts/view_checksums.py --check $(RELEASE11_CHECKSUMS) $(RELEASE11_VIEWS)
+
 # Own checks of release 1.1
 # The same checks as for release 1.0, on the tile and the ECO'd engine, and
 # the four-state reset run on the patched RTL.

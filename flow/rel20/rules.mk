@@ -16,7 +16,7 @@ rel20_make = $(MAKE) --no-print-directory PHYS_DIR=$(REL20_PHYS) SYNTH_DIR=$(REL
 	TILE_FUNC_SDC=$(REL20_TILE_FUNC_SDC) TILE_SHIFT_SDC=$(REL20_TILE_SHIFT_SDC) \
 	ENGINE_NETLIST=$(ECO_DIR)/synth/abe_engine.v RELEASE_STEPS=flow/rel20/steps.tcl \
 	CONFIG_SUFFIX=_rel20 RUN_SUFFIX=-2.0 \
-	HANDOFF_SOURCE=$(REL20_PHYS) HANDOFF_DIR=$(REL20_DIR)/handoff HANDOFF_WORK=$(REL20_DIR)/handoff_work/views
+	HANDOFF_SOURCE=$(REL20_PHYS) HANDOFF_DIR=$(REL20_DIR)/handoff HANDOFF_WORK=$(REL20_DIR)/handoff_work/views AREA_DIR=$(REL20_DIR)/area
 
 rel20-%:
 	$(rel20_make) $*
@@ -27,3 +27,17 @@ rel20-tile:
 
 rel20-engine: rel20-tile
 	$(rel20_make) engine-gds
+
+# Hold buffers on the tile's port budgets, at most a quarter of 1.0's 1,372
+HOLD_BUDGET_MAX = 343
+hold_count = $(PYTHON) scripts/count_hold_buffers.py --instances $(REL20_DIR)/area/tile.final.instances.tsv \
+	--detail "port budgets"
+
+.PHONY: rel20-hold-budget-check rel20-hold-budget-check-selftest
+rel20-hold-budget-check: rel20-area-account
+	$(hold_count) --max $(HOLD_BUDGET_MAX)
+
+# The same count against a bound of 0 must fail.
+rel20-hold-budget-check-selftest:
+	$(PYTHON) scripts/sim_check.py "hold buffers" --log $(REL20_DIR)/area/hold_selftest.log \
+		--expect-failure "FAIL hold buffers" -- $(hold_count) --max 0

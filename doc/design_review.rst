@@ -361,3 +361,125 @@ both netlists.
      - The notes give the lengths of the ECO'd engine.
      - scan shift of the ECO'd netlist (chains 33 and 34 at 1,004 flops)
      - passing
+
+Release 2.0
+===========
+
+Release 2.0 lays both levels out afresh from the function of release 1.1
+(the Venosa-ABE plan, section Release 2.0). The first reading of its plan
+found five serious and five medium faults (N1 to N10), whose fixes went into
+the plan before the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - N1
+     - A spare scan flop with its clock pin tied is an unclocked register,
+       so the flow's constraint check stops placement and sign-off's
+       ``constrained`` check fails. The flop-name restore of the placed
+       tile's proof, the utilization check and the scan shift's cover check
+       also fail on a flop that synthesis lacks.
+     - serious
+     - Spare flops hang their clock pins on leaves of their domain's tree
+       with data, scan input and scan enable tied. Every spare name starts
+       with ``spare_``, which the project's own scripts skip by rule, and
+       their self-tests show that a non-spare flop off its chain still
+       fails. A placed trial of each level runs sign-off's structure,
+       constrained, equiv and rtl checks before the full build.
+     - placed trials, the scripts' self-tests, sign-off of both levels
+     - planned
+   * - N2
+     - Raising the functional ``dn_in`` or ``up_in`` minimum removes the
+       receiver's padding, but the shift constraints kept −10 and −30 ps,
+       and the scan flops' data pins keep an unconditional hold arc with
+       scan enable high, so shift hold at FF fails by about the raise less
+       the repair margin.
+     - serious
+     - Both modes' chain hold budgets, the shift entries of the tile's
+       configuration included, come from the same figures.
+     - sign-off of the tile, shift mode at FF
+     - planned
+   * - N3
+     - The kit's decap cells carry M1 shapes, and fill runs after detailed
+       routing with no router check after it. The ECO stage's repair rounds
+       remove every unlocked spacer cell and refill with filler only, and
+       decaps reach the netlist, whose scan simulation has no model for
+       them.
+     - serious
+     - Decaps go in before detailed routing with a stated share of free
+       sites left for repairs, the ECO stage removes filler by name, and
+       the netlist writer leaves decaps out.
+     - router markers of both levels, sign-off drc and lvs, scan shift
+     - planned
+   * - N4
+     - The tile's abstract merges routed wires into the obstructions of the
+       open strips at the pin edges and around ``clk``, so any new route
+       changes those rectangles and the tile's LEF cannot stay byte-equal.
+     - serious
+     - The engine's LEF and both pin orders stay byte-equal. The tile's LEF
+       equals 1.0's outside its obstructions, and the integration notes
+       list how those differ.
+     - ``make handoff-lef-check`` and its self-test
+     - planned
+   * - N5
+     - Synthesis, every tile stage, the abstract, the budgets script and
+       the hand-off rules read ``constraints/abe_tile.func.sdc``. Editing it
+       breaks the base check, and a separate file left ``make handoff``
+       shipping and timing the 1.x budgets beside a 2.0 tile.
+     - serious
+     - The shared rules take constraint files and build folders from
+       variables whose defaults are 1.x's, and 2.0 points them at its own.
+       The integration notes list the tile's chain budgets as changed and
+       the engine's port budgets as kept.
+     - base check and release 1.1 check in the release run, hand-off of 2.0
+     - planned
+   * - N6
+     - Record rows are keyed by configuration name, and the 1.1 engine's
+       ``levels`` check and the IR split read ``build/signoff/abe_tile``,
+       so 2.0's reports could land in 1.x's folders and records.
+     - medium
+     - 2.0 signs off as ``abe_tile-2.0`` and ``abe_engine-2.0``, whose
+       levels check and IR split read 2.0's tile report.
+     - sign-off of the engine (levels), IR split
+     - planned
+   * - N7
+     - The 1.x repairs padded 131 ``dn_out_data`` bits up to the −40 ps
+       budget, so their measured minimum is that budget plus the repair
+       margin by construction.
+     - medium
+     - The sender's minimum is measured on a tile whose repairs did not pad
+       the chain outputs.
+     - the budget measurement (``runs/chain_budgets_rel20.rst``)
+     - planned
+   * - N8
+     - The flat session left out the crossing between the engine and
+       tile 0 and back, so the chain head had no check of the budget rule.
+     - medium
+     - The flat session times the chain head with the tile-to-tile
+       crossings.
+     - flat timing of 2.0 at SS and FF, and its self-test
+     - planned
+   * - N9
+     - No Liberty file of the kit has a decap cell, so power with decaps
+       included reads zero for them.
+     - medium
+     - The power target counts spares, and the notes say that decap
+       leakage is not modelled and dynamic drop not analysed.
+     - sign-off power of both levels
+     - planned
+   * - N10
+     - The release procedure had no step that rebuilds 1.0 or 1.1, so
+       "1.x still builds" was never shown.
+     - medium
+     - 1.1's view checksums are committed from a clean build of its record
+       commit, and the release run of 2.0 rebuilds 1.0's base and 1.1's ECO
+       in the same checkout and finds both equal.
+     - ``make base-check`` and ``make release11-check`` in ``make signoff``
+     - planned

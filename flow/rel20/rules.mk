@@ -28,3 +28,5 @@ rel20-engine: rel20-tile
 	$(rel20_make) engine-gds
 
 rel20-layout: rel20-engine
+
+include flow/rel20/pins.mk

@@ -3,7 +3,10 @@
 
 # Routed databases to take the views from, and where they go. Release 1.1
 # takes the tile and the ECO'd engine (make eco-engine links them there);
-# HANDOFF_SOURCE=build/phys gives the views of release 1.0.
+# HANDOFF_SOURCE=build/phys gives the views of release 1.0. The constraints
+# that the views ship and are timed with are the Makefile's SDC_<level>_<mode>,
+# 1.x's by default, so a later release names its own together with its
+# source folder (make rel20-handoff).
 HANDOFF_SOURCE ?= build/release11
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work/views
@@ -18,20 +21,25 @@ HANDOFF_FLOW = flow/common.tcl flow/handoff/handoff.tcl
 HANDOFF_CORNERS = ss ff
 corner_name = $(subst ss,SS,$(subst ff,FF,$(1)))
 
+handoff_constraints = TILE_FUNC_SDC=$(SDC_tile_func) TILE_SHIFT_SDC=$(SDC_tile_shift) \
+	ENGINE_FUNC_SDC=$(SDC_engine_func) ENGINE_SHIFT_SDC=$(SDC_engine_shift)
+
 # $(call handoff_session,SCRIPT,LOG,VARIABLES): one laypnr session, its output in LOG
 handoff_session = mkdir -p $(dir $(2)) && env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SOURCE=$(HANDOFF_SOURCE) \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(3) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(handoff_constraints) $(3) \
 	$(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -5 $(2); echo "FAIL handoff: $(1) stopped (log $(2))"; exit 1; }
 
 # $(call handoff_check,NAME,LOG,COMMAND): a check's command, which must print PASS NAME
 handoff_check = $(PYTHON) scripts/sim_check.py "$(1)" --log $(2) -- $(3)
 
-# The source folder is recorded, so that pointing HANDOFF_SOURCE elsewhere
-# remakes every view.
+# The source folder and the constraint files are recorded, so that pointing
+# HANDOFF_SOURCE or an SDC_ variable elsewhere remakes every view.
+handoff_record = $(abspath $(HANDOFF_SOURCE)) $(foreach level,tile engine,$(foreach mode,func shift,$(SDC_$(level)_$(mode))))
+
 $(HANDOFF_WORK)/source: FORCE
 	@mkdir -p $(@D)
-	@echo '$(abspath $(HANDOFF_SOURCE))' | cmp -s - $@ || echo '$(abspath $(HANDOFF_SOURCE))' > $@
+	@echo '$(handoff_record)' | cmp -s - $@ || echo '$(handoff_record)' > $@
 
 .PHONY: FORCE
 FORCE:
@@ -56,7 +64,7 @@ $(eval $(call copy_view,$(HANDOFF_DIR)/abe_engine/abe_engine.spef,$(HANDOFF_ENGI
 $(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call copy_view,$(HANDOFF_DIR)/abe_tile/abe_tile_$(corner).lib,$(HANDOFF_TILE)/abe_tile_$(corner).lib)))
 $(foreach level,tile engine,$(foreach mode,func shift,\
-	$(eval $(call copy_view,$(HANDOFF_DIR)/abe_$(level)/abe_$(level).$(mode).sdc,constraints/abe_$(level).$(mode).sdc))))
+	$(eval $(call copy_view,$(HANDOFF_DIR)/abe_$(level)/abe_$(level).$(mode).sdc,$(SDC_$(level)_$(mode))))))
 $(eval $(call copy_view,$(HANDOFF_DIR)/README.rst,flow/handoff/README.rst))
 
 # Pin order, outline and netlist with supplies of each level, and the
@@ -75,7 +83,7 @@ $(HANDOFF_DIR)/abe_engine/abe_engine.pin_order.txt $(HANDOFF_DIR)/abe_engine/abe
 # budgets count from at that corner
 $(HANDOFF_DIR)/abe_engine/abe_engine_%.lib $(HANDOFF_WORK)/abe_engine.%.arrivals: \
 		flow/handoff/engine_model.tcl $(HANDOFF_FLOW) $(HANDOFF_ENGINE)/final.odb $(HANDOFF_ENGINE)/final.spef \
-		$(HANDOFF_TILE)/abe_tile_%.lib constraints/abe_engine.func.sdc $(HANDOFF_WORK)/source
+		$(HANDOFF_TILE)/abe_tile_%.lib $(SDC_engine_func) $(HANDOFF_WORK)/source
 	$(call handoff_session,$<,$(HANDOFF_WORK)/engine_model.$*.log,HANDOFF_CORNER=$*)
 
 # The engine's model of the scan shift mode, one corner a session
@@ -83,7 +91,7 @@ $(HANDOFF_DIR)/abe_engine/abe_engine_%.lib $(HANDOFF_WORK)/abe_engine.%.arrivals
 # rules do, and make takes the rule with the shorter stem.
 $(HANDOFF_DIR)/abe_engine/abe_engine_shift_%.lib $(HANDOFF_WORK)/abe_engine.shift.%.arrivals: \
 		flow/handoff/engine_model.tcl $(HANDOFF_FLOW) $(HANDOFF_ENGINE)/final.odb $(HANDOFF_ENGINE)/final.spef \
-		$(HANDOFF_TILE)/abe_tile_%.lib constraints/abe_engine.shift.sdc $(HANDOFF_WORK)/source
+		$(HANDOFF_TILE)/abe_tile_%.lib $(SDC_engine_shift) $(HANDOFF_WORK)/source
 	$(call handoff_session,$<,$(HANDOFF_WORK)/engine_model.shift.$*.log,HANDOFF_CORNER=$* HANDOFF_MODE=shift)
 
 # A top that holds one instance of a model, for timing the model alone
@@ -129,7 +137,7 @@ $(HANDOFF_WORK)/gds.check: $(HANDOFF_DIR)/abe_engine/abe_engine.gds $(HANDOFF_DI
 
 $(HANDOFF_WORK)/abe_engine_%.budgets: flow/handoff/model_timing.tcl $(HANDOFF_FLOW) \
 		$(HANDOFF_DIR)/abe_engine/abe_engine_%.lib $(HANDOFF_WORK)/abe_engine.%.arrivals \
-		$(HANDOFF_WORK)/abe_engine_%.wrapper.v constraints/abe_engine.func.sdc
+		$(HANDOFF_WORK)/abe_engine_%.wrapper.v $(SDC_engine_func)
 	$(call model_session,engine,$*,$(HANDOFF_DIR)/abe_engine/abe_engine_$*.lib,$@,\
 		HANDOFF_ARRIVALS=$(HANDOFF_WORK)/abe_engine.$*.arrivals)
 
@@ -140,7 +148,7 @@ $(HANDOFF_WORK)/abe_engine_%.budgets.check: $(HANDOFF_WORK)/abe_engine_%.budgets
 
 $(HANDOFF_WORK)/abe_engine_shift_%.budgets: flow/handoff/model_timing.tcl $(HANDOFF_FLOW) \
 		$(HANDOFF_DIR)/abe_engine/abe_engine_shift_%.lib $(HANDOFF_WORK)/abe_engine.shift.%.arrivals \
-		$(HANDOFF_WORK)/abe_engine_shift_%.wrapper.v constraints/abe_engine.shift.sdc
+		$(HANDOFF_WORK)/abe_engine_shift_%.wrapper.v $(SDC_engine_shift)
 	$(call model_session,engine,$*,$(HANDOFF_DIR)/abe_engine/abe_engine_shift_$*.lib,$@,\
 		HANDOFF_MODE=shift HANDOFF_ARRIVALS=$(HANDOFF_WORK)/abe_engine.shift.$*.arrivals)
 
@@ -171,6 +179,8 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/abe_engine.lef.check $(HANDOFF_WORK)/abe_tile.l
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) tools/handoff_manifest.py
 	$(PYTHON) tools/handoff_manifest.py --source $(HANDOFF_SOURCE) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+		$(foreach level,tile engine,$(foreach mode,func shift,\
+			--constraints abe_$(level)/abe_$(level).$(mode).sdc=$(SDC_$(level)_$(mode)))) \
 		--checks $(HANDOFF_CHECKS) > $(HANDOFF_WORK)/manifest.run || { cat $(HANDOFF_WORK)/manifest.run; exit 1; }
 	mv $(HANDOFF_WORK)/manifest.run $@
 
@@ -183,32 +193,32 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) tools/handoff_ma
 HANDOFF_CHECK = $(HANDOFF_WORK)/check
 
 $(HANDOFF_CHECK)/tile_%.level: flow/handoff/level_timing.tcl $(HANDOFF_FLOW) flow/handoff/liberty_ports.txt \
-		$(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/final.spef constraints/abe_tile.func.sdc $(HANDOFF_WORK)/source
+		$(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/final.spef $(SDC_tile_func) $(HANDOFF_WORK)/source
 	$(call handoff_session,$<,$@.log,HANDOFF_LEVEL=tile HANDOFF_CORNER=$* HANDOFF_OUT=$@)
 
 $(HANDOFF_CHECK)/engine_%.level: flow/handoff/level_timing.tcl $(HANDOFF_FLOW) flow/handoff/liberty_ports.txt \
 		$(HANDOFF_ENGINE)/final.odb $(HANDOFF_ENGINE)/final.spef $(HANDOFF_TILE)/abe_tile_%.lib \
-		constraints/abe_engine.func.sdc $(HANDOFF_WORK)/source
+		$(SDC_engine_func) $(HANDOFF_WORK)/source
 	$(call handoff_session,$<,$@.log,HANDOFF_LEVEL=engine HANDOFF_CORNER=$* HANDOFF_OUT=$@)
 
 $(HANDOFF_CHECK)/tile_%.model: flow/handoff/model_timing.tcl $(HANDOFF_FLOW) flow/handoff/liberty_ports.txt \
-		$(HANDOFF_DIR)/abe_tile/abe_tile_%.lib $(HANDOFF_WORK)/abe_tile_%.wrapper.v constraints/abe_tile.func.sdc
+		$(HANDOFF_DIR)/abe_tile/abe_tile_%.lib $(HANDOFF_WORK)/abe_tile_%.wrapper.v $(SDC_tile_func)
 	$(call model_session,tile,$*,$(HANDOFF_DIR)/abe_tile/abe_tile_$*.lib,$@)
 
 $(HANDOFF_CHECK)/engine_%.model: flow/handoff/model_timing.tcl $(HANDOFF_FLOW) flow/handoff/liberty_ports.txt \
-		$(HANDOFF_DIR)/abe_engine/abe_engine_%.lib $(HANDOFF_WORK)/abe_engine_%.wrapper.v constraints/abe_engine.func.sdc
+		$(HANDOFF_DIR)/abe_engine/abe_engine_%.lib $(HANDOFF_WORK)/abe_engine_%.wrapper.v $(SDC_engine_func)
 	$(call model_session,engine,$*,$(HANDOFF_DIR)/abe_engine/abe_engine_$*.lib,$@)
 
 # The engine's shift models against the routed engine in the shift mode, at
 # the ports that flow/handoff/liberty_ports.shift.txt lists
 $(HANDOFF_CHECK)/engine_shift_%.level: flow/handoff/level_timing.tcl $(HANDOFF_FLOW) flow/handoff/liberty_ports.shift.txt \
 		$(HANDOFF_ENGINE)/final.odb $(HANDOFF_ENGINE)/final.spef $(HANDOFF_TILE)/abe_tile_%.lib \
-		constraints/abe_engine.shift.sdc $(HANDOFF_WORK)/source
+		$(SDC_engine_shift) $(HANDOFF_WORK)/source
 	$(call handoff_session,$<,$@.log,HANDOFF_LEVEL=engine HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_OUT=$@)
 
 $(HANDOFF_CHECK)/engine_shift_%.model: flow/handoff/model_timing.tcl $(HANDOFF_FLOW) flow/handoff/liberty_ports.shift.txt \
 		$(HANDOFF_DIR)/abe_engine/abe_engine_shift_%.lib $(HANDOFF_WORK)/abe_engine_shift_%.wrapper.v \
-		constraints/abe_engine.shift.sdc
+		$(SDC_engine_shift)
 	$(call model_session,engine,$*,$(HANDOFF_DIR)/abe_engine/abe_engine_shift_$*.lib,$@,HANDOFF_MODE=shift)
 
 # Every table is written, passing or not; handoff-check then fails on any

@@ -92,10 +92,22 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--work", required=True, help="folder of the hand-off sessions' logs")
     parser.add_argument("--checks", nargs="*", default=[], help="logs of the checks run on the views")
+    parser.add_argument("--constraints", action="append", default=[], metavar="VIEW=FILE",
+                        help="constraint file that a view copies, where it is not the one listed here")
     arguments = parser.parse_args()
 
+    # Constraint files of a later release in place of 1.x's
+    views = list(VIEWS)
+    for pair in arguments.constraints:
+        view, _, source = pair.partition("=")
+        rows = [number for number, (name, _, _) in enumerate(views) if name == view]
+        if not source or len(rows) != 1 or not view.endswith(".sdc"):
+            print(f"FAIL manifest: --constraints {pair} names no constraint view of the hand-off")
+            sys.exit(1)
+        views[rows[0]] = (view, source, None)
+
     faults = []
-    listed = {view for view, _, _ in VIEWS}
+    listed = {view for view, _, _ in views}
     present = {os.path.relpath(os.path.join(folder, name), arguments.views)
                for folder, _, names in os.walk(arguments.views) for name in names}
     present.discard("manifest.txt")
@@ -171,7 +183,7 @@ def main():
 
     # Each view
     lines.append("Files (sha256, bytes, file, made from)")
-    for view, source, log in VIEWS:
+    for view, source, log in views:
         path = os.path.join(arguments.views, view)
         if not os.path.exists(path):
             faults.append(f"{view} is missing")

@@ -167,24 +167,59 @@ eco-mutants: $(ECO_DIR)/design.json
 
 eco-patch: $(ECO_DIR)/patch/patch.tcl
 
-# The ECO'd engine's LEF and pin order against release 1.0's: outline, pins
-# and obstructions must not change, and equal bytes show it. A LEF with its
-# size changed must fail.
+# The hand-off's LEF and pin orders against release 1.0's. The engine's LEF
+# and both pin orders must equal 1.0's byte for byte. The tile's abstract
+# merges its routed wires into the obstructions of the strips that stay open
+# at the pin edges and around clk, so a new route changes those rectangles.
+# Its LEF must equal 1.0's outside the obstructions, against 1.0's own
+# abstract (by checksum), and the differences of the obstructions are
+# listed in a report. For release 1.1 that report is empty.
 HANDOFF_ENGINE_VIEWS = abe_engine/abe_engine.lef=$(HANDOFF_DIR)/abe_engine/abe_engine.lef \
-	abe_engine/abe_engine.pin_order.txt=$(HANDOFF_DIR)/abe_engine/abe_engine.pin_order.txt
+	abe_engine/abe_engine.pin_order.txt=$(HANDOFF_DIR)/abe_engine/abe_engine.pin_order.txt \
+	abe_tile/abe_tile.pin_order.txt=$(HANDOFF_DIR)/abe_tile/abe_tile.pin_order.txt
+RELEASE10_HANDOFF = runs/release_1.0_handoff.sha256
+RELEASE10_TILE_LEF ?= build/phys/tile/abe_tile.lef
+HANDOFF_OBSTRUCTIONS = $(HANDOFF_WORK)/abe_tile.obstructions.txt
+LEF_SELFTEST = $(HANDOFF_WORK)/lef_selftest
+
+release10_views = $(PYTHON) scripts/view_checksums.py --check $(RELEASE10_HANDOFF) --subset
+tile_lef_against_release10 = $(PYTHON) scripts/compare_abstract_lef.py $(1) --reference $(RELEASE10_TILE_LEF) \
+	--report $(2)
 
 .PHONY: handoff-lef-check handoff-lef-check-selftest
 handoff-lef-check:
-	$(PYTHON) scripts/view_checksums.py --check runs/release_1.0_handoff.sha256 --subset $(HANDOFF_ENGINE_VIEWS)
+	mkdir -p $(dir $(HANDOFF_OBSTRUCTIONS))
+	status=0; \
+	$(release10_views) $(HANDOFF_ENGINE_VIEWS) || status=1; \
+	$(release10_views) abe_tile/abe_tile.lef=$(RELEASE10_TILE_LEF) || status=1; \
+	$(call tile_lef_against_release10,$(HANDOFF_DIR)/abe_tile/abe_tile.lef,$(HANDOFF_OBSTRUCTIONS)) || status=1; \
+	exit $$status
+
+# Each must fail: the engine's LEF with its size changed, the tile's pin
+# order with one pin moved, and the tile's LEF with one pin moved a track or
+# its SIZE line changed. The tile's LEF with one obstruction moved must pass
+# and list that rectangle as removed and its new place as added.
+release10_expect = $(PYTHON) scripts/sim_check.py "$(1)" --log $(LEF_SELFTEST)/$(2).log --expect-failure "FAIL $(1)" --
 
 handoff-lef-check-selftest:
-	mkdir -p $(ECO_DIR)/selftest
-	sed '0,/^  SIZE /s/^  SIZE \([0-9]*\)/  SIZE 1\1/' $(HANDOFF_DIR)/abe_engine/abe_engine.lef \
-		> $(ECO_DIR)/selftest/abe_engine.lef
-	$(PYTHON) scripts/sim_check.py "view checksums" --log $(ECO_DIR)/selftest/lef.log \
-		--expect-failure "FAIL view checksums: abe_engine/abe_engine.lef differs" -- \
-		$(PYTHON) scripts/view_checksums.py --check runs/release_1.0_handoff.sha256 --subset \
-		abe_engine/abe_engine.lef=$(ECO_DIR)/selftest/abe_engine.lef
+	mkdir -p $(LEF_SELFTEST)
+	sed '0,/^  SIZE /s/^  SIZE \([0-9]*\)/  SIZE 1\1/' $(HANDOFF_DIR)/abe_engine/abe_engine.lef > $(LEF_SELFTEST)/abe_engine.lef
+	$(call release10_expect,view checksums,engine_lef) $(release10_views) abe_engine/abe_engine.lef=$(LEF_SELFTEST)/abe_engine.lef
+	sed '3s/ [0-9.]*$$/ 0.000/' $(HANDOFF_DIR)/abe_tile/abe_tile.pin_order.txt > $(LEF_SELFTEST)/abe_tile.pin_order.txt
+	$(call release10_expect,view checksums,tile_pin_order) \
+		$(release10_views) abe_tile/abe_tile.pin_order.txt=$(LEF_SELFTEST)/abe_tile.pin_order.txt
+	for change in pin-moved size; do \
+		$(PYTHON) tests/handoff/doctor_release_lef.py $$change $(HANDOFF_DIR)/abe_tile/abe_tile.lef \
+			$(LEF_SELFTEST)/$$change.lef && \
+		$(call release10_expect,abstract against release,$$change) \
+			$(call tile_lef_against_release10,$(LEF_SELFTEST)/$$change.lef,$(LEF_SELFTEST)/$$change.txt) || exit 1; \
+	done
+	$(PYTHON) tests/handoff/doctor_release_lef.py obstruction-moved $(RELEASE10_TILE_LEF) $(LEF_SELFTEST)/obstruction.lef
+	$(PYTHON) scripts/sim_check.py "abstract against release" --log $(LEF_SELFTEST)/obstruction.log -- \
+		$(call tile_lef_against_release10,$(LEF_SELFTEST)/obstruction.lef,$(LEF_SELFTEST)/obstruction.txt)
+	grep -q '^M4 removed RECT' $(LEF_SELFTEST)/obstruction.txt && grep -q '^M4 added RECT' $(LEF_SELFTEST)/obstruction.txt \
+		&& echo "PASS abstract against release selftest: a moved obstruction is listed ($(LEF_SELFTEST)/obstruction.txt)" \
+		|| { echo "FAIL abstract against release selftest: the moved M4 obstruction is not listed"; exit 1; }
 
 # Picture of the ECO'd engine for the documents, the new cells in red
 doc/images/engine_eco_cells.png: scripts/eco_picture.py $(ECO_ENGINE_DIR)/final.def

@@ -48,7 +48,9 @@ proc read_mode_constraints {level log {inner_pins_missing 0}} {
         set ports [delete_from_list [lindex $args end] [get_ports {CLOCKS}]]
         set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
     }]
-    set sdc constraints/[design_name $level].$::handoff_mode.sdc
+    # The level's file of this mode, which a later release names in the
+    # environment (flow/common.tcl)
+    set sdc [set ::${level}_${::handoff_mode}_sdc]
     if {!$inner_pins_missing} {
         set status [catch { read_constraints $sdc $log } message]
     } else {

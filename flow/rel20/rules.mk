@@ -30,3 +30,4 @@ rel20-engine: rel20-tile
 rel20-layout: rel20-engine
 
 include flow/rel20/pins.mk
+include flow/rel20/handoff.mk

@@ -18,6 +18,14 @@ rel20_make = $(MAKE) --no-print-directory PHYS_DIR=$(REL20_PHYS) SYNTH_DIR=$(REL
 	CONFIG_SUFFIX=_rel20 RUN_SUFFIX=-2.0 \
 	HANDOFF_SOURCE=$(REL20_PHYS) HANDOFF_DIR=$(REL20_DIR)/handoff HANDOFF_WORK=$(REL20_DIR)/handoff_work/views AREA_DIR=$(REL20_DIR)/area
 
+# Every stage of a release build redoes when one of its step files changes,
+# since the layout rules name only the file that sources them.
+ifneq ($(RELEASE_STEPS),)
+REL20_STEPS = $(wildcard flow/rel20/*.tcl)
+$(foreach level,TILE ENGINE,$(foreach stage,floorplan pdn scan_swap place cts,$($(level)_DIR)/$(stage).odb) \
+	$($(level)_ROUTE) $($(level)_FINAL)): $(REL20_STEPS)
+endif
+
 rel20-%:
 	$(rel20_make) $*
 
@@ -41,3 +49,5 @@ rel20-hold-budget-check: rel20-area-account
 rel20-hold-budget-check-selftest:
 	$(PYTHON) scripts/sim_check.py "hold buffers" --log $(REL20_DIR)/area/hold_selftest.log \
 		--expect-failure "FAIL hold buffers" -- $(hold_count) --max 0
+
+include flow/rel20/pins.mk

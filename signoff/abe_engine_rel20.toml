@@ -76,3 +76,9 @@ reason = "registers are decoded from address bits 11 to 2, and protection types 
 what = "constant_output"
 names = ["s_axi_rresp"]
 reason = "every read answers OKAY, including reads of unmapped addresses"
+
+# Power on the workload, with the tiles, no higher than release 1.1's engine
+# (217.3043 mW), spares included
+[[goal]]
+figure = "power_mw"
+max = 217.3043

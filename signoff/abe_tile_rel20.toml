@@ -77,3 +77,9 @@ load_ff = 5.0
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "one lockup latch at each scan output, so that the next tile's chain, clocked later, keeps hold across the channel"
+
+# Power on the workload no higher than release 1.1's tile (9.5441 mW), spares
+# included
+[[goal]]
+figure = "power_mw"
+max = 9.5441

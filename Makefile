@@ -142,13 +142,17 @@ include tests/entry_checks/entry_checks.mk
 include tests/mutants/mutants.mk
 
 # Flat timing of the engine with all sixteen tiles, one corner a session
-# The tile's chain ports are first timed alone against its budgets, and the
-# flat session then compares every crossing with them. The engine's files
-# are those of the routed engine, and a parasitics file of "none" runs
-# without wire delays, as on the placed netlists.
+# The tile's chain ports are first timed alone against its budgets, then the
+# engine alone against the same budgets at tile 0's pins, and the flat
+# session compares every crossing and the chain head with them. The
+# engine's files are those of the routed engine, and a parasitics file of
+# "none" runs without wire delays, as on the placed netlists. Releases 1.0
+# and 1.1 were not laid out to the chain head's budgets, so their chain head
+# is reported and not judged (FLAT_CHAIN_HEAD=judge judges it).
 FLAT_DIR = build/flat
 FLAT_THREADS ?= 2
 FLAT_CLOCKS ?= propagated
+FLAT_CHAIN_HEAD ?= report
 FLAT_TILE_NETLIST ?= $(PHYS_DIR)/tile/final.v
 FLAT_TILE_SPEF ?= $(PHYS_DIR)/tile/final.spef
 FLAT_ENGINE_NETLIST ?= $(PHYS_DIR)/engine/final.v
@@ -156,7 +160,7 @@ FLAT_ENGINE_SPEF ?= $(PHYS_DIR)/engine/final.spef
 
 # $(call flat_session,SCRIPT,FOLDER,CORNER,CHECKS,MORE VARIABLES)
 flat_session = env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(3) FLAT_OUT=$(2) FLAT_CHECKS="$(4)" \
-	FLAT_THREADS=$(FLAT_THREADS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_THREADS=$(FLAT_THREADS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_CHAIN_HEAD=$(FLAT_CHAIN_HEAD) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	FLAT_TILE_SDC=$(TILE_FUNC_SDC) FLAT_ENGINE_SDC=$(ENGINE_FUNC_SDC) $(5) \
@@ -164,7 +168,9 @@ flat_session = env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(3) FLAT_OUT=$(2) F
 
 # $(call tile_budgets,FOLDER,CORNER,MORE VARIABLES)
 tile_budgets = mkdir -p $(1) && $(call flat_session,scripts/tile_budgets.tcl,$(1),$(2),,$(3)) \
-	> $(1)/tile_budgets.log 2>&1 || { tail -5 $(1)/tile_budgets.log; echo "FAIL flat timing: the tile's budget session failed"; exit 1; }
+	> $(1)/tile_budgets.log 2>&1 || { tail -5 $(1)/tile_budgets.log; echo "FAIL flat timing: the tile's budget session failed"; exit 1; }; \
+	$(call flat_session,scripts/head_budgets.tcl,$(1),$(2),,$(3)) \
+	> $(1)/head_budgets.log 2>&1 || { tail -5 $(1)/head_budgets.log; echo "FAIL flat timing: the chain head's budget session failed"; exit 1; }
 
 # $(call flat_check,NAME,LOG,FOLDER,CORNER,CHECKS,MORE VARIABLES,EXPECTED FAILURE)
 flat_check = $(PYTHON) scripts/sim_check.py "$(1)" --log $(3)/$(2).log $(if $(7),--expect-failure "$(7)") \
@@ -205,8 +211,10 @@ ir-split-selftest:
 
 # Each check must fail on a broken input: the tile's dn_out budget raised to
 # the whole period (every down crossing then disagrees with the flat timing),
-# the engine's core clock at 700 ps, a missing engine netlist, skew limits of
-# 1 ps, and a tile netlist swapped to SLVT cells.
+# the engine's core clock at 700 ps, a missing engine netlist, a minimum
+# delay of 1000 ps through tile 0's up_out pins in the flat session alone
+# (the chain head's return fails hold flat, and no crossing between tiles
+# sees it), skew limits of 1 ps, and a tile netlist swapped to SLVT cells.
 FLAT_SELFTEST = $(FLAT_DIR)/selftest
 
 .PHONY: flat-timing-selftest clock-skew-selftest vt-share-selftest
@@ -220,6 +228,9 @@ flat-timing-selftest:
 	$(call flat_check,flat timing,flat_timing,$(FLAT_SELFTEST)/fast,SS,crossings,FLAT_ENGINE_SDC=$(FLAT_SELFTEST)/abe_engine.fast.sdc,FAIL flat timing: paths fail at SS)
 	$(call tile_budgets,$(FLAT_SELFTEST)/missing,SS)
 	$(call flat_check,flat timing,flat_timing,$(FLAT_SELFTEST)/missing,SS,crossings,FLAT_ENGINE_NETLIST=$(FLAT_SELFTEST)/missing/abe_engine.v,FAIL flat timing: FLAT_ENGINE_NETLIST)
+	$(PYTHON) tests/timing/bad_inputs.py head-hold $(ENGINE_FUNC_SDC) $(FLAT_SELFTEST)/abe_engine.head_hold.sdc
+	$(call tile_budgets,$(FLAT_SELFTEST)/head,SS)
+	$(call flat_check,flat timing,flat_timing,$(FLAT_SELFTEST)/head,SS,crossings,FLAT_ENGINE_SDC=$(FLAT_SELFTEST)/abe_engine.head_hold.sdc FLAT_CHAIN_HEAD=judge,FAIL flat timing: chain head paths fail at SS)
 
 clock-skew-selftest:
 	$(call tile_budgets,$(FLAT_SELFTEST)/skew,SS)

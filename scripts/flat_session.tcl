@@ -93,21 +93,36 @@ proc slack_min {values} {
 }
 
 # The engine with every tile linked in, each tile's parasitics under its own
-# instance path
-proc read_engine {} {
+# instance path. With tiles as boxes, each tile is the model that the tile's
+# budget session wrote, with every arc cut, so that only the engine's own
+# paths are timed, and the tiles' pins keep their loads.
+proc read_engine {{tiles netlist}} {
     set engine_netlist [input_file FLAT_ENGINE_NETLIST]
     set engine_parasitics [input_file FLAT_ENGINE_SPEF]
-    read_verilog $::tile_netlist
+    if {$tiles eq "box"} {
+        set model $::out_dir/abe_tile_box.lib
+        if {![file readable $model]} {
+            puts "FAIL flat timing: $model is missing, run the tile's budget session first"
+            exit 1
+        }
+        read_liberty $model
+    } else {
+        read_verilog $::tile_netlist
+    }
     read_verilog $engine_netlist
     link_design abe_engine
 
-    set tiles [lmap cell [get_cells -filter "ref_name == abe_tile" *] { get_full_name $cell }]
-    if {[llength $tiles] != 16} {
-        puts "FAIL flat timing: the engine holds [llength $tiles] tiles, not 16"
+    set tiles_found [get_cells -filter "ref_name == abe_tile" *]
+    if {[llength $tiles_found] != 16} {
+        puts "FAIL flat timing: the engine holds [llength $tiles_found] tiles, not 16"
         exit 1
     }
-    for {set tile 0} {$tile < 16} {incr tile} {
-        read_tile_parasitics u_tile_$tile
+    if {$tiles eq "box"} {
+        set_disable_timing $tiles_found
+    } else {
+        for {set tile 0} {$tile < 16} {incr tile} {
+            read_tile_parasitics u_tile_$tile
+        }
     }
     if {$engine_parasitics ne "none"} { read_spef $engine_parasitics }
 
@@ -118,7 +133,8 @@ proc read_engine {} {
     report_parasitic_annotation
 }
 
-# Chain port bits of the tile alone, as the budget session wrote them
+# Chain port bits of the tile alone, as the budget session wrote them, with
+# the port's own delay budget (the largest -max and smallest -min delay)
 proc read_tile_ports {} {
     set path $::out_dir/tile_ports.txt
     if {![file readable $path]} {
@@ -128,8 +144,27 @@ proc read_tile_ports {} {
     set ports {}
     set file [open $path]
     while {[gets $file line] >= 0} {
-        lassign $line name direction setup hold leaves registers
-        dict set ports $name [dict create direction $direction setup $setup hold $hold leaves $leaves registers $registers]
+        lassign $line name direction setup hold leaves registers delay_max delay_min
+        dict set ports $name [dict create direction $direction setup $setup hold $hold leaves $leaves \
+            registers $registers delay_max $delay_max delay_min $delay_min]
+    }
+    close $file
+    return $ports
+}
+
+# Slacks of the engine's side of each chain head bit, as the chain head's
+# budget session wrote them, by tile 0's port
+proc read_head_ports {} {
+    set path $::out_dir/head_ports.txt
+    if {![file readable $path]} {
+        puts "FAIL flat timing: $path is missing, run the chain head's budget session first"
+        exit 1
+    }
+    set ports {}
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        lassign $line name role setup hold
+        dict set ports $name [dict create role $role setup $setup hold $hold]
     }
     close $file
     return $ports
@@ -147,6 +182,29 @@ set chains {
 proc crossing_tiles {crossing step} {
     if {$step > 0} { return [list $crossing [expr {$crossing + 1}]] }
     return [list [expr {$crossing + 1}] $crossing]
+}
+
+# Chain head
+# The engine stands where tile -1 would be: it sends the down and scan
+# chains into tile 0 and receives tile 0's up chain. Each head bit is named
+# by tile 0's port, and the engine's side of it takes the budget of that
+# port's partner, as a neighboring tile would.
+proc head_bits {ports chain sending receiving step} {
+    if {$step > 0} {
+        set own $receiving
+        set other $sending
+    } else {
+        set own $sending
+        set other $receiving
+    }
+    set bits {}
+    dict for {name port} $ports {
+        if {![string match $own* $name]} continue
+        set partner $other[string range $name [string length $own] end]
+        if {![dict exists $ports $partner]} { error "tile port $name has no partner $partner" }
+        lappend bits $name $partner
+    }
+    return $bits
 }
 
 proc tile_pin {tile name} {

@@ -27,6 +27,14 @@ def fast_clock(text):
     return changed(text, r"^(create_clock -name clk -period )[0-9.]+", r"\g<1>700", "the core clock")
 
 
+def head_hold(text):
+    """A minimum delay of 1000 ps through tile 0's up_out pins, which only
+    the chain head's return crosses and none of its paths meets."""
+    if not re.search(r"^create_clock -name clk ", text, flags=re.M):
+        sys.exit("bad inputs: the engine's core clock is missing")
+    return text + "\n# Broken on purpose\nset_min_delay 1000 -through [get_pins u_tile_0/up_out_*]\n"
+
+
 def slvt_netlist(text):
     """Every standard cell of the netlist swapped to its SLVT twin."""
     return changed(text, r"^(\s*\w+_ASAP7_75t_)(R|L)(\s)", r"\g<1>SL\g<3>", "the standard cells")
@@ -34,14 +42,15 @@ def slvt_netlist(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("change", choices=["tight-budget", "fast-clock", "slvt-netlist"])
+    parser.add_argument("change", choices=["tight-budget", "fast-clock", "head-hold", "slvt-netlist"])
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
 
     with open(arguments.source) as file:
         text = file.read()
-    change = {"tight-budget": tight_budget, "fast-clock": fast_clock, "slvt-netlist": slvt_netlist}[arguments.change]
+    change = {"tight-budget": tight_budget, "fast-clock": fast_clock, "head-hold": head_hold,
+              "slvt-netlist": slvt_netlist}[arguments.change]
     with open(arguments.target, "w") as file:
         file.write(change(text))
 

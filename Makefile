@@ -153,8 +153,9 @@ include tests/mutants/mutants.mk
 # engine's files are those of the routed engine, and a parasitics file of
 # "none" runs without wire delays, as on the placed netlists. Releases 1.0
 # and 1.1 were not laid out to the chain head's budgets, so their chain head
-# is reported and not judged (FLAT_CHAIN_HEAD=judge judges it).
-FLAT_DIR = build/flat
+# is reported and not judged. FLAT_CHAIN_HEAD=judge judges it against the
+# budgets as well, and flat judges its flat timing alone.
+FLAT_DIR ?= build/flat
 FLAT_THREADS ?= 2
 FLAT_CLOCKS ?= propagated
 FLAT_CHAIN_HEAD ?= report

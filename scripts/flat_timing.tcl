@@ -125,7 +125,7 @@ proc check_crossings {ports} {
     # session and tile 0's side from the tile's. The flat slack is taken at
     # tile 0's leaf pins of the bit, which every path across it passes.
     set head_mode [setting FLAT_CHAIN_HEAD report]
-    if {$head_mode ni {judge report}} { error "FLAT_CHAIN_HEAD takes judge or report, not $head_mode" }
+    if {$head_mode ni {judge flat report}} { error "FLAT_CHAIN_HEAD takes judge, flat or report, not $head_mode" }
     set head_ports [read_head_ports]
     set head [new_totals]
     set head_summary {}
@@ -201,16 +201,22 @@ proc check_crossings {ports} {
             puts "FAIL flat timing: chain head paths fail at $::corner on $head_failures bits (see $::out_dir/crossings.txt)"
             set head_failed 1
         }
-        if {$head_mismatches} {
+        if {$head_mismatches && $head_mode eq "judge"} {
             puts "FAIL flat timing: chain head budgets disagree at $::corner on $head_mismatches bits\
                 (see $::out_dir/crossings.txt)"
             set head_failed 1
+        }
+        if {$head_mode eq "flat"} {
+            puts "chain head budgets not judged (FLAT_CHAIN_HEAD=flat): at $::corner $head_mismatches bits\
+                disagree with the tile's budgets (see $::out_dir/crossings.txt)"
         }
     }
 
     if {$failures || $mismatches || $head_failed} { return 0 }
     if {$head_mode eq "judge"} {
         puts "PASS flat timing: $::corner, every tile-to-tile and chain head path meets setup and hold and agrees with the tile's budgets"
+    } elseif {$head_mode eq "flat"} {
+        puts "PASS flat timing: $::corner, every tile-to-tile and chain head path meets setup and hold, and every tile-to-tile path agrees with the tile's budgets"
     } else {
         puts "PASS flat timing: $::corner, every tile-to-tile path meets setup and hold and agrees with the tile's budgets"
     }

@@ -16,7 +16,8 @@ rel20_make = $(MAKE) --no-print-directory PHYS_DIR=$(REL20_PHYS) SYNTH_DIR=$(REL
 	TILE_FUNC_SDC=$(REL20_TILE_FUNC_SDC) TILE_SHIFT_SDC=$(REL20_TILE_SHIFT_SDC) \
 	ENGINE_NETLIST=$(ECO_DIR)/synth/abe_engine.v RELEASE_STEPS=flow/rel20/steps.tcl \
 	CONFIG_SUFFIX=_rel20 RUN_SUFFIX=-2.0 \
-	HANDOFF_SOURCE=$(REL20_PHYS) HANDOFF_DIR=$(REL20_DIR)/handoff HANDOFF_WORK=$(REL20_DIR)/handoff_work/views AREA_DIR=$(REL20_DIR)/area
+	HANDOFF_SOURCE=$(REL20_PHYS) HANDOFF_DIR=$(REL20_DIR)/handoff HANDOFF_WORK=$(REL20_DIR)/handoff_work/views AREA_DIR=$(REL20_DIR)/area \
+	FLAT_DIR=$(REL20_DIR)/flat FLAT_CHAIN_HEAD=flat
 
 # Every stage of a release build redoes when one of its step files changes,
 # since the layout rules name only the file that sources them.

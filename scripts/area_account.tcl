@@ -74,7 +74,8 @@ proc cell_kind {master} {
         if {[string match fakeram* $name]} { return memory }
         return block
     }
-    if {[regexp {^(FILLER|DECAP)} $name]} { return fill }
+    if {[string match DECAP* $name]} { return decap }
+    if {[string match FILLER* $name]} { return fill }
     if {[string match TAPCELL* $name]} { return tap }
     if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} { return register }
     if {[regexp {^(BUF|HB)} $name]} { return buffer }
@@ -121,7 +122,7 @@ proc ends_of {net} {
             }
             memory { dict set ends {memory {}} 1 }
             block { dict set ends [port_end $pin 1] 1 }
-            fill - tap {}
+            fill - tap - decap {}
             default {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -221,11 +222,13 @@ set causes {
     {repair in global placement}  placement
     {repair of limits}      {}
     {ties}                  placement
+    spares                  placement
     {setup repair, buffers} {}
     {setup repair, logic}   {}
     {clock tree}            {clock tree}
     {clock trunk and delays} {clock tree}
     hold                    {}
+    decaps                  routing
     fill                    routing
     macros                  floorplan
     unclassified            {}
@@ -264,6 +267,16 @@ foreach inst [$block getInsts] {
             regsub {_ASAP7_75t_[A-Z]+$} $master_name {} master_base
             set detail [expr {$original_base eq $master_base ? "threshold" : "size"}]
         }
+    } elseif {[string match spare_* $instance]} {
+        set class spares
+    } elseif {$kind eq "decap"} {
+        # Decaps go in before detailed routing, under names of their own.
+        # One under another name came from elsewhere, such as the fill after
+        # routing, where no router check sees its M1 shapes.
+        if {![string match decap_* $instance]} {
+            fail "decap cell $instance ($master_name) was not placed by the decap step before detailed routing"
+        }
+        set class decaps
     } elseif {$kind eq "fill"} {
         set class fill
     } elseif {$kind eq "tap"} {
@@ -360,7 +373,7 @@ foreach record $records {
         lassign [dict get $hold_buses $key] count sum
         dict set hold_buses $key [list [incr count] [expr {$sum + $area}]]
     }
-    set group [expr {$class in {fill taps macros} ? $class : "cells"}]
+    set group [expr {$class in {fill decaps taps macros} ? $class : "cells"}]
     if {![dict exists $counts $group]} { dict set counts $group {0 0.0} }
     lassign [dict get $counts $group] count sum
     dict set counts $group [list [incr count] [expr {$sum + $area}]]
@@ -368,7 +381,7 @@ foreach record $records {
         set kept_change [expr {$kept_change + $delta}]
     }
 }
-foreach group {cells taps fill macros} {
+foreach group {cells taps decaps fill macros} {
     if {![dict exists $counts $group]} { dict set counts $group {0 0.0} }
 }
 lassign [dict get $counts cells] cell_count cell_area
@@ -384,7 +397,7 @@ dict for {instance original} $synthesized {
 set added_area 0.0
 foreach record $records {
     lassign $record instance master_name class detail added area
-    if {$class in {fill taps macros} || [dict exists $synthesized $instance]} continue
+    if {$class in {fill decaps taps macros} || [dict exists $synthesized $instance]} continue
     set added_area [expr {$added_area + $area}]
 }
 set sum [expr {$synthesized_area + $kept_change + $removed_area + $added_area}]
@@ -451,6 +464,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 lassign [dict get $counts macros] macro_count macro_area
 lassign [dict get $counts taps] tap_count tap_area
 lassign [dict get $counts fill] fill_count fill_area
+lassign [dict get $counts decaps] decap_count decap_area
 
 emit "Area account of $level at $stage ($database)"
 emit [format "synthesized netlist %s: %d cells of %.2f um2 and %d macros; %d kept, %s" $netlist \
@@ -468,15 +482,16 @@ foreach class [dict keys $causes] {
 emit [format "%-28s %-28s %-20s %8d %10.2f" {synthesis, removed} "" "placement to routing" \
     [tcl::mathop::+ 0 {*}[dict values $removed]] $removed_area]
 emit ""
-emit [format "cells without taps, fill and macros: %d, %.2f um2 (%.2f from synthesis, %+.2f changed, %+.2f removed, %+.2f added)" \
+emit [format "cells without taps, decaps, fill and macros: %d, %.2f um2 (%.2f from synthesis, %+.2f changed, %+.2f removed, %+.2f added)" \
     $cell_count $cell_area $synthesized_area $kept_change $removed_area $added_area]
-emit [format "taps %d (%.2f um2), fill %d (%.2f um2), macros %d (%.2f um2), all instances %d" \
-    $tap_count $tap_area $fill_count $fill_area $macro_count $macro_area $total]
-emit [format "core %.2f um2, less macros %.2f um2: synthesized cells %.1f%%, cells %.1f%%, cells and taps %.1f%%" \
+emit [format "taps %d (%.2f um2), decaps %d (%.2f um2), fill %d (%.2f um2), macros %d (%.2f um2), all instances %d" \
+    $tap_count $tap_area $decap_count $decap_area $fill_count $fill_area $macro_count $macro_area $total]
+emit [format "core %.2f um2, less macros %.2f um2: synthesized cells %.1f%%, cells %.1f%%, cells and taps %.1f%%, with decaps %.1f%%" \
     $core_area [expr {$core_area - $macro_area}] \
     [expr {100 * $synthesized_area / ($core_area - $macro_area)}] \
     [expr {100 * $cell_area / ($core_area - $macro_area)}] \
-    [expr {100 * ($cell_area + $tap_area) / ($core_area - $macro_area)}]]
+    [expr {100 * ($cell_area + $tap_area) / ($core_area - $macro_area)}] \
+    [expr {100 * ($cell_area + $tap_area + $decap_area) / ($core_area - $macro_area)}]]
 emit ""
 emit [format "%-28s %-44s %8s %10s" {hold path class} buses cells area_um2]
 foreach key [lsort -command {apply {{a b} {

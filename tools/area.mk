@@ -32,3 +32,19 @@ area-account-selftest:
 	$(call area_account,tile,place,$(AREA_SELFTEST_DB),$(AREA_SELFTEST_NETLIST),,$(AREA_SELFTEST)) > $(AREA_SELFTEST)/good.log
 	$(PYTHON) tests/area/bad_inputs.py list-without-stage $(AREA_SELFTEST)/tile.place.instances.tsv $(AREA_SELFTEST)/no_stage.tsv
 	$(call area_selftest,no_stage,cts,line of,$(AREA_SELFTEST_DB),$(AREA_SELFTEST_NETLIST),$(AREA_SELFTEST)/no_stage.tsv)
+
+# The routed tile of release 2.0 with its decaps must pass and count them,
+# and a copy whose fill step placed decaps after routing must fail.
+AREA_DECAP_DB ?= build/rel20/phys/tile/final.odb
+AREA_DECAP_NETLIST ?= build/rel20/phys/tile/synth.v
+AREA_DECAP_SELFTEST = $(AREA_SELFTEST)/decaps
+
+.PHONY: area-account-decap-selftest
+area-account-decap-selftest:
+	mkdir -p $(AREA_DECAP_SELFTEST)
+	$(call area_check,$(AREA_DECAP_SELFTEST)/good.log,,tile,final,$(AREA_DECAP_DB),$(AREA_DECAP_NETLIST),,$(AREA_DECAP_SELFTEST))
+	grep -E '^taps [0-9]+ .*, decaps [1-9][0-9]* ' $(AREA_DECAP_SELFTEST)/tile.final.account.txt
+	AREA_BAD_IN=$(AREA_DECAP_DB) AREA_BAD_OUT=$(AREA_DECAP_SELFTEST)/fill_decaps.odb \
+		$(PNR) -exit -no_splash -threads $(AREA_THREADS) tests/area/fill_decaps.tcl > $(AREA_DECAP_SELFTEST)/fill_decaps.make.log 2>&1 \
+		|| (tail $(AREA_DECAP_SELFTEST)/fill_decaps.make.log; false)
+	$(call area_check,$(AREA_DECAP_SELFTEST)/fill_decaps.log,FAIL area account: tile final: decap cell,tile,final,$(AREA_DECAP_SELFTEST)/fill_decaps.odb,$(AREA_DECAP_NETLIST),,$(AREA_DECAP_SELFTEST))

@@ -51,3 +51,4 @@ ci_068781e,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 068781e
 release11_068781e,2026-12-22,both,signoff,33021,4535.6,0.0568,0.000,0.0116,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit 068781e, empty build folder: 13 passed, 0 failed, 1 open in 130 min; base equal to 1.0 (13 views), tile SIGNOFF PASS 28, ECO'd engine SIGNOFF PASS 31 (frozen, levels, record 16 of 16), every own check passed (IR split VDD 1.4569%, VSS 1.3316%; own proof against the whole resynthesis equal in 4.05 s, self-test 2 of 2), sign-off's equiv against the whole resynthesis OPEN (tool:, 22 undecided, 744 s); runs/signoff_release11.txt"
 release11_handoff_068781e,2026-12-22,both,handoff,,,,,,,,"make handoff, handoff-check, handoff-selftest, handoff-lef-check and its self-test in the checkout of the release run of commit 068781e: every check passed, report equal line for line to the first release run's, LEF and pin order equal to 1.0 byte for byte, 9 of 9 self-tests failed as they must; 2 min 24 s; runs/liberty_models.rst"
 ci_1130e80,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 1130e80 with an empty HOME and the default 8 threads for each sign-off run, on an otherwise idle machine: 25 passed, 0 failed, 17 min 39 s (longest: eco-mutants 889 s, mutants-abe_engine 853 s, tile-mutant-proofs-selftest 853 s)"
+decaps_rel20_tile,2026-12-22,abe_tile,routed,33276,5465.6,0.0216,0.000,0.0163,0,0,"release 2.0 tile with decaps before detailed routing (pin and spare steps empty): 7787 decaps, 1015.58 um2, 62.8% of the free sites left free; routed repair kept its round only once the decaps were locked; one ECO round (one hold end), no router marker; sign-off placement, grid, routing, slack, lvs, drc and power pass, power 9.545 mW with the decaps at 0 W; runs/decaps_rel20.rst"

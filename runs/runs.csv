@@ -53,3 +53,4 @@ release11_handoff_068781e,2026-12-22,both,handoff,,,,,,,,"make handoff, handoff-
 ci_1130e80,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 1130e80 with an empty HOME and the default 8 threads for each sign-off run, on an otherwise idle machine: 25 passed, 0 failed, 17 min 39 s (longest: eco-mutants 889 s, mutants-abe_engine 853 s, tile-mutant-proofs-selftest 853 s)"
 release11_views_1130e80,2026-12-22,both,views,,,,,,,,"clean checkout of commit 1130e80, empty build folder: make eco-engine handoff, then eco-source engine-gds, 12 min 40 s; base equal to 1.0 (13 views); 10 checksums of the ECO'd engine and its hand-off models written to runs/release_1.1_views.sha256; runs/release11_views.rst"
 resynth_equiv_retry_068781e,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only equiv with -D variant=eco-resynth on the build of the 1.1 release run, -j 2: OPEN, the same 22 of 5339 registers undecided, 744 s; the pending row stands"
+decaps_rel20_tile,2026-12-22,abe_tile,routed,33276,5465.6,0.0216,0.000,0.0163,0,0,"release 2.0 tile with decaps before detailed routing (pin and spare steps empty): 7787 decaps, 1015.58 um2, 62.8% of the free sites left free; routed repair kept its round only once the decaps were locked; one ECO round (one hold end), no router marker; sign-off placement, grid, routing, slack, lvs, drc and power pass, power 9.545 mW with the decaps at 0 W; runs/decaps_rel20.rst"

@@ -99,7 +99,9 @@ scan-shift:
 
 # Two engine chains crossed, or one flop without its scan enable, must fail
 # in the simulation. Two tile chains crossed cancel out over the sixteen
-# tiles, so only the trace sees them.
+# tiles, so only the trace sees them. A tile flop taken off its chain must
+# fail the trace's cover, which passes over spare flops by their prefix
+# alone.
 scan_break = $(PYTHON) tests/scan/break_chain.py --tile $(TILE_PLACED)
 scan_selftest = $(PYTHON) scripts/sim_check.py "scan shift" --log $(SCAN_DIR)/$(1).log --expect-failure "$(2)" --
 
@@ -113,6 +115,9 @@ scan-shift-selftest:
 	$(scan_break) --chains 3 20 --out $(SCAN_DIR)/tile_crossed/abe_tile.v
 	$(call scan_selftest,tile_crossed,FAIL scan chains: abe_tile) \
 		$(call scan_shift,$(SCAN_DIR)/tile_crossed/abe_tile.v,$(ENGINE_PLACED),$(SCAN_DIR)/tile_crossed)
+	$(scan_break) --chains 7 --bypass --out $(SCAN_DIR)/tile_bypassed/abe_tile.v
+	$(call scan_selftest,tile_bypassed,FAIL scan chains: abe_tile: 1 scan flops on no chain) \
+		$(call scan_shift,$(SCAN_DIR)/tile_bypassed/abe_tile.v,$(ENGINE_PLACED),$(SCAN_DIR)/tile_bypassed)
 
 # Four-state reset run of the engine RTL, and its self-test without the resets
 # The clock gates run on the kit's own model of the ICG cell.

@@ -9,6 +9,7 @@ import subprocess
 import sys
 from collections import defaultdict
 
+SPARE_PREFIX = "spare_"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -220,7 +221,9 @@ class Chains:
         return table
 
     def check_cover(self, module, seen):
-        flops = [i.name for i in module.instances if is_scan_flop(i)]
+        # Spare flops stay off the chains until a metal-only change uses
+        # them, so the cover leaves them out by their name prefix alone.
+        flops = [i.name for i in module.instances if is_scan_flop(i) and not i.name.startswith(SPARE_PREFIX)]
         missing = [name for name in flops if name not in seen]
         if missing:
             self.faults.append(f"{module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")

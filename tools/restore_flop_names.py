@@ -42,12 +42,15 @@ def main():
                         help="cell name pattern of the flops in the placed netlist")
     parser.add_argument("--inner", action="append", default=[], metavar="PORT",
                         help="output port to keep as a wire only")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of the layout's spare cells, whose flops synthesis lacks")
     arguments = parser.parse_args()
 
     names = synthesized_names(arguments.synthesized, re.compile(arguments.synthesized_flops))
     placed_flop = re.compile(arguments.placed_flops)
     used = set()
     unmatched = []
+    spares = 0
     lines = []
     in_header = True
 
@@ -71,7 +74,12 @@ def main():
             if match and placed_flop.match(match.group(2)):
                 placed_name = bare(match.group(3))
                 register = LAYOUT_SUFFIX.sub(r"\1", placed_name)
-                if register not in names or register in used:
+                # A spare flop stands in the layout for a later metal-only
+                # change and has no register of synthesis. It keeps its own
+                # name, and the prefix alone decides which flops are spares.
+                if placed_name.startswith(arguments.spare_prefix):
+                    spares += 1
+                elif register not in names or register in used:
                     unmatched.append(placed_name)
                 else:
                     used.add(register)
@@ -90,7 +98,8 @@ def main():
 
     with open(arguments.output, "w") as copy:
         copy.writelines(lines)
-    print(f"flop names: {len(used)} flops renamed, {', '.join(arguments.inner) or 'no port'} kept inside")
+    print(f"flop names: {len(used)} flops renamed, {spares} spare flops kept as they are, "
+          f"{', '.join(arguments.inner) or 'no port'} kept inside")
 
 
 if __name__ == "__main__":

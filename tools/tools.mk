@@ -164,6 +164,12 @@ equivalence-tile-placed-selftest: place-tile-ci $(PLACED_TILE_DIR)/ref.v $(PLACE
 		if [ $$status -eq 1 ]; then echo "PASS equivalence selftest: the changed tile differs (exit 1)"; \
 		else echo "FAIL equivalence selftest: exit $$status where a difference (exit 1) was due"; exit 1; fi; }
 
+# The copy keeps the layout's spare flops under their own names, and a flop
+# that synthesis lacks under any other name still stops it.
+.PHONY: flop-names-selftest
+flop-names-selftest: place-tile-ci
+	$(PYTHON) tests/equivalence/spare_flop_names.py $(PLACED_TILE_SOURCE) $(PLACED_TILE) --out $(PLACED_TILE_DIR)/flop_names
+
 # Two clocks: the rule on pulses at clocks is off, so glitches and crossings
 # are left to the crossing check of sign-off. The reference gives x where the
 # block register queue and the drain buffer's outbox read past their third

@@ -142,7 +142,10 @@ if {[llength $missing]} {
 }
 
 if {[catch {
+    # The constraint names in flow/common.tcl are set in a loop over the
+    # levels, which leaves its own level variable at the last one.
     source flow/common.tcl
+    set level [from_environment FLOORPLAN_LEVEL tile]
     source $settings
     read_technology
     if {$level eq "engine"} {
@@ -203,7 +206,9 @@ if {$level eq "tile"} {
         set placed_flops 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[regexp {^S?DFF|^SDFH} [$master getName]]} { incr placed_flops }
+            # Spare flops have no register in synthesis, so their prefix
+            # keeps them out of the count.
+            if {[regexp {^S?DFF|^SDFH} [$master getName]] && ![is_spare $inst]} { incr placed_flops }
             set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
         }
         if {$synthesized_flops != $placed_flops} {
@@ -428,9 +433,11 @@ if {$level eq "tile"} {
             set all_clocks [lsort -unique [concat $all_clocks [dict keys $clocks]]]
         }
 
+        # Spare flops stay off the chains until a change uses them, so they
+        # are left out by their prefix.
         set scan_flops 0
         foreach inst [$block getInsts] {
-            if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+            if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr scan_flops }
         }
         set chained [tcl::mathop::+ 0 {*}$lengths]
         if {$chained != $scan_flops} { lappend wrong "$chained of $scan_flops scan flops on chains" }
@@ -680,6 +687,179 @@ if {$level eq "engine"} {
             }
         }
         verdict "$pairs neighbor pairs, $pins pins" $wrong
+    }
+}
+
+# Spare cells
+# A release whose steps add spares sets their contents and reach, and the
+# flow lists the groups that it placed in spares.txt beside the layout. The
+# check finds the groups by their prefix, and each must be whole, fixed and
+# in its listed place, its inputs on its own tie cell but for the flops'
+# clocks, which come from a clock port, and its outputs open. No logic cell
+# may stand further from the middle of a group than the reach.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Clock buffers and clock gates drive clock nets, and are no logic that a
+# spare group serves.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+if {![info exists spare_reach]} {
+    puts "SKIP ${level}_spares: no release steps name spare cells, so none are looked for"
+} else {
+    check ${level}_spares {
+        set wrong {}
+        set reach [dict get $spare_reach [$block getName]]
+
+        # Groups that the flow placed: name, lower left corner, flops
+        set list_file $phys_dir/$level/spares.txt
+        if {![file readable $list_file]} { error "no list of groups $list_file" }
+        set listed {}
+        set channel [open $list_file]
+        foreach line [split [read $channel] \n] {
+            if {[string match #* $line] || [string trim $line] eq ""} continue
+            set flop_names [lassign $line name x y]
+            dict set listed $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [lsort $flop_names]]
+        }
+        close $channel
+
+        # Groups by their number, and the logic cells
+        set groups {}
+        set logic {}
+        set cells 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+            incr cells
+            if {[regexp "^$spare_prefix\(\\d+\)_" [$inst getName] -> number]} {
+                dict lappend groups $number $inst
+            } elseif {![is_spare $inst] && ![string match TIE* $master] && ![drives_clock $inst]} {
+                set box [$inst getBBox]
+                lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {![dict size $groups]} { error "no spare cell with the prefix $spare_prefix" }
+
+        # Clock ports, as the scan flops of synthesis have them
+        set clock_ports {}
+        set seen_nets {}
+        foreach inst [$block getInsts] {
+            if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
+            set net [[$inst findITerm CLK] getNet]
+            if {$net eq "NULL" || [dict exists $seen_nets [$net getName]]} continue
+            dict set seen_nets [$net getName] 1
+            dict set clock_ports [clock_port $net] 1
+        }
+
+        set expected [lsort [concat $spare_gates TIELOx1 TIEHIx1]]
+        set centres {}
+        set flops {}
+        set spare_cells 0
+        dict for {name place} $listed {
+            if {![dict exists $groups [string range $name [string length $spare_prefix] end]]} {
+                lappend wrong "$name is missing"
+            }
+        }
+        dict for {number members} $groups {
+            set name $spare_prefix$number
+            set kinds {}
+            set flop_names {}
+            set xs {}
+            set ys {}
+            set tie_net ""
+            foreach inst $members {
+                incr spare_cells
+                regsub "$spare_suffix\$" [[$inst getMaster] getName] {} kind
+                if {[string match SDFH* $kind]} {
+                    lappend flop_names [$inst getName]
+                    if {$kind ne "SDFHx1"} { lappend wrong "[$inst getName] is a $kind" }
+                } else {
+                    lappend kinds $kind
+                }
+                set box [$inst getBBox]
+                lappend xs [$box xMin] [$box xMax]
+                lappend ys [$box yMin] [$box yMax]
+                if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend wrong "[$inst getName] is not fixed" }
+                if {$kind eq "TIELOx1"} { set tie_net [[$inst findITerm L] getNet] }
+            }
+            if {[lsort $kinds] ne $expected} { lappend wrong "$name holds {[lsort $kinds]}" }
+            if {![dict exists $listed $name]} {
+                lappend wrong "$name is not in $list_file"
+            } elseif {[list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [lsort $flop_names]] ne [dict get $listed $name]} {
+                lappend wrong "$name is not as listed"
+            }
+            foreach inst $members {
+                set kind [[$inst getMaster] getName]
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    set net [$iterm getNet]
+                    if {[$iterm isOutputSignal]} {
+                        if {$net ne "NULL" && ![string match TIELO* $kind]} { lappend wrong "[$inst getName]/$pin is not open" }
+                    } elseif {![$iterm isInputSignal]} {
+                        continue
+                    } elseif {$net eq "NULL"} {
+                        lappend wrong "[$inst getName]/$pin is open"
+                    } elseif {[string match SDFH* $kind] && $pin eq "CLK"} {
+                        set port [clock_port $net]
+                        if {$port eq "" || ![dict exists $clock_ports $port]} {
+                            lappend wrong "[$inst getName] is not clocked from a clock port"
+                        } else {
+                            dict incr flops $port
+                        }
+                    } elseif {$net ne $tie_net} {
+                        lappend wrong "[$inst getName]/$pin is not on the tie cell of $name"
+                    }
+                }
+            }
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            lappend centres [list $x $y]
+        }
+
+        # Share of the cells
+        set share [expr {100.0 * $spare_cells / $cells}]
+        if {$share < 1.0 || $share > 2.0} { lappend wrong [format "spares are %.2f%% of the cells" $share] }
+
+        # Reach
+        set furthest 0.0
+        foreach point $logic {
+            lassign $point x y
+            set nearest {}
+            foreach centre $centres {
+                set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+                if {$nearest eq {} || $distance < $nearest} { set nearest $distance }
+            }
+            set furthest [expr {max($furthest, $nearest)}]
+        }
+        if {$furthest > $reach * $dbu} { lappend wrong "a logic cell stands [um $furthest] um from the nearest group" }
+
+        set flop_text [join [lmap clock [lsort [dict keys $flops]] { format "%d flops on %s" [dict get $flops $clock] $clock }] {, }]
+        verdict [format "%d groups, %d cells (%.2f%% of %d), %s, logic within %s um of a group (reach %s)" \
+            [dict size $groups] $spare_cells $share $cells $flop_text [um $furthest] $reach] $wrong
     }
 }
 

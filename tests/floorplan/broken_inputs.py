@@ -63,11 +63,57 @@ def engine_narrowed(text):
     return text.replace(line, line.replace("700704", "698112"), 1)
 
 
+def flop_off_chain(text):
+    """One scan flop taken off its chain: the next flop takes its SI net, and its own SI is left open."""
+    link = re.search(r"^\s*- \S+ .*?\( (\S+) QN \) \( (\S+) SI \) \+ USE SIGNAL ;$", text, re.M)
+    if not link:
+        return text
+    flop, after = link.group(1), link.group(2)
+    text = text.replace(link.group(0), link.group(0).replace(f" ( {after} SI )", ""), 1)
+    return text.replace(f"( {flop} SI )", f"( {after} SI )", 1)
+
+
+def extra_flop(text):
+    """A scan flop that synthesis lacks, placed beside the first row."""
+    def add(match):
+        return f"COMPONENTS {int(match.group(1)) + 1} ;\n    - selftest_flop_reg SDFHx1_ASAP7_75t_R + PLACED ( 1080 540 ) N ;"
+    return re.sub(r"^COMPONENTS (\d+) ;", add, text, count=1, flags=re.M)
+
+
+def group_removed(text):
+    """The middle one of the spare groups taken out, its cells, its tie net and its pins on other nets."""
+    numbers = sorted(set(re.findall(r"^\s*- spare_(\d+)_\S+ \S+ \+", text, re.M)))
+    if not numbers:
+        return text
+    prefix = f"spare_{numbers[len(numbers) // 2]}_"
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    section = text[start:end]
+    components = re.findall(rf"^\s*- {prefix}\S+ .*;\n", section, re.M)
+    text = text[:start] + re.sub(rf"^\s*- {prefix}\S+ .*;\n", "", section, flags=re.M) + text[end:]
+    nets = re.findall(rf"^\s*- {prefix}low\b[^;]*;\n", text, re.M)
+    text = re.sub(rf"^\s*- {prefix}low\b[^;]*;\n", "", text, flags=re.M)
+    text = re.sub(rf"\( {prefix}\S+ \S+ \)\s*", "", text)
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) - len(components)} ;", text, flags=re.M)
+    return re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) - len(nets)} ;", text, flags=re.M)
+
+
+def spare_clock_tied(text):
+    """The first spare flop's clock pin moved from its clock net onto its group's tie net."""
+    flop = re.search(r"^\s*- ((spare_\d+_)\S*flop\S*) SDFH", text, re.M)
+    if not flop:
+        return text
+    pin = f"( {flop.group(1)} CLK )"
+    text = text.replace(pin + " ", "", 1) if pin + " " in text else text.replace(pin, "", 1)
+    return re.sub(rf"^(\s*- {flop.group(2)}low )", lambda match: f"{match.group(1)}{pin} ", text, count=1, flags=re.M)
+
+
 def main():
     os.chdir(REPOSITORY)
     os.makedirs(WORK, exist_ok=True)
-    tile_def = "build/phys/tile/place.def"
-    engine_def = "build/phys/engine/place.def"
+    phys_dir = os.environ.get("PHYS_DIR", "build/phys")
+    tile_def = f"{phys_dir}/tile/place.def"
+    engine_def = f"{phys_dir}/engine/place.def"
 
     # Each case: level, check that must fail, overrides of the check's inputs
     cases = [
@@ -83,7 +129,24 @@ def main():
          {"FLOORPLAN_DEF": lambda: broken_copy(engine_def, "engine_tile_turned.def", tile_turned)}),
         ("engine", "engine_inputs",
          {"FLOORPLAN_DEF": lambda: os.path.join(WORK, "missing.def")}),
+        ("tile", "tile_scan_chains",
+         {"FLOORPLAN_DEF": lambda: broken_copy(tile_def, "tile_flop_off_chain.def", flop_off_chain)}),
+        ("tile", "tile_utilization",
+         {"FLOORPLAN_DEF": lambda: broken_copy(tile_def, "tile_extra_flop.def", extra_flop)}),
     ]
+
+    # Spare groups, where a release's steps add them
+    if "RELEASE_STEPS" in os.environ:
+        cases += [
+            ("tile", "tile_spares",
+             {"FLOORPLAN_DEF": lambda: broken_copy(tile_def, "tile_group_removed.def", group_removed)}),
+            ("engine", "engine_spares",
+             {"FLOORPLAN_DEF": lambda: broken_copy(engine_def, "engine_group_removed.def", group_removed)}),
+            ("tile", "tile_spares",
+             {"FLOORPLAN_DEF": lambda: broken_copy(tile_def, "tile_spare_clock_tied.def", spare_clock_tied)}),
+        ]
+    else:
+        print("SKIP tile_spares and engine_spares: no release steps, so the layouts hold no spare group to remove")
 
     originals = {}
     misses = 0

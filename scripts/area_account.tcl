@@ -217,6 +217,7 @@ set causes {
     {synthesis, resized}    {placement to routing}
     taps                    floorplan
     {scan stitch}           placement
+    spares                  placement
     {port buffers}          placement
     {repair in global placement}  placement
     {repair of limits}      {}
@@ -268,6 +269,8 @@ foreach inst [$block getInsts] {
         set class fill
     } elseif {$kind eq "tap"} {
         set class taps
+    } elseif {[string match spare_* $instance]} {
+        set class spares
     } elseif {[string match scan_lockup_* $instance]} {
         set class {scan stitch}
     } elseif {[regexp {^clk(buf|load)_} $instance]} {

@@ -25,7 +25,7 @@ set spare_least_flops 4
 
 # Reach of a group, the furthest that a logic cell may stand from the
 # middle of the nearest group, in microns. The engine's figure is set by the
-# foot of the east turn strip, whose repeaters come with the repair after the
+# ends of its turn strips, whose repeaters come with the repair after the
 # groups are placed.
 set spare_reach {abe_tile 15 abe_engine 60}
 

@@ -51,3 +51,5 @@ ci_068781e,2026-12-21,both,ci,,,,,,,,".ci/run in a clean clone of commit 068781e
 release11_068781e,2026-12-22,both,signoff,33021,4535.6,0.0568,0.000,0.0116,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit 068781e, empty build folder: 13 passed, 0 failed, 1 open in 130 min; base equal to 1.0 (13 views), tile SIGNOFF PASS 28, ECO'd engine SIGNOFF PASS 31 (frozen, levels, record 16 of 16), every own check passed (IR split VDD 1.4569%, VSS 1.3316%; own proof against the whole resynthesis equal in 4.05 s, self-test 2 of 2), sign-off's equiv against the whole resynthesis OPEN (tool:, 22 undecided, 744 s); runs/signoff_release11.txt"
 release11_handoff_068781e,2026-12-22,both,handoff,,,,,,,,"make handoff, handoff-check, handoff-selftest, handoff-lef-check and its self-test in the checkout of the release run of commit 068781e: every check passed, report equal line for line to the first release run's, LEF and pin order equal to 1.0 byte for byte, 9 of 9 self-tests failed as they must; 2 min 24 s; runs/liberty_models.rst"
 ci_1130e80,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 1130e80 with an empty HOME and the default 8 threads for each sign-off run, on an otherwise idle machine: 25 passed, 0 failed, 17 min 39 s (longest: eco-mutants 889 s, mutants-abe_engine 853 s, tile-mutant-proofs-selftest 853 s)"
+spares_rel20_tile,2026-12-22,abe_tile,final,33511,5485.17,0.0162,0.000,0.0153,,0,"trial of the spare cells of release 2.0 (stage code of commit aee767d) in build/rel20, tile through the ECO stage and its views on 4 threads: 36 groups, 540 spare cells (1.61%), 36 spare flops as sinks of the tree (7688), floorplan check, scan shift and the placed proof passed; sign-off structure, equiv, rtl and early constrained passed on the placed DEF with no entry for the spares; runs/spares_rel20.rst"
+spares_rel20_engine,2026-12-22,abe_engine,placement,27847,,0.0952,0.000,,,,"same trial, engine placed on the 2.0 tile's views and taken through its tree stage: 28 groups, 414 spare cells (1.49%), 16 clk and 6 axi_clk spare flops as sinks (5090 and 209); sign-off structure, equiv, rtl and early constrained passed on the placed DEF; routing and ECO stage not run; runs/spares_rel20.rst"

@@ -16,9 +16,10 @@ proc from_setting {name default} {
     return $default
 }
 set phys_dir [from_setting PHYS_DIR build/phys]
-foreach level {tile engine} {
-    foreach mode {func shift} {
-        set ${level}_${mode}_sdc [from_setting [string toupper ${level}_${mode}_SDC] constraints/abe_$level.$mode.sdc]
+foreach sdc_level {tile engine} {
+    foreach sdc_mode {func shift} {
+        set ${sdc_level}_${sdc_mode}_sdc \
+            [from_setting [string toupper ${sdc_level}_${sdc_mode}_SDC] constraints/abe_$sdc_level.$sdc_mode.sdc]
     }
 }
 

@@ -54,3 +54,5 @@ ci_1130e80,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 1130e80
 release11_views_1130e80,2026-12-22,both,views,,,,,,,,"clean checkout of commit 1130e80, empty build folder: make eco-engine handoff, then eco-source engine-gds, 12 min 40 s; base equal to 1.0 (13 views); 10 checksums of the ECO'd engine and its hand-off models written to runs/release_1.1_views.sha256; runs/release11_views.rst"
 resynth_equiv_retry_068781e,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only equiv with -D variant=eco-resynth on the build of the 1.1 release run, -j 2: OPEN, the same 22 of 5339 registers undecided, 744 s; the pending row stands"
 decaps_rel20_tile,2026-12-22,abe_tile,routed,33276,5465.6,0.0216,0.000,0.0163,0,0,"release 2.0 tile with decaps before detailed routing (pin and spare steps empty): 7787 decaps, 1015.58 um2, 62.8% of the free sites left free; routed repair kept its round only once the decaps were locked; one ECO round (one hold end), no router marker; sign-off placement, grid, routing, slack, lvs, drc and power pass, power 9.545 mW with the decaps at 0 W; runs/decaps_rel20.rst"
+spares_rel20_tile,2026-12-22,abe_tile,final,33511,5485.17,0.0162,0.000,0.0153,,0,"trial of the spare cells of release 2.0 (stage code of commit aee767d) in build/rel20, tile through the ECO stage and its views on 4 threads: 36 groups, 540 spare cells (1.61%), 36 spare flops as sinks of the tree (7688), floorplan check, scan shift and the placed proof passed; sign-off structure, equiv, rtl and early constrained passed on the placed DEF with no entry for the spares; runs/spares_rel20.rst"
+spares_rel20_engine,2026-12-22,abe_engine,placement,27847,,0.0952,0.000,,,,"same trial, engine placed on the 2.0 tile's views and taken through its tree stage: 28 groups, 414 spare cells (1.49%), 16 clk and 6 axi_clk spare flops as sinks (5090 and 209); sign-off structure, equiv, rtl and early constrained passed on the placed DEF; routing and ECO stage not run; runs/spares_rel20.rst"

@@ -218,11 +218,11 @@ set causes {
     {synthesis, resized}    {placement to routing}
     taps                    floorplan
     {scan stitch}           placement
+    spares                  placement
     {port buffers}          placement
     {repair in global placement}  placement
     {repair of limits}      {}
     {ties}                  placement
-    spares                  placement
     {setup repair, buffers} {}
     {setup repair, logic}   {}
     {clock tree}            {clock tree}

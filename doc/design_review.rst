@@ -483,3 +483,113 @@ the plan before the flow changed.
        in the same checkout and finds both equal.
      - ``make base-check`` and ``make release11-check`` in ``make signoff``
      - planned
+
+One reviewer who had no part in the 2.0 changes then read the requirements,
+the plan's section, and the stages and checks that it touches, and timed the
+chain ports of release 1.1 again at SS and FF (W1 to W10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - W1
+     - The budget rule took the sender's worst bit and forbade sender
+       padding, without naming the timer or the repair's 15 ps hold margin.
+       The router's timer reads outputs 13 to 18 ps worse than sign-off and
+       inputs about 4 ps better, and with 1.1's tile the rule as written
+       modelled 280 to 930 hold buffers, most of them on the receiver.
+     - serious
+     - The guarantee is set where the two sides together pad least, in
+       the router's timer, and the sender pads its few bits below it. The
+       plan gives the derivation and figures.
+     - the budget measurement and the count of port-budget hold buffers
+       (``make rel20-hold-budget-check``, at most 343)
+     - planned
+   * - W2
+     - The guarantee was said to follow from the chain registers' place at
+       the west edge, but in 1.1 the up registers stand at 45.7 to 72.4 µm
+       of the 81 µm tile and 42 down registers east of 40 µm, and a new
+       layout moves them.
+     - medium
+     - The guarantee is a constraint, not a property of the placement: the
+       sender's minimum output delay makes its repair pad any bit below it,
+       so every layout meets it.
+     - sign-off of the tile (its hold at the chain outputs in both modes)
+     - planned
+   * - W3
+     - The chain head was said to follow the same rule, but the flat
+       session had no head, and in 1.1 the return from tile 0 takes 647
+       hold buffers in the engine. The 1.1 flat session also shows −1.8 ps
+       of hold at FF on a scan input of the chain head, which no check
+       judges.
+     - medium
+     - The flat session times the chain head with the crossings and fails
+       on any head bit that fails flat at SS or FF. Its comparison with the
+       tile's budgets is reported.
+     - flat timing of 2.0 and its self-test (``head-hold``)
+     - planned
+   * - W4
+     - A spare grid over the engine's rows puts clocked flops up to 550 µm
+       from the column, where no logic stands and the tree would have to
+       reach.
+     - medium
+     - A grid cell takes a group only where placement left logic, so the
+       engine's groups stand in the column and its strips.
+     - floorplan and scan check (groups, reach of 60 µm)
+     - planned
+   * - W5
+     - The checks skip spare cells by name, so once an ECO uses a spare
+       flop a functional flop off every chain would pass, and a used spare
+       flop with its scan pins tied is not a scan flop.
+     - medium
+     - Not fixed in 2.0, which uses no spare. An ECO that uses a spare flop
+       must join it to a chain and its scan enable, and rename it out of the
+       prefix, so that the checks see it again.
+     - none
+     - open
+   * - W6
+     - The fixes of N1, N5, N6, N8 and N10 were in the plan but not yet in
+       the stages and checks.
+     - medium
+     - Each is in the stages, the hand-off rules and the checks, under
+       ``make rel20-TARGET``.
+     - the rows of N1 to N10
+     - planned
+   * - W7
+     - CI placed only the 1.x tile and ran ``--early`` only on the 1.x
+       configurations.
+     - medium
+     - CI takes 2.0's tile through placement, its placed proof, its early
+       runs, engine placement, and floorplan and scan checks.
+     - CI
+     - planned
+   * - W8
+     - The 2.0 tile configuration copied 1.x's port entries, which cap the
+       constraints' minimums, and had no shift entry for ``up_in``.
+     - low
+     - Every chain entry of both modes comes from the same figures as the
+       constraints.
+     - sign-off of the tile (sdc)
+     - planned
+   * - W9
+     - Neither the power target nor the 343 bound had a check.
+     - low
+     - Power goals in both 2.0 configurations (9.5441 and 217.3043 mW) and
+       the count of port-budget hold buffers with its self-test.
+     - sign-off goals, ``make rel20-hold-budget-check-selftest``
+     - planned
+   * - W10
+     - The spare mix for erratum V1 named only ``axi_clk`` flops, but the
+       fix also changes the core's request logic on ``clk``.
+     - low
+     - Every group takes a flop of each clock whose flops stand in its
+       grid cell, so the groups at the register file and job control carry
+       both clocks.
+     - floorplan and scan check (group list)
+     - planned

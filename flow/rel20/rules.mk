@@ -34,7 +34,8 @@ rel20-%:
 rel20-tile:
 	$(rel20_make) tile-gds tile-abstract
 
-rel20-engine: rel20-tile
+# The engine signs off on the patched sources' design file.
+rel20-engine: rel20-tile $(ECO_DIR)/design.json
 	$(rel20_make) engine-gds
 
 # Hold buffers on the tile's port budgets, at most a quarter of 1.0's 1,372

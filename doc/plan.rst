@@ -988,29 +988,74 @@ flat session times it with the tile-to-tile crossings.
 Spare cells
 -----------
 
-Each level gets spare cells for metal-only ECOs: groups of gates and scan
-flops on a grid, placed and fixed after global placement, with outputs open
-and every name starting with ``spare_``. The gates' inputs are tied through
-tie cells. The flops are scan flops with data, scan input and scan enable
-tied, and their clock pins hang on leaves of their own domain's tree, since a
-tied clock pin is an unclocked register to the timer. Their clock pins count
-in skew, clock slew and power. The mix is taken from the changes that the
-block has needed or can foresee: the two flags of 1.1, which took 2 flops and
-172 cells in the register file and the P/dS unit, and the fix of erratum V1
-(a START lost at an AXI reset) that release 2.1 is meant to make on these
-cells, which needs ``axi_clk`` flops near the register file. The project's
-own checks that match placed flops to synthesized ones skip the prefix.
+Each level gets spare cells for metal-only ECOs, in groups placed right after
+the first global placement and the scan stitch, and fixed there. Every spare
+name starts with ``spare_``, so a script finds them by query, and the
+project's own checks that match placed flops to synthesized ones (the flop
+names of the placed proof, the utilization and chain counts of the
+floorplan check, the scan shift's chain cover) skip that prefix. Their
+self-tests show that a non-spare flop off its chain still fails.
+
+The mix comes from the changes that the block has needed or can foresee. The
+flags of 1.1 took 2 flops and 172 cells in the register file, the job
+control and the P/dS unit, 43% of them inverters, then AND, AO and OA gates,
+NAND and NOR, XOR and a few full adders. The fix of erratum V1, which
+release 2.1 is meant to make on these cells, adds a few gates and up to one
+held request of each kind around the register file (``axi_clk``) and the job
+control's request logic (``clk``). A group therefore holds:
+
+========================  =====  ==========================================
+cell (RVT)                count  stands for
+========================  =====  ==========================================
+INVx1                     3      inverters
+NAND2x1, NOR2x1           2      NAND and NOR
+AND2x2, OR2x2             2      AND2 to AND4 and OR2, by two
+AO21x1, OA21x2            2      AO21, AOI21, OA21, OA211
+AO22x1                    1      AO32 and AO332 with an AND ahead
+XNOR2x1                   1      XOR and XNOR, half adders
+BUFx2                     1      drive or hold on a changed net
+TIELOx1, TIEHIx1          2      the group's inputs, and a constant 1
+SDFHx1                    1+     one of each clock whose flops stand near
+========================  =====  ==========================================
+
+The gates' inputs are tied through the group's tie cell, and gates and ties
+are kept from repair. The flops are scan flops, so that an ECO that uses one
+can put it on a chain. Their data, scan input and scan enable are tied, and
+their clock pins join their clock's net before the tree is built, so that
+the tree hangs each on a leaf of its own domain. A tied clock pin would make
+an unclocked register, which stops the flow's constraint check. The spare
+clock pins count in skew, clock slew and power. Every clock gets at least
+four spare flops.
+
+The groups stand on a grid of 6 by 6 cells in the tile (13.3 by 17.1 µm) and
+19 by 10 in the engine (36.8 by 34.8 µm). A grid cell takes a group where
+global placement left at least ten cells or ports, on the free stretch of
+row nearest the middle of that logic. The engine's groups therefore stand in
+the column and its strips, not over the tile array. Every logic cell must lie
+within 15 µm of a group's middle in the tile and 60 µm in the engine, and
+spares must make 1 to 2% of a level's cells. The flow writes the list of its
+groups, which the floorplan check holds the layout to and the integration
+notes give.
 
 Decoupling cells
 ----------------
 
-The kit's decap cells carry M1 shapes, so they go in before detailed routing,
-after the tree and its repair, and a share of the free sites stays empty for
-the later repairs and the ECO stage. Filler follows routing as before. The
-ECO stage removes filler by name, so that decaps stay. The netlists leave
-decaps out, as they leave out filler and taps. No Liberty file of the kit has
-a decap cell, so their leakage is not modelled, and dynamic drop is not
-analysed, since sign-off checks static IR only.
+The kit's decap cells carry M1 shapes, so they go in before detailed
+routing, after the tree and its repair, where the router sees them. We place
+them ourselves rather than by a capacitance target, which the kit gives no
+figure for. In every gap of 8 sites or more, decaps take at most half of the
+gap, largest first (DECAPx10 down to DECAPx1, RVT), flush with its west end.
+The rest of each gap and every smaller gap stay free for the repairs on
+extracted wires and the ECO stage, and filler follows routing as before.
+Decaps are locked, because the repair after detailed routing took unlocked
+ones for filler, placed buffers over them and then undid its round.
+
+The ECO stage removes filler by name, so that decaps stay. The netlists leave
+decaps out, as they leave out filler and taps, since the scan simulation's
+cell models have none. No Liberty file of the kit has a decap cell, so their
+leakage is not in any power figure, and dynamic drop is not analysed, since
+sign-off checks static IR only. Area accounting counts them in a class of
+their own.
 
 Targets
 -------

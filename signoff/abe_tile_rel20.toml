@@ -27,25 +27,27 @@ reason = "the RTL passes scan_in straight to scan_out; the chains and their lock
 # Port budgets of the tile, from the floorplan: the down register sits at the
 # west edge and drives straight across the tile, the up register sits at the
 # west edge after the adder, so dn_in arrives late and up_out leaves early.
+# The hold ends are release 2.0's chain budgets. Each input takes its
+# sender's guarantee less the 30 ps of neighbor skew.
 [[timing.port]]
 name = ["dn_in_*"]
 modes = ["func"]
-input_ns = [0.01, 0.70]
+input_ns = [0.048, 0.70]
 
 [[timing.port]]
 name = ["dn_out_*"]
 modes = ["func"]
-output_ns = [-0.04, 0.5265]
+output_ns = [-0.07, 0.5265]
 
 [[timing.port]]
 name = ["up_in_*"]
 modes = ["func"]
-input_ns = [-0.03, 0.30]
+input_ns = [-0.007, 0.30]
 
 [[timing.port]]
 name = ["up_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.9265]
+output_ns = [-0.015, 0.9265]
 
 # Scan outputs leave through lockup latches that open at the falling edge.
 [[timing.port]]
@@ -54,12 +56,28 @@ modes = ["func"]
 input_ns = [0.0, 0.4706]
 output_ns = [0.0, 0.3265]
 
-# In shift the down chain keeps its functional hold arrival, since the wires
-# across the channel are the same.
+# In shift the chain ports keep their functional hold budgets, since the
+# wires across the channel are the same and the scan flops' D pins keep
+# their hold arc.
 [[timing.port]]
 name = ["dn_in_*"]
 modes = ["shift"]
-input_ns = [0.01, 4.0]
+input_ns = [0.048, 4.0]
+
+[[timing.port]]
+name = ["dn_out_*"]
+modes = ["shift"]
+output_ns = [-0.07, 4.0]
+
+[[timing.port]]
+name = ["up_in_*"]
+modes = ["shift"]
+input_ns = [-0.007, 4.0]
+
+[[timing.port]]
+name = ["up_out_*"]
+modes = ["shift"]
+output_ns = [-0.015, 4.0]
 
 [[timing.port]]
 name = "*"

@@ -28,31 +28,37 @@ set outside [at_mean_arrival clk]
 # The upstream tile launches from its own west-edge register and crosses its
 # whole width, which its dn_out budget holds to 650. We add 20 for the channel
 # and 30 for the clock skew allowed between neighbors' chain registers. For
-# hold, the upstream crossing takes at least 40, less the same 30 of skew.
+# hold, the upstream tile guarantees 78 at its pins, less the same 30 of skew.
+# Our down registers need at most 31 at FF, which clears the repair's
+# margin, so they take no hold buffers.
 set_input_delay {*}$outside -max 700 [get_ports dn_in_*]
-set_input_delay {*}$outside -min 10 [get_ports dn_in_*]
+set_input_delay {*}$outside -min 48 [get_ports dn_in_*]
 
 # Down chain out
 # Our down register sits at the west edge and drives these pins straight
 # across the tile, so we keep 650 of the period for clock-to-output and that
-# crossing (1176.5 - 650 = 526.5 outside). The crossing must also take at
-# least 40, which leaves the neighbor's input register no hold repair.
+# crossing (1176.5 - 650 = 526.5 outside). For hold we guarantee 78, which
+# is this -70 and the 8 of hold uncertainty. The fastest bits cross in about
+# 64 at FF, and the repair pads those up to it, so the next tile pads none.
 set_output_delay {*}$outside -max 526.5 [get_ports dn_out_*]
-set_output_delay {*}$outside -min -40 [get_ports dn_out_*]
+set_output_delay {*}$outside -min -70 [get_ports dn_out_*]
 
 # Up chain in
 # The downstream tile's up register sits at its west edge and drives its
-# up_out pins within 250. We add 20 for the channel and 30 for neighbor skew,
-# and take 30 off the hold arrival for the same skew. That leaves us 841.5 to
-# cross the tile, add our own sum and register the word.
+# up_out pins within 250. We add 20 for the channel and 30 for neighbor skew.
+# That leaves us 841.5 to cross the tile, add our own sum and register the
+# word. For hold, the downstream tile guarantees 23, less the 30 of skew.
+# The few bits with the shortest way to our up register are padded here.
 set_input_delay {*}$outside -max 300 [get_ports up_in_*]
-set_input_delay {*}$outside -min -30 [get_ports up_in_*]
+set_input_delay {*}$outside -min -7 [get_ports up_in_*]
 
 # Up chain out
 # Our up register sits at the west edge, next to these pins, so 250 covers
-# clock-to-output and the port buffer (1176.5 - 250 = 926.5 outside).
+# clock-to-output and the port buffer (1176.5 - 250 = 926.5 outside). These
+# bits arrive after at least 41 at FF, and we guarantee 23 (this -15 and the
+# 8 of hold uncertainty), which keeps them clear of the hold repair.
 set_output_delay {*}$outside -max 926.5 [get_ports up_out_*]
-set_output_delay {*}$outside -min 0 [get_ports up_out_*]
+set_output_delay {*}$outside -min -15 [get_ports up_out_*]
 
 # Scan ports
 # They carry no data in this mode, but each chain still crosses the channel

@@ -30,12 +30,13 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 
 # Hold at the chain ports
-# The chain crossings are the same wires as in functional mode, so they keep
-# its hold budgets. The upstream crossing takes at least 40, less 30 of
-# neighbor skew, and the up chain leaves 30 of skew to the crossing of this
-# tile. Scan ports cross through lockup latches and need no allowance.
-set_input_delay {*}$outside -min 10 [get_ports dn_in_*]
-set_input_delay {*}$outside -min -30 [get_ports up_in_*]
+# The chain crossings are the same wires as in functional mode, and the scan
+# flops' D pins keep their hold arc while scan_en is high, so these are the
+# functional hold budgets. Scan ports cross through lockup latches and need
+# no allowance.
+set_input_delay {*}$outside -min 48 [get_ports dn_in_*]
+set_input_delay {*}$outside -min -7 [get_ports up_in_*]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_ret_in* scan_en_in}]
-set_output_delay {*}$outside -min -40 [get_ports dn_out_*]
-set_output_delay {*}$outside -min 0 [get_ports {up_out_* scan_out* scan_ret_out* scan_en_out}]
+set_output_delay {*}$outside -min -70 [get_ports dn_out_*]
+set_output_delay {*}$outside -min -15 [get_ports up_out_*]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out* scan_ret_out* scan_en_out}]

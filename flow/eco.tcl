@@ -15,6 +15,7 @@ foreach corner {ss ff} {
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
+release_step cells_for_repair
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 

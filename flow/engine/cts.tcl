@@ -11,6 +11,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DFF* DLL*}
+release_step cells_for_repair
 
 # Repair closes every end that can meet, rather than stop at one that can't.
 repair_every_reachable_end

@@ -3,3 +3,4 @@
 source flow/rel20/pins.tcl
 source flow/rel20/spares.tcl
 source flow/rel20/decaps.tcl
+source flow/rel20/hold.tcl

@@ -13,6 +13,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 
 # The lockup latches may take a faster threshold, so DLL stays usable here.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DFF*}
+release_step cells_for_repair
 
 # The scan outputs behind the lockup latches cannot meet the functional
 # output budget from a falling edge, so repair closes every other end
@@ -66,7 +67,7 @@ repair_timing -setup -setup_margin 10
 # the scan inputs are timed as well as the functional ones. Its case
 # analysis comes back with the constraints.
 unset_case_analysis [get_ports scan_en_in]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [dict get $hold_margins tree]
 read_constraints $::tile_func_sdc $::phys_dir/tile/cts.sdc.log
 set_propagated_clock [all_clocks]
 

@@ -11,6 +11,6 @@ set top_layer M6
 
 # Hold keeps the 15 ps of the routing stage, since sign-off reads hold at
 # the ports about 14 ps worse than our timer.
-set hold_margin 15
+set hold_margin [dict get $hold_margins eco]
 
 source flow/eco.tcl

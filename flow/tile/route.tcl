@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DFF*}
+release_step cells_for_repair
 
 # The scan outputs behind the lockup latches cannot meet the functional
 # output budget from a falling edge, so repair closes every other end
@@ -37,7 +38,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en_in]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [dict get $hold_margins global_route]
 read_constraints $::tile_func_sdc $::phys_dir/tile/route.sdc.log
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -55,7 +56,7 @@ release_step before_detailed_route
 # ports about 14 ps worse than our timer, whose port delays count from a
 # derated clock, so hold keeps 15 ps in hand.
 detailed_route -output_drc $::phys_dir/tile/route.drc.rpt -verbose 1
-repair_on_extracted_wires 15 $::phys_dir/tile/route.drc.rpt
+repair_on_extracted_wires [dict get $hold_margins extracted] $::phys_dir/tile/route.drc.rpt
 # Any marker that the repairs' reroutes left is mended here, and the count
 # that remains is reported.
 set violations [mend_routes]

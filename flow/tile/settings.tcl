@@ -16,3 +16,8 @@ set m6_straps {width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
 
 # Scan
 set scan_chains 32
+
+# Hold margins of the repairs after the tree, on the global route, on
+# extracted wires and in the ECO stage
+set hold_margins {tree 10 global_route 10 extracted 15 eco 15}
+release_step settings tile

@@ -965,25 +965,66 @@ integration notes list how those differ.
 Chain budgets
 -------------
 
-In 1.0 both sides of every chain crossing padded hold. The sender held
-``dn_out`` to a minimum of 40 ps after the mean clock arrival, and the
-receiver assumed only 10 ps at ``dn_in`` (the same 40 ps less 30 ps of
-neighbour skew); the up chain had 0 and −30 ps. The release run of 1.0 spent
-1,372 hold buffers a tile on port budgets, while flat crossing hold had
-+89.9 ps at FF.
+Each chain crossing is a path from one tile's register to its neighbour's,
+and the tile's constraints split it at the pins. In 1.0 both ends padded
+hold: the sender held ``dn_out`` to 40 ps after its mean clock arrival, and
+the receiver assumed only 10 ps at ``dn_in`` (the up chain had 0 and
+−30 ps). The release run of 1.0 spent 1,372 hold buffers a tile on port
+budgets, while flat crossing hold had +89.9 ps at FF.
 
-In 2.0 each budget follows from what the sending tile guarantees by its own
-structure. The guarantee is the sender's minimum output time, measured at FF
-and SS on a tile whose repairs did not pad the chain outputs, less a margin
-for routed wires and for the difference between block and flat timing. The
-receiver's minimum input delay is that guarantee less the 30 ps of neighbour
-skew. Where the sender's own delay covers the receiver's hold, neither side
-pads. Where it does not, the receiver pads, and the sender's budget stays at
-what it guarantees without padding. The shift constraints and the shift
-entries of the tile's configuration take the same hold figures, because the
-scan flops' data pins keep their hold arc with scan enable high. The engine's
-chain head, its ports to tile 0 and back, is held to the same rule, and the
-flat session times it with the tile-to-tile crossings.
+In 2.0 the sending tile states a guarantee G, the earliest time after its
+mean clock arrival at which a chain bit may reach its pin. Its minimum output
+delay is 8 ps − G, because its own check adds the 8 ps of hold uncertainty.
+The receiving tile takes G less the 30 ps by which neighbours' chain
+registers may differ as its minimum input delay, so the uncertainty is
+counted once, at the receiving register. Both modes use the same four
+figures, because the wires are the same and the scan flops' data pins keep
+their hold arc while scan enable is high.
+
+The figures come from a tile laid out with chain minimum delays that never
+bind, so that no repair padded a chain port, timed bit by bit at FF and SS
+after the tree, on the global route and on extracted wires. FF binds at
+every stage. A side that is to stay unpadded must clear each stage's need by
+that stage's repair margin.
+
+=====================  ===========================  =========  ==========  ==========
+chain end              worst bit at FF              after the  on the      on
+                                                    tree       global      extracted
+                                                               route       wires
+=====================  ===========================  =========  ==========  ==========
+``dn_out`` (sender)    earliest arrival             71.4 ps    73.5 ps     63.5 ps
+``dn_in`` (receiver)   least minimum input delay    27.9 ps    30.6 ps     19.5 ps
+``up_out`` (sender)    earliest arrival             45.2 ps    47.9 ps     41.3 ps
+``up_in`` (receiver)   least minimum input delay    1.5 ps     −1.3 ps     −2.9 ps
+=====================  ===========================  =========  ==========  ==========
+
+On the down chain the two ends cannot both stay unpadded, since the sender's
+worst bit less the margin, less 30 ps of skew, falls short of what every
+``dn_in`` bit needs. Every ``dn_in`` bit enters its down register straight
+behind the port buffer, so padding the receiver would touch nearly the whole
+bus, while ``dn_out`` bits cross the whole tile and spread over 100 ps, so
+only a tail of fast bits falls short. The sender therefore pads: it
+guarantees 78 ps (minimum output delay −70 ps) and pads its fast bits up to
+it, and the receiver takes 48 ps and pads nothing.
+
+On the up chain the sender pads nothing. ``up_out`` leaves its register
+through the port buffer after at least 41.3 ps, which leaves G = 23 ps
+(minimum output delay −15 ps) after the margin and 3 ps for the change
+between layouts. The receiver takes −7 ps and pads the ``up_in`` bits that
+have the shortest way to its up register.
+
+At the chain head the engine is tile 0's down sender and up receiver. It
+times tile 0 by the tile's own model, whose ``dn_in`` pins now carry the
+receiver's whole hold requirement, so the engine pads its side of the head.
+
+Two changes to the repairs go with the budgets. 1.x kept 15 ps of hold
+margin on extracted wires because sign-off was thought to read the ports
+about 14 ps worse than the router's timer. Timed port by port, sign-off
+reads the inputs within 1 ps of the router and the outputs 14 ps later, so
+the tile's repairs keep 6 ps at every stage. The platform also bars every
+``xp`` cell, the hold buffers ``HB1xp67`` to ``HB4xp67`` among them, so 1.x
+padded with plain buffers of a few picoseconds each. 2.0 frees the hold
+buffers for every repair at both levels.
 
 Spare cells
 -----------

@@ -38,6 +38,7 @@ layout=(
   rel20-place-tile-ci
   rel20-equivalence-tile-placed
   rel20-equivalence-tile-placed-selftest
+  rel20-flop-names-selftest
   rel20-early-abe_tile
   rel20-engine-place
   rel20-early-abe_engine

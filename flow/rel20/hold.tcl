@@ -4,8 +4,17 @@
 # among them, so 1.x padded hold with plain buffers of a few ps each, and
 # the chain ports took up to six of them a bit. The hold buffers give the
 # same delay in one cell.
+#
+# Their drive is weak, so the nets from the output ports' own buffers to
+# the ports are kept from repair. Otherwise a hold buffer can end up driving
+# a port, as one did at the tile's scan_en_out, whose load in the engine was
+# then above the buffer's capacitance limit.
 proc ::release::cells_for_repair {} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
+        [$port getNet] setDoNotTouch 1
+    }
 }
 
 # The tile's hold margins

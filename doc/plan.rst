@@ -1004,8 +1004,9 @@ worst bit less the margin, less 30 ps of skew, falls short of what every
 behind the port buffer, so padding the receiver would touch nearly the whole
 bus, while ``dn_out`` bits cross the whole tile and spread over 100 ps, so
 only a tail of fast bits falls short. The sender therefore pads: it
-guarantees 78 ps (minimum output delay −70 ps) and pads its fast bits up to
-it, and the receiver takes 48 ps and pads nothing.
+guarantees 74 ps (minimum output delay −66 ps) and pads its fast bits up to
+it, and the receiver takes 44 ps, which clears its worst need on the global
+route (30.6 ps) by more than the repair's margin, and pads nothing.
 
 On the up chain the sender pads nothing. ``up_out`` leaves its register
 through the port buffer after at least 41.3 ps, which leaves G = 23 ps

@@ -32,12 +32,12 @@ reason = "the RTL passes scan_in straight to scan_out; the chains and their lock
 [[timing.port]]
 name = ["dn_in_*"]
 modes = ["func"]
-input_ns = [0.048, 0.70]
+input_ns = [0.044, 0.70]
 
 [[timing.port]]
 name = ["dn_out_*"]
 modes = ["func"]
-output_ns = [-0.07, 0.5265]
+output_ns = [-0.066, 0.5265]
 
 [[timing.port]]
 name = ["up_in_*"]
@@ -62,12 +62,12 @@ output_ns = [0.0, 0.3265]
 [[timing.port]]
 name = ["dn_in_*"]
 modes = ["shift"]
-input_ns = [0.048, 4.0]
+input_ns = [0.044, 4.0]
 
 [[timing.port]]
 name = ["dn_out_*"]
 modes = ["shift"]
-output_ns = [-0.07, 4.0]
+output_ns = [-0.066, 4.0]
 
 [[timing.port]]
 name = ["up_in_*"]

@@ -28,20 +28,20 @@ set outside [at_mean_arrival clk]
 # The upstream tile launches from its own west-edge register and crosses its
 # whole width, which its dn_out budget holds to 650. We add 20 for the channel
 # and 30 for the clock skew allowed between neighbors' chain registers. For
-# hold, the upstream tile guarantees 78 at its pins, less the same 30 of skew.
+# hold, the upstream tile guarantees 74 at its pins, less the same 30 of skew.
 # Our down registers need at most 31 at FF, which clears the repair's
 # margin, so they take no hold buffers.
 set_input_delay {*}$outside -max 700 [get_ports dn_in_*]
-set_input_delay {*}$outside -min 48 [get_ports dn_in_*]
+set_input_delay {*}$outside -min 44 [get_ports dn_in_*]
 
 # Down chain out
 # Our down register sits at the west edge and drives these pins straight
 # across the tile, so we keep 650 of the period for clock-to-output and that
-# crossing (1176.5 - 650 = 526.5 outside). For hold we guarantee 78, which
-# is this -70 and the 8 of hold uncertainty. The fastest bits cross in about
+# crossing (1176.5 - 650 = 526.5 outside). For hold we guarantee 74, which
+# is this -66 and the 8 of hold uncertainty. The fastest bits cross in about
 # 64 at FF, and the repair pads those up to it, so the next tile pads none.
 set_output_delay {*}$outside -max 526.5 [get_ports dn_out_*]
-set_output_delay {*}$outside -min -70 [get_ports dn_out_*]
+set_output_delay {*}$outside -min -66 [get_ports dn_out_*]
 
 # Up chain in
 # The downstream tile's up register sits at its west edge and drives its

@@ -34,9 +34,9 @@ set_output_delay {*}$outside -max 4000 [all_outputs]
 # flops' D pins keep their hold arc while scan_en is high, so these are the
 # functional hold budgets. Scan ports cross through lockup latches and need
 # no allowance.
-set_input_delay {*}$outside -min 48 [get_ports dn_in_*]
+set_input_delay {*}$outside -min 44 [get_ports dn_in_*]
 set_input_delay {*}$outside -min -7 [get_ports up_in_*]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_ret_in* scan_en_in}]
-set_output_delay {*}$outside -min -70 [get_ports dn_out_*]
+set_output_delay {*}$outside -min -66 [get_ports dn_out_*]
 set_output_delay {*}$outside -min -15 [get_ports up_out_*]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out* scan_ret_out* scan_en_out}]

@@ -37,7 +37,7 @@ down guarantee 74 ps               −66, 44 ps        283        ``dn_out`` 205
 =================================  ================  =========  =====================================
 
 The last set is the one committed. With it the router read +21.1 ps of setup
-at SS and +10.4 ps of hold at FF after routing, and the ECO stage had
+at SS and +10.1 ps of hold at FF after routing, and the ECO stage had
 nothing to repair. The engine built on the tile before the last change
 (hold buffers, 6 ps margins, port nets kept) routed with nothing for its ECO
 stage to repair, and its repairs took 3,411 hold buffers on port budgets,

@@ -1073,12 +1073,12 @@ The groups stand on a grid of 6 by 6 cells in the tile (13.3 by 17.1 µm) and
 19 by 10 in the engine (36.8 by 34.8 µm). A grid cell takes a group where
 global placement left at least ten cells or ports, on the free stretch of
 row nearest the middle of that logic. The engine's groups therefore stand in
-the column and its strips, not over the tile array. Every logic cell must lie
-within 15 µm of a group's middle in the tile and 75 µm in the engine, and
-spares must make 1 to 2% of a level's cells. The engine's figure is set by
-the repeaters that the repairs add at the ends of its turn strips after the
-groups stand, 70.6 µm from the nearest group in the first routed trial. The
-flow writes the list of its
+the column and its strips, not over the tile array. Every gate and flop must lie
+within 15 µm of a group's middle in the tile and 60 µm in the engine, and
+spares must make 1 to 2% of a level's cells. Buffers and inverters don't
+count for the reach, since they carry no function that a metal-only ECO
+would change, and the repairs and the clock trunk string them along long
+wires into the engine's strips, up to 290 µm from any logic. The flow writes the list of its
 groups, which the floorplan check holds the layout to and the integration
 notes give.
 

@@ -744,6 +744,14 @@ if {![info exists spare_reach]} {
         }
         close $channel
 
+        # The reach counts gates and flops. Buffers and inverters, which the
+        # repairs and the engine's clock trunk string along long wires into
+        # its strips, far from any logic, carry no function that a
+        # metal-only ECO would change.
+        proc is_repeater {inst master} {
+            regexp {^(BUF|INV|HB\d)} $master
+        }
+
         # Groups by their number, and the logic cells
         set groups {}
         set logic {}
@@ -754,7 +762,8 @@ if {![info exists spare_reach]} {
             incr cells
             if {[regexp "^$spare_prefix\(\\d+\)_" [$inst getName] -> number]} {
                 dict lappend groups $number $inst
-            } elseif {![is_spare $inst] && ![string match TIE* $master] && ![drives_clock $inst]} {
+            } elseif {![is_spare $inst] && ![string match TIE* $master] && ![drives_clock $inst]
+                    && ![is_repeater $inst $master]} {
                 set box [$inst getBBox]
                 lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }

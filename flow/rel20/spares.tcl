@@ -23,12 +23,11 @@ set spare_grid {abe_tile {6 6} abe_engine {19 10}}
 set spare_least_cells 10
 set spare_least_flops 4
 
-# Reach of a group, the furthest that a logic cell may stand from the
-# middle of the nearest group, in microns. The engine's figure is set by the
-# ends of its turn strips, whose repeaters come with the repairs after the
-# groups are placed: 48 um at placement, and 70.6 um in the first routed
-# trial.
-set spare_reach {abe_tile 15 abe_engine 75}
+# Reach of a group, the furthest that a gate or flop may stand from the
+# middle of the nearest group, in microns. Buffers and inverters don't
+# count, since the repairs and the clock trunk string them along long wires
+# into the engine's strips.
+set spare_reach {abe_tile 15 abe_engine 60}
 
 proc spare_master {name} {
     set master [[ord::get_db] findMaster $name$::spare_suffix]

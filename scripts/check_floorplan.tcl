@@ -749,7 +749,7 @@ if {![info exists spare_reach]} {
         # its strips, far from any logic, carry no function that a
         # metal-only ECO would change.
         proc is_repeater {inst master} {
-            regexp {^(BUF|INV|HB\d)} $master
+            regexp {^(BUF|INV|CKINV|HB\d)} $master
         }
 
         # Groups by their number, and the logic cells

@@ -53,3 +53,17 @@ rel20-hold-budget-check-selftest:
 		--expect-failure "FAIL hold buffers" -- $(hold_count) --max 0
 
 include flow/rel20/pins.mk
+
+# Pictures of both 2.0 levels for the documents, the spare cells in red
+rel20_picture = $(PYTHON) scripts/eco_picture.py --def $(1) \
+	$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(ASAP7_LEFS) $(2))) --eco 'spare_*' --scale $(3) --out $(4)
+
+doc/images/rel20_tile_spares.png: scripts/eco_picture.py $(REL20_PHYS)/tile/final.def
+	$(call rel20_picture,$(REL20_PHYS)/tile/final.def,,8,$@)
+
+doc/images/rel20_engine_spares.png: scripts/eco_picture.py $(REL20_PHYS)/engine/final.def
+	$(call rel20_picture,$(REL20_PHYS)/engine/final.def,$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+		$(REL20_PHYS)/tile/abe_tile.lef,1.5,$@)
+
+.PHONY: rel20-pictures
+rel20-pictures: doc/images/rel20_tile_spares.png doc/images/rel20_engine_spares.png

@@ -22,6 +22,73 @@ run that made it, and the text refers to them there.
    of the tile's origin, so the mirrored tiles of the middle row carry it at
    the south-east. Ticks on the west edge are the ports.
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of both levels, made afresh from the function of
+release 1.1. It is a drop-in replacement for release 1.1. The function, ID
+(0xABE00112 at KP = 2), the outline and the notch, every pin with its layer,
+shape and place, the engine's LEF and pin order (equal byte for byte to
+1.0's), the tile's pin order, the engine's port budgets and constraints, the
+supply pins, the clocks and the limits do not change.
+
+For the chip team it changes this:
+
+==========================  ====================================================
+item                        change
+==========================  ====================================================
+netlists, SPEF, GDS         both levels laid out again, with spare cells and
+                            decap cells
+Liberty                     both levels' models at SS and FF, and the engine's
+                            models of the scan shift mode, made again from the
+                            2.0 layouts
+tile constraints            new chain hold budgets in both modes (table below),
+                            in ``constraints/rel20/``, shipped with the tile
+tile LEF                    equal to 1.0's outside its obstructions. The metal
+                            obstructions are equal too. Only the threshold
+                            implant rectangles (LVTN/P, RVTN/P, SLVTN/P) that
+                            the abstract merges from the routed cells differ.
+spare cells                 groups of gates and scan flops in both levels, for
+                            metal-only ECOs (below)
+decap cells                 in both levels' GDS and DEF, in no netlist
+==========================  ====================================================
+
+The tile's chain budgets now follow from what the sending tile guarantees,
+and each chain pads hold on one side (Venosa-ABE plan, section Release 2.0,
+Chain budgets). Both modes carry the same minimum delays. The maximum
+delays are those of 1.x.
+
+=============  ===================  ===================
+port           1.x minimum delay    2.0 minimum delay
+=============  ===================  ===================
+``dn_out_*``   −40 ps (output)      −66 ps (output)
+``dn_in_*``    10 ps (input)        44 ps (input)
+``up_out_*``   0 ps (output)        −15 ps (output)
+``up_in_*``    −30 ps (input)       −7 ps (input)
+=============  ===================  ===================
+
+The decap cells (DECAPx1 to DECAPx10, RVT) take at most half of every gap
+of 8 sites or more in the rows. No Liberty file of the kit has them, so no
+power figure counts their leakage, and dynamic drop, which they are for, is
+not analysed. Sign-off checks static IR only.
+
+Spare cells
+-----------
+
+Every spare cell's name starts with ``spare_``. A group stands abutted in
+one row and holds three INVx1, NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1,
+OA21x2, AO22x1, XNOR2x1 and BUFx2 (RVT), a TIELOx1 whose net
+``spare_NN_low`` ties every input of the group, a TIEHIx1 with its output
+open, and scan flops (SDFHx1) named ``spare_NN_CLOCK_flop_K``. A flop's data,
+scan input and scan enable are on the group's tie net, and its clock pin on a
+leaf of its clock's tree, so a used flop is already clocked. An ECO that
+uses a spare flop should join it to a chain and to the scan enable, and
+rename it out of the prefix, since the project's own checks skip the prefix.
+The tables give each group's lower-left corner. Each of the sixteen tiles
+carries the tile's groups at the same place in its own frame.
+
+.. include:: spare_groups_rel20.inc
+
 Release 1.1
 ===========
 

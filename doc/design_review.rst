@@ -394,7 +394,7 @@ the plan before the flow changed.
        fails. A placed trial of each level runs sign-off's structure,
        constrained, equiv and rtl checks before the full build.
      - placed trials, the scripts' self-tests, sign-off of both levels
-     - planned
+     - passing (placed trials of both levels through structure, equiv and rtl, and the early run's constrained check, with no entry for the spares; the scripts' self-tests; SIGNOFF PASS of both 2.0 levels in the run of record)
    * - N2
      - Raising the functional ``dn_in`` or ``up_in`` minimum removes the
        receiver's padding, but the shift constraints kept −10 and −30 ps,
@@ -405,7 +405,7 @@ the plan before the flow changed.
      - Both modes' chain hold budgets, the shift entries of the tile's
        configuration included, come from the same figures.
      - sign-off of the tile, shift mode at FF
-     - planned
+     - passing (tile sign-off in the run of record, shift hold at FF +9.9 ps)
    * - N3
      - The kit's decap cells carry M1 shapes, and fill runs after detailed
        routing with no router check after it. The ECO stage's repair rounds
@@ -417,7 +417,7 @@ the plan before the flow changed.
        sites left for repairs, the ECO stage removes filler by name, and
        the netlist writer leaves decaps out.
      - router markers of both levels, sign-off drc and lvs, scan shift
-     - planned
+     - passing (no router marker, drc and lvs of both levels in the run of record, scan shift; an ECO round kept every decap in a trial)
    * - N4
      - The tile's abstract merges routed wires into the obstructions of the
        open strips at the pin edges and around ``clk``, so any new route
@@ -427,7 +427,7 @@ the plan before the flow changed.
        equals 1.0's outside its obstructions, and the integration notes
        list how those differ.
      - ``make handoff-lef-check`` and its self-test
-     - planned
+     - passing (``make rel20-handoff-lef-check`` on the run of record)
    * - N5
      - Synthesis, every tile stage, the abstract, the budgets script and
        the hand-off rules read ``constraints/abe_tile.func.sdc``. Editing it
@@ -439,7 +439,7 @@ the plan before the flow changed.
        The integration notes list the tile's chain budgets as changed and
        the engine's port budgets as kept.
      - base check and release 1.1 check in the release run, hand-off of 2.0
-     - planned
+     - passing (1.0's base and 1.1's ECO rebuilt equal to their checksums in the run of record; the 2.0 hand-off ships the 2.0 tile constraints)
    * - N6
      - Record rows are keyed by configuration name, and the 1.1 engine's
        ``levels`` check and the IR split read ``build/signoff/abe_tile``,
@@ -448,7 +448,7 @@ the plan before the flow changed.
      - 2.0 signs off as ``abe_tile-2.0`` and ``abe_engine-2.0``, whose
        levels check and IR split read 2.0's tile report.
      - sign-off of the engine (levels), IR split
-     - planned
+     - passing (the 2.0 engine's levels check and the IR split read ``abe_tile-2.0``)
    * - N7
      - The 1.x repairs padded 131 ``dn_out_data`` bits up to the −40 ps
        budget, so their measured minimum is that budget plus the repair
@@ -457,7 +457,7 @@ the plan before the flow changed.
      - The sender's minimum is measured on a tile whose repairs did not pad
        the chain outputs.
      - the budget measurement (``runs/chain_budgets_rel20.rst``)
-     - planned
+     - passing (``runs/chain_budgets_rel20.rst``)
    * - N8
      - The flat session left out the crossing between the engine and
        tile 0 and back, so the chain head had no check of the budget rule.
@@ -465,7 +465,7 @@ the plan before the flow changed.
      - The flat session times the chain head with the tile-to-tile
        crossings.
      - flat timing of 2.0 at SS and FF, and its self-test
-     - planned
+     - passing for flat timing (every chain head bit meets setup and hold at SS and FF in the run of record); the head's comparison with the tile's budgets is reported and disagrees on 9 bits at SS and 434 at FF, which stays open
    * - N9
      - No Liberty file of the kit has a decap cell, so power with decaps
        included reads zero for them.
@@ -473,7 +473,7 @@ the plan before the flow changed.
      - The power target counts spares, and the notes say that decap
        leakage is not modelled and dynamic drop not analysed.
      - sign-off power of both levels
-     - planned
+     - passing (power goals of both 2.0 configurations in the run of record)
    * - N10
      - The release procedure had no step that rebuilds 1.0 or 1.1, so
        "1.x still builds" was never shown.
@@ -482,7 +482,7 @@ the plan before the flow changed.
        commit, and the release run of 2.0 rebuilds 1.0's base and 1.1's ECO
        in the same checkout and finds both equal.
      - ``make base-check`` and ``make release11-check`` in ``make signoff``
-     - planned
+     - passing (run of record of 2.0)
 
 One reviewer who had no part in the 2.0 changes then read the requirements,
 the plan's section, and the stages and checks that it touches, and timed the
@@ -510,7 +510,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
        plan gives the derivation and figures.
      - the budget measurement and the count of port-budget hold buffers
        (``make rel20-hold-budget-check``, at most 343)
-     - planned
+     - passing (283 port-budget hold buffers a tile in the run of record; self-test ``make rel20-hold-budget-check-selftest``)
    * - W2
      - The guarantee was said to follow from the chain registers' place at
        the west edge, but in 1.1 the up registers stand at 45.7 to 72.4 µm
@@ -521,7 +521,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
        sender's minimum output delay makes its repair pad any bit below it,
        so every layout meets it.
      - sign-off of the tile (its hold at the chain outputs in both modes)
-     - planned
+     - passing (tile sign-off in the run of record)
    * - W3
      - The chain head was said to follow the same rule, but the flat
        session had no head, and in 1.1 the return from tile 0 takes 647
@@ -533,7 +533,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
        on any head bit that fails flat at SS or FF. Its comparison with the
        tile's budgets is reported.
      - flat timing of 2.0 and its self-test (``head-hold``)
-     - planned
+     - passing for flat timing; the budget comparison at the head stays open, as for N8
    * - W4
      - A spare grid over the engine's rows puts clocked flops up to 550 µm
        from the column, where no logic stands and the tree would have to
@@ -542,7 +542,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
      - A grid cell takes a group only where placement left logic, so the
        engine's groups stand in the column and its strips.
      - floorplan and scan check (groups, reach of 60 µm)
-     - planned
+     - passing (28 engine groups, gates and flops within 29.2 µm of a group)
    * - W5
      - The checks skip spare cells by name, so once an ECO uses a spare
        flop a functional flop off every chain would pass, and a used spare
@@ -560,7 +560,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
      - Each is in the stages, the hand-off rules and the checks, under
        ``make rel20-TARGET``.
      - the rows of N1 to N10
-     - planned
+     - passing
    * - W7
      - CI placed only the 1.x tile and ran ``--early`` only on the 1.x
        configurations.
@@ -568,7 +568,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
      - CI takes 2.0's tile through placement, its placed proof, its early
        runs, engine placement, and floorplan and scan checks.
      - CI
-     - planned
+     - passing (CI, 26 of 26 in a clean clone of commit 14a3d1e)
    * - W8
      - The 2.0 tile configuration copied 1.x's port entries, which cap the
        constraints' minimums, and had no shift entry for ``up_in``.
@@ -576,14 +576,14 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
      - Every chain entry of both modes comes from the same figures as the
        constraints.
      - sign-off of the tile (sdc)
-     - planned
+     - passing (the tile's sdc check in the run of record)
    * - W9
      - Neither the power target nor the 343 bound had a check.
      - low
      - Power goals in both 2.0 configurations (9.5441 and 217.3043 mW) and
        the count of port-budget hold buffers with its self-test.
      - sign-off goals, ``make rel20-hold-budget-check-selftest``
-     - planned
+     - passing (goals in the run of record; the count's self-test)
    * - W10
      - The spare mix for erratum V1 named only ``axi_clk`` flops, but the
        fix also changes the core's request logic on ``clk``.
@@ -592,4 +592,4 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
        grid cell, so the groups at the register file and job control carry
        both clocks.
      - floorplan and scan check (group list)
-     - planned
+     - passing (the engine's groups at the register file carry flops of both clocks)

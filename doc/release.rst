@@ -2,6 +2,148 @@
 Venosa-ABE releases
 ===================
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of both levels, made afresh from the function of
+release 1.1 (Venosa-ABE plan, section Release 2.0): the RTL with the
+saturation-flag patch applied to a copy, synthesized by the script of 1.0.
+It adds spare cells and decap cells to both levels, sets the tile's chain
+budgets from what the sending tile guarantees so that each chain pads hold
+on one side, pads with the kit's hold buffers, and places the engine's pins
+from a table of the 1.0 layout. Function, ID, outline, pins, the engine's
+LEF and port budgets, and the limits are those of 1.1.
+
+.. figure:: images/rel20_engine_spares.png
+   :width: 100%
+
+   The engine of release 2.0 from its DEF (``make rel20-pictures``): SRAMs
+   and tiles in grey, the column's cells in light grey and the 416 spare
+   cells of its 28 groups in red.
+
+.. figure:: images/rel20_tile_spares.png
+   :width: 50%
+
+   The tile of release 2.0, its 540 spare cells in 36 groups in red.
+
+Run of record
+-------------
+
+The run of record is one ``make signoff`` with ``SIGNOFF_RECORD=1`` from a
+clean checkout of commit 96fcbe5, with an empty build folder, in
+135 minutes (``runs/signoff_rel20_record.txt``). It built the 2.0
+tile and engine, rebuilt release 1.0's base and release 1.1's ECO in the same
+checkout, ran the sign-off command on both 2.0 levels and wrote their figures
+to ``runs/signoff.csv``, and ran the project's own checks:
+
+=========================  =========================================================
+step                       result
+=========================  =========================================================
+1.0 base rebuilt           13 views equal to ``runs/release_1.0_views.sha256``
+1.1 ECO rebuilt            10 views equal to ``runs/release_1.1_views.sha256``
+tile sign-off              SIGNOFF PASS, 27 checks (record written)
+engine sign-off            SIGNOFF PASS, 29 checks, levels included (record written)
+floorplan, spares, scan    failed on the engine's spare reach, see below
+scan shift                 38 chains, 127,173 flops, shifted and traced
+four-state reset           passed on the patched RTL
+flat timing and skew       every tile-to-tile and chain head path met at SS and FF,
+                           no tile-to-tile mismatch with the budgets
+SLVT share                 passed
+port-budget hold buffers   283 a tile, at most 343
+IR split                   VDD 1.4527%, VSS 1.3395% of 2%
+=========================  =========================================================
+
+The floorplan and scan check of that commit failed on the engine's spares.
+It held every cell to a reach of 75 µm from a group, and the repairs' and
+the clock trunk's buffers stand in the engine's strips up to 287 µm from any
+logic. The check now counts gates and flops only (commit 16790ce), and on
+the same build it passes both levels: the engine's gates and flops lie
+within 29.2 µm of a group, the tile's within 11.6 µm.
+
+Release run
+-----------
+
+The release run, ``make signoff`` with ``SIGNOFF_RELEASE=1`` from a clean
+checkout of a commit that holds the record above, has not run yet, so
+release 2.0 is not signed off. The layouts repeat exactly at the same
+thread count, so that run is expected to rebuild the same layouts and
+figures.
+
+The hand-off was built from the run of record's layouts by ``make
+rel20-handoff``, and ``rel20-handoff-check``, ``rel20-handoff-selftest``
+and ``rel20-handoff-lef-check`` passed. The engine's LEF and both pin
+orders equal release 1.0's byte for byte, and the tile's LEF equals 1.0's
+outside its obstructions. Of those, only the threshold implant rectangles
+differ (Venosa-ABE integration notes, section Release 2.0). CI passed 26 of
+26 checks in a clean clone of commit 14a3d1e with an empty HOME, in 30
+minutes beside the run of record.
+
+Figures against 1.1
+-------------------
+
+==========================================  =====================  =====================
+figure                                      1.1                    2.0 (run of record)
+==========================================  =====================  =====================
+setup slack at SS                           tile +22.0 ps,         tile +18.7 ps,
+                                            engine +56.8 ps        engine +31.3 ps
+hold slack, worst corner (FF)               tile +16.3 ps,         tile +9.9 ps,
+                                            engine +11.6 ps        engine +18.1 ps
+tile-to-tile paths, flat                    setup +62.8 ps (SS),   setup +47.7 ps (SS),
+                                            hold +89.9 ps (FF)     hold +71.7 ps (FF)
+chain head, flat                            not timed              setup +218.9 ps (SS),
+                                                                   hold +38.3 ps (FF)
+skew over all flops, SS and FF              62.8 and 43.9 ps       68.4 and 44.8 ps
+neighbouring tiles' chain registers         26.1 and 15.6 ps       15.6 and 14.0 ps
+port-budget hold buffers a tile             1,372                  283
+power on the workload (TT)                  tile 9.544 mW,         tile 9.425 mW,
+                                            engine 217.30 mW       engine 215.07 mW
+static IR drop                              tile 0.154%,           tile 0.156%,
+                                            engine 1.303%          engine 1.301%
+cells, routed                               tile 33,258,           tile 32,574,
+                                            engine 33,021          engine 33,088
+spare cells                                 none                   tile 540, engine 416
+decap cells                                 none                   tile 8,054,
+                                                                   engine 56,930
+coverage and mutants                        as 1.1                 unchanged
+==========================================  =====================  =====================
+
+``runs/area_rel20.rst`` gives cells, area and power by class at both levels.
+
+Open items
+----------
+
+* The release run. Until it has run against the committed record, release
+  2.0 is not signed off.
+* The chain head against the tile's budgets. The engine pads tile 0's chain
+  inputs to what tile 0's own model asks, not to the guarantee that a tile
+  sender gives, and it receives tile 0's up chain by tile 0's model too.
+  Every head bit meets setup and hold flat at SS and FF, but the flat
+  session's comparison of the head with the tile's budgets disagrees on 9
+  bits at SS and 434 at FF. It is reported and not judged.
+* One bit of dn_in_tag takes a hold buffer on the receiver's side in the
+  2.0 tile, where the plan pads the down chain on the sender's side only.
+* Erratum V1 of both earlier revisions holds for 2.0 as well, whose spare
+  groups are meant to carry its fix in release 2.1.
+
+Known weaknesses
+----------------
+
+* The margins are thinner: the tile's hold at FF is +9.9 ps (1.1: +16.3),
+  since its repairs keep 6 ps, and the engine's setup at SS +31.3 ps.
+* The checks skip spare cells by name. An ECO that uses a spare flop must
+  rename it out of the prefix and join it to a chain, or a functional flop
+  off every chain would pass (design review, W5).
+* Decap leakage is not modelled, and dynamic drop, which the decaps serve,
+  is not analysed. The engine's 56,930 decaps made its DRC the longest step
+  of its sign-off (the engine run took 5,615 s against 4,991 s for 1.1).
+* The budgets were derived from single layouts, and single chain bits moved
+  by up to 40 ps between layouts of the same budgets.
+* The tile's design file still names the 1.x constraints as its flow SDC,
+  which the 2.0 tile's sdc check notes.
+* The weaknesses of 1.0 and 1.1 below hold for 2.0 as well, but for the
+  narrow neighbour skew, which is now 14.4 ps under its limit.
+
+
 Release 1.1
 ===========
 

@@ -56,3 +56,8 @@ resynth_equiv_retry_068781e,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only
 decaps_rel20_tile,2026-12-22,abe_tile,routed,33276,5465.6,0.0216,0.000,0.0163,0,0,"release 2.0 tile with decaps before detailed routing (pin and spare steps empty): 7787 decaps, 1015.58 um2, 62.8% of the free sites left free; routed repair kept its round only once the decaps were locked; one ECO round (one hold end), no router marker; sign-off placement, grid, routing, slack, lvs, drc and power pass, power 9.545 mW with the decaps at 0 W; runs/decaps_rel20.rst"
 spares_rel20_tile,2026-12-22,abe_tile,final,33511,5485.17,0.0162,0.000,0.0153,,0,"trial of the spare cells of release 2.0 (stage code of commit aee767d) in build/rel20, tile through the ECO stage and its views on 4 threads: 36 groups, 540 spare cells (1.61%), 36 spare flops as sinks of the tree (7688), floorplan check, scan shift and the placed proof passed; sign-off structure, equiv, rtl and early constrained passed on the placed DEF with no entry for the spares; runs/spares_rel20.rst"
 spares_rel20_engine,2026-12-22,abe_engine,placement,27847,,0.0952,0.000,,,,"same trial, engine placed on the 2.0 tile's views and taken through its tree stage: 28 groups, 414 spare cells (1.49%), 16 clk and 6 axi_clk spare flops as sinks (5090 and 209); sign-off structure, equiv, rtl and early constrained passed on the placed DEF; routing and ECO stage not run; runs/spares_rel20.rst"
+chain_budgets_rel20_C,2026-12-22,abe_tile,final,32592,5398.48,0.0215,0.000,0.0170,0,0,"release 2.0 tile with the first derived budgets (dn_out -70, dn_in 48, up_out -15, up_in -7 ps) under the 1.x repairs: 644 port-budget hold buffers; signoff --only timing passed (setup +28.8 ps SS, hold +15.9 ps FF); runs/chain_budgets_rel20.rst"
+pins_rel20_engine,2026-12-22,abe_engine,floorplan,,,,,,,,"release 2.0 engine floorplan with pins placed from flow/rel20/engine_pins.txt: PINS section byte-equal to 1.0's after trimming 309 M6 pins widened to 70 nm; runs/pins_rel20.rst"
+flat_chain_head_068781e,2026-12-22,both,flat,,,,,,,,"flat session with the chain head on the 1.1 layouts: head setup +173.8/+417.6 ps, hold +137.6/+47.5 ps (SS/FF), 0 head bits fail flat, 68/397 disagree with the tile's budgets (reported, not judged); runs/flat_chain_head.rst"
+hold_repair_rel20_tile,2026-12-22,abe_tile,final,32574,5386.9,0.0211,0.000,0.0101,0,0,"release 2.0 tile with hold buffers freed, 6 ps tile hold margins, port nets kept and down budgets -66/44 ps: 283 port-budget hold buffers (router figures); runs/hold_repair_rel20.rst"
+ci_14a3d1e,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 14a3d1e with an empty HOME and SIGNOFF_JOBS=3, beside the run of record of 2.0: 26 passed, 0 failed, 30 min 22 s (the layout group on release 2.0)"

@@ -13,10 +13,53 @@ SS, 0.63 V, 100 C, and handed to chip integration as a hard macro.
 The specification is `doc/plan.rst`, the ports, streams and registers are in
 `doc/interface.rst`, the design review's findings with their tests are in
 `doc/design_review.rst`, the notes for chip integration are in
-`doc/integration.rst`, and releases 1.0 and 1.1 are recorded in
+`doc/integration.rst`, and releases 1.0, 1.1 and 2.0 are recorded in
 `doc/release.rst`.
 
 ## Status
+
+Release 2.0 is the next layout of both levels, made afresh from the function
+of release 1.1 with spare cells and decap cells in both levels, chain budgets
+that pad hold once, the kit's hold buffers in the repairs, and the engine's
+pins placed from a table of the 1.0 layout (`doc/plan.rst`, section Release
+2.0). Function, ID, outline, pins, the engine's LEF and port budgets are
+those of release 1.1. Its sign-off configurations are
+`signoff/abe_tile_rel20.toml` and `signoff/abe_engine_rel20.toml`
+(`abe_tile-2.0` and `abe_engine-2.0`), its steps are in `flow/rel20/`, its
+tile constraints in `constraints/rel20/`, and `make signoff` now builds it.
+
+The run of record of 2.0 is one `make signoff` with `SIGNOFF_RECORD=1` from a
+clean checkout of commit 96fcbe5 with an empty build folder
+(`runs/signoff_rel20_record.txt`). It gave **SIGNOFF PASS at the tile**
+(27 checks) and **SIGNOFF PASS at the engine** (29 checks, levels included), and wrote their figures to
+`runs/signoff.csv`. In the same checkout it rebuilt release 1.0's base and
+release 1.1's ECO, and both came out equal to their committed checksums
+(`runs/release_1.0_views.sha256`, `runs/release_1.1_views.sha256`). Every
+own check passed but the floorplan and scan check, whose spare reach took
+the engine's repeaters for logic; the check as fixed after that commit passes
+on the same build. `make rel20-handoff`, `rel20-handoff-check`,
+`rel20-handoff-selftest` and `rel20-handoff-lef-check` passed on that build:
+the engine's LEF and both pin orders equal release 1.0's byte for byte, and
+the tile's LEF equals 1.0's outside its obstructions, whose metal is equal
+too. CI passed 26 of 26 checks in a clean clone of commit 14a3d1e with an
+empty HOME, in 30 minutes beside the run of record.
+
+**Release 2.0 is not released yet.** Its release run, `make signoff` with
+`SIGNOFF_RELEASE=1` from a clean checkout of a commit that holds the record,
+has not run to its end, so 2.0 is not signed off. Open in 2.0 besides that
+run (`doc/release.rst`, section Release 2.0):
+
+- The chain head is timed flat and meets setup and hold at SS and FF, but
+  the engine pads it to tile 0's own model rather than to a tile sender's
+  guarantee, so its comparison with the tile's budgets disagrees on 9 bits
+  at SS and 434 at FF. That comparison is reported, not judged.
+- One `dn_in_tag` bit of the tile takes a hold buffer on the receiver's side.
+- The interface's erratum of a START lost at an AXI reset.
+
+The figures below are those of the run of record of 2.0, with 1.1's beside
+them.
+
+### Release 1.1
 
 Release 1.1 adds two saturation flags (STATUS[3] DS_SAT and STATUS[4]
 P_SAT) and the revision in ID[7:4] to the engine, made as a functional ECO on
@@ -62,8 +105,6 @@ Open in release 1.1:
 - The interface's erratum of a START lost at an AXI reset, and the weaknesses
   that `doc/release.rst` lists.
 
-The figures below are those of the release run of 1.1.
-
 ### Release 1.0
 
 Release 1.0 is commit 99dcb6b. One `make signoff` run with the release bars
@@ -94,67 +135,71 @@ What release 1.0 closed and its known weaknesses are listed in
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | 2.0, run of record | 1.1, release run |
 | --- | --- | --- | --- |
-| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +22.0 ps, engine +56.8 ps (1.0: +59.2 ps) | release run of 1.1 |
-| hold, every corner and mode | slack at least 0 | tile +16.3 ps, engine +11.6 ps (FF) | release run of 1.1 |
-| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +62.8 ps (SS), hold +89.9 ps (FF), no mismatch | flat checks in the release run of 1.1 |
-| skew | 100 ps over all flops, 30 ps between neighbours | SS 62.8 and 26.1 ps, FF 43.9 and 15.6 ps | flat checks in the release run of 1.1 |
-| sustained throughput | at most 5.0 cycles per row | 5.000 | testbench run `workload` in the release run of 1.1 |
-| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 33,258 routed | release run of 1.1, `runs/area_accounting.rst` |
-| engine's own size | limit 34,000 cells | 21,537 in the ECO's synthesized netlist (1.0: 21,364), 33,021 routed (1.0: 32,849) | release run of 1.1 |
-| whole engine | about 450,000 cells | 460,301 logic cells with the 16 tiles (1.0: 460,129) | release run of 1.1, engine |
-| outline | tile 81.0 x 103.68 um; engine 700.704 x 348.84 um less a 196.128 x 115.56 um notch | as frozen | `make floorplan-check`, sign-off goals |
-| tile utilization | 54% | 53.6% of the core by synthesized area; 66.7% routed, 67.1% with taps | `make floorplan-check`, `make area-account` |
-| plain channels | at most 10 um, no engine cells | 8.856 and 8.64 um, blocked and empty | `make floorplan-check` |
-| SLVT share | at most 35% per level | tile 8.8%, engine 7.3% | SLVT share in the release run of 1.1 |
-| static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.154%, engine 1.303%; VDD 1.457%, VSS 1.332% | release run of 1.1, IR split |
-| power on the workload | | tile 9.54 mW, engine 217.3 mW with its tiles (SRAMs estimated) | release run of 1.1 |
-| coverage | 90% of lines and branches | engine 100% and 100%, tile 100% and 100% | release run of 1.1, coverage |
-| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20; the survivors of 1.0 proved to change no output | release run of 1.1, mutants; `runs/mutants_survivors.rst` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | release run of 1.1 |
+| core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +18.7 ps, engine +31.3 ps | tile +22.0 ps, engine +56.8 ps |
+| hold, every corner and mode | slack at least 0 | tile +9.9 ps, engine +18.1 ps (FF) | tile +16.3 ps, engine +11.6 ps |
+| tile-to-tile paths, flat | met at SS and FF, no mismatch with the tile's budgets | setup +47.7 ps (SS), hold +71.7 ps (FF), no mismatch | setup +62.8 ps, hold +89.9 ps, no mismatch |
+| chain head, flat | met at SS and FF | setup +218.9 ps (SS), hold +38.3 ps (FF); 434 bits disagree with the tile's budgets at FF (reported) | not timed |
+| port-budget hold buffers a tile | at most 343 | 283 | 1,372 |
+| skew | 100 ps over all flops, 30 ps between neighbours | SS 68.4 and 15.6 ps, FF 44.8 and 14.0 ps | SS 62.8 and 26.1 ps, FF 43.9 and 15.6 ps |
+| sustained throughput | at most 5.0 cycles per row | 5.000 | 5.000 |
+| tile size | about 27,000 cells (limit 54,000) | 27,489 synthesized, 32,574 routed | 27,489 and 33,258 |
+| engine's own size | limit 34,000 cells | 21,408 synthesized, 33,088 routed | 21,537 and 33,021 |
+| whole engine | about 450,000 cells | 460,173 logic cells with the 16 tiles | 460,301 |
+| outline and pins | as frozen; the engine's LEF and both pin orders equal 1.0's | as frozen; equal byte for byte | as frozen; equal |
+| spare cells | 1 to 2% of a level's cells | tile 540 (1.66%), engine 416 (1.26%) | none |
+| tile utilization | 54% | 53.6% by synthesized area; 65.7% routed, 66.2% with taps | 66.7% and 67.1% |
+| plain channels | at most 10 um, no engine cells | 8.856 and 8.64 um, blocked and empty | the same |
+| SLVT share | at most 35% per level | passed | tile 8.8%, engine 7.3% |
+| static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.156%, engine 1.301%; VDD 1.453%, VSS 1.340% | tile 0.154%, engine 1.303% |
+| power on the workload | no higher than 1.1's | tile 9.425 mW, engine 215.07 mW with its tiles | tile 9.544 mW, engine 217.30 mW |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | the same |
+| mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20 | the same |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass |
 
-The release run of 1.1 is `make signoff SIGNOFF_RELEASE=1` from a clean
-checkout of commit 068781e (`runs/signoff_release11.txt`); its figures equal
-the record taken on the layouts of commit 6fe6c45, and the tile's equal those
-of release 1.0. The SRAMs are the kit's abstract models: paths into and out
-of them are timed on typical-only views, and their power is assumed, so those
-timing, power and IR figures are estimates.
+The run of record of 2.0 is `make signoff SIGNOFF_RECORD=1` from a clean
+checkout of commit 96fcbe5 (`runs/signoff_rel20_record.txt`); cells, area
+and power by class are in `runs/area_rel20.rst`. The release run of 1.1 is
+`make signoff-1.1 SIGNOFF_RELEASE=1` in today's terms, from a clean checkout
+of commit 068781e (`runs/signoff_release11.txt`). The SRAMs are the kit's
+abstract models: paths into and out of them are timed on typical-only views,
+and their power is assumed, so those timing, power and IR figures are
+estimates. Decaps have no power model.
 
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the model's unit tests, the vector check, the testbench with coverage
 and mutants through the sign-off command (for release 1.0's engine and for
-the patched copy of release 1.1, with the copy's model tests and the ECO's
-patch derivation), the self-tests of the project's own checks, the tile
+the patched copy, with the copy's model tests and the ECO's patch
+derivation), the self-tests of the project's own checks, the 2.0 tile
 through placement with its equivalence check, the early sign-off runs of
-both levels, the floorplan and scan target check, the scan shift simulation
-and the four-state reset run, and ends with a line `N passed, N failed`.
+both 2.0 levels, the floorplan, spare and scan target check, the scan shift
+simulation and the four-state reset run, and ends with a line `N passed, N
+failed`.
 
-`make signoff` builds release 1.1 from a clean checkout. It rebuilds both
-levels from the RTL to GDS, holds the tile and the base engine to the
-checksums of release 1.0 (`runs/release_1.0_views.sha256`, GDS without its
-dates), applies the patch in `eco/` to a copy of the sources, synthesizes
-the copy, derives the new cells and adds them to the routed engine by the
-ECO stage, runs the sign-off command on the tile and on the ECO'd engine,
-and runs the project's own checks on the tile and the ECO'd engine. It also
-runs the sign-off command's equivalence of the ECO'd engine with the whole
-synthesis of the copy, whose line reads OPEN while its row stands in
-`signoff/pending`, and the own proof that stands in for it. It prints one
-line per step. `make signoff-1.0` builds and signs off release 1.0 from
-the same frozen sources. With `SIGNOFF_RELEASE=1` the sign-off runs apply the
-release bars and compare their figures with the record in
+`make signoff` builds release 2.0 from a clean checkout. It lays both levels
+out into `build/rel20/` from the synthesis of the patched sources, with the
+steps of `flow/rel20/` and the tile constraints of `constraints/rel20/`,
+rebuilds release 1.0's base and release 1.1's ECO in the same checkout and
+holds them to their committed checksums, runs the sign-off command on the
+2.0 tile and engine, and runs the project's own checks on them. It prints
+one line per step. `make signoff-1.1` and `make signoff-1.0` build and sign
+off the earlier releases. With `SIGNOFF_RELEASE=1` the sign-off runs apply
+the release bars and compare their figures with the record in
 `runs/signoff.csv`; with `SIGNOFF_RECORD=1` in its place they write a new
 record. `SIGNOFF_JOBS` sets the threads of each sign-off run (8 by default).
-`make handoff` then builds the views of release 1.1 that chip integration
-takes (GDS, LEF, Liberty at SS and FF for the functional and the scan shift
-mode, netlists, SPEF, SDC by mode, pin orders and a manifest) in
-`build/handoff/`, `make handoff-check` compares each Liberty model with its
-own level's timing (`make handoff-selftest` shows each of its checks failing
-on a doctored input), and `make handoff-lef-check` compares the engine's LEF
-and pin order with those of release 1.0. `HANDOFF_SOURCE=build/phys` gives
-the views of release 1.0.
+`make rel20-TARGET` runs any target on the 2.0 layouts and configurations:
+`make rel20-handoff` builds the views that chip integration takes (GDS,
+LEF, Liberty at SS and FF for the functional and the scan shift mode,
+netlists, SPEF, SDC by mode, pin orders and a manifest) in
+`build/rel20/handoff/`, `make rel20-handoff-check` compares each Liberty
+model with its own level's timing (`rel20-handoff-selftest` shows each of
+its checks failing on a doctored input), and `make rel20-handoff-lef-check`
+compares the engine's LEF and both pin orders with release 1.0's and the
+tile's LEF with 1.0's outside its obstructions. `make handoff` without the
+prefix builds the views of release 1.1.
 
 | command | what it does |
 | --- | --- |
@@ -167,7 +212,9 @@ the views of release 1.0.
 | `make flat-checks`, `make vt-share`, `make ir-split` | flat timing and clock skew across the levels at SS and FF, SLVT share, IR drop across the levels |
 | `make area-account` | every cell of each level by the stage and cause that added it |
 | `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs both self-tests) |
-| `make signoff`, `make signoff-1.0`, `make handoff` | the whole sign-off of release 1.1 (or 1.0), and the hand-off views |
+| `make signoff`, `make signoff-1.1`, `make signoff-1.0` | the whole sign-off of release 2.0, 1.1 or 1.0 |
+| `make rel20-TARGET` | any target on release 2.0, such as `rel20-tile`, `rel20-engine`, `rel20-handoff`, `rel20-floorplan-check`, `rel20-hold-budget-check` |
+| `make release11-check` | the ECO'd engine and its hand-off models against the checksums of release 1.1 |
 | `make eco-source`, `make eco-engine`, `make base-check` | the patched copy, its synthesis and the derived cells; the ECO'd engine to GDS; the base against release 1.0 |
 | `make eco-equivalence`, `make eco-equivalence-selftest` | the own proof of the ECO'd engine against the whole synthesis of the patched copy, and its self-test |
 
@@ -187,6 +234,7 @@ outputs and is never committed.
 | `rtl/` | SystemVerilog: `abe_pkg.sv`, `tile/`, `engine/`, `lib/` (clock gate, reset synchronizer and SRAM wrappers) |
 | `tb/` | the testbench and the replace-on-write SRAM models |
 | `eco/` | the RTL and test patch of release 1.1 and the registers that its terms join |
+| `flow/rel20/`, `constraints/rel20/` | the steps, pin table and tile constraints of release 2.0 |
 | `model/` | the reference model, the vector generator and the accuracy study |
 | `tests/` | generated test vectors, and the self-tests of the project's own checks |
 | `constraints/` | SDC of both levels, functional and scan shift |

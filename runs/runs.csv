@@ -61,3 +61,5 @@ pins_rel20_engine,2026-12-22,abe_engine,floorplan,,,,,,,,"release 2.0 engine flo
 flat_chain_head_068781e,2026-12-22,both,flat,,,,,,,,"flat session with the chain head on the 1.1 layouts: head setup +173.8/+417.6 ps, hold +137.6/+47.5 ps (SS/FF), 0 head bits fail flat, 68/397 disagree with the tile's budgets (reported, not judged); runs/flat_chain_head.rst"
 hold_repair_rel20_tile,2026-12-22,abe_tile,final,32574,5386.9,0.0211,0.000,0.0101,0,0,"release 2.0 tile with hold buffers freed, 6 ps tile hold margins, port nets kept and down budgets -66/44 ps: 283 port-budget hold buffers (router figures); runs/hold_repair_rel20.rst"
 ci_14a3d1e,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 14a3d1e with an empty HOME and SIGNOFF_JOBS=3, beside the run of record of 2.0: 26 passed, 0 failed, 30 min 22 s (the layout group on release 2.0)"
+record20_96fcbe5,2026-12-22,both,signoff,33088,4442.67,0.0313,0.000,0.0181,0,0,"make signoff with SIGNOFF_RECORD=1 from a clean checkout of commit 96fcbe5, empty build folder: 12 passed, 1 failed in 135 min; 1.0 base (13 views) and 1.1 ECO (10 views) rebuilt equal to their checksums, tile SIGNOFF PASS 27 (setup +18.7 ps, hold +9.9 ps, 9.425 mW), engine SIGNOFF PASS 29 (setup +31.3 ps, hold +18.1 ps, 215.07 mW), IR split VDD 1.4527% VSS 1.3395%, 283 port-budget hold buffers a tile, flat and skew passed at SS and FF; failed: the floorplan check's engine spare reach (287 um, repeaters), passed on the same build by the check of commit 16790ce (29.2 um); runs/signoff_rel20_record.txt"
+handoff20_96fcbe5,2026-12-22,both,handoff,,,,,,,,"make rel20-handoff, rel20-handoff-check, rel20-handoff-selftest and rel20-handoff-lef-check on the run of record's build: all passed; engine LEF and both pin orders equal to 1.0's, tile LEF equal outside its obstructions (implant layers differ only); runs/signoff_rel20_record.txt"

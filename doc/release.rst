@@ -140,6 +140,9 @@ Known weaknesses
   by up to 40 ps between layouts of the same budgets.
 * The tile's design file still names the 1.x constraints as its flow SDC,
   which the 2.0 tile's sdc check notes.
+* Some new code repeats itself: the flat session's two table readers, the
+  file hash of the pin table script and the hand-off manifest, and the two
+  LEF-doctoring self-tests.
 * The weaknesses of 1.0 and 1.1 below hold for 2.0 as well, but for the
   narrow neighbour skew, which is now 14.4 ps under its limit.
 

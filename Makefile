@@ -145,6 +145,9 @@ xprop-selftest: $(XPROP_DIR)/files.f
 # Protocol checks of the tile's promotion unit, legal and broken sequences
 include tests/promote_checks/promote_checks.mk
 
+# Erratum V1 of the AXI port, a START lost at an AXI reset
+include tests/erratum/erratum.mk
+
 # Entry checks of the block queue and the drain outbox, legal and forced to entry 3
 include tests/entry_checks/entry_checks.mk
 

@@ -296,8 +296,12 @@ both netlists.
      - Not mended in 1.1, because the fix changes the core's request logic,
        which the ECO keeps. The interface lists it as an erratum of both
        revisions, with what software must do.
-     - none in the testbench; shown by the reviewer's simulation of the
-       register file and job control
+     - ``make erratum-v1``, a directed run of the patched engine RTL: a
+       START whose write is done at the edge at which the AXI reset takes
+       effect answers OKAY and is lost, the descriptor and START written
+       again after the reset start the job, and the same START done one
+       edge earlier is taken. Its self-test moves the START one edge ahead
+       and sees the lost case fail. The W1C of DONE is not run.
      - open (erratum)
    * - V2
      - The new flags could take a gated clock leaf (the descriptor copy's,

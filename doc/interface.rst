@@ -376,8 +376,10 @@ START or W1C of DONE whose write is     Erratum of revisions 0 and 1. The write 
 done at the edge at which the AXI       OKAY and still be lost, because the core ignores
 reset takes effect                      the request in the cycle in which the AXI reset
                                         begins. Software that resets the AXI port must read
-                                        STATUS after the reset and repeat the request if
-                                        BUSY (or DONE) shows that it was not taken.
+                                        STATUS after the reset and, if BUSY (or DONE) shows
+                                        that the request was not taken, write the
+                                        descriptor again, since the AXI reset cleared it,
+                                        and repeat the request.
 ======================================  =====================================================
 
 Tile ports and chain words

@@ -17,6 +17,8 @@ simulation=(
   bench-abe_tile
   xprop
   xprop-selftest
+  erratum-v1
+  erratum-v1-selftest
   promote-checks-selftest
   ir-split-selftest
   entry-checks-selftest

@@ -176,8 +176,8 @@ the patched copy, with the copy's model tests and the ECO's patch
 derivation), the self-tests of the project's own checks, the 2.0 tile
 through placement with its equivalence check, the early sign-off runs of
 both 2.0 levels, the floorplan, spare and scan target check, the scan shift
-simulation and the four-state reset run, and ends with a line `N passed, N
-failed`.
+simulation, the four-state reset run and the directed run of the erratum
+below, and ends with a line `N passed, N failed`.
 
 `make signoff` builds release 2.0 from a clean checkout. It lays both levels
 out into `build/rel20/` from the synthesis of the patched sources, with the
@@ -209,6 +209,7 @@ prefix builds the views of release 1.1.
 | `make bench`, `make mutants` | the testbench on the RTL through the sign-off command |
 | `make early` | the sign-off command's early checks on the placed tile and the engine |
 | `make floorplan-check`, `make scan-shift`, `make xprop` | floorplan and scan targets, scan shift through every chain, four-state reset run |
+| `make erratum-v1` | the directed run of the interface's erratum V1 on the patched RTL: a START lost at an AXI reset, the repeat that software must make, and a START one edge earlier |
 | `make flat-checks`, `make vt-share`, `make ir-split` | flat timing and clock skew across the levels at SS and FF, SLVT share, IR drop across the levels |
 | `make area-account` | every cell of each level by the stage and cause that added it |
 | `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs both self-tests) |

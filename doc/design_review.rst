@@ -398,7 +398,7 @@ the plan before the flow changed.
        fails. A placed trial of each level runs sign-off's structure,
        constrained, equiv and rtl checks before the full build.
      - placed trials, the scripts' self-tests, sign-off of both levels
-     - passing (placed trials of both levels through structure, equiv and rtl, and the early run's constrained check, with no entry for the spares; the scripts' self-tests; SIGNOFF PASS of both 2.0 levels in the run of record)
+     - passing (placed trials of both levels through structure, equiv and rtl, and the early run's constrained check, with no entry for the spares; the scripts' self-tests; SIGNOFF PASS of both 2.0 levels in the run of record and the release run)
    * - N2
      - Raising the functional ``dn_in`` or ``up_in`` minimum removes the
        receiver's padding, but the shift constraints kept −10 and −30 ps,
@@ -409,7 +409,7 @@ the plan before the flow changed.
      - Both modes' chain hold budgets, the shift entries of the tile's
        configuration included, come from the same figures.
      - sign-off of the tile, shift mode at FF
-     - passing (tile sign-off in the run of record, shift hold at FF +9.9 ps)
+     - passing (tile sign-off in the run of record and the release run, shift hold at FF +9.9 ps)
    * - N3
      - The kit's decap cells carry M1 shapes, and fill runs after detailed
        routing with no router check after it. The ECO stage's repair rounds
@@ -421,7 +421,7 @@ the plan before the flow changed.
        sites left for repairs, the ECO stage removes filler by name, and
        the netlist writer leaves decaps out.
      - router markers of both levels, sign-off drc and lvs, scan shift
-     - passing (no router marker, drc and lvs of both levels in the run of record, scan shift; an ECO round kept every decap in a trial)
+     - passing (no router marker, drc and lvs of both levels in the run of record and the release run, scan shift; an ECO round kept every decap in a trial)
    * - N4
      - The tile's abstract merges routed wires into the obstructions of the
        open strips at the pin edges and around ``clk``, so any new route
@@ -431,7 +431,7 @@ the plan before the flow changed.
        equals 1.0's outside its obstructions, and the integration notes
        list how those differ.
      - ``make handoff-lef-check`` and its self-test
-     - passing (``make rel20-handoff-lef-check`` on the run of record)
+     - passing (``make rel20-handoff-lef-check`` on the builds of the run of record and the release run)
    * - N5
      - Synthesis, every tile stage, the abstract, the budgets script and
        the hand-off rules read ``constraints/abe_tile.func.sdc``. Editing it
@@ -443,7 +443,7 @@ the plan before the flow changed.
        The integration notes list the tile's chain budgets as changed and
        the engine's port budgets as kept.
      - base check and release 1.1 check in the release run, hand-off of 2.0
-     - passing (1.0's base and 1.1's ECO rebuilt equal to their checksums in the run of record; the 2.0 hand-off ships the 2.0 tile constraints)
+     - passing (1.0's base and 1.1's ECO rebuilt equal to their checksums in the run of record and the release run; the 2.0 hand-off ships the 2.0 tile constraints)
    * - N6
      - Record rows are keyed by configuration name, and the 1.1 engine's
        ``levels`` check and the IR split read ``build/signoff/abe_tile``,
@@ -469,7 +469,7 @@ the plan before the flow changed.
      - The flat session times the chain head with the tile-to-tile
        crossings.
      - flat timing of 2.0 at SS and FF, and its self-test
-     - passing for flat timing (every chain head bit meets setup and hold at SS and FF in the run of record); the head's comparison with the tile's budgets is reported and disagrees on 9 bits at SS and 434 at FF, which stays open
+     - passing for flat timing (every chain head bit meets setup and hold at SS and FF in the run of record and the release run); the head's comparison with the tile's budgets is reported and disagrees on 9 bits at SS and 434 at FF, which stays open
    * - N9
      - No Liberty file of the kit has a decap cell, so power with decaps
        included reads zero for them.
@@ -477,7 +477,7 @@ the plan before the flow changed.
      - The power target counts spares, and the notes say that decap
        leakage is not modelled and dynamic drop not analysed.
      - sign-off power of both levels
-     - passing (power goals of both 2.0 configurations in the run of record)
+     - passing (power goals of both 2.0 configurations in the run of record and the release run)
    * - N10
      - The release procedure had no step that rebuilds 1.0 or 1.1, so
        "1.x still builds" was never shown.
@@ -486,7 +486,7 @@ the plan before the flow changed.
        commit, and the release run of 2.0 rebuilds 1.0's base and 1.1's ECO
        in the same checkout and finds both equal.
      - ``make base-check`` and ``make release11-check`` in ``make signoff``
-     - passing (run of record of 2.0)
+     - passing (run of record and release run of 2.0, commits 96fcbe5 and a8e4f7a)
 
 One reviewer who had no part in the 2.0 changes then read the requirements,
 the plan's section, and the stages and checks that it touches, and timed the
@@ -514,7 +514,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
        plan gives the derivation and figures.
      - the budget measurement and the count of port-budget hold buffers
        (``make rel20-hold-budget-check``, at most 343)
-     - passing (283 port-budget hold buffers a tile in the run of record; self-test ``make rel20-hold-budget-check-selftest``)
+     - passing (283 port-budget hold buffers a tile in the run of record and the release run; self-test ``make rel20-hold-budget-check-selftest``)
    * - W2
      - The guarantee was said to follow from the chain registers' place at
        the west edge, but in 1.1 the up registers stand at 45.7 to 72.4 µm
@@ -525,7 +525,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
        sender's minimum output delay makes its repair pad any bit below it,
        so every layout meets it.
      - sign-off of the tile (its hold at the chain outputs in both modes)
-     - passing (tile sign-off in the run of record)
+     - passing (tile sign-off in the run of record and the release run)
    * - W3
      - The chain head was said to follow the same rule, but the flat
        session had no head, and in 1.1 the return from tile 0 takes 647
@@ -580,14 +580,14 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
      - Every chain entry of both modes comes from the same figures as the
        constraints.
      - sign-off of the tile (sdc)
-     - passing (the tile's sdc check in the run of record)
+     - passing (the tile's sdc check in the run of record and the release run)
    * - W9
      - Neither the power target nor the 343 bound had a check.
      - low
      - Power goals in both 2.0 configurations (9.5441 and 217.3043 mW) and
        the count of port-budget hold buffers with its self-test.
      - sign-off goals, ``make rel20-hold-budget-check-selftest``
-     - passing (goals in the run of record; the count's self-test)
+     - passing (goals in the run of record and the release run; the count's self-test)
    * - W10
      - The spare mix for erratum V1 named only ``axi_clk`` flops, but the
        fix also changes the core's request logic on ``clk``.

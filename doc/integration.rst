@@ -461,6 +461,18 @@ Sign-off figures. The chip's 48 engines draw 48 times that.
 What is signed off
 ==================
 
+Release 2.0 is commit a8e4f7a. One ``make signoff`` run with the release
+bars from a clean checkout of that commit, with an empty build folder,
+laid out both levels, gave SIGNOFF PASS at the tile (28 checks passed) and
+at the engine (30 checks passed, the levels check and the record among
+them), passed every own check of the project, and rebuilt release 1.0's
+base and release 1.1's ECO equal to their checksums. The hand-off views of
+release 2.0 come from that run's layouts, and their checks passed on the
+same build. The sign-off scope below holds for 2.0 as for 1.0, with the
+chain head added to the flat timing. The flat comparison of the chain head
+with the tile's budgets is reported and not judged (Venosa-ABE releases,
+section Release 2.0).
+
 Release 1.1 is commit 068781e. One ``make signoff`` run with the release
 bars from a clean checkout of that commit, with an empty build folder,
 rebuilt the tile and the base engine, held both to the checksums of release

@@ -210,7 +210,7 @@ clipped at least one value. The P/dS unit quantizes every row's dS of key k to
 dS8 with the scale 2\ :sup:`−sdS_k` and its P to P8 with the fixed scale
 2\ :sup:`8` (the Venosa-ABE plan, section P and dS). A value clips when its
 scaled magnitude is 448 or more, which is the quantizer's saturating case:
-|ds| · 2\ :sup:`−sdS_k` ≥ 448 for dS and P · 2\ :sup:`8` ≥ 448 (P ≥ 1.75) for
+\|dS\| · 2\ :sup:`−sdS_k` ≥ 448 for dS and P · 2\ :sup:`8` ≥ 448 (P ≥ 1.75) for
 P. A value of exactly 448 therefore clips, although E4M3 holds it exactly, and
 one that rounds to 448 from below (440, say) does not. DS_SAT is set when at
 least one dS8 of the job clipped, and P_SAT when at least one P8 did.

@@ -63,26 +63,56 @@ within 29.2 µm of a group, the tile's within 11.6 µm.
 Release run
 -----------
 
-The release run, ``make signoff`` with ``SIGNOFF_RELEASE=1`` from a clean
-checkout of a commit that holds the record above, has not run yet, so
-release 2.0 is not signed off. The layouts repeat exactly at the same
-thread count, so that run is expected to rebuild the same layouts and
-figures.
+Release 2.0 is commit a8e4f7a. Its release run is one ``make signoff`` with
+``SIGNOFF_RELEASE=1`` from a clean checkout of that commit, which holds the
+record above, with an empty build folder on a machine that held no earlier
+build, in 129 minutes (``runs/signoff_rel20_release.txt``):
 
-The hand-off was built from the run of record's layouts by ``make
+=========================  =========================================================
+step                       result
+=========================  =========================================================
+1.0 base rebuilt           13 views equal to ``runs/release_1.0_views.sha256``
+1.1 ECO rebuilt            10 views equal to ``runs/release_1.1_views.sha256``
+tile sign-off              SIGNOFF PASS, 28 checks, record included (15 of 15 equal)
+engine sign-off            SIGNOFF PASS, 30 checks, levels and record included
+                           (16 of 16 equal)
+floorplan, spares, scan    passed at both levels
+scan shift                 38 chains, 127,173 flops, shifted and traced
+four-state reset           passed on the patched RTL
+flat timing and skew       every tile-to-tile and chain head path met at SS and FF,
+                           no tile-to-tile mismatch with the budgets
+SLVT share                 passed
+port-budget hold buffers   283 a tile, at most 343
+IR split                   VDD 1.4527%, VSS 1.3395% of 2%
+=========================  =========================================================
+
+Every step passed, 13 of 13, and every figure that the record holds came
+out equal to the run of record's. Excerpts of both sign-off
+reports are in ``runs/signoff_abe_tile_rel20_release.txt`` and
+``runs/signoff_abe_engine_rel20_release.txt``.
+
+The hand-off was built from the release run's layouts by ``make
 rel20-handoff``, and ``rel20-handoff-check``, ``rel20-handoff-selftest``
-and ``rel20-handoff-lef-check`` passed. The engine's LEF and both pin
-orders equal release 1.0's byte for byte, and the tile's LEF equals 1.0's
-outside its obstructions. Of those, only the threshold implant rectangles
-differ (Venosa-ABE integration notes, section Release 2.0). CI passed 26 of
-26 checks in a clean clone of commit 14a3d1e with an empty HOME, in 30
-minutes beside the run of record.
+and ``rel20-handoff-lef-check`` passed on the same build. The engine's LEF
+and both pin orders equal release 1.0's byte for byte, and the tile's LEF
+equals 1.0's outside its obstructions. Of those, only the threshold implant
+rectangles differ (Venosa-ABE integration notes, section Release 2.0). The
+same build served a further attempt at release 1.1's open item, sign-off's
+equivalence of the ECO'd engine with the whole synthesis of the patched
+copy, which left the same 22 registers undecided in 769 s.
+
+CI passed 28 of 28 checks in a clean clone of commit 90534fc with an empty
+HOME, in 27 minutes beside the release run. The commits after a8e4f7a add
+the directed run of erratum V1 (``make erratum-v1`` and its self-test, both
+in CI), a clearer text of the erratum in the interface, and the records of
+the release run. None of them touches the RTL, a constraint or a layout
+setting.
 
 Figures against 1.1
 -------------------
 
 ==========================================  =====================  =====================
-figure                                      1.1                    2.0 (run of record)
+figure                                      1.1                    2.0 (release run)
 ==========================================  =====================  =====================
 setup slack at SS                           tile +22.0 ps,         tile +18.7 ps,
                                             engine +56.8 ps        engine +31.3 ps
@@ -112,8 +142,6 @@ coverage and mutants                        as 1.1                 unchanged
 Open items
 ----------
 
-* The release run. Until it has run against the committed record, release
-  2.0 is not signed off.
 * The chain head against the tile's budgets. The engine pads tile 0's chain
   inputs to what tile 0's own model asks, not to the guarantee that a tile
   sender gives, and it receives tile 0's up chain by tile 0's model too.
@@ -123,7 +151,9 @@ Open items
 * One bit of dn_in_tag takes a hold buffer on the receiver's side in the
   2.0 tile, where the plan pads the down chain on the sender's side only.
 * Erratum V1 of both earlier revisions holds for 2.0 as well, whose spare
-  groups are meant to carry its fix in release 2.1.
+  groups are meant to carry its fix in release 2.1. The directed run ``make
+  erratum-v1`` shows a START lost at the AXI reset's edge and taken when
+  repeated as the interface says. The W1C of DONE at that edge is not run.
 
 Known weaknesses
 ----------------
@@ -135,7 +165,8 @@ Known weaknesses
   off every chain would pass (design review, W5).
 * Decap leakage is not modelled, and dynamic drop, which the decaps serve,
   is not analysed. The engine's 56,930 decaps made its DRC the longest step
-  of its sign-off (the engine run took 5,615 s against 4,991 s for 1.1).
+  of its sign-off (the engine run took 5,615 s in the run of record and
+  4,455 s in the release run, against 4,991 s for 1.1).
 * The budgets were derived from single layouts, and single chain bits moved
   by up to 40 ps between layouts of the same budgets.
 * The tile's design file still names the 1.x constraints as its flow SDC,
@@ -252,7 +283,8 @@ Open items and weaknesses of 1.1
 * Sign-off's equivalence with the whole synthesis of the patched copy
   leaves 22 registers undecided (18 bits of the second lane's dS multiplier
   and four control bits, which the two syntheses built differently), at
-  patience 1 and 4 and in the release run. It stands open with a ``tool:``
+  patience 1 and 4, in the release run, and again on the ECO that the
+  release run of 2.0 rebuilt. It stands open with a ``tool:``
   reason, and the own proof stands in. The configuration that gave SIGNOFF
   PASS compares the ECO'd engine with the base's synthesis plus the derived
   cells, and its rtl check compares it with the patched RTL.

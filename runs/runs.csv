@@ -63,3 +63,7 @@ hold_repair_rel20_tile,2026-12-22,abe_tile,final,32574,5386.9,0.0211,0.000,0.010
 ci_14a3d1e,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 14a3d1e with an empty HOME and SIGNOFF_JOBS=3, beside the run of record of 2.0: 26 passed, 0 failed, 30 min 22 s (the layout group on release 2.0)"
 record20_96fcbe5,2026-12-22,both,signoff,33088,4442.67,0.0313,0.000,0.0181,0,0,"make signoff with SIGNOFF_RECORD=1 from a clean checkout of commit 96fcbe5, empty build folder: 12 passed, 1 failed in 135 min; 1.0 base (13 views) and 1.1 ECO (10 views) rebuilt equal to their checksums, tile SIGNOFF PASS 27 (setup +18.7 ps, hold +9.9 ps, 9.425 mW), engine SIGNOFF PASS 29 (setup +31.3 ps, hold +18.1 ps, 215.07 mW), IR split VDD 1.4527% VSS 1.3395%, 283 port-budget hold buffers a tile, flat and skew passed at SS and FF; failed: the floorplan check's engine spare reach (287 um, repeaters), passed on the same build by the check of commit 16790ce (29.2 um); runs/signoff_rel20_record.txt"
 handoff20_96fcbe5,2026-12-22,both,handoff,,,,,,,,"make rel20-handoff, rel20-handoff-check, rel20-handoff-selftest and rel20-handoff-lef-check on the run of record's build: all passed; engine LEF and both pin orders equal to 1.0's, tile LEF equal outside its obstructions (implant layers differ only); runs/signoff_rel20_record.txt"
+release20_a8e4f7a,2026-12-22,both,signoff,33088,4442.67,0.0313,0.000,0.0181,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit a8e4f7a, empty build folder, on a machine with no earlier build: 13 passed, 0 failed, 0 open in 128 min 46 s; tile SIGNOFF PASS 28 and engine SIGNOFF PASS 30 (release bars, record 15 of 15 and 16 of 16 equal), 1.0 base (13 views) and 1.1 ECO (10 views) rebuilt equal to their checksums, every own check passed (floorplan and spares, 38 chains shifted, four-state reset, flat and skew at SS and FF, SLVT, 283 port-budget hold buffers a tile, IR split VDD 1.4527% VSS 1.3395%); runs/signoff_rel20_release.txt"
+handoff20_release_a8e4f7a,2026-12-22,both,handoff,,,,,,,,"make rel20-handoff, rel20-handoff-check, rel20-handoff-selftest and rel20-handoff-lef-check on the release run's build of commit a8e4f7a: all passed in 2 min 26 s; engine LEF and both pin orders equal to 1.0's byte for byte, tile LEF equal outside its obstructions; runs/signoff_rel20_release.txt"
+resynth_equiv_retry_a8e4f7a,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only equiv with -D variant=eco-resynth on the 1.1 ECO that the 2.0 release run rebuilt, -j 2: OPEN, the same 22 of 5339 registers undecided, 769 s; the pending row stands"
+ci_90534fc,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 90534fc with an empty HOME and SIGNOFF_JOBS=3, beside the release run of 2.0: 28 passed, 0 failed, 27 min 9 s (erratum-v1 and its self-test added)"

@@ -28,36 +28,41 @@ those of release 1.1. Its sign-off configurations are
 (`abe_tile-2.0` and `abe_engine-2.0`), its steps are in `flow/rel20/`, its
 tile constraints in `constraints/rel20/`, and `make signoff` now builds it.
 
-The run of record of 2.0 is one `make signoff` with `SIGNOFF_RECORD=1` from a
-clean checkout of commit 96fcbe5 with an empty build folder
-(`runs/signoff_rel20_record.txt`). It gave **SIGNOFF PASS at the tile**
-(27 checks) and **SIGNOFF PASS at the engine** (29 checks, levels included), and wrote their figures to
-`runs/signoff.csv`. In the same checkout it rebuilt release 1.0's base and
-release 1.1's ECO, and both came out equal to their committed checksums
-(`runs/release_1.0_views.sha256`, `runs/release_1.1_views.sha256`). Every
-own check passed but the floorplan and scan check, whose spare reach took
-the engine's repeaters for logic; the check as fixed after that commit passes
-on the same build. `make rel20-handoff`, `rel20-handoff-check`,
-`rel20-handoff-selftest` and `rel20-handoff-lef-check` passed on that build:
-the engine's LEF and both pin orders equal release 1.0's byte for byte, and
-the tile's LEF equals 1.0's outside its obstructions, whose metal is equal
-too. CI passed 26 of 26 checks in a clean clone of commit 14a3d1e with an
-empty HOME, in 30 minutes beside the run of record.
+Release 2.0 is the current release, commit a8e4f7a. Its release run is one
+`make signoff` with `SIGNOFF_RELEASE=1` from a clean checkout of that
+commit, with an empty build folder on a machine that held no earlier build,
+in 129 minutes (`runs/signoff_rel20_release.txt`). It gave **SIGNOFF PASS
+at the tile** (28 checks) and **SIGNOFF PASS at the engine** (30 checks,
+levels included), both with the release bars, and every figure that the
+record holds came out equal to that of the run of record, `make signoff`
+with `SIGNOFF_RECORD=1` from a clean checkout of commit 96fcbe5
+(`runs/signoff_rel20_record.txt`, `runs/signoff.csv`). Every own check
+passed in the same run: floorplan, spare and scan targets, scan shift
+through all 38 chains, the four-state reset run, flat timing and skew at SS
+and FF, SLVT share, 283 port-budget hold buffers a tile (at most 343) and
+the IR split. The same checkout rebuilt release 1.0's base and release
+1.1's ECO, and both came out equal to their committed checksums
+(`runs/release_1.0_views.sha256`, `runs/release_1.1_views.sha256`). `make
+rel20-handoff`, `rel20-handoff-check`, `rel20-handoff-selftest` and
+`rel20-handoff-lef-check` passed on that build: the engine's LEF and both
+pin orders equal release 1.0's byte for byte, and the tile's LEF equals
+1.0's outside its obstructions. CI passed 28 of 28 checks in a clean clone
+of commit 90534fc with an empty HOME, in 27 minutes beside the release run.
+The commits after a8e4f7a add the directed run of erratum V1 and the
+release records, and change no RTL, constraint or layout setting.
 
-**Release 2.0 is not released yet.** Its release run, `make signoff` with
-`SIGNOFF_RELEASE=1` from a clean checkout of a commit that holds the record,
-has not run to its end, so 2.0 is not signed off. Open in 2.0 besides that
-run (`doc/release.rst`, section Release 2.0):
+Open in 2.0 (`doc/release.rst`, section Release 2.0):
 
 - The chain head is timed flat and meets setup and hold at SS and FF, but
   the engine pads it to tile 0's own model rather than to a tile sender's
   guarantee, so its comparison with the tile's budgets disagrees on 9 bits
   at SS and 434 at FF. That comparison is reported, not judged.
 - One `dn_in_tag` bit of the tile takes a hold buffer on the receiver's side.
-- The interface's erratum of a START lost at an AXI reset.
+- The interface's erratum of a START lost at an AXI reset, which `make
+  erratum-v1` shows on the RTL.
 
-The figures below are those of the run of record of 2.0, with 1.1's beside
-them.
+The figures below are those of the release run of 2.0, equal to its run of
+record, with 1.1's beside them.
 
 ### Release 1.1
 
@@ -91,7 +96,8 @@ clone of commit 1130e80 with an empty HOME in 18 minutes.
 equivalence of the ECO'd engine with the whole synthesis of the patched copy
 (the configuration's variant `eco-resynth`) leaves 22 of 5,339 registers
 undecided, 18 bits of one lane's dS multiplier and four control bits, which
-the two syntheses built differently. It stays open in `signoff/pending` with
+the two syntheses built differently, and left the same 22 again on the 1.1
+ECO that the release run of 2.0 rebuilt. It stays open in `signoff/pending` with
 a reason that begins with `tool:`. The project's own proof of the same two
 netlists, `make eco-equivalence`, finds them equal register by register in
 about 4 s and stands in for it (`tools/README.rst`, `runs/eco_release11.rst`).
@@ -135,7 +141,7 @@ What release 1.0 closed and its known weaknesses are listed in
 
 ## Targets and results
 
-| target | limit | 2.0, run of record | 1.1, release run |
+| target | limit | 2.0, release run | 1.1, release run |
 | --- | --- | --- | --- |
 | core clock at SS, setup | 1.1765 ns, slack at least 0 | tile +18.7 ps, engine +31.3 ps | tile +22.0 ps, engine +56.8 ps |
 | hold, every corner and mode | slack at least 0 | tile +9.9 ps, engine +18.1 ps (FF) | tile +16.3 ps, engine +11.6 ps |
@@ -151,16 +157,17 @@ What release 1.0 closed and its known weaknesses are listed in
 | spare cells | 1 to 2% of a level's cells | tile 540 (1.66%), engine 416 (1.26%) | none |
 | tile utilization | 54% | 53.6% by synthesized area; 65.7% routed, 66.2% with taps | 66.7% and 67.1% |
 | plain channels | at most 10 um, no engine cells | 8.856 and 8.64 um, blocked and empty | the same |
-| SLVT share | at most 35% per level | passed | tile 8.8%, engine 7.3% |
+| SLVT share | at most 35% per level | tile 11.9%, engine 6.9% | tile 8.8%, engine 7.3% |
 | static IR drop | 0.5% tile + 1.5% engine, 2% per rail | tile 0.156%, engine 1.301%; VDD 1.453%, VSS 1.340% | tile 0.154%, engine 1.303% |
 | power on the workload | no higher than 1.1's | tile 9.425 mW, engine 215.07 mW with its tiles | tile 9.544 mW, engine 217.30 mW |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | the same |
 | mutants | 26 of 30 and 14 of 20 | engine 30 of 30 and 17 of 20; tile 28 of 30 and 17 of 20 | the same |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass |
 
-The run of record of 2.0 is `make signoff SIGNOFF_RECORD=1` from a clean
-checkout of commit 96fcbe5 (`runs/signoff_rel20_record.txt`); cells, area
-and power by class are in `runs/area_rel20.rst`. The release run of 1.1 is
+The release run of 2.0 is `make signoff SIGNOFF_RELEASE=1` from a clean
+checkout of commit a8e4f7a (`runs/signoff_rel20_release.txt`), and its
+run of record the same with `SIGNOFF_RECORD=1` from commit 96fcbe5; cells,
+area and power by class are in `runs/area_rel20.rst`. The release run of 1.1 is
 `make signoff-1.1 SIGNOFF_RELEASE=1` in today's terms, from a clean checkout
 of commit 068781e (`runs/signoff_release11.txt`). The SRAMs are the kit's
 abstract models: paths into and out of them are timed on typical-only views,

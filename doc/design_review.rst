@@ -300,8 +300,10 @@ both netlists.
        START whose write is done at the edge at which the AXI reset takes
        effect answers OKAY and is lost, the descriptor and START written
        again after the reset start the job, and the same START done one
-       edge earlier is taken. Its self-test moves the START one edge ahead
-       and sees the lost case fail. The W1C of DONE is not run.
+       edge earlier is taken. After a job that completes, a W1C of DONE
+       done at that edge answers OKAY and leaves DONE set, and the same
+       W1C one edge earlier clears it. Two self-tests move the START and
+       the W1C one edge ahead and see each lost case fail.
      - open (erratum)
    * - V2
      - The new flags could take a gated clock leaf (the descriptor copy's,

@@ -153,7 +153,7 @@ Open items
 * Erratum V1 of both earlier revisions holds for 2.0 as well, whose spare
   groups are meant to carry its fix in release 2.1. The directed run ``make
   erratum-v1`` shows a START lost at the AXI reset's edge and taken when
-  repeated as the interface says. The W1C of DONE at that edge is not run.
+  repeated as the interface says, and a W1C of DONE lost at the same edge.
 
 Known weaknesses
 ----------------

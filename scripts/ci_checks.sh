@@ -19,6 +19,7 @@ simulation=(
   xprop-selftest
   erratum-v1
   erratum-v1-selftest
+  erratum-v1-done-selftest
   promote-checks-selftest
   ir-split-selftest
   entry-checks-selftest

@@ -1,15 +1,18 @@
-// Directed run of erratum V1, a START lost at the edge at which the AXI reset takes effect
+// Directed run of erratum V1, a START or W1C of DONE lost at the edge at which the AXI reset takes effect
 `timescale 1ns/1ps
 
 module erratum_v1_tb;
 
+  localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_CTRL       = 12'h004;
   localparam logic [11:0] ADDR_STATUS     = 12'h008;
   localparam logic [11:0] ADDR_NUM_KEYS   = 12'h00C;
   localparam logic [11:0] ADDR_NUM_BLOCKS = 12'h010;
 
   localparam logic [31:0] CTRL_START = 32'h1;
+  localparam logic [31:0] DONE_CLEAR = 32'h2;
   localparam int          BUSY = 0;
+  localparam int          DONE = 1;
   localparam int          CORE_RESET = 2;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
@@ -19,11 +22,14 @@ module erratum_v1_tb;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int AXI_LIMIT = 32;
   localparam int CORE_READY_LIMIT = 64;
+  localparam int JOB_LIMIT = 20000;
 
   logic         clk = 1'b0;
   logic         axi_clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         axi_rst_n = 1'b0;
+  logic         ld_valid = 1'b0;
+  logic [511:0] ld_data = '0;
   wire          ld_ready;
   wire          st_valid;
   wire  [63:0]  st_data;
@@ -53,8 +59,8 @@ module erratum_v1_tb;
     .axi_clk       (axi_clk),
     .rst_n         (rst_n),
     .axi_rst_n     (axi_rst_n),
-    .ld_valid      (1'b0),
-    .ld_data       (512'd0),
+    .ld_valid      (ld_valid),
+    .ld_data       (ld_data),
     .ld_ready      (ld_ready),
     .st_valid      (st_valid),
     .st_data       (st_data),
@@ -240,7 +246,7 @@ module erratum_v1_tb;
 
   // Job set-up
   // One key and one block is the smallest descriptor that a START accepts.
-  // No load beat is sent, so the job stays BUSY waiting for its key block.
+  // Without load beats the job stays BUSY waiting for its key block.
   task automatic configure_job();
     write_expect(ADDR_NUM_KEYS, 32'd1, OKAY);
     write_expect(ADDR_NUM_BLOCKS, 32'd1, OKAY);
@@ -263,15 +269,74 @@ module erratum_v1_tb;
     wait_core_ready();
   endtask
 
-  // START around an AXI reset
+  // Smallest job
+  // One key and one block load 4 key beats and 128 rows of 5 beats in a
+  // single pass, which stores 128 beats for each key slot. Every load beat is
+  // zero (+0 in E4M3 and FP32, scale exponents 0), so every result is +0.
+  localparam int LOAD_BEATS = 4 + 128 * 5;
+
+  task automatic run_job(output int cycles);
+    logic [31:0] id;
+    logic [31:0] status;
+    int          store_beats;
+    int          loaded = 0;
+    int          stored = 0;
+    bit          load_fire;
+    bit          store_fire;
+    cycles = 0;
+    axi_read(ADDR_ID, id);
+    store_beats = 128 * id[3:0];
+    if (store_beats == 0)
+      note($sformatf("ID reads %h, with no keys per pass", id));
+    configure_job();
+    write_expect(ADDR_CTRL, CTRL_START, OKAY);
+    if (problem != "")
+      return;
+
+    ld_valid = 1'b1;
+    while (stored < store_beats) begin
+      if (cycles == JOB_LIMIT) begin
+        note($sformatf("job not done after %0d clk cycles, with %0d of %0d beats loaded and %0d of %0d stored",
+                       cycles, loaded, LOAD_BEATS, stored, store_beats));
+        ld_valid = 1'b0;
+        return;
+      end
+      load_fire = ld_valid && ld_ready === 1'b1;
+      store_fire = st_valid === 1'b1;
+      if (store_fire) begin
+        if (st_data !== 64'd0 || st_last !== (stored == store_beats - 1))
+          note($sformatf("store beat %0d of %0d holds %h with st_last %b", stored, store_beats, st_data, st_last));
+        stored++;
+      end
+      @(posedge clk);
+      @(negedge clk);
+      cycles++;
+      if (load_fire) begin
+        loaded++;
+        if (loaded == LOAD_BEATS)
+          ld_valid = 1'b0;
+      end
+    end
+    if (loaded != LOAD_BEATS) begin
+      note($sformatf("job stored all %0d beats with %0d of %0d beats loaded", store_beats, loaded, LOAD_BEATS));
+      ld_valid = 1'b0;
+    end
+
+    repeat (4) axi_tick();
+    axi_read(ADDR_STATUS, status);
+    if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b1)
+      note($sformatf("STATUS reads %h 4 axi_clk cycles after the last store beat", status));
+  endtask
+
+  // Write around an AXI reset
   // The write is done at the edge after the one that takes the AW and W
   // pair, and the reset takes effect at the second axi_clk edge after the
   // pin falls. Lead is the number of axi_clk cycles from the edge at which
   // the write is done to the edge at which the reset takes effect, so a
   // lead of 0 drops the pin in the cycle in which AW and W are presented.
   // The task returns in the first cycle after the reset ends.
-  task automatic start_at_axi_reset(input int lead, output logic [1:0] response,
-                                    output int done_edge, output int effect_edge);
+  task automatic write_at_axi_reset(input int lead, input logic [11:0] address, input logic [31:0] data,
+                                    output logic [1:0] response, output int done_edge, output int effect_edge);
     int fall_edge;
     int rise_edge;
     fork
@@ -285,7 +350,7 @@ module erratum_v1_tb;
       end
       begin
         repeat (lead < 0 ? -lead : 0) axi_tick();
-        axi_write(ADDR_CTRL, CTRL_START, response, done_edge);
+        axi_write(address, data, response, done_edge);
       end
     join
     effect_edge = fall_edge + 2;
@@ -301,7 +366,7 @@ module erratum_v1_tb;
     logic [31:0] status;
     string       outcome;
     configure_job();
-    start_at_axi_reset(lead, response, done_edge, effect_edge);
+    write_at_axi_reset(lead, ADDR_CTRL, CTRL_START, response, done_edge, effect_edge);
     axi_read(ADDR_STATUS, status);
 
     if (done_edge == 0)
@@ -324,9 +389,47 @@ module erratum_v1_tb;
       note(passed);
   endtask
 
+  // One W1C of DONE around an AXI reset, after a job of its own
+  task automatic check_done_clear(input int lead, input bit taken, output string passed);
+    int          cycles;
+    logic [1:0]  response;
+    int          done_edge;
+    int          effect_edge;
+    logic [31:0] status;
+    string       outcome;
+    passed = "";
+    core_reset();
+    run_job(cycles);
+    if (problem != "")
+      return;
+    write_at_axi_reset(lead, ADDR_STATUS, DONE_CLEAR, response, done_edge, effect_edge);
+    axi_read(ADDR_STATUS, status);
+
+    if (done_edge == 0)
+      note($sformatf("W1C of DONE got no write response (AXI reset took effect at edge %0d)", effect_edge));
+    else if (done_edge != effect_edge - lead)
+      note($sformatf("W1C of DONE was done at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
+                     done_edge, effect_edge - lead, effect_edge));
+    else if (response !== OKAY)
+      note($sformatf("W1C of DONE done at edge %0d answered %b", done_edge, response));
+    else if (status[BUSY] !== 1'b0 || status[CORE_RESET] !== 1'b0)
+      note($sformatf("STATUS reads %h after the AXI reset, where the job had ended", status));
+
+    if (status[DONE] === 1'b1)
+      outcome = "lost";
+    else
+      outcome = "taken";
+    passed = $sformatf("after a job of %0d clk cycles, W1C of DONE done at edge %0d with the AXI reset taking effect at edge %0d answered OKAY and was %s (STATUS %h)",
+                       cycles, done_edge, effect_edge, outcome, status);
+    if (status[DONE] !== !taken)
+      note(passed);
+  endtask
+
   // Run
   int    lost_lead;
   int    control_lead;
+  int    done_lead;
+  int    done_control_lead;
   string passed;
 
   initial begin
@@ -334,6 +437,10 @@ module erratum_v1_tb;
       lost_lead = 0;
     if (!$value$plusargs("control_lead=%d", control_lead))
       control_lead = 1;
+    if (!$value$plusargs("done_lead=%d", done_lead))
+      done_lead = 0;
+    if (!$value$plusargs("done_control_lead=%d", done_control_lead))
+      done_control_lead = 1;
     problem = "";
 
     // Power-on reset of both domains
@@ -382,11 +489,21 @@ module erratum_v1_tb;
     check_start(control_lead, 1'b1, passed);
     finish_case("control", passed);
 
+    // Lost W1C of DONE
+    // The AXI reset itself never clears DONE, so DONE reads 1 unless the
+    // core took the clear.
+    check_done_clear(done_lead, 1'b0, passed);
+    finish_case("done_lost", passed);
+
+    // Control, a W1C of DONE ahead of the reset's edge
+    check_done_clear(done_control_lead, 1'b1, passed);
+    finish_case("done_control", passed);
+
     if (failures != 0) begin
-      $display("FAIL erratum v1: %0d of 3 cases failed:%s", failures, failed_cases);
+      $display("FAIL erratum v1: %0d of 5 cases failed:%s", failures, failed_cases);
       $fatal(1, "erratum v1 failed");
     end
-    $display("PASS erratum v1: lost, workaround and control as the interface documents");
+    $display("PASS erratum v1: lost, workaround, control, done_lost and done_control as the interface documents");
     $finish;
   end
 

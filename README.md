@@ -58,8 +58,8 @@ Open in 2.0 (`doc/release.rst`, section Release 2.0):
   guarantee, so its comparison with the tile's budgets disagrees on 9 bits
   at SS and 434 at FF. That comparison is reported, not judged.
 - One `dn_in_tag` bit of the tile takes a hold buffer on the receiver's side.
-- The interface's erratum of a START lost at an AXI reset, which `make
-  erratum-v1` shows on the RTL.
+- The interface's erratum of a START or W1C of DONE lost at an AXI reset,
+  which `make erratum-v1` shows on the RTL.
 
 The figures below are those of the release run of 2.0, equal to its run of
 record, with 1.1's beside them.
@@ -216,7 +216,7 @@ prefix builds the views of release 1.1.
 | `make bench`, `make mutants` | the testbench on the RTL through the sign-off command |
 | `make early` | the sign-off command's early checks on the placed tile and the engine |
 | `make floorplan-check`, `make scan-shift`, `make xprop` | floorplan and scan targets, scan shift through every chain, four-state reset run |
-| `make erratum-v1` | the directed run of the interface's erratum V1 on the patched RTL: a START lost at an AXI reset, the repeat that software must make, and a START one edge earlier |
+| `make erratum-v1` | the directed run of the interface's erratum V1 on the patched RTL: a START and a W1C of DONE lost at an AXI reset, the repeat that software must make, and each write one edge earlier |
 | `make flat-checks`, `make vt-share`, `make ir-split` | flat timing and clock skew across the levels at SS and FF, SLVT share, IR drop across the levels |
 | `make area-account` | every cell of each level by the stage and cause that added it |
 | `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs both self-tests) |

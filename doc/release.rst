@@ -102,7 +102,9 @@ equivalence of the ECO'd engine with the whole synthesis of the patched
 copy, which left the same 22 registers undecided in 769 s.
 
 CI passed 28 of 28 checks in a clean clone of commit 90534fc with an empty
-HOME, in 27 minutes beside the release run. The commits after a8e4f7a add
+HOME, in 27 minutes beside the release run, and 29 of 29 in a clean clone
+of commit 328b92f, which adds the W1C of DONE to the erratum's run, in 23
+minutes. The commits after a8e4f7a add
 the directed run of erratum V1 (``make erratum-v1`` and its self-test, both
 in CI), a clearer text of the erratum in the interface, and the records of
 the release run. None of them touches the RTL, a constraint or a layout

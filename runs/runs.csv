@@ -67,3 +67,5 @@ release20_a8e4f7a,2026-12-22,both,signoff,33088,4442.67,0.0313,0.000,0.0181,0,0,
 handoff20_release_a8e4f7a,2026-12-22,both,handoff,,,,,,,,"make rel20-handoff, rel20-handoff-check, rel20-handoff-selftest and rel20-handoff-lef-check on the release run's build of commit a8e4f7a: all passed in 2 min 26 s; engine LEF and both pin orders equal to 1.0's byte for byte, tile LEF equal outside its obstructions; runs/signoff_rel20_release.txt"
 resynth_equiv_retry_a8e4f7a,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only equiv with -D variant=eco-resynth on the 1.1 ECO that the 2.0 release run rebuilt, -j 2: OPEN, the same 22 of 5339 registers undecided, 769 s; the pending row stands"
 ci_90534fc,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 90534fc with an empty HOME and SIGNOFF_JOBS=3, beside the release run of 2.0: 28 passed, 0 failed, 27 min 9 s (erratum-v1 and its self-test added)"
+ci_fce941e,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit fce941e (the release records of 2.0) with an empty HOME and the default 8 threads for each sign-off run: 28 passed, 0 failed, 22 min 55 s"
+ci_328b92f,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 328b92f with an empty HOME and the default 8 threads for each sign-off run: 29 passed, 0 failed, 22 min 32 s (erratum-v1 with the W1C of DONE, and its second self-test)"

@@ -46,10 +46,10 @@ the IR split. The same checkout rebuilt release 1.0's base and release
 rel20-handoff`, `rel20-handoff-check`, `rel20-handoff-selftest` and
 `rel20-handoff-lef-check` passed on that build: the engine's LEF and both
 pin orders equal release 1.0's byte for byte, and the tile's LEF equals
-1.0's outside its obstructions. CI passed 28 of 28 checks in a clean clone
-of commit 90534fc with an empty HOME, in 27 minutes beside the release run.
-The commits after a8e4f7a add the directed run of erratum V1 and the
-release records, and change no RTL, constraint or layout setting.
+1.0's outside its obstructions. CI passed 29 of 29 checks in a clean clone
+of commit 328b92f with an empty HOME, in 23 minutes. The commits after
+a8e4f7a add the directed run of erratum V1 and the release records, and
+change no RTL, constraint or layout setting.
 
 Open in 2.0 (`doc/release.rst`, section Release 2.0):
 

@@ -28,6 +28,7 @@ include tools/mutant_proofs.mk
 include flow/engine_eco/rules.mk
 include tools/eco_equivalence.mk
 include flow/rel20/rules.mk
+include flow/rel21/rules.mk
 
 PYTHON ?= python3
 

@@ -1109,3 +1109,116 @@ Every target of the specification holds at both levels, as in 1.x. In
 addition, power on the workload must not exceed 1.1's at either level (tile
 9.544 mW, engine 217.3 mW with its tiles), spares included, and the tile
 must spend at most 343 hold buffers on its port budgets, a quarter of 1.0's.
+
+Release 2.1
+===========
+
+Release 2.1 is the block's first metal-only revision. It fixes erratum V1 of
+revisions 0 and 1 (Venosa-ABE interface, section Where requests meet) with
+the spare cells of the 2.0 engine, so the chip keeps 2.0's base-layer masks
+and pays only for the metal and via masks that the change touches. The tile
+is 2.0's, unchanged. ID[7:4] reads 2.
+
+The fault
+---------
+
+In what follows E0 is the ``axi_clk`` edge at which the synchronized AXI
+reset rises and E1 the next one. Because ``clk`` runs at twice ``axi_clk``
+and the two are related, the core samples every register file output at the
+``clk`` edge between E0 and E1, which we call C1.
+
+A START or a W1C of DONE whose write is answered at E0 flips its toggle at
+E0, since the write completed in the cycle before, while the AXI reset was
+still low. The core sees the flipped toggle at C1 and would copy the
+descriptor there, one ``clk`` edge before the AXI reset clears it at E1. The
+request is lost only because the job control drops both requests while the
+synchronized AXI reset is high. That mask dates from a design in which the
+AXI reset returned the toggles to zero; in 1.0 they already follow the core
+reset only.
+
+A write that completes at E1 is different. The AXI reset clears
+``s_axi_bvalid`` at E1, so the write gets no response, yet its toggle still
+flips at E1 while the descriptor clears. The mask hides that today. Removing
+the mask alone would start a job with NUM_KEYS and NUM_BLOCKS at 0, which
+leaves BUSY set until a core reset, or clear DONE with no response.
+
+The fix
+-------
+
+Two changes make the rule of the interface hold at every edge.
+
+1. The register file flips no toggle at an edge at which the AXI reset is in
+   effect. We gate the write's apply term with the inverted AXI reset. All
+   other registers that take the apply term (the descriptor, IRQ_EN, the
+   pending START) have the AXI reset as their first branch, so the gate
+   changes only the toggles.
+2. The job control no longer looks at the AXI reset. Both requests are
+   taken on the toggle's edge as in normal operation.
+
+Why it holds:
+
+========================  ===================================================
+write completed at        outcome
+========================  ===================================================
+E0 less one edge or       Taken as before. The AXI reset is low when the
+earlier                   toggle flips, and the core copies the descriptor
+                          at the next ``clk`` edge.
+E0                        OKAY is raised at E0 and the toggle flips there.
+                          The core takes the request at C1 with the
+                          descriptor as answered, before the clear at E1,
+                          whether or not the master takes the response
+                          before the reset drops it.
+E1                        No response (``s_axi_bvalid`` clears at E1) and no
+                          toggle, since the gate holds the apply term low.
+during the AXI reset      None completes. The address and data holding
+                          registers are cleared from E1 on.
+after the AXI reset       As in normal operation.
+========================  ===================================================
+
+The core reset keeps its column. The toggles follow it, a START while
+CORE_RESET reads 1 gets SLVERR, and a core reset that takes effect at the
+answer's edge or at C1 resets the job control ahead of the request, so the
+job is abandoned. A START at E0 while BUSY gets SLVERR and flips nothing.
+
+In 2.0's synthesis both changes land on a handful of gates. The apply term
+is an AND2 whose second input is the inverted write error; a spare AND2 of
+that inverted error and the inverted AXI reset now drives that input. In
+the job control the inverted AXI reset enters the START request at one
+input of an AND3 and the DONE clear at one input of an AO32's AND term.
+Each of these pins moves to another input of its own gate, which drops the
+term with no cell. ID bit 4 loses the ID decode, whose AO21 input goes to
+the group's tie-low net, and bit 5 takes it through a spare OR2 ahead of its
+read-data register. The fix therefore uses one AND2, one OR2 and one tie
+cell, all from the groups nearest the register file, and no spare flop, so
+no scan chain changes.
+
+Metal-only ECO
+--------------
+
+The start is the routed engine of 2.0 as the release run builds it. No cell
+is added, removed, moved, resized or renamed, and filler, decaps and taps
+stay as they are.
+
+1. Synthesize the revision 2 copy and compare it with 2.0's synthesis by
+   the equivalence checker. The registers that differ name the changed
+   cones. A committed description of the change (``eco/rel21``) maps them
+   onto named spare cells of the nearest groups, and a script writes the
+   ECO's netlist: 2.0's synthesis with the mapped cells in it.
+2. List the layers of every touched net in 2.0 and choose each join and cut
+   point on wiring at M5 or below.
+3. Edit the routed DEF: a cut removes a pin from its net together with the
+   wiring that served that pin alone, a join adds a pin, and every other
+   shape of a changed net stays.
+4. Route the new branches in a scratch session from that DEF in which
+   every other net is special, with its shapes as special wires, so the
+   router can't move them, and each changed net is limited to M1 to M5.
+   Splice the new wiring into the edited DEF.
+5. Write the engine's netlist, SPEF and GDS from the result, as the final
+   stage of 2.0 does, and check the wiring and the rules.
+
+The change should touch M1 to M5 and V1 to V4 only, and nothing on V5 and
+above (M6, M7, the grid's M8 and M9 and the vias among them). The sign-off
+configuration ``abe_engine-2.1`` holds base layers, clock tree, pins, pin
+order and outline to 2.0, with no cell added, removed, moved or resized. A
+second configuration of the same engine holds the layers V5 and above and
+runs with its frozen check alone.

@@ -2,7 +2,7 @@
 # budgets, under the tile's own limits
 include = "signoff/abe_tile.limits.toml"
 name = "abe_tile-2.0"
-design = "designs/abe_tile.json"
+design = "designs/abe_tile_rel20.json"
 
 [files]
 synth = "build/rel20/phys/tile/synth.v"

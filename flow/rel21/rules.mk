@@ -1,0 +1,108 @@
+# Release 2.1: erratum V1 fixed as a metal-only ECO on the spare cells of the
+# routed engine of release 2.0. Included by the Makefile after the rules of
+# release 2.0.
+
+REL21_DIR = build/rel21
+REL21_SRC = $(REL21_DIR)/src
+REL21_PATCH = eco/axi_reset_erratum.patch
+
+# Revision 2 copy: the frozen sources with both patches, vectors written anew
+$(REL21_SRC)/patched: $(ECO_PATCH) $(REL21_PATCH) $(ECO_COPIED_FILES)
+	rm -rf $(REL21_SRC)
+	mkdir -p $(REL21_SRC)
+	cp -r $(ECO_COPIED) $(REL21_SRC)/
+	patch -p1 -s -d $(REL21_SRC) < $(ECO_PATCH)
+	patch -p1 -s -d $(REL21_SRC) < $(REL21_PATCH)
+	cd $(REL21_SRC) && $(PYTHON) model/gen_cases.py
+	touch $@
+
+$(REL21_DIR)/design.json: $(REL21_SRC)/patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --copy $(REL21_SRC) --out $@
+
+# Whole synthesis of the revision 2 copy
+REL21_RTL = $(addprefix $(REL21_SRC)/,$(ENGINE_RTL))
+
+$(REL21_DIR)/synth/abe_engine.v: $(REL21_SRC)/patched tools/synth.tcl constraints/abe_engine.func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(REL21_RTL) > $(@D)/files.f
+	$(call synthesize,$(@D),abe_engine,constraints/abe_engine.func.sdc,blackboxes abe_tile macros "$(SRAMS)")
+
+.PHONY: rel21-copy rel21-synth
+rel21-copy: $(REL21_DIR)/design.json
+rel21-synth: $(REL21_DIR)/synth/abe_engine.v
+
+# Metal-only ECO on the routed engine of 2.0
+# The tile is 2.0's. The engine's folder takes the tile's through a link, so
+# that the stages find its views where they look for them.
+REL21_PHYS = $(REL21_DIR)/phys
+REL21_ENGINE = $(REL21_PHYS)/engine
+REL21_ECO = $(REL21_DIR)/eco
+REL21_START = $(REL20_PHYS)/engine
+REL21_USED = eco/rel21/used_spares.txt
+REL21_CELL_LEFS = $(filter %_1x_201209.lef %_1x_220121a.lef,$(ASAP7_LEFS))
+rel21_lefs = $(addprefix --lef ,$(REL21_CELL_LEFS))
+rel21_layout = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl PHYS_DIR=$(REL21_PHYS) \
+	ENGINE_FUNC_SDC=$(ENGINE_FUNC_SDC) ECO_DIR=$(REL21_ECO) TILE_LEF=$(REL20_PHYS)/tile/abe_tile.lef \
+	USED_SPARES=$(REL21_USED) taskset -c $(LAYOUT_CPUS) $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
+
+# Mapping onto the spares, and the ECO's netlist. The committed list of used
+# spares must be the one that the mapping writes.
+$(REL21_ECO)/edits.txt $(REL21_DIR)/synth_eco.v &: scripts/spare_map.py eco/rel21/change.txt $(REL21_USED) \
+		$(REL21_START)/final.def $(REL21_START)/spares.txt $(REL21_START)/synth.v
+	mkdir -p $(REL21_ECO)
+	$(PYTHON) scripts/spare_map.py --def $(REL21_START)/final.def --groups $(REL21_START)/spares.txt \
+		--synth $(REL21_START)/synth.v --change eco/rel21/change.txt --edits $(REL21_ECO)/edits.txt \
+		--used $(REL21_ECO)/used_spares.txt --netlist $(REL21_DIR)/synth_eco.v
+	diff -u $(REL21_USED) $(REL21_ECO)/used_spares.txt \
+		|| { echo "FAIL spare map: $(REL21_USED) is not the list that the mapping writes"; exit 1; }
+
+# Pin moves with the wiring that served moved pins alone taken away, and the
+# scratch DEF in which every other net is held
+$(REL21_ECO)/edited.def $(REL21_ECO)/route_nets.txt $(REL21_ECO)/layers.txt &: scripts/metal_eco.py \
+		$(REL21_ECO)/edits.txt $(REL21_START)/final.def
+	$(PYTHON) scripts/metal_eco.py edit --def $(REL21_START)/final.def $(rel21_lefs) --edits $(REL21_ECO)/edits.txt \
+		--out $(REL21_ECO)/edited.def --report $(REL21_ECO)/layers.txt --route-nets $(REL21_ECO)/route_nets.txt
+
+$(REL21_ECO)/scratch.def: $(REL21_ECO)/edited.def $(REL21_ECO)/route_nets.txt
+	$(PYTHON) scripts/metal_eco.py scratch --def $< $(rel21_lefs) --route-nets $(REL21_ECO)/route_nets.txt --out $@
+
+$(REL21_ECO)/branches.def: flow/rel21/route_branches.tcl $(REL21_ECO)/scratch.def flow/common.tcl flow/engine/settings.tcl
+	$(call rel21_layout,$<,$(REL21_ECO)/branches.log)
+
+$(REL21_ECO)/spliced.def: $(REL21_ECO)/branches.def $(REL21_ECO)/edited.def
+	$(PYTHON) scripts/metal_eco.py splice --def $(REL21_ECO)/edited.def --routed $< $(rel21_lefs) \
+		--route-nets $(REL21_ECO)/route_nets.txt --top-layer M5 --out $@ --report $(REL21_ECO)/splice.txt
+
+REL21_FINAL = $(addprefix $(REL21_ENGINE)/final.,odb def v spef)
+
+$(REL21_FINAL) &: flow/rel21/final.tcl $(REL21_ECO)/spliced.def $(ENGINE_FUNC_SDC) flow/common.tcl $(REL21_USED)
+	mkdir -p $(REL21_ENGINE)
+	ln -sfn ../../rel20/phys/tile $(REL21_PHYS)/tile
+	$(call rel21_layout,$<,$(REL21_ENGINE)/final.log)
+
+$(REL21_ENGINE)/final.gds: $(REL21_ENGINE)/final.def $(REL20_PHYS)/tile/final.gds scripts/gds_unique_shapes.py
+	$(call technology,$(@D),$(ENGINE_LEFS))
+	GDS_ALLOW_EMPTY='fakeram.*' $(call merge,abe_engine,$(@D),$(ASAP7_GDS) $(REL20_PHYS)/tile/final.gds)
+	$(KLAYOUT) -zz -r scripts/gds_unique_shapes.py -rd in_gds=$@ -rd out_gds=$@ >> $(@D)/gds.log 2>&1 \
+		|| (tail $(@D)/gds.log; false)
+	tail -n 1 $(@D)/gds.log
+
+.PHONY: rel21-engine
+rel21-engine: $(REL21_ENGINE)/final.gds $(REL21_DIR)/synth_eco.v $(REL21_DIR)/design.json
+
+# Views of release 2.0 against a clean build of its release commit
+# The 2.1 release run rebuilds 2.0, its start, and must find every view
+# equal to the committed checksums, GDS without its dates.
+REL20_CHECKSUMS = runs/release_2.0_views.sha256
+REL20_HANDOFF = $(REL20_DIR)/handoff
+REL20_VIEWS = $(foreach level,tile engine,$(level)_def=$(REL20_PHYS)/$(level)/final.def \
+		$(level)_netlist=$(REL20_PHYS)/$(level)/final.v $(level)_spef=$(REL20_PHYS)/$(level)/final.spef \
+		$(level)_gds=$(REL20_PHYS)/$(level)/final.gds $(level)_synth=$(REL20_PHYS)/$(level)/synth.v \
+		$(level)_lef=$(REL20_HANDOFF)/abe_$(level)/abe_$(level).lef \
+		$(foreach corner,ss ff,$(level)_lib_$(corner)=$(REL20_HANDOFF)/abe_$(level)/abe_$(level)_$(corner).lib)) \
+	tile_abstract=$(REL20_PHYS)/tile/abe_tile.lef tile_lib_tt=$(REL20_PHYS)/tile/abe_tile_tt.lib \
+	$(foreach corner,ss ff,engine_lib_shift_$(corner)=$(REL20_HANDOFF)/abe_engine/abe_engine_shift_$(corner).lib)
+
+.PHONY: rel20-views-check
+rel20-views-check:
+	$(PYTHON) scripts/view_checksums.py --check $(REL20_CHECKSUMS) $(REL20_VIEWS)

@@ -1170,15 +1170,17 @@ E0                        OKAY is raised at E0 and the toggle flips there.
                           before the reset drops it.
 E1                        No response (``s_axi_bvalid`` clears at E1) and no
                           toggle, since the gate holds the apply term low.
-during the AXI reset      None completes. The address and data holding
-                          registers are cleared from E1 on.
+during the AXI reset      None completes. The flags that hold the address
+                          and the data are cleared from E1 on.
 after the AXI reset       As in normal operation.
 ========================  ===================================================
 
-The core reset keeps its column. The toggles follow it, a START while
-CORE_RESET reads 1 gets SLVERR, and a core reset that takes effect at the
-answer's edge or at C1 resets the job control ahead of the request, so the
-job is abandoned. A START at E0 while BUSY gets SLVERR and flips nothing.
+The core reset keeps its column. The toggles follow it, and a START while
+CORE_RESET reads 1 gets SLVERR. A core reset that takes effect at the
+answer's edge holds the job control in reset at C1, so the request is never
+taken. One that takes effect at C1 lets the job control take the request
+there, and the job is abandoned at the next edge. A START at E0 while BUSY
+gets SLVERR and flips nothing.
 
 In 2.0's synthesis both changes land on a handful of gates. The apply term
 is an AND2 whose second input is the inverted write error; a spare AND2 of
@@ -1187,10 +1189,21 @@ the job control the inverted AXI reset enters the START request at one
 input of an AND3 and the DONE clear at one input of an AO32's AND term.
 Each of these pins moves to another input of its own gate, which drops the
 term with no cell. ID bit 4 loses the ID decode, whose AO21 input goes to
-the group's tie-low net, and bit 5 takes it through a spare OR2 ahead of its
-read-data register. The fix therefore uses one AND2, one OR2 and one tie
-cell, all from the groups nearest the register file, and no spare flop, so
-no scan chain changes.
+the group's tie-low net, and bit 5 takes it through a spare OR2 in the new
+value's term of the multiplexer ahead of its read-data register (an OR2 at
+the register's D pin would also set the bit while no read loads it). The
+fix therefore uses one AND2, one OR2 and the group's tie-low cell, which
+now ties a base pin and so counts as used. All three stand in the group
+nearest the register file, and no spare flop is used, so no scan chain
+changes. The capture logic of about 40 registers does change, so the chip's
+test patterns must be generated or simulated again on the 2.1 netlist.
+
+Repairs in 2.0 renamed and rebuffered some nets of the synthesis, and one
+kept its name with the opposite sense. The mapping therefore names the
+routed nets, with the synthesized name beside each where they differ, for
+the ECO's netlist. The inverted AXI reset that the AND2 takes is the hold
+buffer's output that fed the START request's AND3, so that buffer keeps a
+load.
 
 Metal-only ECO
 --------------

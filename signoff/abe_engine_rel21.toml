@@ -114,3 +114,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The patch changes the pins of 10 nets: the two new gate outputs, the four
+# nets that the spare gates' inputs join, the group's tie-low net, the two
+# nets that the job control's pins join and the one that they leave. About a
+# quarter more is left for neighbours that the router lays again.
+[[goal]]
+figure = "nets_rerouted"
+max = 12

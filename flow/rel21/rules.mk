@@ -106,3 +106,71 @@ REL20_VIEWS = $(foreach level,tile engine,$(level)_def=$(REL20_PHYS)/$(level)/fi
 .PHONY: rel20-views-check
 rel20-views-check:
 	$(PYTHON) scripts/view_checksums.py --check $(REL20_CHECKSUMS) $(REL20_VIEWS)
+
+# Own checks of release 2.1
+# The tile is 2.0's, so its checks are 2.0's. The engine's take the ECO'd
+# layout and the revision 2 copy by variables, as 1.1's did, and make
+# rel21-TARGET runs them with 2.0's layout variables beside.
+REL21_CHECKS = $(REL21_DIR)/checks
+rel21_make = $(rel20_make) CONFIG_SUFFIX=_rel21 RUN_SUFFIX=-2.1 \
+	HANDOFF_SOURCE=$(REL21_PHYS) HANDOFF_DIR=$(REL21_DIR)/handoff HANDOFF_WORK=$(REL21_DIR)/handoff_work/views
+
+.PHONY: rel21-scan-shift rel21-xprop rel21-flat-checks rel21-vt-share rel21-ir-split rel21-equivalence
+rel21-scan-shift:
+	$(call scan_shift,$(REL20_PHYS)/tile/final.v,$(REL21_ENGINE)/final.v,$(REL21_CHECKS)/shift)
+
+$(REL21_CHECKS)/xprop/files.f: $(REL21_DIR)/design.json tests/xprop/xprop_tb.sv
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $@
+	printf '%s\n' $(wildcard $(REL21_SRC)/tb/macros/*.sv) $(ASAP7_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		tests/xprop/xprop_tb.sv >> $@
+
+rel21-xprop: $(REL21_CHECKS)/xprop/files.f
+	$(PYTHON) scripts/sim_check.py xprop --log $(REL21_CHECKS)/xprop/xprop.log -- $(call xprop_simulation,$<)
+
+rel21-flat-checks:
+	$(rel20_make) flat-checks FLAT_DIR=$(REL21_CHECKS)/flat \
+		FLAT_ENGINE_NETLIST=$(REL21_ENGINE)/final.v FLAT_ENGINE_SPEF=$(REL21_ENGINE)/final.spef
+
+rel21-vt-share:
+	$(PYTHON) scripts/vt_share.py abe_tile=$(REL20_PHYS)/tile/final.v abe_engine=$(REL21_ENGINE)/final.v
+
+rel21-ir-split:
+	$(PYTHON) scripts/ir_split.py --tile build/signoff/abe_tile-2.0/report.json \
+		--engine build/signoff/abe_engine-2.1/report.json
+
+# The ECO'd engine against the whole synthesis of the revision 2 copy,
+# register by register, and the same job on two changed gates must fail
+rel21_equivalence = $(MAKE) --no-print-directory ECO_EQUIV_DIR=$(REL21_DIR)/equivalence \
+	ECO_EQUIV_SYNTH=$(REL21_DIR)/synth ECO_EQUIV_ROUTED=$(REL21_ENGINE)/final.v
+
+rel21-equivalence: $(REL21_DIR)/synth/abe_engine.v $(REL21_ENGINE)/final.v
+	$(rel21_equivalence) eco-equivalence
+
+# Each used spare gate swapped for its twin (AND2 to OR2 and back) must end
+# in a difference, exit 1.
+REL21_EQUIV_DIR = $(REL21_DIR)/equivalence
+REL21_EQUIV_CHANGES = $(shell grep -v '^\#' $(REL21_USED) | grep -v tie | cut -d' ' -f1)
+
+.PHONY: rel21-equivalence-selftest
+rel21-equivalence-selftest: ECO_EQUIV_DIR = $(REL21_EQUIV_DIR)
+rel21-equivalence-selftest: rel21-equivalence tests/equivalence/change_gate.py
+	status=0; for cell in $(REL21_EQUIV_CHANGES); do \
+		folder=changed_$$cell; mkdir -p $(REL21_EQUIV_DIR)/$$folder; \
+		$(PYTHON) tests/equivalence/change_gate.py --instance $$cell \
+			$(REL21_EQUIV_DIR)/engine/abe_engine.v $(REL21_EQUIV_DIR)/$$folder/abe_engine.v || exit 1; \
+		$(call eco_equivalence_job,$$folder) > $(REL21_EQUIV_DIR)/$$folder.equivalence.yaml; \
+		($(call eco_equivalence_run,$$folder,1,rel21 equivalence selftest $$cell)) || status=1; \
+	done; exit $$status
+
+# Hand-off of 2.1: the tile of 2.0 and the ECO'd engine
+.PHONY: rel21-handoff rel21-handoff-check rel21-handoff-selftest rel21-handoff-lef-check
+rel21-handoff rel21-handoff-check rel21-handoff-selftest rel21-handoff-lef-check: rel21-%:
+	$(rel21_make) $*
+
+# Picture of the 2.1 engine, the used spares in red
+doc/images/rel21_engine_spares.png: scripts/eco_picture.py $(REL21_ENGINE)/final.def $(REL21_USED)
+	$(PYTHON) scripts/eco_picture.py --def $(REL21_ENGINE)/final.def \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(ASAP7_LEFS) \
+			$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(REL20_PHYS)/tile/abe_tile.lef)) \
+		$(addprefix --eco ,$(shell grep -v '^#' $(REL21_USED) | cut -d' ' -f1)) --scale 1.5 --out $@

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a netlist with the gate at one register's data input changed."""
+"""Copy of a netlist with the gate at one register's data input, or a named gate, changed."""
 
 import argparse
 import re
@@ -36,21 +36,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--register", required=True, help="name of the flop, up to its synthesis suffix")
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--register", help="name of the flop, up to its synthesis suffix")
+    target.add_argument("--instance", help="name of the gate")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as netlist:
         lines = netlist.readlines()
     found = list(instances(lines))
 
-    flops = [pins for _, _, name, pins in found if name.split("$")[0] == arguments.register]
-    if len(flops) != 1 or "D" not in flops[0]:
-        sys.exit(f"change gate: {len(flops)} flops named {arguments.register}")
-    data = flops[0]["D"].strip()
-
-    drivers = [(start, cell, name) for start, cell, name, pins in found if pins.get("Y", "").strip() == data]
-    if len(drivers) != 1:
-        sys.exit(f"change gate: {len(drivers)} cells drive {data}")
+    if arguments.instance:
+        drivers = [(start, cell, name) for start, cell, name, _ in found if name == arguments.instance]
+        if len(drivers) != 1:
+            sys.exit(f"change gate: {len(drivers)} cells named {arguments.instance}")
+        place = f"instance {arguments.instance}"
+    else:
+        flops = [pins for _, _, name, pins in found if name.split("$")[0] == arguments.register]
+        if len(flops) != 1 or "D" not in flops[0]:
+            sys.exit(f"change gate: {len(flops)} flops named {arguments.register}")
+        data = flops[0]["D"].strip()
+        drivers = [(start, cell, name) for start, cell, name, pins in found if pins.get("Y", "").strip() == data]
+        if len(drivers) != 1:
+            sys.exit(f"change gate: {len(drivers)} cells drive {data}")
+        place = f"the data input of {arguments.register}"
     start, cell, name = drivers[0]
 
     for old, new in SWAPS:
@@ -63,7 +71,7 @@ def main():
 
     with open(arguments.output, "w") as copy:
         copy.writelines(lines)
-    print(f"change gate: {name} ({cell} to {changed}) at the data input of {arguments.register}")
+    print(f"change gate: {name} ({cell} to {changed}) at {place}")
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ SYNTH_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+$")
 # indices (count_reg[3] or count[3]_reg), so both forms are taken.
 LAYOUT_SUFFIX = re.compile(r"_reg((?:\[\d+\])*)$")
 INSTANCE = re.compile(r"^(\s*)(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(\s.*)$")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
 def bare(name):
@@ -31,6 +32,20 @@ def synthesized_names(path, flop_pattern):
     return names
 
 
+def read_used_spares(path):
+    """Names of the used spare cells in a list, one a line with its pins."""
+    names = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] in names or len(fields) < 2:
+                sys.exit(f"FAIL flop names: {path} line {number} lists {fields[0]} again or without pins")
+            names.add(fields[0])
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("synthesized", help="netlist that the layout started from")
@@ -44,13 +59,20 @@ def main():
                         help="output port to keep as a wire only")
     parser.add_argument("--spare-prefix", default="spare_",
                         help="name prefix of the layout's spare cells, whose flops synthesis lacks")
+    parser.add_argument("--used-spares", metavar="LIST",
+                        help="spare cells that a metal-only change uses, one a line with its pins")
+    parser.add_argument("--spare-register", action="append", default=[], metavar="SPARE=REGISTER",
+                        help="register of synthesis that a used spare flop takes, where more than one is left")
     arguments = parser.parse_args()
 
     names = synthesized_names(arguments.synthesized, re.compile(arguments.synthesized_flops))
     placed_flop = re.compile(arguments.placed_flops)
+    used_spares = read_used_spares(arguments.used_spares) if arguments.used_spares else set()
     used = set()
     unmatched = []
     spares = 0
+    used_flops = {}
+    cells = set()
     lines = []
     in_header = True
 
@@ -71,13 +93,18 @@ def main():
 
             # Flops of the layout, renamed
             match = INSTANCE.match(line)
+            if match and match.group(2) not in KEYWORDS:
+                cells.add(bare(match.group(3)))
             if match and placed_flop.match(match.group(2)):
                 placed_name = bare(match.group(3))
                 register = LAYOUT_SUFFIX.sub(r"\1", placed_name)
                 # A spare flop stands in the layout for a later metal-only
-                # change and has no register of synthesis. It keeps its own
-                # name, and the prefix alone decides which flops are spares.
-                if placed_name.startswith(arguments.spare_prefix):
+                # change and has no register of synthesis, so it keeps its
+                # own name. A used one, which the change could not rename,
+                # takes the name of the register that is left over.
+                if placed_name in used_spares:
+                    used_flops[placed_name] = len(lines)
+                elif placed_name.startswith(arguments.spare_prefix):
                     spares += 1
                 elif register not in names or register in used:
                     unmatched.append(placed_name)
@@ -86,9 +113,33 @@ def main():
                     line = f"{match.group(1)}{match.group(2)} \\{names[register]} {match.group(4).lstrip()}\n"
             lines.append(line)
 
+    absent = sorted(used_spares - cells)
+    if absent:
+        sys.exit(f"FAIL flop names: used spares {', '.join(absent[:5])} are no cells of {arguments.placed}")
     if unmatched:
         shown = ", ".join(unmatched[:5])
         sys.exit(f"FAIL flop names: {len(unmatched)} flops of the layout have no register of synthesis ({shown})")
+
+    # Used spare flops and the registers left over
+    left = sorted(set(names) - used)
+    pairs = {}
+    for entry in arguments.spare_register:
+        spare, _, register = entry.partition("=")
+        if spare not in used_flops or register not in left or register in pairs.values():
+            sys.exit(f"FAIL flop names: {entry} pairs no used spare flop with a register left over")
+        pairs[spare] = register
+    unpaired = sorted(set(used_flops) - set(pairs))
+    rest = [register for register in left if register not in pairs.values()]
+    if len(unpaired) == 1 and len(rest) == 1:
+        pairs[unpaired[0]] = rest[0]
+    elif unpaired:
+        sys.exit(f"FAIL flop names: used spare flops {', '.join(unpaired[:5])} have {len(rest)} registers of "
+                 f"synthesis left to take, so each needs its --spare-register")
+    for spare, register in pairs.items():
+        match = INSTANCE.match(lines[used_flops[spare]])
+        lines[used_flops[spare]] = f"{match.group(1)}{match.group(2)} \\{names[register]} {match.group(4).lstrip()}\n"
+        used.add(register)
+
     missing = len(names) - len(used)
     if missing:
         sys.exit(f"FAIL flop names: {missing} registers of synthesis have no flop in the layout")
@@ -98,7 +149,8 @@ def main():
 
     with open(arguments.output, "w") as copy:
         copy.writelines(lines)
-    print(f"flop names: {len(used)} flops renamed, {spares} spare flops kept as they are, "
+    taken = "".join(f", used spare {spare} as {register}" for spare, register in sorted(pairs.items()))
+    print(f"flop names: {len(used)} flops renamed{taken}, {spares} spare flops kept as they are, "
           f"{', '.join(arguments.inner) or 'no port'} kept inside")
 
 

@@ -39,7 +39,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = abe_tile abe_engine
 
-.PHONY: all cases cases-check model-test bench mutants early check ci signoff signoff-1.1 signoff-1.0 clean
+.PHONY: all cases cases-check model-test bench mutants early check ci signoff signoff-2.0 signoff-1.1 signoff-1.0 clean
 
 all: ci
 
@@ -95,9 +95,9 @@ TILE_PLACED ?= $(PHYS_DIR)/tile/place.v
 ENGINE_PLACED ?= $(PHYS_DIR)/engine/place.v
 ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# $(call scan_shift,TILE NETLIST,ENGINE NETLIST,FOLDER)
+# $(call scan_shift,TILE NETLIST,ENGINE NETLIST,FOLDER,MORE OPTIONS)
 scan_shift = $(PYTHON) scripts/scan_shift_sim.py --tile $(1) --engine $(2) \
-	--cells $(ASAP7_VERILOG) --out $(3) -- $(call scan_shift_simulation,$(3))
+	--cells $(ASAP7_VERILOG) --out $(3) $(4) -- $(call scan_shift_simulation,$(3))
 
 .PHONY: scan-shift scan-shift-selftest
 scan-shift:
@@ -124,6 +124,9 @@ scan-shift-selftest:
 	$(scan_break) --chains 7 --bypass --out $(SCAN_DIR)/tile_bypassed/abe_tile.v
 	$(call scan_selftest,tile_bypassed,FAIL scan chains: abe_tile: 1 scan flops on no chain) \
 		$(call scan_shift,$(SCAN_DIR)/tile_bypassed/abe_tile.v,$(ENGINE_PLACED),$(SCAN_DIR)/tile_bypassed)
+
+# Spare rules with a list of used spares, and their self-tests
+include tests/floorplan/spares.mk
 
 # Four-state reset run of the engine RTL, and its self-test without the resets
 # The clock gates run on the kit's own model of the ICG cell.
@@ -282,9 +285,13 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 # Each Liberty model against its own routed level at each corner
 handoff-check: $(HANDOFF_CHECK)/liberty_models.txt
 
-# Release 2.0 from a clean checkout, with 1.0 and 1.1 rebuilt beside it;
-# signoff-1.1 and signoff-1.0 build and sign off the earlier releases.
+# Release 2.1 from a clean checkout, with 2.0, 1.0 and 1.1 rebuilt beside
+# it; signoff-2.0, signoff-1.1 and signoff-1.0 build and sign off the
+# earlier releases.
 signoff:
+	bash scripts/signoff_release21.sh
+
+signoff-2.0:
 	bash scripts/signoff_release20.sh
 
 signoff-1.1:

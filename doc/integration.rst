@@ -82,12 +82,47 @@ OA21x2, AO22x1, XNOR2x1 and BUFx2 (RVT), a TIELOx1 whose net
 open, and scan flops (SDFHx1) named ``spare_NN_CLOCK_flop_K``. A flop's data,
 scan input and scan enable are on the group's tie net, and its clock pin on a
 leaf of its clock's tree, so a used flop is already clocked. An ECO that
-uses a spare flop should join it to a chain and to the scan enable, and
-rename it out of the prefix, since the project's own checks skip the prefix.
-The tables give each group's lower-left corner. Each of the sixteen tiles
-carries the tile's groups at the same place in its own frame.
+uses a spare flop joins it to a chain of its own clock and to the scan
+enable. The tables give each group's lower-left corner. Each of the sixteen
+tiles carries the tile's groups at the same place in its own frame.
 
 .. include:: spare_groups_rel20.inc
+
+Used spare cells
+----------------
+
+A metal-only change can't rename a cell, so a spare that it uses keeps its
+name, its place and its clock leaf. The change names every cell that it uses
+in ``eco/rel21/used_spares.txt``, one line per cell, with each pin that it
+joins to a functional net. That is an input that takes a signal, an output
+that drives, or a tie cell's output that ties a used input or a pin of the
+base design. For a NAND2 made into an inverter by its group's TIEHI::
+
+    spare_00_nand2_3 A B Y
+    spare_00_tie_high H
+
+Lines that start with ``#`` are comments. A pin of a used cell that the list
+leaves out stays as in an unused cell, an input on the group's tie net and an
+output open. The floorplan check (``make spares-check SPARES_USED=LIST`` on
+one level), the scan shift check and the flop-name restore of the
+equivalence proof read the list, and hold it to these rules:
+
+- A listed flop is a functional flop. It must be on a scan chain, and it
+  takes the register that the changed design's synthesis adds.
+- A listed input must be driven, and off the group's tie net unless the
+  list names the tie cell too. A listed output must drive a functional pin.
+- A listed name that is no spare cell fails, as does an unlisted pin that
+  is off the tie net or drives a load.
+
+An ``axi_clk`` flop joins chain 37, and a ``clk`` flop joins a chain that
+passes a flop on the same clock leaf. The chain grows by one flop, and since
+the SDFHx1 has QN only, its output polarity flips. The chip's scan patterns
+for that chain must then be made again.
+
+The table gives what is left in each group of the engine. The tile's groups
+are not touched, and all of their cells are left.
+
+.. include:: spare_groups_rel21.inc
 
 Release 1.1
 ===========

@@ -131,14 +131,46 @@ proc supply_layers {} {
 
 # Inputs
 
+set used_list [from_environment SPARES_USED ""]
 set inputs [list $def $settings flow/common.tcl]
 if {$level eq "tile"} { lappend inputs $tile_netlist $pin_order_file }
 if {$level eq "engine"} { lappend inputs $tile_lef }
+if {$used_list ne ""} { lappend inputs $used_list }
 set missing [lmap file $inputs { if {[file readable $file]} continue; set file }]
 if {$level ni {tile engine}} { set missing "level $level" }
 if {[llength $missing]} {
     puts "FAIL ${level}_inputs missing [join $missing {, }]"
     exit 1
+}
+
+# Used spare cells
+# A metal-only change lists each spare cell that it uses, one a line, with
+# every pin of it that joins a functional net. The list applies to the level
+# checked. Listed flops count as functional flops.
+set used_spares {}
+if {$used_list ne ""} {
+    set channel [open $used_list]
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {![llength $fields] || [string match #* [lindex $fields 0]]} continue
+        set pins [lassign $fields name]
+        if {[dict exists $used_spares $name]} {
+            puts "FAIL ${level}_inputs $used_list line $number lists $name a second time"
+            exit 1
+        }
+        if {![llength $pins]} {
+            puts "FAIL ${level}_inputs $used_list line $number names no pin of $name"
+            exit 1
+        }
+        dict set used_spares $name $pins
+    }
+    close $channel
+}
+
+proc in_use {inst} {
+    dict exists $::used_spares [$inst getName]
 }
 
 if {[catch {
@@ -204,8 +236,8 @@ if {$level eq "tile"} {
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             # Spare flops have no register in synthesis, so their prefix
-            # keeps them out of the count.
-            if {[regexp {^S?DFF|^SDFH} [$master getName]] && ![is_spare $inst]} { incr placed_flops }
+            # keeps them out of the count unless a change uses them.
+            if {[regexp {^S?DFF|^SDFH} [$master getName]] && (![is_spare $inst] || [in_use $inst])} { incr placed_flops }
             set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
         }
         if {$synthesized_flops != $placed_flops} {
@@ -431,10 +463,10 @@ if {$level eq "tile"} {
         }
 
         # Spare flops stay off the chains until a change uses them, so they
-        # are left out by their prefix.
+        # are left out by their prefix unless listed as used.
         set scan_flops 0
         foreach inst [$block getInsts] {
-            if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr scan_flops }
+            if {[string match SDF* [[$inst getMaster] getName]] && (![is_spare $inst] || [in_use $inst])} { incr scan_flops }
         }
         set chained [tcl::mathop::+ 0 {*}$lengths]
         if {$chained != $scan_flops} { lappend wrong "$chained of $scan_flops scan flops on chains" }
@@ -693,7 +725,9 @@ if {$level eq "engine"} {
 # check finds the groups by their prefix, and each must be whole, fixed and
 # in its listed place, its inputs on its own tie cell but for the flops'
 # clocks, which come from a clock port, and its outputs open. No logic cell
-# may stand further from the middle of a group than the reach.
+# may stand further from the middle of a group than the reach. A pin in the
+# list of used spares must instead be driven, or drive a functional pin,
+# and every other pin of a used cell keeps the rules of an unused one.
 proc clock_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -725,8 +759,39 @@ proc drives_clock {inst} {
     return 0
 }
 
+# Inputs of other cells, listed inputs of spares and output ports on a net
+proc functional_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_spare $inst] && !([in_use $inst] && $pin in [dict get $::used_spares [$inst getName]])} continue
+        lappend loads [$inst getName]/$pin
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [$bterm getName] }
+    }
+    return $loads
+}
+
+proc has_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return 1 }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    return 0
+}
+
 if {![info exists spare_reach]} {
-    puts "SKIP ${level}_spares: no release steps name spare cells, so none are looked for"
+    if {$used_list ne ""} {
+        puts "FAIL ${level}_spares: $used_list lists used spares, but no release steps name spare cells"
+        incr failures
+    } else {
+        puts "SKIP ${level}_spares: no release steps name spare cells, so none are looked for"
+    }
 } else {
     check ${level}_spares {
         set wrong {}
@@ -781,6 +846,13 @@ if {![info exists spare_reach]} {
             dict set clock_ports [clock_port $net] 1
         }
 
+        # Listed cells
+        dict for {name pins} $::used_spares {
+            if {[$block findInst $name] eq "NULL" || ![regexp "^$spare_prefix\\d+_" $name]} {
+                lappend wrong "$name is listed as used but is no spare cell"
+            }
+        }
+
         set expected [lsort [concat $spare_gates TIELOx1 TIEHIx1]]
         set centres {}
         set flops {}
@@ -818,17 +890,47 @@ if {![info exists spare_reach]} {
             } elseif {[list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [lsort $flop_names]] ne [dict get $listed $name]} {
                 lappend wrong "$name is not as listed"
             }
+            # Pins of each cell, by the list
+            # Inputs of a used cell may share the tie net only if the list
+            # takes its tie cell into use as well.
+            set tie_used 0
+            foreach inst $members {
+                if {[string match TIELO* [[$inst getMaster] getName]] && [in_use $inst]
+                        && "L" in [dict get $::used_spares [$inst getName]]} {
+                    set tie_used 1
+                }
+            }
             foreach inst $members {
                 set kind [[$inst getMaster] getName]
+                set used_pins {}
+                if {[in_use $inst]} { set used_pins [dict get $::used_spares [$inst getName]] }
+                set signal_pins {}
                 foreach iterm [$inst getITerms] {
                     set pin [[$iterm getMTerm] getName]
                     set net [$iterm getNet]
+                    set label [$inst getName]/$pin
                     if {[$iterm isOutputSignal]} {
-                        if {$net ne "NULL" && ![string match TIELO* $kind]} { lappend wrong "[$inst getName]/$pin is not open" }
-                    } elseif {![$iterm isInputSignal]} {
+                        lappend signal_pins $pin
+                        if {$pin in $used_pins} {
+                            if {$net eq "NULL" || ![llength [functional_loads $net]]} {
+                                lappend wrong "$label is listed but drives no functional pin"
+                            }
+                        } elseif {![string match TIELO* $kind]} {
+                            if {$net ne "NULL"} { lappend wrong "$label is not open" }
+                        } elseif {$net ne "NULL"} {
+                            foreach load [functional_loads $net] {
+                                if {![string match ${name}_* $load]} {
+                                    lappend wrong "$label ties $load but is not listed"
+                                    break
+                                }
+                            }
+                        }
                         continue
-                    } elseif {$net eq "NULL"} {
-                        lappend wrong "[$inst getName]/$pin is open"
+                    }
+                    if {![$iterm isInputSignal]} continue
+                    lappend signal_pins $pin
+                    if {$net eq "NULL"} {
+                        lappend wrong "$label is open"
                     } elseif {[string match SDFH* $kind] && $pin eq "CLK"} {
                         set port [clock_port $net]
                         if {$port eq "" || ![dict exists $clock_ports $port]} {
@@ -836,9 +938,18 @@ if {![info exists spare_reach]} {
                         } else {
                             dict incr flops $port
                         }
+                    } elseif {$pin in $used_pins} {
+                        if {$net eq $tie_net && !$tie_used} {
+                            lappend wrong "$label is listed but tied low"
+                        } elseif {![has_driver $net]} {
+                            lappend wrong "$label is listed but has no driver"
+                        }
                     } elseif {$net ne $tie_net} {
-                        lappend wrong "[$inst getName]/$pin is not on the tie cell of $name"
+                        lappend wrong "$label is not on the tie cell of $name"
                     }
+                }
+                foreach pin $used_pins {
+                    if {$pin ni $signal_pins} { lappend wrong "[$inst getName]/$pin is listed but is no signal pin of $kind" }
                 }
             }
             set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
@@ -864,8 +975,9 @@ if {![info exists spare_reach]} {
         if {$furthest > $reach * $dbu} { lappend wrong "a logic cell stands [um $furthest] um from the nearest group" }
 
         set flop_text [join [lmap clock [lsort [dict keys $flops]] { format "%d flops on %s" [dict get $flops $clock] $clock }] {, }]
-        verdict [format "%d groups, %d cells (%.2f%% of %d), %s, logic within %s um of a group (reach %s)" \
-            [dict size $groups] $spare_cells $share $cells $flop_text [um $furthest] $reach] $wrong
+        set figure [format "%d groups, %d cells (%.2f%% of %d)" [dict size $groups] $spare_cells $share $cells]
+        if {$used_list ne ""} { append figure ", [dict size $::used_spares] in use" }
+        verdict [format "%s, %s, logic within %s um of a group (reach %s)" $figure $flop_text [um $furthest] $reach] $wrong
     }
 }
 

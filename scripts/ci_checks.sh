@@ -6,10 +6,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The patched copy of release 1.1 is made first, since checks of several
-# groups read it.
+# The patched copies of releases 1.1 and 2.1 are made first, since checks
+# of several groups read them.
 prepare=(
   eco-copy
+  rel21-copy
 )
 simulation=(
   model-test
@@ -23,13 +24,13 @@ simulation=(
   promote-checks-selftest
   ir-split-selftest
   entry-checks-selftest
-  eco-model-test
+  rel21-model-test
 )
 mutants=(
   mutants-abe_engine
 )
-eco_mutants=(
-  eco-mutants
+rel21_mutants=(
+  rel21-mutants
 )
 proofs=(
   mutant-proofs-selftest
@@ -49,7 +50,7 @@ layout=(
   rel20-floorplan-check-selftest
   rel20-scan-shift
   rel20-scan-shift-selftest
-  eco-patch
+  rel20-spares-selftest
 )
 
 mkdir -p build/ci
@@ -71,14 +72,14 @@ run_group() {
 run_group "${prepare[@]}"
 run_group "${simulation[@]}" &
 run_group "${mutants[@]}" &
-run_group "${eco_mutants[@]}" &
+run_group "${rel21_mutants[@]}" &
 run_group "${proofs[@]}" &
 run_group "${layout[@]}" &
 wait
 
 passed=0
 failed=0
-for check in "${prepare[@]}" "${simulation[@]}" "${mutants[@]}" "${eco_mutants[@]}" "${proofs[@]}" "${layout[@]}"; do
+for check in "${prepare[@]}" "${simulation[@]}" "${mutants[@]}" "${rel21_mutants[@]}" "${proofs[@]}" "${layout[@]}"; do
   if [ -f "build/ci/$check.result" ]; then
     read -r result name seconds < "build/ci/$check.result"
   else

@@ -189,7 +189,7 @@ class Chains:
                 return None, flops, inversions, latches
             seen.add(stop.name)
             if kind == "flop":
-                self.members[label].append(stop)
+                self.members[(module.name, label)].append(stop)
                 flops += 1
                 inversions += 1
                 bit = bit_of(stop, "QN")
@@ -197,9 +197,10 @@ class Chains:
                 latches += 1
                 bit = bit_of(stop, "Q")
 
-    def trace_block(self, name, pairs):
+    def trace_block(self, name, pairs, used=()):
         """Chains of a block from each input port bit to the output port bit
-        of the same index, each with the given number of lockup latches."""
+        of the same index, each with the given number of lockup latches.
+        Used spare flops of the block must be on a chain."""
         module = self.modules[name]
         seen = set()
         table = {}
@@ -216,17 +217,40 @@ class Chains:
                 if end is not None:
                     end_index = int(end.split("[")[1].rstrip("]"))
                     table[(in_port, index)] = (end.split("[")[0], end_index, flops, inversions)
-        self.check_cover(module, seen)
+        self.check_cover(module, seen, used)
         self.through[name] = table
         return table
 
-    def check_cover(self, module, seen):
+    def check_cover(self, module, seen, used):
         # Spare flops stay off the chains until a metal-only change uses
-        # them, so the cover leaves them out by their name prefix alone.
-        flops = [i.name for i in module.instances if is_scan_flop(i) and not i.name.startswith(SPARE_PREFIX)]
+        # them, so the cover leaves out every spare flop that the list of
+        # used spares does not name.
+        names = {i.name for i in module.instances}
+        for name in sorted(set(used) - names):
+            self.faults.append(f"{module.name}: used spare {name} is no cell of the netlist")
+        flops = [i.name for i in module.instances
+                 if is_scan_flop(i) and (not i.name.startswith(SPARE_PREFIX) or i.name in used)]
         missing = [name for name in flops if name not in seen]
         if missing:
             self.faults.append(f"{module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")
+        for name in sorted(set(used) & seen):
+            chain = [label for (owner, label), members in self.members.items()
+                     if owner == module.name and any(flop.name == name for flop in members)]
+            print(f"{module.name}: used spare {name} on the chain from {chain[0]}")
+
+
+def read_used_spares(path):
+    """Used spare cells by name, with their listed pins."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] in used or len(fields) < 2:
+                raise SystemExit(f"FAIL scan shift: {path} line {number} lists {fields[0]} again or without pins")
+            used[fields[0]] = fields[1:]
+    return used
 
 
 def run(command, log_path):
@@ -252,11 +276,15 @@ def main():
     parser.add_argument("--out", required=True, help="work folder of the run")
     parser.add_argument("--testbench", default="scripts/scan_shift_sim.sv")
     parser.add_argument("--macros", default="tb/macros")
+    parser.add_argument("--used-spares", metavar="LIST",
+                        help="spare cells of the engine that a metal-only change uses, one a line with its pins")
     arguments = parser.parse_args(sys.argv[1:split])
 
     cell_files = sorted(glob.glob(os.path.join(arguments.cells, "asap7sc7p5t_*_RVT_*.v")))
     macro_files = sorted(glob.glob(os.path.join(arguments.macros, "*.sv")))
     needed = [arguments.tile, arguments.engine, arguments.testbench]
+    if arguments.used_spares:
+        needed.append(arguments.used_spares)
     missing = [path for path in needed if not os.path.isfile(path)]
     if not cell_files:
         missing.append(f"{arguments.cells}/asap7sc7p5t_*_RVT_*.v")
@@ -278,6 +306,7 @@ def main():
             print(f"FAIL scan shift: no module {name} in the netlists")
             sys.exit(1)
 
+    used = read_used_spares(arguments.used_spares) if arguments.used_spares else {}
     chains = Chains(modules)
     tile = chains.trace_block("abe_tile", [("scan_in", "scan_out", 1), ("scan_ret_in", "scan_ret_out", 0)])
     tile_lengths = [tile[("scan_in", i)][2] for i in range(32) if ("scan_in", i) in tile]
@@ -287,7 +316,7 @@ def main():
         if port == "scan_ret_in" and flops != 0:
             chains.faults.append(f"abe_tile scan_ret_in[{index}]: the scan return passes {flops} flops")
 
-    engine = chains.trace_block("abe_engine", [("scan_in", "scan_out", 0)])
+    engine = chains.trace_block("abe_engine", [("scan_in", "scan_out", 0)], used)
     lengths = []
     inverts = []
     for chain in range(38):

@@ -115,9 +115,22 @@ REL21_CHECKS = $(REL21_DIR)/checks
 rel21_make = $(rel20_make) CONFIG_SUFFIX=_rel21 RUN_SUFFIX=-2.1 \
 	HANDOFF_SOURCE=$(REL21_PHYS) HANDOFF_DIR=$(REL21_DIR)/handoff HANDOFF_WORK=$(REL21_DIR)/handoff_work/views
 
-.PHONY: rel21-scan-shift rel21-xprop rel21-flat-checks rel21-vt-share rel21-ir-split rel21-equivalence
+.PHONY: rel21-floorplan-check rel21-floorplan-levels rel21-scan-shift rel21-xprop rel21-flat-checks rel21-vt-share \
+	rel21-ir-split rel21-equivalence
+rel21-floorplan-check:
+	$(rel20_make) rel21-floorplan-levels
+
+# The tile as 2.0 built it, and the ECO'd engine with its used spares
+rel21-floorplan-levels:
+	status=0; \
+	FLOORPLAN_LEVEL=tile FLOORPLAN_STAGE=final $(floorplan_check) $(OPENROAD) -exit -no_splash -no_init \
+		scripts/check_floorplan.tcl || status=1; \
+	FLOORPLAN_LEVEL=engine FLOORPLAN_STAGE=final FLOORPLAN_DEF=$(REL21_ENGINE)/final.def SPARES_USED=$(REL21_USED) \
+		$(floorplan_check) $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
 rel21-scan-shift:
-	$(call scan_shift,$(REL20_PHYS)/tile/final.v,$(REL21_ENGINE)/final.v,$(REL21_CHECKS)/shift)
+	$(call scan_shift,$(REL20_PHYS)/tile/final.v,$(REL21_ENGINE)/final.v,$(REL21_CHECKS)/shift,--used-spares $(REL21_USED))
 
 $(REL21_CHECKS)/xprop/files.f: $(REL21_DIR)/design.json tests/xprop/xprop_tb.sv
 	mkdir -p $(@D)
@@ -174,3 +187,12 @@ doc/images/rel21_engine_spares.png: scripts/eco_picture.py $(REL21_ENGINE)/final
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(ASAP7_LEFS) \
 			$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(REL20_PHYS)/tile/abe_tile.lef)) \
 		$(addprefix --eco ,$(shell grep -v '^#' $(REL21_USED) | cut -d' ' -f1)) --scale 1.5 --out $@
+
+# Checks of the revision 2 copy that CI runs
+.PHONY: rel21-model-test rel21-mutants
+rel21-model-test: $(REL21_SRC)/patched
+	cd $(REL21_SRC) && $(PYTHON) -m pytest -q model
+
+rel21-mutants: $(REL21_DIR)/design.json
+	$(SIGNOFF) run signoff/abe_engine_rel21.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/abe_engine-2.1.mutants

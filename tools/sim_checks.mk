@@ -7,6 +7,6 @@ scan_shift_simulation = $(call simulate,$(1)/files.f,scan_shift_sim,1,-nospecify
 # $(call xprop_simulation,FILE LIST,PLUSARGS): the engine RTL in four states
 xprop_simulation = $(call simulate,$(1),xprop_tb,1,-nospecify $(2))
 
-# $(call erratum_simulation,FILE LIST,PLUSARGS): the patched engine RTL
-# around an AXI reset
+# $(call erratum_simulation,FILE LIST,PLUSARGS): the patched engine, RTL or
+# netlists with the kit's cell models, around an AXI reset
 erratum_simulation = $(call simulate,$(1),erratum_v1_tb,1,-nospecify $(2))

@@ -599,3 +599,188 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
        both clocks.
      - floorplan and scan check (group list)
      - passing (the engine's groups at the register file carry flops of both clocks)
+
+Release 2.1
+===========
+
+Release 2.1 fixes erratum V1 with the spare cells of the 2.0 engine, as a
+metal-only ECO (the Venosa-ABE plan, section Release 2.1). The first reading
+of its plan found six serious and four medium faults (T1 to T10), whose
+fixes went into the plan before the ECO's stages were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - A write answered at E0 flips its toggle at E0 and is lost only by the
+       job control's AXI-reset mask, and a write completed at E1 gets no
+       response yet flips its toggle. Removing the mask alone would start a
+       job on a cleared descriptor or clear DONE unanswered.
+     - serious
+     - The register file flips no toggle at an edge at which the AXI reset
+       is in effect, and the job control drops its mask. The rule adds that
+       a write completed at E1 or later has no response and no effect.
+     - bench of the 2.1 copy (E0 and E1 cases), ``make erratum-v1``
+     - see R-rows and the run table
+   * - T2
+     - The floorplan check's spare rules fail any used spare gate.
+     - serious
+     - The committed list of used spares names every used cell and pin.
+       Only listed pins are exempt, and self-tests show an unlisted used
+       gate and a used flop off its chain failing.
+     - floorplan and spares check of 2.1, ``make spares-selftest``
+     - see the run table
+   * - T3
+     - The usual ECO round tears a changed net up whole, so a net routed
+       partly on M6 or M7 changes those masks.
+     - serious
+     - Touched nets' layers are listed first, cuts take only the wiring
+       that served the moved pin, every other shape stays, and the new
+       branches are routed at M5 and below with every other net held. The
+       mask hold is a configuration of its own, run with its frozen check.
+     - ``abe_engine-2.1-masks`` frozen check
+     - passing (V5 and above equal to 2.0's, layers report of the ECO)
+   * - T4
+     - A START while CORE_RESET reads 1 answers SLVERR, and a core reset at
+       the answer's edge abandons the job, yet every START case asked for a
+       job with exact results.
+     - serious
+     - The rule holds while the core stays out of reset through the ``clk``
+       edge after the answer, and each case states the interface's outcome.
+     - ``make erratum-v1`` (core-reset cases)
+     - see the run table
+   * - T5
+     - About ten more jobs would not fit the bench's 40 s.
+     - serious
+     - The bench adds the START and W1C at E0 and the E1 case, and the whole
+       edge matrix runs in ``make erratum-v1``.
+     - sign-off bench of the 2.1 engine
+     - see the run table
+   * - T6
+     - A used spare flop lengthens its chain and inverts what follows it.
+     - serious
+     - ``axi_clk`` flops join chain 37 and ``clk`` flops a chain beside a
+       flop of their leaf, and the integration notes give each changed
+       chain. The fix uses no spare flop, so no chain changes.
+     - scan shift of the 2.1 netlists
+     - see the run table
+   * - T7
+     - The spare rules named TIELO only.
+     - medium
+     - TIEHI is listed, and unused inputs go to TIELO, TIEHI or a used
+       input as the function needs.
+     - floorplan and spares check
+     - passing (no used gate has an unused input)
+   * - T8
+     - The power bar could pass only by rounding.
+     - medium
+     - No higher than 1.1's engine (217.30 mW), the change against 2.0
+       stated.
+     - sign-off goal ``power_mw``
+     - see the run table
+   * - T9
+     - CI near 25 minutes.
+     - medium
+     - CI aims at 20 minutes, and runs of revision 1 alone leave it.
+     - CI
+     - see the run table
+   * - T10
+     - A mutant target over the changed lines can't be measured by a draw.
+     - medium
+     - Every changed line is covered in both arms, and the draw keeps its
+       bars.
+     - sign-off coverage and mutants of the 2.1 engine
+     - see the run table
+
+One reviewer who had no part in the ECO's stages then read the requirements,
+the interface's reset sections, the plan's fix and the ECO steps, ran 36
+edge cases of both resets on the revision 2 RTL, and proved the planned
+edits on 2.0's synthesis and routed netlist (R1 to R9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - An OR2 at the D pin of read-data bit 5 would set it while no read
+       loads the register, since that register holds through a multiplexer.
+     - serious
+     - The OR2 goes into the multiplexer's new-value term.
+     - own equivalence of the ECO'd engine with the revision 2 synthesis
+     - passing (equivalent register by register, each used spare swapped
+       for its twin fails)
+   * - R2
+     - No committed checksum showed that the ECO starts from the released
+       2.0 layout.
+     - serious
+     - Checksums of 2.0's 20 views from a clean build of its release
+       commit, checked by ``make rel20-views-check`` in ``make signoff``.
+     - ``make rel20-views-check``
+     - passing (20 of 20 equal)
+   * - R3
+     - Repairs renamed and rebuffered 2.0's nets, and one kept its name
+       with the opposite sense, so a mapping in synthesis names would tie
+       the wrong net.
+     - medium
+     - The change names the routed nets, with the synthesized name beside
+       where they differ, and takes the START request's hold buffer output
+       for the AND2, so that buffer keeps a load.
+     - own equivalence, sign-off ``equiv`` and ``rtl``
+     - passing (own equivalence), sign-off see the run table
+   * - R4
+     - No bound on rerouted nets.
+     - medium
+     - Goal ``nets_rerouted`` at most 12 for the patch's 10 nets.
+     - sign-off frozen check and goals
+     - passing (10 nets rerouted)
+   * - R5
+     - Holding every other net as special risks a router stall.
+     - medium
+     - Kept: the scratch session routed the 9 open nets in about 20 s with
+       no marker, and only it keeps the untouched wiring of changed nets.
+     - ECO stage log, router markers and wiring check of the final stage
+     - passing (0 markers, 0 wiring faults)
+   * - R6
+     - No chain changes, but the capture logic of about 40 registers does,
+       so the chip's 2.0 test patterns mispredict captures.
+     - medium
+     - The plan and the integration notes say that the chip's patterns
+       must be generated or simulated again on the 2.1 netlist.
+     - integration notes
+     - closed in the notes
+   * - R7
+     - The interface's revision 2 text dropped the recovery that a write
+       cut at E1 still needs.
+     - medium
+     - The interface tells software that lost a write response across an
+       AXI reset to read STATUS and repeat the request if it was not taken.
+     - interface, ``make erratum-v1`` (E1 case)
+     - see the run table
+   * - R8
+     - The plan said a core reset at the ``clk`` edge after the answer
+       resets the job control ahead of the request.
+     - minor
+     - The plan says the request is taken there and abandoned at the next
+       edge.
+     - plan
+     - closed in the plan
+   * - R9
+     - The plan said the holding registers clear and did not say that the
+       group's tie cell counts as used.
+     - minor
+     - Both phrases corrected.
+     - plan, list of used spares
+     - closed in the plan

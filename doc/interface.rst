@@ -167,7 +167,7 @@ addr   name            access       reset        fields
                                                  [3:0] KEYS_PER_PASS
 0x04   CTRL            RW           0            [0] START, [1] IRQ_EN
 0x08   STATUS          RO, [1] W1C  core state   [0] BUSY, [1] DONE, [2] CORE_RESET,
-                                                 [3] DS_SAT, [4] P_SAT (revision 1)
+                                                 [3] DS_SAT, [4] P_SAT (revision 1 on)
 0x0C   NUM_KEYS        RW           0            [6:0] keys, 1 to 64
 0x10   NUM_BLOCKS      RW           0            [7:0] blocks of 128 rows, 1 to 255
 0x14   SCALE_KV        RW           0            [5:0] sK, [13:8] sV, signed
@@ -179,9 +179,11 @@ addr   name            access       reset        fields
                                                  whose results have all left
 =====  ==============  ===========  ===========  ===========================================
 
-REVISION is 0 in release 1.0 and 1 in release 1.1, which adds the saturation
-flags DS_SAT and P_SAT. In revision 0 STATUS[4:3] read 0. At KP = 2, ID reads
-0xABE00102 in revision 0 and 0xABE00112 in revision 1. STATUS and
+REVISION is 0 in release 1.0, 1 in release 1.1, which adds the saturation
+flags DS_SAT and P_SAT, and 2 in release 2.1, which fixes erratum V1 (section
+Where requests meet). In revision 0 STATUS[4:3] read 0. At KP = 2, ID reads
+0xABE00102 in revision 0, 0xABE00112 in revision 1 and 0xABE00122 in
+revision 2. STATUS and
 PASSES_DONE show core state, which only the core reset, an accepted START and
 the W1C of DONE clear.
 
@@ -205,11 +207,12 @@ a W1C of DONE, or of a CTRL write that clears IRQ_EN.
 Saturation flags
 ----------------
 
-In revision 1, DS_SAT and P_SAT tell software that the job's requantization
-clipped at least one value. The P/dS unit quantizes every row's dS of key k to
-dS8 with the scale 2\ :sup:`−sdS_k` and its P to P8 with the fixed scale
-2\ :sup:`8` (the Venosa-ABE plan, section P and dS). A value clips when its
-scaled magnitude is 448 or more, which is the quantizer's saturating case:
+From revision 1 on, DS_SAT and P_SAT tell software that the job's
+requantization clipped at least one value. The P/dS unit quantizes every
+row's dS of key k to dS8 with the scale 2\ :sup:`−sdS_k` and its P to P8
+with the fixed scale 2\ :sup:`8` (the Venosa-ABE plan, section P and dS). A
+value clips when its scaled magnitude is 448 or more, which is the
+quantizer's saturating case:
 \|dS\| · 2\ :sup:`−sdS_k` ≥ 448 for dS and P · 2\ :sup:`8` ≥ 448 (P ≥ 1.75) for
 P. A value of exactly 448 therefore clips, although E4M3 holds it exactly, and
 one that rounds to 448 from below (440, say) does not. DS_SAT is set when at
@@ -264,7 +267,8 @@ Resets
 Each reset is asynchronous at its pin and is synchronized into its own domain
 by two flops, so it takes effect two cycles of its clock after the pin falls
 and ends two cycles after the pin rises. Each must stay low for at least two
-cycles of its clock, and both clocks must run during a reset.
+cycles of its clock, and both clocks must run during a reset. We call the
+``axi_clk`` edge at which the AXI reset takes effect E0, and the next one E1.
 
 =====================  ==============================  ==============================
                        core reset alone (``rst_n``)    AXI reset alone (``axi_rst_n``)
@@ -286,6 +290,12 @@ STATUS                 BUSY 0, DONE 0, CORE_RESET 1,   core state, unchanged
                        DS_SAT 0, P_SAT 0
 PASSES_DONE            0                               core state, unchanged
 ``irq``                low (DONE is 0)                 low (IRQ_EN is 0)
+write at the edge at   a START answered OKAY at that   a START or W1C of DONE that is
+which the reset takes  edge, or one ``clk`` cycle      answered OKAY at E0 takes
+effect                 before it, is abandoned with    effect (revision 2), and any
+                       its job                         write that completes at E1 or
+                                                       later gets no response and has
+                                                       no effect
 =====================  ==============================  ==============================
 
 The core state in STATUS and PASSES_DONE takes its reset values one ``clk``
@@ -304,6 +314,13 @@ After a core reset the top holds the core in reset for 64 more ``clk`` cycles,
 reads 0 at the latest 35 ``axi_clk`` cycles after ``rst_n`` rises. The core is
 then idle, ``ld_ready`` stays low until a START is accepted, and the load
 stream starts again with the key block of the new job.
+
+A write done at E0 raises its response at E0. From revision 2 on, a write
+answered OKAY there takes effect whether or not the master takes that
+response before the reset drops it at E1. A START so taken runs with the
+descriptor as it stood when the write was answered, although the reset
+clears the registers at E1. This needs the core to stay out of reset through
+the ``clk`` edge after the answer.
 
 The AXI reset ends at the second ``axi_clk`` edge after ``axi_rst_n`` rises.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the next
@@ -372,14 +389,28 @@ store port stalled during a drain       ``st_valid``, ``st_data`` and ``st_last`
 ``rst_n`` during an AXI transfer        The transfer completes. A CTRL or STATUS write gets
                                         SLVERR.
 ``axi_rst_n`` during a store stall      The stall and the job continue.
-START or W1C of DONE whose write is     Erratum of revisions 0 and 1. The write can answer
-done at the edge at which the AXI       OKAY and still be lost, because the core ignores
-reset takes effect                      the request in the cycle in which the AXI reset
-                                        begins. Software that resets the AXI port must read
-                                        STATUS after the reset and, if BUSY (or DONE) shows
-                                        that the request was not taken, write the
-                                        descriptor again, since the AXI reset cleared it,
-                                        and repeat the request.
+START or W1C of DONE whose write is     OKAY, and the write takes effect, whether or not the
+done at E0, the edge at which the       master takes the response before the reset drops it.
+AXI reset takes effect (revision 2)     A START runs its job with the descriptor as it stood
+                                        at the answer, and a W1C clears DONE. A START while
+                                        BUSY or while CORE_RESET is 1 gets SLVERR as at any
+                                        other edge. A core reset that takes effect at the
+                                        answer's edge or at the ``clk`` edge after it
+                                        abandons the job as the core reset's column of the
+                                        table in section Resets says.
+write that completes at E1 or later,    No response and no effect, in every revision.
+while the AXI reset is in effect        Software that lost a write's response across an AXI
+                                        reset reads STATUS after it and, if BUSY (or DONE)
+                                        shows that the request was not taken, writes the
+                                        descriptor again and repeats the request.
+START or W1C of DONE whose write is     Erratum V1 of revisions 0 and 1, fixed in revision
+done at E0 (revisions 0 and 1)          2. The write can answer OKAY and still be lost,
+                                        because the core ignores the request in the cycle in
+                                        which the AXI reset begins. Software that resets the
+                                        AXI port must read STATUS after the reset and, if
+                                        BUSY (or DONE) shows that the request was not taken,
+                                        write the descriptor again, since the AXI reset
+                                        cleared it, and repeat the request.
 ======================================  =====================================================
 
 Tile ports and chain words

@@ -19,8 +19,10 @@ simulation=(
   xprop
   xprop-selftest
   erratum-v1
+  erratum-v1-rev2
   erratum-v1-selftest
   erratum-v1-done-selftest
+  erratum-v1-rule-selftest
   promote-checks-selftest
   ir-split-selftest
   entry-checks-selftest

@@ -1,4 +1,4 @@
-// Directed run of erratum V1, a START or W1C of DONE lost at the edge at which the AXI reset takes effect
+// Directed run of erratum V1: START and W1C of DONE around the edge at which the AXI reset takes effect
 `timescale 1ns/1ps
 
 module erratum_v1_tb;
@@ -8,12 +8,13 @@ module erratum_v1_tb;
   localparam logic [11:0] ADDR_STATUS     = 12'h008;
   localparam logic [11:0] ADDR_NUM_KEYS   = 12'h00C;
   localparam logic [11:0] ADDR_NUM_BLOCKS = 12'h010;
+  localparam logic [11:0] ADDR_PASSES     = 12'h024;
 
   localparam logic [31:0] CTRL_START = 32'h1;
   localparam logic [31:0] DONE_CLEAR = 32'h2;
-  localparam int          BUSY = 0;
-  localparam int          DONE = 1;
-  localparam int          CORE_RESET = 2;
+  localparam logic [31:0] BUSY = 32'h1;
+  localparam logic [31:0] DONE = 32'h2;
+  localparam logic [31:0] CORE_RESET = 32'h4;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -23,6 +24,13 @@ module erratum_v1_tb;
   localparam int AXI_LIMIT = 32;
   localparam int CORE_READY_LIMIT = 64;
   localparam int JOB_LIMIT = 20000;
+
+  // Outcomes of a write
+  localparam int TAKEN = 0;
+  localparam int LOST = 1;
+  localparam int REFUSED = 2;
+  localparam int UNANSWERED = 3;
+  localparam int ABANDONED = 4;
 
   logic         clk = 1'b0;
   logic         axi_clk = 1'b0;
@@ -115,13 +123,14 @@ module erratum_v1_tb;
     axi_edge <= axi_edge + 1;
 
   initial begin
-    #1ms;
+    #2ms;
     $display("FAIL erratum v1: time limit at axi_clk edge %0d", axi_edge);
     $fatal(1, "erratum v1 failed");
   end
 
   // Case results
   string problem;
+  int    cases = 0;
   int    failures = 0;
   string failed_cases = "";
 
@@ -131,6 +140,7 @@ module erratum_v1_tb;
   endtask
 
   task automatic finish_case(input string name, input string passed);
+    cases++;
     if (problem == "") begin
       $display("PASS erratum v1 %s: %s", name, passed);
     end else begin
@@ -141,6 +151,15 @@ module erratum_v1_tb;
     problem = "";
   endtask
 
+  // Load port
+  // ld_ready may be high only while a job that the case expects is open.
+  bit job_open = 1'b0;
+  bit load_checked = 1'b0;
+
+  always @(negedge clk)
+    if (load_checked && ld_ready === 1'b1 && !job_open)
+      note($sformatf("ld_ready is high at axi_clk edge %0d with no job started", axi_edge));
+
   // AXI master
   // Inputs change at the falling edge of clk that follows a rising edge of
   // axi_clk. Address and data are X while their valid is low.
@@ -149,9 +168,10 @@ module erratum_v1_tb;
     @(negedge clk);
   endtask
 
-  // The write returns its response and the edge at which bvalid rose, or X
-  // and 0 when no response came.
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+  // The write returns its response and the edge at which bvalid rose, or 0
+  // when no response came. With take_response low, bready stays low, and
+  // only an AXI reset can drop the response.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input bit take_response,
                            output logic [1:0] response, output int done_edge);
     bit address_fire;
     bit data_fire;
@@ -162,7 +182,7 @@ module erratum_v1_tb;
     s_axi_wvalid = 1'b1;
     s_axi_wdata = data;
     s_axi_wstrb = 4'hF;
-    s_axi_bready = 1'b1;
+    s_axi_bready = take_response;
 
     for (int step = 0; s_axi_awvalid || s_axi_wvalid; step++) begin
       if (step == AXI_LIMIT) begin
@@ -195,8 +215,10 @@ module erratum_v1_tb;
     end
     done_edge = axi_edge;
     response = s_axi_bresp;
-    axi_tick();
-    s_axi_bready = 1'b0;
+    if (take_response) begin
+      axi_tick();
+      s_axi_bready = 1'b0;
+    end
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] value);
@@ -239,14 +261,20 @@ module erratum_v1_tb;
   task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
     logic [1:0] response;
     int         done_edge;
-    axi_write(address, data, response, done_edge);
-    if (response !== expected)
+    axi_write(address, data, 1'b1, response, done_edge);
+    if (done_edge == 0 || response !== expected)
       note($sformatf("write of %h to %h answered %b where %b was due", data, address, response, expected));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string moment);
+    logic [31:0] value;
+    axi_read(address, value);
+    if (value !== expected)
+      note($sformatf("read of %h gave %h %s, where %h was due", address, value, moment, expected));
   endtask
 
   // Job set-up
   // One key and one block is the smallest descriptor that a START accepts.
-  // Without load beats the job stays BUSY waiting for its key block.
   task automatic configure_job();
     write_expect(ADDR_NUM_KEYS, 32'd1, OKAY);
     write_expect(ADDR_NUM_BLOCKS, 32'd1, OKAY);
@@ -256,42 +284,29 @@ module erratum_v1_tb;
     logic [31:0] status;
     for (int step = 0; step < CORE_READY_LIMIT; step++) begin
       axi_read(ADDR_STATUS, status);
-      if (status[CORE_RESET] === 1'b0)
+      if (status[2] === 1'b0)
         return;
     end
     note($sformatf("CORE_RESET still reads 1 after %0d reads of STATUS", CORE_READY_LIMIT));
-  endtask
-
-  task automatic core_reset();
-    rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(negedge clk);
-    rst_n = 1'b1;
-    wait_core_ready();
   endtask
 
   // Smallest job
   // One key and one block load 4 key beats and 128 rows of 5 beats in a
   // single pass, which stores 128 beats for each key slot. Every load beat is
   // zero (+0 in E4M3 and FP32, scale exponents 0), so every result is +0.
+  // The counts of load and store beats show that the job runs on that
+  // descriptor.
   localparam int LOAD_BEATS = 4 + 128 * 5;
 
-  task automatic run_job(output int cycles);
-    logic [31:0] id;
-    logic [31:0] status;
-    int          store_beats;
-    int          loaded = 0;
-    int          stored = 0;
-    bit          load_fire;
-    bit          store_fire;
+  int keys_per_pass = 0;
+
+  task automatic feed_job(output int cycles);
+    int  store_beats = 128 * keys_per_pass;
+    int  loaded = 0;
+    int  stored = 0;
+    bit  load_fire;
+    bit  store_fire;
     cycles = 0;
-    axi_read(ADDR_ID, id);
-    store_beats = 128 * id[3:0];
-    if (store_beats == 0)
-      note($sformatf("ID reads %h, with no keys per pass", id));
-    configure_job();
-    write_expect(ADDR_CTRL, CTRL_START, OKAY);
-    if (problem != "")
-      return;
 
     ld_valid = 1'b1;
     while (stored < store_beats) begin
@@ -323,19 +338,24 @@ module erratum_v1_tb;
     end
 
     repeat (4) axi_tick();
-    axi_read(ADDR_STATUS, status);
-    if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b1)
-      note($sformatf("STATUS reads %h 4 axi_clk cycles after the last store beat", status));
+    read_expect(ADDR_STATUS, DONE, "4 axi_clk cycles after the job's last store beat");
+    read_expect(ADDR_PASSES, 32'd1, "after the job");
+    job_open = 1'b0;
   endtask
 
   // Write around an AXI reset
   // The write is done at the edge after the one that takes the AW and W
   // pair, and the reset takes effect at the second axi_clk edge after the
-  // pin falls. Lead is the number of axi_clk cycles from the edge at which
-  // the write is done to the edge at which the reset takes effect, so a
-  // lead of 0 drops the pin in the cycle in which AW and W are presented.
-  // The task returns in the first cycle after the reset ends.
+  // pin falls (E0). Lead is the number of axi_clk cycles from the edge at
+  // which the write is done to E0, so a lead of 0 drops the pin in the cycle
+  // in which AW and W are offered, and a lead of -1 has the write complete at
+  // E1, the first edge at which the reset is in effect. A lead of -3 offers
+  // the write while the port is held in reset, and the port takes it after
+  // the reset. With core_delay at 0 or more, rst_n falls that many clk
+  // cycles after axi_rst_n. The task returns in the first cycle after the
+  // AXI reset ends.
   task automatic write_at_axi_reset(input int lead, input logic [11:0] address, input logic [31:0] data,
+                                    input bit take_response, input int core_delay,
                                     output logic [1:0] response, output int done_edge, output int effect_edge);
     int fall_edge;
     int rise_edge;
@@ -350,97 +370,256 @@ module erratum_v1_tb;
       end
       begin
         repeat (lead < 0 ? -lead : 0) axi_tick();
-        axi_write(address, data, response, done_edge);
+        axi_write(address, data, take_response, response, done_edge);
+      end
+      if (core_delay >= 0) begin
+        repeat (lead > 0 ? lead : 0) axi_tick();
+        repeat (core_delay) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
       end
     join
+    s_axi_bready = 1'b0;
     effect_edge = fall_edge + 2;
     while (axi_edge < rise_edge + 2)
       axi_tick();
   endtask
 
-  // One START around an AXI reset, checked against the expected outcome
-  task automatic check_start(input int lead, input bit taken, output string passed);
+  // Rule
+  // Revisions 0 and 1 lose a START or W1C of DONE done at E0 (erratum V1).
+  // Revision 2 takes it, and the START runs on the descriptor as it stood at
+  // the answer.
+  int revision = 0;
+  int rule = 0;
+
+  function automatic int edge_outcome();
+    return rule >= 2 ? TAKEN : LOST;
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      TAKEN:      return "taken";
+      LOST:       return "lost";
+      REFUSED:    return "refused";
+      UNANSWERED: return "without effect";
+      default:    return "abandoned";
+    endcase
+  endfunction
+
+  // DONE as the cases leave it
+  logic [31:0] done_state = 32'h0;
+
+  // One START around an AXI reset, descriptor written first. The expected
+  // outcome decides the answer, BUSY after the reset and whether the job
+  // then runs. A START taken runs its job to the end, which leaves DONE set,
+  // and one abandoned by a core reset leaves STATUS at 0.
+  task automatic check_start(input string name, input int lead, input int core_delay, input int expected);
     logic [1:0]  response;
     int          done_edge;
     int          effect_edge;
+    int          planned;
     logic [31:0] status;
-    string       outcome;
+    int          cycles = 0;
+    string       seen;
+
     configure_job();
-    write_at_axi_reset(lead, ADDR_CTRL, CTRL_START, response, done_edge, effect_edge);
+    job_open = expected == TAKEN;
+    write_at_axi_reset(lead, ADDR_CTRL, CTRL_START, 1'b1, core_delay, response, done_edge, effect_edge);
+    planned = effect_edge - lead;
+
+    if (expected == UNANSWERED) begin
+      if (done_edge != 0)
+        note($sformatf("START answered %b at edge %0d, one edge after the AXI reset took effect at edge %0d",
+                       response, done_edge, effect_edge));
+    end else if (done_edge == 0) begin
+      note($sformatf("START got no write response (AXI reset took effect at edge %0d)", effect_edge));
+    end else if (lead >= -1 && done_edge != planned) begin
+      note($sformatf("START was done at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
+                     done_edge, planned, effect_edge));
+    end else if (response !== (expected == REFUSED ? SLVERR : OKAY)) begin
+      note($sformatf("START done at edge %0d answered %b", done_edge, response));
+    end
+
+    if (core_delay >= 0)
+      wait_core_ready();
+    read_expect(ADDR_NUM_KEYS, 32'h0, "after the AXI reset");
     axi_read(ADDR_STATUS, status);
+    if (expected == TAKEN) begin
+      if (status !== BUSY)
+        note($sformatf("STATUS reads %h after a START that the rule takes", status));
+      else
+        feed_job(cycles);
+      done_state = DONE;
+    end else begin
+      if (expected == ABANDONED)
+        done_state = 32'h0;
+      if (status !== done_state)
+        note($sformatf("STATUS reads %h after a START that the rule leaves without effect, where %h was due",
+                       status, done_state));
+    end
 
     if (done_edge == 0)
-      note($sformatf("START got no write response (AXI reset took effect at edge %0d)", effect_edge));
-    else if (done_edge != effect_edge - lead)
-      note($sformatf("START was done at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
-                     done_edge, effect_edge - lead, effect_edge));
-    else if (response !== OKAY)
-      note($sformatf("START done at edge %0d answered %b", done_edge, response));
-    else if (status[CORE_RESET] !== 1'b0)
-      note($sformatf("STATUS reads %h after the AXI reset, with the core in reset", status));
-
-    if (status[BUSY] === 1'b1)
-      outcome = "taken";
+      seen = "got no response";
     else
-      outcome = "lost";
-    passed = $sformatf("START done at edge %0d with the AXI reset taking effect at edge %0d answered OKAY and was %s (STATUS %h)",
-                       done_edge, effect_edge, outcome, status);
-    if (status[BUSY] !== taken)
-      note(passed);
+      seen = $sformatf("done at edge %0d answered %s", done_edge, response === OKAY ? "OKAY" : "SLVERR");
+    seen = $sformatf("START %s with the AXI reset taking effect at edge %0d and was %s (STATUS %h)",
+                     seen, effect_edge, outcome_name(expected), status);
+    if (cycles != 0)
+      seen = $sformatf("%s, and its job ran in %0d clk cycles", seen, cycles);
+    finish_case(name, seen);
   endtask
 
-  // One W1C of DONE around an AXI reset, after a job of its own
-  task automatic check_done_clear(input int lead, input bit taken, output string passed);
+  // One W1C of DONE around an AXI reset, with DONE set before it
+  task automatic check_done_clear(input string name, input int lead, input bit take_response, input int expected);
+    logic [1:0]  response;
+    int          done_edge;
+    int          effect_edge;
+    int          planned;
+    logic [31:0] status;
+    string       seen;
+
+    if (done_state !== DONE)
+      note("DONE was not set before the W1C");
+    write_at_axi_reset(lead, ADDR_STATUS, DONE_CLEAR, take_response, -1, response, done_edge, effect_edge);
+    planned = effect_edge - lead;
+
+    if (expected == UNANSWERED) begin
+      if (done_edge != 0)
+        note($sformatf("W1C answered %b at edge %0d, one edge after the AXI reset took effect at edge %0d",
+                       response, done_edge, effect_edge));
+    end else if (done_edge == 0) begin
+      note($sformatf("W1C got no write response (AXI reset took effect at edge %0d)", effect_edge));
+    end else if (lead >= -1 && done_edge != planned) begin
+      note($sformatf("W1C was done at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
+                     done_edge, planned, effect_edge));
+    end else if (response !== OKAY) begin
+      note($sformatf("W1C done at edge %0d answered %b", done_edge, response));
+    end
+
+    if (expected == TAKEN)
+      done_state = 32'h0;
+    axi_read(ADDR_STATUS, status);
+    if (status !== done_state)
+      note($sformatf("STATUS reads %h after the AXI reset, where %h was due", status, done_state));
+
+    if (done_edge == 0)
+      seen = "got no response";
+    else
+      seen = $sformatf("done at edge %0d answered %s%s", done_edge, response === OKAY ? "OKAY" : "SLVERR",
+                       take_response ? "" : ", its response not taken,");
+    finish_case(name, $sformatf("W1C of DONE %s with the AXI reset taking effect at edge %0d and was %s (STATUS %h)",
+                                seen, effect_edge, outcome_name(expected), status));
+  endtask
+
+  // An AXI reset alone, up to the first cycle after it
+  task automatic pulse_axi_reset();
+    int rise_edge;
+    axi_rst_n = 1'b0;
+    repeat (AXI_RESET_CYCLES) axi_tick();
+    axi_rst_n = 1'b1;
+    rise_edge = axi_edge;
+    while (axi_edge < rise_edge + 2)
+      axi_tick();
+  endtask
+
+  // Descriptor written again after the reset, then START
+  task automatic check_start_after(input string name);
+    logic [31:0] status;
     int          cycles;
+    configure_job();
+    pulse_axi_reset();
+    read_expect(ADDR_NUM_KEYS, 32'h0, "after the AXI reset");
+    write_expect(ADDR_CTRL, CTRL_START, SLVERR);
+    configure_job();
+    job_open = 1'b1;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY);
+    axi_read(ADDR_STATUS, status);
+    cycles = 0;
+    if (status !== BUSY)
+      note($sformatf("STATUS reads %h after the repeated START", status));
+    else
+      feed_job(cycles);
+    done_state = DONE;
+    finish_case(name, $sformatf("after the AXI reset START alone got SLVERR, and the descriptor and START again ran the job in %0d clk cycles",
+                                cycles));
+  endtask
+
+  // W1C of DONE in the first cycle after an AXI reset
+  task automatic check_done_after(input string name);
+    pulse_axi_reset();
+    read_expect(ADDR_STATUS, done_state, "after the AXI reset");
+    write_expect(ADDR_STATUS, DONE_CLEAR, OKAY);
+    done_state = 32'h0;
+    read_expect(ADDR_STATUS, 32'h0, "after the W1C");
+    finish_case(name, "W1C of DONE after the AXI reset answered OKAY and cleared DONE");
+  endtask
+
+  // START at E0 during a job, which continues from its own copy
+  task automatic check_start_busy(input string name);
     logic [1:0]  response;
     int          done_edge;
     int          effect_edge;
     logic [31:0] status;
-    string       outcome;
-    passed = "";
-    core_reset();
-    run_job(cycles);
-    if (problem != "")
-      return;
-    write_at_axi_reset(lead, ADDR_STATUS, DONE_CLEAR, response, done_edge, effect_edge);
+    int          cycles = 0;
+    configure_job();
+    job_open = 1'b1;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY);
+    configure_job();
+    write_at_axi_reset(0, ADDR_CTRL, CTRL_START, 1'b1, -1, response, done_edge, effect_edge);
+    if (done_edge != effect_edge || response !== SLVERR)
+      note($sformatf("START at edge %0d while BUSY answered %b (AXI reset at edge %0d)", done_edge, response, effect_edge));
     axi_read(ADDR_STATUS, status);
-
-    if (done_edge == 0)
-      note($sformatf("W1C of DONE got no write response (AXI reset took effect at edge %0d)", effect_edge));
-    else if (done_edge != effect_edge - lead)
-      note($sformatf("W1C of DONE was done at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
-                     done_edge, effect_edge - lead, effect_edge));
-    else if (response !== OKAY)
-      note($sformatf("W1C of DONE done at edge %0d answered %b", done_edge, response));
-    else if (status[BUSY] !== 1'b0 || status[CORE_RESET] !== 1'b0)
-      note($sformatf("STATUS reads %h after the AXI reset, where the job had ended", status));
-
-    if (status[DONE] === 1'b1)
-      outcome = "lost";
+    if (status !== BUSY)
+      note($sformatf("STATUS reads %h after the AXI reset, with the job running", status));
     else
-      outcome = "taken";
-    passed = $sformatf("after a job of %0d clk cycles, W1C of DONE done at edge %0d with the AXI reset taking effect at edge %0d answered OKAY and was %s (STATUS %h)",
-                       cycles, done_edge, effect_edge, outcome, status);
-    if (status[DONE] !== !taken)
-      note(passed);
+      feed_job(cycles);
+    done_state = DONE;
+    finish_case(name, $sformatf("START done at edge %0d while BUSY answered SLVERR, and the job ran on in %0d clk cycles",
+                                done_edge, cycles));
+  endtask
+
+  // START at E0 while CORE_RESET reads 1
+  task automatic check_start_in_core_reset(input string name);
+    logic [1:0]  response;
+    int          done_edge;
+    int          effect_edge;
+    logic [31:0] status;
+    rst_n = 1'b0;
+    for (int step = 0; step < CORE_READY_LIMIT; step++) begin
+      axi_read(ADDR_STATUS, status);
+      if (status[2] === 1'b1)
+        break;
+    end
+    if (status !== CORE_RESET)
+      note($sformatf("STATUS reads %h with rst_n low", status));
+    configure_job();
+    write_at_axi_reset(0, ADDR_CTRL, CTRL_START, 1'b1, -1, response, done_edge, effect_edge);
+    if (done_edge != effect_edge || response !== SLVERR)
+      note($sformatf("START at edge %0d with CORE_RESET at 1 answered %b (AXI reset at edge %0d)",
+                     done_edge, response, effect_edge));
+    rst_n = 1'b1;
+    wait_core_ready();
+    done_state = 32'h0;
+    read_expect(ADDR_STATUS, 32'h0, "after the core reset");
+    read_expect(ADDR_NUM_KEYS, 32'h0, "after the AXI reset");
+    finish_case(name, $sformatf("START done at edge %0d with CORE_RESET at 1 answered SLVERR and had no effect", done_edge));
   endtask
 
   // Run
-  int    lost_lead;
-  int    control_lead;
-  int    done_lead;
-  int    done_control_lead;
-  string passed;
+  // The plusargs move the START or the W1C that is done at E0 ahead by that
+  // many edges, which the self-tests use, and +rule=N judges by revision N
+  // whatever ID reads.
+  int start_lead;
+  int done_lead;
 
   initial begin
-    if (!$value$plusargs("lost_lead=%d", lost_lead))
-      lost_lead = 0;
-    if (!$value$plusargs("control_lead=%d", control_lead))
-      control_lead = 1;
+    logic [31:0] id;
+    int          cycles;
+    if (!$value$plusargs("start_lead=%d", start_lead))
+      start_lead = 0;
     if (!$value$plusargs("done_lead=%d", done_lead))
       done_lead = 0;
-    if (!$value$plusargs("done_control_lead=%d", done_control_lead))
-      done_control_lead = 1;
     problem = "";
 
     // Power-on reset of both domains
@@ -449,61 +628,49 @@ module erratum_v1_tb;
     rst_n = 1'b1;
     repeat (4) axi_tick();
     wait_core_ready();
+    axi_read(ADDR_ID, id);
+    keys_per_pass = id[3:0];
+    revision = id[7:4];
+    if (!$value$plusargs("rule=%d", rule))
+      rule = revision;
+    if (id[31:8] !== 24'hABE001 || keys_per_pass == 0 || revision > 2)
+      note($sformatf("ID reads %h", id));
     if (problem != "") begin
       $display("FAIL erratum v1: %s after the power-on reset", problem);
       $fatal(1, "erratum v1 failed");
     end
+    $display("ID %h: KEYS_PER_PASS %0d, REVISION %0d, judged by the rule of revision %0d", id, keys_per_pass, revision, rule);
+    load_checked = 1'b1;
 
-    // Lost START
-    check_start(lost_lead, 1'b0, passed);
-    finish_case("lost", passed);
+    // START ahead of E0, W1C of DONE at E1 and E0, START at E0, W1C ahead
+    // of E0. A START lost at E0 leaves DONE as the W1C before it left it.
+    check_start("start_early", 1, -1, TAKEN);
+    check_done_clear("done_late", -1, 1'b1, UNANSWERED);
+    check_done_clear("done_edge", done_lead, 1'b0, edge_outcome());
+    check_start("start_edge", start_lead, -1, edge_outcome());
+    check_done_clear("done_early", 1, 1'b1, TAKEN);
 
-    // Workaround
-    // The AXI reset cleared the descriptor, so a bare repeat of START gets
-    // SLVERR, and software writes the descriptor again before it.
-    begin
-      logic [31:0] status;
-      logic [31:0] keys;
-      axi_read(ADDR_STATUS, status);
-      if (status[BUSY] === 1'b1) begin
-        passed = $sformatf("BUSY reads 1 after the AXI reset, so START is not repeated (STATUS %h)", status);
-      end else begin
-        axi_read(ADDR_NUM_KEYS, keys);
-        if (keys !== 32'd0)
-          note($sformatf("NUM_KEYS reads %h after the AXI reset", keys));
-        write_expect(ADDR_CTRL, CTRL_START, SLVERR);
-        configure_job();
-        write_expect(ADDR_CTRL, CTRL_START, OKAY);
-        axi_read(ADDR_STATUS, status);
-        if (status[BUSY] !== 1'b1)
-          note($sformatf("repeated START answered OKAY, but STATUS reads %h", status));
-        passed = $sformatf("BUSY read 0, START alone got SLVERR, and the descriptor and START again gave STATUS %h",
-                           status);
-      end
-      finish_case("workaround", passed);
-    end
+    // START at E1, during the reset and after it
+    check_start("start_late", -1, -1, UNANSWERED);
+    check_start("start_during", -3, -1, REFUSED);
+    check_start_after("start_after");
 
-    // Control, a START ahead of the reset's edge
-    // The core reset abandons the job of the workaround.
-    core_reset();
-    check_start(control_lead, 1'b1, passed);
-    finish_case("control", passed);
+    // W1C during the reset, START while BUSY, W1C after the reset
+    check_done_clear("done_during", -3, 1'b1, TAKEN);
+    check_start_busy("start_busy");
+    check_done_after("done_after");
 
-    // Lost W1C of DONE
-    // The AXI reset itself never clears DONE, so DONE reads 1 unless the
-    // core took the clear.
-    check_done_clear(done_lead, 1'b0, passed);
-    finish_case("done_lost", passed);
-
-    // Control, a W1C of DONE ahead of the reset's edge
-    check_done_clear(done_control_lead, 1'b1, passed);
-    finish_case("done_control", passed);
+    // Core reset: CORE_RESET at 1, and a core reset that takes effect at
+    // the answer's edge or at the clk edge after it
+    check_start_in_core_reset("start_core_reset");
+    check_start("start_core_edge", 0, 1, ABANDONED);
+    check_start("start_core_next", 0, 2, ABANDONED);
 
     if (failures != 0) begin
-      $display("FAIL erratum v1: %0d of 5 cases failed:%s", failures, failed_cases);
+      $display("FAIL erratum v1: %0d of %0d cases failed:%s", failures, cases, failed_cases);
       $fatal(1, "erratum v1 failed");
     end
-    $display("PASS erratum v1: lost, workaround, control, done_lost and done_control as the interface documents");
+    $display("PASS erratum v1: %0d cases as the interface gives for revision %0d", cases, rule);
     $finish;
   end
 

@@ -80,8 +80,12 @@ $(REL21_FINAL) &: flow/rel21/final.tcl $(REL21_ECO)/spliced.def $(ENGINE_FUNC_SD
 	ln -sfn ../../rel20/phys/tile $(REL21_PHYS)/tile
 	$(call rel21_layout,$<,$(REL21_ENGINE)/final.log)
 
+# KLayout places the tiles by the abstract that it reads, so it must be the
+# 2.0 tile's, not that of the default build folder.
+REL21_ENGINE_LEFS = $(ASAP7_LEFS) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(REL20_PHYS)/tile/abe_tile.lef
+
 $(REL21_ENGINE)/final.gds: $(REL21_ENGINE)/final.def $(REL20_PHYS)/tile/final.gds scripts/gds_unique_shapes.py
-	$(call technology,$(@D),$(ENGINE_LEFS))
+	$(call technology,$(@D),$(REL21_ENGINE_LEFS))
 	GDS_ALLOW_EMPTY='fakeram.*' $(call merge,abe_engine,$(@D),$(ASAP7_GDS) $(REL20_PHYS)/tile/final.gds)
 	$(KLAYOUT) -zz -r scripts/gds_unique_shapes.py -rd in_gds=$@ -rd out_gds=$@ >> $(@D)/gds.log 2>&1 \
 		|| (tail $(@D)/gds.log; false)

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Runs every check that CI holds the project to and prints one line per check
-# and a closing count. The groups run side by side, each in order, the two
-# mutant runs and the mutant proofs in groups of their own. A check that
-# cannot run counts as failed.
+# and a closing count. The groups run side by side, each in order, the
+# mutant run of the 2.1 copy and the mutant proofs in groups of their own.
+# The mutant runs of the frozen sources and of the 1.1 copy concern earlier
+# revisions alone and are left to their releases' runs. A check that cannot
+# run counts as failed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,9 +29,6 @@ simulation=(
   ir-split-selftest
   entry-checks-selftest
   rel21-model-test
-)
-mutants=(
-  mutants-abe_engine
 )
 rel21_mutants=(
   rel21-mutants
@@ -73,7 +72,6 @@ run_group() {
 
 run_group "${prepare[@]}"
 run_group "${simulation[@]}" &
-run_group "${mutants[@]}" &
 run_group "${rel21_mutants[@]}" &
 run_group "${proofs[@]}" &
 run_group "${layout[@]}" &
@@ -81,7 +79,7 @@ wait
 
 passed=0
 failed=0
-for check in "${prepare[@]}" "${simulation[@]}" "${mutants[@]}" "${rel21_mutants[@]}" "${proofs[@]}" "${layout[@]}"; do
+for check in "${prepare[@]}" "${simulation[@]}" "${rel21_mutants[@]}" "${proofs[@]}" "${layout[@]}"; do
   if [ -f "build/ci/$check.result" ]; then
     read -r result name seconds < "build/ci/$check.result"
   else

@@ -40,8 +40,8 @@ def main():
         print(f"FAIL scan shift selftest: the netlist to break is broken already: {chains.faults[0]}")
         sys.exit(1)
 
-    flops = [chains.members[f"scan_in[{chain}]"][arguments.position] for chain in arguments.chains]
     level = "engine" if arguments.engine else "tile"
+    flops = [chains.members[(f"abe_{level}", f"scan_in[{chain}]")][arguments.position] for chain in arguments.chains]
     if arguments.drop_enable:
         start, end = flops[0].span
         text = text[:start] + re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", text[start:end]) + text[end:]
@@ -50,7 +50,7 @@ def main():
         # The next flop takes the SI net of the one taken off, so the chain
         # stays whole and one flop shorter, and that flop is on no chain.
         flop = flops[0]
-        after = chains.members[f"scan_in[{arguments.chains[0]}]"][arguments.position + 1]
+        after = chains.members[(f"abe_{level}", f"scan_in[{arguments.chains[0]}]")][arguments.position + 1]
         net = re.search(r"\.SI\(([^)]*)\)", text[slice(*flop.span)]).group(1)
         for instance, value in sorted([(flop, "1'b0"), (after, net)], key=lambda pair: -pair[0].span[0]):
             start, end = instance.span

@@ -140,11 +140,17 @@ def main():
         route = os.path.join(folder, "route.log")
         eco = os.path.join(folder, "eco.log")
         apply = os.path.join(folder, "apply.log")
+        metal = os.path.join(folder, "final.log")
         if not os.path.exists(route) and os.path.exists(apply):
             # A functional ECO on a routed base writes eco.* and renames them final.*.
             lines.append(f"  abe_{level}: {tool_line(apply)}, functional ECO on the routed base")
             lines.append(f"    apply {date(apply)}")
             written = written_checksums(apply)
+        elif not os.path.exists(route) and os.path.exists(metal):
+            # A metal-only ECO writes final.* from the spliced layout.
+            lines.append(f"  abe_{level}: {tool_line(metal)}, metal-only ECO on the routed base")
+            lines.append(f"    final {date(metal)}")
+            written = written_checksums(metal)
         else:
             missing = [os.path.basename(log) for log in (route, eco) if not os.path.exists(log)]
             if missing:
@@ -160,7 +166,8 @@ def main():
         for suffix in ("v", "def"):
             name = f"final.{suffix}"
             path = os.path.join(folder, name)
-            source = f"eco.{suffix}" if f"eco.{suffix}" in written else f"route.{suffix}"
+            source = next((f"{stage}.{suffix}" for stage in ("eco", "final") if f"{stage}.{suffix}" in written),
+                          f"route.{suffix}")
             if source not in written:
                 faults.append(f"{level}: neither eco.log nor route.log records a checksum of {source}")
             elif not os.path.exists(path):
@@ -212,8 +219,11 @@ def main():
         elif log:
             run_log = os.path.join(arguments.source, log)
             functional_eco = os.path.join(os.path.dirname(run_log), "apply.log")
+            metal_eco = os.path.join(os.path.dirname(run_log), "final.log")
             if not os.path.exists(run_log) and log.endswith("/eco.log") and os.path.exists(functional_eco):
                 run_log = functional_eco
+            elif not os.path.exists(run_log) and log.endswith("/eco.log") and os.path.exists(metal_eco):
+                run_log = metal_eco
             made = f"copy of {os.path.join(arguments.source, source)}; {run_log}"
             if os.path.exists(run_log):
                 made += f", {date(run_log)}"

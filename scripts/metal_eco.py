@@ -218,7 +218,8 @@ class Net:
                     offsets = [int(value) for value in tokens[position + 2:close]]
                     x, y = last
                     self.add_piece(layer, f"{layer} ( {x} {y} ) RECT ( {' '.join(map(str, offsets))} )",
-                                   [(layer, (x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]))])
+                                   [(layer, (x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]))],
+                                   {"kind": "rect", "point": (x, y), "offsets": offsets})
                     points = []
                     position = close + 1
                 elif token == "MASK":
@@ -257,7 +258,7 @@ class Net:
     def add_via(self, layer, via, x, y):
         shapes = [(shape_layer, (x + box[0], y + box[1], x + box[2], y + box[3]))
                   for shape_layer, box in self.via_shapes(via)]
-        self.add_piece(layer, f"{layer} ( {x} {y} ) {via}", shapes)
+        self.add_piece(layer, f"{layer} ( {x} {y} ) {via}", shapes, {"kind": "via", "point": (x, y), "via": via})
 
     def add_segment(self, layer, start, end, taper):
         half = round(self.library.width[layer] * self.design.units / 2)
@@ -274,10 +275,10 @@ class Net:
             fail(f"net {self.name}: diagonal wire")
         text = f"{layer}{' TAPER' if taper else ''} ( {start[0]} {start[1]}{'' if start[2] is None else ' ' + str(start[2])} ) " \
                f"( {end[0]} {end[1]}{'' if end[2] is None else ' ' + str(end[2])} )"
-        self.add_piece(layer, text, [(layer, box)])
+        self.add_piece(layer, text, [(layer, box)], {"kind": "segment", "points": (start, end), "taper": taper})
 
-    def add_piece(self, layer, text, shapes):
-        self.pieces.append({"layer": layer, "text": text, "shapes": shapes})
+    def add_piece(self, layer, text, shapes, form=None):
+        self.pieces.append({"layer": layer, "text": text, "shapes": shapes, "form": form or {}})
 
     def layers(self, pieces=None):
         found = set()
@@ -771,6 +772,86 @@ def splice(arguments):
           f"{arguments.out}")
 
 
+# Edit script for the router's database: the pin moves, new nets, and the
+# wiring of every routed net as the spliced DEF gives it, so that the layout
+# keeps the start database's order of cells, nets and pins.
+def script(arguments):
+    library = Library()
+    for path in arguments.lef:
+        library.read(path)
+    design = Design(arguments.def_file)
+    edits = read_edits(arguments.edits)
+    with open(arguments.route_nets) as handle:
+        route = [line.strip() for line in handle if line.strip()]
+    out = ["# Written by scripts/metal_eco.py from the edit list and the spliced DEF",
+           "set block [ord::get_db_block]", "set tech [[ord::get_db] getTech]",
+           "proc eco_net {name} {",
+           "    set net [$::block findNet $name]",
+           "    if {$net eq \"NULL\"} { set net [odb::dbNet_create $::block $name] }",
+           "    return $net",
+           "}",
+           "# Spares and their tie nets are dont_touch, which holds their pins too;",
+           "# the hold is lifted for the edit and put back after it.",
+           "set eco_held {}",
+           "proc eco_free {object} {",
+           "    if {[$object isDoNotTouch]} { $object setDoNotTouch 0; lappend ::eco_held $object }",
+           "}",
+           "proc eco_iterm {inst pin} {",
+           "    set cell [$::block findInst $inst]",
+           "    if {$cell eq \"NULL\"} { error \"no instance $inst\" }",
+           "    eco_free $cell",
+           "    set iterm [$cell findITerm $pin]",
+           "    if {$iterm eq \"NULL\"} { error \"no pin $inst/$pin\" }",
+           "    return $iterm",
+           "}"]
+    for inst, pin, source, target in edits:
+        out.append(f"set iterm [eco_iterm {{{inst}}} {pin}]")
+        if source != "-":
+            out.append(f"if {{[[$iterm getNet] getName] ne {{{source}}}}} {{ error \"{inst}/{pin} is not on {source}\" }}")
+            out.append("eco_free [$iterm getNet]")
+            out.append("$iterm disconnect")
+        if target != "-":
+            out.append(f"eco_free [eco_net {{{target}}}]")
+            out.append(f"$iterm connect [eco_net {{{target}}}]")
+    touched = sorted({net for _, _, source, target in edits for net in (source, target) if net != "-"})
+    for name in touched:
+        net = Net(name, design.statement(name), design, library)
+        out.append(f"set net [eco_net {{{name}}}]")
+        out.append("eco_free $net")
+        out.append("if {[$net getWire] ne \"NULL\"} { odb::dbWire_destroy [$net getWire] }")
+        if not net.pieces:
+            continue
+        out.append("set wire [odb::dbWire_create $net]")
+        out.append("set encoder [odb::dbWireEncoder]")
+        out.append("$encoder begin $wire")
+        for piece in net.pieces:
+            form = piece["form"]
+            layer = piece["layer"]
+            out.append(f"$encoder newPath [$tech findLayer {layer}] ROUTED")
+            if form["kind"] == "segment":
+                if form["taper"]:
+                    fail(f"net {name}: tapered wiring is not written")
+                for x, y, extension in form["points"]:
+                    out.append(f"$encoder addPoint {x} {y}" + ("" if extension is None else f" {extension}"))
+            elif form["kind"] == "via":
+                x, y = form["point"]
+                out.append(f"$encoder addPoint {x} {y}")
+                if form["via"] in library.vias:
+                    out.append(f"$encoder addTechVia [$tech findVia {form['via']}]")
+                else:
+                    out.append(f"$encoder addVia [$block findVia {form['via']}]")
+            else:
+                x, y = form["point"]
+                out.append(f"$encoder addPoint {x} {y}")
+                out.append(f"$encoder addRect {' '.join(map(str, form['offsets']))}")
+        out.append("$encoder end")
+    out.append("foreach object $eco_held { $object setDoNotTouch 1 }")
+    out.append(f"puts \"metal eco: {len(edits)} pin moves, wiring of {len(touched)} nets\"")
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"PASS metal eco script: {len(edits)} pin moves, {len(touched)} nets, {arguments.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -794,8 +875,14 @@ def main():
     splice_command.add_argument("--top-layer", default="M5")
     splice_command.add_argument("--out", required=True)
     splice_command.add_argument("--report", required=True)
+    script_command = commands.add_parser("script")
+    script_command.add_argument("--def", dest="def_file", required=True, help="the spliced DEF")
+    script_command.add_argument("--lef", action="append", required=True)
+    script_command.add_argument("--edits", required=True)
+    script_command.add_argument("--route-nets", required=True)
+    script_command.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    {"edit": edit, "scratch": scratch, "splice": splice}[arguments.command](arguments)
+    {"edit": edit, "scratch": scratch, "splice": splice, "script": script}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

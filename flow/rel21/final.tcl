@@ -1,24 +1,21 @@
 # Release 2.1: views of the engine after the metal-only ECO
-# The spliced DEF is the layout. This session only checks and extracts it,
-# and changes no cell or wire.
+# The routed database of 2.0 takes the pin moves and the wiring of the
+# changed nets from the edit script, which the spliced DEF gave. Reading the
+# DEF instead would renumber the ports, and the abstract would list them in
+# another order than 2.0's. This session moves no cell and routes nothing.
 
 source flow/common.tcl
 source flow/engine/settings.tcl
 
 set eco_dir $::env(ECO_DIR)
-set tile_lef $::env(TILE_LEF)
 set level engine
 foreach suffix {odb def v spef} {
     file delete [stage_file $level final $suffix]
 }
 
 read_engine_corners
-read_technology
-foreach sram $::srams {
-    read_lef $platform_dir/lef/$sram.lef
-}
-read_lef $tile_lef
-read_def $eco_dir/spliced.def
+read_db $::env(START_DB)
+source $eco_dir/eco.tcl
 set ::clock_tree_built 1
 read_constraints $::engine_func_sdc $::phys_dir/engine/final.sdc.log
 set_propagated_clock [all_clocks]

@@ -43,7 +43,7 @@ REL21_CELL_LEFS = $(filter %_1x_201209.lef %_1x_220121a.lef,$(ASAP7_LEFS))
 rel21_lefs = $(addprefix --lef ,$(REL21_CELL_LEFS))
 rel21_layout = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl PHYS_DIR=$(REL21_PHYS) \
 	ENGINE_FUNC_SDC=$(ENGINE_FUNC_SDC) ECO_DIR=$(REL21_ECO) TILE_LEF=$(REL20_PHYS)/tile/abe_tile.lef \
-	USED_SPARES=$(REL21_USED) taskset -c $(LAYOUT_CPUS) $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
+	USED_SPARES=$(REL21_USED) START_DB=$(REL21_START)/final.odb taskset -c $(LAYOUT_CPUS) $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
 # Mapping onto the spares, and the ECO's netlist. The committed list of used
 # spares must be the one that the mapping writes.
@@ -73,9 +73,14 @@ $(REL21_ECO)/spliced.def: $(REL21_ECO)/branches.def $(REL21_ECO)/edited.def
 	$(PYTHON) scripts/metal_eco.py splice --def $(REL21_ECO)/edited.def --routed $< $(rel21_lefs) \
 		--route-nets $(REL21_ECO)/route_nets.txt --top-layer M5 --out $@ --report $(REL21_ECO)/splice.txt
 
+$(REL21_ECO)/eco.tcl: $(REL21_ECO)/spliced.def $(REL21_ECO)/edits.txt
+	$(PYTHON) scripts/metal_eco.py script --def $< $(rel21_lefs) --edits $(REL21_ECO)/edits.txt \
+		--route-nets $(REL21_ECO)/route_nets.txt --out $@
+
 REL21_FINAL = $(addprefix $(REL21_ENGINE)/final.,odb def v spef)
 
-$(REL21_FINAL) &: flow/rel21/final.tcl $(REL21_ECO)/spliced.def $(ENGINE_FUNC_SDC) flow/common.tcl $(REL21_USED)
+$(REL21_FINAL) &: flow/rel21/final.tcl $(REL21_ECO)/eco.tcl $(REL21_START)/final.odb $(ENGINE_FUNC_SDC) \
+		flow/common.tcl $(REL21_USED)
 	mkdir -p $(REL21_ENGINE)
 	ln -sfn ../../rel20/phys/tile $(REL21_PHYS)/tile
 	$(call rel21_layout,$<,$(REL21_ENGINE)/final.log)

@@ -205,3 +205,27 @@ rel21-model-test: $(REL21_SRC)/patched
 rel21-mutants: $(REL21_DIR)/design.json
 	$(SIGNOFF) run signoff/abe_engine_rel21.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out build/signoff/abe_engine-2.1.mutants
+
+# The splice must fail when the router took kept wiring away (one kept
+# segment of _05109_ dropped from the routed DEF) and when new wiring lies
+# above the allowed layer (M3, where the route went up to M5).
+REL21_ECO_SELFTEST = $(REL21_ECO)/selftest
+rel21_splice = $(PYTHON) scripts/metal_eco.py splice --def $(REL21_ECO)/edited.def $(rel21_lefs) \
+	--route-nets $(REL21_ECO)/route_nets.txt --report $(REL21_ECO_SELFTEST)/splice.txt
+
+.PHONY: rel21-eco-selftest
+rel21-eco-selftest: $(REL21_ECO)/branches.def $(REL21_ECO)/edited.def
+	mkdir -p $(REL21_ECO_SELFTEST)
+	awk '$$1 == "-" && $$2 == "_05109_" { net = 1 } net && /NEW M3 \( 54657 91953 \)/ { net = 0; next } { print }' \
+		$< > $(REL21_ECO_SELFTEST)/lost.def
+	$(PYTHON) scripts/sim_check.py "metal eco" --log $(REL21_ECO_SELFTEST)/lost.log \
+		--expect-failure "FAIL metal eco: _05109_: the router took away kept wiring" -- \
+		$(rel21_splice) --routed $(REL21_ECO_SELFTEST)/lost.def --out $(REL21_ECO_SELFTEST)/lost_spliced.def
+	$(PYTHON) scripts/sim_check.py "metal eco" --log $(REL21_ECO_SELFTEST)/high.log \
+		--expect-failure "FAIL metal eco: _22316_: new wiring on" -- \
+		$(rel21_splice) --routed $< --top-layer M3 --out $(REL21_ECO_SELFTEST)/high_spliced.def
+
+# The whole synthesis of the revision 2 copy with its automatic names set
+# apart from 2.0's, for sign-off's equiv in the -resynth variant
+$(REL21_DIR)/reference.v: $(REL21_DIR)/synth/abe_engine.v
+	sed -E 's/\b_([0-9]+)_\b/_ref\1_/g' $< > $@

@@ -22,6 +22,51 @@ run that made it, and the text refers to them there.
    of the tile's origin, so the mirrored tiles of the middle row carry it at
    the south-east. Ticks on the west edge are the ports.
 
+Release 2.1
+===========
+
+Release 2.1 is the first metal-only revision of the engine. It fixes erratum
+V1 (the Venosa-ABE interface, section Where requests meet), so a START or a
+W1C of DONE that the AXI port answers OKAY takes effect whatever edge the
+AXI reset takes effect at, and a write that completes while the AXI reset is
+in effect gets no response and has no effect. ID reads 0xABE00122 at KP = 2
+(REVISION 2). The tile is 2.0's, unchanged.
+
+The chip keeps every base-layer mask of 2.0. The change uses three spare
+cells of the engine's group ``spare_06`` and moves two pins of existing gates
+to other inputs of the same gates, so it changes only these masks:
+
+==========  =======================================================
+layers      change
+==========  =======================================================
+M1 to M5    wires of the 10 nets that the change touches
+V1 to V4    vias of the same nets
+V5 and up   none: M6, M7, the grid's M8 and M9 and their vias are 2.0's
+==========  =======================================================
+
+What 2.1 changes for the chip:
+
+- the engine's function and ID, as above;
+- the metal and via masks M1 to M5 and V1 to V4;
+- the engine's netlists (with and without supplies), SPEF, GDS and its
+  Liberty models at SS and FF in both modes, which are made again from the
+  2.1 layout.
+
+What it keeps: the base layers, the outline and notch, every pin, the
+engine's LEF and both pin orders (byte-equal to 1.0's), the port budgets,
+the supplies, and the tile with all its views.
+
+No scan chain changes, since the fix uses no spare flop. Every chain keeps
+2.0's length and output polarity. The capture logic of about 40 registers
+changes (both request toggles, the job control's status, copy and flag
+registers, and read-data bits 4 and 5), so the chip's test patterns must be
+generated or simulated again on the 2.1 netlist.
+
+Software that lost a write's response across an AXI reset still reads STATUS
+after the reset and repeats a request that was not taken (the interface,
+section Where requests meet). With revision 2 that happens only for a write
+that completed after the reset took effect.
+
 Release 2.0
 ===========
 

@@ -1229,9 +1229,26 @@ stay as they are.
 5. Write the engine's netlist, SPEF and GDS from the result, as the final
    stage of 2.0 does, and check the wiring and the rules.
 
-The change should touch M1 to M5 and V1 to V4 only, and nothing on V5 and
-above (M6, M7, the grid's M8 and M9 and the vias among them). The sign-off
+The change touches M1 to M5 and V1 to V4 only, and nothing on V5 and above
+(M6, M7, the grid's M8 and M9 and the vias among them). Of the 10 nets whose
+pins change, only one reaches M6 and M7 in 2.0, and it only loses a branch
+on M1 to M3. The sign-off
 configuration ``abe_engine-2.1`` holds base layers, clock tree, pins, pin
 order and outline to 2.0, with no cell added, removed, moved or resized. A
 second configuration of the same engine holds the layers V5 and above and
 runs with its frozen check alone.
+
+Builds
+------
+
+Release 2.1 builds into ``build/rel21`` from 2.0's routed engine, which the
+same checkout lays out first and holds to the checksums of 2.0's views. The
+RTL and test changes are ``eco/axi_reset_erratum.patch``, applied after the
+1.1 patch to a copy of the frozen sources. The change and the list of used
+spares are in ``eco/rel21``, the stages in ``flow/rel21``, and the sign-off
+configurations are ``abe_engine-2.1`` and ``abe_engine-2.1-masks`` beside
+the 2.0 tile's ``abe_tile-2.0``, which now names 2.0's own constraints in a
+design file of its own (``designs/abe_tile_rel20.json``). The final stage
+applies the pin moves and the spliced wiring to 2.0's routed database
+rather than reading the spliced DEF, so the ports keep 2.0's order and the
+engine's LEF stays byte-equal.

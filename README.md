@@ -18,6 +18,41 @@ The specification is `doc/plan.rst`, the ports, streams and registers are in
 
 ## Status
 
+Release 2.1 fixes erratum V1 of the AXI port as the block's first
+metal-only revision (`doc/plan.rst`, section Release 2.1): a START or a W1C
+of DONE answered OKAY now takes effect whatever edge the AXI reset takes
+effect at, and ID reads 0xABE00122. The chip keeps 2.0's base layers; the
+change uses three spare cells of the engine (one AND2, one OR2 and a group's
+tie cell) and two pin moves, and changes only M1 to M5 and V1 to V4. The tile
+is 2.0's. Its sign-off configurations are `signoff/abe_tile_rel20.toml`,
+`signoff/abe_engine_rel21.toml` and `signoff/abe_engine_rel21_masks.toml`,
+its change is in `eco/`, its stages in `flow/rel21/`, and `make signoff`
+now builds it. The ECO's record is `runs/eco_rel21.rst`.
+
+**Release 2.1 is not yet released.** What is closed, on the development build
+in the main checkout (commits 3592fdb to 8718332, from a 2.0 build equal to
+the checksums of 2.0's views):
+
+- The ECO's netlist and the routed 2.1 engine are each equal, register by
+  register, to the whole synthesis of the revision 2 copy (own proof), and
+  each used spare gate swapped for its twin fails that proof.
+- Frozen check: no cell added, removed, moved or resized, 10 nets rerouted
+  (goal 12). The mask configuration finds V5 and above equal to 2.0's.
+- SIGNOFF PASS at the 2.0 tile (28 checks), now with a design file that
+  names 2.0's constraints. The 2.1 engine's whole sign-off passed every
+  group but LVS and DRC: the GDS had placed the twelve mirrored tiles by the
+  wrong abstract (fixed in 4e374da, after which `--only lvs` passed), and
+  its DRC ran on that GDS and was stopped. The engine's bench of the 2.1
+  copy passed with coverage at 100% and mutants at their bars.
+- Own checks: floorplan and spares with the used list, scan shift through
+  38 chains, four-state reset on revision 2, flat timing and skew at SS and
+  FF, SLVT share, and `make erratum-v1` (the loss on revision 1, none on
+  revision 2 and on the 2.1 layout's netlists).
+- Hand-off of 2.1 and its checks passed; the engine's LEF and both pin
+  orders are byte-equal to 1.0's.
+
+The run of record and the release run are described below as they land.
+
 Release 2.0 is the next layout of both levels, made afresh from the function
 of release 1.1 with spare cells and decap cells in both levels, chain budgets
 that pad hold once, the kit's hold buffers in the repairs, and the engine's
@@ -28,7 +63,7 @@ those of release 1.1. Its sign-off configurations are
 (`abe_tile-2.0` and `abe_engine-2.0`), its steps are in `flow/rel20/`, its
 tile constraints in `constraints/rel20/`, and `make signoff` now builds it.
 
-Release 2.0 is the current release, commit a8e4f7a. Its release run is one
+Release 2.0 is the current release, commit a8e4f7a, until 2.1 is released. Its release run is one
 `make signoff` with `SIGNOFF_RELEASE=1` from a clean checkout of that
 commit, with an empty build folder on a machine that held no earlier build,
 in 129 minutes (`runs/signoff_rel20_release.txt`). It gave **SIGNOFF PASS
@@ -178,35 +213,40 @@ estimates. Decaps have no power model.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the model's unit tests, the vector check, the testbench with coverage
-and mutants through the sign-off command (for release 1.0's engine and for
-the patched copy, with the copy's model tests and the ECO's patch
-derivation), the self-tests of the project's own checks, the 2.0 tile
-through placement with its equivalence check, the early sign-off runs of
-both 2.0 levels, the floorplan, spare and scan target check, the scan shift
-simulation, the four-state reset run and the directed run of the erratum
-below, and ends with a line `N passed, N failed`.
+and mutants through the sign-off command for the 2.1 copy of the sources,
+with the copy's model tests, the self-tests of the project's own checks, the
+2.0 tile through placement with its equivalence check, the early sign-off
+runs of both 2.0 levels, the floorplan, spare and scan target check with the
+used-spare self-tests, the scan shift simulation, the four-state reset run
+and the directed runs of erratum V1 on revisions 1 and 2, and ends with a
+line `N passed, N failed`. The mutant runs of the frozen sources (revision
+0) and of the 1.1 copy, and the derivation of 1.1's ECO cells, concern
+earlier revisions alone and are left to their releases' runs.
 
-`make signoff` builds release 2.0 from a clean checkout. It lays both levels
-out into `build/rel20/` from the synthesis of the patched sources, with the
-steps of `flow/rel20/` and the tile constraints of `constraints/rel20/`,
-rebuilds release 1.0's base and release 1.1's ECO in the same checkout and
-holds them to their committed checksums, runs the sign-off command on the
-2.0 tile and engine, and runs the project's own checks on them. It prints
-one line per step. `make signoff-1.1` and `make signoff-1.0` build and sign
-off the earlier releases. With `SIGNOFF_RELEASE=1` the sign-off runs apply
-the release bars and compare their figures with the record in
-`runs/signoff.csv`; with `SIGNOFF_RECORD=1` in its place they write a new
-record. `SIGNOFF_JOBS` sets the threads of each sign-off run (8 by default).
-`make rel20-TARGET` runs any target on the 2.0 layouts and configurations:
-`make rel20-handoff` builds the views that chip integration takes (GDS,
-LEF, Liberty at SS and FF for the functional and the scan shift mode,
-netlists, SPEF, SDC by mode, pin orders and a manifest) in
-`build/rel20/handoff/`, `make rel20-handoff-check` compares each Liberty
-model with its own level's timing (`rel20-handoff-selftest` shows each of
-its checks failing on a doctored input), and `make rel20-handoff-lef-check`
-compares the engine's LEF and both pin orders with release 1.0's and the
-tile's LEF with 1.0's outside its obstructions. `make handoff` without the
-prefix builds the views of release 1.1.
+`make signoff` builds release 2.1 from a clean checkout. It lays release 2.0
+out into `build/rel20/` and holds its views to the committed checksums
+(`runs/release_2.0_views.sha256`), applies the metal-only ECO of
+`eco/rel21` to 2.0's routed engine in `build/rel21/`, rebuilds release 1.0's
+base and release 1.1's ECO in the same checkout and holds them to their
+checksums, runs the sign-off command on the 2.0 tile, on the 2.1 engine and,
+for its frozen check alone, on the mask configuration, and runs the
+project's own checks. It prints one line per step. `make signoff-2.0`,
+`make signoff-1.1` and `make signoff-1.0` build and sign off the earlier
+releases. With `SIGNOFF_RELEASE=1` the sign-off runs apply the release bars
+and compare their figures with the record in `runs/signoff.csv`; with
+`SIGNOFF_RECORD=1` in its place they write a new record. `SIGNOFF_JOBS` sets
+the threads of each sign-off run (8 by default). `make rel21-handoff`,
+`rel21-handoff-check`, `rel21-handoff-selftest` and `rel21-handoff-lef-check`
+build and check the views of 2.1 (the 2.0 tile and the 2.1 engine) in
+`build/rel21/handoff/`. `make rel20-TARGET` runs any target on the 2.0
+layouts and configurations: `make rel20-handoff` builds the 2.0 views
+(GDS, LEF, Liberty at SS and FF for the functional and the scan shift mode,
+netlists, SPEF, SDC by mode, pin orders and a manifest), `make
+rel20-handoff-check` compares each Liberty model with its own level's
+timing, and `make rel20-handoff-lef-check` compares the engine's LEF and
+both pin orders with release 1.0's and the tile's LEF with 1.0's outside
+its obstructions. `make handoff` without a prefix builds the views of
+release 1.1.
 
 | command | what it does |
 | --- | --- |
@@ -216,11 +256,13 @@ prefix builds the views of release 1.1.
 | `make bench`, `make mutants` | the testbench on the RTL through the sign-off command |
 | `make early` | the sign-off command's early checks on the placed tile and the engine |
 | `make floorplan-check`, `make scan-shift`, `make xprop` | floorplan and scan targets, scan shift through every chain, four-state reset run |
-| `make erratum-v1` | the directed run of the interface's erratum V1 on the patched RTL: a START and a W1C of DONE lost at an AXI reset, the repeat that software must make, and each write one edge earlier |
+| `make erratum-v1`, `make erratum-v1-rev2`, `make erratum-v1-netlist` | the edge matrix of erratum V1 (a START and a W1C of DONE from one edge before the AXI reset takes effect to after it, with BUSY, CORE_RESET and a core reset) on the RTL of revision 1, which shows the loss, on revision 2, and on the 2.1 layout's netlists; `-selftest`, `-done-selftest` and `-rule-selftest` show the check failing |
 | `make flat-checks`, `make vt-share`, `make ir-split` | flat timing and clock skew across the levels at SS and FF, SLVT share, IR drop across the levels |
 | `make area-account` | every cell of each level by the stage and cause that added it |
 | `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs both self-tests) |
-| `make signoff`, `make signoff-1.1`, `make signoff-1.0` | the whole sign-off of release 2.0, 1.1 or 1.0 |
+| `make signoff`, `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | the whole sign-off of release 2.1, 2.0, 1.1 or 1.0 |
+| `make rel21-engine`, `make rel21-equivalence`, `make rel21-floorplan-check` | the 2.1 engine from 2.0's routed engine to GDS; its own proof against the whole synthesis of the revision 2 copy (`-selftest` swaps each used spare gate); the floorplan and spare check with the list of used spares |
+| `make rel20-views-check` | the 2.0 build against the checksums of release 2.0's views |
 | `make rel20-TARGET` | any target on release 2.0, such as `rel20-tile`, `rel20-engine`, `rel20-handoff`, `rel20-floorplan-check`, `rel20-hold-budget-check` |
 | `make release11-check` | the ECO'd engine and its hand-off models against the checksums of release 1.1 |
 | `make eco-source`, `make eco-engine`, `make base-check` | the patched copy, its synthesis and the derived cells; the ECO'd engine to GDS; the base against release 1.0 |
@@ -241,8 +283,9 @@ outputs and is never committed.
 | --- | --- |
 | `rtl/` | SystemVerilog: `abe_pkg.sv`, `tile/`, `engine/`, `lib/` (clock gate, reset synchronizer and SRAM wrappers) |
 | `tb/` | the testbench and the replace-on-write SRAM models |
-| `eco/` | the RTL and test patch of release 1.1 and the registers that its terms join |
+| `eco/` | the RTL and test patches of releases 1.1 and 2.1, the registers that 1.1's terms join, and 2.1's change and list of used spares |
 | `flow/rel20/`, `constraints/rel20/` | the steps, pin table and tile constraints of release 2.0 |
+| `flow/rel21/` | the make rules and stages of release 2.1's metal-only ECO |
 | `model/` | the reference model, the vector generator and the accuracy study |
 | `tests/` | generated test vectors, and the self-tests of the project's own checks |
 | `constraints/` | SDC of both levels, functional and scan shift |

@@ -554,11 +554,13 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
        flop a functional flop off every chain would pass, and a used spare
        flop with its scan pins tied is not a scan flop.
      - medium
-     - Not fixed in 2.0, which uses no spare. An ECO that uses a spare flop
-       must join it to a chain and its scan enable, and rename it out of the
-       prefix, so that the checks see it again.
-     - none
-     - open
+     - Not fixed in 2.0, which uses no spare. From 2.1 a committed list of
+       used spares names every used cell and pin, and the checks hold a
+       listed flop as a functional flop on a chain; an unlisted used pin
+       fails. No rename is needed.
+     - ``make rel20-spares-selftest`` (an unlisted used gate, wrong lists,
+       and a listed flop off its chain fail)
+     - passing (CI and the 2.1 floorplan check)
    * - W6
      - The fixes of N1, N5, N6, N8 and N10 were in the plan but not yet in
        the stages and checks.
@@ -628,7 +630,7 @@ fixes went into the plan before the ECO's stages were written.
        is in effect, and the job control drops its mask. The rule adds that
        a write completed at E1 or later has no response and no effect.
      - bench of the 2.1 copy (E0 and E1 cases), ``make erratum-v1``
-     - see R-rows and the run table
+     - passing (E0 and E1 cases of the 2.1 bench, 14 cases of ``make erratum-v1`` on revision 2 and the 2.1 netlists)
    * - T2
      - The floorplan check's spare rules fail any used spare gate.
      - serious
@@ -636,7 +638,7 @@ fixes went into the plan before the ECO's stages were written.
        Only listed pins are exempt, and self-tests show an unlisted used
        gate and a used flop off its chain failing.
      - floorplan and spares check of 2.1, ``make spares-selftest``
-     - see the run table
+     - passing (2.1 floorplan check with 3 spares in use, spare self-tests)
    * - T3
      - The usual ECO round tears a changed net up whole, so a net routed
        partly on M6 or M7 changes those masks.
@@ -655,7 +657,7 @@ fixes went into the plan before the ECO's stages were written.
      - The rule holds while the core stays out of reset through the ``clk``
        edge after the answer, and each case states the interface's outcome.
      - ``make erratum-v1`` (core-reset cases)
-     - see the run table
+     - passing (core-reset cases of ``make erratum-v1``)
    * - T5
      - About ten more jobs would not fit the bench's 40 s.
      - serious
@@ -670,7 +672,7 @@ fixes went into the plan before the ECO's stages were written.
        flop of their leaf, and the integration notes give each changed
        chain. The fix uses no spare flop, so no chain changes.
      - scan shift of the 2.1 netlists
-     - see the run table
+     - passing (38 chains shifted, none changed)
    * - T7
      - The spare rules named TIELO only.
      - medium
@@ -697,7 +699,7 @@ fixes went into the plan before the ECO's stages were written.
      - Every changed line is covered in both arms, and the draw keeps its
        bars.
      - sign-off coverage and mutants of the 2.1 engine
-     - see the run table
+     - passing (1383 of 1383 lines and 716 of 716 branches, both arms of each changed branch; mutants 30 of 30 and 17 of 20)
 
 One reviewer who had no part in the ECO's stages then read the requirements,
 the interface's reset sections, the plan's fix and the ECO steps, ran 36
@@ -739,7 +741,8 @@ edits on 2.0's synthesis and routed netlist (R1 to R9).
        where they differ, and takes the START request's hold buffer output
        for the AND2, so that buffer keeps a load.
      - own equivalence, sign-off ``equiv`` and ``rtl``
-     - passing (own equivalence), sign-off see the run table
+     - passing (own equivalence; sign-off ``equiv`` 6 of 6 and ``rtl`` 7 of 7
+       on the development build)
    * - R4
      - No bound on rerouted nets.
      - medium
@@ -768,7 +771,7 @@ edits on 2.0's synthesis and routed netlist (R1 to R9).
      - The interface tells software that lost a write response across an
        AXI reset to read STATUS and repeat the request if it was not taken.
      - interface, ``make erratum-v1`` (E1 case)
-     - see the run table
+     - passing (E1 cases of ``make erratum-v1``)
    * - R8
      - The plan said a core reset at the ``clk`` edge after the answer
        resets the job control ahead of the request.

@@ -69,3 +69,14 @@ resynth_equiv_retry_a8e4f7a,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only
 ci_90534fc,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 90534fc with an empty HOME and SIGNOFF_JOBS=3, beside the release run of 2.0: 28 passed, 0 failed, 27 min 9 s (erratum-v1 and its self-test added)"
 ci_fce941e,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit fce941e (the release records of 2.0) with an empty HOME and the default 8 threads for each sign-off run: 28 passed, 0 failed, 22 min 55 s"
 ci_328b92f,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 328b92f with an empty HOME and the default 8 threads for each sign-off run: 29 passed, 0 failed, 22 min 32 s (erratum-v1 with the W1C of DONE, and its second self-test)"
+rel20_views_a8e4f7a,2026-12-22,both,views,,,,,,,,"make rel20-engine rel20-handoff in a clean clone of commit a8e4f7a with an empty build folder; checksums of 20 views written to runs/release_2.0_views.sha256; the main checkout's copy of that build passes make rel20-views-check"
+eco21_changed_cones,2026-12-22,abe_engine,equivalence,,,,,,,,"the equivalence checker on 2.0's synthesis against the whole synthesis of the revision 2 copy: 37 points differ (toggles, job control, read data bits 4 and 5); on the ECO's netlist (2.0's synthesis with the mapped cells): equivalent register by register"
+eco21_3592fdb,2026-12-22,abe_engine,eco,33088,,,,,0,0,"make rel21-engine on the 2.0 build, 4 threads: 3 spares of spare_06 used, 2 pin moves, 10 nets changed, 9 routed in a scratch session with 48,339 nets held (about 20 s), 0 router markers, 0 wiring faults, timing met at SS and FF; whole stage 2 min 39 s; runs/eco_rel21.rst"
+frozen21_74455c0,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only frozen on the 2.1 engine: PASS 5 of 5, cells added/removed/moved/resized 0, nets_rerouted 10; the mask configuration's frozen check on V5 to M9: PASS 13 of 13"
+equiv21_74455c0,2026-12-22,abe_engine,equivalence,,,,,,,,"make rel21-equivalence: the routed 2.1 engine equivalent to the whole synthesis of the revision 2 copy register by register (exit 0); rel21-equivalence-selftest: AND2 and OR2 spares swapped for their twins each exit 1"
+tile20_signoff_dev,2026-12-22,abe_tile,signoff,,,0.0187,0.000,0.0099,,,"signoff run of abe_tile-2.0 with its own design file naming 2.0's constraints, on the main checkout's 2.0 build: SIGNOFF PASS, 28 passed; sdc 20 of 20 with no note on the flow SDC; power 9.4248 mW"
+engine21_signoff_dev,2026-12-22,abe_engine,signoff,,,,,,,,"signoff run of abe_engine-2.1 on the development build of commit 50f84d0: every group passed but lvs (the GDS had placed the twelve mirrored tiles by the default build folder's tile abstract; fixed in 4e374da) and drc, which ran on that GDS and was stopped; bench 16 of 16, coverage 3 of 3, mutants 2 of 2, frozen 5 of 5, equiv 6 of 6, rtl 7 of 7"
+lvs21_4e374da,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only lvs on the 2.1 engine with its GDS made again by the 2.0 tile's abstract: PASS"
+checks21_dev,2026-12-22,both,checks,,,,,,,,"own checks on the development build: floorplan and spares (3 in use) PASS, scan shift 38 chains PASS, four-state reset on revision 2 PASS, flat timing and skew at SS and FF PASS, SLVT engine 6.9% PASS, erratum-v1 on revision 1 (loss shown), revision 2 and the 2.1 netlists PASS with its three self-tests"
+handoff21_8718332,2026-12-22,both,handoff,,,,,,,,"make rel21-handoff, -check, -selftest and -lef-check on the development build with the final stage of 8718332: all PASS; engine LEF and both pin orders equal to 1.0's byte for byte (with the DEF-reading final stage of earlier commits the ports came out reordered and the LEF check failed)"
+ci_87cbc12,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 87cbc12 with an empty HOME and SIGNOFF_JOBS=3 beside the 2.1 engine's sign-off: 31 passed, 1 failed (rel20-scan-shift-selftest: the chain table now keyed by module; fixed in bdf7a12), 31 min 20 s"

@@ -85,6 +85,13 @@ class Library:
                     macro = None
 
 
+def read_library(paths):
+    library = Library()
+    for path in paths:
+        library.read(path)
+    return library
+
+
 # DEF
 # The file is kept as text. Nets are parsed only where an edit touches them or
 # where the scratch DEF needs their shapes.
@@ -532,9 +539,7 @@ def read_edits(path):
 
 
 def edit(arguments):
-    library = Library()
-    for path in arguments.lef:
-        library.read(path)
+    library = read_library(arguments.lef)
     design = Design(arguments.def_file)
     edits = read_edits(arguments.edits)
 
@@ -628,9 +633,7 @@ def layer_order(layer):
 # Scratch DEF: every net but those to route becomes special, its shapes
 # special wires, so the router takes them as fixed.
 def scratch(arguments):
-    library = Library()
-    for path in arguments.lef:
-        library.read(path)
+    library = read_library(arguments.lef)
     design = Design(arguments.def_file)
     with open(arguments.route_nets) as handle:
         route = [line.strip() for line in handle if line.strip()]
@@ -717,9 +720,7 @@ def by_layer(pieces):
 
 
 def splice(arguments):
-    library = Library()
-    for path in arguments.lef:
-        library.read(path)
+    library = read_library(arguments.lef)
     edited = Design(arguments.def_file)
     routed = Design(arguments.routed)
     with open(arguments.route_nets) as handle:
@@ -776,9 +777,7 @@ def splice(arguments):
 # wiring of every routed net as the spliced DEF gives it, so that the layout
 # keeps the start database's order of cells, nets and pins.
 def script(arguments):
-    library = Library()
-    for path in arguments.lef:
-        library.read(path)
+    library = read_library(arguments.lef)
     design = Design(arguments.def_file)
     edits = read_edits(arguments.edits)
     with open(arguments.route_nets) as handle:

@@ -27,7 +27,9 @@ wait $tile_signoff
 
 step "engine sign-off" "signoff run signoff/abe_engine_rel21.toml -j $jobs $options --out build/signoff/abe_engine-2.1" &
 engine_signoff=$!
-step "masks above V4" "signoff run signoff/abe_engine_rel21_masks.toml --only frozen -j 2 $options --out build/signoff/abe_engine-2.1-masks"
+# The mask configuration runs its frozen check alone, which neither a record
+# nor the release bars take, since both want every check.
+step "masks above V4" "signoff run signoff/abe_engine_rel21_masks.toml --only frozen -j 2 --out build/signoff/abe_engine-2.1-masks"
 step "floorplan, spares and scan" "$make rel21-floorplan-check"
 step "scan shift" "$make rel21-scan-shift"
 step "four-state reset" "$make rel21-xprop"

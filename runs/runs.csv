@@ -81,3 +81,4 @@ checks21_dev,2026-12-22,both,checks,,,,,,,,"own checks on the development build:
 handoff21_8718332,2026-12-22,both,handoff,,,,,,,,"make rel21-handoff, -check, -selftest and -lef-check on the development build with the final stage of 8718332: all PASS; engine LEF and both pin orders equal to 1.0's byte for byte (with the DEF-reading final stage of earlier commits the ports came out reordered and the LEF check failed)"
 ci_87cbc12,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 87cbc12 with an empty HOME and SIGNOFF_JOBS=3 beside the 2.1 engine's sign-off: 31 passed, 1 failed (rel20-scan-shift-selftest: the chain table now keyed by module; fixed in bdf7a12), 31 min 20 s"
 resynth21_8718332,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only equiv with -D variant=-resynth -D synth=build/rel21/reference.v on the 2.1 development build, -j 2: FAIL in 250 s; 376 registers of matching names left unpaired on both sides, so read data bits 3 and 4 and 21 inputs of tile 0 read as differing and 4 registers undecided; listed in signoff/pending as a tool: row, the own proof stands in"
+ci_813a176,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 813a176 with an empty HOME and SIGNOFF_JOBS=3, beside the run of record's engine sign-off: 31 passed, 0 failed, 31 min 11 s; the critical path is the 2.1 copy's mutant run (30 min on 3 threads) and the tile mutant proofs' self-test (26 min); not yet timed on an idle machine"

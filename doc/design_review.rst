@@ -664,7 +664,7 @@ fixes went into the plan before the ECO's stages were written.
      - The bench adds the START and W1C at E0 and the E1 case, and the whole
        edge matrix runs in ``make erratum-v1``.
      - sign-off bench of the 2.1 engine
-     - see the run table
+     - passing (16 of 16 in the run of record, the bench's runs 32.4 s in all)
    * - T6
      - A used spare flop lengthens its chain and inverts what follows it.
      - serious
@@ -686,7 +686,7 @@ fixes went into the plan before the ECO's stages were written.
      - No higher than 1.1's engine (217.30 mW), the change against 2.0
        stated.
      - sign-off goal ``power_mw``
-     - see the run table
+     - passing (engine 215.07 mW in the run of record, equal to 2.0 to 0.01 mW)
    * - T9
      - CI near 25 minutes.
      - medium

@@ -1238,6 +1238,16 @@ order and outline to 2.0, with no cell added, removed, moved or resized. A
 second configuration of the same engine holds the layers V5 and above and
 runs with its frozen check alone.
 
+Tests
+-----
+
+The 2.1 copy's testbench adds the START and the W1C of DONE answered at E0
+and the writes completed at E1 to its AXI-reset run, since the sign-off
+bench takes at most twelve runs and 40 s in all. Its runs took 32.4 s
+together in the run of record of 2.1 (33 s in 2.0's release run). The whole
+edge matrix of both resets, 14 cases, runs in ``make erratum-v1`` on the RTL
+of revisions 1 and 2 and on the 2.1 layout's netlists.
+
 Builds
 ------
 

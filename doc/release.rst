@@ -2,6 +2,152 @@
 Venosa-ABE releases
 ===================
 
+Release 2.1
+===========
+
+Release 2.1 is the block's first metal-only revision. It fixes erratum V1
+of revisions 0 and 1 on the spare cells of the 2.0 engine (Venosa-ABE plan,
+section Release 2.1): a START or a W1C of DONE that the AXI port answers
+OKAY now takes effect whatever edge the AXI reset takes effect at, a write
+that completes while the AXI reset is in effect gets no response and has no
+effect, and ID reads 0xABE00122 (REVISION 2). The chip keeps every
+base-layer mask of 2.0, and the tile is 2.0's.
+
+.. figure:: images/rel21_engine_spares.png
+   :width: 100%
+
+   The engine of release 2.1 from its DEF (``make
+   doc/images/rel21_engine_spares.png``), the three used spare cells of
+   group ``spare_06`` in red.
+
+What changed
+------------
+
+* The RTL of revision 2 (``eco/axi_reset_erratum.patch``, after the 1.1
+  patch): the register file flips no request toggle at an edge at which the
+  AXI reset is in effect, the job control no longer masks its requests with
+  the AXI reset, and ID bit 5 replaces bit 4 for the revision.
+* The layout: one AND2, one OR2 and the group's tie-low cell of
+  ``spare_06`` take the change, and two pins of the job control's gates move
+  to other inputs of the same gates. No cell is added, removed, moved,
+  resized or renamed, 10 nets change, and the masks M1 to M5 and V1 to V4
+  change (``runs/eco_rel21.rst``).
+* The testbench of the 2.1 copy adds a START and a W1C of DONE answered at
+  E0 and a write completed at E1 to its AXI-reset run, and ``make
+  erratum-v1`` runs the whole edge matrix on revisions 1 and 2 and on the
+  2.1 layout's netlists.
+* The own checks read the committed list of used spares, and the
+  integration notes no longer ask for a used flop to be renamed.
+* The 2.0 tile's sign-off configuration takes a design file that names 2.0's
+  own constraints, and its layout and views stay 2.0's.
+* The checksums of 2.0's 20 views from a clean build of a8e4f7a, which
+  ``make signoff`` holds the 2.0 build to.
+
+Run of record
+-------------
+
+The run of record is one ``make signoff`` with ``SIGNOFF_RECORD=1`` from a
+clean checkout of commit bdf7a12, with an empty build folder, in
+127 minutes (``runs/signoff_rel21_record.txt``). It built 2.0 and found
+its views equal to the checksums, applied the ECO, rebuilt 1.0's base and
+1.1's ECO, ran the sign-off command on the 2.0 tile and the 2.1 engine and
+wrote their figures to ``runs/signoff.csv``, and ran the project's own
+checks:
+
+=========================  =========================================================
+step                       result
+=========================  =========================================================
+2.0 views rebuilt          20 views equal to ``runs/release_2.0_views.sha256``
+2.1 engine ECO             3 spares used, 10 nets, no router marker
+1.0 base rebuilt           13 views equal to ``runs/release_1.0_views.sha256``
+1.1 ECO rebuilt            10 views equal to ``runs/release_1.1_views.sha256``
+tile sign-off              SIGNOFF PASS, 26 checks (record equal to 2.0's)
+engine sign-off            SIGNOFF PASS, 29 checks, levels and frozen included
+                           (record written)
+masks above V4             frozen 13 of 13 passed; the step failed on ``--record``,
+                           which a frozen-only run can't take (fixed in f4bb13f)
+floorplan, spares, scan    passed, 3 spares in use
+scan shift                 passed, 38 chains
+four-state reset           passed, revision 2
+own equivalence            passed, register by register
+erratum V1                 passed on revisions 1 and 2 and the 2.1 netlists
+flat timing and skew       passed at SS and FF
+SLVT share                 passed
+port-budget hold buffers   passed, 283 a tile
+IR split                   VDD 1.4527%, VSS 1.3395% of 2%
+=========================  =========================================================
+
+The checkout stood outside the project's folder, so the sign-off command
+found no locked limits to compare with and marked its lock check not
+applicable; ``signoff lock`` passes in the main checkout. The final stage of
+that commit read the spliced DEF, which reordered the engine's ports; from
+commit 8718332 it writes the same wiring into 2.0's database, and the
+engine's LEF and pin orders stay byte-equal to 1.0's. The hand-off of 2.1
+and its checks passed on the development build of that flow.
+
+Figures against 2.0
+-------------------
+
+==========================================  =====================  =====================
+figure                                      2.0 (release run)      2.1 (run of record)
+==========================================  =====================  =====================
+setup slack at SS                           tile +18.7 ps,         tile +18.7 ps,
+                                            engine +31.3 ps        engine +31.3 ps
+hold slack, worst corner (FF)               tile +9.9 ps,          tile +9.9 ps,
+                                            engine +18.1 ps        engine +18.1 ps
+paths through the used spares               none                   setup +334.0 ps (SS),
+                                                                   hold +79.0 ps (FF)
+power on the workload (TT)                  engine 215.07 mW       engine 215.07 mW
+static IR drop, engine                      1.301%                 1.301%
+cells, routed                               engine 33,088          engine 33,088
+spare cells in use                          none                   3 of 416
+wire length, engine                         875,862 µm             875,887 µm
+nets rerouted against 2.0                   not applicable         10 (goal 12)
+coverage and mutants                        100%, 30 of 30 and     100%, 30 of 30 and
+                                            17 of 20               17 of 20
+bench runs, all together                    33 s                   32.4 s
+==========================================  =====================  =====================
+
+Power changes by less than 0.01 mW against 2.0 and stays below 1.1's
+217.30 mW. The tile's figures are 2.0's, and its record came out equal figure
+for figure.
+
+Open items
+----------
+
+* Release 2.1 is not yet released: the release run (``make signoff
+  SIGNOFF_RELEASE=1`` from a clean checkout) and the hand-off on its build
+  are still to be made, on a commit at or after f4bb13f.
+* Sign-off's equivalence of the 2.1 engine with the whole synthesis of the
+  revision 2 copy (variant ``-resynth``), tried once, leaves 376 registers
+  whose names match on both sides unpaired, so the two read-data bits and
+  21 tile inputs that they feed read as differing and 4 registers stay
+  undecided. It stays open in ``signoff/pending`` with a reason that begins
+  with ``tool:``. The project's own proof of the same two netlists finds
+  them equal register by register and stands in for it, and the main
+  configuration's equiv (against the ECO's netlist) and rtl checks pass.
+* CI passed 31 of 31, but in 31 minutes beside a sign-off run, against the
+  specification's aim of 20. It has not been timed on an idle machine.
+* The chain head's comparison with the tile's budgets and the receiver-side
+  hold buffer on one ``dn_in_tag`` bit, as in 2.0.
+
+Known weaknesses
+----------------
+
+* The run of record stood outside the project's folder, so its sign-off
+  runs could not compare the locked limits; the release run must run where
+  they can.
+* The run of record's final stage read the spliced DEF, whose ports came out
+  in another order, so its engine LEF would not have equalled 1.0's. The
+  stage now writes the wiring into 2.0's database, with the same shapes.
+* The list of used spares is read by three scripts, each with its own
+  reader, and the splice, the equivalence proof and the spare checks carry
+  self-tests that only the release script runs, since CI builds no routed
+  engine.
+* The weaknesses of 2.0 hold for 2.1, but for the spare-name skipping
+  (design review, W5), which the list of used spares closes.
+
+
 Release 2.0
 ===========
 

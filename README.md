@@ -29,29 +29,46 @@ is 2.0's. Its sign-off configurations are `signoff/abe_tile_rel20.toml`,
 its change is in `eco/`, its stages in `flow/rel21/`, and `make signoff`
 now builds it. The ECO's record is `runs/eco_rel21.rst`.
 
-**Release 2.1 is not yet released.** What is closed, on the development build
-in the main checkout (commits 3592fdb to 8718332, from a 2.0 build equal to
-the checksums of 2.0's views):
+**Release 2.1 is not yet released.** Its run of record is one `make signoff`
+with `SIGNOFF_RECORD=1` from a clean checkout of commit bdf7a12 with an empty
+build folder, in 127 minutes (`runs/signoff_rel21_record.txt`). It rebuilt
+2.0 and found its 20 views equal to their checksums, applied the ECO,
+rebuilt 1.0's base and 1.1's ECO equal to their checksums, and gave
+**SIGNOFF PASS at the 2.0 tile** (26 checks, record equal to 2.0's) and
+**SIGNOFF PASS at the 2.1 engine** (29 checks, frozen and levels included:
+setup +31.3 ps, hold +18.1 ps, 215.07 mW, no cell added, removed, moved or
+resized, 10 nets rerouted against a goal of 12). Every own check passed:
+floorplan and spares with 3 in use, scan shift through 38 chains, the
+four-state reset run, the own equivalence proof, erratum V1 on revisions 1
+and 2 and the 2.1 netlists, flat timing and skew at SS and FF, SLVT share,
+283 port-budget hold buffers a tile and the IR split. One step failed: the
+mask configuration's frozen-only run was given `--record`, which it can't
+take; its frozen check passed 13 of 13 (V5 and above equal to 2.0's), and
+commit f4bb13f runs it without. That checkout stood outside the project's
+folder, so its sign-off runs marked the lock check not applicable; `signoff
+lock` passes here.
 
-- The ECO's netlist and the routed 2.1 engine are each equal, register by
-  register, to the whole synthesis of the revision 2 copy (own proof), and
-  each used spare gate swapped for its twin fails that proof.
-- Frozen check: no cell added, removed, moved or resized, 10 nets rerouted
-  (goal 12). The mask configuration finds V5 and above equal to 2.0's.
-- SIGNOFF PASS at the 2.0 tile (28 checks), now with a design file that
-  names 2.0's constraints. The 2.1 engine's whole sign-off passed every
-  group but LVS and DRC: the GDS had placed the twelve mirrored tiles by the
-  wrong abstract (fixed in 4e374da, after which `--only lvs` passed), and
-  its DRC ran on that GDS and was stopped. The engine's bench of the 2.1
-  copy passed with coverage at 100% and mutants at their bars.
-- Own checks: floorplan and spares with the used list, scan shift through
-  38 chains, four-state reset on revision 2, flat timing and skew at SS and
-  FF, SLVT share, and `make erratum-v1` (the loss on revision 1, none on
-  revision 2 and on the 2.1 layout's netlists).
-- Hand-off of 2.1 and its checks passed; the engine's LEF and both pin
-  orders are byte-equal to 1.0's.
+Later commits change the final stage so that the engine's ports keep 2.0's
+order (the same wiring, written into 2.0's database): on that flow the
+hand-off of 2.1 and its checks passed on the development build, with the
+engine's LEF and both pin orders byte-equal to 1.0's. CI passed 31 of 31
+checks in a clean clone of commit 813a176 with an empty HOME, in 31 minutes
+beside the run of record, against the aim of 20.
 
-The run of record and the release run are described below as they land.
+Open in 2.1 (`doc/release.rst`, section Release 2.1):
+
+- The release run and the hand-off on its build.
+- Sign-off's equivalence against the whole synthesis of the revision 2 copy
+  (variant `-resynth`) leaves registers of matching names unpaired; it is a
+  `tool:` row in `signoff/pending`, and the own proof (`make
+  rel21-equivalence`) stands in for it, so 2.1 would not be signed off in
+  full on that item.
+- CI's 20-minute aim, not yet timed on an idle machine.
+- 2.0's open items on the chain head's budgets and one receiver hold buffer.
+
+The figures in the table below are 2.0's; those of 2.1 are equal to them at
+both levels but for the engine's wire length (875,887 µm) and the used
+spares (`doc/release.rst`).
 
 Release 2.0 is the next layout of both levels, made afresh from the function
 of release 1.1 with spare cells and decap cells in both levels, chain budgets

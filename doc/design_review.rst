@@ -692,7 +692,7 @@ fixes went into the plan before the ECO's stages were written.
      - medium
      - CI aims at 20 minutes, and runs of revision 1 alone leave it.
      - CI
-     - open (31 of 31 passing in 31 min beside a sign-off run, with the 2.1 copy's mutant run on 3 threads as its critical path; not yet timed on an idle machine)
+     - passing (31 of 31 in 19 min on an idle machine, commit 6e3c199)
    * - T10
      - A mutant target over the changed lines can't be measured by a draw.
      - medium

@@ -83,3 +83,4 @@ ci_87cbc12,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 87cbc12
 resynth21_8718332,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only equiv with -D variant=-resynth -D synth=build/rel21/reference.v on the 2.1 development build, -j 2: FAIL in 250 s; 376 registers of matching names left unpaired on both sides, so read data bits 3 and 4 and 21 inputs of tile 0 read as differing and 4 registers undecided; listed in signoff/pending as a tool: row, the own proof stands in"
 ci_813a176,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 813a176 with an empty HOME and SIGNOFF_JOBS=3, beside the run of record's engine sign-off: 31 passed, 0 failed, 31 min 11 s; the critical path is the 2.1 copy's mutant run (30 min on 3 threads) and the tile mutant proofs' self-test (26 min); not yet timed on an idle machine"
 record21_bdf7a12,2026-12-22,both,signoff,33088,4442.67,0.0313,0.000,0.0181,0,0,"make signoff with SIGNOFF_RECORD=1 from a clean checkout of commit bdf7a12 in /var/cache (no locked limits beside it, so lock not applicable), empty build folder: 17 passed, 1 failed in 127 min; 2.0 views (20), 1.0 base (13) and 1.1 ECO (10) equal to their checksums; tile SIGNOFF PASS 26 (record equal to 2.0 figure for figure), engine 2.1 SIGNOFF PASS 29 (setup +31.3 ps, hold +18.1 ps, 215.07 mW, frozen 5 of 5, goals 8 of 8, bench runs 32.4 s); every own check passed, IR split VDD 1.4527% VSS 1.3395%; failed: the masks step on --record alone (frozen 13 of 13 passed), fixed in f4bb13f; runs/signoff_rel21_record.txt"
+ci_6e3c199,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 6e3c199 with an empty HOME and the default 8 threads for each sign-off run, on an idle machine: 31 passed, 0 failed, 19 min 1 s; longest checks the tile mutant proofs' self-test (16 min) and the 2.1 copy's mutant run (15 min)"

@@ -52,8 +52,10 @@ Later commits change the final stage so that the engine's ports keep 2.0's
 order (the same wiring, written into 2.0's database): on that flow the
 hand-off of 2.1 and its checks passed on the development build, with the
 engine's LEF and both pin orders byte-equal to 1.0's. CI passed 31 of 31
-checks in a clean clone of commit 813a176 with an empty HOME, in 31 minutes
-beside the run of record, against the aim of 20.
+checks in a clean clone of commit 6e3c199 with an empty HOME on an idle
+machine in 19 minutes, within the aim of 20 (and in 31 minutes in a clone
+of 813a176 beside the run of record); the commits after 6e3c199 change run
+records only.
 
 Open in 2.1 (`doc/release.rst`, section Release 2.1):
 
@@ -63,7 +65,6 @@ Open in 2.1 (`doc/release.rst`, section Release 2.1):
   `tool:` row in `signoff/pending`, and the own proof (`make
   rel21-equivalence`) stands in for it, so 2.1 would not be signed off in
   full on that item.
-- CI's 20-minute aim, not yet timed on an idle machine.
 - 2.0's open items on the chain head's budgets and one receiver hold buffer.
 
 The figures in the table below are 2.0's; those of 2.1 are equal to them at

@@ -25,7 +25,9 @@ $(ECO_EQUIV_DIR)/engine/boxes.v: $(ECO_EQUIV_DIR)/rtl/ref.v
 # engine from its stitched chains, so scan_out is kept inside both. The
 # layout renamed every flop, and the checker pairs registers by name, so the
 # candidate takes back the names of the golden and is refused when a flop
-# finds no partner.
+# finds no partner. A metal-only change can't rename a cell, so a flop whose
+# register a later RTL renamed takes its new name from ECO_EQUIV_RENAMED
+# (LAYOUT=REGISTER, without the suffixes).
 $(ECO_EQUIV_DIR)/engine/golden.v: tests/equivalence/inner_ports.py $(ECO_EQUIV_GOLDEN)
 	mkdir -p $(@D)
 	$(PYTHON) tests/equivalence/inner_ports.py --inner scan_out $(ECO_EQUIV_GOLDEN) $@
@@ -33,7 +35,7 @@ $(ECO_EQUIV_DIR)/engine/golden.v: tests/equivalence/inner_ports.py $(ECO_EQUIV_G
 $(ECO_EQUIV_DIR)/engine/abe_engine.v: tools/restore_flop_names.py $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_ROUTED)
 	mkdir -p $(@D)
 	$(PYTHON) tools/restore_flop_names.py --synthesized-flops '^DFFHQN' --placed-flops '^SDFH' \
-		--inner scan_out $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_ROUTED) $@
+		$(addprefix --renamed ,$(ECO_EQUIV_RENAMED)) --inner scan_out $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_ROUTED) $@
 
 ECO_EQUIV_INPUTS = $(addprefix $(ECO_EQUIV_DIR)/engine/,boxes.v golden.v abe_engine.v)
 

@@ -63,11 +63,19 @@ def main():
                         help="spare cells that a metal-only change uses, one a line with its pins")
     parser.add_argument("--spare-register", action="append", default=[], metavar="SPARE=REGISTER",
                         help="register of synthesis that a used spare flop takes, where more than one is left")
+    parser.add_argument("--renamed", action="append", default=[], metavar="LAYOUT=REGISTER",
+                        help="register of synthesis that a layout flop takes, where a later RTL renamed it")
     arguments = parser.parse_args()
 
     names = synthesized_names(arguments.synthesized, re.compile(arguments.synthesized_flops))
     placed_flop = re.compile(arguments.placed_flops)
     used_spares = read_used_spares(arguments.used_spares) if arguments.used_spares else set()
+    renamed = dict(entry.partition("=")[::2] for entry in arguments.renamed)
+    for entry in arguments.renamed:
+        layout, _, register = entry.partition("=")
+        if not layout or register not in names:
+            sys.exit(f"FAIL flop names: {entry} names no register of synthesis")
+    renames_taken = set()
     used = set()
     unmatched = []
     spares = 0
@@ -98,6 +106,9 @@ def main():
             if match and placed_flop.match(match.group(2)):
                 placed_name = bare(match.group(3))
                 register = LAYOUT_SUFFIX.sub(r"\1", placed_name)
+                if register in renamed:
+                    renames_taken.add(register)
+                    register = renamed[register]
                 # A spare flop stands in the layout for a later metal-only
                 # change and has no register of synthesis, so it keeps its
                 # own name. A used one, which the change could not rename,
@@ -113,6 +124,9 @@ def main():
                     line = f"{match.group(1)}{match.group(2)} \\{names[register]} {match.group(4).lstrip()}\n"
             lines.append(line)
 
+    unused_renames = sorted(set(renamed) - renames_taken)
+    if unused_renames:
+        sys.exit(f"FAIL flop names: renamed flops {', '.join(unused_renames[:5])} are no flops of {arguments.placed}")
     absent = sorted(used_spares - cells)
     if absent:
         sys.exit(f"FAIL flop names: used spares {', '.join(absent[:5])} are no cells of {arguments.placed}")

@@ -605,7 +605,7 @@ chain ports of release 1.1 again at SS and FF (W1 to W10).
 Release 2.1
 ===========
 
-Release 2.1 fixes erratum V1 with the spare cells of the 2.0 engine, as a
+Release 2.1 fixes errata V1 and V2 with the spare cells of the 2.0 engine, as a
 metal-only ECO (the Venosa-ABE plan, section Release 2.1). The first reading
 of its plan found six serious and four medium faults (T1 to T10), whose
 fixes went into the plan before the ECO's stages were written.
@@ -746,9 +746,10 @@ edits on 2.0's synthesis and routed netlist (R1 to R9).
    * - R4
      - No bound on rerouted nets.
      - medium
-     - Goal ``nets_rerouted`` at most 12 for the patch's 10 nets.
+     - Goal ``nets_rerouted`` at most the patch's count plus a quarter, now
+       23 for its 19 nets.
      - sign-off frozen check and goals
-     - passing (10 nets rerouted)
+     - passing (19 nets rerouted, development build)
    * - R5
      - Holding every other net as special risks a router stall.
      - medium
@@ -787,3 +788,50 @@ edits on 2.0's synthesis and routed netlist (R1 to R9).
      - Both phrases corrected.
      - plan, list of used spares
      - closed in the plan
+
+A probe of the AXI port at its reset, after the ECO's stages of V1 had been
+written, found that the port takes AW, W and AR at E1 and never answers them
+(erratum V2 of revisions 0 and 1, F1). Revision 2 mends it with three more
+spares, and the mend's own changes brought F2 and F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The ready flops are loaded at E0 from the state before it, so AW, W
+       or AR offered in the cycle from E0 to E1 is taken at E1, while the
+       register file's reset clears the held flags and both response
+       valids, and is never answered.
+     - serious
+     - The readies are held low while the synchronized AXI reset is high,
+       by an AO21, an AO22 and an OR2 of ``spare_10`` at each ready flop's
+       output inverter. An offer made then is taken after the reset.
+     - bench of the 2.1 copy (``+test=axi_reset``: AW and W, AW alone, W
+       alone and AR offered at E0, readies watched from E0 in every run),
+       ``make erratum-v1`` (three offered cases), ``make
+       rel21-ready-selftest`` (a copy without the mask fails both)
+     - passing on the development build
+   * - F2
+     - The scan link from the AW ready flop ran through the inverter that
+       the mask now feeds, so shift would pass the mask and read the reset
+       synchronizer's scan bit.
+     - serious
+     - The next flop's scan input takes the flop's output straight, with
+       the same sense, and the second inverter keeps its input with its
+       output open.
+     - ``make rel21-scan-shift``
+     - passing (38 chains, lengths and polarities as in 2.0)
+   * - F3
+     - A net left with one pin kept its driver's via, an M2 pad below the
+       minimum area with a dead end.
+     - medium
+     - The cut removes every piece of a net that keeps one pin.
+     - router markers and wiring check of the final stage
+     - passing (0 markers, 0 wiring faults)

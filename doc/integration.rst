@@ -25,21 +25,24 @@ run that made it, and the text refers to them there.
 Release 2.1
 ===========
 
-Release 2.1 is the first metal-only revision of the engine. It fixes erratum
-V1 (the Venosa-ABE interface, section Where requests meet), so a START or a
-W1C of DONE that the AXI port answers OKAY takes effect whatever edge the
-AXI reset takes effect at, and a write that completes while the AXI reset is
-in effect gets no response and has no effect. ID reads 0xABE00122 at KP = 2
-(REVISION 2). The tile is 2.0's, unchanged.
+Release 2.1 is the first metal-only revision of the engine. It fixes errata
+V1 and V2 (the Venosa-ABE interface, section Where requests meet). A START or
+a W1C of DONE that the AXI port answers OKAY takes effect whatever edge the
+AXI reset takes effect at, and the AXI readies are low from the edge at which
+the AXI reset takes effect to its end, so the port takes no transfer that the
+reset would leave unanswered. ID reads 0xABE00122 at KP = 2 (REVISION 2). The
+tile is 2.0's, unchanged.
 
-The chip keeps every base-layer mask of 2.0. The change uses three spare
-cells of the engine's group ``spare_06`` and moves two pins of existing gates
-to other inputs of the same gates, so it changes only these masks:
+The chip keeps every base-layer mask of 2.0. The change uses six spare cells
+of the engine (an AND2, an OR2 and the tie-low cell of group ``spare_06``, an
+AO21, an AO22 and an OR2 of group ``spare_10``), moves two pins of existing
+gates to other inputs of the same gates and one scan input to another net,
+so it changes only these masks:
 
 ==========  =======================================================
 layers      change
 ==========  =======================================================
-M1 to M5    wires of the 10 nets that the change touches
+M1 to M5    wires of the 19 nets that the change touches
 V1 to V4    vias of the same nets
 V5 and up   none: M6, M7, the grid's M8 and M9 and their vias are 2.0's
 ==========  =======================================================
@@ -56,16 +59,21 @@ What it keeps: the base layers, the outline and notch, every pin, the
 engine's LEF and both pin orders (byte-equal to 1.0's), the port budgets,
 the supplies, and the tile with all its views.
 
-No scan chain changes, since the fix uses no spare flop. Every chain keeps
-2.0's length and output polarity. The capture logic of about 40 registers
-changes (both request toggles, the job control's status, copy and flag
-registers, and read-data bits 4 and 5), so the chip's test patterns must be
-generated or simulated again on the 2.1 netlist.
+The fix uses no spare flop, so every chain keeps 2.0's length and output
+polarity. Chain 37 takes the AW ready flop's output straight to the next
+flop's scan input instead of through two inverters. The capture logic
+changes for both request toggles, the job control's status, copy and flag
+registers, read-data bits 4 and 5, the three readies and the register
+file's write and read holding registers, which the takes load, so the chip's
+test patterns must be generated or simulated again on the 2.1 netlist.
 
 Software that lost a write's response across an AXI reset still reads STATUS
 after the reset and repeats a request that was not taken (the interface,
-section Where requests meet). With revision 2 that happens only for a write
-that completed after the reset took effect.
+section Where requests meet). With revision 2 that happens only for a
+transfer that the port took by the edge at which the AXI reset takes effect
+and had not answered by then. An AXI master that is not reset with the port
+must not leave a transfer outstanding across an AXI reset, since the port no
+longer holds it afterwards.
 
 Release 2.0
 ===========
@@ -341,8 +349,11 @@ running job           abandoned, its results are lost      finishes from its cop
 load and store        ``ld_ready`` and ``st_valid`` low    unaffected
                       from the third ``clk`` edge after
                       the pin falls
-AXI port              answers, writes to CTRL and STATUS   ready and valid outputs low,
-                      get SLVERR                           registers cleared to 0
+AXI port              answers, writes to CTRL and STATUS   readies low from the second
+                      get SLVERR                           ``axi_clk`` edge after the pin
+                                                           falls (revision 2), valid
+                                                           outputs low from the third,
+                                                           registers cleared to 0
 end of the reset      core held 66 ``clk`` cycles after    first transfer on the fourth
                       the pin rises, CORE_RESET reads 1    ``axi_clk`` edge after the pin
                       until then                           rises
@@ -365,6 +376,11 @@ The cluster must keep these rules around a reset:
    ``st_last``.
 #. After an AXI reset alone the descriptor registers and IRQ_EN read 0, so
    software writes them again before the next START.
+#. A transfer that the AXI port took and had not answered by the second
+   ``axi_clk`` edge after ``axi_rst_n`` falls is abandoned without a
+   response. An AXI master that is not reset with the port must have none
+   outstanding when the pin falls, or give it up after the reset. An offer
+   made during the reset waits and is taken after it (revision 2).
 
 The resets do not act on the shift. The synchronizer flops sit on the
 chains like any other flop, and the logic resets synchronously through the
@@ -427,7 +443,9 @@ functional constraints assume by case analysis. The returned chains behind
 (10 ns) instead of one core cycle, since no register reads those flops and
 the ports carry no specified value.
 
-Every engine output comes from a flop. The load and store ports take the
+Every engine output comes from a flop, but for the three AXI readies of
+revision 2, which pass one gate that holds them low during the AXI reset.
+No input reaches an output through logic. The load and store ports take the
 same budgets in both directions, because the cluster's fabric lies across
 the engine from both of them.
 

@@ -6,8 +6,11 @@ The engine has a 512-bit load port that brings the keys and the query rows, a
 64-bit store port that returns dK and dV, an AXI4-Lite port for control with an
 interrupt, and scan. The load and store ports run on ``clk`` and the AXI port
 and ``irq`` on ``axi_clk``, which is ``clk`` divided by two with aligned rising
-edges. Every output comes from a flop. The arithmetic and the pipeline behind
-these ports are specified in the Venosa-ABE plan.
+edges. Every output comes from a flop. From revision 2 on, the three AXI
+readies pass one gate after their flops, which holds them low while the
+synchronized AXI reset is high, so no input reaches an output through logic.
+The arithmetic and the pipeline behind these ports are specified in the
+Venosa-ABE plan.
 
 Engine ports
 ============
@@ -67,7 +70,8 @@ every port in scan shift    40%           40%           10 ns shift
 The load and store ports use valid and ready. A beat moves on a rising edge of
 ``clk`` with both high. ``ld_ready`` does not depend on ``ld_valid`` in the
 same cycle. Once ``st_valid`` is high, it stays high with ``st_data`` and
-``st_last`` unchanged until the beat moves, except at a core reset.
+``st_last`` unchanged until the beat moves, except at a core reset. The load
+source may lower ``ld_valid`` or change ``ld_data`` before its beat moves.
 
 Load stream
 ===========
@@ -180,8 +184,8 @@ addr   name            access       reset        fields
 =====  ==============  ===========  ===========  ===========================================
 
 REVISION is 0 in release 1.0, 1 in release 1.1, which adds the saturation
-flags DS_SAT and P_SAT, and 2 in release 2.1, which fixes erratum V1 (section
-Where requests meet). In revision 0 STATUS[4:3] read 0. At KP = 2, ID reads
+flags DS_SAT and P_SAT, and 2 in release 2.1, which fixes errata V1 and V2 of
+the AXI port at its reset (section Where requests meet). In revision 0 STATUS[4:3] read 0. At KP = 2, ID reads
 0xABE00102 in revision 0, 0xABE00112 in revision 1 and 0xABE00122 in
 revision 2. STATUS and
 PASSES_DONE show core state, which only the core reset, an accepted START and
@@ -193,16 +197,21 @@ An accepted START copies ``NUM_KEYS``, ``NUM_BLOCKS``, ``SCALE_KV``,
 job uses only that copy. It also clears DONE, DS_SAT, P_SAT and PASSES_DONE and
 sets BUSY, and the load port then waits for the key block.
 
-BUSY reads 1 in every read accepted after the write response of an accepted
-START, until the last store beat of the job. That beat clears BUSY, sets DONE
-and completes PASSES_DONE, which counts up by one at the last beat of every
-pass. A read accepted 4 or more ``axi_clk`` cycles after that beat sees the new
-values. DONE stays set until the next START or a write of 1 to STATUS[1].
+BUSY reads 1, and DONE and PASSES_DONE read 0, in every read accepted after
+the write response of an accepted START. BUSY stays 1 until the last store
+beat of the job, which clears BUSY and sets DONE. PASSES_DONE counts up by one
+at the last beat of every pass, and a read accepted 4 or more ``axi_clk``
+cycles after that beat sees the new count, and after the job's last beat
+BUSY at 0 and DONE at 1 as well. DONE stays set until the next START or a
+write of 1 to STATUS[1]. It reads 0 in every read accepted after the write
+response of a W1C that cleared it.
 
 ``irq`` is DONE and IRQ_EN, registered once more in the ``axi_clk`` domain. It
 rises at most 5 ``axi_clk`` cycles after the job's last store beat if IRQ_EN is
-set, and falls at most 2 ``axi_clk`` cycles after the write response of a START, of
-a W1C of DONE, or of a CTRL write that clears IRQ_EN.
+set, and at most 2 ``axi_clk`` cycles after the write response of a CTRL write
+that sets IRQ_EN while DONE is 1. It falls at most 2 ``axi_clk`` cycles after
+the write response of a START, of a W1C of DONE, or of a CTRL write that
+clears IRQ_EN.
 
 Saturation flags
 ----------------
@@ -282,20 +291,25 @@ store port             ``st_valid`` low by the third   unaffected, results keep
                        ``clk`` edge after the pin      leaving
                        falls, results of the job
                        lost
-AXI port               answers, CTRL and STATUS        ready and valid outputs low,
-                       writes get SLVERR               a transfer in progress is
-                                                       abandoned
+AXI port               answers, CTRL and STATUS        readies low from E0
+                       writes get SLVERR               (revision 2), valid outputs
+                                                       low from E1, a transfer not
+                                                       answered by E0 is abandoned
 registers              kept                            fields cleared to 0
 STATUS                 BUSY 0, DONE 0, CORE_RESET 1,   core state, unchanged
                        DS_SAT 0, P_SAT 0
 PASSES_DONE            0                               core state, unchanged
-``irq``                low (DONE is 0)                 low (IRQ_EN is 0)
-write at the edge at   a START answered OKAY at that   a START or W1C of DONE that is
-which the reset takes  edge, or one ``clk`` cycle      answered OKAY at E0 takes
-effect                 before it, is abandoned with    effect (revision 2), and any
-                       its job                         write that completes at E1 or
-                                                       later gets no response and has
-                                                       no effect
+``irq``                low from the third              low from E1 (IRQ_EN is 0)
+                       ``axi_clk`` edge after the pin
+                       falls (DONE is 0)
+write at the edge at   a START answered OKAY from one  a START or W1C of DONE that is
+which the reset takes  ``clk`` cycle before that edge  answered OKAY at E0 takes
+effect                 to one ``clk`` cycle after it   effect (revision 2), a write
+                       is abandoned with its job       whose AW and W pair completes
+                                                       at E0 gets no response and
+                                                       has no effect, and no AW, W
+                                                       or AR is taken from E1 to the
+                                                       end of the reset (revision 2)
 =====================  ==============================  ==============================
 
 The core state in STATUS and PASSES_DONE takes its reset values one ``clk``
@@ -311,7 +325,8 @@ moves while the core is in reset.
 
 After a core reset the top holds the core in reset for 64 more ``clk`` cycles,
 66 cycles after the pin rises in all, and CORE_RESET reads 1 until then. It
-reads 0 at the latest 35 ``axi_clk`` cycles after ``rst_n`` rises. The core is
+reads 1 in every read accepted from the third ``clk`` edge after ``rst_n``
+falls, and 0 at the latest 35 ``axi_clk`` cycles after ``rst_n`` rises. The core is
 then idle, ``ld_ready`` stays low until a START is accepted, and the load
 stream starts again with the key block of the new job.
 
@@ -322,10 +337,25 @@ descriptor as it stood when the write was answered, although the reset
 clears the registers at E1. This needs the core to stay out of reset through
 the ``clk`` edge after the answer.
 
+From revision 2 on, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+are low in every cycle from E0 to the end of the AXI reset, so the port takes
+no AW, W or AR at E1 or at any later edge of the reset. A master that offers
+one in that time keeps it offered, as AXI requires, and the port takes it
+after the reset and answers it as any access after a reset. For example, a
+read returns the reset values, and a START gets SLVERR because NUM_KEYS reads
+0.
+
+A transfer that the port has taken by E0 but not answered by then is
+abandoned at E1. These are a write whose AW and W pair completes at E0, a
+write of which only AW or only W has been taken, and a read whose AR is taken
+at E0. It gets no response and has no effect. The master that waits for it
+must be reset with the port, or give it up, before it uses the port again,
+because the port no longer holds the half of a write that it took.
+
 The AXI reset ends at the second ``axi_clk`` edge after ``axi_rst_n`` rises.
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the next
-edge, in the second cycle after the reset ends, so the first transfer can be
-taken on the fourth edge. A running job finishes, sets DONE and counts
+The three readies rise at the next edge, in the second cycle after the reset
+ends, so the first transfer can be taken on the fourth edge after the pin
+rises. A running job finishes, sets DONE and counts
 PASSES_DONE as usual. The AXI reset never starts a job and never clears DONE,
 because the START and DONE-clear requests to the core follow the core reset
 only. Because IRQ_EN was cleared, ``irq`` stays low until software sets it
@@ -356,8 +386,10 @@ descriptor write while CORE_RESET       OKAY, the value is stored.
 is 1
 START in the first ``axi_clk`` cycle    OKAY, the job starts.
 after CORE_RESET falls
-DONE set by the last store beat and     Set wins, DONE stays 1.
-cleared by W1C in the same cycle
+DONE set by the last store beat and     Set wins, DONE stays 1. A W1C of DONE clears DONE only
+cleared by W1C in the same cycle        if the job's last store beat moved at or before the edge
+                                        at which the write's AW and W pair completed. A later
+                                        beat leaves DONE set.
 W1C of DONE while DONE is 0             OKAY, no effect.
 AW before W, W before AW, or both in    One write, performed when both have been taken, and one
 the same cycle                          response. The port holds one write at a time. After it
@@ -398,11 +430,20 @@ AXI reset takes effect (revision 2)     A START runs its job with the descriptor
                                         answer's edge or at the ``clk`` edge after it
                                         abandons the job as the core reset's column of the
                                         table in section Resets says.
-write that completes at E1 or later,    No response and no effect, in every revision.
-while the AXI reset is in effect        Software that lost a write's response across an AXI
-                                        reset reads STATUS after it and, if BUSY (or DONE)
-                                        shows that the request was not taken, writes the
-                                        descriptor again and repeats the request.
+AW, W or AR offered from E0 to the end  Not taken while the reset lasts. The master keeps it
+of the AXI reset (revision 2)           offered, and the port takes it on the fourth edge after
+                                        ``axi_rst_n`` rises and answers it as after the reset.
+                                        A START then gets SLVERR, since NUM_KEYS reads 0.
+write or read taken by E0 and not       Abandoned at E1, with no response and no effect, in
+answered by E0                          every revision. Software that lost a write's response
+                                        across an AXI reset reads STATUS after it and, if BUSY
+                                        (or DONE) shows that the request was not taken, writes
+                                        the descriptor again and repeats the request.
+AW, W or AR offered in the cycle from   Erratum V2 of revisions 0 and 1, fixed in revision 2.
+E0 to E1 (revisions 0 and 1)            The port takes it at E1, although the reset then holds
+                                        the register file, and never answers it. The write has
+                                        no effect, and a master that is not reset with the port
+                                        waits for the response until it is.
 START or W1C of DONE whose write is     Erratum V1 of revisions 0 and 1, fixed in revision
 done at E0 (revisions 0 and 1)          2. The write can answer OKAY and still be lost,
                                         because the core ignores the request in the cycle in

@@ -84,7 +84,9 @@ read as zero, results below 2\ :sup:`−126` become +0, and results beyond the
 largest finite value become the largest finite value of their sign. Both limits
 apply to the rounded magnitude, so a result that rounds up to 2\ :sup:`−126`
 is kept, and one that rounds up past the largest finite value saturates.
-Infinities and NaNs are never produced, and a zero result is +0.
+Infinities and NaNs are never produced, and a zero result is +0. L, D,
+SM_SCALE and SM_SCALE_LOG2 must be finite. An all-ones exponent field gives
+undefined results.
 
 Window numbers
 --------------
@@ -623,6 +625,18 @@ The load and store handshakes (``ld_ready`` and ``st_valid``) drop one cycle
 ahead of the core reset, as soon as the synchronizer asserts it, so that no
 beat is taken in the first cycle of the reset and then lost.
 
+From revision 2 on, the AXI port's readies drop in the same way. The register
+file takes the synchronized AXI reset straight from its synchronizer, so the
+readies are its ready flops ANDed with the inverted synchronized reset. They
+fall as soon as the synchronizer asserts it, one cycle before the register
+file's flops take it, and the port takes no AW, W or AR that the reset would
+leave unanswered. That gate is the only logic between a flop and an engine
+output. It keeps the reset's timing, where a third synchronizer stage would
+have moved the register file's reset a cycle later and needed a spare flop on
+the scan chain in a metal-only change. Both inputs of the gate are flops on
+``axi_clk``, and the output is timed against its 1.1 ns budget like every
+other port.
+
 The core reset reaches the tiles on the down chain (``dn_rst``), registered
 like the data, and tile t leaves reset t + 1 cycles after the top. A beat that
 leaves the top after the reset always finds the tile ready, because it travels
@@ -715,7 +729,8 @@ into the tiles reach them from there over the tiles on M7 (one clock spine per
 tile column) or along the chain. The tile's grid is M1 and M2 rails with M5 and
 M6 straps and supply pins on M6, which leaves M7 free over the tiles. The
 engine's M8 and M9 mesh covers the die and reaches the tiles' M6 straps through
-via stacks. The 2% IR limit is shared as 0.5% in the tile and 1.5% at the
+via arrays between neighbouring layers, the M7 straps landing on the tiles' M6
+straps. The 2% IR limit is shared as 0.5% in the tile and 1.5% at the
 engine, with the SRAMs at 4 mW (256x256) and 1 mW (the others).
 
 Sizes and margins
@@ -1113,8 +1128,8 @@ must spend at most 343 hold buffers on its port budgets, a quarter of 1.0's.
 Release 2.1
 ===========
 
-Release 2.1 is the block's first metal-only revision. It fixes erratum V1 of
-revisions 0 and 1 (Venosa-ABE interface, section Where requests meet) with
+Release 2.1 is the block's first metal-only revision. It fixes errata V1 and
+V2 of revisions 0 and 1 (Venosa-ABE interface, section Where requests meet) with
 the spare cells of the 2.0 engine, so the chip keeps 2.0's base-layer masks
 and pays only for the metal and via masks that the change touches. The tile
 is 2.0's, unchanged. ID[7:4] reads 2.
@@ -1142,6 +1157,12 @@ flips at E1 while the descriptor clears. The mask hides that today. Removing
 the mask alone would start a job with NUM_KEYS and NUM_BLOCKS at 0, which
 leaves BUSY set until a core reset, or clear DONE with no response.
 
+The readies behind erratum V2 are flops with the same synchronous reset as
+the rest of the register file. They are loaded at E0 from the state before
+it, so they stay high from E0 to E1, and an AW, W or AR offered in that cycle
+is taken at E1 while the register file clears its held flags and both
+response valids. The transfer is never answered.
+
 The fix
 -------
 
@@ -1154,6 +1175,9 @@ Two changes make the rule of the interface hold at every edge.
    changes only the toggles.
 2. The job control no longer looks at the AXI reset. Both requests are
    taken on the toggle's edge as in normal operation.
+3. The three readies are held low while the synchronized AXI reset is high
+   (section Resets), so no AW, W or AR is taken from E1 to the end of the
+   reset. An offer made then waits and is taken after the reset.
 
 Why it holds:
 
@@ -1170,8 +1194,10 @@ E0                        OKAY is raised at E0 and the toggle flips there.
                           before the reset drops it.
 E1                        No response (``s_axi_bvalid`` clears at E1) and no
                           toggle, since the gate holds the apply term low.
-during the AXI reset      None completes. The flags that hold the address
-                          and the data are cleared from E1 on.
+during the AXI reset      None completes. The readies are low from E0, so
+                          no AW, W or AR is taken from E1 on, and the flags
+                          that hold the address and the data are cleared
+                          from E1 on.
 after the AXI reset       As in normal operation.
 ========================  ===================================================
 
@@ -1182,7 +1208,7 @@ taken. One that takes effect at C1 lets the job control take the request
 there, and the job is abandoned at the next edge. A START at E0 while BUSY
 gets SLVERR and flips nothing.
 
-In 2.0's synthesis both changes land on a handful of gates. The apply term
+In 2.0's synthesis the changes land on a handful of gates. The apply term
 is an AND2 whose second input is the inverted write error; a spare AND2 of
 that inverted error and the inverted AXI reset now drives that input. In
 the job control the inverted AXI reset enters the START request at one
@@ -1192,11 +1218,27 @@ term with no cell. ID bit 4 loses the ID decode, whose AO21 input goes to
 the group's tie-low net, and bit 5 takes it through a spare OR2 in the new
 value's term of the multiplexer ahead of its read-data register (an OR2 at
 the register's D pin would also set the bit while no read loads it). The
-fix therefore uses one AND2, one OR2 and the group's tie-low cell, which
-now ties a base pin and so counts as used. All three stand in the group
-nearest the register file, and no spare flop is used, so no scan chain
-changes. The capture logic of about 40 registers does change, so the chip's
-test patterns must be generated or simulated again on the 2.1 netlist.
+ready masks take three gates of group ``spare_10``. Each ready flop drives
+an inverter, which drives the port's buffer and the take logic, and that
+inverter now reads the flop's output ORed with the synchronized AXI reset
+(active high at the reset synchronizer's output). An AO21 and an AO22 with
+their inputs paired serve AW and W, and an OR2 serves AR. The scan links
+from the W and AR ready flops leave from the flops' own outputs and stay as
+they were. The one from the AW ready flop ran through its inverter and a
+second inverter to the next flop's scan input, so that input now takes the
+flop's output straight, with the same sense, and the shift never passes a
+mask. The second inverter keeps its input, with its output open. The router could not fit the two gates
+for AW and W into ``spare_06`` beside the wiring of the gates already used
+there without moving that wiring, so they stand in the next group north.
+The fix therefore uses one AND2, one OR2 and the tie-low cell of
+``spare_06``, which now ties a base pin and so counts as used, and one AO21,
+one AO22 and one OR2 of ``spare_10``. No spare flop is used, so every chain
+keeps its length and output polarity. The capture logic of about 40 registers does change, so the
+chip's test patterns must be generated or simulated again on the 2.1
+netlist. Revision 2 names the ready registers ``aw_ready``, ``w_ready`` and
+``ar_ready``, since the ports now carry the masked values, while their flops
+keep 2.0's names (``s_axi_awready_reg`` and so on). The own equivalence
+proof pairs the three by a list in ``flow/rel21/rules.mk``.
 
 Repairs in 2.0 renamed and rebuffered some nets of the synthesis, and one
 kept its name with the opposite sense. The mapping therefore names the
@@ -1230,7 +1272,7 @@ stay as they are.
    stage of 2.0 does, and check the wiring and the rules.
 
 The change touches M1 to M5 and V1 to V4 only, and nothing on V5 and above
-(M6, M7, the grid's M8 and M9 and the vias among them). Of the 10 nets whose
+(M6, M7, the grid's M8 and M9 and the vias among them). Of the 18 nets whose
 pins change, only one reaches M6 and M7 in 2.0, and it only loses a branch
 on M1 to M3. The sign-off
 configuration ``abe_engine-2.1`` holds base layers, clock tree, pins, pin

@@ -5,20 +5,21 @@ Venosa-ABE releases
 Release 2.1
 ===========
 
-Release 2.1 is the block's first metal-only revision. It fixes erratum V1
-of revisions 0 and 1 on the spare cells of the 2.0 engine (Venosa-ABE plan,
-section Release 2.1): a START or a W1C of DONE that the AXI port answers
-OKAY now takes effect whatever edge the AXI reset takes effect at, a write
-that completes while the AXI reset is in effect gets no response and has no
-effect, and ID reads 0xABE00122 (REVISION 2). The chip keeps every
-base-layer mask of 2.0, and the tile is 2.0's.
+Release 2.1 is the block's first metal-only revision. It fixes errata V1
+and V2 of revisions 0 and 1 on the spare cells of the 2.0 engine (Venosa-ABE
+plan, section Release 2.1). A START or a W1C of DONE that the AXI port
+answers OKAY now takes effect whatever edge the AXI reset takes effect at,
+the AXI readies are low from that edge to the end of the reset, so the port
+takes no transfer that the reset would leave unanswered, and ID reads
+0xABE00122 (REVISION 2). The chip keeps every base-layer mask of 2.0, and
+the tile is 2.0's.
 
 .. figure:: images/rel21_engine_spares.png
    :width: 100%
 
    The engine of release 2.1 from its DEF (``make
-   doc/images/rel21_engine_spares.png``), the three used spare cells of
-   group ``spare_06`` in red.
+   doc/images/rel21_engine_spares.png``), the six used spare cells of
+   groups ``spare_06`` and ``spare_10`` in red.
 
 What changed
 ------------
@@ -26,16 +27,21 @@ What changed
 * The RTL of revision 2 (``eco/axi_reset_erratum.patch``, after the 1.1
   patch): the register file flips no request toggle at an edge at which the
   AXI reset is in effect, the job control no longer masks its requests with
-  the AXI reset, and ID bit 5 replaces bit 4 for the revision.
-* The layout: one AND2, one OR2 and the group's tie-low cell of
-  ``spare_06`` take the change, and two pins of the job control's gates move
-  to other inputs of the same gates. No cell is added, removed, moved,
-  resized or renamed, 10 nets change, and the masks M1 to M5 and V1 to V4
-  change (``runs/eco_rel21.rst``).
+  the AXI reset, the three readies are held low while the synchronized
+  AXI reset is high, and ID bit 5 replaces bit 4 for the revision.
+* The layout: one AND2, one OR2 and the tie-low cell of ``spare_06`` and
+  one AO21, one AO22 and one OR2 of ``spare_10`` take the change, two pins
+  of the job control's gates move to other inputs of the same gates, and
+  one scan input of chain 37 moves to the AW ready flop's output. No cell is
+  added, removed, moved, resized or renamed, 19 nets change, and the masks
+  M1 to M5 and V1 to V4 change (``runs/eco_rel21.rst``).
 * The testbench of the 2.1 copy adds a START and a W1C of DONE answered at
-  E0 and a write completed at E1 to its AXI-reset run, and ``make
-  erratum-v1`` runs the whole edge matrix on revisions 1 and 2 and on the
-  2.1 layout's netlists.
+  E0, writes completed at E1, and AW and W, AW alone, W alone and AR offered
+  from E0 to its AXI-reset run, and watches the readies from E0 in every
+  run. ``make erratum-v1`` runs the whole edge matrix, 17 cases, on
+  revisions 1 and 2 and on the 2.1 layout's netlists, and ``make
+  rel21-ready-selftest`` shows both runs failing on a copy without the
+  readies' mask.
 * The own checks read the committed list of used spares, and the
   integration notes no longer ask for a used flop to be renamed.
 * The 2.0 tile's sign-off configuration takes a design file that names 2.0's
@@ -45,6 +51,9 @@ What changed
 
 Run of record
 -------------
+
+The run below was made before the mend of erratum V2 joined revision 2, so
+it covers V1's change alone. A run of record of the current 2.1 is open.
 
 The run of record is one ``make signoff`` with ``SIGNOFF_RECORD=1`` from a
 clean checkout of commit bdf7a12, with an empty build folder, in
@@ -116,9 +125,10 @@ for figure.
 Open items
 ----------
 
-* Release 2.1 is not yet released: the release run (``make signoff
+* Release 2.1 is not yet released: a run of record of the revision with
+  both errata mended, then the release run (``make signoff
   SIGNOFF_RELEASE=1`` from a clean checkout) and the hand-off on its build
-  are still to be made, on a commit at or after f4bb13f.
+  are still to be made.
 * Sign-off's equivalence of the 2.1 engine with the whole synthesis of the
   revision 2 copy (variant ``-resynth``), tried once, leaves 376 registers
   whose names match on both sides unpaired, so the two read-data bits and
@@ -143,6 +153,18 @@ Known weaknesses
   reader, and the splice, the equivalence proof and the spare checks carry
   self-tests that only the release script runs, since CI builds no routed
   engine.
+* The three AXI readies pass a gate after their flops, the only exception
+  to the rule that every engine output comes from a flop. Both inputs of
+  the gate are flops on ``axi_clk``, so the output can glitch only just
+  after an edge at which both change, as at E0 when a ready rises with the
+  reset. A synchronous master sees the settled value.
+* A write of which the port took only AW or only W by E0 is abandoned, and
+  the port then waits for the half that the master thinks it took. The
+  interface asks for the master to be reset with the port or to give the
+  transfer up. No test runs that case.
+* Revision 2 renames the three ready registers while their flops keep 2.0's
+  names. The sign-off command pairs them by itself, and the own proof by a
+  list in ``flow/rel21/rules.mk``.
 * The weaknesses of 2.0 hold for 2.1, but for the spare-name skipping
   (design review, W5), which the list of used spares closes.
 

@@ -22,3 +22,22 @@ AND with the enable and an OR with the register's existing data net.
 ``make eco-source`` makes the patched copy in ``build/eco/src``, its design
 description, its synthesis and the derived cells, and ``make eco-engine`` the
 ECO'd engine (Venosa-ABE plan, section Release 1.1).
+
+Release 2.1 patch
+=================
+
+Release 2.1 is revision 2, which fixes errata V1 and V2 of the AXI port at
+its reset. ``axi_reset_erratum.patch`` applies after the 1.1 patch and
+changes the register file, the job control and the engine's top, the
+testbench and its README. ``make rel21-copy`` makes the patched copy in
+``build/rel21/src``.
+
+The change on the routed engine of release 2.0 is ``rel21/change.txt``, in
+the routed netlist's names. A ``gate`` line puts a function on a free spare
+of the named type, in the nearest group or in the group after ``@``, and
+moves the named load pin onto its output. A ``move`` line moves a base pin to
+another net, a ``scan`` line does so in the layout alone (synthesis has no
+chains), and a ``tie0`` line ties a base pin to the nearest group's tie-low
+net. ``rel21/used_spares.txt`` lists the spares that the mapping uses, with
+their pins, and must equal the list that ``scripts/spare_map.py`` writes
+(Venosa-ABE plan, section Release 2.1).

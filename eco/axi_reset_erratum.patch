@@ -44,7 +44,46 @@ diff -ruN a/rtl/engine/abe_job_control.sv b/rtl/engine/abe_job_control.sv
 diff -ruN a/rtl/engine/abe_regfile.sv b/rtl/engine/abe_regfile.sv
 --- a/rtl/engine/abe_regfile.sv
 +++ b/rtl/engine/abe_regfile.sv
-@@ -193,13 +193,14 @@
+@@ -83,6 +83,18 @@
+   logic w_held_next;
+   logic bvalid_next;
+ 
++  // Port readies
++  // The readies drop with the synchronized AXI reset, a cycle before the
++  // register file sees it, so that no handshake completes at an edge at which
++  // the register file is in reset and then goes unanswered.
++  logic aw_ready;
++  logic w_ready;
++  logic ar_ready;
++
++  assign s_axi_awready = aw_ready && !axi_rst;
++  assign s_axi_wready = w_ready && !axi_rst;
++  assign s_axi_arready = ar_ready && !axi_rst;
++
+   assign aw_take = s_axi_awvalid && s_axi_awready;
+   assign w_take = s_axi_wvalid && s_axi_wready;
+   assign write_go = aw_held && w_held;
+@@ -97,15 +109,15 @@
+     if (axi_rst) begin
+       aw_held <= 1'b0;
+       w_held <= 1'b0;
+-      s_axi_awready <= 1'b0;
+-      s_axi_wready <= 1'b0;
++      aw_ready <= 1'b0;
++      w_ready <= 1'b0;
+       s_axi_bvalid <= 1'b0;
+     end
+     else begin
+       aw_held <= aw_held_next;
+       w_held <= w_held_next;
+-      s_axi_awready <= !aw_held_next && !bvalid_next;
+-      s_axi_wready <= !w_held_next && !bvalid_next;
++      aw_ready <= !aw_held_next && !bvalid_next;
++      w_ready <= !w_held_next && !bvalid_next;
+       s_axi_bvalid <= bvalid_next;
+     end
+   end
+@@ -193,13 +205,14 @@
  
    // The toggles follow the core reset, not the AXI reset, because the core
    // clears its own copies of them. An AXI reset alone would otherwise look
@@ -61,7 +100,22 @@ diff -ruN a/rtl/engine/abe_regfile.sv b/rtl/engine/abe_regfile.sv
        if (start_apply)
          start_toggle <= !start_toggle;
        if (done_clear_apply)
-@@ -272,18 +273,19 @@
+@@ -241,12 +254,12 @@
+   always_ff @(posedge axi_clk) begin
+     if (axi_rst) begin
+       ar_held <= 1'b0;
+-      s_axi_arready <= 1'b0;
++      ar_ready <= 1'b0;
+       s_axi_rvalid <= 1'b0;
+     end
+     else begin
+       ar_held <= ar_held_next;
+-      s_axi_arready <= !ar_held_next && !rvalid_next;
++      ar_ready <= !ar_held_next && !rvalid_next;
+       s_axi_rvalid <= rvalid_next;
+     end
+   end
+@@ -272,18 +285,19 @@
      endcase
    end
  
@@ -117,12 +171,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+test=axi_reset``             same_sign     ``axi_rst_n`` pulsed in mid-pass, a read in the
                                                first cycle after it, DONE and ``irq`` at the
 -                                              job's end
-+                                              job's end, and writes at the reset's edge
++                                              job's end, and accesses at the reset's edge
 +                                              (below)
  ``+test=core_reset``            workload,     ``rst_n`` pulled during loads and stores,
                                  restart       refused CTRL and STATUS writes, START retried
                                                through the hold with a key beat waiting, then
-@@ -139,3 +140,28 @@
+@@ -139,3 +140,48 @@
     values. The beat 10 cycles before must give OKAY and the beat 2 cycles
     after must give SLVERR. The others may give either.
  
@@ -134,7 +188,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +that takes AW and W. For a write done at E0 the ``axi_reset`` run offers AW
 +and W together and drops ``axi_rst_n`` in the same cycle, and for a write that
 +completes at E1 it drops the pin one cycle earlier. The pin stays low for 4
-+cycles. The run makes these writes:
++cycles. The run makes these accesses:
 +
 +#. The job's START, with IRQ_EN, done at E0 and with ``s_axi_bready`` high.
 +   It must answer OKAY, the reads after the reset must return the reset
@@ -145,16 +199,111 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   ``ld_ready`` must stay low.
 +#. A W1C of DONE that completes at E1, which must get no response and leave
 +   DONE set.
++#. A write of NUM_KEYS with AW and W offered in the cycle from E0 to E1. It
++   must answer OKAY and read back.
++#. A read of NUM_KEYS offered in the same cycle of the next reset, which must
++   return 0 because that reset cleared the register.
++#. A START with IRQ_EN whose AW is offered in that cycle and whose W follows
++   in the first cycle after the reset ends. It must answer SLVERR, because
++   NUM_KEYS is 0, and leave STATUS at DONE and CTRL at 0.
++#. A write of IRQ_EN to CTRL whose W is offered in that cycle and whose AW
++   follows after the reset. It must answer OKAY, and ``irq`` must rise.
 +#. After IRQ_EN has been set again and ``irq`` has risen, a W1C of DONE done
 +   at E0 with ``s_axi_bready`` low, so that the reset drops the response that
 +   the master never took. It must answer OKAY, and STATUS must then read 0.
 +
++The bench holds the valids of the transfers offered from E0 until their
++channels are taken. No channel may be taken at an edge of the reset, and each
++must be taken on the fourth edge after the pin rises, the first edge at which
++the port can take it, and answered in the next cycle. In revision 2 every run
++also checks that ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
++low at every sample from E0 through the edge at which the reset ends, the
++second after the pin rises, and that ``s_axi_bvalid`` and ``s_axi_rvalid`` are
++low from E1 to that edge.
++
 +Revisions 0 and 1 can lose a START or W1C done at E0 (erratum V1), so there
-+the run starts the job and clears DONE with plain writes.
++the run starts the job and clears DONE with plain writes. They also keep the
++readies high until E1 (erratum V2), so there the run leaves out the transfers offered from
++E0 and the readies are checked from E1 while the pin is low.
 diff -ruN a/tb/abe_tb.sv b/tb/abe_tb.sv
 --- a/tb/abe_tb.sv
 +++ b/tb/abe_tb.sv
-@@ -1137,7 +1137,7 @@
+@@ -72,6 +72,12 @@
+ 
+   localparam int NEVER = 32'h7FFF_FFFF;
+ 
++  // Transfers offered during the AXI reset
++  localparam int OFFER_WRITE = 0;
++  localparam int OFFER_ADDRESS = 1;
++  localparam int OFFER_DATA = 2;
++  localparam int OFFER_READ = 3;
++
+   // The words of one drain request reach the top over 31 cycles. With the
+   // store port always ready, its beats must leave within that time, or the
+   // time the port needs for them at one beat per cycle, plus a few cycles of
+@@ -314,6 +320,7 @@
+   // AXI-domain model
+   int axi_busy = 0;
+   int axi_reset_fall = 0;
++  int axi_reset_rise = 0;
+   int axi_ready_delay_max = 0;
+   int read_accept_edge = 0;
+   int read_accept_wait = 0;
+@@ -578,19 +585,30 @@
+   end
+ 
+   // AXI monitor
++  // Revision 2 holds the readies low from E0, the second edge after
++  // axi_rst_n falls, through the edge at which the reset ends, the second
++  // after the pin rises. Revisions 0 and 1 leave them up until E1.
+   always begin
++    int reset_edges;
++    bit reset_on;
++
+     @(posedge axi_clk);
+     @(negedge clk);
+     if (checks_on) begin
+       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq}))
+         fail("an AXI ready, valid or irq is unknown");
+ 
+-      if (!axi_rst_n && axi_cycle - axi_reset_fall >= RESET_LATENCY) begin
+-        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+-          fail("the AXI port is active during its reset");
+-        if (axi_cycle - axi_reset_fall > RESET_LATENCY && irq !== 1'b0)
+-          fail("irq is high during the AXI reset");
+-      end
++      reset_edges = axi_cycle - axi_reset_fall;
++      reset_on = !axi_rst_n || (revision >= 2 && axi_cycle - axi_reset_rise <= 2);
++      if (reset_on && reset_edges >= (revision >= 2 ? 2 : RESET_LATENCY)
++          && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
++        fail($sformatf("awready %b, wready %b, arready %b during the AXI reset, %0d edges after the pin fell",
++                       s_axi_awready, s_axi_wready, s_axi_arready, reset_edges));
++      if (reset_on && reset_edges >= RESET_LATENCY && {s_axi_bvalid, s_axi_rvalid} !== 2'b00)
++        fail($sformatf("bvalid %b, rvalid %b during the AXI reset, %0d edges after the pin fell",
++                       s_axi_bvalid, s_axi_rvalid, reset_edges));
++      if (!axi_rst_n && reset_edges > RESET_LATENCY && irq !== 1'b0)
++        fail("irq is high during the AXI reset");
+ 
+       if (axi_busy == 0 && (s_axi_bvalid || s_axi_rvalid))
+         fail("an AXI response with no request");
+@@ -1109,6 +1127,11 @@
+     irq_grace = RESET_LATENCY + 1;
+   endtask
+ 
++  task automatic release_axi_reset();
++    axi_rst_n = 1'b1;
++    axi_reset_rise = axi_cycle;
++  endtask
++
+   // Both resets from time zero, then ID in the first AXI cycle after them
+   task automatic reset_engine();
+     logic [31:0] id;
+@@ -1133,11 +1156,11 @@
+     axi_ticks(4);
+ 
+     release_core_reset();
+-    axi_rst_n = 1'b1;
++    release_axi_reset();
      read_value(ADDR_ID, id);
      if (read_accept_wait > 5)
        fail($sformatf("the first read after the AXI reset waited %0d cycles", read_accept_wait));
@@ -163,10 +312,26 @@ diff -ruN a/tb/abe_tb.sv b/tb/abe_tb.sv
        fail($sformatf("ID reads %h", id));
        finish_run();
      end
-@@ -1227,13 +1227,99 @@
+@@ -1227,13 +1250,233 @@
      wait_job_end(100);
    endtask
  
++  // The answer of a START written around an AXI reset reaches the load
++  // checker and the flag model
++  task automatic settle_start(input bit okay);
++    start_in_flight = 1'b0;
++    start_answer_okay = okay;
++    -> start_answered;
++    if (okay) begin
++      load_allowed = 1'b1;
++      progress_cycle = cycle;
++      done_model = 1'b0;
++    end else if (ready_during_start) begin
++      fail("ld_ready rose for a START that was not answered OKAY");
++    end
++    ready_during_start = 1'b0;
++  endtask
++
 +  // One write at the edge at which the AXI reset takes effect (E0), the
 +  // second axi_clk edge after the pin falls. The port does a write at the
 +  // edge after the one that takes AW and W together, so the pin falls as
@@ -210,26 +375,143 @@ diff -ruN a/tb/abe_tb.sv b/tb/abe_tb.sv
 +    if (answered && $isunknown(response))
 +      fail("bresp is unknown");
 +
-+    if (start) begin
-+      start_in_flight = 1'b0;
-+      start_answer_okay = answered && response === OKAY;
-+      -> start_answered;
-+      if (start_answer_okay) begin
-+        load_allowed = 1'b1;
-+        progress_cycle = cycle;
-+        done_model = 1'b0;
-+      end else if (ready_during_start) begin
-+        fail("ld_ready rose for a START that was not answered OKAY");
-+      end
-+      ready_during_start = 1'b0;
-+    end else if (address == ADDR_STATUS && data[1] && answered && response === OKAY) begin
++    if (start)
++      settle_start(answered && response === OKAY);
++    else if (address == ADDR_STATUS && data[1] && answered && response === OKAY)
 +      done_model = 1'b0;
-+    end
 +
 +    while (axi_cycle < axi_reset_fall + 4)
 +      axi_tick();
 +    s_axi_bready = 1'b0;
-+    axi_rst_n = 1'b1;
++    release_axi_reset();
++    axi_busy--;
++  endtask
++
++  // A channel held through the AXI reset must wait for the readies, which
++  // rise in the second cycle after the reset ends
++  task automatic check_held_channel(input string channel, input int take_edge);
++    int after_rise = take_edge - axi_reset_rise;
++    if (after_rise <= 2)
++      fail($sformatf("%s offered from E0 was taken at edge E0+%0d, during the AXI reset", channel, take_edge - axi_reset_fall - 2));
++    else if (after_rise != 4)
++      fail($sformatf("%s offered from E0 was taken %0d edges after axi_rst_n rose, 4 expected", channel, after_rise));
++  endtask
++
++  // One transfer offered in the cycle from E0 to E1, with the pin low for 4
++  // cycles. OFFER_ADDRESS and OFFER_DATA offer the other half of the write in
++  // the first cycle after the reset ends. Every valid is held until its
++  // channel is taken, and each channel must be taken on the fourth edge after
++  // the pin rises and answered one cycle later. For a read, data is the value
++  // that it must return.
++  task automatic offer_in_reset(input int offer, input logic [11:0] address, input logic [31:0] data,
++                                input logic [1:0] expected);
++    bit read = offer == OFFER_READ;
++    bit start = !read && address == ADDR_CTRL && data[0];
++    string kind = read ? "read" : "write";
++    bit ended;
++    bit address_fire;
++    bit data_fire;
++    bit address_done = 1'b0;
++    bit data_done = read;
++    int address_edge = 0;
++    int data_edge = 0;
++    bit answered = 1'b0;
++    logic [1:0] response;
++    logic [31:0] read_data;
++
++    axi_busy++;
++    pull_axi_reset();
++    axi_ticks(2);
++    s_axi_bready = 1'b1;
++    s_axi_rready = 1'b1;
++    if (start) begin
++      start_in_flight = 1'b1;
++      flag_start_pending = 1'b1;
++    end
++
++    for (int step = 0; !(address_done && data_done); step++) begin
++      if (step == 16) begin
++        fail($sformatf("%s of %h offered from E0 not taken (address %b, data %b)", kind, address, address_done, data_done));
++        break;
++      end
++      if (axi_cycle == axi_reset_fall + 4)
++        release_axi_reset();
++      ended = axi_rst_n && axi_cycle >= axi_reset_rise + 2;
++      if (read) begin
++        s_axi_arvalid = !address_done;
++        s_axi_araddr = address;
++        s_axi_arprot = 3'b000;
++        address_fire = s_axi_arvalid && s_axi_arready;
++      end else begin
++        s_axi_awvalid = !address_done && (offer != OFFER_DATA || ended);
++        s_axi_awaddr = address;
++        s_axi_awprot = 3'b000;
++        s_axi_wvalid = !data_done && (offer != OFFER_ADDRESS || ended);
++        s_axi_wdata = data;
++        s_axi_wstrb = 4'hF;
++        address_fire = s_axi_awvalid && s_axi_awready;
++      end
++      data_fire = s_axi_wvalid && s_axi_wready;
++      if (s_axi_bvalid || s_axi_rvalid)
++        fail($sformatf("a response before the %s offered from E0 was taken", kind));
++      axi_tick();
++      if (address_fire) begin
++        address_done = 1'b1;
++        address_edge = axi_cycle;
++      end
++      if (data_fire) begin
++        data_done = 1'b1;
++        data_edge = axi_cycle;
++      end
++    end
++    s_axi_awvalid = 1'b0;
++    s_axi_wvalid = 1'b0;
++    s_axi_arvalid = 1'b0;
++    s_axi_awaddr = 12'(next_random(axi_random_state));
++    s_axi_araddr = 12'(next_random(axi_random_state));
++    s_axi_wdata = next_random(axi_random_state);
++
++    // Response, one cycle after the transfer is taken
++    if (address_done && data_done) begin
++      axi_tick();
++      answered = read ? s_axi_rvalid === 1'b1 : s_axi_bvalid === 1'b1;
++      response = read ? s_axi_rresp : s_axi_bresp;
++      read_data = s_axi_rdata;
++      if (!answered)
++        fail($sformatf("no response one cycle after the %s of %h offered from E0 was taken", kind, address));
++      else if (response !== expected)
++        fail($sformatf("%s of %h offered from E0 answered %b, expected %b", kind, address, response, expected));
++      else if (read && read_data !== data)
++        fail($sformatf("read of %h offered from E0 gave %h, expected %h", address, read_data, data));
++      axi_tick();
++      if (s_axi_bvalid || s_axi_rvalid)
++        fail($sformatf("the response of the %s offered from E0 stayed high after it was taken", kind));
++    end
++    s_axi_bready = 1'b0;
++    s_axi_rready = 1'b0;
++
++    // A channel taken during the reset leaves the loop early, and the pin
++    // must still rise on time.
++    while (axi_cycle < axi_reset_fall + 4)
++      axi_tick();
++    if (!axi_rst_n)
++      release_axi_reset();
++    if (address_done)
++      check_held_channel(read ? "AR" : "AW", address_edge);
++    if (data_done && !read)
++      check_held_channel("W", data_edge);
++
++    if (start)
++      settle_start(answered && response === OKAY);
++    if (!read && answered && response === OKAY) begin
++      if (address == ADDR_CTRL) begin
++        irq_enable_model = data[1];
++        irq_grace = 2;
++      end else if (address == ADDR_STATUS && data[1]) begin
++        done_model = 1'b0;
++        irq_grace = 2;
++      end
++    end
 +    axi_busy--;
 +  endtask
 +
@@ -240,7 +522,8 @@ diff -ruN a/tb/abe_tb.sv b/tb/abe_tb.sv
 +  // E1 must get no response and change nothing, and a W1C of DONE done at E0
 +  // must clear DONE, with its response never taken. Revisions 0 and 1 can
 +  // lose a write done at E0 (erratum V1), so there the START and the last
-+  // W1C are plain writes.
++  // W1C are plain writes. Before that last W1C, revision 2 must hold off AW,
++  // W and AR offered in the cycle from E0 to E1 until after the reset.
    task automatic test_axi_reset();
      logic [31:0] value;
      int loaded;
@@ -264,7 +547,15 @@ diff -ruN a/tb/abe_tb.sv b/tb/abe_tb.sv
      while (load_index < key_beat_count + pass_beat_count / 2)
        axi_tick();
  
-@@ -1251,11 +1337,29 @@
+@@ -1244,18 +1487,53 @@
+       fail("no load beat was taken during the AXI reset");
+ 
+     // First AXI cycle after the reset
+-    axi_rst_n = 1'b1;
++    release_axi_reset();
+     read_expect(ADDR_NUM_KEYS, 32'h0);
+     if (read_accept_wait > 5)
+       fail($sformatf("the first read after the AXI reset waited %0d cycles", read_accept_wait));
      check_reset_values(STATUS_BUSY);
      read_value(ADDR_PASSES_DONE, value);
      check_passes_done(value, read_accept_edge);
@@ -282,6 +573,23 @@ diff -ruN a/tb/abe_tb.sv b/tb/abe_tb.sv
 +      fail($sformatf("W1C of DONE completed one edge after the AXI reset's edge answered %b", response));
 +    read_expect(ADDR_STATUS, STATUS_DONE);
 +
++    // Transfers offered from E0
++    // Each reset clears the registers again, so the read returns 0 after the
++    // write of NUM_KEYS, and the START is refused for its NUM_KEYS of 0.
++    if (revision >= 2) begin
++      offer_in_reset(OFFER_WRITE, ADDR_NUM_KEYS, 32'h0000_0015, OKAY);
++      read_expect(ADDR_NUM_KEYS, 32'h0000_0015);
++      offer_in_reset(OFFER_READ, ADDR_NUM_KEYS, 32'h0, OKAY);
++      offer_in_reset(OFFER_ADDRESS, ADDR_CTRL, CTRL_START | CTRL_IRQ_EN, SLVERR);
++      read_expect(ADDR_STATUS, STATUS_DONE);
++      read_expect(ADDR_CTRL, 32'h0);
++      offer_in_reset(OFFER_DATA, ADDR_CTRL, CTRL_IRQ_EN, OKAY);
++      read_expect(ADDR_CTRL, CTRL_IRQ_EN);
++      axi_ticks(4);
++    end else begin
++      $display("REVISION %0d: transfers offered from the AXI reset's edge not checked", revision);
++    end
++
 +    // irq, then W1C of DONE
      write_expect(ADDR_CTRL, CTRL_IRQ_EN, 4'hF, OKAY);
      axi_ticks(8);
@@ -296,3 +604,12 @@ diff -ruN a/tb/abe_tb.sv b/tb/abe_tb.sv
      read_expect(ADDR_STATUS, 32'h0);
      axi_ticks(8);
    endtask
+@@ -1571,7 +1849,7 @@
+   task automatic pulse_axi_reset();
+     pull_axi_reset();
+     axi_ticks(4);
+-    axi_rst_n = 1'b1;
++    release_axi_reset();
+   endtask
+ 
+   // Reads STATUS back to back from before beat 0 of the first clipping row to

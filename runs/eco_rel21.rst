@@ -121,3 +121,112 @@ SLVT share                             PASS, engine 6.9%
 
 .. image:: ../doc/images/rel21_engine_spares.png
    :alt: The 2.1 engine with the used spares in red
+
+Readies at the AXI reset (erratum V2)
+-------------------------------------
+
+The same revision holds the three AXI readies low while the synchronized AXI
+reset is high, so the port no longer takes AW, W or AR at E1 and leaves it
+unanswered (Venosa-ABE plan, section Release 2.1). Each ready flop drives an
+inverter that feeds the port's buffer and the take logic. The change moves
+that inverter's input onto a spare gate that ORs the flop's output with the
+reset synchronizer's output (``_05105_``, active high). The RTL renames the
+three registers, whose flops keep 2.0's names.
+
+Four builds on the development checkout led to the one that stands:
+
+==  ===================================================  =======================================
+#   change                                               result
+==  ===================================================  =======================================
+1   AO21 and AO22 of ``spare_06`` for AW and W, OR2 of   splice FAIL: the router took kept
+    ``spare_10`` for AR, reset taken from ``net7941``    wiring of ``_22316_`` and
+                                                         ``spare_06_low`` on M1 to M3 while it
+                                                         cleared one M2 spacing marker beside
+                                                         the group, whose tie net is itself
+                                                         routed
+2   all three gates in ``spare_10`` (``AO21x1@spare_10``  stage PASS, scan shift FAIL: chain 37
+    in the change), reset from ``_05105_``                ended at ``_05206_``, since its link ran
+                                                         through the AW inverter and a second
+                                                         inverter to ``write_addr[7]``'s scan
+                                                         input, past the new gate
+3   that scan input moved to ``_05206_`` (same sense),   final stage FAIL: 1 router marker (M2
+    ``scan`` line of the change                          minimum area) and 1 wiring fault, the
+                                                         driver's via left on ``net8487``
+4   the cut takes every piece of a net left with one     PASS, 0 markers, 0 wiring faults
+    pin (``scripts/metal_eco.py``)
+==  ===================================================  =======================================
+
+The change now maps onto six spares and moves three base pins:
+
+===================  ================  ==========================================
+cell                 type              function
+===================  ================  ==========================================
+``spare_10_ao21_7``  AO21x1            AW ready flop ORed with the AXI reset
+``spare_10_ao22_9``  AO22x1            W ready flop ORed with the AXI reset
+``spare_10_or2_6``   OR2x2             AR ready flop ORed with the AXI reset
+===================  ================  ==========================================
+
+The scratch route laid 16 open nets with 2 markers after its first pass and
+none after the second, and the splice kept every kept piece. Of the 19 nets
+whose pins change, only ``net635`` reaches M6 and M7, and it loses a branch
+on M1 to M3. The new nets of the mend:
+
+=======================  ==============  =================  ==================
+net                      layers in 2.0   wiring removed     new wiring
+=======================  ==============  =================  ==================
+_05206_ (AW ready QN)    M1 to M2        2 pieces, M1-M2    42 pieces, M1-M5
+eco21_awready_mask       new             none               42 pieces, M1-M5
+_05119_ (W ready QN)     M1 to M3        2 pieces, M1-M2    20 pieces, M1-M5
+eco21_wready_mask        new             none               28 pieces, M1-M5
+_05205_ (AR ready QN)    M1 to M3        1 piece, M1-M2     16 pieces, M1-M5
+eco21_arready_mask       new             none               21 pieces, M1-M5
+_05105_ (AXI reset)      M1 to M5        none               24 pieces, M1-M4
+spare_10_low             M1 to M4        9 pieces, M1-M2    none
+net8487                  M1 to M3        5 pieces, M1-M3    none
+=======================  ==============  =================  ==================
+
+``signoff run signoff/abe_engine_rel21.toml --only
+frozen,slack,electrical,structure,equiv`` and ``--only rtl,equiv`` on build 4
+(development checkout, not a run of record):
+
+==================  ======  =====
+figure              value   goal
+==================  ======  =====
+cells_added         0       0
+cells_removed       0       0
+cells_moved         0       0
+cells_resized       0       0
+nets_rerouted       19      23
+setup slack, SS     +31.6   0 ps
+hold slack, FF      +18.1   0 ps
+==================  ======  =====
+
+Worst paths through the new gates, from ``final.spares.rpt``:
+
+==================  ======  ======  ============================================
+cell                check   slack   path
+==================  ======  ======  ============================================
+spare_10_ao21_7     setup   +757.0  ``s_axi_awready_reg`` to ``s_axi_awready``, SS
+spare_10_ao21_7     hold    +160.8  ``rst_sync_n_reg`` to ``write_addr[7]``, FF
+spare_10_ao22_9     setup   +739.2  ``rst_sync_n_reg`` to ``s_axi_wready``, SS
+spare_10_ao22_9     hold    +161.1  ``rst_sync_n_reg`` to ``s_axi_wready``, FF
+spare_10_or2_6      setup   +880.6  ``rst_sync_n_reg`` to ``s_axi_arready``, SS
+spare_10_or2_6      hold    +112.7  ``s_axi_arready_reg`` to ``s_axi_arready``, FF
+==================  ======  ======  ============================================
+
+The setup path through the AO21::
+
+     3    7.831  131.219  137.784  852.764 ^ u_regfile.s_axi_awready_reg/QN (SDFHx1_ASAP7_75t_R)
+     1    6.526  106.104  106.991  959.756 ^ spare_10_ao21_7/Y (AO21x1_ASAP7_75t_R)
+     3   10.903  134.099  102.399 1062.154 v _36421_/Y (INVx1_ASAP7_75t_R)
+     1   13.251   81.855  101.892 1164.046 v output6800/Y (BUFx2_ASAP7_75t_R)
+                                   757.040   slack (MET)
+
+Own checks on build 4, all passing: the own equivalence proof (each of the
+five used gates swapped for its twin fails, exit 1), floorplan and spares
+with 6 in use, scan shift through 38 chains, the four-state reset run, the
+errata runs on revisions 1 and 2 and on the 2.1 netlists (17 cases each),
+``make rel21-ready-selftest`` (a copy without the mask fails the bench's
+AXI-reset run on a W taken at E0 + 1 and the errata run on its three
+offered cases), the ECO self-tests, flat timing and skew, and SLVT share.
+

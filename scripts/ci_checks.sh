@@ -25,6 +25,7 @@ simulation=(
   erratum-v1-selftest
   erratum-v1-done-selftest
   erratum-v1-rule-selftest
+  rel21-ready-selftest
   promote-checks-selftest
   ir-split-selftest
   entry-checks-selftest

@@ -348,6 +348,9 @@ def shapes_touch(first, second):
 # pins and not on those among the remaining ones. A patch or stub off the
 # paths goes with the branch that it hangs from, and stays otherwise.
 def prune(net, remaining, removed):
+    # A net left with one pin needs no wiring at all, not even its pin's via.
+    if removed and len(remaining) < 2:
+        return []
     pins = remaining + removed
     nodes = list(range(len(net.pieces))) + [("pin", index) for index in range(len(pins))]
     shapes = {index: piece["shapes"] for index, piece in enumerate(net.pieces)}

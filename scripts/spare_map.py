@@ -2,11 +2,13 @@
 """Maps a metal-only change onto the spare cells of a routed level.
 
 The change file names, in the routed netlist's terms, each new gate with its
-inputs and the pin that it drives, each base pin that moves to another net,
+inputs and the pin that it drives, each base pin that moves to another net
+(scan pins, which synthesis lacks, in the layout alone),
 and each base pin that goes to a constant. A net may be given as LAYOUT:SYNTH
 where the synthesized netlist calls it otherwise, as repairs rename and
 rebuffer nets. Each gate takes a free spare of its type from the group
-nearest its pins, and each constant the tie net of the nearest group. The
+nearest its pins, or from the group named after its type (AO21x1@spare_10),
+and each constant the tie net of the nearest group. The
 script writes the pin moves for the routed DEF, the list of used spares, and
 the ECO's netlist: the synthesis with the mapped cells in it.
 """
@@ -83,8 +85,8 @@ def read_change(path):
             if kind == "gate" and len(words) >= 6 and words[-2] == "->":
                 inputs = dict(word.split("=", 1) for word in words[3:-2])
                 gates.append({"name": words[1], "type": words[2], "inputs": inputs, "load": words[-1]})
-            elif kind == "move" and len(words) == 3:
-                moves.append((words[1], words[2]))
+            elif kind in ("move", "scan") and len(words) == 3:
+                moves.append((words[1], words[2], kind == "scan"))
             elif kind == "tie0" and len(words) == 2:
                 ties.append(words[1])
             else:
@@ -142,14 +144,15 @@ def main():
             drivers = [inst for inst, pin in pins_of_net(layout) if inst != "PIN" and inst in components]
             points += [place(inst) for inst in drivers[:1]]
         cell = None
-        for group in nearest_groups(points):
+        gate_type, _, chosen_group = gate["type"].partition("@")
+        for group in [chosen_group] if chosen_group else nearest_groups(points):
             candidates = sorted(name for name, (master, _, _) in components.items()
-                                if name.startswith(group + "_") and master == gate["type"] + SUFFIX and name not in taken)
+                                if name.startswith(group + "_") and master == gate_type + SUFFIX and name not in taken)
             if candidates:
                 cell = candidates[0]
                 break
         if cell is None:
-            fail(f"no free {gate['type']} for {gate['name']}")
+            fail(f"no free {gate_type} for {gate['name']}")
         taken.add(cell)
         output = arguments.prefix + gate["name"]
         old = net_of(load_inst, load_pin)
@@ -160,15 +163,17 @@ def main():
         edits.append((cell, "Y", "-", output))
         used[cell] = list(gate["inputs"]) + ["Y"]
         synth_edits.append((load_inst, load_pin, output))
-        new_cells.append((gate["type"] + SUFFIX, cell, dict((pin, split_net(value)[1]) for pin, value in
+        new_cells.append((gate_type + SUFFIX, cell, dict((pin, split_net(value)[1]) for pin, value in
                                                             gate["inputs"].items()), output))
 
     # Base pins to other nets
-    for target, value in moves:
+    # A scan pin moves in the layout alone, since synthesis has no chains.
+    for target, value, scan_only in moves:
         inst, pin = target.split("/")
         layout, synth = split_net(value)
         edits.append((inst, pin, net_of(inst, pin), layout))
-        synth_edits.append((inst, pin, synth))
+        if not scan_only:
+            synth_edits.append((inst, pin, synth))
 
     # Base pins to a constant 0, from the nearest group's tie cell
     for target in ties:

@@ -1,4 +1,4 @@
-# Engine of release 2.1: erratum V1 fixed by metal on the spare cells of the
+# Engine of release 2.1: errata V1 and V2 fixed by metal on the spare cells of the
 # routed engine of release 2.0, under the engine's own limits
 include = "signoff/abe_engine.limits.toml"
 name = "abe_engine-2.1$variant"
@@ -115,10 +115,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch changes the pins of 10 nets: the two new gate outputs, the four
-# nets that the spare gates' inputs join, the group's tie-low net, the two
-# nets that the job control's pins join and the one that they leave. About a
-# quarter more is left for neighbours that the router lays again.
+# The patch changes the pins of 19 nets: the five new gate outputs, the
+# eight nets that the spare gates' inputs join, the two groups' tie-low nets,
+# the two nets that the job control's pins join, net635, which one of them
+# leaves (the other leaves net12575, counted above), and the inverter's net
+# that the AW ready's scan link leaves. About a quarter more is left for
+# neighbours that the router lays again.
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 23

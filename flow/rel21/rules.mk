@@ -1,4 +1,4 @@
-# Release 2.1: erratum V1 fixed as a metal-only ECO on the spare cells of the
+# Release 2.1: errata V1 and V2 fixed as a metal-only ECO on the spare cells of the
 # routed engine of release 2.0. Included by the Makefile after the rules of
 # release 2.0.
 
@@ -163,8 +163,12 @@ rel21-ir-split:
 
 # The ECO'd engine against the whole synthesis of the revision 2 copy,
 # register by register, and the same job on two changed gates must fail
+# Revision 2 renames the registers of the three AXI readies, whose flops keep
+# 2.0's names.
+REL21_RENAMED = u_regfile.s_axi_awready=u_regfile.aw_ready u_regfile.s_axi_wready=u_regfile.w_ready \
+	u_regfile.s_axi_arready=u_regfile.ar_ready
 rel21_equivalence = $(MAKE) --no-print-directory ECO_EQUIV_DIR=$(REL21_DIR)/equivalence \
-	ECO_EQUIV_SYNTH=$(REL21_DIR)/synth ECO_EQUIV_ROUTED=$(REL21_ENGINE)/final.v
+	ECO_EQUIV_SYNTH=$(REL21_DIR)/synth ECO_EQUIV_ROUTED=$(REL21_ENGINE)/final.v ECO_EQUIV_RENAMED="$(REL21_RENAMED)"
 
 rel21-equivalence: $(REL21_DIR)/synth/abe_engine.v $(REL21_ENGINE)/final.v
 	$(rel21_equivalence) eco-equivalence
@@ -224,6 +228,36 @@ rel21-eco-selftest: $(REL21_ECO)/branches.def $(REL21_ECO)/edited.def
 	$(PYTHON) scripts/sim_check.py "metal eco" --log $(REL21_ECO_SELFTEST)/high.log \
 		--expect-failure "FAIL metal eco: _22316_: new wiring on" -- \
 		$(rel21_splice) --routed $< --top-layer M3 --out $(REL21_ECO_SELFTEST)/high_spliced.def
+
+# The readies' reset mask: a copy of revision 2 without it must fail both
+# the bench's AXI-reset run and the directed run of the errata, where the
+# offers made in the cycle from E0 to E1 are taken at E1 and never answered.
+REL21_UNMASKED = $(REL21_DIR)/unmasked
+
+$(REL21_UNMASKED)/files.f: $(REL21_DIR)/design.json
+	rm -rf $(REL21_UNMASKED) && mkdir -p $(REL21_UNMASKED)
+	cp -r $(REL21_SRC) $(REL21_UNMASKED)/src
+	sed -i -E 's/^(  assign s_axi_(aw|w|ar)ready = (aw|w|ar)_ready) && !axi_rst;/\1;/' \
+		$(REL21_UNMASKED)/src/rtl/engine/abe_regfile.sv
+	[ $$(grep -cE '^  assign s_axi_(aw|w|ar)ready = (aw|w|ar)_ready;' $(REL21_UNMASKED)/src/rtl/engine/abe_regfile.sv) = 3 ] \
+		|| { echo "FAIL ready selftest: the three masks were not found"; exit 1; }
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' \
+		| sed 's|^$(REL21_SRC)/|$(REL21_UNMASKED)/src/|' > $(REL21_UNMASKED)/rtl.f
+	cat $(REL21_UNMASKED)/rtl.f > $@
+	printf '%s\n' $(wildcard $(REL21_SRC)/tb/macros/*.sv) $(ERRATUM_ICG_MODEL) $(REL21_UNMASKED)/src/tb/abe_tb.sv >> $@
+	cat $(REL21_UNMASKED)/rtl.f > $(REL21_UNMASKED)/erratum.f
+	printf '%s\n' $(wildcard $(REL21_SRC)/tb/macros/*.sv) $(ERRATUM_ICG_MODEL) $(ERRATUM_BENCH) >> $(REL21_UNMASKED)/erratum.f
+
+.PHONY: rel21-ready-selftest
+rel21-ready-selftest: $(REL21_UNMASKED)/files.f
+	$(call bench_simulation,$<,+test=axi_reset +cases=$(REL21_UNMASKED)/src/tests/cases) \
+		> $(REL21_UNMASKED)/axi_reset.log 2>&1; \
+	grep -q "^BENCH FAIL: " $(REL21_UNMASKED)/axi_reset.log \
+		&& grep -q "offered from E0 was taken at edge E0+1, during the AXI reset" $(REL21_UNMASKED)/axi_reset.log \
+		|| { echo "FAIL ready selftest: the bench's AXI-reset run did not fail on a transfer taken at E1"; exit 1; }
+	@echo "PASS ready selftest: the bench's AXI-reset run failed on a transfer taken at E1"
+	$(PYTHON) scripts/sim_check.py "erratum v1" --log $(REL21_UNMASKED)/erratum.log \
+		--expect-failure "FAIL erratum v1 start_offered" -- $(call erratum_simulation,$(REL21_UNMASKED)/erratum.f)
 
 # The whole synthesis of the revision 2 copy with its automatic names set
 # apart from 2.0's, for sign-off's equiv in the -resynth variant

@@ -12,6 +12,8 @@ SWAPS = [
     (r"NAND2x", "NOR2x"), (r"NOR2x", "NAND2x"),
     (r"AOI21x", "OAI21x"), (r"OAI21x", "AOI21x"),
     (r"XNOR2x", "XOR2x"), (r"XOR2x", "XNOR2x"),
+    (r"AO21x1", "OA21x2"), (r"OA21x2", "AO21x1"),
+    (r"AO22x1", "OA22x2"), (r"OA22x2", "AO22x1"),
 ]
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
@@ -62,7 +64,8 @@ def main():
     start, cell, name = drivers[0]
 
     for old, new in SWAPS:
-        if re.match(old + r"\d", cell):
+        # An entry that ends in its drive names the twin's drive too
+        if re.match(old if old[-1].isdigit() else old + r"\d", cell):
             changed = new + cell[len(old):]
             break
     else:

@@ -1,12 +1,15 @@
-# Directed run of erratum V1 on the RTL of revisions 1 and 2, and on a
+# Directed run of errata V1 and V2 on the RTL of revisions 1 and 2, and on a
 # netlist of revision 2
 
-# Every case writes a START or a W1C of DONE around the edge at which the
-# AXI reset takes effect, and the bench judges it by the rule of the
-# revision that ID reads. Revision 1 must lose the write done at that edge,
-# and revision 2 must take it. The self-tests move that START, or that W1C,
-# one edge ahead on revision 1, where it is taken, and judge revision 1 by
-# the rule of revision 2, so each must see a case fail.
+# Every case writes a START or a W1C of DONE, or reads NUM_KEYS, around the
+# edge at which the AXI reset takes effect, and the bench judges it by the
+# rule of the revision that ID reads. Revision 1 must lose the write done at
+# that edge, and revision 2 must take it. A START, W1C or read offered in the
+# next cycle must be taken at E1 and never answered in revision 1, and held
+# through the reset and answered after it in revision 2. The self-tests move
+# the START done at the edge, or the W1C, one edge ahead on revision 1, where
+# it is taken, and judge revision 1 by the rule of revision 2, so each must
+# see a case fail.
 ERRATUM_DIR ?= build/erratum
 ERRATUM_BENCH = tests/erratum/erratum_v1_tb.sv
 ERRATUM_ICG_MODEL = $(ASAP7_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -1,4 +1,4 @@
-// Directed run of erratum V1: START and W1C of DONE around the edge at which the AXI reset takes effect
+// Directed run of errata V1 and V2: START, W1C of DONE and a read around the edge at which the AXI reset takes effect
 `timescale 1ns/1ps
 
 module erratum_v1_tb;
@@ -162,7 +162,11 @@ module erratum_v1_tb;
 
   // AXI master
   // Inputs change at the falling edge of clk that follows a rising edge of
-  // axi_clk. Address and data are X while their valid is low.
+  // axi_clk. Address and data are X while their valid is low. The edge at
+  // which the last channel of a request was taken is kept for the cases.
+  int write_taken_edge = 0;
+  int read_taken_edge = 0;
+
   task automatic axi_tick();
     @(posedge axi_clk);
     @(negedge clk);
@@ -177,6 +181,7 @@ module erratum_v1_tb;
     bit data_fire;
     response = 'x;
     done_edge = 0;
+    write_taken_edge = 0;
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = address;
     s_axi_wvalid = 1'b1;
@@ -195,6 +200,8 @@ module erratum_v1_tb;
       address_fire = s_axi_awvalid && s_axi_awready;
       data_fire = s_axi_wvalid && s_axi_wready;
       axi_tick();
+      if (address_fire || data_fire)
+        write_taken_edge = axi_edge;
       if (address_fire) begin
         s_axi_awvalid = 1'b0;
         s_axi_awaddr = 'x;
@@ -221,9 +228,15 @@ module erratum_v1_tb;
     end
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] value);
+  // The read returns its data and the edge at which rvalid rose, or 0 when no
+  // response came.
+  task automatic axi_read_attempt(input logic [11:0] address, output logic [31:0] value,
+                                  output logic [1:0] response, output int done_edge);
     bit address_fire;
     value = 'x;
+    response = 'x;
+    done_edge = 0;
+    read_taken_edge = 0;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
     s_axi_rready = 1'b1;
@@ -240,22 +253,32 @@ module erratum_v1_tb;
       if (address_fire) begin
         s_axi_arvalid = 1'b0;
         s_axi_araddr = 'x;
+        read_taken_edge = axi_edge;
       end
     end
 
     for (int step = 0; s_axi_rvalid !== 1'b1; step++) begin
       if (step == AXI_LIMIT) begin
-        note($sformatf("no read response from %h", address));
         s_axi_rready = 1'b0;
         return;
       end
       axi_tick();
     end
+    done_edge = axi_edge;
     value = s_axi_rdata;
-    if (s_axi_rresp !== OKAY || $isunknown(value))
-      note($sformatf("read of %h answered %b with %h", address, s_axi_rresp, value));
+    response = s_axi_rresp;
     axi_tick();
     s_axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    int         done_edge;
+    axi_read_attempt(address, value, response, done_edge);
+    if (done_edge == 0)
+      note($sformatf("no read response from %h", address));
+    else if (response !== OKAY || $isunknown(value))
+      note($sformatf("read of %h answered %b with %h", address, response, value));
   endtask
 
   task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
@@ -349,25 +372,29 @@ module erratum_v1_tb;
   // pin falls (E0). Lead is the number of axi_clk cycles from the edge at
   // which the write is done to E0, so a lead of 0 drops the pin in the cycle
   // in which AW and W are offered, and a lead of -1 has the write complete at
-  // E1, the first edge at which the reset is in effect. A lead of -3 offers
-  // the write while the port is held in reset, and the port takes it after
-  // the reset. With core_delay at 0 or more, rst_n falls that many clk
-  // cycles after axi_rst_n. The task returns in the first cycle after the
-  // AXI reset ends.
+  // E1, the first edge at which the reset is in effect. A lead of -2 offers
+  // the write in the cycle from E0 to E1, where revisions 0 and 1 take it at
+  // E1 and never answer, and revision 2 holds it off until after the reset.
+  // A lead of -3 offers the write while the port is held in reset, and the
+  // port takes it after the reset. With core_delay at 0 or more, rst_n falls
+  // that many clk cycles after axi_rst_n. The task returns in the first
+  // cycle after the AXI reset ends.
+  task automatic drop_axi_reset(input int lead, output int fall_edge, output int rise_edge);
+    repeat (lead > 0 ? lead : 0) axi_tick();
+    axi_rst_n = 1'b0;
+    fall_edge = axi_edge;
+    repeat (AXI_RESET_CYCLES) axi_tick();
+    axi_rst_n = 1'b1;
+    rise_edge = axi_edge;
+  endtask
+
   task automatic write_at_axi_reset(input int lead, input logic [11:0] address, input logic [31:0] data,
                                     input bit take_response, input int core_delay,
                                     output logic [1:0] response, output int done_edge, output int effect_edge);
     int fall_edge;
     int rise_edge;
     fork
-      begin
-        repeat (lead > 0 ? lead : 0) axi_tick();
-        axi_rst_n = 1'b0;
-        fall_edge = axi_edge;
-        repeat (AXI_RESET_CYCLES) axi_tick();
-        axi_rst_n = 1'b1;
-        rise_edge = axi_edge;
-      end
+      drop_axi_reset(lead, fall_edge, rise_edge);
       begin
         repeat (lead < 0 ? -lead : 0) axi_tick();
         axi_write(address, data, take_response, response, done_edge);
@@ -386,6 +413,30 @@ module erratum_v1_tb;
       axi_tick();
   endtask
 
+  // A read offered in the cycle in which a write of the same lead would be
+  task automatic read_at_axi_reset(input int lead, input logic [11:0] address, output logic [31:0] value,
+                                   output logic [1:0] response, output int done_edge, output int effect_edge);
+    int fall_edge;
+    int rise_edge;
+    fork
+      drop_axi_reset(lead, fall_edge, rise_edge);
+      begin
+        repeat (lead < 0 ? -lead : 0) axi_tick();
+        axi_read_attempt(address, value, response, done_edge);
+      end
+    join
+    effect_edge = fall_edge + 2;
+    while (axi_edge < rise_edge + 2)
+      axi_tick();
+  endtask
+
+  // The readies rise in the second cycle after the AXI reset ends, so a
+  // request held through the reset is taken on the fourth edge after the
+  // pin rises.
+  function automatic int held_take_edge(input int effect_edge);
+    return effect_edge - 2 + AXI_RESET_CYCLES + 4;
+  endfunction
+
   // Rule
   // Revisions 0 and 1 lose a START or W1C of DONE done at E0 (erratum V1).
   // Revision 2 takes it, and the START runs on the descriptor as it stood at
@@ -395,6 +446,13 @@ module erratum_v1_tb;
 
   function automatic int edge_outcome();
     return rule >= 2 ? TAKEN : LOST;
+  endfunction
+
+  // A request offered in the cycle from E0 to E1 is taken at E1 and never
+  // answered in revisions 0 and 1. Revision 2 takes it after the reset, as
+  // held, when the registers hold their reset values.
+  function automatic int offered_outcome(input int held);
+    return rule >= 2 ? held : UNANSWERED;
   endfunction
 
   function automatic string outcome_name(input int outcome);
@@ -418,6 +476,7 @@ module erratum_v1_tb;
     logic [1:0]  response;
     int          done_edge;
     int          effect_edge;
+    int          taken_edge;
     int          planned;
     logic [31:0] status;
     int          cycles = 0;
@@ -426,17 +485,24 @@ module erratum_v1_tb;
     configure_job();
     job_open = expected == TAKEN;
     write_at_axi_reset(lead, ADDR_CTRL, CTRL_START, 1'b1, core_delay, response, done_edge, effect_edge);
+    taken_edge = write_taken_edge;
     planned = effect_edge - lead;
 
     if (expected == UNANSWERED) begin
       if (done_edge != 0)
-        note($sformatf("START answered %b at edge %0d, one edge after the AXI reset took effect at edge %0d",
+        note($sformatf("START answered %b at edge %0d, after the AXI reset took effect at edge %0d",
                        response, done_edge, effect_edge));
+      else if (taken_edge != planned - 1)
+        note($sformatf("START was taken at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
+                       taken_edge, planned - 1, effect_edge));
     end else if (done_edge == 0) begin
       note($sformatf("START got no write response (AXI reset took effect at edge %0d)", effect_edge));
     end else if (lead >= -1 && done_edge != planned) begin
       note($sformatf("START was done at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
                      done_edge, planned, effect_edge));
+    end else if (lead <= -2 && (taken_edge != held_take_edge(effect_edge) || done_edge != taken_edge + 1)) begin
+      note($sformatf("START held through the AXI reset was taken at edge %0d and done at edge %0d, where edges %0d and %0d were due (AXI reset at edge %0d)",
+                     taken_edge, done_edge, held_take_edge(effect_edge), held_take_edge(effect_edge) + 1, effect_edge));
     end else if (response !== (expected == REFUSED ? SLVERR : OKAY)) begin
       note($sformatf("START done at edge %0d answered %b", done_edge, response));
     end
@@ -459,7 +525,9 @@ module erratum_v1_tb;
                        status, done_state));
     end
 
-    if (done_edge == 0)
+    if (done_edge == 0 && taken_edge != 0)
+      seen = $sformatf("taken at edge %0d got no response", taken_edge);
+    else if (done_edge == 0)
       seen = "got no response";
     else
       seen = $sformatf("done at edge %0d answered %s", done_edge, response === OKAY ? "OKAY" : "SLVERR");
@@ -475,6 +543,7 @@ module erratum_v1_tb;
     logic [1:0]  response;
     int          done_edge;
     int          effect_edge;
+    int          taken_edge;
     int          planned;
     logic [31:0] status;
     string       seen;
@@ -482,17 +551,24 @@ module erratum_v1_tb;
     if (done_state !== DONE)
       note("DONE was not set before the W1C");
     write_at_axi_reset(lead, ADDR_STATUS, DONE_CLEAR, take_response, -1, response, done_edge, effect_edge);
+    taken_edge = write_taken_edge;
     planned = effect_edge - lead;
 
     if (expected == UNANSWERED) begin
       if (done_edge != 0)
-        note($sformatf("W1C answered %b at edge %0d, one edge after the AXI reset took effect at edge %0d",
+        note($sformatf("W1C answered %b at edge %0d, after the AXI reset took effect at edge %0d",
                        response, done_edge, effect_edge));
+      else if (taken_edge != planned - 1)
+        note($sformatf("W1C was taken at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
+                       taken_edge, planned - 1, effect_edge));
     end else if (done_edge == 0) begin
       note($sformatf("W1C got no write response (AXI reset took effect at edge %0d)", effect_edge));
     end else if (lead >= -1 && done_edge != planned) begin
       note($sformatf("W1C was done at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
                      done_edge, planned, effect_edge));
+    end else if (lead <= -2 && (taken_edge != held_take_edge(effect_edge) || done_edge != taken_edge + 1)) begin
+      note($sformatf("W1C held through the AXI reset was taken at edge %0d and done at edge %0d, where edges %0d and %0d were due (AXI reset at edge %0d)",
+                     taken_edge, done_edge, held_take_edge(effect_edge), held_take_edge(effect_edge) + 1, effect_edge));
     end else if (response !== OKAY) begin
       note($sformatf("W1C done at edge %0d answered %b", done_edge, response));
     end
@@ -503,13 +579,56 @@ module erratum_v1_tb;
     if (status !== done_state)
       note($sformatf("STATUS reads %h after the AXI reset, where %h was due", status, done_state));
 
-    if (done_edge == 0)
+    if (done_edge == 0 && taken_edge != 0)
+      seen = $sformatf("taken at edge %0d got no response", taken_edge);
+    else if (done_edge == 0)
       seen = "got no response";
     else
       seen = $sformatf("done at edge %0d answered %s%s", done_edge, response === OKAY ? "OKAY" : "SLVERR",
                        take_response ? "" : ", its response not taken,");
     finish_case(name, $sformatf("W1C of DONE %s with the AXI reset taking effect at edge %0d and was %s (STATUS %h)",
                                 seen, effect_edge, outcome_name(expected), status));
+  endtask
+
+  // One read of NUM_KEYS around an AXI reset, descriptor written first. A
+  // read held through the reset returns the reset value.
+  task automatic check_read(input string name, input int lead, input int expected);
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          done_edge;
+    int          effect_edge;
+    int          taken_edge;
+    int          planned;
+    string       seen;
+
+    configure_job();
+    read_at_axi_reset(lead, ADDR_NUM_KEYS, value, response, done_edge, effect_edge);
+    taken_edge = read_taken_edge;
+    planned = effect_edge - lead;
+
+    if (expected == UNANSWERED) begin
+      if (done_edge != 0)
+        note($sformatf("read answered %b with %h at edge %0d, after the AXI reset took effect at edge %0d",
+                       response, value, done_edge, effect_edge));
+      else if (taken_edge != planned - 1)
+        note($sformatf("read was taken at edge %0d, where edge %0d was planned (AXI reset at edge %0d)",
+                       taken_edge, planned - 1, effect_edge));
+    end else if (done_edge == 0) begin
+      note($sformatf("read got no response (AXI reset took effect at edge %0d)", effect_edge));
+    end else if (lead <= -2 && (taken_edge != held_take_edge(effect_edge) || done_edge != taken_edge + 1)) begin
+      note($sformatf("read held through the AXI reset was taken at edge %0d and answered at edge %0d, where edges %0d and %0d were due (AXI reset at edge %0d)",
+                     taken_edge, done_edge, held_take_edge(effect_edge), held_take_edge(effect_edge) + 1, effect_edge));
+    end else if (response !== OKAY || value !== 32'h0) begin
+      note($sformatf("read answered %b with %h, where OKAY with the reset value 0 was due", response, value));
+    end
+    read_expect(ADDR_NUM_KEYS, 32'h0, "after the AXI reset");
+
+    if (done_edge == 0)
+      seen = $sformatf("taken at edge %0d got no response", taken_edge);
+    else
+      seen = $sformatf("taken at edge %0d answered %h at edge %0d", taken_edge, value, done_edge);
+    finish_case(name, $sformatf("read of NUM_KEYS %s with the AXI reset taking effect at edge %0d and was %s",
+                                seen, effect_edge, outcome_name(expected)));
   endtask
 
   // An AXI reset alone, up to the first cycle after it
@@ -523,24 +642,29 @@ module erratum_v1_tb;
       axi_tick();
   endtask
 
-  // Descriptor written again after the reset, then START
-  task automatic check_start_after(input string name);
+  // A job on a new descriptor, which leaves DONE set
+  task automatic run_job(output int cycles);
     logic [31:0] status;
-    int          cycles;
-    configure_job();
-    pulse_axi_reset();
-    read_expect(ADDR_NUM_KEYS, 32'h0, "after the AXI reset");
-    write_expect(ADDR_CTRL, CTRL_START, SLVERR);
     configure_job();
     job_open = 1'b1;
     write_expect(ADDR_CTRL, CTRL_START, OKAY);
     axi_read(ADDR_STATUS, status);
     cycles = 0;
     if (status !== BUSY)
-      note($sformatf("STATUS reads %h after the repeated START", status));
+      note($sformatf("STATUS reads %h after a START that was answered OKAY", status));
     else
       feed_job(cycles);
     done_state = DONE;
+  endtask
+
+  // Descriptor written again after the reset, then START
+  task automatic check_start_after(input string name);
+    int cycles;
+    configure_job();
+    pulse_axi_reset();
+    read_expect(ADDR_NUM_KEYS, 32'h0, "after the AXI reset");
+    write_expect(ADDR_CTRL, CTRL_START, SLVERR);
+    run_job(cycles);
     finish_case(name, $sformatf("after the AXI reset START alone got SLVERR, and the descriptor and START again ran the job in %0d clk cycles",
                                 cycles));
   endtask
@@ -665,6 +789,13 @@ module erratum_v1_tb;
     check_start_in_core_reset("start_core_reset");
     check_start("start_core_edge", 0, 1, ABANDONED);
     check_start("start_core_next", 0, 2, ABANDONED);
+
+    // START, read and W1C of DONE offered in the cycle from E0 to E1, after
+    // a job that sets DONE
+    run_job(cycles);
+    check_start("start_offered", -2, -1, offered_outcome(REFUSED));
+    check_read("read_offered", -2, offered_outcome(TAKEN));
+    check_done_clear("done_offered", -2, 1'b1, offered_outcome(TAKEN));
 
     if (failures != 0) begin
       $display("FAIL erratum v1: %0d of %0d cases failed:%s", failures, cases, failed_cases);

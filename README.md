@@ -18,48 +18,36 @@ The specification is `doc/plan.rst`, the ports, streams and registers are in
 
 ## Status
 
-Release 2.1 fixes erratum V1 of the AXI port as the block's first
-metal-only revision (`doc/plan.rst`, section Release 2.1): a START or a W1C
+Release 2.1 fixes errata V1 and V2 of the AXI port as the block's first
+metal-only revision (`doc/plan.rst`, section Release 2.1). A START or a W1C
 of DONE answered OKAY now takes effect whatever edge the AXI reset takes
-effect at, and ID reads 0xABE00122. The chip keeps 2.0's base layers; the
-change uses three spare cells of the engine (one AND2, one OR2 and a group's
-tie cell) and two pin moves, and changes only M1 to M5 and V1 to V4. The tile
-is 2.0's. Its sign-off configurations are `signoff/abe_tile_rel20.toml`,
+effect at, the AXI readies are low from the edge at which the AXI reset
+takes effect to its end, so the port takes no transfer that the reset would
+leave unanswered, and ID reads 0xABE00122. The chip keeps 2.0's base layers.
+The change uses six spare cells of the engine (an AND2, an OR2 and the tie
+cell of one group, an AO21, an AO22 and an OR2 of another), two pin moves
+and one scan-input move, and changes only M1 to M5 and V1 to V4. The tile is
+2.0's. Its sign-off configurations are `signoff/abe_tile_rel20.toml`,
 `signoff/abe_engine_rel21.toml` and `signoff/abe_engine_rel21_masks.toml`,
 its change is in `eco/`, its stages in `flow/rel21/`, and `make signoff`
-now builds it. The ECO's record is `runs/eco_rel21.rst`.
+builds it. The ECO's record is `runs/eco_rel21.rst`.
 
-**Release 2.1 is not yet released.** Its run of record is one `make signoff`
-with `SIGNOFF_RECORD=1` from a clean checkout of commit bdf7a12 with an empty
-build folder, in 127 minutes (`runs/signoff_rel21_record.txt`). It rebuilt
-2.0 and found its 20 views equal to their checksums, applied the ECO,
-rebuilt 1.0's base and 1.1's ECO equal to their checksums, and gave
-**SIGNOFF PASS at the 2.0 tile** (26 checks, record equal to 2.0's) and
-**SIGNOFF PASS at the 2.1 engine** (29 checks, frozen and levels included:
-setup +31.3 ps, hold +18.1 ps, 215.07 mW, no cell added, removed, moved or
-resized, 10 nets rerouted against a goal of 12). Every own check passed:
-floorplan and spares with 3 in use, scan shift through 38 chains, the
-four-state reset run, the own equivalence proof, erratum V1 on revisions 1
-and 2 and the 2.1 netlists, flat timing and skew at SS and FF, SLVT share,
-283 port-budget hold buffers a tile and the IR split. One step failed: the
-mask configuration's frozen-only run was given `--record`, which it can't
-take; its frozen check passed 13 of 13 (V5 and above equal to 2.0's), and
-commit f4bb13f runs it without. That checkout stood outside the project's
-folder, so its sign-off runs marked the lock check not applicable; `signoff
-lock` passes here.
-
-Later commits change the final stage so that the engine's ports keep 2.0's
-order (the same wiring, written into 2.0's database): on that flow the
-hand-off of 2.1 and its checks passed on the development build, with the
-engine's LEF and both pin orders byte-equal to 1.0's. CI passed 31 of 31
-checks in a clean clone of commit 6e3c199 with an empty HOME on an idle
-machine in 19 minutes, within the aim of 20 (and in 31 minutes in a clone
-of 813a176 beside the run of record); the commits after 6e3c199 change run
-records only.
+**Release 2.1 is not yet released, and its current form has no run of
+record yet.** The run of record of commit bdf7a12
+(`runs/signoff_rel21_record.txt`, SIGNOFF PASS at the 2.0 tile and at the
+2.1 engine) predates the mend of V2 and describes only V1's change. On the
+development build of the mend, the sign-off command's frozen (0 cells
+changed, 19 nets rerouted against a goal of 23), slack (setup +31.6 ps, hold
++18.1 ps), electrical, structure, equiv and rtl checks passed, as did the
+own equivalence proof with its self-tests, floorplan and spares, scan shift
+through 38 chains, the four-state reset run, the errata runs on both
+revisions and the 2.1 netlists, the readies' self-test, flat timing and
+skew, and SLVT share. `signoff lock` passes here.
 
 Open in 2.1 (`doc/release.rst`, section Release 2.1):
 
-- The release run and the hand-off on its build.
+- A run of record of the current 2.1, then the release run and the hand-off
+  on its build.
 - Sign-off's equivalence against the whole synthesis of the revision 2 copy
   (variant `-resynth`) leaves registers of matching names unpaired; it is a
   `tool:` row in `signoff/pending`, and the own proof (`make
@@ -67,9 +55,8 @@ Open in 2.1 (`doc/release.rst`, section Release 2.1):
   full on that item.
 - 2.0's open items on the chain head's budgets and one receiver hold buffer.
 
-The figures in the table below are 2.0's; those of 2.1 are equal to them at
-both levels but for the engine's wire length (875,887 µm) and the used
-spares (`doc/release.rst`).
+The figures in the table below are 2.0's. Those of the run of record of
+bdf7a12 are in `doc/release.rst`.
 
 Release 2.0 is the next layout of both levels, made afresh from the function
 of release 1.1 with spare cells and decap cells in both levels, chain budgets
@@ -236,7 +223,8 @@ with the copy's model tests, the self-tests of the project's own checks, the
 2.0 tile through placement with its equivalence check, the early sign-off
 runs of both 2.0 levels, the floorplan, spare and scan target check with the
 used-spare self-tests, the scan shift simulation, the four-state reset run
-and the directed runs of erratum V1 on revisions 1 and 2, and ends with a
+the directed runs of errata V1 and V2 on revisions 1 and 2 and the
+self-test of the readies' reset mask, and ends with a
 line `N passed, N failed`. The mutant runs of the frozen sources (revision
 0) and of the 1.1 copy, and the derivation of 1.1's ECO cells, concern
 earlier revisions alone and are left to their releases' runs.
@@ -274,7 +262,8 @@ release 1.1.
 | `make bench`, `make mutants` | the testbench on the RTL through the sign-off command |
 | `make early` | the sign-off command's early checks on the placed tile and the engine |
 | `make floorplan-check`, `make scan-shift`, `make xprop` | floorplan and scan targets, scan shift through every chain, four-state reset run |
-| `make erratum-v1`, `make erratum-v1-rev2`, `make erratum-v1-netlist` | the edge matrix of erratum V1 (a START and a W1C of DONE from one edge before the AXI reset takes effect to after it, with BUSY, CORE_RESET and a core reset) on the RTL of revision 1, which shows the loss, on revision 2, and on the 2.1 layout's netlists; `-selftest`, `-done-selftest` and `-rule-selftest` show the check failing |
+| `make erratum-v1`, `make erratum-v1-rev2`, `make erratum-v1-netlist` | the edge matrix of errata V1 and V2 (a START, a W1C of DONE and a read from one edge before the AXI reset takes effect to after it, with BUSY, CORE_RESET and a core reset) on the RTL of revision 1, which shows both faults, on revision 2, and on the 2.1 layout's netlists; `-selftest`, `-done-selftest` and `-rule-selftest` show the check failing |
+| `make rel21-ready-selftest` | the bench's AXI-reset run and the errata run on a copy of revision 2 without the readies' reset mask, which must fail |
 | `make flat-checks`, `make vt-share`, `make ir-split` | flat timing and clock skew across the levels at SS and FF, SLVT share, IR drop across the levels |
 | `make area-account` | every cell of each level by the stage and cause that added it |
 | `make mutant-proofs`, `make tile-mutant-proofs` | proofs that the surviving mutants of each configuration change no output, with their `-selftest` targets (about 90 and 16 minutes on three threads; CI runs both self-tests) |

@@ -630,7 +630,7 @@ fixes went into the plan before the ECO's stages were written.
        is in effect, and the job control drops its mask. The rule adds that
        a write completed at E1 or later has no response and no effect.
      - bench of the 2.1 copy (E0 and E1 cases), ``make erratum-v1``
-     - passing (E0 and E1 cases of the 2.1 bench, 14 cases of ``make erratum-v1`` on revision 2 and the 2.1 netlists)
+     - passing (E0 and E1 cases of the 2.1 bench, 17 cases of ``make erratum-v1`` on revision 2 and the 2.1 netlists)
    * - T2
      - The floorplan check's spare rules fail any used spare gate.
      - serious
@@ -638,7 +638,7 @@ fixes went into the plan before the ECO's stages were written.
        Only listed pins are exempt, and self-tests show an unlisted used
        gate and a used flop off its chain failing.
      - floorplan and spares check of 2.1, ``make spares-selftest``
-     - passing (2.1 floorplan check with 3 spares in use, spare self-tests)
+     - passing (2.1 floorplan check with 6 spares in use, spare self-tests)
    * - T3
      - The usual ECO round tears a changed net up whole, so a net routed
        partly on M6 or M7 changes those masks.

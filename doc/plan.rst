@@ -1283,12 +1283,17 @@ runs with its frozen check alone.
 Tests
 -----
 
-The 2.1 copy's testbench adds the START and the W1C of DONE answered at E0
-and the writes completed at E1 to its AXI-reset run, since the sign-off
-bench takes at most twelve runs and 40 s in all. Its runs took 32.4 s
-together in the run of record of 2.1 (33 s in 2.0's release run). The whole
-edge matrix of both resets, 14 cases, runs in ``make erratum-v1`` on the RTL
-of revisions 1 and 2 and on the 2.1 layout's netlists.
+The 2.1 copy's testbench adds to its AXI-reset run the START and the W1C
+of DONE answered at E0, the writes completed at E1, and AW and W, AW alone,
+W alone and AR offered from E0 and held through the reset, since the
+sign-off bench takes at most twelve runs and 40 s in all. In every run it
+checks that the readies are low from E0 to the end of an AXI reset. Its
+runs took 32.4 s together in the first run of record of 2.1 (33 s in 2.0's
+release run). The whole edge matrix of both resets, 17 cases, runs in
+``make erratum-v1`` on the RTL of revisions 1 and 2 and on the 2.1 layout's
+netlists, and ``make rel21-ready-selftest`` runs the AXI-reset run and the
+matrix on a copy of revision 2 without the readies' mask, where both must
+fail.
 
 Builds
 ------

@@ -130,10 +130,13 @@ Open items
   SIGNOFF_RELEASE=1`` from a clean checkout) and the hand-off on its build
   are still to be made.
 * Sign-off's equivalence of the 2.1 engine with the whole synthesis of the
-  revision 2 copy (variant ``-resynth``), tried once, leaves 376 registers
-  whose names match on both sides unpaired, so the two read-data bits and
-  21 tile inputs that they feed read as differing and 4 registers stay
-  undecided. It stays open in ``signoff/pending`` with a reason that begins
+  revision 2 copy (variant ``-resynth``). On the form of bdf7a12 it left 376
+  registers whose names match on both sides unpaired, so two read-data bits
+  and 21 tile inputs read as differing. Tried again on the development
+  build of the mend, it proves every output, clock, reset and macro input
+  and leaves 22 of 5,302 registers' next states undecided (18 bits of lane
+  0's dS multiplier and four control bits of the chain head and the K/V
+  prefetch), which the two syntheses built differently. It stays open in ``signoff/pending`` with a reason that begins
   with ``tool:``. The project's own proof of the same two netlists finds
   them equal register by register and stands in for it, and the main
   configuration's equiv (against the ECO's netlist) and rtl checks pass.

@@ -29,14 +29,14 @@ Cells and nets
 ``scripts/spare_map.py`` took every cell from group ``spare_06`` (lower left
 corner 53.35, 89.91 µm), the group nearest the register file's write logic:
 
-===================  ================  ==========================================
-cell                 type              function
-===================  ================  ==========================================
-``spare_06_and2_5``  AND2x2            write apply term: inverted write error
-                                       and inverted AXI reset
-``spare_06_or2_6``   OR2x2             ID decode into read-data bit 5
-``spare_06_tie_low`` TIELOx1           ties the ID decode's old input of bit 4
-===================  ================  ==========================================
+====================  ================  ==========================================
+cell                  type              function
+====================  ================  ==========================================
+``spare_06_and2_5``   AND2x2            write apply term: inverted write error
+                                        and inverted AXI reset
+``spare_06_or2_6``    OR2x2             ID decode into read-data bit 5
+``spare_06_tie_low``  TIELOx1           ties the ID decode's old input of bit 4
+====================  ================  ==========================================
 
 Two base pins moved to another input of their own gate (``_39086_/A`` to
 the START request's other input, ``_52131_/A1`` to the DONE clear's). The
@@ -135,26 +135,26 @@ three registers, whose flops keep 2.0's names.
 
 Four builds on the development checkout led to the one that stands:
 
-==  ===================================================  =======================================
-#   change                                               result
-==  ===================================================  =======================================
-1   AO21 and AO22 of ``spare_06`` for AW and W, OR2 of   splice FAIL: the router took kept
-    ``spare_10`` for AR, reset taken from ``net7941``    wiring of ``_22316_`` and
-                                                         ``spare_06_low`` on M1 to M3 while it
-                                                         cleared one M2 spacing marker beside
-                                                         the group, whose tie net is itself
-                                                         routed
-2   all three gates in ``spare_10`` (``AO21x1@spare_10``  stage PASS, scan shift FAIL: chain 37
-    in the change), reset from ``_05105_``                ended at ``_05206_``, since its link ran
-                                                         through the AW inverter and a second
-                                                         inverter to ``write_addr[7]``'s scan
-                                                         input, past the new gate
-3   that scan input moved to ``_05206_`` (same sense),   final stage FAIL: 1 router marker (M2
-    ``scan`` line of the change                          minimum area) and 1 wiring fault, the
-                                                         driver's via left on ``net8487``
-4   the cut takes every piece of a net left with one     PASS, 0 markers, 0 wiring faults
-    pin (``scripts/metal_eco.py``)
-==  ===================================================  =======================================
+==  =====================================================  =======================================
+#   change                                                 result
+==  =====================================================  =======================================
+1   AO21 and AO22 of ``spare_06`` for AW and W, OR2 of     splice FAIL: the router took kept
+    ``spare_10`` for AR, reset taken from ``net7941``      wiring of ``_22316_`` and
+                                                           ``spare_06_low`` on M1 to M3 while it
+                                                           cleared one M2 spacing marker beside
+                                                           the group, whose tie net is itself
+                                                           routed
+2   all three gates in ``spare_10`` (``AO21x1@spare_10``   stage PASS, scan shift FAIL: chain 37
+    in the change), reset from ``_05105_``                 ended at ``_05206_``, since its link
+                                                           ran through the AW inverter and a
+                                                           second inverter to ``write_addr[7]``'s
+                                                           scan input, past the new gate
+3   that scan input moved to ``_05206_`` (same sense),     final stage FAIL: 1 router marker (M2
+    ``scan`` line of the change                            minimum area) and 1 wiring fault, the
+                                                           driver's via left on ``net8487``
+4   the cut takes every piece of a net left with one pin   PASS, 0 markers, 0 wiring faults
+    (``scripts/metal_eco.py``)
+==  =====================================================  =======================================
 
 The change now maps onto six spares and moves three base pins:
 

@@ -84,3 +84,7 @@ resynth21_8718332,2026-12-22,abe_engine,signoff,,,,,,,,"signoff --only equiv wit
 ci_813a176,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 813a176 with an empty HOME and SIGNOFF_JOBS=3, beside the run of record's engine sign-off: 31 passed, 0 failed, 31 min 11 s; the critical path is the 2.1 copy's mutant run (30 min on 3 threads) and the tile mutant proofs' self-test (26 min); not yet timed on an idle machine"
 record21_bdf7a12,2026-12-22,both,signoff,33088,4442.67,0.0313,0.000,0.0181,0,0,"make signoff with SIGNOFF_RECORD=1 from a clean checkout of commit bdf7a12 in /var/cache (no locked limits beside it, so lock not applicable), empty build folder: 17 passed, 1 failed in 127 min; 2.0 views (20), 1.0 base (13) and 1.1 ECO (10) equal to their checksums; tile SIGNOFF PASS 26 (record equal to 2.0 figure for figure), engine 2.1 SIGNOFF PASS 29 (setup +31.3 ps, hold +18.1 ps, 215.07 mW, frozen 5 of 5, goals 8 of 8, bench runs 32.4 s); every own check passed, IR split VDD 1.4527% VSS 1.3395%; failed: the masks step on --record alone (frozen 13 of 13 passed), fixed in f4bb13f; runs/signoff_rel21_record.txt"
 ci_6e3c199,2026-12-22,both,ci,,,,,,,,".ci/run in a clean clone of commit 6e3c199 with an empty HOME and the default 8 threads for each sign-off run, on an idle machine: 31 passed, 0 failed, 19 min 1 s; longest checks the tile mutant proofs' self-test (16 min) and the 2.1 copy's mutant run (15 min)"
+eco21_ready_644f640,2026-12-23,abe_engine,eco,33088,4442.7,0.0316,0.000,0.0181,0,0,"metal-only ECO of revision 2 with the readies' reset mask (AO21, AO22, OR2 of spare_10) on 2.0's routed engine, development build: 4 builds, the first failing the splice (spare_06), the second scan shift (chain 37 through the mask), the third the final stage (one-pin net's via); the fourth 0 cells changed, 19 nets (goal 23), 0 markers; runs/eco_rel21.rst"
+resynth21_644f640,2026-12-23,abe_engine,signoff,,,,,,,,"signoff --only equiv with -D variant=-resynth -D synth=build/rel21/reference.v on the development build of the mend, -j 2: OPEN in 724 s; outputs, clocks, resets and 14,215 macro inputs proved, 22 of 5,302 registers' next states undecided (lane 0 dS multiplier mid_low[6..23] and four control bits); the pending row updated, the own proof stands in"
+ci_644f640,2026-12-23,both,ci,,,,,,,,".ci/run in a clean clone of commit 644f640 with an empty HOME, beside the run of record: 32 passed, 0 failed, 14 min 39 s"
+record21_644f640,2026-12-23,both,signoff,33088,4442.7,0.0316,0.000,0.0181,0,0,"make signoff with SIGNOFF_RECORD=1 from a clean checkout of commit 644f640 in /work beside the locked limits, empty build folder: 19 passed, 0 failed in 57 min; 2.0 views (20), 1.0 base (13) and 1.1 ECO (10) equal to their checksums; tile SIGNOFF PASS 27 (lock included), engine 2.1 SIGNOFF PASS 30 (setup +31.6 ps, hold +18.1 ps, 215.07 mW, frozen 5 of 5, goals 8 of 8 with 19 nets rerouted against 23, bench runs 18.2 s); masks frozen 13 of 13; every own check passed, errata 17 cases on both revisions and the netlists, ready self-test, IR split VDD 1.4527% VSS 1.3395%; runs/signoff_rel21_record2.txt"

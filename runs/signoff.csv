@@ -33,14 +33,14 @@ abe_engine-2.1,core_area_um2,230193
 abe_engine-2.1,die_area_um2,244434
 abe_engine-2.1,excepted_endpoints,72
 abe_engine-2.1,exceptions,7
-abe_engine-2.1,hold_slack_ns,0.018133
+abe_engine-2.1,hold_slack_ns,0.018126
 abe_engine-2.1,max_delays_ns,11.1765
 abe_engine-2.1,period_ns,1.1765
-abe_engine-2.1,power_mw,215.068
-abe_engine-2.1,setup_slack_ns,0.031333
-abe_engine-2.1,synth_cells,21411
+abe_engine-2.1,power_mw,215.069
+abe_engine-2.1,setup_slack_ns,0.031633
+abe_engine-2.1,synth_cells,21414
 abe_engine-2.1,timed_endpoints,48302
-abe_engine-2.1,wire_length_um,875887
+abe_engine-2.1,wire_length_um,876080
 abe_engine-eco,bench_cycles_per_row,5
 abe_engine-eco,cell_area_um2,4535.63
 abe_engine-eco,core_area_um2,230193

@@ -49,8 +49,9 @@ Open in 2.1 (`doc/release.rst`, section Release 2.1):
 - A run of record of the current 2.1, then the release run and the hand-off
   on its build.
 - Sign-off's equivalence against the whole synthesis of the revision 2 copy
-  (variant `-resynth`) leaves registers of matching names unpaired; it is a
-  `tool:` row in `signoff/pending`, and the own proof (`make
+  (variant `-resynth`), tried again on the current 2.1, leaves 22 of 5,302
+  registers undecided (the earlier form left 376 unpaired); it is a `tool:`
+  row in `signoff/pending`, and the own proof (`make
   rel21-equivalence`) stands in for it, so 2.1 would not be signed off in
   full on that item.
 - 2.0's open items on the chain head's budgets and one receiver hold buffer.

@@ -664,7 +664,7 @@ fixes went into the plan before the ECO's stages were written.
      - The bench adds the START and W1C at E0 and the E1 case, and the whole
        edge matrix runs in ``make erratum-v1``.
      - sign-off bench of the 2.1 engine
-     - passing (16 of 16 in the run of record, the bench's runs 32.4 s in all)
+     - passing (16 of 16 in the run of record of 644f640, the bench's runs 18.2 s in all; 32.4 s in the first run of record on a slower machine)
    * - T6
      - A used spare flop lengthens its chain and inverts what follows it.
      - serious
@@ -686,20 +686,20 @@ fixes went into the plan before the ECO's stages were written.
      - No higher than 1.1's engine (217.30 mW), the change against 2.0
        stated.
      - sign-off goal ``power_mw``
-     - passing (engine 215.07 mW in the run of record, equal to 2.0 to 0.01 mW)
+     - passing (engine 215.07 mW in the run of record of 644f640, equal to 2.0 to 0.01 mW)
    * - T9
      - CI near 25 minutes.
      - medium
      - CI aims at 20 minutes, and runs of revision 1 alone leave it.
      - CI
-     - passing (31 of 31 in 19 min on an idle machine, commit 6e3c199)
+     - passing (31 of 31 in 19 min on an idle machine, commit 6e3c199; 32 of 32 in 15 min beside a run of record, commit 644f640)
    * - T10
      - A mutant target over the changed lines can't be measured by a draw.
      - medium
      - Every changed line is covered in both arms, and the draw keeps its
        bars.
      - sign-off coverage and mutants of the 2.1 engine
-     - passing (1383 of 1383 lines and 716 of 716 branches, both arms of each changed branch; mutants 30 of 30 and 17 of 20)
+     - passing (1383 of 1383 lines and 716 of 716 branches, both arms of each changed branch; mutants 30 of 30 and 18 of 20, run of record of 644f640)
 
 One reviewer who had no part in the ECO's stages then read the requirements,
 the interface's reset sections, the plan's fix and the ECO steps, ran 36
@@ -749,14 +749,15 @@ edits on 2.0's synthesis and routed netlist (R1 to R9).
      - Goal ``nets_rerouted`` at most the patch's count plus a quarter, now
        23 for its 19 nets.
      - sign-off frozen check and goals
-     - passing (19 nets rerouted, development build)
+     - passing (19 nets rerouted, run of record of 644f640)
    * - R5
      - Holding every other net as special risks a router stall.
      - medium
      - Kept: the scratch session routed the 9 open nets in about 20 s with
        no marker, and only it keeps the untouched wiring of changed nets.
      - ECO stage log, router markers and wiring check of the final stage
-     - passing (0 markers, 0 wiring faults)
+     - passing (0 markers, 0 wiring faults; 16 open nets routed in the run
+       of record of 644f640)
    * - R6
      - No chain changes, but the capture logic of about 40 registers does,
        so the chip's 2.0 test patterns mispredict captures.
@@ -817,7 +818,9 @@ spares, and the mend's own changes brought F2 and F3.
        alone and AR offered at E0, readies watched from E0 in every run),
        ``make erratum-v1`` (three offered cases), ``make
        rel21-ready-selftest`` (a copy without the mask fails both)
-     - passing on the development build
+     - passing (run of record of 644f640: bench 16 of 16, 17 cases on
+       revision 2 and the 2.1 netlists, the copy without the mask failing
+       both)
    * - F2
      - The scan link from the AW ready flop ran through the inverter that
        the mask now feeds, so shift would pass the mask and read the reset
@@ -827,11 +830,12 @@ spares, and the mend's own changes brought F2 and F3.
        the same sense, and the second inverter keeps its input with its
        output open.
      - ``make rel21-scan-shift``
-     - passing (38 chains, lengths and polarities as in 2.0)
+     - passing (38 chains in the run of record of 644f640, lengths and
+       polarities as in 2.0)
    * - F3
      - A net left with one pin kept its driver's via, an M2 pad below the
        minimum area with a dead end.
      - medium
      - The cut removes every piece of a net that keeps one pin.
      - router markers and wiring check of the final stage
-     - passing (0 markers, 0 wiring faults)
+     - passing (0 markers, 0 wiring faults in the run of record of 644f640)

@@ -559,11 +559,13 @@ Sign-off figures. The chip's 48 engines draw 48 times that.
 What is signed off
 ==================
 
-Release 2.1 is not yet released. Its run of record, from a clean checkout
-of commit bdf7a12, gave SIGNOFF PASS at the 2.0 tile (26 checks) and at the
-2.1 engine (29 checks, the frozen check against 2.0's DEF and the levels
-check among them), and every own check passed; the mask configuration's
-frozen check found V5 and above equal to 2.0's. Sign-off's comparison with
+Release 2.1 is commit 54aa2f3. One ``make signoff`` run with the release
+bars from a clean checkout of that commit, beside the locked limits and
+with an empty build folder, gave SIGNOFF PASS at the 2.0 tile (28 checks)
+and at the 2.1 engine (31 checks, the frozen check against 2.0's DEF, the
+levels check and the record among them), and every own check passed. The
+mask configuration's frozen check found V5 and above equal to 2.0's, and
+the hand-off and its checks passed on that build. Sign-off's comparison with
 the whole synthesis of the revision 2 copy stays open, as for 1.1, with the
 project's own proof standing in (Venosa-ABE releases, section Release 2.1).
 

@@ -1288,8 +1288,9 @@ of DONE answered at E0, the writes completed at E1, and AW and W, AW alone,
 W alone and AR offered from E0 and held through the reset, since the
 sign-off bench takes at most twelve runs and 40 s in all. In every run it
 checks that the readies are low from E0 to the end of an AXI reset. Its
-runs took 32.4 s together in the first run of record of 2.1 (33 s in 2.0's
-release run). The whole edge matrix of both resets, 17 cases, runs in
+runs took 18.2 s together in the run of record of commit 644f640, on a
+faster machine than the 32.4 s of the first run of record of 2.1 and the
+33 s of 2.0's release run. The whole edge matrix of both resets, 17 cases, runs in
 ``make erratum-v1`` on the RTL of revisions 1 and 2 and on the 2.1 layout's
 netlists, and ``make rel21-ready-selftest`` runs the AXI-reset run and the
 matrix on a copy of revision 2 without the readies' mask, where both must

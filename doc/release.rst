@@ -49,13 +49,61 @@ What changed
 * The checksums of 2.0's 20 views from a clean build of a8e4f7a, which
   ``make signoff`` holds the 2.0 build to.
 
+Release run
+-----------
+
+Release 2.1 is commit 54aa2f3. Its release run is one ``make signoff`` with
+``SIGNOFF_RELEASE=1`` from a clean checkout of that commit in the project's
+folder, beside the locked limits, with an empty build folder, in 58 minutes
+(``runs/signoff_rel21_release.txt``). Every step passed as in the run of
+record below: SIGNOFF PASS at the 2.0 tile (28 checks) and at the 2.1 engine
+(31 checks) with the release bars, every figure equal to the record (15 of
+15 at the tile, 16 of 16 at the engine), the masks' frozen check 13 of 13,
+2.0, 1.0 and 1.1 equal to their checksums, and every own check passing.
+``make rel21-handoff``, ``rel21-handoff-check``, ``rel21-handoff-selftest``
+and ``rel21-handoff-lef-check`` then passed on that build
+(``runs/handoff_rel21_release.txt``): the engine's LEF and both pin orders
+equal release 1.0's byte for byte, the tile's LEF equals 1.0's outside its
+obstructions, and the engine's Liberty models agree with its timing at SS
+and FF in both modes.
+
 Run of record
 -------------
 
-The run below was made before the mend of erratum V2 joined revision 2, so
-it covers V1's change alone. A run of record of the current 2.1 is open.
+The run of record of the current 2.1 is one ``make signoff`` with
+``SIGNOFF_RECORD=1`` from a clean checkout of commit 644f640 in the
+project's folder, beside the locked limits, with an empty build folder, in
+57 minutes (``runs/signoff_rel21_record2.txt``). Every step passed:
 
-The run of record is one ``make signoff`` with ``SIGNOFF_RECORD=1`` from a
+=========================  =========================================================
+step                       result
+=========================  =========================================================
+2.0 views rebuilt          20 views equal to ``runs/release_2.0_views.sha256``
+2.1 engine ECO             6 spares used, 19 nets, no router marker
+1.0 base rebuilt           13 views equal to ``runs/release_1.0_views.sha256``
+1.1 ECO rebuilt            10 views equal to ``runs/release_1.1_views.sha256``
+tile sign-off              SIGNOFF PASS, 27 checks with lock (record equal to 2.0's)
+engine sign-off            SIGNOFF PASS, 30 checks with lock, levels and frozen
+                           (record written)
+masks above V4             frozen 13 of 13 passed
+floorplan, spares, scan    passed, 6 spares in use
+scan shift                 passed, 38 chains
+four-state reset           passed, revision 2
+own equivalence            passed, register by register, each used gate's twin fails
+errata V1 and V2           17 cases passed on revision 1 (by its rule), revision 2
+                           and the 2.1 netlists, and the ready self-test failed the
+                           copy without the mask as it must
+flat timing and skew       passed at SS and FF
+SLVT share                 passed
+port-budget hold buffers   passed, 283 a tile
+IR split                   VDD 1.4527%, VSS 1.3395% of 2%
+=========================  =========================================================
+
+First run of record
+~~~~~~~~~~~~~~~~~~~
+
+The first run of record was made before the mend of erratum V2 joined
+revision 2, so it covers V1's change alone. It was one ``make signoff`` with ``SIGNOFF_RECORD=1`` from a
 clean checkout of commit bdf7a12, with an empty build folder, in
 127 minutes (``runs/signoff_rel21_record.txt``). It built 2.0 and found
 its views equal to the checksums, applied the ECO, rebuilt 1.0's base and
@@ -98,37 +146,35 @@ Figures against 2.0
 -------------------
 
 ==========================================  =====================  =====================
-figure                                      2.0 (release run)      2.1 (run of record)
+figure                                      2.0 (release run)      2.1 (run of record
+                                                                   of 644f640)
 ==========================================  =====================  =====================
 setup slack at SS                           tile +18.7 ps,         tile +18.7 ps,
-                                            engine +31.3 ps        engine +31.3 ps
+                                            engine +31.3 ps        engine +31.6 ps
 hold slack, worst corner (FF)               tile +9.9 ps,          tile +9.9 ps,
                                             engine +18.1 ps        engine +18.1 ps
-paths through the used spares               none                   setup +334.0 ps (SS),
-                                                                   hold +79.0 ps (FF)
+paths through the used spares               none                   setup +333.4 ps (SS),
+                                                                   hold +79.1 ps (FF)
 power on the workload (TT)                  engine 215.07 mW       engine 215.07 mW
 static IR drop, engine                      1.301%                 1.301%
 cells, routed                               engine 33,088          engine 33,088
-spare cells in use                          none                   3 of 416
-wire length, engine                         875,862 µm             875,887 µm
-nets rerouted against 2.0                   not applicable         10 (goal 12)
+spare cells in use                          none                   6 of 416
+wire length, engine                         875,862 µm             876,080 µm
+nets rerouted against 2.0                   not applicable         19 (goal 23)
 coverage and mutants                        100%, 30 of 30 and     100%, 30 of 30 and
-                                            17 of 20               17 of 20
-bench runs, all together                    33 s                   32.4 s
+                                            17 of 20               18 of 20
+bench runs, all together                    33 s                   18.2 s (a faster
+                                                                   machine)
 ==========================================  =====================  =====================
 
 Power changes by less than 0.01 mW against 2.0 and stays below 1.1's
-217.30 mW. CI passed 31 of 31 checks in 19 minutes on an idle machine, in a
-clean clone of commit 6e3c199 with an empty HOME. The tile's figures are 2.0's, and its record came out equal figure
-for figure.
+217.30 mW. The tile's figures are 2.0's, and its record came out equal
+figure for figure. CI passed 32 of 32 checks in 15 minutes in a clean clone
+of commit 644f640 with an empty HOME, beside the run of record.
 
 Open items
 ----------
 
-* Release 2.1 is not yet released: a run of record of the revision with
-  both errata mended, then the release run (``make signoff
-  SIGNOFF_RELEASE=1`` from a clean checkout) and the hand-off on its build
-  are still to be made.
 * Sign-off's equivalence of the 2.1 engine with the whole synthesis of the
   revision 2 copy (variant ``-resynth``). On the form of bdf7a12 it left 376
   registers whose names match on both sides unpaired, so two read-data bits
@@ -146,9 +192,9 @@ Open items
 Known weaknesses
 ----------------
 
-* The run of record stood outside the project's folder, so its sign-off
-  runs could not compare the locked limits; the release run must run where
-  they can.
+* The first run of record stood outside the project's folder, so its
+  sign-off runs could not compare the locked limits. The second run of
+  record and the release run ran beside them.
 * The run of record's final stage read the spliced DEF, whose ports came out
   in another order, so its engine LEF would not have equalled 1.0's. The
   stage now writes the wiring into 2.0's database, with the same shapes.

@@ -32,22 +32,35 @@ and one scan-input move, and changes only M1 to M5 and V1 to V4. The tile is
 its change is in `eco/`, its stages in `flow/rel21/`, and `make signoff`
 builds it. The ECO's record is `runs/eco_rel21.rst`.
 
-**Release 2.1 is not yet released, and its current form has no run of
-record yet.** The run of record of commit bdf7a12
-(`runs/signoff_rel21_record.txt`, SIGNOFF PASS at the 2.0 tile and at the
-2.1 engine) predates the mend of V2 and describes only V1's change. On the
-development build of the mend, the sign-off command's frozen (0 cells
-changed, 19 nets rerouted against a goal of 23), slack (setup +31.6 ps, hold
-+18.1 ps), electrical, structure, equiv and rtl checks passed, as did the
-own equivalence proof with its self-tests, floorplan and spares, scan shift
-through 38 chains, the four-state reset run, the errata runs on both
-revisions and the 2.1 netlists, the readies' self-test, flat timing and
-skew, and SLVT share. `signoff lock` passes here.
+**Release 2.1 is the current release, commit 54aa2f3.** Its release run is
+one `make signoff` with `SIGNOFF_RELEASE=1` from a clean checkout of that
+commit beside the locked limits, with an empty build folder, in 58 minutes
+(`runs/signoff_rel21_release.txt`). It rebuilt 2.0 and found its 20 views
+equal to their checksums, applied the ECO, rebuilt 1.0's base and 1.1's ECO
+equal to their checksums, and gave **SIGNOFF PASS at the 2.0 tile** (28
+checks) and **SIGNOFF PASS at the 2.1 engine** (31 checks, frozen and levels
+included), both with the release bars and every figure equal to the run of
+record: setup +31.6 ps, hold +18.1 ps, 215.07 mW, no cell added, removed,
+moved or resized, 19 nets rerouted against a goal of 23. The mask
+configuration's frozen check passed 13 of 13 (V5 and above equal to 2.0's).
+Every own check passed: floorplan and spares with 6 in use, scan shift
+through 38 chains, the four-state reset run, the own equivalence proof with
+its spare swaps, the errata runs (17 cases) on revisions 1 and 2 and the
+2.1 netlists, the readies' self-test, flat timing and skew at SS and FF,
+SLVT share, 283 port-budget hold buffers a tile and the IR split (VDD
+1.4527%, VSS 1.3395%). The run of record is the same command with
+`SIGNOFF_RECORD=1` on commit 644f640, in 57 minutes, every step passing
+(`runs/signoff_rel21_record2.txt`). `make rel21-handoff`,
+`rel21-handoff-check`, `rel21-handoff-selftest` and
+`rel21-handoff-lef-check` passed on the release run's build
+(`runs/handoff_rel21_release.txt`): the engine's LEF and both pin orders
+equal release 1.0's byte for byte. CI passed 32 of 32 checks in a clean
+clone of commit 644f640 with an empty HOME in 15 minutes, beside the run of
+record. The commits after 54aa2f3 change records and documents only.
+`signoff lock` passes.
 
 Open in 2.1 (`doc/release.rst`, section Release 2.1):
 
-- A run of record of the current 2.1, then the release run and the hand-off
-  on its build.
 - Sign-off's equivalence against the whole synthesis of the revision 2 copy
   (variant `-resynth`), tried again on the current 2.1, leaves 22 of 5,302
   registers undecided (the earlier form left 376 unpaired); it is a `tool:`
@@ -56,8 +69,9 @@ Open in 2.1 (`doc/release.rst`, section Release 2.1):
   full on that item.
 - 2.0's open items on the chain head's budgets and one receiver hold buffer.
 
-The figures in the table below are 2.0's. Those of the run of record of
-bdf7a12 are in `doc/release.rst`.
+The figures in the table below are 2.0's. Those of 2.1 are equal to them at
+both levels but for the engine's setup slack (+31.6 ps), wire length
+(876,080 µm) and the used spares (`doc/release.rst`).
 
 Release 2.0 is the next layout of both levels, made afresh from the function
 of release 1.1 with spare cells and decap cells in both levels, chain budgets
@@ -69,7 +83,7 @@ those of release 1.1. Its sign-off configurations are
 (`abe_tile-2.0` and `abe_engine-2.0`), its steps are in `flow/rel20/`, its
 tile constraints in `constraints/rel20/`, and `make signoff` now builds it.
 
-Release 2.0 is the current release, commit a8e4f7a, until 2.1 is released. Its release run is one
+Release 2.0 was the current release, commit a8e4f7a, until 2.1. Its release run is one
 `make signoff` with `SIGNOFF_RELEASE=1` from a clean checkout of that
 commit, with an empty build folder on a machine that held no earlier build,
 in 129 minutes (`runs/signoff_rel20_release.txt`). It gave **SIGNOFF PASS

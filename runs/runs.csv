@@ -90,3 +90,4 @@ ci_644f640,2026-12-23,both,ci,,,,,,,,".ci/run in a clean clone of commit 644f640
 record21_644f640,2026-12-23,both,signoff,33088,4442.7,0.0316,0.000,0.0181,0,0,"make signoff with SIGNOFF_RECORD=1 from a clean checkout of commit 644f640 in /work beside the locked limits, empty build folder: 19 passed, 0 failed in 57 min; 2.0 views (20), 1.0 base (13) and 1.1 ECO (10) equal to their checksums; tile SIGNOFF PASS 27 (lock included), engine 2.1 SIGNOFF PASS 30 (setup +31.6 ps, hold +18.1 ps, 215.07 mW, frozen 5 of 5, goals 8 of 8 with 19 nets rerouted against 23, bench runs 18.2 s); masks frozen 13 of 13; every own check passed, errata 17 cases on both revisions and the netlists, ready self-test, IR split VDD 1.4527% VSS 1.3395%; runs/signoff_rel21_record2.txt"
 release21_54aa2f3,2026-12-23,both,signoff,33088,4442.7,0.0316,0.000,0.0181,0,0,"make signoff with SIGNOFF_RELEASE=1 from a clean checkout of commit 54aa2f3 in /work beside the locked limits, empty build folder: 19 passed, 0 failed in 58 min; 2.0 views (20), 1.0 base (13) and 1.1 ECO (10) equal to their checksums; tile SIGNOFF PASS 28 with the release bars (record 15 of 15 equal), engine 2.1 SIGNOFF PASS 31 (record 16 of 16 equal: setup +31.6 ps, hold +18.1 ps, 215.07 mW, 19 nets against 23); masks frozen 13 of 13; every own check passed; runs/signoff_rel21_release.txt"
 handoff21_54aa2f3,2026-12-23,both,handoff,,,,,,,,"make rel21-handoff, -check, -selftest and -lef-check on the release run's build: exit 0 in 56 s; engine LEF and both pin orders equal to release 1.0's, tile LEF equal outside its obstructions, Liberty models and port budgets met at SS and FF in both modes, every self-test failing its doctored input; runs/handoff_rel21_release.txt"
+ci_be7c147,2026-12-23,both,ci,,,,,,,,".ci/run in a clean clone of commit be7c147 with an empty HOME on an idle machine: 32 passed, 0 failed, 12 min 3 s"

@@ -55,8 +55,9 @@ SLVT share, 283 port-budget hold buffers a tile and the IR split (VDD
 `rel21-handoff-lef-check` passed on the release run's build
 (`runs/handoff_rel21_release.txt`): the engine's LEF and both pin orders
 equal release 1.0's byte for byte. CI passed 32 of 32 checks in a clean
-clone of commit 644f640 with an empty HOME in 15 minutes, beside the run of
-record. The commits after 54aa2f3 change records and documents only.
+clone of commit be7c147 with an empty HOME on an idle machine in 12
+minutes (and in 15 minutes in a clone of 644f640 beside the run of
+record). The commits after 54aa2f3 change records and documents only.
 `signoff lock` passes.
 
 Open in 2.1 (`doc/release.rst`, section Release 2.1):
